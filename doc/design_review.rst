@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below was shown with a
+failing case and the plan was fixed. A second set of cases (S1 to S6) was
+raised later against the plan and is handled the same way. The last column
+names the test or run that covers the finding. "Open" means that the cover
+does not exist yet or does not pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - With a flop behind every input, an AHB read meets an HREADYOUT
+       computed from the previous (IDLE) cycle and completes with stale
+       data. With ``se_ready`` flopped, the packer loads the next beat
+       before it knows whether the current one was taken.
+     - high
+     - ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` reach the HREADYOUT
+       and response flops through a few gates. ``se_ready`` drives the load
+       enable of the syntax-out register. Both fit their port budgets
+       (1.425 ns and 0.588 ns).
+     - bench runs ``ahb`` (back-to-back accesses, with and without IDLE)
+       and ``basic`` (``se_ready`` random every cycle)
+   * - R2
+     - ``enh_iso_en`` on a scan flop holds shift data in test mode, so the
+       clamps close in about half the shift cycles and the partition's
+       chains fail.
+     - high
+     - The clamp enable is ``enh_iso_en`` AND NOT ``test_mode``, from the
+       port through buffers only.
+     - scan shift simulation through every chain (open: chains are not
+       stitched yet)
+   * - R3
+     - A 1080p access unit with its base layer split over engines 0 and 1
+       and its enhancement on engine 2 stalls for good. With 2:1, releasing
+       base row j after enhancement row 2j lets row 2j+1 read overwritten
+       records.
+     - high
+     - Coupling by access unit on a fixed pair named in the descriptor; a
+       coupled slice on another engine is rejected (code 4); base row j is
+       released after enhancement row 2j+1.
+     - bench run ``svc`` (``svc_1to1``, ``svc_2to1``, a coupled slice on the
+       wrong engine)
+   * - R4
+     - Beats in flight overflow a four-beat buffer of engine 2, whose credit
+       loop is about seven cycles, and ``bs_ready[2]`` stays high for cycles
+       after ``enh_rst_n`` falls.
+     - high
+     - Credits per engine in the dispatcher (eight for engines 2 and 3);
+       ``bs_ready[e]`` is low in every cycle in which engine e is in reset
+       or isolated.
+     - overflow assertion in ``cabac_in_fifo``; bench run ``reset_enh``
+       (no beat taken by an engine in reset, a slice in the first cycle
+       after the reset)
+   * - R5
+     - A core reset shorter than a fabric cycle clears the acknowledge
+       before the bridge sees it, so the bridge stalls or the write is
+       repeated after the reset.
+     - high
+     - The core reset state is synchronized to the fabric side, accesses
+       are answered ERROR while it is asserted, and the core ignores a
+       request that is already high when its reset ends until it has seen
+       it low.
+     - bench runs ``reset_core`` and ``reset_fabric``, each with an access
+       in the first cycle after the reset
+   * - R6
+     - Slice N leaves a dirty reservoir word; slice N+1 loads its image, and
+       the first word switch writes slice N's states over it.
+     - high
+     - A descriptor invalidates the reservoir without write-back, and the
+       image load has sole use of the write port.
+     - bench run ``slices`` (case set ``back_to_back``)
+   * - R7
+     - At enhancement power-up the enable flop closes the clock gate, so
+       gated flops keep their power-up values through reset and garbage
+       leaves on syntax out.
+     - medium
+     - ``cabac_clock_gate`` ORs its domain's reset into the enable.
+     - four-state reset simulation (open), bench run ``power``
+   * - R8
+     - With the context memory outermost, its pins face the back of the
+       neighbour store, and the context read path climbs over 16.7 um of
+       macro.
+     - medium
+     - Neighbour store against the edge, context memory inboard with its
+       pins facing the engine.
+     - floorplan check in CI (macro orientation, pin sides); placed timing
+       of the context read path
+   * - R9
+     - One feed point per bump reads about 3.3% drop over the partition
+       against a share of 2.0%.
+     - high
+     - Each bump is given as feed points along M9 straps under its pad.
+     - sign-off IR check at both levels (open: no routed database yet)
+   * - R10
+     - A mispredicted flag costs two cycles, and a run of skipped
+       macroblocks costs four store accesses each, so P and B slices miss
+       1.3 cycles per bin while an intra-only workload hides it.
+     - medium
+     - The sustained workload mixes I, P and B slices; the predictor reads
+       the word of the branch not predicted; a skipped macroblock touches
+       the store once each way.
+     - bench run ``workload`` (figure ``cycles_per_kbin``); case set
+       ``skip_run`` in run ``slices``
+   * - S1
+     - Two P slices with identical descriptors, one with one active list-0
+       reference and one with two, differ in whether ref_idx_l0 is present.
+       The descriptor also lacked the 8x8 transform and direct inference
+       flags, the SVC prediction controls and the properties that must be
+       rejected.
+     - high
+     - The descriptor carries both active reference counts,
+       transform_8x8_mode_flag, direct_8x8_inference_flag, the SVC
+       adaptive and default flags, the scan range, picture structure,
+       chroma format and bit depths. Unsupported values are rejected
+       (code 2).
+     - case sets ``p_basic`` and ``b_basic`` (slices with one and with
+       several references), ``bad_descriptor``
+   * - S2
+     - An enhancement reset or a rejected enhancement slice leaves the
+       coupled base engine to stall after 256 records, and a resent
+       enhancement slice waits for a record that is never written again.
+     - high
+     - Such an event suspends the pair's coupling until the next base slice
+       with ``au_start``. Meanwhile base slices decode uncoupled and
+       coupled enhancement slices are rejected.
+     - bench run ``reset_enh``
+   * - S3
+     - Slice data that carry an emulation prevention byte enter the
+       arithmetic decoder unless one side removes it.
+     - high
+     - The engine removes emulation prevention bytes, also across beats,
+       and ``data_bytes`` counts the carried bytes.
+     - case set ``epb`` in run ``slices``
+   * - S4
+     - After an enhancement reset in mid-slice, the dispatcher forwards the
+       rest of the old command, the restarted engine reads it as a
+       descriptor, and the packer mixes the old slice's partial beat into
+       the next slice.
+     - high
+     - The dispatcher drops the rest of each open command through
+       ``bs_last``, and the packer drops partial records and sends one END
+       record with code 7.
+     - bench run ``reset_enh``
+   * - S5
+     - The alternate-branch read can hit the word that is being written
+       back in the same cycle, and the two-port memory then returns
+       undefined data.
+     - high
+     - Every fetch takes the newest data from the reservoir or the pending
+       write-back when the addresses match. The project's memory model
+       returns unknown data for a read that meets a write of the same
+       address, so a missing bypass shows in simulation.
+     - bench runs ``basic`` and ``workload`` on the project's memory model
+   * - S6
+     - A fabric reset that lands while the core samples a write changes
+       the bridge's address and data registers under a request that the
+       core has not yet seen fall, so the core writes wrong data.
+     - high
+     - The bridge's address, data and direction registers have no reset
+       and no reset-forced clock. They hold until the core has seen the
+       request fall and the acknowledge is low, and no access starts
+       before then.
+     - bench run ``reset_fabric`` (fabric reset at several clock phases
+       during a write)

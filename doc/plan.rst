@@ -1,0 +1,386 @@
+Iwerne-CABAC plan
+=================
+
+Iwerne-CABAC is the CABAC entropy decoder of a scalable and multiview H.264
+decoder SoC. The host parses slice headers and sends each slice as one
+command of 128-bit beats. Four engines decode slices in parallel into
+syntax-element records, and an output packer merges the records into one
+128-bit stream tagged by engine. Engines 0 and 1 decode the base layer or base
+view. Engines 2 and 3 decode the SVC enhancement layer or the MVC second view
+and sit, with their memories and the two inter-layer stores, on a switched
+supply in the north of the block. The block is built in ASAP7 at 891 MHz.
+
+The ports, registers, record formats and error behaviour are specified in the
+interface specification ("Iwerne-CABAC interface"). This note gives the
+structure, the clocking, the floorplan and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - supply
+   * - top
+     - ``iwerne_cabac``
+     - engines 0 and 1 with their memories, dispatcher, packer, register
+       file, AHB bridge, reference-bus stages, isolation clamps, the
+       ``cabac_enh`` instance ``u_enh``
+     - VDD
+   * - partition
+     - ``cabac_enh``
+     - engines 2 and 3 with their memories, both inter-layer stores and
+       ``cabac_il_ctrl``
+     - VDD_ENH
+
+``cabac_enh`` is hardened on its own and placed as one macro at the top. It
+holds no always-on cell. Every output of the partition is a flop output and
+every data input lands on a flop inside it, so a crossing of the domain
+boundary is one flop-to-flop path with a clamp on the always-on side.
+
+The engine count is ``ENGINES`` in ``cabac_pkg``. Base engines are
+(``ENGINES``\ +1)/2 and enhancement engines the rest, so the base layer keeps
+at least half. The partition is written for two engines.
+
+Engine
+------
+
+Each engine is ``cabac_engine`` with a parameter that selects a base or an
+enhancement engine. It contains:
+
+- ``cabac_in_fifo``: the input buffer, four beats for a base engine and eight
+  for an enhancement engine.
+- ``cabac_aligner``: removes emulation prevention bytes and keeps a bit
+  window ahead of the arithmetic decoder, so that a renormalization of up to
+  seven bits never waits for a beat.
+- ``cabac_bin_pipe``: the two-stage bin pipeline with the context model
+  reservoir and the context memory (``cabac_ctx_ram``).
+- ``cabac_arith_dec``: regular, bypass and terminate decoding.
+- ``cabac_ctx_select``, ``cabac_debin``, ``cabac_mb_parser``: context
+  selection, de-binarization and the macroblock-layer syntax flow.
+- ``cabac_se_predict``: the syntax-element type predictor.
+- ``cabac_neighbor``: left-neighbour registers and the top-neighbour store
+  (``cabac_nb_ram``).
+- ``cabac_se_format``: the 32-bit records for the packer.
+
+Bin pipeline
+~~~~~~~~~~~~
+
+Stage 1 reads a 64-bit word of eight context models from the context memory
+while the context increment is computed. Stage 2 picks the model from the
+reservoir, decodes the bin and writes the updated model back into the
+reservoir. This follows Yi and Park, "High-Speed H.264/AVC CABAC Decoding",
+sections III-A and III-B. The context memory uses a word-aligned layout
+(ibid., Fig. 4(b)), given in the interface specification as the model address
+map. Significant and last flags of one scanning position share a word, so the
+significance map runs at one bin a cycle with the next word fetched ahead.
+
+Two timing rules drive the engine:
+
+- The regular-bin loop (range, offset, bin decision, renormalization and
+  context update) closes in one cycle. The requests into it come straight
+  from flops, and the decoded bin only selects among next states that were
+  computed in parallel.
+- A syntax-element switch reaches the next element's first bin in at most
+  four cycles, context read included.
+
+The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
+for High Definition H.264/AVC", sections III-C and IV. A table serves
+branches that depend on the element type alone, and an MPS-based two-bit
+predictor serves flag branches. The predictor also reads the context word of
+the branch it did not predict, in the cycle after the predicted one, so a
+mispredicted flag costs one cycle and not two.
+
+When a descriptor is accepted, the reservoir is invalidated without
+write-back and the context image load has sole use of the write port. The
+load takes 128 write cycles. A fetch of a word that is dirty in the
+reservoir or being written back takes the newest data by bypass, since the
+two-port memory gives no defined read data when one address is read and
+written in the same cycle.
+
+Top-neighbour store
+~~~~~~~~~~~~~~~~~~~
+
+Each engine keeps two 64-bit words per macroblock column in a 256x64 store,
+for pictures up to 128 macroblocks (2048 pixels) wide. The record holds what
+the context rules of the next macroblock row need (macroblock type class,
+skip, coded block pattern, coded block flags, transform size, intra chroma
+mode, reference indices above zero and absolute motion vector differences of
+the bottom row). A skipped macroblock reads and writes the store at most once
+each way.
+
+Inter-layer coupling
+~~~~~~~~~~~~~~~~~~~~
+
+Coupling works by access unit on a fixed pair: base engine k, inter-layer
+store k and enhancement engine k+2. The base engine writes one 64-bit record
+per macroblock, and the enhancement engine reads the co-located record for
+base_mode_flag and residual_prediction_flag. The store is a ring of 256
+records indexed by base macroblock address. ``cabac_il_ctrl`` stalls the
+enhancement engine until its record is written and holds the base engine
+before it overwrites a record that is still needed. With 2:1, base row j is
+released after enhancement row 2j+1. A ring of 256 records covers two base
+rows at the largest widths (128 macroblocks at 1:1, 64 at 2:1), so neither
+side waits in steady state.
+
+A reset or isolation of the enhancement domain, or a rejected or aborted
+coupled enhancement slice, suspends the pair's coupling until the next base
+slice that starts an access unit. The base engine therefore never waits on a
+record that nobody will read.
+
+Shared units
+------------
+
+- ``cabac_dispatch`` routes beats by ``bs_engine``, keeps a credit counter for
+  each input buffer, checks descriptors and lengths, and rejects bad slice
+  commands.
+- ``cabac_packer`` holds the records of each engine and sends a beat of four
+  records, or the beat with an END record, round-robin over engines.
+- ``cabac_ahb_bridge`` (fabric clock) and ``cabac_regs`` (core clock) form the
+  AHB-Lite slave. Accesses cross by a four-phase request and acknowledge
+  through ``cabac_sync2``.
+- ``cabac_refbus_pipe`` holds the two stages of the reference-pixel bus,
+  stage A at the west edge and stage B at the east edge.
+- ``cabac_iso_clamp`` places one AND gate per partition output, enabled by
+  ``enh_iso_en`` AND NOT ``test_mode``.
+
+SRAMs, clock gates, synchronizers and clamps are used only through their
+wrappers (``cabac_ctx_ram``, ``cabac_nb_ram``, ``cabac_il_ram``,
+``cabac_clock_gate``, ``cabac_sync2``, ``cabac_reset_sync``,
+``cabac_iso_clamp``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - use
+   * - context memory
+     - fakeregfile_128x64, one read and one write port
+     - 4
+     - 8.36 x 33.6
+     - 1,024 context models of one engine, eight a word
+   * - top-neighbour store
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - two words per macroblock column
+   * - inter-layer store
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - one record per base macroblock, a ring of 256
+
+The macros have abstract views with typical timing only, so every timing and
+power figure that involves them is an estimate. Their pins are all on the
+west edge on M4. The project's own simulation models follow the LEF pins and
+return unknown data for a read that meets a write of the same address.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.122 ns (891 MHz, 1.5 times the 594 MHz pixel clock)
+     - everything but the AHB slave side
+   * - ``fabric_clk``
+     - 2.500 ns (400 MHz)
+     - ``cabac_ahb_bridge`` slave side
+
+The two clocks are asynchronous. The only crossings are the request and
+acknowledge of the register handshake, the core reset state seen by the
+bridge, and the address, data and read data, which are held stable while the
+handshake is up. Each crossing is a two-flop synchronizer or a held bus, and
+is bounded in the constraints by a maximum delay.
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the ports. Each is
+synchronized by ``cabac_reset_sync`` (asynchronous assertion, synchronous
+release) and then used as a synchronous reset, because no ASAP7 scan flop has
+a reset pin. ``enh_rst_n`` is synchronous to ``core_clk``. It is flopped at
+the top and resets the partition together with the core reset.
+``cabac_clock_gate`` ORs its domain's reset into the enable, so every gated
+flop is clocked while its reset is asserted.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - core 1.122 ns, fabric 2.5 ns
+   * - ``func_enh_off``
+     - as ``func``, ``enh_iso_en`` 1, ``enh_rst_n`` 0
+     - as ``func``
+   * - ``scan_shift``
+     - ``scan_en`` 1, ``test_mode`` 1, ``enh_iso_en`` 0
+     - both 10 ns
+
+Scan and clock gating
+---------------------
+
+Every flop except those of the reset synchronizers is a scan flop. Chains
+stay within one clock domain and one power domain: chain 0 on
+``fabric_clk``, chains 1 to 11 on ``core_clk`` in the always-on logic and
+chains 12 to 19 through the partition's own scan ports. No chain is longer
+than 1,000 flops. Scan ports stand in the RTL with their outputs tied low
+until the flow stitches them. The clamps are open in test mode, so the
+partition's chains shift through them.
+
+Floorplan
+---------
+
+The outline is about 1.6:1, wider east to west, and sized for 53%
+utilization of the standard cells and SRAMs of both levels over the core.
+
+::
+
+   north +--------------------------------------------------------------+
+         | cabac_enh (VDD_ENH)                                          |
+         | [nb2][ctx2] engine 2   [IL0]   [IL1]   engine 3 [ctx3][nb3]  |
+         +---------------------- clamp row (VDD) -----------------------+
+    west | ref stage A ===== reference bus, M4 and M6 ===== ref stage B | east
+    ref  |                                              packer          | ref, se
+         | [nb0][ctx0] engine 0  dispatcher  regs, bridge  engine 1 [ctx1][nb1]
+   south +--------------------------------------------------------------+
+           bs_*, ahb_*, enh_*, clocks, resets, scan
+
+- The partition takes the north half, with its pins on its south edge,
+  facing the clamp row and the always-on logic.
+- Each engine's two memories stand side by side at the nearest west or east
+  edge. The top-neighbour store is against the edge and the context memory
+  inboard of it, about 4 um clear, with its pins facing the engine. Stacked,
+  the two macros need 75.6 um against a half edge of about 59.5 um, and the
+  other order would leave the context memory's 210 pins facing the back of
+  the neighbour store.
+- The inter-layer stores stand on the partition's south side, close to both
+  engines of their pair.
+- The reference bus pins sit at the middle of the west and east edges. Its
+  272 wires run east on M4 and M6 across the band between the partition and
+  the base engines.
+- The syntax-out pins sit on the east edge beside the bus, with the packer
+  next to them. The 406 east pins need about 11 um at one track a pin on M4
+  and M6.
+- Bitstream in, AHB-Lite, power control, clocks, resets and scan are on the
+  south edge.
+- Long routes (dispatcher to engines 2 and 3, engines 2 and 3 to the packer)
+  have a register stage on each side of the domain boundary.
+- Signals use M1 to M7 at the top and M1 to M6 in the partition. M8 and M9
+  carry power only.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+Four engines at 891 MHz and 1.3 cycles per bin give 2.74 Gbin/s. Each
+engine must average at most 1.3 cycles per bin on the sustained workload of
+I, P and B slices, measured by the testbench's workload run.
+
+Credits
+~~~~~~~
+
+A base engine's credit loop is two cycles each way (port flop to the input
+buffer, then the pop flop back to ``bs_ready``), so four credits keep a
+base engine at full rate. An enhancement engine's loop adds the flop before
+the domain boundary and the landing flop inside it in each direction, about
+eight cycles in all, so it has eight credits and an eight-beat buffer.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - left inside (of the period, less uncertainty)
+     - path inside
+   * - bitstream in
+     - 450 ps
+     - 638 ps
+     - south pins to the dispatcher's port flops
+   * - syntax out
+     - 500 ps
+     - 588 ps
+     - packer flops to the east pins, and ``se_ready`` to the load enable
+   * - reference bus
+     - 560 ps
+     - 528 ps
+     - west pins to stage A, stage B to the east pins
+   * - AHB-Lite in
+     - 1.0 ns
+     - 1.425 ns
+     - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready`` through a few gates to
+       HREADYOUT
+   * - AHB-Lite out
+     - 1.1 ns
+     - 1.325 ns
+     - bridge flops to the south pins
+   * - power control
+     - 450 ps
+     - 638 ps
+     - ``enh_rst_n`` to its port flop, ``enh_iso_en`` through the clamp
+       buffer tree
+
+The crossing between the reference-bus stages has a whole cycle for about
+the width of the block.
+
+IR drop
+~~~~~~~
+
+The limit is 3% on each rail at 1.25 times the peak-workload power. Static
+drop is linear in current, so that is 2.4% at the workload's own power, which
+is what sign-off computes. The drops of the two levels add, so we share it
+as 2.0% for the top (bumps to cells and to the partition's supply pins) and
+0.4% for the partition (its pins to its cells).
+
+Each rail's bumps are 50 um apart. A single feed point per bump would read
+about 3.3% over the partition at its power density, about 2 W/mm2, so each
+bump is given to sign-off as feed points along the M9 straps under its pad,
+with the straps as wide as the pad. For IR analysis each 256x64 macro counts
+3 mW and each 128x64 macro 2 mW.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - cells
+     - about 48,000 over both levels (27,000 top, 21,000 partition)
+   * - throughput
+     - at most 1.3 cycles per bin for each engine on the sustained workload
+   * - syntax-element switch
+     - at most 4 cycles to the next element's first bin
+   * - setup
+     - SS, 0.63 V, 100 C, 5% OCV, uncertainty 34 ps (core) and 75 ps
+       (fabric)
+   * - hold
+     - SS and FF, uncertainty 10 ps
+   * - SLVT
+     - at most 28% of cells
+   * - utilization
+     - 53%, outline about 1.6:1
+   * - IR drop
+     - 2.0% top, 0.4% partition, at the workload's power
