@@ -286,7 +286,7 @@ data is in beat 65 + n/16, bits 8(n mod 16)+7 : 8(n mod 16). Bytes past
 ``data_bytes`` in the last beat are ignored. The engine removes emulation
 prevention bytes: a byte 0x03 that follows two bytes 0x00 of the carried
 stream, wherever the pattern falls across beats, is dropped and the zero
-count restarts.
+count restarts. The zero count starts at 0 on the first slice-data byte.
 
 Model address map
 ~~~~~~~~~~~~~~~~~
@@ -486,7 +486,9 @@ Every record is 32 bits: bits 31:26 ``kind``, 25:16 ``index``, 15:0
      - number of nonzero coefficients (0 when coded_block_flag is 0)
    * - 0x0F
      - COEFF
-     - scanning position
+     - coefficient index i of coeffLevel[i] in the standard's
+       residual_block() (for ctxBlockCat 1 and 4, index 0 is the first AC
+       coefficient)
      - coefficient level, two's complement
    * - 0x10
      - PCM
@@ -642,8 +644,9 @@ Errors
      - layer does not match the engine
      - dispatcher
    * - 4
-     - coupled slice on an engine other than its pair's, coupling disabled
-       by register, or coupling of the pair suspended
+     - coupled slice on an engine other than its pair's, or a coupled
+       enhancement slice while the pair's COUPLING_ENABLE bit is clear or
+       its coupling is suspended
      - dispatcher
    * - 5
      - ``bs_last`` not on the beat that ``data_bytes`` gives
@@ -655,6 +658,28 @@ Errors
    * - 7
      - slice aborted by an enhancement domain reset or isolation
      - packer
+
+The dispatcher checks a descriptor in the order of the codes and reports
+the first that applies. Engine-independent fields come under code 2,
+including ``layer`` 3, ``coupled`` with layer 2, ``data_bytes`` of 0 and an odd
+``pic_width_mbs`` in a layer 1 slice with ``ratio_2to1``. The ratio bit is
+ignored on layers 0 and 2. A coupled base slice is never rejected for
+disabled or suspended coupling: it is decoded uncoupled.
+
+The engine stops a slice with code 6 at the first of these points, and every
+element completed before it keeps its record:
+
+- a bit is needed past the last slice-data byte;
+- ref_idx_lX exceeds num_ref_idx_lX_active_minus1, at the bin that makes it
+  too large;
+- mb_qp_delta outside -26 to 25;
+- an mvd or a coefficient level outside -32768 to 32767 (at the 13th or 16th
+  one-bin of its Exp-Golomb prefix, else after its sign);
+- end_of_slice_flag 0 on the macroblock that reaches ``mb_count``.
+
+``bs_last`` on the descriptor or an image beat, and a ``bs_last`` later than
+the beat that ``data_bytes`` gives, end the slice with code 5 even if the data
+decoded. Bytes within ``data_bytes`` after the slice's end are ignored.
 
 A rejected slice command is taken beat by beat through its ``bs_last`` and
 dropped. Errors 1 to 4 are found at the descriptor. For error 5 the engine
@@ -681,11 +706,41 @@ the store otherwise, nor while the enhancement domain is in reset or
 isolated.
 
 Coupling of pair k is suspended when the enhancement domain is reset or
-isolated, or when a coupled enhancement slice of pair k is rejected or
+isolated while the core domain runs, or when a coupled enhancement slice of pair k is rejected or
 aborted. While it is suspended, coupled base slices of pair k are decoded
 uncoupled and coupled enhancement slices of pair k are rejected with code 4.
 The suspension ends at the next coupled base slice of pair k with
-``au_start`` set, which starts a new access unit with cleared counters.
+``au_start`` set, which starts a new access unit with cleared counters. A
+core reset clears the suspension.
+
+The host sends the descriptor of a coupled base slice with ``au_start``
+before the descriptor of the first coupled enhancement slice of the same
+access unit.
+
+The SVC elements of a layer 1 macroblock come in this order: all
+motion_prediction_flag_l0, then all motion_prediction_flag_l1, after the
+sub_mb_type elements and before any ref_idx. A MOTION_PRED record is sent
+for each partition that uses the list, decoded or inferred, and none for
+direct partitions, intra or base-mode macroblocks. A RESIDUAL_PRED record is
+sent for every layer 1 macroblock that is not skipped and not I_PCM (an intra
+macroblock carries default_residual_prediction_flag). With
+base_mode_flag 1, transform_size_8x8_flag follows coded_block_pattern when
+CodedBlockPatternLuma is above 0 and transform_8x8_mode_flag is set.
+
+As a neighbour for context selection, a base-mode macroblock with an intra
+base record counts as I_NxN with intra_chroma_pred_mode 0, and one with an
+inter base record as an inter macroblock that is neither skipped nor direct,
+with reference index 0 and mvd 0. A partition with motion_prediction_flag 1
+counts as reference index 0.
+
+Inter-layer record (64 bits): bits 5:0 mb_type (0 for a skipped
+macroblock), 7:6 slice class (0 P, 1 B, 2 I), 8 skip, 9 intra (I_PCM
+included), 10 I_PCM, 16:11 coded_block_pattern (implied by mb_type for
+Intra_16x16, 0 for I_PCM), 17 transform_size_8x8_flag, 18 residual (some
+coefficient nonzero or coded_block_pattern not 0; 0 for I_PCM), 19
+base_mode_flag, 20 residual_prediction_flag, 21 and 22 any
+motion_prediction_flag_l0 and _l1 (19 to 22 are 0 in base records), 35:23
+macroblock address, 63:36 zero.
 
 The store is read and written through one port. A base write and an
 enhancement read in the same cycle: the write is done first and the read
