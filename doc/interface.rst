@@ -3,7 +3,7 @@ Iwerne-CABAC interface
 
 Iwerne-CABAC decodes H.264 CABAC slice data into syntax elements. The host
 parses slice headers, computes the initial context states and sends each
-slice as one command on the bitstream port. Four engines decode slices in
+slice as one command on the bitstream port. Three engines decode slices in
 parallel and the output packer merges their syntax-element records into one
 stream. This document specifies what is seen at the ports and in the
 registers, fully enough to verify the block from.
@@ -61,7 +61,7 @@ Ports
      - in
      - 3
      - core_clk
-     - engine that the beat is for (0 to 3)
+     - engine that the beat is for (0 to 2)
    * - ``bs_last``
      - in
      - 1
@@ -74,7 +74,7 @@ Ports
      - beat payload
    * - ``bs_ready``
      - out
-     - 4
+     - 3
      - core_clk
      - engine e takes a beat in this cycle if ``bs_ready[e]`` is high
    * - ``se_valid``
@@ -129,7 +129,7 @@ Ports
      - in, out
      - 20, 20
      - 
-     - scan chains (chain 0 fabric, 1 to 11 core always-on, 12 to 19
+     - scan chains (chain 0 fabric, 1 to 13 core always-on, 14 to 19
        enhancement domain)
 
 Every output is driven by a flop. Every input lands on a flop except
@@ -137,10 +137,12 @@ Every output is driven by a flop. Every input lands on a flop except
 flops), ``se_ready`` (load enable of the syntax-out register) and
 ``enh_iso_en`` (the clamps).
 
-Engines 0 and 1 are base engines (base layer or base view). Engines 2 and 3
-are enhancement engines (SVC enhancement layer or MVC second view) and sit in
-the enhancement domain. Pair k is base engine k, inter-layer store k and
-enhancement engine k+2.
+The engine count is 3 (``ENGINES``). Engines 0 and 1 are base engines (base
+layer or base view). Engine 2 is the enhancement engine (SVC enhancement
+layer or MVC second view) and sits in the enhancement domain. The only
+coupling pair, pair 0, is base engine 0, inter-layer store 0 and enhancement
+engine 2. In the register map, bits and registers of engine numbers of 3 and
+above do not exist.
 
 Bitstream port
 --------------
@@ -148,13 +150,13 @@ Bitstream port
 A beat moves in a cycle with ``bs_valid`` high and ``bs_ready[bs_engine]``
 high. ``bs_ready`` is a registered vector that does not depend on
 ``bs_valid``. A beat offered to an engine whose ready bit is low, or with
-``bs_engine`` above 3, is not taken, and the source must hold it or offer
+``bs_engine`` above 2, is not taken, and the source must hold it or offer
 another beat. ``bs_ready[e]`` is low in every cycle in which engine e is
 disabled between slices, is in reset, or has its domain isolated.
 
 The dispatcher gives each engine credits for its input buffer: four beats for
-engines 0 and 1 and eight for engines 2 and 3, whose credit loop crosses the
-domain boundary. An engine never loses a beat that it has taken, except as
+engines 0 and 1 and eight for engine 2, whose credit loop crosses the domain
+boundary. An engine never loses a beat that it has taken, except as
 stated under Resets.
 
 Slice command
@@ -181,7 +183,7 @@ Descriptor beat:
    * - 10:9
      - ``layer``: 0 base layer or base view, 1 SVC enhancement layer, 2 MVC
        second view
-     - 0 on engines 0 and 1; 1 or 2 on engines 2 and 3
+     - 0 on engines 0 and 1; 1 or 2 on engine 2
    * - 23:11
      - ``first_mb`` (first_mb_in_slice)
      - below ``pic_width_mbs`` times 256
@@ -200,7 +202,7 @@ Descriptor beat:
      - 0 or 1; 0 for layer 2
    * - 66
      - ``pair`` (k)
-     - equal to the engine number modulo 2 when ``coupled``
+     - 0 when ``coupled`` (pair 0 is the only pair)
    * - 67
      - ``ratio_2to1``: enhancement to base resolution 2:1 (else 1:1)
      - with 2:1, ``pic_width_mbs`` of an enhancement slice is even
@@ -570,19 +572,19 @@ answered.
    * - 0x004
      - ENGINE_ENABLE
      - RW
-     - 0xF
+     - 0x7
      - bit e enables engine e
    * - 0x008
      - COUPLING_ENABLE
      - RW
      - 0x0
-     - bit k enables coupling of pair k
+     - bit 0 enables coupling of pair 0
    * - 0x00C
      - STATUS
      - RO
      - 
-     - bits 3:0 busy, bits 7:4 error pending, bits 9:8 coupling suspended,
-       bit 10 enhancement domain in reset or isolated
+     - bits 2:0 busy, bits 6:4 error pending, bit 8 coupling of pair 0
+       suspended, bit 10 enhancement domain in reset or isolated
    * - 0x010
      - ERROR_CLEAR
      - WO
@@ -593,18 +595,18 @@ answered.
      - WO
      - 
      - writing 1 to bit e clears engine e's bin and busy counters
-   * - 0x020 + 4e
+   * - 0x020 + 4e (e = 0 to 2)
      - ERROR_CODE[e]
      - RO
      - 0
      - bits 3:0 code of the first error since the last clear, bits 15:8 its
        slice_id
-   * - 0x040 + 8e
+   * - 0x040 + 8e (e = 0 to 2)
      - BIN_COUNT[e]
      - RO
      - 0
      - bins decoded by engine e, wrapping at 2^32
-   * - 0x044 + 8e
+   * - 0x044 + 8e (e = 0 to 2)
      - BUSY_COUNT[e]
      - RO
      - 0
@@ -644,7 +646,8 @@ Errors
      - layer does not match the engine
      - dispatcher
    * - 4
-     - coupled slice on an engine other than its pair's, or a coupled
+     - coupled slice on an engine other than its pair's (every coupled
+       slice on engine 1, or naming pair 1), or a coupled
        enhancement slice while the pair's COUPLING_ENABLE bit is clear or
        its coupling is suspended
      - dispatcher
@@ -693,9 +696,9 @@ beat for that engine is taken as a descriptor.
 Inter-layer coupling
 --------------------
 
-A coupled access unit sends every coupled base slice to engine k and every
-coupled enhancement slice to engine k+2. Base engine k writes one record per
-macroblock to store k, and enhancement engine k+2 waits for the record of the
+A coupled access unit sends every coupled base slice to engine 0 and every
+coupled enhancement slice to engine 2 (pair k = 0). Base engine k writes one record per
+macroblock to store k, and the enhancement engine waits for the record of the
 co-located base macroblock before it decodes the syntax element that needs
 it. Base engine k waits before it overwrites a record that a later
 enhancement macroblock still needs. With 2:1, base row j is released only
@@ -713,9 +716,21 @@ The suspension ends at the next coupled base slice of pair k with
 ``au_start`` set, which starts a new access unit with cleared counters. A
 core reset clears the suspension.
 
-The host sends the descriptor of a coupled base slice with ``au_start``
-before the descriptor of the first coupled enhancement slice of the same
-access unit.
+The dispatcher keeps the two layers of a coupled access unit in step:
+
+- A coupled enhancement slice with ``au_start`` is held (its ``bs_ready`` bit
+  stays low after its descriptor) until the base engine has started the
+  same access unit.
+- A coupled base slice with ``au_start`` is held until the enhancement
+  engine has finished the previous access unit and has taken the
+  descriptor of the next one. Every coupled access unit must therefore hold
+  at least one coupled enhancement slice, and the source must keep offering
+  beats to both engines. An access unit without enhancement slices is sent
+  uncoupled.
+- A coupled enhancement slice without ``au_start`` while no coupled access
+  unit is open is rejected with code 4.
+- Any rejected coupled enhancement descriptor suspends the pair, whatever
+  its code.
 
 The SVC elements of a layer 1 macroblock come in this order: all
 motion_prediction_flag_l0, then all motion_prediction_flag_l1, after the
@@ -759,8 +774,8 @@ Resets
   it is asserted is answered ERROR if its data phase is still open, and a
   write that the core has already seen completes in the core exactly once.
   Core-side registers keep their values.
-- ``enh_rst_n`` low resets engines 2 and 3 and the inter-layer controller.
-  ``bs_ready[2]`` and ``bs_ready[3]`` are 0 from the cycle after ``enh_rst_n``
+- ``enh_rst_n`` low resets engine 2 and the inter-layer controller.
+  ``bs_ready[2]`` is 0 from the cycle after ``enh_rst_n``
   is sampled low until the reset has ended and the credits are restored.
   For each engine with an open slice command, the dispatcher drops the
   remaining beats of that command through ``bs_last`` before it takes a
@@ -775,8 +790,8 @@ An access in the first cycle after any reset ends is served normally.
 Enhancement power sequence
 --------------------------
 
-Power-down: software clears ENGINE_ENABLE bits 2 and 3 and waits until
-STATUS shows both engines idle, the power controller raises ``enh_iso_en``,
+Power-down: software clears ENGINE_ENABLE bit 2 and waits until STATUS
+shows engine 2 idle, the power controller raises ``enh_iso_en``,
 then lowers ``enh_rst_n``, and the regulator switches the rail off.
 Power-up: the rail is switched on, ``enh_rst_n`` is held low for at least 16
 core cycles after the rail is good, ``enh_iso_en`` falls, ``enh_rst_n`` rises,
