@@ -171,3 +171,15 @@ does not exist yet or does not pass.
        before then.
      - bench run ``reset_fabric`` (fabric reset at several clock phases
        during a write)
+   * - A1
+     - Three engines in place of four (set from the first synthesis). A
+       coupled slice for pair 1 has no enhancement engine, so a host that
+       still sends one would wait for good; SVC and MVC streams now share
+       engine 2; the block peaks at 2.06 Gbin/s instead of 2.74.
+     - medium
+     - Only pair 0 exists; a coupled slice on engine 1 or naming pair 1 is
+       rejected with code 4. The inter-layer store sits in the partition's
+       south-west, close to engines 0 and 2. The per-engine bound of 1.3
+       cycles per bin is unchanged.
+     - case set ``bad_descriptor`` in run ``errors``; floorplan check;
+       bench run ``workload``

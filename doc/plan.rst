@@ -3,12 +3,12 @@ Iwerne-CABAC plan
 
 Iwerne-CABAC is the CABAC entropy decoder of a scalable and multiview H.264
 decoder SoC. The host parses slice headers and sends each slice as one
-command of 128-bit beats. Four engines decode slices in parallel into
+command of 128-bit beats. Three engines decode slices in parallel into
 syntax-element records, and an output packer merges the records into one
 128-bit stream tagged by engine. Engines 0 and 1 decode the base layer or base
-view. Engines 2 and 3 decode the SVC enhancement layer or the MVC second view
-and sit, with their memories and the two inter-layer stores, on a switched
-supply in the north of the block. The block is built in ASAP7 at 891 MHz.
+view. Engine 2 decodes the SVC enhancement layer or the MVC second view and
+sits, with its memories and the inter-layer store, on a switched supply in
+the north of the block. The block is built in ASAP7 at 891 MHz.
 
 The ports, registers, record formats and error behaviour are specified in the
 interface specification ("Iwerne-CABAC interface"). This note gives the
@@ -32,7 +32,7 @@ Levels
      - VDD
    * - partition
      - ``cabac_enh``
-     - engines 2 and 3 with their memories, both inter-layer stores and
+     - engine 2 with its memories, the inter-layer store and
        ``cabac_il_ctrl``
      - VDD_ENH
 
@@ -43,7 +43,15 @@ boundary is one flop-to-flop path with a clamp on the always-on side.
 
 The engine count is ``ENGINES`` in ``cabac_pkg``. Base engines are
 (``ENGINES``\ +1)/2 and enhancement engines the rest, so the base layer keeps
-at least half. The partition is written for two engines.
+at least half. Enhancement engine k is paired with base engine k.
+
+Four engines were planned. The first synthesis of the full RTL gave 44,832
+cells at the top (two base engines and the shared units) and 39,151 in the
+partition (two enhancement engines), 83,983 in all. One engine is about
+17,000 to 19,500 cells, against about 10,000 in the plan. Three engines give
+about 64,800 cells and five about 101,000, so ``ENGINES`` is 3, the count
+nearest the planned 48,000 cells (runs/, first synthesis). The block then has
+one coupling pair, seven SRAMs and about 2.06 Gbin/s at 1.3 cycles per bin.
 
 Engine
 ------
@@ -115,8 +123,8 @@ each way.
 Inter-layer coupling
 ~~~~~~~~~~~~~~~~~~~~
 
-Coupling works by access unit on a fixed pair: base engine k, inter-layer
-store k and enhancement engine k+2. The base engine writes one 64-bit record
+Coupling works by access unit on a fixed pair: base engine 0, inter-layer
+store 0 and enhancement engine 2. The base engine writes one 64-bit record
 per macroblock, and the enhancement engine reads the co-located record for
 base_mode_flag and residual_prediction_flag. The store is a ring of 256
 records indexed by base macroblock address. ``cabac_il_ctrl`` stalls the
@@ -165,19 +173,19 @@ Memories
      - use
    * - context memory
      - fakeregfile_128x64, one read and one write port
-     - 4
+     - 3
      - 8.36 x 33.6
      - 1,024 context models of one engine, eight a word
    * - top-neighbour store
      - fakeram_256x64
-     - 4
+     - 3
      - 16.72 x 42.0
      - two words per macroblock column
    * - inter-layer store
      - fakeram_256x64
-     - 2
+     - 1
      - 16.72 x 42.0
-     - one record per base macroblock, a ring of 256
+     - one record per base macroblock of pair 0, a ring of 256
 
 The macros have abstract views with typical timing only, so every timing and
 power figure that involves them is an estimate. Their pins are all on the
@@ -238,8 +246,8 @@ Scan and clock gating
 
 Every flop except those of the reset synchronizers is a scan flop. Chains
 stay within one clock domain and one power domain: chain 0 on
-``fabric_clk``, chains 1 to 11 on ``core_clk`` in the always-on logic and
-chains 12 to 19 through the partition's own scan ports. No chain is longer
+``fabric_clk``, chains 1 to 13 on ``core_clk`` in the always-on logic and
+chains 14 to 19 through the partition's six scan ports. No chain is longer
 than 1,000 flops. Scan ports stand in the RTL with their outputs tied low
 until the flow stitches them. The clamps are open in test mode, so the
 partition's chains shift through them.
@@ -254,7 +262,7 @@ utilization of the standard cells and SRAMs of both levels over the core.
 
    north +--------------------------------------------------------------+
          | cabac_enh (VDD_ENH)                                          |
-         | [nb2][ctx2] engine 2   [IL0]   [IL1]   engine 3 [ctx3][nb3]  |
+         | [nb2][ctx2]          engine 2           [IL0]                |
          +---------------------- clamp row (VDD) -----------------------+
     west | ref stage A ===== reference bus, M4 and M6 ===== ref stage B | east
     ref  |                                              packer          | ref, se
@@ -270,8 +278,8 @@ utilization of the standard cells and SRAMs of both levels over the core.
   the two macros need 75.6 um against a half edge of about 59.5 um, and the
   other order would leave the context memory's 210 pins facing the back of
   the neighbour store.
-- The inter-layer stores stand on the partition's south side, close to both
-  engines of their pair.
+- The inter-layer store stands on the partition's south side, close to
+  both engines of its pair.
 - The reference bus pins sit at the middle of the west and east edges. Its
   272 wires run east on M4 and M6 across the band between the partition and
   the base engines.
@@ -280,8 +288,8 @@ utilization of the standard cells and SRAMs of both levels over the core.
   and M6.
 - Bitstream in, AHB-Lite, power control, clocks, resets and scan are on the
   south edge.
-- Long routes (dispatcher to engines 2 and 3, engines 2 and 3 to the packer)
-  have a register stage on each side of the domain boundary.
+- Long routes (dispatcher to engine 2, engine 2 to the packer) have a
+  register stage on each side of the domain boundary.
 - Signals use M1 to M7 at the top and M1 to M6 in the partition. M8 and M9
   carry power only.
 
@@ -291,9 +299,10 @@ Budgets
 Throughput
 ~~~~~~~~~~
 
-Four engines at 891 MHz and 1.3 cycles per bin give 2.74 Gbin/s. Each
-engine must average at most 1.3 cycles per bin on the sustained workload of
-I, P and B slices, measured by the testbench's workload run.
+Three engines at 891 MHz and 1.3 cycles per bin give 2.06 Gbin/s (four
+would give 2.74). Each engine must average at most 1.3 cycles per bin on the
+sustained workload of I, P and B slices, measured by the testbench's
+workload run.
 
 Credits
 ~~~~~~~
@@ -368,7 +377,8 @@ Targets
    * - item
      - target
    * - cells
-     - about 48,000 over both levels (27,000 top, 21,000 partition)
+     - about 48,000 over both levels planned; three engines give about
+       64,800
    * - throughput
      - at most 1.3 cycles per bin for each engine on the sustained workload
    * - syntax-element switch
