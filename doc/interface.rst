@@ -202,7 +202,8 @@ Descriptor beat:
      - 0 or 1; 0 for layer 2
    * - 66
      - ``pair`` (k)
-     - 0 when ``coupled`` (pair 0 is the only pair)
+     - 0 when ``coupled`` (pair 0 is the only pair; another value is
+       rejected with code 4)
    * - 67
      - ``ratio_2to1``: enhancement to base resolution 2:1 (else 1:1)
      - with 2:1, ``pic_width_mbs`` of an enhancement slice is even
@@ -716,7 +717,10 @@ The suspension ends at the next coupled base slice of pair k with
 ``au_start`` set, which starts a new access unit with cleared counters. A
 core reset clears the suspension.
 
-The dispatcher keeps the two layers of a coupled access unit in step:
+An access unit of pair 0 opens when a coupled base slice with ``au_start``
+is taken while coupling is in use, and stays open until the next such
+slice, a suspension or a core reset. While coupling is in use, the
+dispatcher keeps the two layers of an access unit in step:
 
 - A coupled enhancement slice with ``au_start`` is held (its ``bs_ready`` bit
   stays low after its descriptor) until the base engine has started the

@@ -31,8 +31,13 @@ decoder itself:
 - Neighbour data A and B are kept per macroblock of the current slice only,
   so availability outside the slice never needs a separate check.
 - A coupled base slice produces one inter-layer record per macroblock in the
-  layout of the inter-layer store. An enhancement slice reads records from a
-  dictionary indexed by base macroblock address.
+  layout of the inter-layer store. A coupled enhancement slice reads records
+  from a dictionary indexed by base macroblock address, and an uncoupled one
+  reads zeros.
+- ``check_descriptor`` returns the dispatcher's error code for a descriptor
+  on engine 0, 1 or 2 (0 when it is accepted). The model keeps no state
+  between slices, so the caller passes the state of pair 0 (COUPLING_ENABLE
+  bit 0, suspension, and whether a coupled access unit is open).
 
 Emulation prevention bytes are inserted after two zero bytes when the next
 byte is 0x00 to 0x03 and when the data end in a zero byte. The decoder drops
@@ -84,7 +89,7 @@ flag nibble is F.
    * - 135:132
      - flags: bit 132 ``bs_last``, bit 133 descriptor beat
    * - 131:128
-     - engine
+     - engine (0 to 2)
    * - 127:0
      - beat data
 
@@ -107,10 +112,20 @@ model's records for that slice, kept for debugging only. With bit 38 set,
 any nonzero status in that END record is accepted.
 
 The slices of one engine must be sent in file order. Beats of different
-engines may be sent in any order, with one exception. Because an
-enhancement domain reset suspends coupling, the first coupled base slice of
-a pair (it has ``au_start`` set) must reach the dispatcher before the first
-coupled enhancement slice of that pair, and the file lists it first.
+engines may be sent in any order that the dispatcher's access-unit
+sequencing allows. In the SVC sets every coupled access unit has its base
+slices on engine 0 and at least one enhancement slice on engine 2, and the
+file lists the base slices first. The first base slice has ``au_start`` set
+and ends a suspension of pair 0 left by an earlier enhancement reset, so it
+must reach the dispatcher before the first enhancement slice of the set.
+Every enhancement slice lies on base rows of the same access unit, because
+a read of a base record that is never written would stall the enhancement
+engine.
+
+The bad_descriptor set must start with no coupled access unit open (after a
+core reset, for example). Its first coupled enhancement slice has no
+``au_start`` and is expected to be rejected for that reason. The set leaves
+pair 0 suspended.
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +138,11 @@ coupled enhancement slice of that pair, and the file lists it first.
      - I slices on every engine, 4x4 and 8x8 transforms, random and adapted
        context images, narrow pictures
      - 0x0
-     - 25,674
+     - 25,747
    * - pcm
      - I_PCM in I, P and B slices, first and last in a slice and back to back
      - 0x0
-     - 5,155
+     - 5,593
    * - p_basic
      - P slices with every partition and sub-macroblock type, 1 to 32
        reference pictures, intra macroblocks
@@ -154,39 +169,43 @@ coupled enhancement slice of that pair, and the file lists it first.
      - 0x0
      - 11,863
    * - workload
-     - sustained phase: I, P and B slices of a 1080p picture (120
-       macroblocks a row) at QP 26 to 32, about 5,000 bins an engine
+     - sustained load with an I, a P and a B slice of a 1080p picture (120
+       macroblocks a row) at QP 26 to 32 on each engine, 4,400 to 5,200 bins
+       an engine
      - 0x0
-     - 20,513
+     - 14,089
    * - peak
-     - intra slices at QP 18 to 23 on every engine
+     - two intra slices at QP 18 to 23 on each engine
      - 0x0
-     - 18,873
+     - 13,593
    * - svc_1to1
-     - coupled access units on both pairs at 1:1, adaptive and default SVC
-       flags, uncoupled layer 1 slices
-     - 0x3
-     - 28,884
+     - three coupled access units on pair 0 at 1:1 with adaptive and default
+       SVC flags, uncoupled layer 1 slices on engine 2 and uncoupled base
+       slices on engine 1
+     - 0x1
+     - 20,091
    * - svc_2to1
-     - as svc_1to1 at 2:1
-     - 0x3
-     - 28,475
+     - as svc_1to1 at 2:1, with odd base widths
+     - 0x1
+     - 18,440
    * - mvc
-     - second-view slices (layer 2) on engines 2 and 3 beside base-view
-       slices
+     - second-view slices (layer 2) on engine 2 beside base-view slices on
+       engines 0 and 1
      - 0x0
-     - 14,612
+     - 16,734
    * - bad_descriptor
      - rejections with codes 1 to 4 on every engine, each followed by a
-       good slice, and a coupled enhancement slice rejected while its pair
-       is suspended
-     - 0x3
-     - 26,723
+       good slice, including coupled slices on engine 1 or naming pair 1, a
+       coupled enhancement slice with no access unit open and one while pair
+       0 is suspended, and an odd width with ratio_2to1 (rejected on layer 1,
+       accepted on layers 0 and 2)
+     - 0x1
+     - 29,224
    * - corrupt
      - randomly corrupted slice data and planted range errors (END code 6),
        each followed by a good slice
      - 0x0
-     - 25,324
+     - 24,487
    * - length
      - ``bs_last`` early in the data, in the image or on the descriptor, and
        late by two beats (END code 5), and slice data followed by unused
@@ -198,7 +217,8 @@ The workload images are adapted states, which we get by coding 120
 macroblocks of the same statistics from equiprobable states. The bin mix is
 then close to that of real video (about 10% bypass bins, about half of the
 macroblocks skipped in P slices and 60% in B slices). At 1.3 cycles a bin, the
-longest engine of any set needs under 18,000 cycles.
+longest engine of any set needs under 19,000 cycles (engine 2 in
+bad_descriptor).
 
 Regenerating
 ------------
@@ -211,10 +231,11 @@ we regenerate them and run the self-test::
 
 ``gen_cases.py`` takes set names to write only those sets and ``--seed`` to
 change the base seed (2024). The generator decodes every slice command it
-writes and stops if the decoder and the encoder disagree. The self-test
-codes 150 random slices and decodes them again, checks emulation prevention
-and descriptor packing, decodes corrupted data, and checks that the committed
-case files match the generator.
+writes and stops if the decoder and the encoder disagree, or if the
+descriptor of a good slice would be rejected. The self-test
+codes 150 random slices and decodes them again, checks emulation prevention,
+descriptor packing and the descriptor checks, decodes corrupted data, and
+checks that the committed case files match the generator.
 
 Limits
 ------
@@ -225,7 +246,10 @@ Limits
   standard would appear in both and pass the round trip. The syntax was
   checked by reading against the standard, not against a second decoder.
 - Dispatcher rejections, length errors and coupling suspension are written
-  as expected END records by the generator, not modelled in time. Aborts by
+  as expected END records by the generator, not modelled in time. The holds
+  between the layers of an access unit are not modelled either. Aborts by
   an enhancement reset (code 7) are not generated.
 - The inter-layer store is modelled as a dictionary, so waits and releases
-  between base and enhancement engines are not modelled.
+  between base and enhancement engines are not modelled. No access unit in
+  the SVC sets holds more than 24 base macroblocks, so the store never fills
+  and the base engine never waits for a release.

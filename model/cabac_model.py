@@ -192,9 +192,15 @@ DESCRIPTOR_FIELDS = {
 
 ERR_NONE, ERR_COMMAND, ERR_FIELD, ERR_LAYER, ERR_COUPLING, ERR_LENGTH, ERR_DECODE = range(7)
 
+ENGINES = 3
+BASE_ENGINES = (0, 1)
+COUPLED_BASE_ENGINE = 0    # pair 0, the only pair
+ENHANCEMENT_ENGINE = 2
 
-def check_descriptor(desc, engine, coupling_enabled=True, suspended=False):
+
+def check_descriptor(desc, engine, coupling_enabled=True, suspended=False, unit_open=True):
     """Dispatcher check of one descriptor, returns the error code or 0."""
+    assert 0 <= engine < ENGINES
     d = desc
     if d.command != COMMAND_CODE:
         return ERR_COMMAND
@@ -213,12 +219,16 @@ def check_descriptor(desc, engine, coupling_enabled=True, suspended=False):
     )
     if bad:
         return ERR_FIELD
-    if (d.layer == 0) != (engine < 2):
+    if (d.layer == 0) != (engine in BASE_ENGINES):
         return ERR_LAYER
-    if d.coupled:
-        if d.pair != engine % 2 or not coupling_enabled:
-            return ERR_COUPLING
-        if suspended and engine >= 2:
+    if not d.coupled:
+        return ERR_NONE
+    if d.pair != 0 or engine not in (COUPLED_BASE_ENGINE, ENHANCEMENT_ENGINE):
+        return ERR_COUPLING
+
+    # A coupled base slice is decoded uncoupled when coupling is off or suspended, never rejected.
+    if engine == ENHANCEMENT_ENGINE:
+        if not coupling_enabled or suspended or not (d.au_start or unit_open):
             return ERR_COUPLING
     return ERR_NONE
 
@@ -715,7 +725,7 @@ class SliceSyntax:
         self.emit(REC_END, 0, d.slice_id << 8)
 
     def base_record(self, address):
-        if self.base_records is None:
+        if self.base_records is None or not self.desc.coupled:
             return 0
         return self.base_records.get(base_address(self.desc, address), 0)
 

@@ -29,6 +29,7 @@ def random_descriptor(rng, slice_id):
     if layer == 0:
         desc.coupled = rng.randrange(2)
     if layer == 1:
+        desc.coupled = rng.randrange(2)
         desc.ratio_2to1 = int(desc.pic_width_mbs % 2 == 0 and rng.random() < 0.5)
         for name in ("adaptive_base_mode", "adaptive_motion_prediction", "adaptive_residual_prediction",
                      "default_motion_prediction", "default_residual_prediction"):
@@ -62,6 +63,42 @@ class RoundTrip(unittest.TestCase):
         for _ in range(50):
             word = rng.getrandbits(128)
             self.assertEqual(cm.Descriptor.unpack(word).pack(), word)
+
+    def test_descriptor_checks(self):
+        def check(engine, state=None, **fields):
+            desc = Descriptor(layer=0 if engine < 2 else 1, pic_width_mbs=12, mb_count=5, data_bytes=40)
+            for name, value in fields.items():
+                setattr(desc, name, value)
+            return cm.check_descriptor(desc, engine, **(state or {}))
+
+        cases = [
+            (0, {}, {}, cm.ERR_NONE),
+            (1, {}, dict(command=0xC4, layer=3), cm.ERR_COMMAND),
+            (2, {}, dict(layer=3), cm.ERR_FIELD),
+            (2, {}, dict(layer=2, coupled=1), cm.ERR_FIELD),
+            (2, {}, dict(ratio_2to1=1, pic_width_mbs=11), cm.ERR_FIELD),
+            (2, {}, dict(layer=2, ratio_2to1=1, pic_width_mbs=11), cm.ERR_NONE),
+            (0, {}, dict(ratio_2to1=1, pic_width_mbs=11), cm.ERR_NONE),
+            (1, {}, dict(layer=1), cm.ERR_LAYER),
+            (2, {}, dict(layer=0, coupled=1, pair=1), cm.ERR_LAYER),
+            (0, {}, dict(coupled=1, au_start=1), cm.ERR_NONE),
+            (0, {}, dict(coupled=1, pair=1), cm.ERR_COUPLING),
+            (1, {}, dict(coupled=1), cm.ERR_COUPLING),
+            (1, {}, dict(coupled=1, pair=1), cm.ERR_COUPLING),
+            (2, {}, dict(coupled=1, pair=1, au_start=1), cm.ERR_COUPLING),
+            (2, {}, dict(coupled=1), cm.ERR_NONE),
+            (2, dict(unit_open=False), dict(coupled=1), cm.ERR_COUPLING),
+            (2, dict(unit_open=False), dict(coupled=1, au_start=1), cm.ERR_NONE),
+            (2, dict(suspended=True), dict(coupled=1, au_start=1), cm.ERR_COUPLING),
+            (2, dict(coupling_enabled=False), dict(coupled=1, au_start=1), cm.ERR_COUPLING),
+            (0, dict(suspended=True, coupling_enabled=False), dict(coupled=1, au_start=1), cm.ERR_NONE),
+            (2, dict(suspended=True), dict(au_start=1), cm.ERR_NONE),
+        ]
+        for engine, state, fields, code in cases:
+            with self.subTest(engine=engine, state=state, fields=fields):
+                self.assertEqual(check(engine, state, **fields), code)
+        with self.assertRaises(AssertionError):
+            check(3)
 
     def test_slices(self):
         rng = random.Random(11)
