@@ -1,0 +1,80 @@
+{
+  "top": "cabac_enh",
+  "files": [
+    "rtl/cabac_pkg.sv",
+    "rtl/cabac_clock_gate.sv",
+    "rtl/cabac_ctx_ram.sv",
+    "rtl/cabac_nb_ram.sv",
+    "rtl/cabac_il_ram.sv",
+    "rtl/cabac_in_fifo.sv",
+    "rtl/cabac_aligner.sv",
+    "rtl/cabac_arith_dec.sv",
+    "rtl/cabac_bin_pipe.sv",
+    "rtl/cabac_ctx_select.sv",
+    "rtl/cabac_se_predict.sv",
+    "rtl/cabac_debin.sv",
+    "rtl/cabac_neighbor.sv",
+    "rtl/cabac_se_format.sv",
+    "rtl/cabac_mb_parser.sv",
+    "rtl/cabac_engine.sv",
+    "rtl/cabac_il_ctrl.sv",
+    "rtl/cabac_enh.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.122, "target_ns": 1.122}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "iwerne_cabac_tb",
+    "instance": "dut.u_enh",
+    "files": [
+      "rtl/cabac_sync2.sv",
+      "rtl/cabac_reset_sync.sv",
+      "rtl/cabac_iso_clamp.sv",
+      "rtl/cabac_dispatch.sv",
+      "rtl/cabac_packer.sv",
+      "rtl/cabac_ahb_bridge.sv",
+      "rtl/cabac_regs.sv",
+      "rtl/cabac_refbus_pipe.sv",
+      "rtl/iwerne_cabac.sv",
+      "tb/iwerne_cabac_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=slices",
+      "+test=coupling",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=enh_reset",
+      "+test=power",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cabac_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/cabac_enh.mk",
+    "sdc": [
+      "constraints/cabac_enh_func.sdc",
+      "constraints/cabac_enh_scan_shift.sdc"
+    ]
+  },
+  "goal": {"figure": "bench_cycles_per_kbin", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.264, clause 9.3",
+      "Yi and Park, \"High-Speed H.264/AVC CABAC Decoding\", sections III-A and III-B",
+      "Son and Park, \"Prediction-based Real-time CABAC Decoder for High Definition H.264/AVC\", sections III-C and IV"
+    ]
+  }
+}

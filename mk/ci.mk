@@ -1,0 +1,61 @@
+# CONTINUOUS INTEGRATION
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CI_CORES ?= 4
+CI_OUT := build/ci
+
+ENH_PLACED_DEF ?= build/cabac_enh/place.def
+ENH_SETTINGS ?= flow/settings/cabac_enh.mk
+TOP_SYNTH ?= build/iwerne_cabac/synth.v
+TOP_PLACED_DEF ?= build/iwerne_cabac/place.def
+TOP_SETTINGS ?= flow/settings/outline.mk flow/settings/iwerne_cabac.mk
+BLOCK_LEF ?= build/cabac_enh/abstract/cabac_enh.lef
+
+# Each tool folder brings the rules that name its tool.
+include $(wildcard tools/*/rules.mk)
+
+.PHONY: ci ci-function ci-early ci-early-partition ci-early-top floorplan-check floorplan-check-top floorplan-check-bad
+
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) equivalence
+	$(MAKE) ci-early
+	$(MAKE) floorplan-check
+
+# FUNCTION
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci-function:
+	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --only $(CI_FUNCTION_CHECKS)
+	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --only lock,design
+
+# CONSTRAINTS BEFORE ROUTING
+# The two levels are judged side by side, each on its own cores.
+ci-early: $(TOP_SYNTH)
+	$(MAKE) -j 2 --output-sync ci-early-partition ci-early-top
+
+ci-early-partition:
+	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --early $(ENH_PLACED_DEF)
+
+ci-early-top:
+	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --early $(TOP_SYNTH)
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: floorplan-check-bad
+	$(PYTHON) scripts/check_floorplan.py --design cabac_enh --def $(ENH_PLACED_DEF) $(addprefix --settings ,$(ENH_SETTINGS))
+
+floorplan-check-top:
+	$(PYTHON) scripts/check_floorplan.py --design iwerne_cabac --def $(TOP_PLACED_DEF) $(addprefix --settings ,$(TOP_SETTINGS)) \
+	    --lef $(BLOCK_LEF) --block cabac_enh=$(ENH_PLACED_DEF)
+
+# The bad case turns one memory outwards and moves one scan output to the east edge.
+floorplan-check-bad:
+	@mkdir -p $(CI_OUT)
+	! $(PYTHON) scripts/check_floorplan.py --design cabac_enh --def tests/cases/floorplan_bad.def \
+	    --settings tests/cases/floorplan_bad.mk > $(CI_OUT)/floorplan_bad.log
+	@echo "The floorplan check fails on tests/cases/floorplan_bad.def as it should:"
+	@grep '^FAIL' $(CI_OUT)/floorplan_bad.log
+	grep -q '^FAIL  orientation  u_ctx_ram_3 (E) faces north$$' $(CI_OUT)/floorplan_bad.log
+	grep -q '^FAIL  pin_sides .*scan_out\[7\] on east, wanted south' $(CI_OUT)/floorplan_bad.log
+	test "$$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.log)" -eq 2

@@ -1,0 +1,58 @@
+include = "signoff/cabac_enh.limits.toml"
+design = "designs/cabac_enh.json"
+patience = 3
+
+[files]
+synth = "build/cabac_enh/synth.v"
+def = "build/cabac_enh/final.def"
+gds = "build/cabac_enh/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cabac_enh_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/cabac_enh_scan_shift.sdc"]
+
+# PORTS
+# Every crossing of the fence is flop to flop. The partition takes 500 ps of the core
+# period at each side, and the top keeps the rest for its clamps and routes.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or test multiplexer, so its test mode port reads nothing"
+
+# TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
