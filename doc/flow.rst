@@ -1,0 +1,261 @@
+Physical flow
+=============
+
+Iwerne-CABAC is built in two levels. The partition ``cabac_enh`` holds
+engine 2, its memories and the inter-layer store on the switched rail. It
+is synthesized, placed and abstracted first. The top ``iwerne_cabac`` then
+places it as one hard macro in its north, beside engines 0 and 1, the
+shared units and the isolation clamps on the always-on rail. Synthesis and placement time the slow corner (SS, 0.63 V, 100 C) with
+5% on-chip variation and the clock uncertainties in.
+
+The tools behind each step and their versions are listed in
+``tools/README.rst``.
+
+Outline
+-------
+
+Both levels take one outline, which ``flow/floorplan.py`` computes from the
+synthesized cell area of both levels:
+
+- Every flop counts at the area of its scan twin, since the swap follows the
+  floorplan (SDFHx1 is 0.073 um2 larger than DFFHQNx1).
+- Placement adds about 6% to the cells for taps, port buffers and repair.
+- The seven memories are added at their full size.
+- The sum is divided by the utilization of 53%, and the core is made 1.6
+  times as wide as it is tall.
+- The width is rounded up to 0.864 um (site, M5 and M7 pitches) and the
+  height to 4.32 um, so that the fence edge falls on a row and on the M4
+  grid of the memory pins.
+
+The partition takes its own share of that area as its share of the core
+height, so that both levels fill alike. It is never lower than its tallest
+memory with the lift of the inter-layer store and the margins (49.7 um).
+
+.. list-table:: Outline from the present RTL
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition cells
+     - 20,717, of which 3,676 flops, 2,878 um2
+   * - top cells
+     - 44,594, of which 9,143 flops, 6,348 um2
+   * - cells at scan size and placed
+     - 3,335 and 7,435 um2
+   * - memories
+     - 1,685 um2 in the partition and 1,966 um2 at the top
+   * - core at 53%
+     - 27,211 um2 for 14,422 um2, rounded to 209.1 by 133.9 um
+   * - top die
+     - 213.4 by 138.2 um, with 2.16 um around the core for the pins
+   * - partition die
+     - 209.1 by 49.7 um (its share of 35% would give 47.5 um), with its
+       core 1.08 um inside
+
+The outline moves with the RTL until it is frozen. Setting the core in
+``flow/settings/outline.mk`` fixes it then.
+
+Floorplan
+---------
+
+The partition takes the north of the top's core, flush with its west,
+north and east edges. Its pins are all on its south edge, so the clamp row
+of the top forms along the fence and every crossing is one flop-to-flop
+path.
+
+Each engine's two memories stand at the nearest west or east edge. The
+neighbour store is against the edge and the context memory inboard of it,
+4 um clear, with its pins facing the engine. The context read path is then
+short and crosses no macro, and the neighbour store, which is read once a
+macroblock, reaches its engine over the context memory on M5 to M7. At the
+top the base memories stand on the south edge, and in the partition the
+memories of engine 2 stand on the west edge against its north side. That
+leaves a band of 42.2 um between the base memories and the fence on each
+side edge.
+
+The inter-layer store stands on the partition's south side, 5.4 um up from
+its edge, in the middle of the west half, with its pins facing east. It is
+then close to engine 2 and, through the fence pins below it, to engine 0.
+A second pair would put its store in the middle of the east half, facing
+west.
+
+The reference bus crosses the top in the band between the fence and the
+base memories. Stage A is held to a 24 um region at the west edge and
+stage B to one at the east edge. During global placement the rest of the
+band is limited to 40% density, so that the 272 wires on M4 and M6 keep
+their room and no long-route logic settles under them.
+
+Macros are placed with their pins on the M4 tracks (origins on a 2.16 um
+grid in y). Rows within 1.08 um of a macro are cut, and row pieces under
+5 um wide are dropped rather than left without a tap.
+
+Pins
+----
+
+Pins are placed by name in order, each group centred on the logic it
+feeds. The south edges take one pin on every second track of M5 (every
+fourth for clocks, resets and scan), and the side edges one on every track
+of M4 and M6.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - west
+     - ``ref_in_data``, ``ref_in_ctrl`` (272)
+     - middle of the bus band, 7.4 um on M4 and M6
+   * - east
+     - ``ref_out_data``, ``ref_out_ctrl``, ``se_*`` (406)
+     - middle of the bus band, 11.1 um on M4 and M6
+   * - south
+     - clocks, resets, ``enh_*``, ``scan_en``, ``test_mode``
+     - middle
+   * - south
+     - ``bs_*``
+     - around 36% of the width, under the dispatcher
+   * - south
+     - ``ahb_*``
+     - around 64% of the width, under the bridge and registers
+   * - south
+     - ``scan_in``, ``scan_out``
+     - chains 0 to 9 west, 10 to 19 east
+
+.. list-table:: Pins of the partition, all on its south edge
+   :header-rows: 1
+
+   * - ports
+     - place
+   * - ``core_clk``, ``rst_n``, scan, ``in_data``, ``in_last``, ``in_error``
+     - middle
+   * - engine 2 (bit 0 of each per-engine port)
+     - middle, beside the shared group
+   * - inter-layer writes of pair 0
+     - under the store
+
+Partition budgets
+-----------------
+
+The partition's ports are not locked, so we split each crossing here. Both
+ends are flops, and the partition takes 500 ps of the 1,122 ps period on
+each side (input and output delay of 500 ps). An input then has 588 ps to
+reach its flop after uncertainty, enough to cross the 74 um height of the
+partition. The top keeps 588 ps for its own flop, clamp and route to the
+fence, which sits next to the clamp row. The timing views are written from
+the placed partition without port drivers and without derates, because the
+top applies both to the macro as to any cell. They rest on estimated
+parasitics, ideal clocks and typical-only memory views, so every figure
+timed through them is an estimate.
+
+Power grid
+----------
+
+The partition has its own grid of M1 and M2 rails, M5 and M6 straps and
+M7 straps every 10.8 um. The M7 straps are its supply pins. Its VDD pin is
+joined to the top's VDD_ENH. The top's floorplan reads
+``upf/iwerne_cabac.upf``, which puts ``u_enh`` in the switched domain, and
+its global connections follow the same split.
+
+The top adds an M8 and M9 mesh, with straps 1.6 um wide and 12 um apart for
+each net. VDD and VSS cover the south half and the bus band. Over the fence
+a macro grid carries VDD_ENH and VSS and joins the partition's M7 pins. The
+generator builds that grid apart from the core's and leaves a gap at the
+fence edge, so each M9 VSS strap over the fence is joined to the core strap
+in line with it. The M9 straps of VDD and VDD_ENH become the top's supply
+pins. Bumps at 50 um pitch lie over these straps, so that sign-off can be
+given each bump as points along the M9 straps under its pad.
+
+Vias between M6 and M7 use a cut pitch of 78 nm, and between M8 and M9 one
+of 114 nm, since the default arrays break the cut spacing rules of the kit.
+
+Scan
+----
+
+After the floorplan every DFFHQNx1 to x3 is rebuilt as the SDFH cell of the
+same size and Vt, under its own name, with SE on ``scan_en``. Synthesis adds
+clock gates for groups of 8 or more registers beside the instantiated ones,
+and ties their test enable low. The same stage moves those test enables to
+``scan_en``, so that shift clocks every flop. The two flops
+of each reset synchronizer keep their asynchronous reset and stay off the
+chains. After a first global placement the chains are stitched by location.
+Each clock domain is cut into strips of equal flop count from west to east,
+and each chain runs up the west half of its strip and down the east half.
+A synchronizer's first stage is always followed by its second stage, so no
+chain ends on one. The partition's chains are stitched inside it and the top
+only passes them through the clamps.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock and supply
+   * - partition
+     - ``scan_in[5:0]`` to ``scan_out[5:0]``
+     - core_clk, VDD_ENH
+   * - top
+     - 0
+     - fabric_clk, VDD
+   * - top
+     - 1 to 13
+     - core_clk, VDD
+   * - top
+     - 14 to 19
+     - through the partition's chains 0 to 5
+
+No chain may hold more than 1,000 flops. The SDFH cells have only an
+inverted output, so each chain inverts its data at every flop.
+
+Placement
+---------
+
+Placement runs in these steps:
+
+- A first global placement without timing gives the flops places to stitch
+  the chains by.
+- Timing-driven global placement follows, at SS with the derates and
+  uncertainties of the SDC. Ports get buffers, design repair fixes slew,
+  capacitance and fanout and builds the ``scan_en`` tree, and the cells are
+  legalized.
+- A setup repair then sizes and buffers the late paths. It keeps the logic
+  and its pin order as synthesized, so that the netlist can still be proved
+  register to register.
+
+Cells come from the RVT and LVT libraries. SLVT is not loaded so far, which
+keeps it well under the limit of 28% of cells. The stage reports setup slack
+for each clock before and after the repair, the utilization of both levels
+over the top's core, the layout tool's congestion estimate, and a picture
+(``place.png``).
+
+Running the flow
+----------------
+
+Every stage saves its database and a DEF in ``build/LEVEL/``, and is run
+again only when the content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make LEVEL=cabac_enh synth``
+     - netlist and cell area of a level
+   * - ``make LEVEL=cabac_enh floorplan``
+     - outline, macros, pins and taps
+   * - ``make LEVEL=cabac_enh power_grid``
+     - supply grid
+   * - ``make LEVEL=cabac_enh scan``
+     - scan flops in place of the plain ones
+   * - ``make LEVEL=cabac_enh place``
+     - placement with stitched chains, reports and ``place.png``
+   * - ``make LEVEL=cabac_enh abstract``
+     - the partition's LEF and its SS, TT and FF timing views
+   * - ``make LEVEL=iwerne_cabac place``
+     - the top, after the partition's views
+   * - ``make ci-flow``
+     - the partition through global placement
+
+A placement stage fails on an unconstrained endpoint, a constraint that
+matches nothing, a macro outside the core or on another, and a supply pin on
+no net.

@@ -1,0 +1,77 @@
+# SUPPLIES
+# The partition's VDD pin takes the switched rail. VSS is shared by both.
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_ENH
+
+# ALWAYS-ON STANDARD CELLS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION
+define_pdn_grid -name fence -voltage_domains CORE -macro -instances u_enh -grid_over_boundary
+add_pdn_stripe -grid fence -layer M8 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 -nets {VDD_ENH VSS}
+add_pdn_stripe -grid fence -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 -nets {VDD_ENH VSS}
+add_pdn_connect -grid fence -layers {M7 M8}
+add_pdn_connect -grid fence -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MEMORIES
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# SHARED GROUND
+# The generator builds the fence's grid apart from the core's and leaves a gap between
+# them, so each M9 VSS strap over the fence is joined to the core strap in line with it.
+set block [ord::get_db_block]
+set vss [$block findNet VSS]
+set m9 [[$block getTech] findLayer M9]
+set fence_bottom [[[$block findInst u_enh] getBBox] yMin]
+set core_tops {}
+set fence_bottoms {}
+foreach box [[lindex [$vss getSWires] 0] getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+    set key "[$box xMin] [$box xMax]"
+    if {[$box yMin] < $fence_bottom} {
+        dict set core_tops $key [$box yMax]
+    } else {
+        dict set fence_bottoms $key [$box yMin]
+    }
+}
+set joined 0
+dict for {key bottom} $fence_bottoms {
+    if {![dict exists $core_tops $key]} continue
+    lassign $key x0 x1
+    odb::dbSBox_create [lindex [$vss getSWires] 0] $m9 $x0 [dict get $core_tops $key] $x1 $bottom STRIPE
+    incr joined
+}
+puts "power grid: $joined M9 VSS straps joined across the fence edge"
+
+# SWITCHED RAIL PINS
+# The fence's grid makes no pins of its own, so its M9 straps become the VDD_ENH pins.
+set vdd_enh [$block findNet VDD_ENH]
+set bterm [$block findBTerm VDD_ENH]
+if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $vdd_enh VDD_ENH]
+}
+$bterm setSigType POWER
+$bterm setIoType INOUT
+$bterm setSpecial
+foreach box [[lindex [$vdd_enh getSWires] 0] getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+}

@@ -1,0 +1,23 @@
+# SYNTHESIS
+DESIGN_NAME := cabac_enh
+SYNTH_BLACKBOXES :=
+SDC_FILE := constraints/cabac_enh_func.sdc
+SCAN_SDC_FILE := constraints/cabac_enh_scan_shift.sdc
+
+# FLOORPLAN
+# The outline follows from the top's, whose north half the partition takes.
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+IO_PLACER_H := M4
+IO_PLACER_V := M5
+MACRO_ROWS_HALO := 1.08
+
+# POWER GRID
+PDN_TCL := flow/pdn_cabac_enh.tcl
+
+# SCAN
+SCAN_CHAINS := 6
+SCAN_PLAN := core_clk:0-5
+
+# PLACEMENT
+PLACE_DENSITY := 0.60

@@ -1,0 +1,22 @@
+# SYNTHESIS
+DESIGN_NAME := iwerne_cabac
+SYNTH_BLACKBOXES := cabac_enh
+SDC_FILE := constraints/iwerne_cabac_func.sdc
+SCAN_SDC_FILE := constraints/iwerne_cabac_scan_shift.sdc
+
+# FLOORPLAN
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+IO_PLACER_H := M4 M6
+IO_PLACER_V := M5
+MACRO_ROWS_HALO := 1.08
+
+# POWER GRID
+PDN_TCL := flow/pdn_iwerne_cabac.tcl
+
+# SCAN
+SCAN_CHAINS := 20
+SCAN_PLAN := fabric_clk:0 core_clk:1-13 u_enh:14-19
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
