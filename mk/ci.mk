@@ -57,5 +57,5 @@ floorplan-check-bad:
 	@echo "The floorplan check fails on tests/cases/floorplan_bad.def as it should:"
 	@grep '^FAIL' $(CI_OUT)/floorplan_bad.log
 	grep -q '^FAIL  orientation  u_ctx_ram_3 (E) faces north$$' $(CI_OUT)/floorplan_bad.log
-	grep -q '^FAIL  pin_sides .*scan_out\[7\] on east, wanted south' $(CI_OUT)/floorplan_bad.log
+	grep -q '^FAIL  pin_sides .*scan_out\[5\] on east, wanted south' $(CI_OUT)/floorplan_bad.log
 	test "$$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.log)" -eq 2

@@ -17,7 +17,7 @@ TARGETS = {
         "utilization_pct": (50.0, 56.0),
         "aspect": (1.5, 1.7),          # width over height
         "max_layer": "M7",
-        "chains": "fabric_clk:0 core_clk:1-11 u_enh:12-19",   # domain of each chain
+        "chains": "fabric_clk:0 core_clk:1-13 u_enh:14-19",   # domain of each chain
         "blocks": ["cabac_enh"],       # counted by their own content, not their outline
         "pin_sides": [("south", SOUTH_TOP),
                       ("east", ["se_*", "ref_out_*"]),
@@ -29,7 +29,7 @@ TARGETS = {
         "utilization_pct": (40.0, 70.0),
         "aspect": (1.6, None),         # a band across the north of the top
         "max_layer": "M6",
-        "chains": "core_clk:0-7",
+        "chains": "core_clk:0-5",
         "blocks": [],
         "pin_sides": [("south", ["*"])],
     },

@@ -96,7 +96,7 @@ ROW ROW_88 asap7sc7p5t 540 24840 N DO 777 BY 1 STEP 54 0 ;
 ROW ROW_89 asap7sc7p5t 540 25110 FS DO 777 BY 1 STEP 54 0 ;
 ROW ROW_90 asap7sc7p5t 540 25380 N DO 777 BY 1 STEP 54 0 ;
 ROW ROW_91 asap7sc7p5t 540 25650 FS DO 777 BY 1 STEP 54 0 ;
-COMPONENTS 18 ;
+COMPONENTS 14 ;
     - u_ctx_ram_2 fakeregfile_128x64 + PLACED ( 1080 1080 ) E ;
     - u_ctx_ram_3 fakeregfile_128x64 + PLACED ( 1080 17560 ) E ;
     - chain_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 37260 10800 ) N ;
@@ -111,12 +111,8 @@ COMPONENTS 18 ;
     - chain_flop_9 SDFHx1_ASAP7_75t_R + PLACED ( 38610 11340 ) N ;
     - chain_flop_10 SDFHx1_ASAP7_75t_R + PLACED ( 39960 11340 ) N ;
     - chain_flop_11 SDFHx1_ASAP7_75t_R + PLACED ( 41310 11340 ) N ;
-    - chain_flop_12 SDFHx1_ASAP7_75t_R + PLACED ( 37260 11610 ) FS ;
-    - chain_flop_13 SDFHx1_ASAP7_75t_R + PLACED ( 38610 11610 ) FS ;
-    - chain_flop_14 SDFHx1_ASAP7_75t_R + PLACED ( 39960 11610 ) FS ;
-    - chain_flop_15 SDFHx1_ASAP7_75t_R + PLACED ( 41310 11610 ) FS ;
 END COMPONENTS
-PINS 20 ;
+PINS 16 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 4000 0 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
@@ -137,10 +133,6 @@ PINS 20 ;
       + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 15520 0 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 16960 0 ) N ;
-    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 18400 0 ) N ;
-    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 19840 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 21280 0 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
@@ -152,16 +144,12 @@ PINS 20 ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 27040 0 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 28480 0 ) N ;
-    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -72 ) ( 12 72 ) + PLACED ( 29920 0 ) N ;
-    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M4 ( -72 -12 ) ( 72 12 ) + PLACED ( 43200 13500 ) W ;
 END PINS
-NETS 28 ;
-    - core_clk ( PIN core_clk ) ( chain_flop_0 CLK ) ( chain_flop_1 CLK ) ( chain_flop_2 CLK ) ( chain_flop_3 CLK ) ( chain_flop_4 CLK ) ( chain_flop_5 CLK ) ( chain_flop_6 CLK ) ( chain_flop_7 CLK ) ( chain_flop_8 CLK ) ( chain_flop_9 CLK ) ( chain_flop_10 CLK ) ( chain_flop_11 CLK ) ( chain_flop_12 CLK ) ( chain_flop_13 CLK ) ( chain_flop_14 CLK ) ( chain_flop_15 CLK ) ( u_ctx_ram_2 rclk ) ( u_ctx_ram_2 wclk ) ( u_ctx_ram_3 rclk ) ( u_ctx_ram_3 wclk ) + USE SIGNAL ;
-    - rst_n ( PIN rst_n ) ( chain_flop_0 D ) ( chain_flop_1 D ) ( chain_flop_2 D ) ( chain_flop_3 D ) ( chain_flop_4 D ) ( chain_flop_5 D ) ( chain_flop_6 D ) ( chain_flop_7 D ) ( chain_flop_8 D ) ( chain_flop_9 D ) ( chain_flop_10 D ) ( chain_flop_11 D ) ( chain_flop_12 D ) ( chain_flop_13 D ) ( chain_flop_14 D ) ( chain_flop_15 D ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( chain_flop_0 SE ) ( chain_flop_1 SE ) ( chain_flop_2 SE ) ( chain_flop_3 SE ) ( chain_flop_4 SE ) ( chain_flop_5 SE ) ( chain_flop_6 SE ) ( chain_flop_7 SE ) ( chain_flop_8 SE ) ( chain_flop_9 SE ) ( chain_flop_10 SE ) ( chain_flop_11 SE ) ( chain_flop_12 SE ) ( chain_flop_13 SE ) ( chain_flop_14 SE ) ( chain_flop_15 SE ) + USE SIGNAL ;
+NETS 22 ;
+    - core_clk ( PIN core_clk ) ( chain_flop_0 CLK ) ( chain_flop_1 CLK ) ( chain_flop_2 CLK ) ( chain_flop_3 CLK ) ( chain_flop_4 CLK ) ( chain_flop_5 CLK ) ( chain_flop_6 CLK ) ( chain_flop_7 CLK ) ( chain_flop_8 CLK ) ( chain_flop_9 CLK ) ( chain_flop_10 CLK ) ( chain_flop_11 CLK ) ( u_ctx_ram_2 rclk ) ( u_ctx_ram_2 wclk ) ( u_ctx_ram_3 rclk ) ( u_ctx_ram_3 wclk ) + USE SIGNAL ;
+    - rst_n ( PIN rst_n ) ( chain_flop_0 D ) ( chain_flop_1 D ) ( chain_flop_2 D ) ( chain_flop_3 D ) ( chain_flop_4 D ) ( chain_flop_5 D ) ( chain_flop_6 D ) ( chain_flop_7 D ) ( chain_flop_8 D ) ( chain_flop_9 D ) ( chain_flop_10 D ) ( chain_flop_11 D ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( chain_flop_0 SE ) ( chain_flop_1 SE ) ( chain_flop_2 SE ) ( chain_flop_3 SE ) ( chain_flop_4 SE ) ( chain_flop_5 SE ) ( chain_flop_6 SE ) ( chain_flop_7 SE ) ( chain_flop_8 SE ) ( chain_flop_9 SE ) ( chain_flop_10 SE ) ( chain_flop_11 SE ) + USE SIGNAL ;
     - test_mode ( PIN test_mode ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI ) + USE SIGNAL ;
     - chain_0_link ( chain_flop_0 QN ) ( chain_flop_1 SI ) + USE SIGNAL ;
@@ -181,11 +169,5 @@ NETS 28 ;
     - scan_in[5] ( PIN scan_in[5] ) ( chain_flop_10 SI ) + USE SIGNAL ;
     - chain_5_link ( chain_flop_10 QN ) ( chain_flop_11 SI ) + USE SIGNAL ;
     - scan_out[5] ( chain_flop_11 QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in[6] ( PIN scan_in[6] ) ( chain_flop_12 SI ) + USE SIGNAL ;
-    - chain_6_link ( chain_flop_12 QN ) ( chain_flop_13 SI ) + USE SIGNAL ;
-    - scan_out[6] ( chain_flop_13 QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
-    - scan_in[7] ( PIN scan_in[7] ) ( chain_flop_14 SI ) + USE SIGNAL ;
-    - chain_7_link ( chain_flop_14 QN ) ( chain_flop_15 SI ) + USE SIGNAL ;
-    - scan_out[7] ( chain_flop_15 QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
 END NETS
 END DESIGN
