@@ -1,0 +1,268 @@
+Checks beside sign-off
+======================
+
+The partition ``cabac_enh`` sits on the switched rail and is placed at the
+top as the macro ``u_enh``. Each of its 44 outputs passes an AND clamp of
+``cabac_iso_clamp`` at the top, enabled by ``enh_iso_en`` AND NOT
+``test_mode``, and its six scan chains reach ``scan_out[19:14]`` through the
+same clamps. Sign-off judges each level alone and takes every supply as on.
+We check the rest ourselves: the chains, unknown state after reset, the
+clamps, the top with the partition off, the cell mix and utilization of both
+levels, and timing across the hierarchy.
+
+``make checks`` runs every check, each one first on its bad input, which
+must fail. A check of the layout reads the latest view of a level, which is
+``final.v`` or ``final.def`` once the level is routed and ``place.v`` or
+``place.def`` before. Results go to ``build/checks/``. A missing input, a
+crash or an unread line fails the check. The simulator's command line stands
+in ``tools/sim/rules.mk``, and the timing sessions run in the layout tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs on
+     - passes when
+   * - ``scan-shift-check``
+     - the top's netlist with the partition's netlist in ``u_enh``
+     - every chain shifts 0011 and 1100 out of its ``scan_out`` after its
+       length
+   * - ``reset-x-check``
+     - the RTL
+     - no control output is unknown after reset
+   * - ``clamp-check``
+     - the top's netlist
+     - every output of ``u_enh`` reaches only clamps
+   * - ``isolation-check``
+     - two copies of the top's netlist, the partition a black box
+     - both copies agree in every output and flop, and the base engines
+       decode their slices
+   * - ``vt-utilization-check``
+     - the DEFs of both levels
+     - SLVT is at most 28% of cells and utilization is 53%
+   * - ``flat-timing-check``
+     - both netlists and their parasitics
+     - setup slack at SS and hold slack at SS and FF are not negative, in
+       every mode
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` follows each chain through the netlist from
+``scan_in[i]``. It steps from a flop's output to the next SI pin through
+buffers and inverters, into the partition's netlist at its ``scan_in`` pins
+and out again through the clamp behind its ``scan_out`` pins. It counts the
+flops and the inversions. Every SDFH flop inverts, since it has only QN. A
+chain that branches or stops, a scan flop on no chain, or a chain over 1,000
+flops fails here.
+
+The bench ``tests/scan/scan_shift_tb.sv`` then runs the netlist from unknown
+state with the kit's cell models, with ``scan_en`` and ``test_mode`` at 1 and
+``enh_iso_en`` at 0. Each half of the run first flushes the chains with a
+constant and then shifts 0011, or 1100 in the second half. The constant
+differs from the first bit of the pattern, so a chain of the wrong length
+fails even though the pattern repeats every four cycles. Every bit that
+leaves a chain is compared, unknowns included.
+
+Because the partition's chains cross the clamps, this run also covers the
+clamp enable in test mode (R2).
+
+Reset with unknown state
+------------------------
+
+``tests/xsim/reset_x_tb.sv`` runs the RTL in four states with every register
+and memory unknown at the start. All three resets are held for 20 core
+cycles, and ``enh_rst_n`` is released 4 cycles after the others, with the
+enhancement domain powered. For the next 200 core cycles none of
+``bs_ready``, ``se_valid``, ``se_last``, ``se_engine``, ``ahb_hreadyout``,
+``ahb_hresp``, ``ref_out_ctrl`` and ``scan_out`` may be unknown (R7).
+
+Clamp count
+-----------
+
+``scripts/clamp_count.py`` takes each output pin of ``u_enh`` from the
+partition's LEF and follows its net through buffers. Every load must be an
+AND2 whose other input comes, through buffers, from a NAND2 of
+``enh_iso_en`` and an inverted ``test_mode``. The count of outputs, clamped,
+unclamped and unused is printed.
+
+Isolation
+---------
+
+``tests/xsim/enh_off_tb.sv`` holds two copies of the top's netlist with
+``enh_iso_en`` at 1 and ``enh_rst_n`` at 0 from power-up. In both the
+partition is the black box ``tests/xsim/cabac_enh_box.sv``, whose outputs are
+unknown. The bench forces them to 0 in the reference copy, which is the
+value that the closed clamps give. Both copies decode the engine 0 and
+engine 1 commands of ``tests/cases/i_basic`` with a random ``se_ready``, and
+the records are compared with the case's expected records.
+
+``scripts/flop_list.py`` lists every flop of the netlist, so the bench can
+compare the state of the two copies in every cycle. Any difference in a
+flop or an output is an unknown that passed the clamps.
+
+Both copies start with every flop and latch of the cell models at 0. From
+unknown state, a clock gate that synthesis added, whose enable comes from a
+register without reset, gives an unknown clock edge after reset, and every
+flop behind it turns unknown in both copies. The base engines then stop
+decoding, although hardware has no such state. With the flops at 0, the
+partition and unwritten memory words are the only sources of unknowns. A
+flop that is unknown in both copies shows nothing, so the run reports how
+many there are at the end.
+
+SLVT share and utilization
+--------------------------
+
+``scripts/vt_utilization.py`` counts the cells of both DEFs by Vt flavour,
+leaving out taps and fill. Utilization is the area of the standard cells,
+taps included, and the memories of both levels over the top's core. The partition counts by its
+content, not by its outline. The target of 53% is met when the figure rounds
+to it, from 52.5% to 53.5%.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top with the partition's netlist in
+``u_enh`` and reads the top's constraints for one mode, with the clocks
+propagated. It reads the top's parasitics, and the partition's with
+``read_spef -path u_enh``. Each level's parasitics are
+``build/LEVEL/final_CORNER.spef`` or, failing that, ``build/LEVEL/final.spef``.
+Every loaded net must be annotated, since a net without parasitics is timed
+as ideal.
+
+One session runs for each of SS and FF and each of ``func``,
+``func_enh_off`` and ``scan_shift``. It records the worst setup and hold
+slack of the endpoints in each level and over the whole design. For every
+clock it also records the earliest, latest and mean clock arrival at the
+registers of each level, taking each register midway between its early and
+late arrival of the rising edge, and the spread between them as the skew.
+Memories count as registers here.
+``scripts/flat_timing_table.py`` puts the six sessions into one table.
+
+Results on the present design
+-----------------------------
+
+Both levels were routed when these were run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - scan shift
+     - pass
+     - 20 chains, 12,815 scan flops, 78 to 697 a chain, 2,804 shift cycles
+   * - reset
+     - pass
+     - 200 cycles after reset, no unknown control output
+   * - clamps
+     - pass
+     - 44 outputs, 44 clamped, 0 unclamped, enable from ``u_clamp_nand``
+   * - isolation
+     - pass
+     - 13,255 cycles, 2,703 and 1,877 records right, no difference, and no
+       flop unknown in either copy at the end
+   * - SLVT
+     - pass
+     - 0% of 78,624 cells (60,922 RVT, 17,702 LVT)
+   * - utilization
+     - fail
+     - 53.95% of 28,001 um2 (11,456 um2 of cells, 3,652 um2 of memories)
+   * - flat timing
+     - pass
+     - worst setup 17.0 ps at SS, worst hold 31.8 ps at SS and 10.2 ps at FF
+
+.. list-table:: Clock arrival of ``core_clk`` in ``func``
+   :header-rows: 1
+
+   * - corner
+     - level
+     - earliest (ps)
+     - latest (ps)
+     - mean (ps)
+     - skew (ps)
+   * - SS
+     - top
+     - 254.1
+     - 279.3
+     - 264.9
+     - 25.2
+   * - SS
+     - partition
+     - 245.0
+     - 274.0
+     - 260.3
+     - 29.0
+   * - SS
+     - flat
+     - 245.0
+     - 279.3
+     - 263.6
+     - 34.3
+   * - FF
+     - top
+     - 142.6
+     - 157.4
+     - 150.2
+     - 14.8
+   * - FF
+     - partition
+     - 138.1
+     - 156.5
+     - 148.9
+     - 18.4
+   * - FF
+     - flat
+     - 138.1
+     - 157.4
+     - 149.8
+     - 19.3
+
+The worst setup path ends at the top (``g_base[1].u_engine.u_parser``), and
+the partition's worst is 34.0 ps. All six sessions give the same arrivals,
+since the modes share the clock tree. The memories have typical views only,
+so the slack of paths through them is an estimate.
+
+How each check fails
+--------------------
+
+The bad inputs stand in ``tests/cases/``. The sed scripts among them edit a
+copy of the latest view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - failure seen
+   * - ``scan-shift-check-bad``
+     - ``scan_shift_bad.sed`` ties the test enable of the partition's clock
+       gates low
+     - chains 14 to 19 fail in every bit, chains 0 to 13 pass
+   * - ``reset-x-check-bad``
+     - ``reset_x_bad.sed`` drops ``se_last`` from the packer's reset
+     - ``se_last`` unknown in all 200 cycles
+   * - ``clamp-check-bad``
+     - ``clamp_bad.sed`` ties the enable of the clamp on the partition's
+       ``scan_out[0]`` high
+     - 43 clamped, 1 unclamped (``u_enh/scan_out[0]``, enable tied to 1)
+   * - ``isolation-check-bad``
+     - ``clamp_bad.sed`` as above
+     - ``scan_out[14]`` unknown in one copy and 0 in the other, in every
+       cycle
+   * - ``vt-utilization-check-bad``
+     - ``vt_bad.sed`` turns every RVT cell of the top into SLVT
+     - SLVT 56.3% of cells
+   * - ``flat-timing-check-bad``
+     - ``flat_timing_bad.spef`` holds one net and is read for both levels
+     - 79,172 loaded nets without parasitics, in each of the six sessions
+
+From unknown state the isolation run missed a broken clamp on
+``rec_valid[0]``. The landing flops behind the clamps are cleared while the
+domain is down, and the data register that ``rec_valid`` enables was unknown
+in both copies anyway. With the flops at 0 the same edit turns
+``land_rec_data`` unknown in the first cycle. The R7 fault itself (the clock
+gate without the reset in its enable) leaves every control output known in
+the idle reset run, so the reset check is shown failing on a missing reset
+instead.

@@ -1,0 +1,193 @@
+# OWN CHECKS
+PYTHON ?= python3
+CHECKS_OUT := build/checks
+CHECK_THREADS ?= 4
+ENH_INSTANCE := u_enh
+
+# The latest netlist or DEF of a level: the routed one once it exists, else the placed one.
+latest = $(firstword $(wildcard build/$1/final.$2) build/$1/place.$2)
+
+PARTITION_LEF := build/$(PARTITION)/abstract/$(PARTITION).lef
+CHECK_LIBRARY = --platform $(PLATFORM_DIR) $(addprefix --lef ,$(PARTITION_LEF) $(MACRO_LEFS))
+
+KIT_VERILOG ?= $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+VT_MODELS := $(CHECKS_OUT)/cells/vt_models.v
+MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
+NETLIST_MODELS = $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODELS)
+
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+OWN_CHECKS := scan-shift-check reset-x-check clamp-check isolation-check vt-utilization-check flat-timing-check
+
+.PHONY: checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# Each check is first seen to fail on its bad input. Every check runs, and the target
+# fails if any of them did.
+checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $$check-bad || failed="$$failed $$check-bad"; \
+	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+# File lists are written on every call, so a bench never runs on another call's files.
+write_list = mkdir -p $(dir $1) && printf '%s\n' $2 > $1
+
+$(VT_MODELS): $(KIT_MODELS) scripts/vt_models.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/vt_models.py $(KIT_MODELS) --flavour L --flavour SL -o $@
+
+$(KIT_MODELS):
+	@echo "no kit cell model $@ (PLATFORM_DIR is '$(PLATFORM_DIR)')" >&2; exit 1
+
+# SCAN SHIFT
+# The chains are traced in the top's netlist with the partition's own netlist in place of
+# its macro, and each is shifted with 0011 and 1100 from scan_in to scan_out.
+SCAN_OUT ?= $(CHECKS_OUT)/scan
+SCAN_TOP_NETLIST ?= $(call latest,$(TOP),v)
+SCAN_PARTITION_NETLIST ?= $(call latest,$(PARTITION),v)
+
+scan-shift-check: $(VT_MODELS)
+	@mkdir -p $(SCAN_OUT)
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP) \
+	  --block $(PARTITION)=$(SCAN_PARTITION_NETLIST) $(CHECK_LIBRARY) --table $(SCAN_OUT)/chains.hex
+	@$(call write_list,$(SCAN_OUT)/files.f,$(NETLIST_MODELS) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) \
+	  tests/scan/scan_shift_tb.sv)
+	$(call sim_netlist,$(SCAN_OUT)/files.f,scan_shift_tb,+chains=$(SCAN_OUT)/chains.hex) > $(SCAN_OUT)/shift.log 2>&1; \
+	  status=$$?; grep -v '^PASS' $(SCAN_OUT)/shift.log | tail -25; \
+	  [ $$status -eq 0 ] && grep -q '^scan shift: [0-9]* chains, 0 failed' $(SCAN_OUT)/shift.log
+
+# The bad netlist has the test enable of the partition's clock gates tied low.
+scan-shift-check-bad: $(VT_MODELS)
+	@mkdir -p $(CHECKS_OUT)/scan_bad
+	sed -f tests/cases/scan_shift_bad.sed $(SCAN_PARTITION_NETLIST) > $(CHECKS_OUT)/scan_bad/$(PARTITION).v
+	! $(CHECKS_MAKE) scan-shift-check SCAN_OUT=$(CHECKS_OUT)/scan_bad \
+	  SCAN_PARTITION_NETLIST=$(CHECKS_OUT)/scan_bad/$(PARTITION).v
+	@echo "The scan shift check fails on tests/cases/scan_shift_bad.sed as it should."
+	grep -q '^FAIL  chain 1[4-9]:' $(CHECKS_OUT)/scan_bad/shift.log
+	! grep -q '^FAIL  chain [0-9]:' $(CHECKS_OUT)/scan_bad/shift.log
+
+# RESET WITH UNKNOWN STATE
+# The RTL starts with every register and memory unknown, and no control output may be
+# unknown once the resets are released.
+RESET_OUT ?= $(CHECKS_OUT)/reset_x
+RESET_RTL ?= $(RTL_FILES)
+RESET_MODELS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+reset-x-check: $(RESET_MODELS)
+	@$(call write_list,$(RESET_OUT)/files.f,$(RESET_MODELS) $(MACRO_MODELS) $(RESET_RTL) tests/xsim/reset_x_tb.sv)
+	$(call sim_run,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/reset.log 2>&1; \
+	  status=$$?; tail -8 $(RESET_OUT)/reset.log; \
+	  [ $$status -eq 0 ] && grep -q '^reset: [0-9]* cycles after reset, 0 with an unknown' $(RESET_OUT)/reset.log
+
+# The bad RTL leaves se_last out of the packer's reset.
+reset-x-check-bad:
+	@mkdir -p $(CHECKS_OUT)/reset_x_bad/rtl
+	sed -f tests/cases/reset_x_bad.sed rtl/cabac_packer.sv > $(CHECKS_OUT)/reset_x_bad/rtl/cabac_packer.sv
+	! cmp -s rtl/cabac_packer.sv $(CHECKS_OUT)/reset_x_bad/rtl/cabac_packer.sv
+	! $(CHECKS_MAKE) reset-x-check RESET_OUT=$(CHECKS_OUT)/reset_x_bad \
+	  RESET_RTL="$(patsubst rtl/cabac_packer.sv,$(CHECKS_OUT)/reset_x_bad/rtl/cabac_packer.sv,$(RTL_FILES))"
+	@echo "The reset check fails on tests/cases/reset_x_bad.sed as it should."
+	grep -q '^FAIL .*unknown se_last$$' $(CHECKS_OUT)/reset_x_bad/reset.log
+
+# CLAMP COUNT
+CLAMP_OUT ?= $(CHECKS_OUT)/clamps
+CLAMP_NETLIST ?= $(call latest,$(TOP),v)
+
+clamp-check:
+	@mkdir -p $(CLAMP_OUT)
+	$(PYTHON) scripts/clamp_count.py --netlist $(CLAMP_NETLIST) --top $(TOP) --instance $(ENH_INSTANCE) \
+	  $(CHECK_LIBRARY) > $(CLAMP_OUT)/clamps.log; status=$$?; cat $(CLAMP_OUT)/clamps.log; exit $$status
+
+# The bad netlist ties the enable of the clamp on the partition's scan_out[0] high.
+clamp-check-bad:
+	@mkdir -p $(CHECKS_OUT)/clamps_bad
+	sed -f tests/cases/clamp_bad.sed $(CLAMP_NETLIST) > $(CHECKS_OUT)/clamps_bad/$(TOP).v
+	! $(CHECKS_MAKE) clamp-check CLAMP_OUT=$(CHECKS_OUT)/clamps_bad \
+	  CLAMP_NETLIST=$(CHECKS_OUT)/clamps_bad/$(TOP).v
+	@echo "The clamp count fails on tests/cases/clamp_bad.sed as it should."
+	grep -q "^FAIL  $(ENH_INSTANCE)/scan_out\[0\]: .*enable is tied to 1'b1" $(CHECKS_OUT)/clamps_bad/clamps.log
+	test "$$(grep -c '^FAIL' $(CHECKS_OUT)/clamps_bad/clamps.log)" -eq 1
+
+# ISOLATION
+# Two copies of the top's netlist decode the base engines' slices of one case with the
+# domain isolated, one with the partition's outputs unknown and one with them at 0. Both
+# start with their flops at 0, so that the partition and unwritten memory words are the
+# only sources of unknowns.
+ISOLATION_OUT ?= $(CHECKS_OUT)/isolation
+ISOLATION_CASE ?= tests/cases/i_basic
+ISOLATION_NETLIST ?= $(call latest,$(TOP),v)
+
+isolation-check: $(VT_MODELS)
+	@mkdir -p $(ISOLATION_OUT)
+	$(PYTHON) scripts/flop_list.py --netlist $(ISOLATION_NETLIST) --top $(TOP) --module enh_off_flops \
+	  --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference -o $(ISOLATION_OUT)/flops.sv
+	@$(call write_list,$(ISOLATION_OUT)/files.f,$(NETLIST_MODELS) rtl/cabac_pkg.sv tests/xsim/cabac_enh_box.sv \
+	  $(ISOLATION_NETLIST) $(ISOLATION_OUT)/flops.sv tests/xsim/enh_off_tb.sv)
+	$(call sim_netlist_from_zero,$(ISOLATION_OUT)/files.f,enh_off_tb,+case=$(ISOLATION_CASE)) > $(ISOLATION_OUT)/isolation.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^isolation:' $(ISOLATION_OUT)/isolation.log | tail -20; \
+	  [ $$status -eq 0 ] && grep -q '^isolation: 0 cycles with differing outputs, 0 flop differences, 0 cycles with an unknown control output, 0 wrong records' $(ISOLATION_OUT)/isolation.log
+
+isolation-check-bad: $(VT_MODELS)
+	@mkdir -p $(CHECKS_OUT)/isolation_bad
+	sed -f tests/cases/clamp_bad.sed $(ISOLATION_NETLIST) > $(CHECKS_OUT)/isolation_bad/$(TOP).v
+	! $(CHECKS_MAKE) isolation-check ISOLATION_OUT=$(CHECKS_OUT)/isolation_bad \
+	  ISOLATION_NETLIST=$(CHECKS_OUT)/isolation_bad/$(TOP).v
+	@echo "The isolation check fails on tests/cases/clamp_bad.sed as it should."
+	grep -q '^FAIL  cycle [0-9]*: outputs differ: scan_out' $(CHECKS_OUT)/isolation_bad/isolation.log
+
+# SLVT SHARE AND UTILIZATION
+CELLS_OUT ?= $(CHECKS_OUT)/cells
+CELLS_TOP_DEF ?= $(call latest,$(TOP),def)
+CELLS_PARTITION_DEF ?= $(call latest,$(PARTITION),def)
+
+vt-utilization-check:
+	@mkdir -p $(CELLS_OUT)
+	$(PYTHON) scripts/vt_utilization.py --def $(CELLS_TOP_DEF) --block $(PARTITION)=$(CELLS_PARTITION_DEF) \
+	  $(CHECK_LIBRARY) > $(CELLS_OUT)/vt_utilization.log; status=$$?; cat $(CELLS_OUT)/vt_utilization.log; exit $$status
+
+# The bad layout has every RVT cell of the top turned into its SLVT twin.
+vt-utilization-check-bad:
+	@mkdir -p $(CHECKS_OUT)/cells_bad
+	sed -f tests/cases/vt_bad.sed $(CELLS_TOP_DEF) > $(CHECKS_OUT)/cells_bad/$(TOP).def
+	! $(CHECKS_MAKE) vt-utilization-check CELLS_OUT=$(CHECKS_OUT)/cells_bad \
+	  CELLS_TOP_DEF=$(CHECKS_OUT)/cells_bad/$(TOP).def
+	@echo "The SLVT and utilization check fails on tests/cases/vt_bad.sed as it should."
+	grep -q '^FAIL  cells: SLVT is .* over 28%' $(CHECKS_OUT)/cells_bad/vt_utilization.log
+
+# FLAT TIMING
+# Both levels' netlists are timed as one design with the top's constraints, each with its
+# own parasitics, in one session for each corner and mode. A level's parasitics come from
+# its file for the corner if the router writes one, else from its single file.
+FLAT_OUT ?= $(CHECKS_OUT)/flat
+FLAT_CORNERS := SS FF
+FLAT_MODES := func func_enh_off scan_shift
+FLAT_NETLIST ?= $(call latest,$(TOP),v)
+FLAT_PARTITION_NETLIST ?= $(call latest,$(PARTITION),v)
+FLAT_SPEF ?= build/$(TOP)/final_CORNER.spef build/$(TOP)/final.spef
+FLAT_PARTITION_SPEF ?= build/$(PARTITION)/final_CORNER.spef build/$(PARTITION)/final.spef
+
+flat-timing-check: private THREADS = $(CHECK_THREADS)
+flat-timing-check:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/*.tsv
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "flat timing: $$corner $$mode"; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_INSTANCE=$(ENH_INSTANCE) FLAT_NETLIST=$(FLAT_NETLIST) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_SPEF="$(FLAT_SPEF)" \
+	  FLAT_PARTITION_SPEF="$(FLAT_PARTITION_SPEF)" FLAT_RESULT=$(FLAT_OUT)/$${corner}_$$mode.tsv \
+	    $(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/$${corner}_$$mode.log 2>&1 \
+	    || grep -h 'flat timing:\|^flat:' $(FLAT_OUT)/$${corner}_$$mode.log; \
+	done; done
+	$(PYTHON) scripts/flat_timing_table.py --folder $(FLAT_OUT) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  $(addprefix --mode ,$(FLAT_MODES)) > $(FLAT_OUT)/table.txt; status=$$?; cat $(FLAT_OUT)/table.txt; exit $$status
+
+# The bad parasitics hold one net, and are read for both levels.
+flat-timing-check-bad:
+	! $(CHECKS_MAKE) flat-timing-check FLAT_OUT=$(CHECKS_OUT)/flat_bad \
+	  FLAT_SPEF=tests/cases/flat_timing_bad.spef FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef
+	@echo "The flat timing check fails on tests/cases/flat_timing_bad.spef as it should."
+	grep -q 'loaded nets without parasitics' $(CHECKS_OUT)/flat_bad/SS_func.log
