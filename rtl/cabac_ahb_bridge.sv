@@ -28,7 +28,8 @@ module cabac_ahb_bridge #(
   input  logic        engaged,          // the core sees the request high or holds its acknowledge
   input  logic [31:0] response_rdata,
   input  logic        response_error,
-  input  logic        core_not_ready
+  input  logic        core_not_ready,
+  input  logic        core_reset_n      // core_rst_n at the port
 );
 
   // SYNCHRONIZERS
@@ -52,6 +53,17 @@ module cabac_ahb_bridge #(
     .clk (clk),
     .d   (core_not_ready),
     .q   (core_held)
+  );
+
+  // core_rst_n as it was at the address phase is known in the second data
+  // phase cycle, so an access that arrives while the core is in reset is
+  // answered ERROR even though the handshake learns of the reset later.
+  logic core_reset_seen_n;
+
+  cabac_sync2 u_core_reset_sync (
+    .clk (clk),
+    .d   (core_reset_n),
+    .q   (core_reset_seen_n)
   );
 
   // ADDRESS PHASE
@@ -119,8 +131,10 @@ module cabac_ahb_bridge #(
     if (busy) begin
       if (!rst_n) begin
         finish_error = 1'b1;
+      end else if (phase_1) begin
+        // wait for core_reset_seen_n of the address phase
       end else if (!request) begin
-        if (!phase_size_ok) begin
+        if (!phase_size_ok || (phase_2 && !core_reset_seen_n)) begin
           finish_error = 1'b1;
         end else if (handshake_idle && !core_held) begin
           start = 1'b1;
@@ -130,7 +144,7 @@ module cabac_ahb_bridge #(
       end else if (ack_seen) begin
         finish_ok = !response_error;
         finish_error = response_error;
-      end else if (core_held) begin
+      end else if (core_held && core_wait == 3'(START_WAIT)) begin
         finish_error = 1'b1;
       end
     end
@@ -164,7 +178,11 @@ module cabac_ahb_bridge #(
       end else if (finish_ok || finish_error) begin
         request <= 1'b0;
       end
-      if (busy && handshake_idle && core_held) begin
+      // A core reset that ends before a raised request reaches the core
+      // holds core_held for only a few cycles, and the core then takes the
+      // access. The request is given up only while core_held stays high,
+      // which the core keeps until it has seen the request fall.
+      if (busy && core_held && (request || handshake_idle)) begin
         core_wait <= core_wait + 3'd1;
       end else begin
         core_wait <= '0;

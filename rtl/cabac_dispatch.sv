@@ -50,7 +50,7 @@ module cabac_dispatch
 );
 
   localparam int PAIRS = ENH_ENGINES;
-  localparam int CMD_DEPTH = 4;
+  localparam int CMD_BITS = $clog2(CMD_DEPTH + 1);
 
   typedef enum logic [1:0] {
     MODE_DESC,
@@ -58,14 +58,15 @@ module cabac_dispatch
     MODE_DROP
   } mode_t;
 
-  // Access-unit phase of a pair. In AU_BASE the base engine has started an
-  // access unit that the enhancement engine has not begun, and in AU_BOTH
-  // both have.
+  // Access-unit phase of a pair. In AU_OPEN a coupled base slice with
+  // au_start has been forwarded but its engine has not started it, in
+  // AU_BASE the base engine has started an access unit that the enhancement
+  // engine has not begun, and in AU_BOTH both have.
   typedef enum logic [1:0] {
     AU_NONE,
+    AU_OPEN,
     AU_BASE,
-    AU_BOTH,
-    AU_UNCOUPLED
+    AU_BOTH
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -138,7 +139,7 @@ module cabac_dispatch
   phase_t [PAIRS-1:0]        phase;
 
   // events from the engines to their pairs
-  logic [ENGINES-1:0]        ev_resume;     // coupled base slice opens an access unit
+  logic [ENGINES-1:0]        ev_base_begin; // coupled base slice opens an access unit
   logic [ENGINES-1:0]        ev_uncouple;   // coupled base slice forwarded uncoupled
   logic [ENGINES-1:0]        ev_enh_begin;  // coupled enhancement slice opens an access unit
   logic [ENGINES-1:0]        ev_suspend;    // coupled enhancement slice rejected
@@ -151,13 +152,13 @@ module cabac_dispatch
     localparam bit HAS_PAIR = PAIR < PAIRS;
     localparam int DEPTH = ENH ? ENH_IN_DEPTH : BASE_IN_DEPTH;
 
-    mode_t       mode;
-    logic [16:0] remaining;
-    logic [3:0]  credit;
-    logic [2:0]  cmd_credit;
-    logic        hit;
-    logic        taking;
-    logic        down;
+    mode_t               mode;
+    logic [16:0]         remaining;
+    logic [3:0]          credit;
+    logic [CMD_BITS-1:0] cmd_credit;
+    logic                hit;
+    logic                taking;
+    logic                down;
 
     assign hit = s0_valid && s0_engine == 3'(e);
     assign taking = take && bs_engine == 3'(e);
@@ -192,7 +193,7 @@ module cabac_dispatch
                        || desc[D_MB_COUNT +: 13] == 13'd0
                        || desc[D_DATA_BYTES +: 20] == 20'd0
                        || (coupled && layer == LAYER_MVC)
-                       || (desc[D_RATIO] && layer != LAYER_BASE && width[0])
+                       || (desc[D_RATIO] && layer == LAYER_SVC && width[0])
                        || (layer != LAYER_SVC && desc[D_ADAPT_BASE +: 6] != 6'd0)
                        || desc[D_SCAN_START +: 4] != 4'd0
                        || desc[D_SCAN_END +: 4] != 4'd15
@@ -218,6 +219,23 @@ module cabac_dispatch
     end
 
     // COUPLING DECISION
+    logic   pair_enabled;
+    logic   pair_suspended;
+    phase_t pair_phase;
+    logic   pair_done;
+
+    if (HAS_PAIR) begin : g_paired
+      assign pair_enabled = coupling_enable[PAIR];
+      assign pair_suspended = suspended[PAIR];
+      assign pair_phase = phase[PAIR];
+      assign pair_done = enh_done[PAIR];
+    end else begin : g_unpaired
+      assign pair_enabled = 1'b0;
+      assign pair_suspended = 1'b0;
+      assign pair_phase = AU_NONE;
+      assign pair_done = 1'b0;
+    end
+
     action_t  action;
     logic [3:0] reject_code;
     logic     releasing;
@@ -233,26 +251,24 @@ module cabac_dispatch
         reject_code = ERR_ABORT;
       end else if (coupled && HAS_PAIR) begin
         if (!ENH) begin
-          if (!coupling_enable[PAIR] || !enh_run || (suspended[PAIR] && !au_start)) begin
+          if (!pair_enabled || !enh_run || (pair_suspended && !au_start)) begin
             action = ACT_UNCOUPLE;
           end else if (au_start) begin
-            if (phase[PAIR] == AU_BASE || (phase[PAIR] == AU_BOTH && !enh_done[PAIR])) begin
+            if (pair_phase == AU_OPEN || pair_phase == AU_BASE || (pair_phase == AU_BOTH && !pair_done)) begin
               action = ACT_HOLD;
             end
-          end else if (phase[PAIR] != AU_BASE && phase[PAIR] != AU_BOTH) begin
+          end else if (pair_phase == AU_NONE) begin
             action = ACT_UNCOUPLE;
           end
         end else begin
           reject_code = ERR_COUPLING;
-          if (!coupling_enable[PAIR] || suspended[PAIR]) begin
+          if (!pair_enabled || pair_suspended) begin
             action = ACT_REJECT;
           end else if (au_start) begin
-            if (phase[PAIR] == AU_UNCOUPLED) begin
-              action = ACT_REJECT;
-            end else if (phase[PAIR] != AU_BASE) begin
+            if (pair_phase != AU_BASE) begin
               action = ACT_HOLD;
             end
-          end else if (phase[PAIR] != AU_BOTH) begin
+          end else if (pair_phase != AU_BOTH) begin
             action = ACT_REJECT;
           end
         end
@@ -260,16 +276,15 @@ module cabac_dispatch
     end
 
     // A held enhancement descriptor leaves only when the shared north stage
-    // is free in the cycle after, so it never meets a beat of the other engine.
-    if (ENH) begin : g_north_rule
-      localparam int OTHER = e == BASE_ENGINES ? BASE_ENGINES + 1 : BASE_ENGINES;
-      if (e == BASE_ENGINES) begin : g_first
-        assign north_blocked = s0_valid && s0_engine == 3'(OTHER);
-      end else begin : g_second
-        assign north_blocked = (s0_valid && s0_engine == 3'(OTHER)) || release_now[OTHER];
+    // is free in the cycle after, so it never meets a beat of another
+    // enhancement engine.
+    always_comb begin
+      north_blocked = 1'b0;
+      for (int j = BASE_ENGINES; j < ENGINES; j++) begin
+        if (ENH && j != e && ((s0_valid && s0_engine == 3'(j)) || (j < e && release_now[j]))) begin
+          north_blocked = 1'b1;
+        end
       end
-    end else begin : g_no_north
-      assign north_blocked = 1'b0;
     end
 
     logic s0_eval;
@@ -284,7 +299,7 @@ module cabac_dispatch
     assign forwarding = (s0_eval && (action == ACT_FORWARD || action == ACT_UNCOUPLE)) || releasing;
     assign rejecting = (s0_eval || s1_eval) && action == ACT_REJECT;
 
-    assign ev_resume[e] = !ENH && forwarding && coupled && action == ACT_FORWARD && au_start;
+    assign ev_base_begin[e] = !ENH && forwarding && coupled && action == ACT_FORWARD && au_start;
     assign ev_uncouple[e] = !ENH && forwarding && coupled && action == ACT_UNCOUPLE;
     assign ev_enh_begin[e] = ENH && forwarding && coupled && au_start;
     assign ev_suspend[e] = ENH && rejecting && coupled;
@@ -407,23 +422,23 @@ module cabac_dispatch
     end
 
     // CREDITS
-    logic       returned;
-    logic [3:0] credit_next;
-    logic [2:0] cmd_credit_next;
-    logic       open_next;
-    logic       desc_pending;
-    logic       ready_next;
+    logic                returned;
+    logic [3:0]          credit_next;
+    logic [CMD_BITS-1:0] cmd_credit_next;
+    logic                open_next;
+    logic                desc_pending;
+    logic                ready_next;
 
     assign returned = beat_drop || (s0_eval && action == ACT_REJECT) || (s1_eval && rejecting);
     assign credit_next = down ? 4'(DEPTH)
                               : credit + 4'(in_credit[e]) + 4'(returned) - 4'(taking);
-    assign cmd_credit_next = cmd_credit + 3'(cmd_retire[e]) - 3'(taking && !port_open[e]);
+    assign cmd_credit_next = cmd_credit + CMD_BITS'(cmd_retire[e]) - CMD_BITS'(taking && !port_open[e]);
     assign open_next = taking ? !bs_last : port_open[e];
     assign desc_pending = (taking && !port_open[e]) || s0_eval || s1_held[e];
 
     always_comb begin
       ready_next = credit_next != 4'd0 && !desc_pending
-                   && (open_next || (engine_enable[e] && cmd_credit_next != 3'd0));
+                   && (open_next || (engine_enable[e] && cmd_credit_next != '0));
       if (ENH) begin
         ready_next = ready_next && !enh_stop && enh_run && rec_clear[e];
       end
@@ -432,7 +447,7 @@ module cabac_dispatch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit <= 4'(DEPTH);
-        cmd_credit <= 3'(CMD_DEPTH);
+        cmd_credit <= CMD_BITS'(CMD_DEPTH);
         port_open[e] <= 1'b0;
         bs_ready[e] <= 1'b0;
       end else begin
@@ -446,7 +461,7 @@ module cabac_dispatch
     if (ENH && HAS_PAIR) begin : g_done
       // The enhancement engine has retired every earlier command and holds
       // the first slice of the next access unit.
-      assign enh_done[PAIR] = s1_held[e] && cmd_credit == 3'(CMD_DEPTH - 1);
+      assign enh_done[PAIR] = s1_held[e] && cmd_credit == CMD_BITS'(CMD_DEPTH - 1);
     end
 
     // The engine never holds more beats than its buffer
@@ -531,13 +546,17 @@ module cabac_dispatch
         // enhancement slice can wait for its base slice from the start
         if (enh_stop || ev_suspend[ENH_E]) begin
           suspended[k] <= 1'b1;
-        end else if (ev_resume[BASE_E]) begin
+        end else if (ev_base_begin[BASE_E]) begin
           suspended[k] <= 1'b0;
         end
 
+        // The start of a base slice forwarded before an enhancement reset
+        // comes after the phase was cleared and opens nothing.
         if (enh_stop || ev_suspend[ENH_E] || ev_uncouple[BASE_E]) begin
-          phase[k] <= AU_UNCOUPLED;
-        end else if (base_au_begin[k]) begin
+          phase[k] <= AU_NONE;
+        end else if (ev_base_begin[BASE_E]) begin
+          phase[k] <= AU_OPEN;
+        end else if (base_au_begin[k] && phase[k] == AU_OPEN) begin
           phase[k] <= AU_BASE;
         end else if (ev_enh_begin[ENH_E]) begin
           phase[k] <= AU_BOTH;

@@ -1,55 +1,50 @@
-// Enhancement partition: engines 2 and 3 with the inter-layer stores, on the switched rail.
+// Enhancement partition: the enhancement engines with their inter-layer stores, on the switched rail.
 module cabac_enh
   import cabac_pkg::*;
 (
-  input  logic         core_clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         test_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
-  input  logic [1:0]   engine_enable,
-  input  logic [1:0]   coupling_enable,
-  input  logic [1:0]   in_valid,
-  input  logic [127:0] in_data,
-  input  logic         in_last,
-  input  logic         in_error,
-  output logic [1:0]   in_credit,
-  output logic [1:0]   rec_valid,
-  output logic [63:0]  rec_data,
-  output logic [1:0]   rec_last,
-  input  logic [1:0]   rec_credit,
-  input  logic [1:0]   il_wr_valid,
-  input  logic [25:0]  il_wr_mb,
-  input  logic [127:0] il_wr_data,
-  input  logic [1:0]   il_start,
-  input  logic [1:0]   il_au_start,
-  input  logic [15:0]  il_width,
-  output logic [1:0]   il_hold,
-  output logic [1:0]   busy,
-  output logic [1:0]   bin_pulse,
-  output logic [1:0]   error_valid,
-  output logic [7:0]   error_code,
-  output logic [15:0]  error_slice_id
+  input  logic                        core_clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_mode,
+  input  logic [ENH_SCAN_CHAINS-1:0]  scan_in,
+  output logic [ENH_SCAN_CHAINS-1:0]  scan_out,
+  input  logic [ENH_ENGINES-1:0]      engine_enable,
+  input  logic [ENH_ENGINES-1:0]      coupling_enable,
+  input  logic [ENH_ENGINES-1:0]      in_valid,
+  input  logic [127:0]                in_data,
+  input  logic                        in_last,
+  input  logic                        in_error,
+  output logic [ENH_ENGINES-1:0]      in_credit,
+  output logic [ENH_ENGINES-1:0]      rec_valid,
+  output logic [32*ENH_ENGINES-1:0]   rec_data,
+  output logic [ENH_ENGINES-1:0]      rec_last,
+  input  logic [ENH_ENGINES-1:0]      rec_credit,
+  input  logic [ENH_ENGINES-1:0]      il_wr_valid,
+  input  logic [13*ENH_ENGINES-1:0]   il_wr_mb,
+  input  logic [64*ENH_ENGINES-1:0]   il_wr_data,
+  input  logic [ENH_ENGINES-1:0]      il_start,
+  input  logic [ENH_ENGINES-1:0]      il_au_start,
+  input  logic [8*ENH_ENGINES-1:0]    il_width,
+  output logic [ENH_ENGINES-1:0]      il_hold,
+  output logic [ENH_ENGINES-1:0]      busy,
+  output logic [ENH_ENGINES-1:0]      bin_pulse
 );
-
-  localparam int ENGINES_HERE = 2;
 
   // SCAN
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
   // INPUT FLOPS
-  logic [1:0]   enable_q;
-  logic [1:0]   coupling_q;
-  logic [1:0]   in_valid_q;
-  logic         in_last_q;
-  logic         in_error_q;
-  logic [127:0] in_data_q;
-  logic [1:0]   rec_credit_q;
-  logic [1:0]   wr_valid_q;
-  logic [1:0]   start_q;
-  logic [1:0]   au_start_q;
+  logic [ENH_ENGINES-1:0] enable_q;
+  logic [ENH_ENGINES-1:0] coupling_q;
+  logic [ENH_ENGINES-1:0] in_valid_q;
+  logic                   in_last_q;
+  logic                   in_error_q;
+  logic [127:0]           in_data_q;
+  logic [ENH_ENGINES-1:0] rec_credit_q;
+  logic [ENH_ENGINES-1:0] wr_valid_q;
+  logic [ENH_ENGINES-1:0] start_q;
+  logic [ENH_ENGINES-1:0] au_start_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -79,7 +74,7 @@ module cabac_enh
 
   cabac_clock_gate u_beat_gate (
     .clk          (core_clk),
-    .enable       (in_valid != 2'b00),
+    .enable       (in_valid != '0),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gated_clk    (beat_clk)
@@ -90,19 +85,16 @@ module cabac_enh
   end
 
   // ENGINES AND STORES
-  logic [1:0]        hold;
-  logic [1:0]        credit_out;
-  logic [1:0]        rec_valid_out;
-  logic [1:0][31:0]  rec_data_out;
-  logic [1:0]        rec_last_out;
-  logic [1:0]        busy_out;
-  logic [1:0]        bin_out;
-  logic [1:0]        error_out;
-  logic [1:0][3:0]   code_out;
-  logic [1:0][7:0]   slice_out;
+  logic [ENH_ENGINES-1:0]       hold;
+  logic [ENH_ENGINES-1:0]       credit_out;
+  logic [ENH_ENGINES-1:0]       rec_valid_out;
+  logic [ENH_ENGINES-1:0][31:0] rec_data_out;
+  logic [ENH_ENGINES-1:0]       rec_last_out;
+  logic [ENH_ENGINES-1:0]       busy_out;
+  logic [ENH_ENGINES-1:0]       bin_out;
 
-  for (genvar k = 0; k < ENGINES_HERE; k++) begin : g_pair
-    // base record of pair k, landed
+  for (genvar k = 0; k < ENH_ENGINES; k++) begin : g_pair
+    // landed base record of pair k
     logic        record_clk;
     logic [12:0] wr_mb_q;
     logic [63:0] wr_data_q;
@@ -169,9 +161,9 @@ module cabac_enh
       .il_rd_data     (rd_data),
       .busy           (busy_out[k]),
       .bin_pulse      (bin_out[k]),
-      .error_valid    (error_out[k]),
-      .error_code     (code_out[k]),
-      .error_slice_id (slice_out[k])
+      .error_valid    (),
+      .error_code     (),
+      .error_slice_id ()
     );
 
     cabac_il_ctrl u_il_ctrl (
@@ -220,9 +212,6 @@ module cabac_enh
       il_hold <= '0;
       busy <= '0;
       bin_pulse <= '0;
-      error_valid <= '0;
-      error_code <= '0;
-      error_slice_id <= '0;
     end else begin
       in_credit <= credit_out;
       rec_valid <= rec_valid_out;
@@ -231,9 +220,6 @@ module cabac_enh
       il_hold <= hold;
       busy <= busy_out;
       bin_pulse <= bin_out;
-      error_valid <= error_out;
-      error_code <= code_out;
-      error_slice_id <= slice_out;
     end
   end
 

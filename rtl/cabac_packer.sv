@@ -37,7 +37,6 @@ module cabac_packer
 );
 
   localparam int REC_DEPTH = REC_CREDITS;
-  localparam int CMD_DEPTH = 4;
   localparam int RP = $clog2(REC_DEPTH);
   localparam int CP = $clog2(CMD_DEPTH);
 

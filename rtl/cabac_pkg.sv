@@ -2,18 +2,19 @@
 package cabac_pkg;
 
   // SIZING
-  localparam int ENGINES = 4;
-  localparam int BASE_ENGINES = (ENGINES + 1) / 2;
-  localparam int ENH_ENGINES = ENGINES - BASE_ENGINES;
+  localparam int ENGINES = 3;
+  localparam int BASE_ENGINES = 2;
+  localparam int ENH_ENGINES = ENGINES - BASE_ENGINES;   // one pair per enhancement engine
 
   // BUFFERS AND CREDITS
   localparam int BASE_IN_DEPTH = 4;
   localparam int ENH_IN_DEPTH = 8;    // covers the credit round trip across the fence
   localparam int REC_CREDITS = 8;
+  localparam int CMD_DEPTH = 4;       // slice commands queued per engine in the packer
 
   // SCAN
   localparam int SCAN_CHAINS = 20;
-  localparam int ENH_SCAN_CHAINS = 8;
+  localparam int ENH_SCAN_CHAINS = 6;
 
   // COMMAND
   localparam logic [7:0] SLICE_COMMAND = 8'hC5;

@@ -1,54 +1,54 @@
-// Iwerne-CABAC top level: four CABAC engines behind one bitstream port and one syntax-element port.
+// Iwerne-CABAC top level: the CABAC engines behind one bitstream port and one syntax-element port.
 module iwerne_cabac
   import cabac_pkg::*;
 (
-  input  logic         core_clk,
-  input  logic         fabric_clk,
-  input  logic         core_rst_n,
-  input  logic         fabric_rst_n,
-  input  logic         enh_rst_n,
-  input  logic         enh_iso_en,
+  input  logic                     core_clk,
+  input  logic                     fabric_clk,
+  input  logic                     core_rst_n,
+  input  logic                     fabric_rst_n,
+  input  logic                     enh_rst_n,
+  input  logic                     enh_iso_en,
 
   // bitstream in
-  input  logic         bs_valid,
-  input  logic [2:0]   bs_engine,
-  input  logic         bs_last,
-  input  logic [127:0] bs_data,
-  output logic [3:0]   bs_ready,
+  input  logic                     bs_valid,
+  input  logic [2:0]               bs_engine,
+  input  logic                     bs_last,
+  input  logic [127:0]             bs_data,
+  output logic [ENGINES-1:0]       bs_ready,
 
   // syntax elements out
-  output logic         se_valid,
-  output logic [2:0]   se_engine,
-  output logic         se_last,
-  output logic [127:0] se_data,
-  input  logic         se_ready,
+  output logic                     se_valid,
+  output logic [2:0]               se_engine,
+  output logic                     se_last,
+  output logic [127:0]             se_data,
+  input  logic                     se_ready,
 
   // reference-pixel bus
-  input  logic [255:0] ref_in_data,
-  input  logic [15:0]  ref_in_ctrl,
-  output logic [255:0] ref_out_data,
-  output logic [15:0]  ref_out_ctrl,
+  input  logic [255:0]             ref_in_data,
+  input  logic [15:0]              ref_in_ctrl,
+  output logic [255:0]             ref_out_data,
+  output logic [15:0]              ref_out_ctrl,
 
   // AHB-Lite slave
-  input  logic         ahb_hsel,
-  input  logic [31:0]  ahb_haddr,
-  input  logic [1:0]   ahb_htrans,
-  input  logic         ahb_hwrite,
-  input  logic [2:0]   ahb_hsize,
-  input  logic [2:0]   ahb_hburst,
-  input  logic [3:0]   ahb_hprot,
-  input  logic         ahb_hmastlock,
-  input  logic [31:0]  ahb_hwdata,
-  input  logic         ahb_hready,
-  output logic [31:0]  ahb_hrdata,
-  output logic         ahb_hreadyout,
-  output logic         ahb_hresp,
+  input  logic                     ahb_hsel,
+  input  logic [31:0]              ahb_haddr,
+  input  logic [1:0]               ahb_htrans,
+  input  logic                     ahb_hwrite,
+  input  logic [2:0]               ahb_hsize,
+  input  logic [2:0]               ahb_hburst,
+  input  logic [3:0]               ahb_hprot,
+  input  logic                     ahb_hmastlock,
+  input  logic [31:0]              ahb_hwdata,
+  input  logic                     ahb_hready,
+  output logic [31:0]              ahb_hrdata,
+  output logic                     ahb_hreadyout,
+  output logic                     ahb_hresp,
 
   // test
-  input  logic         scan_en,
-  input  logic         test_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic                     scan_en,
+  input  logic                     test_mode,
+  input  logic [SCAN_CHAINS-1:0]   scan_in,
+  output logic [SCAN_CHAINS-1:0]   scan_out
 );
 
   localparam int BASE = BASE_ENGINES;
@@ -145,7 +145,8 @@ module iwerne_cabac
     .engaged         (engaged),
     .response_rdata  (response_rdata),
     .response_error  (response_error),
-    .core_not_ready  (core_not_ready)
+    .core_not_ready  (core_not_ready),
+    .core_reset_n    (core_rst_n)
   );
 
   cabac_regs u_regs (
@@ -401,24 +402,21 @@ module iwerne_cabac
   end
 
   // ENHANCEMENT PARTITION
-  logic [PAIRS-1:0]       enh_in_credit;
-  logic [PAIRS-1:0]       enh_rec_valid;
-  logic [PAIRS-1:0][31:0] enh_rec_data;
-  logic [PAIRS-1:0]       enh_rec_last;
-  logic [PAIRS-1:0]       enh_hold;
-  logic [PAIRS-1:0]       enh_busy;
-  logic [PAIRS-1:0]       enh_bins;
-  logic [PAIRS-1:0]       enh_error_valid;
-  logic [PAIRS-1:0][3:0]  enh_error_code;
-  logic [PAIRS-1:0][7:0]  enh_error_slice_id;
-  logic [7:0]             enh_scan_out;
+  logic [PAIRS-1:0]           enh_in_credit;
+  logic [PAIRS-1:0]           enh_rec_valid;
+  logic [PAIRS-1:0][31:0]     enh_rec_data;
+  logic [PAIRS-1:0]           enh_rec_last;
+  logic [PAIRS-1:0]           enh_hold;
+  logic [PAIRS-1:0]           enh_busy;
+  logic [PAIRS-1:0]           enh_bins;
+  logic [ENH_SCAN_CHAINS-1:0] enh_scan_out;
 
   cabac_enh u_enh (
     .core_clk        (core_clk),
     .rst_n           (enh_run),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:12]),
+    .scan_in         (scan_in[SCAN_CHAINS-1 -: ENH_SCAN_CHAINS]),
     .scan_out        (enh_scan_out),
     .engine_enable   (engine_enable[ENGINES-1:BASE]),
     .coupling_enable (coupling_on),
@@ -439,24 +437,18 @@ module iwerne_cabac
     .il_width        (north_width),
     .il_hold         (enh_hold),
     .busy            (enh_busy),
-    .bin_pulse       (enh_bins),
-    .error_valid     (enh_error_valid),
-    .error_code      (enh_error_code),
-    .error_slice_id  (enh_error_slice_id)
+    .bin_pulse       (enh_bins)
   );
 
   // ISOLATION CLAMPS
-  logic [PAIRS-1:0]       iso_in_credit;
-  logic [PAIRS-1:0]       iso_rec_valid;
-  logic [PAIRS-1:0][31:0] iso_rec_data;
-  logic [PAIRS-1:0]       iso_rec_last;
-  logic [PAIRS-1:0]       iso_hold;
-  logic [PAIRS-1:0]       iso_busy;
-  logic [PAIRS-1:0]       iso_bins;
-  logic [PAIRS-1:0]       iso_error_valid;
-  logic [PAIRS-1:0][3:0]  iso_error_code;
-  logic [PAIRS-1:0][7:0]  iso_error_slice_id;
-  logic [7:0]             iso_scan_out;
+  logic [PAIRS-1:0]           iso_in_credit;
+  logic [PAIRS-1:0]           iso_rec_valid;
+  logic [PAIRS-1:0][31:0]     iso_rec_data;
+  logic [PAIRS-1:0]           iso_rec_last;
+  logic [PAIRS-1:0]           iso_hold;
+  logic [PAIRS-1:0]           iso_busy;
+  logic [PAIRS-1:0]           iso_bins;
+  logic [ENH_SCAN_CHAINS-1:0] iso_scan_out;
 
   cabac_iso_clamp #(.WIDTH(PAIRS)) u_clamp_in_credit (
     .signal_in (enh_in_credit), .clamp_n (enh_clamp_n), .signal_out (iso_in_credit));
@@ -472,13 +464,7 @@ module iwerne_cabac
     .signal_in (enh_busy), .clamp_n (enh_clamp_n), .signal_out (iso_busy));
   cabac_iso_clamp #(.WIDTH(PAIRS)) u_clamp_bins (
     .signal_in (enh_bins), .clamp_n (enh_clamp_n), .signal_out (iso_bins));
-  cabac_iso_clamp #(.WIDTH(PAIRS)) u_clamp_error_valid (
-    .signal_in (enh_error_valid), .clamp_n (enh_clamp_n), .signal_out (iso_error_valid));
-  cabac_iso_clamp #(.WIDTH(4 * PAIRS)) u_clamp_error_code (
-    .signal_in (enh_error_code), .clamp_n (enh_clamp_n), .signal_out (iso_error_code));
-  cabac_iso_clamp #(.WIDTH(8 * PAIRS)) u_clamp_error_slice_id (
-    .signal_in (enh_error_slice_id), .clamp_n (enh_clamp_n), .signal_out (iso_error_slice_id));
-  cabac_iso_clamp #(.WIDTH(8)) u_clamp_scan_out (
+  cabac_iso_clamp #(.WIDTH(ENH_SCAN_CHAINS)) u_clamp_scan_out (
     .signal_in (enh_scan_out), .clamp_n (enh_clamp_n), .signal_out (iso_scan_out));
 
   // LANDING FLOPS
@@ -525,12 +511,10 @@ module iwerne_cabac
   assign engine_busy = {land_busy, base_busy};
   assign engine_bins = {land_bins, base_bins};
 
-  // The partition reports decoding errors in its END records, which the
-  // packer reads, so the separate error outputs are not used here.
-  logic unused_enh;
+  // AHB attributes that change nothing
+  logic unused_ahb;
 
-  assign unused_enh = ^{iso_error_valid, iso_error_code, iso_error_slice_id,
-                        ahb_hburst, ahb_hprot, ahb_hmastlock};
+  assign unused_ahb = ^{ahb_hburst, ahb_hprot, ahb_hmastlock};
 
   // REFERENCE BUS
   cabac_refbus_pipe u_refbus (
@@ -544,6 +528,6 @@ module iwerne_cabac
 
   // SCAN
   // The always-on and fabric chains are stitched after synthesis.
-  assign scan_out = {iso_scan_out, 12'd0};
+  assign scan_out = {iso_scan_out, (SCAN_CHAINS - ENH_SCAN_CHAINS)'(0)};
 
 endmodule

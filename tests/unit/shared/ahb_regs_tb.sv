@@ -42,20 +42,21 @@ module ahb_regs_tb;
   logic        response_error;
   logic        not_ready;
 
-  logic [3:0]      engine_enable;
-  logic [1:0]      coupling_enable;
-  logic [3:0]      busy = '0;
-  logic [3:0]      bin_pulse = '0;
-  logic [3:0]      error_valid = '0;
-  logic [3:0][3:0] error_code = '0;
-  logic [3:0][7:0] error_slice_id = '0;
+  logic [ENGINES-1:0]      engine_enable;
+  logic [ENH_ENGINES-1:0]  coupling_enable;
+  logic [ENGINES-1:0]      busy = '0;
+  logic [ENGINES-1:0]      bin_pulse = '0;
+  logic [ENGINES-1:0]      error_valid = '0;
+  logic [ENGINES-1:0][3:0] error_code = '0;
+  logic [ENGINES-1:0][7:0] error_slice_id = '0;
 
   cabac_ahb_bridge u_bridge (
     .clk (fabric_clk), .rst_n (fabric_sync_n), .scan_en (1'b0),
     .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready (hreadyout),
     .hrdata, .hreadyout, .hresp,
     .request, .request_address, .request_write, .request_wdata,
-    .acknowledge, .engaged, .response_rdata, .response_error, .core_not_ready (not_ready));
+    .acknowledge, .engaged, .response_rdata, .response_error, .core_not_ready (not_ready),
+    .core_reset_n (core_rst_n));
 
   cabac_regs u_regs (
     .clk (core_clk), .rst_n (core_sync_n), .scan_en (1'b0),
@@ -63,7 +64,7 @@ module ahb_regs_tb;
     .acknowledge, .engaged, .response_rdata, .response_error, .not_ready,
     .engine_enable, .coupling_enable,
     .busy, .bin_pulse, .error_valid, .error_code, .error_slice_id,
-    .suspended (2'b10), .enh_down (1'b1));
+    .suspended (1'b1), .enh_down (1'b1));
 
   int failures = 0;
 
@@ -132,6 +133,8 @@ module ahb_regs_tb;
     second_data = hrdata;
   endtask
 
+  logic [11:0] missing [3] = '{12'h02C, 12'h058, 12'h05C};
+  logic [11:0] present [3] = '{12'h028, 12'h050, 12'h054};
   logic [31:0] rdata;
   logic [31:0] second;
   bit          error;
@@ -146,12 +149,15 @@ module ahb_regs_tb;
     access(0, 12'h000, 0, 3'd2, rdata, error);
     check(rdata == 32'h4341_4201 && !error, "ID read in the first cycles after reset");
     access(0, 12'h004, 0, 3'd2, rdata, error);
-    check(rdata == 32'hF && !error, "ENGINE_ENABLE reset value");
+    check(rdata == 32'h7 && !error, "ENGINE_ENABLE reset value");
+    access(1, 12'h004, 32'hF, 3'd2, rdata, error);
+    access(0, 12'h004, 0, 3'd2, rdata, error);
+    check(rdata == 32'h7 && !error, "ENGINE_ENABLE bit of a missing engine reads 0");
     access(1, 12'h004, 32'h5, 3'd2, rdata, error);
-    check(!error && engine_enable == 4'h5, "ENGINE_ENABLE write");
+    check(!error && engine_enable == 3'h5, "ENGINE_ENABLE write");
     access(1, 12'h008, 32'h3, 3'd2, rdata, error);
     access(0, 12'h008, 0, 3'd2, rdata, error);
-    check(rdata == 32'h3 && coupling_enable == 2'b11, "COUPLING_ENABLE write and read");
+    check(rdata == 32'h1 && coupling_enable == 1'b1, "COUPLING_ENABLE write and read");
     access(1, 12'h000, 32'h0, 3'd2, rdata, error);
     check(!error, "write to a read-only register is answered OKAY");
     access(0, 12'h000, 0, 3'd2, rdata, error);
@@ -162,11 +168,19 @@ module ahb_regs_tb;
     check(error, "address outside the map gets ERROR");
     access(0, 12'h060, 0, 3'd2, rdata, error);
     check(error, "address past the counters gets ERROR");
+    foreach (missing[i]) begin
+      access(0, missing[i], 0, 3'd2, rdata, error);
+      check(error, $sformatf("register 0x%03x of engine 3 gets ERROR", missing[i]));
+    end
+    foreach (present[i]) begin
+      access(0, present[i], 0, 3'd2, rdata, error);
+      check(!error, $sformatf("register 0x%03x of engine 2 is served", present[i]));
+    end
     writes_before = core_writes;
     access(1, 12'h004, 32'h0, 3'd1, rdata, error);
-    check(error && core_writes == writes_before && engine_enable == 4'h5, "halfword write gets ERROR and no effect");
+    check(error && core_writes == writes_before && engine_enable == 3'h5, "halfword write gets ERROR and no effect");
     access(0, 12'h00C, 0, 3'd2, rdata, error);
-    check(rdata[10] == 1'b1 && rdata[9:8] == 2'b10, "STATUS shows suspension and the domain state");
+    check(rdata == 32'h0000_0500, "STATUS shows suspension and the domain state");
     back_to_back(12'h004, 12'h000, rdata, second);
     check(rdata == 32'h5 && second == 32'h4341_4201, "back-to-back reads");
 
@@ -233,13 +247,30 @@ module ahb_regs_tb;
     check(!error && rdata == 32'h0, "access in the first cycle after a core reset is served");
     check(core_writes == writes_before, "write cut by a core reset was not done after it");
 
+    // The reset ends in the cycle after the address phase
+    core_rst_n = 1'b0;
+    repeat (40) @(posedge core_clk);
+    fork
+      begin
+        access(0, 12'h000, 0, 3'd2, rdata, error);
+        check(error, "access accepted just before the core reset ended gets ERROR");
+      end
+      begin
+        @(posedge fabric_clk iff hsel && htrans[1] && hreadyout);
+        #0.2;
+        core_rst_n = 1'b1;
+      end
+    join
+    access(0, 12'h000, 0, 3'd2, rdata, error);
+    check(!error && rdata == 32'h4341_4201, "access after the core reset is served");
+
     // FABRIC RESET ALONE
     // The reset falls at several points while a write waits for the core.
     // The core takes the write once with its own data, or not at all.
     for (int delay = 0; delay < 8; delay++) begin
       logic [31:0] value;
       int accesses_before;
-      value = 32'(4'h3 + delay);
+      value = 32'((3 + delay) % 8);   // ENGINE_ENABLE holds three bits
       writes_before = core_writes;
       accesses_before = core_accesses;
       fork
