@@ -22,9 +22,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.122, "target_ns": 1.122}
+    {
+      "port": "core_clk",
+      "period_ns": 1.122,
+      "target_ns": 1.122
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "iwerne_cabac_tb",
     "instance": "dut.u_enh",
@@ -41,25 +49,30 @@
       "tb/iwerne_cabac_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=basic",
       "+test=slices",
-      "+test=coupling",
+      "+test=svc",
       "+test=errors",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=enh_reset",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_enh",
       "+test=power",
       "+test=ahb"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cabac_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings/cabac_enh.mk",
@@ -68,7 +81,10 @@
       "constraints/cabac_enh_scan_shift.sdc"
     ]
   },
-  "goal": {"figure": "bench_cycles_per_kbin", "claimed": null},
+  "goal": {
+    "figure": "bench_cycles_per_kbin",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -31,37 +31,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.122, "target_ns": 1.122},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.122,
+      "target_ns": 1.122
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false},
-    {"port": "enh_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "enh_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "iwerne_cabac_tb",
-    "files": ["tb/iwerne_cabac_tb.sv"],
+    "files": [
+      "tb/iwerne_cabac_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=basic",
       "+test=slices",
-      "+test=coupling",
+      "+test=svc",
       "+test=errors",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=enh_reset",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_enh",
       "+test=power",
       "+test=ahb"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cabac_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "cabac_enh"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "cabac_enh"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings/iwerne_cabac.mk",
@@ -71,7 +99,10 @@
       "constraints/iwerne_cabac_scan_shift.sdc"
     ]
   },
-  "goal": {"figure": "bench_cycles_per_kbin", "claimed": null},
+  "goal": {
+    "figure": "bench_cycles_per_kbin",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -1,0 +1,2350 @@
+`timescale 1ns/1ps
+
+module iwerne_cabac_tb;
+
+  // CONSTANTS
+  localparam int ENGINES = 3;
+  localparam int ENH_ENGINE = 2;
+  localparam logic [ENGINES-1:0] ALL_ENGINES = 3'b111;
+  localparam logic [ENGINES-1:0] BASE_ENGINES = 3'b011;
+  localparam logic [ENGINES-1:0] ENH_ENGINES = 3'b100;
+
+  // Arrays of queues have a power-of-two size, because the simulator loses
+  // pushes to a queue in an array of three.
+  localparam int QUEUE_SLOTS = 4;
+  localparam int IN_LINES = 65536;
+  localparam int OUT_LINES = 131072;
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int MAX_ERRORS = 20;
+  localparam int AHB_TIMEOUT_EDGES = 2000;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam real RUN_LIMIT_NS = 5.0e6;
+
+  localparam logic [5:0] KIND_EMPTY = 6'h00;
+  localparam logic [5:0] KIND_END = 6'h14;
+
+  localparam logic [31:0] ID_VALUE = 32'h4341_4201;
+  localparam logic [31:0] REG_ID = 32'h000;
+  localparam logic [31:0] REG_ENGINE_ENABLE = 32'h004;
+  localparam logic [31:0] REG_COUPLING_ENABLE = 32'h008;
+  localparam logic [31:0] REG_STATUS = 32'h00C;
+  localparam logic [31:0] REG_ERROR_CLEAR = 32'h010;
+  localparam logic [31:0] REG_COUNTER_CLEAR = 32'h014;
+  localparam logic [31:0] REG_ERROR_CODE = 32'h020;   // + 4 per engine
+  localparam logic [31:0] REG_BIN_COUNT = 32'h040;    // + 8 per engine
+  localparam logic [31:0] REG_BUSY_COUNT = 32'h044;   // + 8 per engine
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+  localparam logic OKAY = 1'b0;
+  localparam logic ERROR = 1'b1;
+
+  localparam logic [3:0] MODE_ABORT_POSSIBLE = 4'h1;
+  localparam logic [3:0] MODE_ABORT_REQUIRED = 4'h2;
+
+  // DUT
+  logic         core_clk;
+  logic         fabric_clk;
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic         enh_rst_n;
+  logic         enh_iso_en;
+  logic         bs_valid;
+  logic [2:0]   bs_engine;
+  logic         bs_last;
+  logic [127:0] bs_data;
+  logic [ENGINES-1:0] bs_ready;
+  logic         se_valid;
+  logic [2:0]   se_engine;
+  logic         se_last;
+  logic [127:0] se_data;
+  logic         se_ready;
+  logic [255:0] ref_in_data;
+  logic [15:0]  ref_in_ctrl;
+  logic [255:0] ref_out_data;
+  logic [15:0]  ref_out_ctrl;
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  iwerne_cabac dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .enh_rst_n     (enh_rst_n),
+    .enh_iso_en    (enh_iso_en),
+    .bs_valid      (bs_valid),
+    .bs_engine     (bs_engine),
+    .bs_last       (bs_last),
+    .bs_data       (bs_data),
+    .bs_ready      (bs_ready),
+    .se_valid      (se_valid),
+    .se_engine     (se_engine),
+    .se_last       (se_last),
+    .se_data       (se_data),
+    .se_ready      (se_ready),
+    .ref_in_data   (ref_in_data),
+    .ref_in_ctrl   (ref_in_ctrl),
+    .ref_out_data  (ref_out_data),
+    .ref_out_ctrl  (ref_out_ctrl),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string   test_name;
+  string   case_dir;
+  int      seed;
+  real     core_period_ns;
+  real     fabric_phase_ns;
+  int      error_count;
+  bit      verbose;
+  bit      checks_on;                  // outputs are judged
+  bit      reset_checks_on;            // reset-state rules are judged
+  longint  core_cycle;
+  realtime core_edge_time;
+  realtime fabric_edge_time;
+  logic [31:0] rng_state;
+
+  // RANDOM NUMBERS
+  function automatic logic [31:0] random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // RESULT
+  function automatic void end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (error_count >= MAX_ERRORS)
+      end_run();
+  endfunction
+
+  function automatic string choose(bit condition, string if_true, string if_false);
+    return condition ? if_true : if_false;
+  endfunction
+
+  function automatic string kind_name(logic [5:0] kind);
+    case (kind)
+      6'h00: return "EMPTY";
+      6'h01: return "SLICE";
+      6'h02: return "MB";
+      6'h03: return "SKIP";
+      6'h04: return "MB_TYPE";
+      6'h05: return "SUB_MB_TYPE";
+      6'h06: return "TRANSFORM_8X8";
+      6'h07: return "PREV_INTRA_FLAG";
+      6'h08: return "REM_INTRA_MODE";
+      6'h09: return "CHROMA_PRED_MODE";
+      6'h0A: return "REF_IDX";
+      6'h0B: return "MVD";
+      6'h0C: return "CBP";
+      6'h0D: return "QP_DELTA";
+      6'h0E: return "BLOCK";
+      6'h0F: return "COEFF";
+      6'h10: return "PCM";
+      6'h11: return "BASE_MODE";
+      6'h12: return "MOTION_PRED";
+      6'h13: return "RESIDUAL_PRED";
+      6'h14: return "END";
+      default: return $sformatf("kind 0x%02h", kind);
+    endcase
+  endfunction
+
+  function automatic string record_text(logic [31:0] record);
+    return $sformatf("%s index %0d value 0x%04h (0x%08h)", kind_name(record[31:26]), record[25:16],
+                     record[15:0], record);
+  endfunction
+
+  function automatic logic [31:0] end_record(logic [7:0] slice_id, logic [3:0] status);
+    return {KIND_END, 10'd0, slice_id, 4'd0, status};
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_period_ns = 1.122;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    fabric_phase_ns = 0.37 + 0.29 * (seed % 7);
+    fabric_clk = 1'b0;
+    #(fabric_phase_ns);
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    core_cycle++;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_time = $realtime;
+  end
+
+  // CASE FILES
+  logic [135:0] in_lines [0:IN_LINES-1];
+  logic [39:0]  out_lines [0:OUT_LINES-1];
+  int           set_epoch;
+  int           set_in_engine [QUEUE_SLOTS][$];     // file lines of each engine's beats
+  int           set_out_engine [QUEUE_SLOTS][$];    // file lines of each engine's records
+  int           set_command_start [QUEUE_SLOTS][$]; // index into set_in_engine
+  int           set_command_beats [QUEUE_SLOTS][$];
+  int           set_slice_start [QUEUE_SLOTS][$];   // index into set_out_engine
+  int           set_slice_records [QUEUE_SLOTS][$];
+  int           set_coupling;                   // COUPLING_ENABLE that the case summary asks for, or -1
+  longint       set_bins [ENGINES];             // bins of each engine in the case summary, or -1
+
+  task automatic require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      end_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_set(string name);
+    string in_path;
+    string out_path;
+    int    lines;
+    logic [3:0] flags;
+    int    engine;
+    bit    slice_done [ENGINES];
+
+    in_path = {case_dir, "/", name, ".in.hex"};
+    out_path = {case_dir, "/", name, ".out.hex"};
+    require_file(in_path);
+    require_file(out_path);
+    $readmemh(in_path, in_lines);
+    $readmemh(out_path, out_lines);
+    set_epoch++;
+    for (int e = 0; e < ENGINES; e++) begin
+      set_in_engine[e].delete();
+      set_out_engine[e].delete();
+      set_command_start[e].delete();
+      set_command_beats[e].delete();
+      set_slice_start[e].delete();
+      set_slice_records[e].delete();
+    end
+
+    // beats, grouped into commands at descriptor beats
+    lines = 0;
+    while (1) begin
+      if (lines == IN_LINES || $isunknown(in_lines[lines][135:128])) begin
+        fail($sformatf("%s: no end marker", in_path));
+        end_run();
+      end
+      flags = in_lines[lines][135:132];
+      if (flags == 4'hF)
+        break;
+      engine = int'(in_lines[lines][131:128]);
+      if (engine >= ENGINES || flags[3:2] != 2'b00) begin
+        fail($sformatf("%s line %0d: bad flags or engine", in_path, lines + 1));
+        end_run();
+      end
+      if (flags[1]) begin
+        set_command_start[engine].push_back(set_in_engine[engine].size());
+        set_command_beats[engine].push_back(0);
+      end else if (set_command_start[engine].size() == 0) begin
+        fail($sformatf("%s line %0d: beat before the first descriptor", in_path, lines + 1));
+        end_run();
+      end
+      set_in_engine[engine].push_back(lines);
+      set_command_beats[engine][set_command_beats[engine].size() - 1]++;
+      lines++;
+    end
+
+    // records, grouped into slices at END records
+    lines = 0;
+    for (int e = 0; e < ENGINES; e++)
+      slice_done[e] = 1;
+    while (1) begin
+      if (lines == OUT_LINES || $isunknown(out_lines[lines][39:32])) begin
+        fail($sformatf("%s: no end marker", out_path));
+        end_run();
+      end
+      flags = out_lines[lines][39:36];
+      if (flags == 4'hF)
+        break;
+      engine = int'(out_lines[lines][35:32]);
+      if (engine >= ENGINES) begin
+        fail($sformatf("%s line %0d: bad engine", out_path, lines + 1));
+        end_run();
+      end
+      if (slice_done[engine]) begin
+        set_slice_start[engine].push_back(set_out_engine[engine].size());
+        set_slice_records[engine].push_back(0);
+        slice_done[engine] = 0;
+      end
+      set_out_engine[engine].push_back(lines);
+      set_slice_records[engine][set_slice_records[engine].size() - 1]++;
+      slice_done[engine] = flags[0];
+      lines++;
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!slice_done[e]) begin
+        fail($sformatf("%s: engine %0d records end without an END record", out_path, e));
+        end_run();
+      end
+      if (set_slice_start[e].size() != set_command_start[e].size()) begin
+        fail($sformatf("set %s: engine %0d has %0d commands but %0d slices of records", name, e,
+                       set_command_start[e].size(), set_slice_start[e].size()));
+        end_run();
+      end
+    end
+    read_summary({case_dir, "/", name, ".txt"});
+    $display("set %s: commands %0d %0d %0d", name, set_command_start[0].size(), set_command_start[1].size(),
+             set_command_start[2].size());
+  endtask
+
+  // the optional summary gives the register settings and the bins of each engine
+  task automatic read_summary(string path);
+    int    handle;
+    string line;
+    int    engine;
+    int    slices;
+    longint summary_bins;
+    int    enable;
+    int    coupling;
+    bit    in_table;
+    set_coupling = -1;
+    for (int e = 0; e < ENGINES; e++)
+      set_bins[e] = -1;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return;
+    in_table = 0;
+    while (!$feof(handle)) begin
+      if ($fgets(line, handle) == 0)
+        break;
+      if ($sscanf(line, "registers ENGINE_ENABLE=0x%h COUPLING_ENABLE=0x%h", enable, coupling) == 2)
+        set_coupling = coupling;
+      else if (line.substr(0, 17) == "engine slices bins")
+        in_table = 1;
+      else if (in_table && $sscanf(line, "%d %d %d", engine, slices, summary_bins) == 3 && engine >= 0 && engine < ENGINES)
+        set_bins[engine] = summary_bins;
+      else
+        in_table = 0;
+    end
+    $fclose(handle);
+  endtask
+
+  function automatic logic [127:0] command_descriptor(int engine, int index);
+    return in_lines[set_in_engine[engine][set_command_start[engine][index]]][127:0];
+  endfunction
+
+  // SOURCE
+  typedef struct packed {
+    logic [31:0]  order;        // set epoch and file line, for ordered descriptors
+    logic [15:0]  remaining;    // beats of the command from this one to its end
+    logic         descriptor;
+    logic         command_end;
+    logic         last;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t source_queue [QUEUE_SLOTS][$];
+  int    au_start_order [$];          // coupled base descriptors with au_start not yet taken
+  bit    source_insist [ENGINES];         // offer the head beat even while not ready
+  bit    source_one_command [ENGINES];    // next descriptor only after the last END came back
+  int    source_stop_left [ENGINES];      // hold the command with this many beats unsent
+  int    source_idle_percent;
+  int    source_bogus_percent;
+  bit    source_junk;                     // random payload while bs_valid is low
+
+  int    descriptors_moved [ENGINES];
+  int    ends_received [ENGINES];
+  bit    command_open [ENGINES];
+
+  function automatic bit source_sendable(int engine);
+    beat_t head;
+    if (source_queue[engine].size() == 0)
+      return 0;
+    head = source_queue[engine][0];
+    if (source_stop_left[engine] > 0 && int'(head.remaining) == source_stop_left[engine])
+      return 0;
+    if (head.descriptor) begin
+      if (source_one_command[engine] && descriptors_moved[engine] != ends_received[engine])
+        return 0;
+      // after a suspension only a base slice with au_start lets the enhancement slices in
+      if (engine == ENH_ENGINE && au_start_order.size() > 0 && int'(head.order) > au_start_order[0])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic queue_command(int engine, int index, int target);
+    int    first;
+    int    beats;
+    int    line;
+    beat_t beat;
+    first = set_command_start[engine][index];
+    beats = set_command_beats[engine][index];
+    for (int b = 0; b < beats; b++) begin
+      line = set_in_engine[engine][first + b];
+      beat.order = set_epoch * IN_LINES + line;
+      beat.remaining = 16'(beats - b);
+      beat.descriptor = (b == 0);
+      beat.command_end = (b == beats - 1);
+      beat.last = in_lines[line][132];
+      beat.data = in_lines[line][127:0];
+      source_queue[target].push_back(beat);
+      if (b == 0 && target == 0 && beat.data[65] && beat.data[104])
+        au_start_order.push_back(beat.order);
+    end
+  endtask
+
+  task automatic flush_source();
+    au_start_order.delete();
+    for (int e = 0; e < ENGINES; e++) begin
+      source_queue[e].delete();
+      command_open[e] = 0;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    int    offer;
+    int    engine_code;
+    int    ready_list [$];
+    int    blocked_list [$];
+    int    any_list [$];
+    beat_t head;
+
+    ready_list.delete();
+    blocked_list.delete();
+    any_list.delete();
+    offer = -1;
+    engine_code = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (source_sendable(e)) begin
+        any_list.push_back(e);
+        if (bs_ready[e] === 1'b1)
+          ready_list.push_back(e);
+        else
+          blocked_list.push_back(e);
+      end
+
+    for (int e = 0; e < ENGINES; e++)
+      if (offer < 0 && source_insist[e] && source_sendable(e) && bs_ready[e] === 1'b1)
+        offer = e;
+    for (int e = 0; e < ENGINES; e++)
+      if (offer < 0 && source_insist[e] && source_sendable(e))
+        offer = e;
+    if (offer >= 0) begin
+      engine_code = offer;
+    end else if (any_list.size() > 0 && chance(source_bogus_percent)) begin
+      // offers that must not be taken: a blocked engine, or an engine number above 2
+      if (blocked_list.size() > 0 && chance(50)) begin
+        offer = blocked_list[random_below(blocked_list.size())];
+        engine_code = offer;
+      end else begin
+        offer = any_list[random_below(any_list.size())];
+        engine_code = chance(75) ? offer + 4 : 3 + 4 * random_below(2);
+      end
+    end else if (ready_list.size() > 0 && !chance(source_idle_percent)) begin
+      offer = ready_list[random_below(ready_list.size())];
+      engine_code = offer;
+    end
+
+    if (offer >= 0) begin
+      head = source_queue[offer][0];
+      bs_valid = 1'b1;
+      bs_engine = 3'(engine_code);
+      bs_last = head.last;
+      bs_data = head.data;
+    end else begin
+      bs_valid = 1'b0;
+      if (source_junk) begin
+        bs_engine = 3'(random32());
+        bs_last = random32() % 2;
+        bs_data = {random32(), random32(), random32(), random32()};
+      end
+    end
+  end
+
+  // SINK AND REFERENCE BUS DRIVE
+  int sink_ready_percent;
+  int ref_mode;                           // 0 hold, 1 random, 2 toggle
+  logic [271:0] ref_toggle_mask;
+
+  always @(negedge core_clk) begin
+    se_ready = chance(sink_ready_percent);
+    case (ref_mode)
+      1: begin
+        for (int w = 0; w < 8; w++)
+          ref_in_data[32*w +: 32] = random32();
+        ref_in_ctrl = 16'(random32());
+      end
+      2: begin
+        // nearly every bit toggles, a few hold so a wrong delay still shows
+        ref_toggle_mask = '1;
+        for (int w = 0; w < 8; w++)
+          ref_toggle_mask[32*w +: 32] = ~(random32() & random32() & random32());
+        ref_toggle_mask[271:256] = ~(16'(random32()) & 16'(random32()) & 16'(random32()));
+        {ref_in_ctrl, ref_in_data} = {ref_in_ctrl, ref_in_data} ^ ref_toggle_mask;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // SCOREBOARD
+  logic [43:0] expect_queue [QUEUE_SLOTS][$];   // bench mode, file flags, engine, record
+  bit          slice_open [ENGINES];
+  bit          slice_skip [ENGINES];
+  int          slice_records [ENGINES];
+  longint      records_checked [ENGINES];
+  bit          error_latched [ENGINES];
+  logic [15:0] error_latched_value [ENGINES];
+  bit          stats_on;
+  longint      first_beat_cycle [ENGINES];
+  longint      last_end_cycle [ENGINES];
+  realtime     first_beat_time [ENGINES];
+  realtime     last_end_time [ENGINES];
+  bit          enh_quiet;                    // no record of engines 2 and 3 may appear
+
+  task automatic queue_expect(int engine, int index, int target);
+    int line;
+    for (int r = 0; r < set_slice_records[engine][index]; r++) begin
+      line = set_out_engine[engine][set_slice_start[engine][index] + r];
+      expect_queue[target].push_back({4'h0, out_lines[line][39:36], 4'(target), out_lines[line][31:0]});
+    end
+  endtask
+
+  task automatic queue_reject(int engine, int index, int target, logic [3:0] status);
+    queue_command(engine, index, target);
+    expect_queue[target].push_back({4'h0, 4'h1, 4'(target),
+                                    end_record(command_descriptor(engine, index)[119:112], status)});
+  endtask
+
+  task automatic queue_slice(int engine, int index, int target);
+    queue_command(engine, index, target);
+    queue_expect(engine, index, target);
+  endtask
+
+  task automatic queue_set(logic [ENGINES-1:0] engines);
+    for (int e = 0; e < ENGINES; e++)
+      if (engines[e])
+        for (int c = 0; c < set_command_start[e].size(); c++)
+          queue_slice(e, c, e);
+  endtask
+
+  task automatic flush_expect();
+    for (int e = 0; e < ENGINES; e++) begin
+      expect_queue[e].delete();
+      slice_open[e] = 0;
+      slice_skip[e] = 0;
+    end
+  endtask
+
+  // index of the first entry of the slice after skip_slices whole slices
+  function automatic int slice_index(int engine, int skip_slices);
+    int index;
+    index = 0;
+    for (int s = 0; s < skip_slices; s++) begin
+      while (index < expect_queue[engine].size() && !expect_queue[engine][index][36])
+        index++;
+      index++;
+    end
+    return index;
+  endfunction
+
+  function automatic void replace_slice(int engine, int skip_slices, logic [31:0] record);
+    int start;
+    int stop;
+    start = slice_index(engine, skip_slices);
+    stop = start;
+    while (stop < expect_queue[engine].size() && !expect_queue[engine][stop][36])
+      stop++;
+    if (stop >= expect_queue[engine].size()) begin
+      fail($sformatf("engine %0d: no expected slice %0d to replace", engine, skip_slices));
+      return;
+    end
+    for (int i = stop; i >= start; i--)
+      expect_queue[engine].delete(i);
+    expect_queue[engine].insert(start, {4'h0, 4'h1, 4'(engine), record});
+  endfunction
+
+  function automatic void mark_slice(int engine, int skip_slices, logic [3:0] mode);
+    int index;
+    index = slice_index(engine, skip_slices);
+    while (index < expect_queue[engine].size()) begin
+      expect_queue[engine][index][43:40] = mode;
+      if (expect_queue[engine][index][36])
+        break;
+      index++;
+    end
+  endfunction
+
+  function automatic void check_end(int engine, logic [31:0] record, logic [43:0] expected);
+    bit status_ok;
+    if (record[25:16] != 0 || record[7:4] != 0 || record[15:8] != expected[15:8]) begin
+      fail($sformatf("engine %0d slice %0d: END %s, expected %s", engine, ends_received[engine],
+                     record_text(record), record_text(expected[31:0])));
+      return;
+    end
+    if (expected[43:40] != 0 && record[3:0] == 4'd7)
+      status_ok = 1;
+    else if (expected[38])
+      status_ok = record[3:0] != 0;
+    else
+      status_ok = record[3:0] == expected[3:0];
+    if (!status_ok)
+      fail($sformatf("engine %0d slice %0d: END status %0d, expected %s%0d", engine, ends_received[engine],
+                     record[3:0], choose(expected[38], "nonzero, file gives ", ""), expected[3:0]));
+    if (expected[43:40] == MODE_ABORT_REQUIRED && record[3:0] != 4'd7)
+      fail($sformatf("engine %0d slice %0d: aborted slice ended with status %0d, expected 7", engine,
+                     ends_received[engine], record[3:0]));
+  endfunction
+
+  function automatic void slice_closed(int engine, logic [31:0] record);
+    if (verbose)
+      $display("%0.3f ns: engine %0d END of slice %0d, status %0d", $realtime, engine, record[15:8], record[3:0]);
+    slice_open[engine] = 0;
+    ends_received[engine]++;
+    if (record[3:0] != 0 && !error_latched[engine]) begin
+      error_latched[engine] = 1;
+      error_latched_value[engine] = {record[15:8], 4'd0, record[3:0]};
+    end
+  endfunction
+
+  function automatic void check_record(int engine, logic [31:0] record);
+    logic [43:0] expected;
+    bit          is_end;
+    is_end = record[31:26] == KIND_END;
+    records_checked[engine]++;
+    if (expect_queue[engine].size() == 0) begin
+      fail($sformatf("engine %0d: unexpected record %s", engine, record_text(record)));
+      if (is_end)
+        slice_closed(engine, record);
+      return;
+    end
+
+    if (!slice_open[engine]) begin
+      slice_open[engine] = 1;
+      slice_skip[engine] = 0;
+      slice_records[engine] = 0;
+      foreach (expect_queue[engine][i]) begin
+        if (expect_queue[engine][i][37])
+          slice_skip[engine] = 1;
+        if (expect_queue[engine][i][36])
+          break;
+      end
+    end
+    slice_records[engine]++;
+    expected = expect_queue[engine][0];
+
+    // slice whose records are not compared, or that an enhancement reset may cut short
+    if (is_end && (slice_skip[engine] || (expected[43:40] != 0 && record[3:0] == 4'd7))) begin
+      while (expect_queue[engine].size() > 1 && !expect_queue[engine][0][36])
+        void'(expect_queue[engine].pop_front());
+      expected = expect_queue[engine].pop_front();
+      check_end(engine, record, expected);
+      slice_closed(engine, record);
+      return;
+    end
+    if (slice_skip[engine])
+      return;
+
+    if (is_end && expected[36]) begin
+      void'(expect_queue[engine].pop_front());
+      check_end(engine, record, expected);
+      slice_closed(engine, record);
+      return;
+    end
+    if (record !== expected[31:0]) begin
+      fail($sformatf("engine %0d slice %0d record %0d: seen %s, expected %s", engine, ends_received[engine],
+                     slice_records[engine], record_text(record), record_text(expected[31:0])));
+      // resynchronise at the END so one fault is reported once
+      if (is_end) begin
+        while (expect_queue[engine].size() > 1 && !expect_queue[engine][0][36])
+          void'(expect_queue[engine].pop_front());
+        void'(expect_queue[engine].pop_front());
+        slice_closed(engine, record);
+      end else if (!expected[36]) begin
+        void'(expect_queue[engine].pop_front());
+      end
+      return;
+    end
+    void'(expect_queue[engine].pop_front());
+  endfunction
+
+  function automatic void check_beat();
+    logic [31:0] record;
+    int          end_slot;
+    int          used;
+    int          engine;
+    engine = int'(se_engine);
+    if (engine >= ENGINES) begin
+      fail($sformatf("syntax-out beat with se_engine %0d", engine));
+      return;
+    end
+    if (enh_quiet && engine == ENH_ENGINE)
+      fail($sformatf("syntax-out beat from engine %0d while its domain is powered down", engine));
+    end_slot = -1;
+    used = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      record = se_data[32*slot +: 32];
+      if (end_slot >= 0 || used < slot) begin
+        if (record != 0)
+          fail($sformatf("engine %0d: slot %0d holds %s after an END record or an empty slot", engine, slot,
+                         record_text(record)));
+      end else if (record[31:26] != KIND_EMPTY) begin
+        used++;
+        if (record[31:26] == KIND_END)
+          end_slot = slot;
+      end else if (record != 0) begin
+        fail($sformatf("engine %0d: malformed empty slot %0d (0x%08h)", engine, slot, record));
+      end
+    end
+    if (used == 0)
+      fail($sformatf("engine %0d: syntax-out beat without records", engine));
+    else if (used < 4 && end_slot < 0)
+      fail($sformatf("engine %0d: beat with %0d records and no END record", engine, used));
+    if (se_last !== (end_slot >= 0))
+      fail($sformatf("engine %0d: se_last %0b on a beat %s an END record", engine, se_last,
+                     choose(se_last, "without", "with")));
+    if (stats_on) begin
+      if (first_beat_cycle[engine] < 0) begin
+        first_beat_cycle[engine] = core_cycle;
+        first_beat_time[engine] = $realtime;
+      end
+      if (end_slot >= 0) begin
+        last_end_cycle[engine] = core_cycle;
+        last_end_time[engine] = $realtime;
+      end
+    end
+    for (int slot = 0; slot < used; slot++)
+      check_record(engine, se_data[32*slot +: 32]);
+  endfunction
+
+  // COUPLING MODEL
+  bit   model_suspension;       // the bench predicts rejections while pair 0 is suspended
+  bit   pair_suspended;
+  logic coupling_register;
+
+  function automatic void descriptor_taken(int engine, logic [127:0] descriptor);
+    bit coupled;
+    coupled = descriptor[65];
+    if (!model_suspension)
+      return;
+    if (engine == 0 && coupled && descriptor[10:9] == 2'd0 && descriptor[104] && !descriptor[66] && coupling_register)
+      pair_suspended = 0;
+    if (engine == ENH_ENGINE && coupled && descriptor[10:9] == 2'd1 && pair_suspended) begin
+      // the whole slice becomes one END record with code 4
+      replace_slice(engine, descriptors_moved[engine] - 1 - ends_received[engine],
+                    end_record(descriptor[119:112], 4'd4));
+    end
+  endfunction
+
+  // CORE MONITOR
+  bit      core_reset_window;        // beats in flight are lost
+  bit      progress;
+  int      idle_cycles;
+  bit      core_rst_n_sampled;
+  bit      enh_rst_n_sampled;
+  bit      enh_iso_en_sampled;
+  int      core_up_cycles;
+  bit      core_pulse_seen;          // core_rst_n fell since the last edge
+  logic [271:0] ref_history [2];
+  bit      se_waiting;
+  logic [131:0] se_waiting_beat;
+  int      disable_state [ENGINES];  // 1 disabled with a command open, 2 disabled between commands
+
+  always @(posedge core_clk) begin
+    beat_t head;
+    int    engine;
+
+    // reset rules, from the edge after the reset was sampled
+    if (reset_checks_on) begin
+      if (!core_rst_n_sampled) begin
+        if (bs_ready !== '0)
+          fail($sformatf("bs_ready %03b while the core is in reset", bs_ready));
+        if (se_valid !== 1'b0)
+          fail("se_valid high while the core is in reset");
+        if ({ref_out_ctrl, ref_out_data} !== '0)
+          fail("reference bus not cleared while the core is in reset");
+      end
+      if ((!enh_rst_n_sampled || enh_iso_en_sampled) && bs_ready[ENH_ENGINE] !== 1'b0)
+        fail($sformatf("bs_ready[%0d] high while the enhancement domain is %s", ENH_ENGINE,
+                       choose(enh_iso_en_sampled, "isolated", "in reset")));
+    end
+
+    if (checks_on) begin
+      if ($isunknown({bs_ready, se_valid, ref_out_ctrl, ref_out_data}))
+        fail("unknown value on bs_ready, se_valid or the reference bus");
+
+      // reference bus, two stages
+      if (core_rst_n_sampled) begin
+        if (core_up_cycles >= 8) begin
+          if ({ref_out_ctrl, ref_out_data} !== ref_history[1])
+            fail("ref_out differs from ref_in two cycles earlier");
+        end else if ({ref_out_ctrl, ref_out_data} !== ref_history[1] && {ref_out_ctrl, ref_out_data} !== '0) begin
+          fail("ref_out after the core reset is neither cleared nor ref_in two cycles earlier");
+        end
+      end
+
+      // engines disabled between commands
+      for (int e = 0; e < ENGINES; e++)
+        if (disable_state[e] == 2 && bs_ready[e] !== 1'b0)
+          fail($sformatf("bs_ready[%0d] high while engine %0d is disabled between slices", e, e));
+
+      // bitstream beats
+      if (bs_valid === 1'b1 && bs_engine < ENGINES && bs_ready[bs_engine] === 1'b1) begin
+        engine = int'(bs_engine);
+        progress = 1;
+        if (!core_reset_window) begin
+          if (source_queue[engine].size() == 0 || bs_data !== source_queue[engine][0].data) begin
+            fail($sformatf("engine %0d took a beat that was not offered to it", engine));
+          end else begin
+            head = source_queue[engine].pop_front();
+            if (head.descriptor) begin
+              if (engine == 0 && head.data[65] && head.data[104] && au_start_order.size() > 0)
+                void'(au_start_order.pop_front());
+              descriptors_moved[engine]++;
+              command_open[engine] = 1;
+              if (verbose)
+                $display("%0.3f ns: engine %0d takes the descriptor of slice %0d", $realtime, engine, head.data[119:112]);
+              descriptor_taken(engine, head.data);
+            end
+            if (head.command_end) begin
+              command_open[engine] = 0;
+              if (disable_state[engine] == 1)
+                disable_state[engine] = 2;
+            end
+          end
+        end
+      end
+
+      // syntax-out beats
+      if (se_waiting && !core_reset_window && core_rst_n_sampled) begin
+        if (se_valid !== 1'b1 || {se_engine, se_last, se_data} !== se_waiting_beat)
+          fail("syntax-out beat changed or withdrawn before it was taken");
+      end
+      if (se_valid === 1'b1 && se_ready === 1'b1) begin
+        progress = 1;
+        if (!core_reset_window)
+          check_beat();
+      end
+      se_waiting = se_valid === 1'b1 && se_ready !== 1'b1 && core_rst_n;
+      se_waiting_beat = {se_engine, se_last, se_data};
+    end
+
+    // watchdog
+    if (progress)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    progress = 0;
+    if (checks_on && idle_cycles > WATCHDOG_CYCLES) begin
+      show_state();
+      fail($sformatf("no progress for %0d core cycles", WATCHDOG_CYCLES));
+      end_run();
+    end
+    if ($realtime > RUN_LIMIT_NS) begin
+      fail("run time limit reached");
+      end_run();
+    end
+
+    ref_history[1] = ref_history[0];
+    ref_history[0] = {ref_in_ctrl, ref_in_data};
+    core_up_cycles = core_rst_n && !core_pulse_seen ? core_up_cycles + 1 : 0;
+    core_pulse_seen = 0;
+    core_rst_n_sampled = core_rst_n;
+    enh_rst_n_sampled = enh_rst_n;
+    enh_iso_en_sampled = enh_iso_en;
+  end
+
+  always @(negedge core_rst_n)
+    core_pulse_seen = 1;
+
+  // outputs are flops, so they move only at their own clock edge
+  always @(bs_ready or se_valid or se_engine or se_last or se_data or ref_out_data or ref_out_ctrl) begin
+    if (checks_on && $realtime > 0 && $realtime != core_edge_time && core_rst_n)
+      fail("a core output changed between core clock edges");
+  end
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata) begin
+    if (checks_on && $realtime > 0 && $realtime != fabric_edge_time && fabric_rst_n)
+      fail("an AHB output changed between fabric clock edges");
+  end
+
+  property syntax_out_stable;
+    @(posedge core_clk) disable iff (!checks_on || core_reset_window || !core_rst_n)
+      se_valid && !se_ready |=> se_valid && $stable(se_engine) && $stable(se_last) && $stable(se_data);
+  endproperty
+  assert property (syntax_out_stable)
+    else fail("syntax-out beat not held until taken");
+
+  // AHB MASTER
+  typedef struct packed {
+    logic [31:0] id;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [2:0]  burst;
+    logic [31:0] addr;
+    logic [31:0] wdata;
+    logic [7:0]  gap;          // IDLE cycles before the address phase
+  } ahb_op_t;
+
+  ahb_op_t     ahb_queue [$];
+  bit          ahb_address_busy;
+  ahb_op_t     ahb_address_op;
+  bit          ahb_data_busy;
+  ahb_op_t     ahb_data_op;
+  int          ahb_data_edges;
+  int          ahb_idle_count;
+  bit          ahb_error_first;
+  bit          ahb_cancel_on_error;
+  int          ahb_next_id;
+  bit          ahb_done [int];
+  logic        ahb_resp_of [int];
+  logic [31:0] ahb_rdata_of [int];
+  realtime     ahb_accept_time [int];
+  realtime     ahb_done_time [int];
+  bit          ahb_checks_on;
+  int          fabric_up_edges;
+  logic        ahb_prev_hreadyout;
+  logic        ahb_prev_hresp;
+  bit          ahb_prev_idle;
+
+  function automatic int ahb_post(logic write, logic [31:0] addr, logic [31:0] wdata, int gap,
+                                  logic [2:0] size = 3'd2, logic [1:0] trans = HTRANS_NONSEQ,
+                                  logic [2:0] burst = 3'd0);
+    ahb_op_t op;
+    op.id = ahb_next_id;
+    op.trans = trans;
+    op.write = write;
+    op.size = size;
+    op.burst = burst;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.gap = 8'(gap);
+    ahb_next_id++;
+    ahb_queue.push_back(op);
+    return int'(op.id);
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    ahb_error_first = 0;
+
+    // data phase
+    if (ahb_data_busy) begin
+      ahb_data_edges++;
+      if (ahb_hreadyout === 1'b1) begin
+        ahb_resp_of[ahb_data_op.id] = ahb_hresp;
+        ahb_rdata_of[ahb_data_op.id] = ahb_hrdata;
+        ahb_done_time[ahb_data_op.id] = $realtime;
+        ahb_done[ahb_data_op.id] = 1;
+        ahb_data_busy = 0;
+        progress = 1;
+      end else if (ahb_hresp === 1'b1) begin
+        ahb_error_first = 1;
+      end else if (ahb_data_edges > AHB_TIMEOUT_EDGES) begin
+        fail($sformatf("AHB access at 0x%08h not answered in %0d fabric cycles", ahb_data_op.addr,
+                       AHB_TIMEOUT_EDGES));
+        end_run();
+      end
+    end
+
+    // address phase
+    if (ahb_address_busy && ahb_hreadyout === 1'b1) begin
+      ahb_accept_time[ahb_address_op.id] = $realtime;
+      if (ahb_address_op.trans[1]) begin
+        ahb_data_busy = 1;
+        ahb_data_op = ahb_address_op;
+        ahb_data_edges = 0;
+      end else begin
+        ahb_resp_of[ahb_address_op.id] = OKAY;
+        ahb_rdata_of[ahb_address_op.id] = '0;
+        ahb_done_time[ahb_address_op.id] = $realtime;
+        ahb_done[ahb_address_op.id] = 1;
+      end
+      ahb_address_busy = 0;
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    // the first cycle of an ERROR response may cancel the next transfer
+    if (ahb_address_busy && ahb_error_first && ahb_cancel_on_error && ahb_address_op.trans == HTRANS_NONSEQ &&
+        chance(50)) begin
+      ahb_queue.push_front(ahb_address_op);
+      ahb_address_busy = 0;
+      ahb_idle_count = 0;
+    end
+
+    if (!ahb_address_busy) begin
+      if (ahb_queue.size() > 0 && fabric_rst_n === 1'b1 && ahb_idle_count >= int'(ahb_queue[0].gap)) begin
+        ahb_address_op = ahb_queue.pop_front();
+        ahb_address_busy = 1;
+        ahb_idle_count = 0;
+      end else begin
+        ahb_idle_count++;
+      end
+    end
+
+    if (ahb_address_busy) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = ahb_address_op.trans;
+      ahb_haddr = ahb_address_op.addr;
+      ahb_hwrite = ahb_address_op.write;
+      ahb_hsize = ahb_address_op.size;
+      ahb_hburst = ahb_address_op.burst;
+      ahb_hprot = ahb_address_op.id[3:0];
+      ahb_hmastlock = ahb_address_op.id[4] & ahb_address_op.id[5];
+    end else begin
+      ahb_hsel = random32() % 2;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_haddr = random32();
+      ahb_hwrite = random32() % 2;
+      ahb_hsize = 3'(random32());
+      ahb_hburst = 3'(random32());
+      ahb_hprot = 4'(random32());
+      ahb_hmastlock = 1'b0;
+    end
+    ahb_hwdata = (ahb_data_busy && ahb_data_op.write) ? ahb_data_op.wdata : random32();
+  end
+
+  // AHB PROTOCOL
+  always @(posedge fabric_clk) begin
+    if (ahb_checks_on && fabric_up_edges >= 4) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("unknown value on ahb_hreadyout or ahb_hresp");
+      if (ahb_prev_hresp && !ahb_prev_hreadyout && !(ahb_hresp && ahb_hreadyout))
+        fail("ERROR response without its second cycle");
+      if (ahb_hresp && ahb_hreadyout && !(ahb_prev_hresp && !ahb_prev_hreadyout))
+        fail("ERROR response without its first cycle");
+      if (ahb_prev_idle && !(ahb_hreadyout && !ahb_hresp))
+        fail("IDLE or BUSY transfer not given a zero-wait OKAY response");
+    end
+    ahb_prev_hreadyout = ahb_hreadyout;
+    ahb_prev_hresp = ahb_hresp;
+    ahb_prev_idle = ahb_hreadyout === 1'b1 && !(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+    fabric_up_edges = fabric_rst_n ? fabric_up_edges + 1 : 0;
+  end
+
+  // AHB TASKS
+  task automatic ahb_wait(int id);
+    while (!ahb_done.exists(id))
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_wait_all();
+    while (ahb_queue.size() > 0 || ahb_address_busy || ahb_data_busy)
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_access(logic write, logic [31:0] addr, logic [31:0] wdata, output logic resp,
+                            output logic [31:0] rdata, input int gap = 0, input logic [2:0] size = 3'd2);
+    int id;
+    id = ahb_post(write, addr, wdata, gap, size);
+    ahb_wait(id);
+    resp = ahb_resp_of[id];
+    rdata = ahb_rdata_of[id];
+  endtask
+
+  task automatic reg_read(logic [31:0] addr, output logic [31:0] data);
+    logic resp;
+    ahb_access(0, addr, 0, resp, data);
+    if (resp !== OKAY)
+      fail($sformatf("read of 0x%03h answered ERROR", addr));
+  endtask
+
+  task automatic reg_write(logic [31:0] addr, logic [31:0] data);
+    logic        resp;
+    logic [31:0] unused;
+    ahb_access(1, addr, data, resp, unused);
+    if (resp !== OKAY)
+      fail($sformatf("write of 0x%08h to 0x%03h answered ERROR", data, addr));
+    if (addr[11:0] == REG_COUPLING_ENABLE[11:0] && resp === OKAY)
+      coupling_register = data[0];
+  endtask
+
+  task automatic reg_expect(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data,
+                     expected, mask));
+  endtask
+
+  // check that an access is answered ERROR and the register map is unchanged
+  task automatic reg_expect_error(logic write, logic [31:0] addr, logic [2:0] size, string what);
+    logic        resp;
+    logic [31:0] data;
+    ahb_access(write, addr, 32'h0, resp, data, 0, size);
+    if (resp !== ERROR)
+      fail($sformatf("%s: access to 0x%08h (size %0d) answered OKAY", what, addr, size));
+  endtask
+
+  // COMMON STEPS
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit traffic_done();
+    for (int e = 0; e < ENGINES; e++)
+      if (source_queue[e].size() != 0 || expect_queue[e].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void show_state();
+    for (int e = 0; e < ENGINES; e++)
+      $display("engine %0d: %0d beats to send, %0d records expected, %0d descriptors taken, %0d END records, bs_ready %0b",
+               e, source_queue[e].size(), expect_queue[e].size(), descriptors_moved[e], ends_received[e], bs_ready[e]);
+  endfunction
+
+  task automatic wait_done(string what, int limit = 400000);
+    int cycles;
+    cycles = 0;
+    while (!traffic_done()) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        show_state();
+        fail($sformatf("%s did not finish in %0d cycles", what, limit));
+        end_run();
+      end
+    end
+    // any stray record after this fails in the scoreboard
+    core_cycles(64);
+  endtask
+
+  task automatic send_set(string name, logic [ENGINES-1:0] engines = ALL_ENGINES);
+    load_set(name);
+    if (set_coupling >= 0 && set_coupling != coupling_register)
+      reg_write(REG_COUPLING_ENABLE, set_coupling);
+    queue_set(engines);
+    wait_done(name);
+  endtask
+
+  task automatic wait_stopped(int engine);
+    int cycles;
+    cycles = 0;
+    while (source_queue[engine].size() == 0 || int'(source_queue[engine][0].remaining) != source_stop_left[engine]) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 100000) begin
+        fail($sformatf("engine %0d never reached its hold point", engine));
+        end_run();
+      end
+    end
+  endtask
+
+  // hold the head command of an engine about half way through its slice data
+  function automatic void hold_mid_command(int engine);
+    int beats;
+    beats = int'(source_queue[engine][0].remaining);
+    if (source_queue[engine][0].descriptor)
+      source_stop_left[engine] = beats > 66 ? (beats - 65 + 1) / 2 : 1;
+    else
+      source_stop_left[engine] = beats > 1 ? beats / 2 : 1;
+  endfunction
+
+  task automatic check_error_registers(bit clear = 1);
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    for (int e = 0; e < ENGINES; e++)
+      reg_expect(REG_ERROR_CODE + 4 * e, error_latched[e] ? {16'h0, error_latched_value[e]} : 32'h0,
+                 32'h0000_FF0F, $sformatf("ERROR_CODE[%0d]", e));
+    expected_status = 0;
+    for (int e = 0; e < ENGINES; e++)
+      expected_status[4 + e] = error_latched[e];
+    reg_expect(REG_STATUS, expected_status, 32'h0000_0077, "STATUS busy and error bits when idle");
+    if (clear) begin
+      reg_write(REG_ERROR_CLEAR, 32'h7);
+      for (int e = 0; e < ENGINES; e++)
+        error_latched[e] = 0;
+      for (int e = 0; e < ENGINES; e++)
+        reg_expect(REG_ERROR_CODE + 4 * e, 32'h0, 32'h0000_FF0F, "ERROR_CODE after ERROR_CLEAR");
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_0070, "STATUS error bits after ERROR_CLEAR");
+    end
+  endtask
+
+  task automatic read_bins(output longint bin_totals [ENGINES], output longint busy_totals [ENGINES]);
+    logic [31:0] data;
+    for (int e = 0; e < ENGINES; e++) begin
+      reg_read(REG_BIN_COUNT + 8 * e, data);
+      bin_totals[e] = data;
+      reg_read(REG_BUSY_COUNT + 8 * e, data);
+      busy_totals[e] = data;
+    end
+  endtask
+
+  // STARTUP
+  task automatic startup();
+    int cycles;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    enh_rst_n = 1'b0;
+    enh_iso_en = 1'b0;
+    core_cycles(4);
+    reset_checks_on = 1;
+    core_cycles(16);
+    #0.2;
+    fabric_rst_n = 1'b1;
+    core_cycles(3);
+    #0.1;
+    core_rst_n = 1'b1;
+    enh_rst_n = 1'b1;
+    core_cycles(4);
+    ahb_checks_on = 1;
+    cycles = 0;
+    while (bs_ready !== ALL_ENGINES) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 500) begin
+        fail($sformatf("bs_ready is %03b, not all ones, 500 cycles after reset", bs_ready));
+        end_run();
+      end
+    end
+    checks_on = 1;
+    core_cycles(4);
+  endtask
+
+  // SUSTAINED AND PEAK WORKLOAD
+  task automatic run_workload();
+    longint bin_totals [ENGINES];
+    longint busy [ENGINES];
+    longint worst;
+    longint per_kbin;
+    longint span;
+    realtime window_start;
+    realtime window_end;
+
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+    source_bogus_percent = 0;
+    source_junk = 0;
+    ref_mode = 0;
+
+    // sustained phase
+    load_set("workload");
+    for (int e = 0; e < ENGINES; e++)
+      first_beat_cycle[e] = -1;
+    stats_on = 1;
+    queue_set(ALL_ENGINES);
+    wait_done("workload");
+    stats_on = 0;
+    read_bins(bin_totals, busy);
+    worst = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (bin_totals[e] == 0 || first_beat_cycle[e] < 0) begin
+        fail($sformatf("engine %0d decoded no bin_totals in the sustained phase", e));
+        continue;
+      end
+      if (set_bins[e] >= 0 && bin_totals[e] != set_bins[e])
+        fail($sformatf("engine %0d: BIN_COUNT %0d, the case summary gives %0d bins", e, bin_totals[e], set_bins[e]));
+      span = last_end_cycle[e] - first_beat_cycle[e] + 1;
+      per_kbin = (span * 1000 + bin_totals[e] / 2) / bin_totals[e];
+      $display("engine %0d: %0d bins, %0d cycles from first record beat to last END, BUSY_COUNT %0d, %0d cycles per kbin",
+               e, bin_totals[e], span, busy[e], per_kbin);
+      if (per_kbin > worst)
+        worst = per_kbin;
+    end
+    $display("FIGURE cycles_per_kbin %0d", worst);
+    check_error_registers();
+
+    // peak phase: every engine on intra slices, reference bus toggling
+    load_set("peak");
+    ref_mode = 2;
+    core_cycles(8);
+    for (int e = 0; e < ENGINES; e++)
+      first_beat_cycle[e] = -1;
+    stats_on = 1;
+    queue_set(ALL_ENGINES);
+    wait_done("peak");
+    stats_on = 0;
+    window_start = 0;
+    window_end = RUN_LIMIT_NS;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (first_beat_cycle[e] < 0) begin
+        fail($sformatf("engine %0d decoded nothing in the peak phase", e));
+        continue;
+      end
+      if (first_beat_time[e] > window_start)
+        window_start = first_beat_time[e];
+      if (last_end_time[e] < window_end)
+        window_end = last_end_time[e];
+    end
+    if (window_end <= window_start + core_period_ns * 100)
+      fail($sformatf("peak phase has no window in which all engines decode (%0.1f to %0.1f ns)",
+                     window_start, window_end));
+    $display("FIGURE peak_start_ns %0d", longint'($ceil(window_start)));
+    $display("FIGURE peak_end_ns %0d", longint'($floor(window_end)));
+    ref_mode = 1;
+    core_cycles(8);
+    check_error_registers();
+  endtask
+
+  // BASIC SLICES
+  task automatic run_basic();
+    sink_ready_percent = 50;
+    source_idle_percent = 20;
+    source_bogus_percent = 10;
+    send_set("i_basic");
+    send_set("p_basic");
+    sink_ready_percent = 30;
+    send_set("b_basic");
+    sink_ready_percent = 80;
+    send_set("pcm");
+    check_error_registers();
+  endtask
+
+  // SLICE SEQUENCES
+  task automatic run_slices();
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+    source_bogus_percent = 0;
+    send_set("back_to_back");
+    sink_ready_percent = 60;
+    source_idle_percent = 10;
+    source_bogus_percent = 5;
+    send_set("skip_run");
+    send_set("epb");
+    check_error_registers();
+  endtask
+
+  // ERRORS
+  task automatic run_errors();
+    sink_ready_percent = 70;
+    source_idle_percent = 10;
+    source_bogus_percent = 5;
+    send_set("bad_descriptor");
+    check_error_registers();
+    send_set("corrupt");
+    check_error_registers();
+    send_set("length");
+    check_error_registers();
+  endtask
+
+  // INTER-LAYER COUPLING
+  function automatic int find_command(int engine, bit coupled, logic [1:0] layer);
+    logic [127:0] descriptor;
+    for (int c = 0; c < set_command_start[engine].size(); c++) begin
+      descriptor = command_descriptor(engine, c);
+      if (descriptor[65] == coupled && descriptor[10:9] == layer && descriptor[127:120] == 8'hC5)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  // base commands of the first coupled access unit of the loaded set
+  function automatic void first_access_unit(output int first, output int last);
+    logic [127:0] descriptor;
+    first = -1;
+    last = -1;
+    for (int c = 0; c < set_command_start[0].size(); c++) begin
+      descriptor = command_descriptor(0, c);
+      if (descriptor[65] && descriptor[104]) begin
+        if (first >= 0)
+          break;
+        first = c;
+      end
+      if (first >= 0)
+        last = c;
+    end
+  endfunction
+
+  task automatic run_svc();
+    int base_command;
+    int enh_command;
+
+    sink_ready_percent = 70;
+    source_idle_percent = 10;
+    source_bogus_percent = 5;
+    send_set("svc_1to1");
+    send_set("svc_2to1");
+    send_set("mvc");
+
+    // coupled base slice on the base engine outside the pair
+    load_set("svc_1to1");
+    reg_write(REG_COUPLING_ENABLE, 32'h1);
+    base_command = find_command(0, 1, 2'd0);
+    enh_command = find_command(ENH_ENGINE, 1, 2'd1);
+    if (base_command < 0 || enh_command < 0 || !command_descriptor(ENH_ENGINE, enh_command)[104]) begin
+      fail("svc_1to1 has no coupled base slice and coupled enhancement slice with au_start");
+      end_run();
+    end
+    queue_reject(0, base_command, 1, 4'd4);
+    wait_done("coupled base slice on engine 1");
+
+    // a refused enhancement slice suspends the pair until a base slice with au_start
+    reg_write(REG_COUPLING_ENABLE, 32'h0);
+    queue_reject(ENH_ENGINE, enh_command, ENH_ENGINE, 4'd4);
+    wait_done("coupled enhancement slice with coupling disabled");
+    reg_write(REG_COUPLING_ENABLE, 32'h1);
+    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended after a refused enhancement slice");
+    queue_reject(ENH_ENGINE, enh_command, ENH_ENGINE, 4'd4);
+    wait_done("coupled enhancement slice while pair 0 is suspended");
+    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 still suspended");
+    queue_set(ALL_ENGINES);
+    wait_done("svc_1to1 after the suspension");
+    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 resumed after a base slice with au_start");
+    check_error_registers();
+  endtask
+
+  // CORE RESET
+  task automatic run_reset_core();
+    int      first_id;
+    int      last_id;
+    int      id;
+    int      kind [int];
+    logic [31:0] written [int];
+    realtime fall_time;
+    realtime rise_time;
+    logic    model;
+    string   access_name [3];
+    logic [1:0] allowed;
+    logic [1:0] held_before;
+    bit      okay_after;
+    bit      reset_seen;
+    int      errors_after;
+    logic    resp;
+    logic [31:0] data;
+    realtime accept;
+    realtime done;
+
+    sink_ready_percent = 70;
+    source_idle_percent = 5;
+    source_bogus_percent = 5;
+    access_name = '{"ID read", "COUPLING_ENABLE write", "COUPLING_ENABLE read"};
+    reg_write(REG_COUPLING_ENABLE, 32'h1);
+    model = 1'b1;
+    load_set("i_basic");
+    queue_set(ALL_ENGINES);
+
+    // wait for mid-traffic, with back-to-back AHB accesses running
+    first_id = ahb_next_id;
+    while (records_checked[0] + records_checked[1] + records_checked[2] < 24) begin
+      @(negedge fabric_clk);
+      if (ahb_queue.size() < 2) begin
+        id = ahb_post(0, REG_ID, 0, 0);
+        kind[id] = 0;
+      end
+    end
+
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    core_reset_window = 1;
+    flush_source();
+    flush_expect();
+    for (int e = 0; e < ENGINES; e++) begin
+      descriptors_moved[e] = 0;
+      ends_received[e] = 0;
+      error_latched[e] = 0;
+    end
+
+    fork
+      begin
+        // AHB traffic from before the reset to well after it
+        int step;
+        step = 0;
+        while ($realtime < fall_time + 400.0) begin
+          @(negedge fabric_clk);
+          if (ahb_queue.size() < 2) begin
+            case (step % 3)
+              0: begin
+                id = ahb_post(0, REG_ID, 0, 0);
+                kind[id] = 0;
+              end
+              1: begin
+                id = ahb_post(1, REG_COUPLING_ENABLE, step / 3, 0);
+                kind[id] = 1;
+                written[id] = step / 3;
+              end
+              default: begin
+                id = ahb_post(0, REG_COUPLING_ENABLE, 0, 0);
+                kind[id] = 2;
+              end
+            endcase
+            step++;
+          end
+        end
+      end
+      begin
+        core_cycles(120);
+        queue_set(ALL_ENGINES);
+        source_insist[0] = 1;
+        @(posedge core_clk);
+        #(core_period_ns / 2.0 - 0.05);
+        core_rst_n = 1'b1;
+        rise_time = $realtime;
+        core_reset_window = 0;
+      end
+    join
+    last_id = ahb_next_id;
+    ahb_wait_all();
+    source_insist[0] = 0;
+    wait_done("i_basic after the core reset");
+
+    // judge every access against the reset, with the set of values the register may hold
+    allowed = 2'b00;
+    allowed[model] = 1'b1;
+    reset_seen = 0;
+    okay_after = 0;
+    errors_after = 0;
+    for (int i = first_id; i < last_id; i++) begin
+      accept = ahb_accept_time[i];
+      done = ahb_done_time[i];
+      resp = ahb_resp_of[i];
+      data = ahb_rdata_of[i];
+      if (done < fall_time) begin
+        if (resp !== OKAY)
+          fail($sformatf("AHB access %0d before the core reset answered ERROR", i));
+        else if (kind[i] == 0 && data !== ID_VALUE)
+          fail($sformatf("ID read 0x%08h before the core reset", data));
+        else if (kind[i] == 1)
+          allowed = 2'b01 << written[i][0];
+        else if (kind[i] == 2 && (data[31:1] != 0 || !allowed[data[0]]))
+          fail($sformatf("COUPLING_ENABLE read 0x%08h before the core reset", data));
+        continue;
+      end
+      if (!reset_seen) begin
+        held_before = allowed;
+        allowed = 2'b01;
+        reset_seen = 1;
+      end
+      if (accept < fall_time) begin
+        // in flight at the reset: a read sees either side, a write may or may not count
+        if (resp === OKAY && kind[i] == 0 && data !== ID_VALUE)
+          fail($sformatf("ID read 0x%08h across the core reset", data));
+        if (resp === OKAY && kind[i] == 2 && (data[31:1] != 0 || !(held_before[data[0]] || data[0] == 1'b0)))
+          fail($sformatf("COUPLING_ENABLE read 0x%08h across the core reset", data));
+        if (kind[i] == 1)
+          allowed[written[i][0]] = 1'b1;
+      end else if (accept <= rise_time && (resp === ERROR || done <= rise_time || accept < rise_time - 40.0)) begin
+        // only an access that meets the end of the reset may wait for the core
+        if (resp !== ERROR)
+          fail($sformatf("AHB access %0d (%s) accepted at %0.3f ns, while the core is in reset from %0.3f to %0.3f ns, answered OKAY at %0.3f ns",
+                         i, access_name[kind[i]], accept, fall_time, rise_time, done));
+        if (kind[i] == 1)
+          allowed[written[i][0]] = 1'b1;
+      end else if (resp === ERROR) begin
+        errors_after++;
+        if (kind[i] == 1)
+          allowed[written[i][0]] = 1'b1;
+        if (okay_after)
+          fail($sformatf("AHB access accepted at %0.3f ns answered ERROR after the core reset had ended", accept));
+        if (accept > rise_time + 50.0)
+          fail($sformatf("AHB access accepted %0.1f ns after the core reset ended answered ERROR",
+                         accept - rise_time));
+      end else begin
+        okay_after = 1;
+        if (kind[i] == 0 && data !== ID_VALUE)
+          fail($sformatf("ID read 0x%08h after the core reset", data));
+        else if (kind[i] == 1)
+          allowed = 2'b01 << written[i][0];
+        else if (kind[i] == 2 && (data[31:1] != 0 || !allowed[data[0]]))
+          fail($sformatf("COUPLING_ENABLE read 0x%08h after the core reset, allowed %02b (write repeated or lost)",
+                         data, allowed));
+        else if (kind[i] == 2)
+          allowed = 2'b01 << data[0];
+      end
+    end
+    if (!okay_after)
+      fail("no AHB access was served after the core reset");
+    $display("core reset: %0d AHB accesses, %0d answered ERROR after the reset ended", last_id - first_id,
+             errors_after);
+    reg_read(REG_COUPLING_ENABLE, data);
+    if (data[31:1] != 0 || !allowed[data[0]])
+      fail($sformatf("COUPLING_ENABLE reads 0x%08h after the core reset traffic, allowed %02b", data, allowed));
+    coupling_register = data[0];
+    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the core reset");
+    check_error_registers();
+    short_core_resets();
+  endtask
+
+  // A reset shorter than a fabric cycle while the core completes a write. The
+  // bus must not stall, and the write must not turn up after a later one.
+  task automatic short_core_resets();
+    localparam int ITERATIONS = 32;
+    int       write_id;
+    int       tries;
+    logic     resp;
+    logic [31:0] data;
+    realtime  fall_time;
+    realtime  rise_time;
+    int       outcome [4];
+
+    for (int i = 0; i < 4; i++)
+      outcome[i] = 0;
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      reg_write(REG_COUPLING_ENABLE, 32'h0);
+      write_id = ahb_post(1, REG_COUPLING_ENABLE, 32'h1 | (iteration << 1), 0);
+      while (!ahb_accept_time.exists(write_id))
+        @(posedge fabric_clk);
+      #(0.1 + 0.4 * (iteration % 16) + random_below(40) / 100.0);
+      core_rst_n = 1'b0;
+      fall_time = $realtime;
+      core_reset_window = 1;
+      #(0.3 + (iteration % 4) * core_period_ns / 2.0);
+      core_rst_n = 1'b1;
+      rise_time = $realtime;
+      ahb_wait(write_id);
+      if (ahb_resp_of[write_id] === OKAY && ahb_done_time[write_id] > fall_time && ahb_done_time[write_id] < rise_time)
+        fail("write answered OKAY while the core is in a short reset");
+      core_cycles(2);
+      core_reset_window = 0;
+
+      // served again within a bounded time
+      tries = 0;
+      do begin
+        ahb_access(0, REG_COUPLING_ENABLE, 0, resp, data);
+        tries++;
+      end while (resp !== OKAY && tries < 16);
+      if (resp !== OKAY)
+        fail($sformatf("AHB accesses still answered ERROR long after a short core reset (iteration %0d)", iteration));
+      else if (data[31:1] != 0)
+        fail($sformatf("COUPLING_ENABLE reads 0x%08h after a short core reset (iteration %0d)", data, iteration));
+      else
+        outcome[{ahb_resp_of[write_id] === OKAY, data[0]}]++;
+
+      // a stale copy of the interrupted write would overwrite this one
+      reg_write(REG_COUPLING_ENABLE, 32'h0);
+      reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE written after a short core reset");
+      repeat (20)
+        @(posedge fabric_clk);
+      reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE some time after a short core reset");
+    end
+    coupling_register = 0;
+    $display("short core resets on a write: ERROR and dropped %0d, ERROR and applied %0d, OKAY and cleared %0d, OKAY and kept %0d",
+             outcome[0], outcome[1], outcome[2], outcome[3]);
+  endtask
+
+  // FABRIC RESET
+  bit keep_traffic;
+
+  task automatic run_reset_fabric();
+    localparam int ITERATIONS = 48;
+    int          write_id;
+    int          follow_id;
+    int          first_id;
+    int          write2_id;
+    int          read2_id;
+    logic        old_value;
+    logic        new_value;
+    logic        next_value;
+    logic [1:0]  allowed;
+    realtime     assert_time;
+    realtime     first_edge;
+    logic [31:0] data;
+    logic [31:0] bins_before;
+    logic [31:0] bins_after;
+    int          count_okay;
+    int          count_error_applied;
+    int          count_error_dropped;
+
+    sink_ready_percent = 80;
+    source_idle_percent = 5;
+    source_bogus_percent = 5;
+    load_set("i_basic");
+    queue_set(ALL_ENGINES);
+    keep_traffic = 1;
+    fork
+      while (keep_traffic) begin
+        core_cycles(32);
+        for (int e = 0; e < ENGINES; e++)
+          if (keep_traffic && source_queue[e].size() < 80)
+            for (int c = 0; c < set_command_start[e].size(); c++)
+              queue_slice(e, c, e);
+      end
+    join_none
+
+    reg_write(REG_COUPLING_ENABLE, 32'h0);
+    old_value = 1'b0;
+    reg_read(REG_BIN_COUNT, bins_before);
+    count_okay = 0;
+    count_error_applied = 0;
+    count_error_dropped = 0;
+
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      // the one writable bit alternates, so a late repeat of this write shows as a wrong value
+      new_value = !old_value;
+      write_id = ahb_post(1, REG_COUPLING_ENABLE, {random32() & 32'hFFFF_FFFE, new_value}, 0);
+      follow_id = (iteration % 3 == 1) ? ahb_post(0, REG_ID, 0, 0) : -1;
+      while (!ahb_accept_time.exists(write_id))
+        @(posedge fabric_clk);
+      repeat (iteration % 12)
+        @(posedge fabric_clk);
+      #(0.1 + (random_below(100) / 100.0));
+      fabric_rst_n = 1'b0;
+      assert_time = $realtime;
+      @(posedge fabric_clk);
+      first_edge = $realtime;
+      repeat (1 + iteration % 3)
+        @(posedge fabric_clk);
+      first_id = ahb_post(0, REG_COUPLING_ENABLE, 0, 0);
+      #(FABRIC_PERIOD_NS / 2.0 - 0.1);
+      fabric_rst_n = 1'b1;
+      next_value = !new_value;
+      write2_id = ahb_post(1, REG_COUPLING_ENABLE, {31'h0, next_value}, 0);
+      read2_id = ahb_post(0, REG_COUPLING_ENABLE, 0, 0);
+      ahb_wait_all();
+
+      // the write in flight
+      allowed = 0;
+      if (ahb_done_time[write_id] < assert_time) begin
+        if (ahb_resp_of[write_id] !== OKAY)
+          fail($sformatf("write before the fabric reset answered ERROR (iteration %0d)", iteration));
+        allowed[new_value] = 1;
+        count_okay++;
+      end else if (ahb_done_time[write_id] <= first_edge) begin
+        allowed[new_value] = 1;
+        if (ahb_resp_of[write_id] !== OKAY)
+          allowed[old_value] = 1;
+        else
+          count_okay++;
+      end else begin
+        if (ahb_resp_of[write_id] !== ERROR)
+          fail($sformatf("write whose data phase was open at the fabric reset answered OKAY (iteration %0d, %0.3f ns after the reset)",
+                         iteration, ahb_done_time[write_id] - assert_time));
+        allowed[new_value] = 1;
+        allowed[old_value] = 1;
+      end
+      if (follow_id >= 0) begin
+        if (ahb_accept_time[follow_id] < assert_time && ahb_done_time[follow_id] > first_edge &&
+            ahb_resp_of[follow_id] !== ERROR)
+          fail($sformatf("read whose data phase was open at the fabric reset answered OKAY (iteration %0d)", iteration));
+        if (ahb_resp_of[follow_id] === OKAY && ahb_rdata_of[follow_id] !== ID_VALUE)
+          fail($sformatf("ID read across the fabric reset returned 0x%08h (iteration %0d)",
+                         ahb_rdata_of[follow_id], iteration));
+      end
+
+      // the access in the first cycle after the reset
+      if (ahb_resp_of[first_id] !== OKAY) begin
+        fail($sformatf("access in the first cycle after the fabric reset answered ERROR (iteration %0d)", iteration));
+      end else if (ahb_rdata_of[first_id][31:1] != 0 || !allowed[ahb_rdata_of[first_id][0]]) begin
+        fail($sformatf("COUPLING_ENABLE reads %0d after the fabric reset, old %0d, written %0d (iteration %0d)",
+                       ahb_rdata_of[first_id], old_value, new_value, iteration));
+      end else if (ahb_resp_of[write_id] === ERROR) begin
+        if (ahb_rdata_of[first_id][0] == new_value)
+          count_error_applied++;
+        else
+          count_error_dropped++;
+      end
+      if (ahb_resp_of[write2_id] !== OKAY || ahb_resp_of[read2_id] !== OKAY)
+        fail($sformatf("access after the fabric reset answered ERROR (iteration %0d)", iteration));
+      else if (ahb_rdata_of[read2_id] !== {31'h0, next_value})
+        fail($sformatf("COUPLING_ENABLE reads 0x%08h, expected %0d after the fabric reset (iteration %0d)",
+                       ahb_rdata_of[read2_id], next_value, iteration));
+      old_value = next_value;
+
+      // a late repeat of the interrupted write would show here
+      if (iteration % 4 == 3) begin
+        repeat (60)
+          @(posedge fabric_clk);
+        reg_expect(REG_COUPLING_ENABLE, {31'h0, old_value}, 32'hFFFF_FFFF, "COUPLING_ENABLE long after a fabric reset");
+        reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE kept through a fabric reset");
+      end
+    end
+    reg_read(REG_BIN_COUNT, bins_after);
+    if (bins_after <= bins_before)
+      fail("BIN_COUNT[0] did not keep counting through the fabric resets");
+    $display("fabric reset on a write: %0d completed before the reset, %0d answered ERROR and applied, %0d answered ERROR and dropped",
+             count_okay, count_error_applied, count_error_dropped);
+
+    keep_traffic = 0;
+    core_cycles(40);
+    wait_done("i_basic during the fabric resets");
+    check_error_registers();
+  endtask
+
+  // ENHANCEMENT RESET
+  task automatic enh_reset_assert();
+    @(negedge core_clk);
+    if (descriptors_moved[ENH_ENGINE] != ends_received[ENH_ENGINE])
+      mark_slice(ENH_ENGINE, 0, command_open[ENH_ENGINE] ? MODE_ABORT_REQUIRED : MODE_ABORT_POSSIBLE);
+    pair_suspended = 1;
+    enh_rst_n = 1'b0;
+  endtask
+
+  task automatic enh_reset_release();
+    @(negedge core_clk);
+    enh_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_engines_idle(logic [ENGINES-1:0] engines);
+    bit busy;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (engines[e] && (source_queue[e].size() != 0 || expect_queue[e].size() != 0))
+          busy = 1;
+    end while (busy);
+  endtask
+
+  task automatic run_reset_enh();
+    int command;
+    int base_first;
+    int base_last;
+
+    sink_ready_percent = 80;
+    source_idle_percent = 5;
+    source_bogus_percent = 10;
+    model_suspension = 1;
+    source_one_command[ENH_ENGINE] = 1;
+
+    // base engines keep decoding throughout
+    load_set("p_basic");
+    for (int pass = 0; pass < 3; pass++)
+      queue_set(BASE_ENGINES);
+
+    // reset with the enhancement engine part way through a command
+    queue_set(ENH_ENGINES);
+    hold_mid_command(ENH_ENGINE);
+    wait_stopped(ENH_ENGINE);
+    core_cycles(20);
+    enh_reset_assert();
+    core_cycles(4);
+    reg_expect(REG_STATUS, 32'h500, 32'h500, "STATUS during the enhancement reset");
+    core_cycles(10);
+    enh_reset_release();
+    source_stop_left[ENH_ENGINE] = 0;
+    wait_engines_idle(ENH_ENGINES);
+    reg_expect(REG_STATUS, 32'h100, 32'h500, "STATUS after the enhancement reset");
+
+    // reset between slices, with a slice offered from the first cycle after it
+    enh_reset_assert();
+    core_cycles(2);
+    for (int c = 0; c < set_command_start[ENH_ENGINE].size(); c++)
+      queue_slice(ENH_ENGINE, c, ENH_ENGINE);
+    source_insist[ENH_ENGINE] = 1;
+    core_cycles(18);
+    enh_reset_release();
+    wait_engines_idle(ENH_ENGINES);
+    source_insist[ENH_ENGINE] = 0;
+    wait_done("p_basic around the enhancement resets");
+    check_error_registers();
+
+    // coupled access unit cut by the reset
+    load_set("svc_1to1");
+    reg_write(REG_COUPLING_ENABLE, 32'h1);
+    command = find_command(ENH_ENGINE, 1, 2'd1);
+    first_access_unit(base_first, base_last);
+    if (command < 0 || base_first < 0) begin
+      fail("svc_1to1 has no coupled access unit");
+      end_run();
+    end
+    for (int c = base_first; c <= base_last; c++)
+      queue_slice(0, c, 0);
+    queue_slice(ENH_ENGINE, command, ENH_ENGINE);
+    hold_mid_command(ENH_ENGINE);
+    wait_stopped(ENH_ENGINE);
+    core_cycles(20);
+    enh_reset_assert();
+    core_cycles(30);
+    enh_reset_release();
+    source_stop_left[ENH_ENGINE] = 0;
+
+    // the base slices go on uncoupled, and the next coupled enhancement slice is refused
+    wait_done("base slices of pair 0 after the enhancement reset");
+    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended after the reset");
+    queue_slice(ENH_ENGINE, command, ENH_ENGINE);
+    wait_done("coupled enhancement slice while suspended");
+
+    // a base slice with au_start ends the suspension
+    queue_set(ALL_ENGINES);
+    wait_done("svc_1to1 after the enhancement reset");
+    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 suspension ended");
+    reg_write(REG_COUPLING_ENABLE, 32'h0);
+    check_error_registers();
+  endtask
+
+  // ENHANCEMENT POWER SEQUENCE
+  task automatic run_power();
+    logic [31:0] status;
+    int          polls;
+
+    sink_ready_percent = 80;
+    source_idle_percent = 5;
+    source_bogus_percent = 10;
+    load_set("i_basic");
+    for (int pass = 0; pass < 6; pass++)
+      queue_set(BASE_ENGINES);
+    queue_set(ENH_ENGINES);
+    queue_set(ENH_ENGINES);
+
+    // power-down with a slice in flight on the enhancement engine
+    while (descriptors_moved[ENH_ENGINE] < 1)
+      @(negedge core_clk);
+    reg_write(REG_ENGINE_ENABLE, 32'h3);
+    disable_state[ENH_ENGINE] = command_open[ENH_ENGINE] ? 1 : 2;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 2000) begin
+        fail("STATUS never showed engine 2 idle");
+        end_run();
+      end
+    end while (status[ENH_ENGINE]);
+    while (descriptors_moved[ENH_ENGINE] != ends_received[ENH_ENGINE])
+      @(negedge core_clk);
+    core_cycles(8);
+    enh_quiet = 1;
+    enh_iso_en = 1'b1;
+    core_cycles(2);
+    enh_rst_n = 1'b0;
+    pair_suspended = 1;
+    core_cycles(20);
+    reg_expect(REG_STATUS, 32'h500, 32'h504, "STATUS while the enhancement domain is off");
+    core_cycles(300);
+
+    // power-up
+    core_cycles(20);
+    enh_iso_en = 1'b0;
+    core_cycles(2);
+    enh_rst_n = 1'b1;
+    core_cycles(20);
+    reg_expect(REG_STATUS, 32'h100, 32'h504, "STATUS after power-up, engine 2 still disabled");
+    disable_state[ENH_ENGINE] = 0;
+    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    enh_quiet = 0;
+    wait_done("enhancement slices after power-up");
+    check_error_registers();
+  endtask
+
+  // REGISTERS AND AHB
+  task automatic register_reset_values(int gap);
+    int          ids [$];
+    logic [31:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] masks [$];
+
+    addresses.push_back(REG_ID);
+    values.push_back(ID_VALUE);
+    masks.push_back(32'hFFFF_FFFF);
+    addresses.push_back(REG_ENGINE_ENABLE);
+    values.push_back(32'h7);
+    masks.push_back(32'hFFFF_FFFF);
+    addresses.push_back(REG_COUPLING_ENABLE);
+    values.push_back(32'h0);
+    masks.push_back(32'hFFFF_FFFF);
+    addresses.push_back(REG_STATUS);
+    values.push_back(32'h0);
+    masks.push_back(32'h0000_0477);
+    addresses.push_back(REG_ERROR_CLEAR);
+    values.push_back(32'h0);
+    masks.push_back(32'hFFFF_FFFF);
+    addresses.push_back(REG_COUNTER_CLEAR);
+    values.push_back(32'h0);
+    masks.push_back(32'hFFFF_FFFF);
+    for (int e = 0; e < ENGINES; e++) begin
+      addresses.push_back(REG_ERROR_CODE + 4 * e);
+      values.push_back(0);
+      masks.push_back(32'hFFFF_FFFF);
+      addresses.push_back(REG_BIN_COUNT + 8 * e);
+      values.push_back(0);
+      masks.push_back(32'hFFFF_FFFF);
+      addresses.push_back(REG_BUSY_COUNT + 8 * e);
+      values.push_back(0);
+      masks.push_back(32'hFFFF_FFFF);
+    end
+    foreach (addresses[i])
+      ids.push_back(ahb_post(0, addresses[i], 0, gap < 0 ? random_below(4) : gap));
+    ahb_wait_all();
+    foreach (ids[i])
+      if (ahb_resp_of[ids[i]] !== OKAY || (ahb_rdata_of[ids[i]] & masks[i]) !== values[i])
+        fail($sformatf("reset value of 0x%03h: %s 0x%08h, expected 0x%08h", addresses[i],
+                       choose(ahb_resp_of[ids[i]] === OKAY, "reads", "ERROR,"), ahb_rdata_of[ids[i]], values[i]));
+  endtask
+
+  // random mix of accesses against a model of the writable registers
+  task automatic register_mix(int count, int max_gap);
+    logic [31:0] model [4];
+    int          ids [$];
+    logic [31:0] addresses [$];
+    logic        writes [$];
+    logic [31:0] expected [$];
+    logic        expect_error [$];
+    logic [31:0] address;
+    logic [31:0] data;
+    int          pick;
+
+    model[0] = ID_VALUE;
+    model[1] = 32'h7;
+    model[2] = {31'h0, coupling_register};
+    model[3] = 32'h0;
+    for (int i = 0; i < count; i++) begin
+      pick = random_below(10);
+      data = random32();
+      case (pick)
+        0, 1: begin
+          address = REG_ENGINE_ENABLE;
+          ids.push_back(ahb_post(1, address, data, random_below(max_gap + 1)));
+          model[1] = data & 32'h7;
+          writes.push_back(1);
+          expected.push_back(0);
+          expect_error.push_back(0);
+        end
+        2, 3: begin
+          address = REG_COUPLING_ENABLE;
+          ids.push_back(ahb_post(1, address, data, random_below(max_gap + 1)));
+          model[2] = data & 32'h1;
+          writes.push_back(1);
+          expected.push_back(0);
+          expect_error.push_back(0);
+        end
+        4: begin
+          address = random_below(2) == 0 ? 32'h018 + 4 * random_below(2) : REG_ERROR_CODE + 12;
+          ids.push_back(ahb_post(random32() % 2, address, data, random_below(max_gap + 1)));
+          writes.push_back(0);
+          expected.push_back(0);
+          expect_error.push_back(1);
+        end
+        5: begin
+          address = REG_ENGINE_ENABLE;
+          ids.push_back(ahb_post(1, address, 0, random_below(max_gap + 1), 3'd1));
+          writes.push_back(0);
+          expected.push_back(0);
+          expect_error.push_back(1);
+        end
+        default: begin
+          pick = random_below(4);
+          address = pick == 0 ? REG_ID : pick == 1 ? REG_ENGINE_ENABLE : pick == 2 ? REG_COUPLING_ENABLE :
+                    REG_ERROR_CLEAR;
+          ids.push_back(ahb_post(0, address, 0, random_below(max_gap + 1)));
+          writes.push_back(0);
+          expected.push_back(model[pick]);
+          expect_error.push_back(0);
+        end
+      endcase
+      addresses.push_back(address);
+    end
+    ahb_wait_all();
+    foreach (ids[i]) begin
+      if (ahb_resp_of[ids[i]] !== (expect_error[i] ? ERROR : OKAY))
+        fail($sformatf("access %0d to 0x%03h: response %0b, expected %0b", i, addresses[i], ahb_resp_of[ids[i]],
+                       expect_error[i]));
+      else if (!writes[i] && !expect_error[i] && ahb_rdata_of[ids[i]] !== expected[i])
+        fail($sformatf("access %0d: 0x%03h reads 0x%08h, expected 0x%08h", i, addresses[i], ahb_rdata_of[ids[i]],
+                       expected[i]));
+    end
+    coupling_register = model[2][0];
+    reg_write(REG_ENGINE_ENABLE, 32'h7);
+  endtask
+
+  task automatic run_ahb();
+    int          ids [$];
+    longint      bins_first [ENGINES];
+    longint      busy_first [ENGINES];
+    longint      bins_second [ENGINES];
+    longint      busy_second [ENGINES];
+    int          clear_id;
+    longint      seen_before;
+    int          first_data_beats;
+    logic [31:0] unmapped [$];
+
+    sink_ready_percent = 70;
+    source_idle_percent = 5;
+    source_bogus_percent = 10;
+
+    // reset values, back to back and with IDLE cycles between
+    register_reset_values(0);
+    register_reset_values(-1);
+
+    // read-write bits
+    reg_write(REG_ENGINE_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after writing all ones");
+    reg_write(REG_ENGINE_ENABLE, 32'hA);
+    reg_expect(REG_ENGINE_ENABLE, 32'h2, 32'hFFFF_FFFF, "ENGINE_ENABLE");
+    reg_write(REG_ENGINE_ENABLE, 32'h5);
+    reg_expect(REG_ENGINE_ENABLE, 32'h5, 32'hFFFF_FFFF, "ENGINE_ENABLE");
+    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    reg_write(REG_COUPLING_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_COUPLING_ENABLE, 32'h1, 32'hFFFF_FFFF, "COUPLING_ENABLE after writing all ones");
+    reg_write(REG_COUPLING_ENABLE, 32'h2);
+    reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE");
+
+    // write-only registers read 0, read-only registers ignore writes
+    reg_write(REG_ERROR_CLEAR, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CLEAR, 32'h0, 32'hFFFF_FFFF, "ERROR_CLEAR reads 0");
+    reg_write(REG_COUNTER_CLEAR, 32'hFFFF_FFFF);
+    reg_expect(REG_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF, "COUNTER_CLEAR reads 0");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_CODE + 4, 32'hFFFF_FFFF);
+    reg_write(REG_BIN_COUNT + 16, 32'hFFFF_FFFF);
+    reg_write(REG_BUSY_COUNT + 8, 32'hFFFF_FFFF);
+    register_reset_values(0);
+
+    // unmapped addresses, the registers of a fourth engine, and sizes other than 32 bits
+    ahb_cancel_on_error = 1;
+    unmapped = {32'h018, 32'h01C, 32'h02C, 32'h030, 32'h03C, 32'h058, 32'h05C, 32'h060, 32'h100, 32'h7FC, 32'hFFC};
+    foreach (unmapped[i]) begin
+      reg_expect_error(0, unmapped[i], 3'd2, "unmapped read");
+      reg_expect_error(1, unmapped[i], 3'd2, "unmapped write");
+    end
+    reg_expect_error(1, REG_ENGINE_ENABLE, 3'd0, "byte write");
+    reg_expect_error(1, REG_COUPLING_ENABLE, 3'd1, "halfword write");
+    reg_expect_error(0, REG_ID, 3'd1, "halfword read");
+    reg_expect_error(0, REG_ENGINE_ENABLE, 3'd3, "doubleword read");
+    reg_expect_error(1, REG_ENGINE_ENABLE, 3'd3, "doubleword write");
+    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after refused writes");
+    reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE after refused writes");
+    reg_expect(32'hABCD_E000, ID_VALUE, 32'hFFFF_FFFF, "ID through address bits above 11");
+
+    // incrementing burst with a BUSY cycle
+    ids.push_back(ahb_post(0, REG_ID, 0, 0, 3'd2, HTRANS_NONSEQ, 3'd1));
+    ids.push_back(ahb_post(0, REG_ENGINE_ENABLE, 0, 0, 3'd2, HTRANS_BUSY, 3'd1));
+    ids.push_back(ahb_post(0, REG_ENGINE_ENABLE, 0, 0, 3'd2, HTRANS_SEQ, 3'd1));
+    ids.push_back(ahb_post(0, REG_COUPLING_ENABLE, 0, 0, 3'd2, HTRANS_SEQ, 3'd1));
+    ahb_wait_all();
+    if (ahb_resp_of[ids[0]] !== OKAY || ahb_rdata_of[ids[0]] !== ID_VALUE ||
+        ahb_resp_of[ids[2]] !== OKAY || ahb_rdata_of[ids[2]] !== 32'h7 ||
+        ahb_resp_of[ids[3]] !== OKAY || ahb_rdata_of[ids[3]] !== 32'h0)
+      fail("burst with a BUSY cycle read wrong values");
+
+    // mixed traffic with and without IDLE cycles
+    register_mix(60, 0);
+    register_mix(60, 3);
+    ahb_cancel_on_error = 0;
+
+    // counters, first pass
+    reg_write(REG_COUNTER_CLEAR, 32'h7);
+    load_set("i_basic");
+    queue_set(ALL_ENGINES);
+    wait_done("i_basic, first pass");
+    read_bins(bins_first, busy_first);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (bins_first[e] == 0 || busy_first[e] == 0)
+        fail($sformatf("engine %0d: BIN_COUNT %0d, BUSY_COUNT %0d after its slices", e, bins_first[e],
+                       busy_first[e]));
+      if (set_bins[e] >= 0 && bins_first[e] != set_bins[e])
+        fail($sformatf("engine %0d: BIN_COUNT %0d, the case summary gives %0d bins", e, bins_first[e], set_bins[e]));
+    end
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    reg_expect(REG_BIN_COUNT, 32'h0, 32'hFFFF_FFFF, "BIN_COUNT[0] after COUNTER_CLEAR");
+    reg_expect(REG_BUSY_COUNT, 32'h0, 32'hFFFF_FFFF, "BUSY_COUNT[0] after COUNTER_CLEAR");
+    reg_expect(REG_BIN_COUNT + 8, 32'(bins_first[1]), 32'hFFFF_FFFF, "BIN_COUNT[1] kept by COUNTER_CLEAR of engine 0");
+    reg_expect(REG_BUSY_COUNT + 16, 32'(busy_first[2]), 32'hFFFF_FFFF, "BUSY_COUNT[2] kept by COUNTER_CLEAR of engine 0");
+
+    // second pass: engine 0 cleared while holding a slice, engine 1 disabled in mid-slice
+    queue_set(ALL_ENGINES);
+    for (int c = 0; c < set_command_start[1].size(); c++)
+      queue_slice(1, c, 1);
+    hold_mid_command(0);
+    hold_mid_command(1);
+    first_data_beats = int'(source_queue[0][0].remaining) - 65;
+    seen_before = records_checked[2];
+    wait_stopped(0);
+    wait_stopped(1);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    reg_write(REG_ENGINE_ENABLE, 32'h5);
+    disable_state[1] = command_open[1] ? 1 : 2;
+    if (!command_open[1])
+      fail("engine 1 is not inside a command at its hold point");
+    source_stop_left[0] = 0;
+    source_stop_left[1] = 0;
+    while (disable_state[1] != 2)
+      @(negedge core_clk);
+    while (descriptors_moved[1] != ends_received[1])
+      @(negedge core_clk);
+    core_cycles(400);
+    reg_expect(REG_STATUS, 32'h0, 32'h2, "STATUS engine 1 idle while disabled");
+    disable_state[1] = 0;
+    reg_write(REG_ENGINE_ENABLE, 32'h7);
+
+    // engine 2 cleared while it counts bins
+    while (records_checked[2] == seen_before)
+      @(negedge core_clk);
+    clear_id = ahb_post(1, REG_COUNTER_CLEAR, 32'h4, 0);
+    ahb_wait(clear_id);
+    wait_done("i_basic, second pass");
+    read_bins(bins_second, busy_second);
+    if (bins_second[0] == 0 || bins_second[0] > bins_first[0] ||
+        first_data_beats > 1 && bins_second[0] == bins_first[0])
+      fail($sformatf("BIN_COUNT[0] %0d after a clear in mid-slice, a full pass is %0d", bins_second[0],
+                     bins_first[0]));
+    if (busy_second[0] == 0)
+      fail("BUSY_COUNT[0] is 0 after a clear while engine 0 held a slice");
+    if (bins_second[1] != 3 * bins_first[1])
+      fail($sformatf("BIN_COUNT[1] %0d, expected %0d for three passes", bins_second[1], 3 * bins_first[1]));
+    if (bins_second[2] > bins_first[2])
+      fail($sformatf("BIN_COUNT[2] %0d after a clear in mid-pass, a full pass is %0d", bins_second[2],
+                     bins_first[2]));
+    check_error_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    error_count = 0;
+    checks_on = 0;
+    reset_checks_on = 0;
+    core_cycle = 0;
+    core_edge_time = 0;
+    fabric_edge_time = 0;
+    set_epoch = 0;
+    source_idle_percent = 0;
+    source_bogus_percent = 0;
+    source_junk = 1;
+    sink_ready_percent = 100;
+    ref_mode = 1;
+    stats_on = 0;
+    enh_quiet = 0;
+    model_suspension = 0;
+    coupling_register = 0;
+    core_reset_window = 0;
+    progress = 0;
+    idle_cycles = 0;
+    core_rst_n_sampled = 0;
+    enh_rst_n_sampled = 0;
+    enh_iso_en_sampled = 0;
+    core_up_cycles = 0;
+    core_pulse_seen = 0;
+    se_waiting = 0;
+    ahb_address_busy = 0;
+    ahb_data_busy = 0;
+    ahb_idle_count = 0;
+    ahb_error_first = 0;
+    ahb_cancel_on_error = 0;
+    ahb_next_id = 0;
+    ahb_checks_on = 0;
+    fabric_up_edges = 0;
+    ahb_prev_hreadyout = 1;
+    ahb_prev_hresp = 0;
+    ahb_prev_idle = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      source_insist[e] = 0;
+      source_one_command[e] = 0;
+      source_stop_left[e] = 0;
+      descriptors_moved[e] = 0;
+      ends_received[e] = 0;
+      command_open[e] = 0;
+      slice_open[e] = 0;
+      slice_skip[e] = 0;
+      records_checked[e] = 0;
+      error_latched[e] = 0;
+      disable_state[e] = 0;
+      first_beat_cycle[e] = -1;
+    end
+    pair_suspended = 0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    case_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", case_dir));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (rng_state == 0)
+      rng_state = 1;
+
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    enh_rst_n = 1'b0;
+    enh_iso_en = 1'b0;
+    bs_valid = 1'b0;
+    bs_engine = 3'd0;
+    bs_last = 1'b0;
+    bs_data = '0;
+    se_ready = 1'b0;
+    ref_in_data = '0;
+    ref_in_ctrl = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd0;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    startup();
+    case (test_name)
+      "workload": run_workload();
+      "basic": run_basic();
+      "svc": run_svc();
+      "errors": run_errors();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_enh": run_reset_enh();
+      "power": run_power();
+      "ahb": run_ahb();
+      "slices": run_slices();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int e = 0; e < ENGINES; e++)
+      if (source_queue[e].size() != 0 || expect_queue[e].size() != 0 || slice_open[e])
+        fail($sformatf("engine %0d: work left at the end of the run", e));
+    $display("run ends at %0.1f ns after %0d core cycles", $realtime, core_cycle);
+    end_run();
+  end
+
+endmodule
