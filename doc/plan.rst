@@ -270,8 +270,9 @@ utilization of the standard cells and SRAMs of both levels over the core.
    south +--------------------------------------------------------------+
            bs_*, ahb_*, enh_*, clocks, resets, scan
 
-- The partition takes the north half, with its pins on its south edge,
-  facing the clamp row and the always-on logic.
+- The partition takes a band across the north, as tall as its share of the
+  cell and memory area (about a third with one engine), with its pins on
+  its south edge, facing the clamp row and the always-on logic.
 - Each engine's two memories stand side by side at the nearest west or east
   edge. The top-neighbour store is against the edge and the context memory
   inboard of it, about 4 um clear, with its pins facing the engine. Stacked,

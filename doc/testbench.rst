@@ -1,0 +1,233 @@
+Testbench
+=========
+
+The top-level testbench is ``tb/iwerne_cabac_tb.sv`` (module
+``iwerne_cabac_tb``). It was written from the interface specification alone
+and sees the block only at its ports, with the design instantiated once as
+``dut``. Every run loads case sets from ``tests/cases``, sends their beats,
+compares the records that come back, and ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and an ``$error``.
+
+Clocks and stimulus
+-------------------
+
+``core_clk`` takes its period from ``+period_ns`` (1.122 ns by default) and
+``fabric_clk`` runs at 2.5 ns. The fabric clock starts at a phase that
+depends on ``+seed``, so the two clocks drift against each other. Inputs are
+driven at the falling edge of their own clock and outputs are sampled at the
+rising edge. The bench uses its own random generator, seeded by ``+seed``
+(default 1).
+
+All resets are held for 20 core cycles at time zero. Reset rules are judged
+from the fourth cycle of that reset and every other output from the moment
+all three ``bs_ready`` bits first rise, so a gate-level run from a random
+state is judged only after the reset has acted.
+
+The source keeps one queue of beats per engine and, in each cycle, offers
+the head beat of a random engine whose ready bit is high. Depending on the
+run it also inserts idle cycles and offers beats that must not be taken:
+the head beat of an engine whose ready bit is low, or a beat with
+``bs_engine`` between 3 and 7. A beat that is taken against these rules is
+sent again later, which breaks the slice, so the scoreboard catches it.
+Payload is random while ``bs_valid`` is low. An enhancement descriptor is
+held back until the coupled base descriptor with ``au_start`` that precedes
+it in the case file has been taken, which is the order the host must keep
+after a suspension.
+
+``se_ready`` is random in every cycle, with a probability that each run
+sets (100% in the workload run). The reference bus input is random in every
+cycle, except in the sustained phase of the workload run, where it holds,
+and in the peak phase, where nearly every bit toggles in every cycle.
+
+Checks in every run
+-------------------
+
+- A scoreboard for each engine compares the records with the case file in
+  order, skipping empty slots. A slice whose file flags say its records are
+  not compared is checked at its END record only (slice_id, and a status
+  that is exact or, where the file says so, only nonzero).
+- Beat framing on the syntax-out port: ``se_engine`` below 3, records from
+  slot 0, empty slots only after an END record, four records in a beat
+  without an END, ``se_last`` exactly on a beat with an END, and a beat held
+  unchanged while ``se_valid`` is high and ``se_ready`` low (also a
+  concurrent assertion).
+- Outputs change only in the time step of their own clock's rising edge,
+  which also proves that ``bs_ready`` does not depend on ``bs_valid`` and
+  that ``se_valid`` does not depend on ``se_ready``.
+- While ``core_rst_n`` was low at the previous edge, ``bs_ready``,
+  ``se_valid`` and the reference bus are 0. While ``enh_rst_n`` was low or
+  ``enh_iso_en`` high at the previous edge, ``bs_ready[2]`` is 0.
+- ``ref_out`` equals ``ref_in`` of two edges earlier. In the first 8 cycles
+  after a core reset it may also be 0.
+- AHB protocol: the second cycle of every ERROR response follows its first,
+  neither comes alone, and every IDLE or BUSY transfer gets a zero-wait
+  OKAY. No access may wait more than 2,000 fabric cycles.
+- A watchdog ends the run when no beat, record beat or AHB access has moved
+  for 20,000 core cycles, and a run stops at 5 ms of simulated time.
+- At the end of most runs ERROR_CODE and STATUS are compared with the first
+  nonzero END status of each engine since the last clear, ERROR_CLEAR is
+  written, and the registers are read again.
+
+Where a case summary (``SET.txt``) exists, the bench writes the
+COUPLING_ENABLE value it names before the set, and compares BIN_COUNT with
+its bins in the workload and ``ahb`` runs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - plusargs
+     - what the run does
+     - case sets
+     - review findings
+   * - ``+test=workload``
+     - Sustained phase with every engine decoding at once and the sink
+       always ready, then the peak phase with the reference bus toggling.
+       Prints the three figures below.
+     - ``workload``, ``peak``
+     - R10, S5
+   * - ``+test=basic``
+     - I, P, B and I_PCM slices with ``se_ready`` random in every cycle
+       (30% to 80%), idle cycles and offers that must not be taken.
+     - ``i_basic``, ``p_basic``, ``b_basic``, ``pcm``
+     - R1, S1, S5
+   * - ``+test=svc``
+     - Coupled access units at 1:1 and 2:1, the MVC second view, then a
+       coupled base slice on engine 1 (code 4), a coupled enhancement slice
+       with COUPLING_ENABLE clear (code 4), the same slice while the pair is
+       suspended (code 4, STATUS bit 8), and the whole 1:1 set again to show
+       that a base slice with ``au_start`` ends the suspension.
+     - ``svc_1to1``, ``svc_2to1``, ``mvc``
+     - R3, S2
+   * - ``+test=errors``
+     - Rejected descriptors (codes 1 to 4), corrupt slice data (code 6) and
+       wrong ``bs_last`` positions (code 5), each followed by a slice that
+       must decode. ERROR_CODE and STATUS are checked after each set.
+     - ``bad_descriptor``, ``corrupt``, ``length``
+     - S1, A1
+   * - ``+test=reset_core``
+     - A core reset of 120 cycles in mid-traffic, with back-to-back AHB
+       accesses running through it. The set is offered again from the first
+       cycle after the reset. Then 32 short core resets (0.3 to 2 ns) at
+       different delays after a write.
+     - ``i_basic``
+     - R5
+   * - ``+test=reset_fabric``
+     - 48 fabric resets during a write to COUPLING_ENABLE, at 0 to 11 fabric
+       cycles after its address phase and a random point in the cycle, while
+       all engines decode. An access is presented in the first cycle after
+       each reset.
+     - ``i_basic``
+     - R5, S6
+   * - ``+test=reset_enh``
+     - An enhancement reset with engine 2 halfway through a command, one
+       between slices with the next slice offered from the first cycle
+       after it, and one in a coupled access unit.
+     - ``p_basic``, ``svc_1to1``
+     - R4, S2, S4
+   * - ``+test=power``
+     - Enhancement power-down and power-up in the specified order while the
+       base engines decode.
+     - ``i_basic``
+     - R7
+   * - ``+test=ahb``
+     - The register map, back-to-back and spaced accesses, errors, a burst
+       with a BUSY cycle, COUNTER_CLEAR while counting, and ENGINE_ENABLE
+       cleared in mid-slice.
+     - ``i_basic``
+     - R1
+   * - ``+test=slices``
+     - Back-to-back slices on one engine with no gap at the source, a long
+       run of skipped macroblocks, and emulation prevention bytes.
+     - ``back_to_back``, ``skip_run``, ``epb``
+     - R6, R10, S3
+   * - ``+test=svc +seed=2``
+     - The coupling run with other random back-pressure.
+     - as ``svc``
+     - R3
+   * - ``+test=reset_fabric +seed=3``
+     - The fabric reset run with another clock phase.
+     - as ``reset_fabric``
+     - R5, S6
+
+Two plusargs serve only for debugging: ``+cases=DIR`` reads the case sets
+from another folder, and ``+verbose`` prints every descriptor taken and
+every END record.
+
+Figures
+-------
+
+The workload run prints three figures:
+
+- ``FIGURE cycles_per_kbin N`` is the highest over the engines of 1,000
+  times the busy cycles over the bins decoded in the sustained phase. The
+  bins are BIN_COUNT[e], read over AHB after the phase, and must equal the
+  case summary. The busy cycles of an engine are the core edges from its
+  first record beat on the syntax-out port to its last END beat,
+  inclusive. BUSY_COUNT[e] is printed beside it for comparison but is not
+  used, because it also counts the image load of each slice.
+- ``FIGURE peak_start_ns N`` and ``FIGURE peak_end_ns N`` bound the window
+  in which every engine decodes in the peak phase. The window opens when
+  the last engine sends its first record beat and closes when the first
+  engine sends its last END record. The run fails if it is shorter than 100
+  core cycles.
+
+Run-specific rules
+------------------
+
+Core reset:
+
+- An access accepted while ``core_rst_n`` is low is answered ERROR. The one
+  exception is an access accepted in the last 40 ns of the reset, which may
+  wait for the core and then be served normally.
+- Once an access after the reset is answered OKAY, no later one is answered
+  ERROR, and every access accepted 50 ns or more after the reset is served.
+- Register reads must show a value that the writes before them allow. A
+  write that was in flight at the reset, or answered ERROR, may or may not
+  have taken effect.
+- After a short reset, the next access is served within 16 tries, and a
+  write that follows it is not overwritten by the interrupted one.
+
+Fabric reset:
+
+- A write whose data phase is still open when ``fabric_rst_n`` falls is
+  answered ERROR, unless its response was already on the bus at that edge.
+  It may or may not have reached the core.
+- The access in the first cycle after the reset is answered OKAY and reads
+  either the old or the new value. A second write and read follow, and
+  every fourth time a read 60 cycles later shows that no interrupted write
+  lands late. ENGINE_ENABLE is unchanged and BIN_COUNT[0] keeps counting.
+
+Enhancement reset and power:
+
+- The slice that a reset cuts must end with one END record with code 7 and
+  its slice_id, after a prefix of its records. Engine 2 gets its next
+  command only after the END of the last one, so that slice is known.
+- While the pair is suspended, a coupled enhancement slice that is taken
+  must come back as a single END record with code 4.
+- During isolation no record of engine 2 may appear, and STATUS bit 10 is
+  set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
+  set again.
+
+ENGINE_ENABLE cleared in mid-slice (``ahb``): engine 1 is held halfway
+through a command when the write completes, so it must take the rest of the
+command, finish the slice, and then keep ``bs_ready[1]`` low in every cycle
+until it is enabled again, while the source keeps offering it beats.
+
+Limits
+------
+
+- The bench cannot place a write in a given core cycle, so the same-cycle
+  outcomes of COUNTER_CLEAR and ERROR_CLEAR are not checked exactly. The
+  ``ahb`` run clears engine 0's counters while it holds a slice (BUSY_COUNT
+  must then be at least 1) and engine 2's while it counts bins, and checks
+  the counts against whole passes.
+- After a core reset has cleared a register, a write that was repeated
+  cannot be told from one that was done once after the reset. The bench
+  checks for stalls and for an interrupted write that lands after a later
+  one instead.
+- During isolation the partition's internal state is not disturbed, since
+  the bench cannot reach inside the design.
