@@ -57,14 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=slices",
       "+test=svc",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_enh",
       "+test=power",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=slices",
+      "+test=svc +seed=2",
+      "+test=reset_fabric +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -771,8 +771,13 @@ Resets
 - ``core_rst_n`` resets the whole core domain: engines, dispatcher, packer,
   registers and the reference bus. While it is asserted, and until its
   synchronizer has released the domain, ``bs_ready`` and ``se_valid`` are 0.
-  Every AHB access gets an ERROR response while the core domain is in reset.
-  Beats and records in flight are lost. After release, the first beat for
+  Every AHB access whose address phase falls while the bridge sees the core
+  domain in reset gets an ERROR response. The bridge sees the core's reset
+  through a two-flop synchronizer on ``fabric_clk``, so an access in the last
+  two fabric cycles of a reset can instead be held with wait states and
+  served after the reset ends. A write answered ERROR because of a core
+  reset shorter than two fabric cycles may have been done once in the core,
+  and is never done twice. Beats and records in flight are lost. After release, the first beat for
   each engine is a descriptor.
 - ``fabric_rst_n`` resets the AHB slave side only. An access in flight when
   it is asserted is answered ERROR if its data phase is still open, and a

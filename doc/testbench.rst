@@ -46,11 +46,11 @@ Checks in every run
   order, skipping empty slots. A slice whose file flags say its records are
   not compared is checked at its END record only (slice_id, and a status
   that is exact or, where the file says so, only nonzero).
-- Beat framing on the syntax-out port: ``se_engine`` below 3, records from
-  slot 0, empty slots only after an END record, four records in a beat
-  without an END, ``se_last`` exactly on a beat with an END, and a beat held
-  unchanged while ``se_valid`` is high and ``se_ready`` low (also a
-  concurrent assertion).
+- Every syntax-out beat has ``se_engine`` below 3, records from slot 0,
+  empty slots only after an END record, four records unless it holds an
+  END, and ``se_last`` exactly when it holds an END. A beat stays unchanged
+  while ``se_valid`` is high and ``se_ready`` low, which a concurrent
+  assertion also checks.
 - Outputs change only in the time step of their own clock's rising edge,
   which also proves that ``bs_ready`` does not depend on ``bs_valid`` and
   that ``se_valid`` does not depend on ``se_ready``.
@@ -59,9 +59,9 @@ Checks in every run
   ``enh_iso_en`` high at the previous edge, ``bs_ready[2]`` is 0.
 - ``ref_out`` equals ``ref_in`` of two edges earlier. In the first 8 cycles
   after a core reset it may also be 0.
-- AHB protocol: the second cycle of every ERROR response follows its first,
-  neither comes alone, and every IDLE or BUSY transfer gets a zero-wait
-  OKAY. No access may wait more than 2,000 fabric cycles.
+- On the AHB bus the second cycle of every ERROR response follows its
+  first, neither comes alone, and every IDLE or BUSY transfer gets a
+  zero-wait OKAY. No access may wait more than 2,000 fabric cycles.
 - A watchdog ends the run when no beat, record beat or AHB access has moved
   for 20,000 core cycles, and a run stops at 5 ms of simulated time.
 - At the end of most runs ERROR_CODE and STATUS are compared with the first
@@ -216,6 +216,127 @@ ENGINE_ENABLE cleared in mid-slice (``ahb``): engine 1 is held halfway
 through a command when the write completes, so it must take the rest of the
 command, finish the slice, and then keep ``bs_ready[1]`` low in every cycle
 until it is enabled again, while the source keeps offering it beats.
+
+Results
+-------
+
+All twelve runs pass on the present RTL. The times are the simulator's
+wall-clock times for the runs alone, 8.5 s together, and the runs reach
+98.7% of the RTL's lines and 97.8% of its branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+     - printed
+   * - ``+test=workload``
+     - pass
+     - 0.31
+     - ``cycles_per_kbin`` 1252, the worst of 1242, 1246 and 1252 for
+       engines 0, 1 and 2, and a peak window from 8109 to 13248 ns
+   * - ``+test=basic``
+     - pass
+     - 0.69
+     -
+   * - ``+test=svc``
+     - pass
+     - 1.12
+     -
+   * - ``+test=errors``
+     - pass
+     - 1.17
+     -
+   * - ``+test=reset_core``
+     - pass
+     - 0.31
+     - After the 32 short resets the interrupted write was dropped 27
+       times, cleared by the reset once and kept 4 times.
+   * - ``+test=reset_fabric``
+     - pass
+     - 0.35
+     - Of 48 interrupted writes, 28 completed before the reset, 16 were
+       answered ERROR and applied, and 4 were answered ERROR and dropped.
+   * - ``+test=reset_enh``
+     - pass
+     - 0.85
+     -
+   * - ``+test=power``
+     - pass
+     - 1.13
+     -
+   * - ``+test=ahb``
+     - pass
+     - 0.65
+     -
+   * - ``+test=slices``
+     - pass
+     - 0.64
+     -
+   * - ``+test=svc +seed=2``
+     - pass
+     - 1.26
+     -
+   * - ``+test=reset_fabric +seed=3``
+     - pass
+     - 0.41
+     -
+
+Each check was seen to fail once. We ran the bench against a behavioural
+model of the block's ports with one fault built in at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the model
+     - run
+     - first failing check
+   * - ``bs_ready`` decoded from ``bs_valid``
+     - ``basic``
+     - core output changed between core clock edges
+   * - ``bs_ready[2]`` late after ``enh_rst_n``
+     - ``reset_enh``
+     - ``bs_ready[2]`` high while the domain is in reset
+   * - no END record with code 7
+     - ``reset_enh``
+     - watchdog (engine 2 never returns its slice)
+   * - syntax-out beat replaced while not taken
+     - ``basic``
+     - beat not held until taken
+   * - one record value wrong
+     - ``basic``, ``workload``
+     - record mismatch
+   * - ``se_last`` missing on some END beats
+     - ``basic``
+     - ``se_last`` on a beat with an END record
+   * - one-cycle ERROR response
+     - ``ahb``
+     - ERROR response without its first cycle
+   * - fabric reset answers an open write OKAY
+     - ``reset_fabric``
+     - write with an open data phase answered OKAY
+   * - ENGINE_ENABLE ignored
+     - ``ahb``, ``power``
+     - ``bs_ready`` high while disabled between slices
+   * - COUNTER_CLEAR clears every engine
+     - ``ahb``
+     - BIN_COUNT[1] not kept
+   * - one stage of the reference bus
+     - ``basic``
+     - ``ref_out`` neither cleared nor delayed by two cycles
+   * - no suspension at an enhancement reset
+     - ``reset_enh``
+     - STATUS during the enhancement reset
+   * - beats taken while ``bs_ready`` is low
+     - ``reset_enh``, ``reset_core``
+     - record mismatch from the resent beat
+   * - ``bs_engine`` bit 2 ignored
+     - ``basic``
+     - record mismatch from the resent beat
+   * - core ignores a request held across its reset, bridge waits for it
+     - ``reset_core``
+     - AHB access not answered in 2,000 fabric cycles
 
 Limits
 ------

@@ -565,7 +565,7 @@ module iwerne_cabac_tb;
   longint      last_end_cycle [ENGINES];
   realtime     first_beat_time [ENGINES];
   realtime     last_end_time [ENGINES];
-  bit          enh_quiet;                    // no record of engines 2 and 3 may appear
+  bit          enh_quiet;                    // no record of engine 2 may appear
 
   task automatic queue_expect(int engine, int index, int target);
     int line;
@@ -1311,7 +1311,7 @@ module iwerne_cabac_tb;
     $display("FIGURE cycles_per_kbin %0d", worst);
     check_error_registers();
 
-    // peak phase: every engine on intra slices, reference bus toggling
+    // peak phase with every engine on intra slices and the bus toggling
     load_set("peak");
     ref_mode = 2;
     core_cycles(8);
@@ -2189,7 +2189,7 @@ module iwerne_cabac_tb;
     reg_expect(REG_BIN_COUNT + 8, 32'(bins_first[1]), 32'hFFFF_FFFF, "BIN_COUNT[1] kept by COUNTER_CLEAR of engine 0");
     reg_expect(REG_BUSY_COUNT + 16, 32'(busy_first[2]), 32'hFFFF_FFFF, "BUSY_COUNT[2] kept by COUNTER_CLEAR of engine 0");
 
-    // second pass: engine 0 cleared while holding a slice, engine 1 disabled in mid-slice
+    // second pass with engine 0 cleared while it holds a slice and engine 1 disabled in mid-slice
     queue_set(ALL_ENGINES);
     for (int c = 0; c < set_command_start[1].size(); c++)
       queue_slice(1, c, 1);
@@ -2325,8 +2325,9 @@ module iwerne_cabac_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
     startup();
+    $display("test %s, seed %0d, core period %0.3f ns, fabric clock phase %0.2f ns", test_name, seed, core_period_ns,
+             fabric_phase_ns);
     case (test_name)
       "workload": run_workload();
       "basic": run_basic();
