@@ -3,6 +3,7 @@ PARTITION := cabac_enh
 TOP := iwerne_cabac
 THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 
 include flow/kit.mk
 include tools/tools.mk
@@ -18,14 +19,16 @@ LEVEL_SETTINGS := flow/settings/$(LEVEL).mk flow/settings/outline.mk flow/kit.mk
 values = $(foreach name,$1,"-$(name)=$($(name))")
 # The top's layout stages also read the partition's views.
 PARTITION_VIEWS := $(if $(filter $(TOP),$(LEVEL)),$(addprefix build/$(PARTITION)/,abstract/$(PARTITION).lef \
-  abstract/$(PARTITION)_SS.lib reports/place_area.txt))
+  abstract/$(PARTITION)_SS.lib abstract/$(PARTITION)_FF.lib reports/place_area.txt))
 
 export LEVEL DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS TT_LIBS
 export SDC_FILE SCAN_SDC_FILE UPF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export MACRO_ROWS_HALO PDN_TCL SCAN_CHAINS SCAN_PLAN PLACE_DENSITY DONT_USE REPAIR_DESIGN_ARGS PLACE_REPORTS_TCL CORE_UTILIZATION CORE_ASPECT CORE_SIZE FENCE_SHARE
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN ROUTE_SETTINGS_TCL
+export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
 export PARTITION TOP
 
-.PHONY: synth floorplan power_grid scan place abstract ci-flow run versions clean FORCE
+.PHONY: synth floorplan power_grid scan place cts groute route gds abstract handoff signoff ci-flow run versions clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -101,27 +104,116 @@ $(B)/place.odb: $(B)/stamps/place
 	@$(CONSTRAINTS_MATCH) $(B)/logs/place.log
 	$(IMAGE_RUN) flow/image.tcl > $(B)/logs/image.log 2>&1 || { tail -30 $(B)/logs/image.log; exit 1; }
 
-# PARTITION VIEWS
-# The top places against the partition's abstract and its timing views, one session a corner.
-ifeq ($(LEVEL),$(PARTITION))
-abstract: $(B)/abstract/$(PARTITION).lef
+# CLOCK TREE
+cts: $(B)/cts.odb
 
-$(B)/stamps/abstract: $(B)/place.odb FORCE
-	@$(STAMP) $@ $(B)/place.odb flow/load.tcl flow/abstract.tcl $(SDC_FILE) constraints/margins.sdc
+$(B)/stamps/cts: $(B)/place.odb FORCE
+	@$(STAMP) $@ $(B)/place.odb $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl flow/clock_tree.tcl \
+	  $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
+	  $(call values,ROUTE_THREADS CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN DONT_USE)
 
-$(B)/abstract/$(PARTITION).lef: $(B)/stamps/abstract
+$(B)/cts.odb: private THREADS = $(ROUTE_THREADS)
+$(B)/cts.odb: $(B)/stamps/cts
+	$(LAYOUT_RUN) flow/clock_tree.tcl > $(B)/logs/cts.log 2>&1 || { tail -30 $(B)/logs/cts.log; exit 1; }
+	@$(CONSTRAINTS_MATCH) $(B)/logs/cts.log
+
+# GLOBAL ROUTE
+groute: $(B)/groute.odb
+
+$(B)/stamps/groute: $(B)/cts.odb FORCE
+	@$(STAMP) $@ $(B)/cts.odb $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl flow/global_route.tcl \
+	  $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
+	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN \
+	  HOLD_MARGIN ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR DONT_USE)
+
+$(B)/groute.odb: private THREADS = $(ROUTE_THREADS)
+$(B)/groute.odb: $(B)/stamps/groute
+	$(LAYOUT_RUN) flow/global_route.tcl > $(B)/logs/groute.log 2>&1 || { tail -30 $(B)/logs/groute.log; exit 1; }
+	@$(CONSTRAINTS_MATCH) $(B)/logs/groute.log
+
+# DETAILED ROUTE
+# Fillers, detailed routing, checks, the final database and netlist, extraction and the picture.
+route: $(B)/final.def
+
+$(B)/stamps/route: $(B)/groute.odb FORCE
+	@$(STAMP) $@ $(B)/groute.odb $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl flow/detail_route.tcl \
+	  flow/image.tcl $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
+	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS DETAILED_ROUTE_ARGS)
+
+$(B)/final.def: private THREADS = $(ROUTE_THREADS)
+$(B)/final.def: $(B)/stamps/route
+	$(LAYOUT_RUN) flow/detail_route.tcl > $(B)/logs/route.log 2>&1 || { tail -30 $(B)/logs/route.log; exit 1; }
+	@$(CONSTRAINTS_MATCH) $(B)/logs/route.log
+	IMAGE_STAGE=final $(IMAGE_RUN) flow/image.tcl > $(B)/logs/final_image.log 2>&1 \
+	  || { tail -30 $(B)/logs/final_image.log; exit 1; }
+
+# GDS
+# KLayout streams the routed DEF with the cells' own layouts, and the partition's GDS at the top.
+# The memories have no layout, and stay empty cells.
+gds: $(B)/final.gds
+
+LEVEL_GDS := $(SC_GDS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/final.gds)
+LEVEL_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION).lef)
+
+$(B)/stamps/gds: $(B)/final.def $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/final.gds) FORCE
+	@$(STAMP) $@ $(B)/final.def flow/gds.py $(KLAYOUT_TECH) $(LEVEL_LEFS) $(LEVEL_GDS) $(call values,GDS_ALLOW_EMPTY)
+
+$(B)/final.gds: $(B)/stamps/gds
+	python3 flow/gds.py --def $(B)/final.def --tech $(KLAYOUT_TECH) --lef $(LEVEL_LEFS) --gds $(LEVEL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) --out $@ > $(B)/logs/gds.log 2>&1 \
+	  || { tail -30 $(B)/logs/gds.log; exit 1; }
+	@tail -1 $(B)/logs/gds.log
+
+# VIEWS
+# LEF and a timing view for each corner, from the routed level, one session a corner. The top
+# places the partition by them.
+abstract: $(B)/abstract/$(DESIGN_NAME).lef
+
+$(B)/stamps/abstract: $(B)/final.def FORCE
+	@$(STAMP) $@ $(B)/final.odb $(B)/final.spef flow/load.tcl flow/abstract.tcl $(SDC_FILE) constraints/margins.sdc \
+	  $(PARTITION_VIEWS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION)_TT.lib)
+
+$(B)/abstract/$(DESIGN_NAME).lef: $(B)/stamps/abstract
 	@mkdir -p $(B)/abstract
 	for corner in SS FF TT; do \
 	  VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(B)/logs/abstract_$$corner.log; exit 1; }; \
 	done
-else
-abstract build/$(PARTITION)/abstract/$(PARTITION).lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=$(PARTITION) abstract
+
+ifeq ($(LEVEL),$(TOP))
+build/$(PARTITION)/abstract/$(PARTITION).lef build/$(PARTITION)/final.gds &: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(PARTITION) abstract gds
 endif
 
-# LATER STAGES
-# Clock tree, routing, GDS and the hand-off views follow the placement here.
+# HAND-OFF
+# Views of both levels, copied under their own names.
+HANDOFF := build/handoff
+
+handoff:
+	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
+	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
+	for level in $(PARTITION) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  (cd $(HANDOFF)/$$level && sha256sum $$level.* $${level}_*.lib > SHA256SUMS); \
+	done
+
+# SIGN-OFF
+# Both levels to GDS, then the partition's sign-off ahead of the top's, which reads its result.
+# The top is judged even if the partition fails, and the target fails if either does.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
+	$(MAKE) --no-print-directory LEVEL=$(TOP) gds
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci-flow:
@@ -137,3 +229,4 @@ versions:
 clean:
 	rm -rf build/$(LEVEL)
 include mk/ci.mk
+include mk/checks.mk

@@ -41,7 +41,10 @@ set_output_delay {*}$core_outside -min 0 $core_out
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and leave reset through their synchronizers,
-# so they are bounded to one shift period and not checked for hold.
+# so they are bounded to one shift period and not checked for hold. Each port counts from
+# its own clock, because core_rst_n also reaches the bridge's synchronizer as data.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_max_delay 10000 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

@@ -3,10 +3,12 @@ Physical flow
 
 Iwerne-CABAC is built in two levels. The partition ``cabac_enh`` holds
 engine 2, its memories and the inter-layer store on the switched rail. It
-is synthesized, placed and abstracted first. The top ``iwerne_cabac`` then
-places it as one hard macro in its north, beside engines 0 and 1, the
-shared units and the isolation clamps on the always-on rail. Synthesis and placement time the slow corner (SS, 0.63 V, 100 C) with
-5% on-chip variation and the clock uncertainties in.
+is built to a routed database and GDS first, and abstracted from them. The
+top ``iwerne_cabac`` then places it as one hard macro in its north, beside
+engines 0 and 1, the shared units and the isolation clamps on the always-on
+rail. Synthesis and placement time the slow corner (SS, 0.63 V, 100 C) with
+5% on-chip variation and the clock uncertainties in. From the clock tree on,
+hold is timed and repaired at the fast corner (FF) as well.
 
 The tools behind each step and their versions are listed in
 ``tools/README.rst``.
@@ -143,10 +145,12 @@ each side (input and output delay of 500 ps). An input then has 588 ps to
 reach its flop after uncertainty, enough to cross the 74 um height of the
 partition. The top keeps 588 ps for its own flop, clamp and route to the
 fence, which sits next to the clamp row. The timing views are written from
-the placed partition without port drivers and without derates, because the
-top applies both to the macro as to any cell. They rest on estimated
-parasitics, ideal clocks and typical-only memory views, so every figure
-timed through them is an estimate.
+the routed partition without port drivers and without derates, because the
+top applies both to the macro as to any cell. Each corner is written in a
+session of its own, since a session with several corners gives every view
+the slow clock-to-output. The views carry the partition's clock latency
+(about 200 ps at SS), which the top's tree allows for. The memories have
+typical views only, so every figure timed through them is an estimate.
 
 Power grid
 ----------
@@ -163,8 +167,32 @@ a macro grid carries VDD_ENH and VSS and joins the partition's M7 pins. The
 generator builds that grid apart from the core's and leaves a gap at the
 fence edge, so each M9 VSS strap over the fence is joined to the core strap
 in line with it. The M9 straps of VDD and VDD_ENH become the top's supply
-pins. Bumps at 50 um pitch lie over these straps, so that sign-off can be
-given each bump as points along the M9 straps under its pad.
+pins.
+
+Each rail has its bumps at a 50 um pitch. Supply and ground bumps alternate
+25 um apart along rows 50 um apart, and one row runs through the middle of
+the fence, where the supply bumps are VDD_ENH. The grid script gives each
+16 um pad to sign-off as points every 2 um along the M9 straps of its net
+under the pad, and writes them as a ``[power]`` table in
+``build/iwerne_cabac/power_sources.toml``, which the top's sign-off
+configuration includes. A bump that lies over no strap of its net stops the
+stage. The partition is fed over its M7 pins, as sign-off does by default.
+
+.. list-table:: Bumps of the top from the present outline
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - feed points
+   * - VDD
+     - 8, in two rows
+     - 108
+   * - VDD_ENH
+     - 4, over the fence
+     - 54
+   * - VSS
+     - 12
+     - 162
 
 Vias between M6 and M7 use a cut pitch of 78 nm, and between M8 and M9 one
 of 114 nm, since the default arrays break the cut spacing rules of the kit.
@@ -228,11 +256,160 @@ for each clock before and after the repair, the utilization of both levels
 over the top's core, the layout tool's congestion estimate, and a picture
 (``place.png``).
 
+Clock tree
+----------
+
+Each level gets one tree per clock, built on SS and FF at once. The
+platform estimates clock wires at 51 ohm/um, so the tree is estimated on M5
+(19 ohm/um) and routed from M4 up. Skew is bounded at 30 ps, which is what
+sign-off allows for registers on port paths, and clock pin slew at 60 ps, the
+sign-off limit at the typical corner. Root and branches are LVT buffers
+(BUFx12 to BUFx4), to keep the insertion delay down.
+
+The memories are taken off the clock before the tree is built, because the
+tree builder would put them on a macro tree of their own, ahead of the
+registers. Afterwards each memory gets a leaf buffer of its own beside its
+clock pins. Every size of clock buffer is tried on each of the eight tree
+nets nearest to the memory that lie ahead of any clock gate, and the pair
+that brings the memory's clock closest to the registers' mean arrival at SS
+is kept. The memories then sit within 5 ps of that mean. Hanging a memory on
+the leaf of the nearest ungated register had put it 190 ps late, since that
+leaf stood some 60 um away, and a fixed BUFx4 left the context memory, with
+its two clock pins, 45 ps late. A clock of ten registers or fewer gets a
+buffer at its port if the tree builder leaves it none.
+
+At the top the partition is a sink like any other, and its view gives its
+internal latency of about 200 ps at SS. The top's tree reaches
+``u_enh/core_clk`` at about 85 ps, so the partition's registers come within
+about 15 ps of the top's mean arrival of 271 ps.
+
+After the tree the constraints are read again with the tree marked as
+built, so that every port budget counts from the register nearest the mean
+arrival. Setup and hold are then repaired at SS and FF together, with the
+macros' views at both. The margins are:
+
+- setup 0 ps at every level;
+- hold 10 ps in the partition, because hold inside a block reads 4 to 6 ps
+  worse in flat timing than alone, and 5 ps at the top.
+
+The memories' inputs need about 50 ps of hold at every corner, which takes
+most of the hold buffers. Repairs keep the logic as synthesized
+(``-skip_pin_swap``), so the netlist can still be proved register to
+register.
+
+Routing
+-------
+
+Signals use M2 to M6 in the partition and M2 to M7 at the top, with M1 for
+pin access only, and clocks use M4 and up. Global routing takes a quarter of
+each layer's capacity off for the detailed router. It stops on overflow,
+and repair then runs on the global routes. Detailed routing starts only if
+setup at SS is no worse than -25 ps and hold at FF no worse than -5 ps.
+Setup has come out 10 to 17 ps better after detailed routing than at global
+route, and nothing is repaired after it.
+
+Repairs never buffer against crosstalk, which no limit of ours asks for.
+Fillers of both flavours go in ahead of the detailed router, so that its
+last check covers them. The router stops a run that no longer converges,
+and after 40 minutes in any case. The stage fails on any marker left. The
+kit states no antenna rules, so the antenna check has nothing to repair.
+
+The database, DEF, netlist and constraints are written before extraction,
+which drops the router's patches. The kit has one set of extraction rules,
+which both corners read.
+
+A context memory that faces west had its pins under an M5 track, and the
+router could not land a via there without meeting the memory's supply bars
+24 nm behind the pins (362 markers on M4 and V5). The east memories are
+therefore moved a few nanometres west, so that the nearest track passes
+4 nm outside their pins, as it does for the mirrored west ones.
+
+GDS and views
+-------------
+
+KLayout streams the routed DEF with the platform's layer map and takes every
+cell from its own GDS, never from LEF shapes. The memories ship no layout and
+stay empty cells. Any other empty cell stops the stage. At the top the
+partition's GDS is merged as its cell. Pins are on datatype 251, where the
+kit's checks read them, so no copy is needed.
+
+The abstract of each level is its LEF, with every used layer blocked over
+the die, and a timing view at SS, TT and FF, all from the routed database
+and its extracted parasitics.
+
+Results
+-------
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - cell area (um2)
+     - router markers
+   * - placement
+     - 61.5
+     - not timed
+     - 3,279
+     -
+   * - clock tree
+     - 38.8
+     - 10.1
+     - 3,396
+     -
+   * - global route
+     - 17.5
+     - 10.3
+     - 3,425
+     -
+   * - detailed route
+     - 34.0
+     - 8.9
+     - 3,425
+     - 0
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - cell area (um2)
+     - router markers
+   * - placement
+     - 36.7
+     - not timed
+     - 11,236
+     -
+   * - clock tree
+     - 26.6
+     - 7.3
+     - 7,897
+     -
+   * - global route
+     - 21.0
+     - 9.2
+     - 7,997
+     -
+   * - detailed route
+     - 30.7
+     - 10.2
+     - 7,997
+     - 0
+
+No endpoint fails at any stage, and global routing ends with no overflow at
+either level. From the tree on, the cell area leaves out taps and fillers,
+and at the top the partition. At placement it counts the taps, and at the
+top the partition's cells too.
+
 Running the flow
 ----------------
 
 Every stage saves its database and a DEF in ``build/LEVEL/``, and is run
-again only when the content of one of its inputs changes.
+again only when the content of one of its inputs changes. Placement and the
+stages after it run on 8 threads and the rest on 4. Each stage from the
+tree on writes its figures to ``reports/figures_STAGE.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -244,18 +421,35 @@ again only when the content of one of its inputs changes.
    * - ``make LEVEL=cabac_enh floorplan``
      - outline, macros, pins and taps
    * - ``make LEVEL=cabac_enh power_grid``
-     - supply grid
+     - supply grid, and at the top the bump feed points
    * - ``make LEVEL=cabac_enh scan``
      - scan flops in place of the plain ones
    * - ``make LEVEL=cabac_enh place``
      - placement with stitched chains, reports and ``place.png``
+   * - ``make LEVEL=cabac_enh cts``
+     - clock tree and timing repair at SS and FF
+   * - ``make LEVEL=cabac_enh groute``
+     - global route and repair
+   * - ``make LEVEL=cabac_enh route``
+     - fillers, detailed route, ``final.odb``, ``final.def``, ``final.v``,
+       ``final.sdc``, ``final.spef`` and ``final.png``
+   * - ``make LEVEL=cabac_enh gds``
+     - ``final.gds``
    * - ``make LEVEL=cabac_enh abstract``
-     - the partition's LEF and its SS, TT and FF timing views
-   * - ``make LEVEL=iwerne_cabac place``
-     - the top, after the partition's views
+     - the level's LEF and its SS, TT and FF timing views
+   * - ``make LEVEL=iwerne_cabac gds``
+     - the top, after the routed partition and its views
+   * - ``make handoff``
+     - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
+       ``build/handoff/LEVEL/``, with their checksums
+   * - ``make signoff``
+     - both levels to GDS, then sign-off of the partition and of the top
    * - ``make ci-flow``
      - the partition through global placement
 
 A placement stage fails on an unconstrained endpoint, a constraint that
 matches nothing, a macro outside the core or on another, and a supply pin on
-no net.
+no net. A later stage fails on a constraint that matches nothing, on an
+unconstrained endpoint other than an unread input port, on overflow, on a
+global route too far from timing, and on any router marker or antenna
+violation.

@@ -14,6 +14,8 @@ TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7"
 TOP_MARGIN = 2.16           # die to core at the top, for its pins
 PARTITION_MARGIN = 1.08     # die to core inside the partition
 MEMORY_GAP = 4.0            # neighbour store to context memory
+M5_OFFSET, M5_PITCH = 0.012, 0.048
+PIN_TRACK_GAP = 0.004       # M5 track to the pins of a memory that faces west, um
 STORE_LIFT = 5.4            # inter-layer stores above the partition's south edge
 SCAN_FLOP_GROWTH = 0.3645 - 0.2916   # SDFHx1 over DFFHQNx1, um2
 PLACE_GROWTH = 1.06         # taps, port buffers and repair in placement, on the synthesized cells
@@ -56,6 +58,14 @@ def fence_height(facts, height):
     tallest = max(facts["macro_sizes"][m][1] for m in facts["macro_sizes"])
     least = up(tallest + STORE_LIFT + 2 * PARTITION_MARGIN, MACRO_Y_GRID)
     return max(up(height * float(share), MACRO_Y_GRID), least)
+
+
+def pin_column(x):
+    """The nearest place at or west of x for a memory whose pins face west. An M5 track over
+    the middle of its pins gets no via, because the memory's supply bars start 24 nm behind
+    them, so the nearest track passes 4 nm outside the pins, as for a mirrored memory."""
+    step = math.floor((x - M5_OFFSET - PIN_TRACK_GAP + 1e-9) / M5_PITCH)
+    return M5_OFFSET + PIN_TRACK_GAP + step * M5_PITCH
 
 
 def natural(name):
@@ -154,8 +164,8 @@ def memory_columns(macros, core, top_aligned):
         if side == "west":
             places = [(store, left, "MY"), (context, up(left + store["width"] + MEMORY_GAP, PLACE_GRID), "MY")]
         else:
-            store_x = right - store["width"]
-            context_x = down(store_x - MEMORY_GAP - context["width"], PLACE_GRID)
+            store_x = pin_column(right - store["width"])
+            context_x = pin_column(down(store_x - MEMORY_GAP - context["width"], PLACE_GRID))
             places = [(store, store_x, "R0"), (context, context_x, "R0")]
         for macro, x, orient in places:
             y = down(top - macro["height"], MACRO_Y_GRID) if top_aligned else up(bottom, MACRO_Y_GRID)

@@ -30,3 +30,20 @@ MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
 # DFFHQx4 has no scan twin, and the SDFH cells come only from the scan swap.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_*L
+
+# CLOCK TREE CELLS
+# LVT buffers keep the insertion delay down.
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# ROUTING
+MIN_CLOCK_LAYER := M4
+ROUTING_ADJUSTMENT := 0.25
+# Plain fillers of both flavours, since decap cells added around routed wires can break spacing.
+FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# GDS
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The memories ship no layout.
+GDS_ALLOW_EMPTY := fake.*

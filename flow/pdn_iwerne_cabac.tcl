@@ -26,9 +26,16 @@ add_pdn_connect -grid fence -layers {M7 M8}
 add_pdn_connect -grid fence -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MEMORIES
+# Each memory draws 2 to 3 mW through its M4 bars. With the core's straps alone the drop at
+# the memories of the south corners was 17 mV, so M5 straps at a third and M6 straps at half
+# the core's pitch cross them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
     -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -nets {VDD VSS}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
@@ -75,3 +82,54 @@ foreach box [[lindex [$vdd_enh getSWires] 0] getWires] {
     odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     $pin setPlacementStatus FIRM
 }
+
+# BUMP FEED POINTS
+# Each rail has its bumps 50 um apart. Supply and ground bumps alternate 25 um apart along
+# rows 50 um apart, and swap places from row to row, so that both ends of each row reach
+# both rails. One row runs through the middle of the fence, where the supply bumps are
+# VDD_ENH. Sign-off takes each bump as points every 2 um along the M9 straps of its net
+# under its 16 um pad. They are written as a [power] table that the sign-off configuration
+# includes.
+set bump_pitch 50.0
+set pad 16.0
+set step 2.0
+set microns [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($microns)}]
+set fence [[$block findInst u_enh] getBBox]
+set fence_bottom [expr {[$fence yMin] / double($microns)}]
+set across [expr {int(($width - $pad) / ($bump_pitch / 2))}]
+set first_x [expr {($width - $across * $bump_pitch / 2) / 2}]
+set sources {}
+set row 0
+for {set y [expr {([$fence yMin] + [$fence yMax]) / 2.0 / $microns}]} {$y >= $pad / 2} {set y [expr {$y - $bump_pitch}]} {
+    set supply [expr {$y > $fence_bottom ? "VDD_ENH" : "VDD"}]
+    for {set index 0} {$index <= $across} {incr index} {
+        set x [expr {$first_x + $index * $bump_pitch / 2}]
+        set net [expr {($index + $row) % 2 ? "VSS" : $supply}]
+        set points {}
+        set straps [concat {*}[lmap swire [[$block findNet $net] getSWires] { $swire getWires }]]
+        foreach box $straps {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+            set low [expr {max($y - $pad / 2, [$box yMin] / double($microns))}]
+            set high [expr {min($y + $pad / 2, [$box yMax] / double($microns))}]
+            if {abs($strap_x - $x) > $pad / 2 || $low >= $high} continue
+            for {set point $low} {$point <= $high} {set point [expr {$point + $step}]} {
+                lappend points [format {["M9", %.3f, %.3f]} $strap_x $point]
+            }
+        }
+        if {![llength $points]} {
+            error [format "power grid: the %s bump at %.1f %.1f um lies over no M9 strap of its net" $net $x $y]
+        }
+        dict lappend sources $net {*}$points
+    }
+    incr row
+}
+set file [open build/$::env(LEVEL)/power_sources.toml w]
+puts $file "\[power\]"
+dict for {net points} $sources {
+    puts $file "sources.$net = \[\n    [join $points ",\n    "],\n\]"
+    puts "power grid: [llength $points] feed points on $net"
+}
+close $file

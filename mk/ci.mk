@@ -24,7 +24,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # FUNCTION
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci-function:
 	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --only $(CI_FUNCTION_CHECKS)

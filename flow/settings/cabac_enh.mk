@@ -21,3 +21,12 @@ SCAN_PLAN := core_clk:0-5
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# CLOCK TREE AND ROUTING
+# Margins in ps, kept at every repair from the tree on.
+# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, hence its 10 ps.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+# Detailed routing starts only from a global route within these slacks.
+ROUTE_SETUP_FLOOR := -25
+ROUTE_HOLD_FLOOR := -5

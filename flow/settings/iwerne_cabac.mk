@@ -20,3 +20,11 @@ SCAN_PLAN := fabric_clk:0 core_clk:1-13 u_enh:14-19
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# CLOCK TREE AND ROUTING
+# Margins in ps, kept at every repair from the tree on.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 5
+# Detailed routing starts only from a global route within these slacks.
+ROUTE_SETUP_FLOOR := -25
+ROUTE_HOLD_FLOOR := -5

@@ -1,0 +1,50 @@
+set corners {SS FF}
+source flow/load.tcl
+source flow/figures.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(ROUTE_SETTINGS_TCL)
+
+# LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+stage_figures groute_first
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    > $build/reports/groute_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -format full_clock_expanded > $build/reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.rpt
+stage_figures groute
+
+# GATE TO DETAILED ROUTING
+# Global routing stops on overflow by itself. Detailed routing starts only if setup at SS and
+# hold at FF are close enough that its own repair can close them.
+lassign [corner_slack max SS] setup
+lassign [corner_slack min FF] hold
+if {$setup < $::env(ROUTE_SETUP_FLOOR) || $hold < $::env(ROUTE_HOLD_FLOOR)} {
+    error [format "global route: setup %.1f ps and hold %.1f ps, short of %s and %s for detailed routing" \
+        $setup $hold $::env(ROUTE_SETUP_FLOOR) $::env(ROUTE_HOLD_FLOOR)]
+}
+
+write_db $build/groute.odb
+write_def $build/groute.def
+write_guides $build/groute.guide
