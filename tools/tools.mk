@@ -29,3 +29,14 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) -
 # Repair also buffers the nets of ports under case analysis, so scan_en gets its tree.
 REPAIR_DESIGN_ARGS := -case_ports
 PLACE_REPORTS_TCL := tools/hooks/place_reports.tcl
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless -max_skew bounds it. Clock pin slew is held
+# under the 60 ps that sign-off allows at the typical corner.
+CTS_ARGS := -max_skew 30 -max_slew 60
+
+# ROUTING
+# Turns off the repairs against crosstalk.
+ROUTE_SETTINGS_TCL := tools/hooks/route_settings.tcl
+# A detailed route that has not converged after 40 minutes stops with its markers left.
+DETAILED_ROUTE_ARGS := -droute_time_limit 2400
