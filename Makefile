@@ -230,3 +230,7 @@ clean:
 	rm -rf build/$(LEVEL)
 include mk/ci.mk
 include mk/checks.mk
+
+# README picture, from the routed top's image
+doc/layout.png: build/iwerne_cabac/final.png
+	convert $< -resize 640x -colors 64 $@

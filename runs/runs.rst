@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slack is core_clk at SS with 5% OCV
+and the specification's uncertainties, hold is at FF. Placement rows are the
+layout tool's estimates before a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 first synthesis (four engines)
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 83,972 cells
+   * - 02 placement (three engines)
+     - ``cabac_enh``
+     - placement
+     - +61.5
+     - 0
+     - 
+     - 0.098
+     - 
+     - 10,387 die
+   * - 02 placement (three engines)
+     - ``iwerne_cabac``
+     - placement
+     - +36.0
+     - 0
+     - 
+     - 0.099
+     - 
+     - 29,491 die
+   * - 03 first route
+     - ``cabac_enh``
+     - detailed route
+     - +35.0
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 10,387 die
+   * - 03 first route
+     - ``iwerne_cabac``
+     - detailed route
+     - +20.2
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 29,491 die
