@@ -374,7 +374,14 @@ module cabac_bin_pipe
         entry_word_q[e] <= inflight_word_q;
         entry_data_q[e] <= read_models;
       end else if (update[e]) begin
-        entry_data_q[e][7*req_slot +: 7] <= {next_mps, next_state};
+        // The slot is decoded with constant selects. A variable part-select
+        // here becomes a negative-offset select in the netlist, which some
+        // netlist simulators misread.
+        for (int s = 0; s < 8; s++) begin
+          if (req_slot == 3'(s)) begin
+            entry_data_q[e][7*s +: 7] <= {next_mps, next_state};
+          end
+        end
       end
     end
   end

@@ -795,7 +795,12 @@ module cabac_mb_parser #(
 
             E_SUB_P, E_SUB_B: begin
               n = record(n, REC_SUB_MB_TYPE, 10'(cur.part), v);
-              n.sub_types[4 * cur.part +: 4] = value_next[3:0];
+              // constant selects only, as in the neighbour arrays
+              for (int p = 0; p < 4; p++) begin
+                if (cur.part == 2'(p)) begin
+                  n.sub_types[4 * p +: 4] = value_next[3:0];
+                end
+              end
               if (cur.part == 2'd3) begin
                 n.step = S_SUB_DONE;
               end else begin

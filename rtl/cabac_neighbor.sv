@@ -137,10 +137,17 @@ module cabac_neighbor (
           end
         end
       end
+      // List and component are compared rather than added to the offset,
+      // because a variable select on the left becomes a negative-offset
+      // select in the netlist.
       if (writes[g].mvd_we) begin
-        for (int i = 0; i < 16; i++) begin
-          if (writes[g].mvd_mask[i]) begin
-            mvd_after[g][6 * (32 * int'(writes[g].mvd_list) + 16 * int'(writes[g].mvd_comp) + i) +: 6] = writes[g].mvd_abs;
+        for (int l = 0; l < 2; l++) begin
+          for (int c = 0; c < 2; c++) begin
+            for (int i = 0; i < 16; i++) begin
+              if (writes[g].mvd_mask[i] && writes[g].mvd_list == 1'(l) && writes[g].mvd_comp == 1'(c)) begin
+                mvd_after[g][6 * (32 * l + 16 * c + i) +: 6] = writes[g].mvd_abs;
+              end
+            end
           end
         end
       end
