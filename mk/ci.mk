@@ -19,6 +19,7 @@ include $(wildcard tools/*/rules.mk)
 ci:
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
+	$(MAKE) sdc-match-check-bad sdc-match-check
 	$(MAKE) equivalence
 	$(MAKE) ci-early
 	$(MAKE) floorplan-check
