@@ -49,3 +49,8 @@ Not checked: the old and new ``cabac_mb_parser`` were only partly proved
 equal (1,765 of 8,726 cells before a time-out); the bench and the unit
 bench stand for the rest. Any new write to a part-select at a variable
 position would bring the fault back.
+
+With the reading fixed, the mutant check ran its draws (748 s at six
+cores): 19 of the 30 mutants drawn over all modules were caught, against a
+bar of 26, and the draw in control logic passed. The survivors are listed
+in the pending list with the tests they need.
