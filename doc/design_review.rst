@@ -36,8 +36,8 @@ does not exist yet or does not pass.
      - high
      - The clamp enable is ``enh_iso_en`` AND NOT ``test_mode``, from the
        port through buffers only.
-     - scan shift simulation through every chain (open: chains are not
-       stitched yet)
+     - scan shift simulation through every chain, the partition's included
+       (``make scan-shift-check``, passes on the routed netlists of run 03)
    * - R3
      - A 1080p access unit with its base layer split over engines 0 and 1
        and its enhancement on engine 2 stalls for good. With 2:1, releasing
@@ -84,7 +84,8 @@ does not exist yet or does not pass.
        leaves on syntax out.
      - medium
      - ``cabac_clock_gate`` ORs its domain's reset into the enable.
-     - four-state reset simulation (open), bench run ``power``
+     - four-state reset simulation (``make reset-x-check``, passes), bench
+       run ``power``
    * - R8
      - With the context memory outermost, its pins face the back of the
        neighbour store, and the context read path climbs over 16.7 um of
@@ -99,7 +100,8 @@ does not exist yet or does not pass.
        against a share of 2.0%.
      - high
      - Each bump is given as feed points along M9 straps under its pad.
-     - sign-off IR check at both levels (open: no routed database yet)
+     - sign-off IR check at both levels (open: the feed points are not
+       written yet)
    * - R10
      - A mispredicted flag costs two cycles, and a run of skipped
        macroblocks costs four store accesses each, so P and B slices miss
