@@ -203,16 +203,18 @@ handoff:
 	done
 
 # SIGN-OFF
-# Both levels to GDS, then the partition's sign-off ahead of the top's, which reads its result.
-# The top is judged even if the partition fails, and the target fails if either does.
+# Both levels to GDS, then the partition's sign-off ahead of the top's, which reads its result,
+# and then the project's own checks. Each is run even if one before it fails, and the target
+# fails if any does.
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
-	$(MAKE) --no-print-directory LEVEL=$(TOP) gds
+	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
 	status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -25,7 +25,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # FUNCTION
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --only $(CI_FUNCTION_CHECKS)
