@@ -714,8 +714,13 @@ isolated while the core domain runs, or when a coupled enhancement slice of pair
 aborted. While it is suspended, coupled base slices of pair k are decoded
 uncoupled and coupled enhancement slices of pair k are rejected with code 4.
 The suspension ends at the next coupled base slice of pair k with
-``au_start`` set, which starts a new access unit with cleared counters. A
-core reset clears the suspension.
+``au_start`` set, which starts a new access unit with cleared counters. That
+base slice is held until the enhancement engine has retired every earlier
+command, or holds only the first slice of the new access unit, because the
+slice it was decoding would otherwise read the new access unit's store. A
+coupled enhancement slice with ``au_start`` that is taken while such a base
+slice is held is not rejected: it is held too and belongs to the new access
+unit. A core reset clears the suspension.
 
 An access unit of pair 0 opens when a coupled base slice with ``au_start``
 is taken while coupling is in use, and stays open until the next such

@@ -145,6 +145,8 @@ module cabac_dispatch
   logic [ENGINES-1:0]        ev_suspend;    // coupled enhancement slice rejected
   logic [ENGINES-1:0]        release_now;   // a held descriptor leaves stage 1 this cycle
   logic [PAIRS-1:0]          enh_done;
+  logic [PAIRS-1:0]          enh_idle;
+  logic [PAIRS-1:0]          base_held;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     localparam bit ENH = e >= BASE_ENGINES;
@@ -223,17 +225,23 @@ module cabac_dispatch
     logic   pair_suspended;
     phase_t pair_phase;
     logic   pair_done;
+    logic   pair_idle;
+    logic   pair_base_held;
 
     if (HAS_PAIR) begin : g_paired
       assign pair_enabled = coupling_enable[PAIR];
       assign pair_suspended = suspended[PAIR];
       assign pair_phase = phase[PAIR];
       assign pair_done = enh_done[PAIR];
+      assign pair_idle = enh_idle[PAIR];
+      assign pair_base_held = base_held[PAIR];
     end else begin : g_unpaired
       assign pair_enabled = 1'b0;
       assign pair_suspended = 1'b0;
       assign pair_phase = AU_NONE;
       assign pair_done = 1'b0;
+      assign pair_idle = 1'b1;
+      assign pair_base_held = 1'b0;
     end
 
     action_t  action;
@@ -254,7 +262,10 @@ module cabac_dispatch
           if (!pair_enabled || !enh_run || (pair_suspended && !au_start)) begin
             action = ACT_UNCOUPLE;
           end else if (au_start) begin
-            if (pair_phase == AU_OPEN || pair_phase == AU_BASE || (pair_phase == AU_BOTH && !pair_done)) begin
+            // A slice that ends a suspension waits until the enhancement engine has retired the
+            // slice it was decoding, which would otherwise read the new access unit's store.
+            if (pair_phase == AU_OPEN || pair_phase == AU_BASE || (pair_phase == AU_BOTH && !pair_done)
+                || (pair_suspended && !pair_idle && !pair_done)) begin
               action = ACT_HOLD;
             end
           end else if (pair_phase == AU_NONE) begin
@@ -262,7 +273,9 @@ module cabac_dispatch
           end
         end else begin
           reject_code = ERR_COUPLING;
-          if (!pair_enabled || pair_suspended) begin
+          // A held base slice with au_start ends the suspension once it leaves, so the first
+          // enhancement slice of its access unit waits for it.
+          if (!pair_enabled || (pair_suspended && !(au_start && pair_base_held))) begin
             action = ACT_REJECT;
           end else if (au_start) begin
             if (pair_phase != AU_BASE) begin
@@ -462,6 +475,7 @@ module cabac_dispatch
       // The enhancement engine has retired every earlier command and holds
       // the first slice of the next access unit.
       assign enh_done[PAIR] = s1_held[e] && cmd_credit == CMD_BITS'(CMD_DEPTH - 1);
+      assign enh_idle[PAIR] = cmd_credit == CMD_BITS'(CMD_DEPTH);
     end
 
     // The engine never holds more beats than its buffer
@@ -535,6 +549,9 @@ module cabac_dispatch
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
     localparam int BASE_E = k;
     localparam int ENH_E = BASE_ENGINES + k;
+
+    // Only a coupled base slice with au_start is ever held
+    assign base_held[k] = s1_held[BASE_E];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -1478,6 +1478,7 @@ module cabac_mb_parser #(
       if (ENHANCED && cur.step == S_WAIT) begin
         il_rd_coupled <= il_coupled;
         il_rd_ratio <= ratio_2to1;
+        il_rd_release <= '0;
       end else if (ENHANCED && cur.step == S_IDLE && !slice_start) begin
         il_rd_coupled <= 1'b0;
       end
