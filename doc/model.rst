@@ -122,6 +122,11 @@ Every enhancement slice lies on base rows of the same access unit, because
 a read of a base record that is never written would stall the enhancement
 engine.
 
+The svc_store and svc_order sets follow the same rules. Their units that
+fill the store need the enhancement slice to lag the base, which the heavy
+enhancement macroblocks at the top of the picture and the mostly skipped
+base macroblocks give at any back-pressure the bench applies.
+
 The bad_descriptor set must start with no coupled access unit open (after a
 core reset, for example). Its first coupled enhancement slice has no
 ``au_start`` and is expected to be rejected for that reason. The set leaves
@@ -193,6 +198,37 @@ pair 0 suspended.
        engines 0 and 1
      - 0x0
      - 16,734
+   * - svc_store
+     - coupled access units of 320 base macroblocks at 1:1 and 2:1, more
+       than the 256 records of the inter-layer store, so the base engine
+       must wait on the store; each follows an uncoupled layer 1 slice at the
+       top of the picture. Then a coupled enhancement slice that is still
+       decoding when the next enhancement descriptor is rejected (code 2)
+       and the pair is suspended, and a coupled enhancement slice rejected
+       while suspended (code 4). The set leaves pair 0 suspended.
+     - 0x1
+     - 40,631
+   * - svc_order
+     - the units of svc_store in an order that depends on the state of
+       the store and of the pair at the start of a unit: a 1:1 unit that
+       fills the store with no uncoupled slice before it (after svc_store,
+       the enhancement engine's last slice ended at base macroblock 47),
+       the 2:1 unit right after it (its enhancement slice ended at base
+       macroblock 159), and the suspension in mid-slice followed at once by
+       a coupled access unit
+     - 0x1
+     - 42,440
+   * - narrow
+     - I, P and B slices on pictures one, two and three macroblocks wide on
+       every engine, and an uncoupled layer 1 slice two macroblocks wide
+     - 0x0
+     - 18,858
+   * - enh_abort
+     - three slices for engine 2: six I_NxN macroblocks without residual
+       (about 28 records in few bytes each), then a P and a B slice; the
+       bench cuts the first two with an enhancement reset
+     - 0x0
+     - 3,096
    * - bad_descriptor
      - rejections with codes 1 to 4 on every engine, each followed by a
        good slice, including coupled slices on engine 1 or naming pair 1, a
@@ -234,8 +270,10 @@ change the base seed (2024). The generator decodes every slice command it
 writes and stops if the decoder and the encoder disagree, or if the
 descriptor of a good slice would be rejected. The self-test
 codes 150 random slices and decodes them again, checks emulation prevention,
-descriptor packing and the descriptor checks, decodes corrupted data, and
-checks that the committed case files match the generator.
+descriptor packing and the descriptor checks, decodes corrupted data,
+decodes the coupled base slices of svc_store and svc_order to check the
+records that their units rely on (see Limits), and checks that the
+committed case files match the generator.
 
 Limits
 ------
@@ -250,6 +288,12 @@ Limits
   between the layers of an access unit are not modelled either. Aborts by
   an enhancement reset (code 7) are not generated.
 - The inter-layer store is modelled as a dictionary, so waits and releases
-  between base and enhancement engines are not modelled. No access unit in
-  the SVC sets holds more than 24 base macroblocks, so the store never fills
-  and the base engine never waits for a release.
+  between base and enhancement engines are not modelled. The expected
+  records do not depend on them: in the svc_store and svc_order units that
+  fill the store, base records 256 to 319 differ from records 0 to 63 in the
+  intra and residual bits that the enhancement layer reads, so a record
+  overwritten before its last read changes the decoded records, and the
+  self-test checks this. In the unit cut by a suspension every base record
+  has both bits clear, so the slice decodes the same from the store and from
+  the zeros that a suspended pair gives. The other SVC sets hold at most 24
+  base macroblocks per access unit, so there the store never fills.

@@ -57,6 +57,11 @@ Checks in every run
 - While ``core_rst_n`` was low at the previous edge, ``bs_ready``,
   ``se_valid`` and the reference bus are 0. While ``enh_rst_n`` was low or
   ``enh_iso_en`` high at the previous edge, ``bs_ready[2]`` is 0.
+- While ``enh_iso_en`` is high (and was at the previous edge) and
+  ``test_mode`` is 0, ``scan_out[19:14]``, the chains of the enhancement
+  domain, are 0: the interface specification clamps every output of the
+  domain while it is isolated. The other scan outputs are not judged,
+  because the specification gives no functional value for them.
 - ``ref_out`` equals ``ref_in`` of two edges earlier. In the first 8 cycles
   after a core reset it may also be 0.
 - On the AHB bus the second cycle of every ERROR response follows its
@@ -86,21 +91,29 @@ Runs
    * - ``+test=workload``
      - Sustained phase with every engine decoding at once and the sink
        always ready, then the peak phase with the reference bus toggling.
-       Prints the three figures below.
+       Prints the three figures below and fails if an engine needs more
+       than 1.3 cycles per bin in the sustained phase.
      - ``workload``, ``peak``
      - R10, S5
    * - ``+test=basic``
      - I, P, B and I_PCM slices with ``se_ready`` random in every cycle
-       (30% to 80%), idle cycles and offers that must not be taken.
-     - ``i_basic``, ``p_basic``, ``b_basic``, ``pcm``
+       (30% to 80%), idle cycles and offers that must not be taken, then
+       pictures one to three macroblocks wide on every engine.
+     - ``i_basic``, ``p_basic``, ``b_basic``, ``pcm``, ``narrow``
      - R1, S1, S5
    * - ``+test=svc``
-     - Coupled access units at 1:1 and 2:1, the MVC second view, then a
-       coupled base slice on engine 1 (code 4), a coupled enhancement slice
-       with COUPLING_ENABLE clear (code 4), the same slice while the pair is
-       suspended (code 4, STATUS bit 8), and the whole 1:1 set again to show
-       that a base slice with ``au_start`` ends the suspension.
-     - ``svc_1to1``, ``svc_2to1``, ``mvc``
+     - Coupled access units at 1:1 and 2:1; units of 320 base macroblocks
+       that fill the inter-layer store, so the base engine must wait before
+       it overwrites a record still needed; a coupled enhancement slice
+       still decoding when the pair is suspended by a rejected descriptor
+       (STATUS bit 8 after the set); the same units in an order that
+       depends on the store's state at the start of a unit (``svc_order``,
+       see Results); the MVC second view; then a coupled base slice on
+       engine 1 (code 4), a coupled enhancement slice with COUPLING_ENABLE
+       clear (code 4), the same slice while the pair is suspended (code 4,
+       STATUS bit 8), and the whole 1:1 set again to show that a base
+       slice with ``au_start`` ends the suspension.
+     - ``svc_1to1``, ``svc_2to1``, ``svc_store``, ``svc_order``, ``mvc``
      - R3, S2
    * - ``+test=errors``
      - Rejected descriptors (codes 1 to 4), corrupt slice data (code 6) and
@@ -112,7 +125,9 @@ Runs
      - A core reset of 120 cycles in mid-traffic, with back-to-back AHB
        accesses running through it. The set is offered again from the first
        cycle after the reset. Then 32 short core resets (0.3 to 2 ns) at
-       different delays after a write.
+       different delays after a write, and 16 core resets of three to nine
+       fabric cycles, each with a read or a write whose address phase falls
+       at least two fabric cycles before the reset ends.
      - ``i_basic``
      - R5
    * - ``+test=reset_fabric``
@@ -125,12 +140,16 @@ Runs
    * - ``+test=reset_enh``
      - An enhancement reset with engine 2 halfway through a command, one
        between slices with the next slice offered from the first cycle
-       after it, and one in a coupled access unit.
-     - ``p_basic``, ``svc_1to1``
+       after it, one while engine 2 holds two commands (the first decoding
+       with its records backed up because the sink takes nothing, the
+       second open after three image beats), and one in a coupled access
+       unit.
+     - ``p_basic``, ``enh_abort``, ``svc_1to1``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
-       base engines decode.
+       base engines decode; the isolated domain's scan outputs are checked
+       in every cycle.
      - ``i_basic``
      - R7
    * - ``+test=ahb``
@@ -164,6 +183,8 @@ The workload run prints three figures:
 
 - ``FIGURE cycles_per_kbin N`` is the highest over the engines of 1,000
   times the busy cycles over the bins decoded in the sustained phase. The
+  run fails if any engine is above 1,300, the plan's throughput budget of
+  1.3 cycles per bin on the sustained workload. The
   bins are BIN_COUNT[e], read over AHB after the phase, and must equal the
   case summary. The busy cycles of an engine are the core edges from its
   first record beat on the syntax-out port to its last END beat,
@@ -181,8 +202,12 @@ Run-specific rules
 Core reset:
 
 - An access accepted while ``core_rst_n`` is low is answered ERROR. The one
-  exception is an access accepted in the last 40 ns of the reset, which may
-  wait for the core and then be served normally.
+  exception is an access accepted in the last two fabric cycles of the
+  reset, which the interface specification lets wait for the core and then
+  be served normally.
+- In the resets of three to nine fabric cycles, the access is answered
+  ERROR, a write to COUPLING_ENABLE so answered leaves it at its reset
+  value, and a later access is served within 16 tries.
 - Once an access after the reset is answered OKAY, no later one is answered
   ERROR, and every access accepted 50 ns or more after the reset is served.
 - Register reads must show a value that the writes before them allow. A
@@ -205,7 +230,11 @@ Enhancement reset and power:
 
 - The slice that a reset cuts must end with one END record with code 7 and
   its slice_id, after a prefix of its records. Engine 2 gets its next
-  command only after the END of the last one, so that slice is known.
+  command only after the END of the last one, so that slice is known,
+  except in the reset with two commands: there each slice whose descriptor
+  was taken and whose END has not come back may end either way (complete,
+  or a prefix and code 7), and the one whose command is still open must
+  end with code 7.
 - While the pair is suspended, a coupled enhancement slice that is taken
   must come back as a single END record with code 4.
 - During isolation no record of engine 2 may appear, and STATUS bit 10 is
@@ -220,9 +249,38 @@ until it is enabled again, while the source keeps offering it beats.
 Results
 -------
 
-All twelve runs pass on the present RTL. The times are the simulator's
-wall-clock times for the runs alone, 8.5 s together, and the runs reach
-98.7% of the RTL's lines and 97.8% of its branches.
+Ten of the twelve runs pass on the present RTL. The two coupling runs
+(``+test=svc`` and ``+test=svc +seed=2``) fail in the ``svc_order`` set, on
+two faults of the RTL against the interface specification:
+
+- Store release point. The first unit of ``svc_order`` follows the unit
+  of ``svc_store`` whose enhancement slice ended at base macroblock 47.
+  When the next coupled enhancement slice starts, the inter-layer
+  controller takes that slice's old release point as its own, so the base
+  engine overwrites records 0 to 46 before the enhancement slice has read
+  them. The interface specification says that base engine k waits before
+  it overwrites a record that a later enhancement macroblock still needs.
+  The run fails with::
+
+     ERROR 81311.901 ns: engine 2 slice 21 record 946: seen RESIDUAL_PRED
+     index 0 value 0x0001 (0x4c000001), expected RESIDUAL_PRED index 0 value
+     0x0000 (0x4c000000)
+
+- Suspension in mid-slice. When a coupled enhancement descriptor is
+  rejected while the slice before it is still decoding, a following
+  coupled base slice with ``au_start`` is released at once and clears the
+  store's counters, although the enhancement engine has neither finished
+  the previous access unit nor taken the next unit's descriptor. The
+  decoding slice then waits for a base record that is never written and
+  the run stops on the watchdog. The specification holds such a base slice
+  until both have happened. The last two units of ``svc_order`` reach this
+  case, after the first fault.
+
+The times are the simulator's wall-clock times for the runs alone (the
+bench check gives 5.0 s for all twelve together), and the runs reach
+98.9% of the RTL's lines and 98.2% of its branches, measured with
+``svc_order`` reduced to a small coupled access unit so that every run
+passes (the coverage check needs passing runs).
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +291,25 @@ wall-clock times for the runs alone, 8.5 s together, and the runs reach
      - printed
    * - ``+test=workload``
      - pass
-     - 0.31
+     - 0.22
      - ``cycles_per_kbin`` 1252, the worst of 1242, 1246 and 1252 for
-       engines 0, 1 and 2, and a peak window from 8109 to 13248 ns
+       engines 0, 1 and 2 (budget 1300), and a peak window from 8109 to
+       13248 ns
    * - ``+test=basic``
      - pass
-     - 0.69
+     - 0.81
      -
    * - ``+test=svc``
-     - pass
-     - 1.12
-     -
+     - fail (store release point)
+     - 1.09
+     - 1.20 s and pass with ``svc_order`` reduced
    * - ``+test=errors``
      - pass
-     - 1.17
+     - 0.55
      -
    * - ``+test=reset_core``
      - pass
-     - 0.31
+     - 0.33
      - After the 32 short resets the interrupted write was dropped 27
        times, cleared by the reset once and kept 4 times.
    * - ``+test=reset_fabric``
@@ -260,27 +319,27 @@ wall-clock times for the runs alone, 8.5 s together, and the runs reach
        answered ERROR and applied, and 4 were answered ERROR and dropped.
    * - ``+test=reset_enh``
      - pass
-     - 0.85
+     - 0.62
      -
    * - ``+test=power``
      - pass
-     - 1.13
+     - 1.40
      -
    * - ``+test=ahb``
      - pass
-     - 0.65
+     - 0.48
      -
    * - ``+test=slices``
      - pass
-     - 0.64
+     - 0.41
      -
    * - ``+test=svc +seed=2``
-     - pass
-     - 1.26
-     -
+     - fail (store release point)
+     - 1.24
+     - 1.41 s and pass with ``svc_order`` reduced
    * - ``+test=reset_fabric +seed=3``
      - pass
-     - 0.41
+     - 0.36
      -
 
 Each check was seen to fail once. We ran the bench against a behavioural
@@ -338,6 +397,35 @@ model of the block's ports with one fault built in at a time:
      - ``reset_core``
      - AHB access not answered in 2,000 fabric cycles
 
+The checks added for the mutant check were seen to fail as follows, on
+the mutant check's own netlist with one mutant switched on, or on a copy of
+the design or of a case file with a fault built in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failing check
+   * - the bridge never sees the core reset (its synchronizer stuck)
+     - ``reset_core``
+     - read accepted 2.170 ns into a core reset of 10.840 ns answered OKAY
+   * - the base engine writes the store while it is held
+     - ``svc``
+     - record mismatch in the unit that fills the store
+   * - a suspended pair gives no zero record to a read
+     - ``svc``
+     - watchdog (the enhancement slice cut by the suspension)
+   * - the partition's scan outputs high and not clamped
+     - ``power``
+     - ``scan_out[19:14]`` nonzero while the domain is isolated
+   * - a throughput budget below the measured 1,252
+     - ``workload``
+     - cycles per kbin above the budget
+   * - a wrong slice_id in the second cut slice of ``enh_abort``
+     - ``reset_enh``
+     - END record of the cut slice
+
 Limits
 ------
 
@@ -352,3 +440,13 @@ Limits
   one instead.
 - During isolation the partition's internal state is not disturbed, since
   the bench cannot reach inside the design.
+- Cycle counts are judged only against the plan's throughput budget for the
+  sustained workload. Changes that cost a few cycles (a wrong prediction of
+  one element's context word, for example 1246 to 1261 cycles per kbin on
+  engine 1) pass.
+- STATUS busy and BUSY_COUNT are checked only when the engines are idle
+  and against whole passes, so an engine that reports idle a few cycles
+  early is not seen.
+- The scan outputs are judged only while the enhancement domain is
+  isolated; the RTL ties them low and the chains exist only in the
+  netlist, so scan shift is not simulated here.

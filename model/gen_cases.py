@@ -736,6 +736,192 @@ def set_mvc(seed):
     return cases
 
 
+# Base content whose inter-layer records read as zeros to the enhancement layer: no intra
+# macroblock and no residual, so bits 9 and 18 of every record are 0.
+QUIET_P = dict(skip=0.8, intra=0.0, pcm=0.0, cbp_luma=0.0, cbp_chroma=(1.0, 0.0, 0.0), qp_change=0.0,
+               mvd_scale=1.5, mvd_large=0.0)
+# Enhancement macroblocks that read their base record and carry few bytes.
+LIGHT_ENH = dict(skip=0.0, intra=0.0, pcm=0.0, base_mode=0.5, cbp_luma=0.0, cbp_chroma=(1.0, 0.0, 0.0),
+                 qp_change=0.0, mvd_scale=1.0, mvd_large=0.0)
+# Enhancement macroblocks that all read their base record and carry many bins.
+HEAVY_ENH = dict(skip=0.0, intra=0.1, pcm=0.0, base_mode=0.5, cbp_luma=0.8, cbp_chroma=(0.3, 0.4, 0.3),
+                 cbf=0.7, coefficients=2.0, level_one=0.6, mvd_scale=2.0)
+# Intra macroblocks with residual and few bins, for base records that differ from QUIET_P ones.
+QUIET_I = dict(INTRA_QP28, i16=0.6, cbp_luma=0.3, cbp_chroma=(0.6, 0.3, 0.1), cbf=0.5, coefficients=1.2)
+# Mostly skipped enhancement macroblocks, for the tail of a long slice.
+SPARSE_ENH = dict(LIGHT_ENH, skip=0.9)
+
+
+def macroblock_runs(desc, runs, base_records=None):
+    """Macroblocks from consecutive runs of (count, Content)."""
+    mbs = []
+    address = desc.first_mb
+    for count, content in runs:
+        for _ in range(count):
+            mbs.append(content.macroblock(desc, address, base_records))
+            address += 1
+    return mbs
+
+
+def coupled_base(cases, rng, slice_type, first, runs, width, ratio, au_start, slice_id, image, records):
+    count = sum(n for n, _ in runs)
+    desc = Descriptor(slice_type=slice_type, layer=0, first_mb=first, mb_count=count, pic_width_mbs=width,
+                      coupled=1, ratio_2to1=ratio, au_start=au_start, transform_8x8_mode=1,
+                      num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1, slice_id=slice_id & 0xFF)
+    mbs = macroblock_runs(desc, runs)
+    encoded = build_slice(cases, COUPLED_BASE_ENGINE, desc, image, mbs, runs[0][1], padding_rng=rng,
+                          note="coupled base")[0]
+    records.update(encoded.il_records)
+
+
+def coupled_enhancement(cases, rng, slice_type, first, runs, width, ratio, au_start, slice_id, image,
+                        records, note="coupled enhancement"):
+    count = sum(n for n, _ in runs)
+    desc = Descriptor(slice_type=slice_type, layer=1, first_mb=first, mb_count=count, pic_width_mbs=width,
+                      coupled=1, ratio_2to1=ratio, au_start=au_start, transform_8x8_mode=1,
+                      num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1, slice_id=slice_id & 0xFF, **ADAPTIVE)
+    mbs = macroblock_runs(desc, runs, records)
+    build_slice(cases, ENHANCEMENT_ENGINE, desc, image, mbs, runs[0][1], records, padding_rng=rng,
+                note=note)
+
+
+def uncoupled_top(cases, rng, slice_id, width):
+    """A short uncoupled layer 1 slice at the top of the picture."""
+    desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=0, mb_count=3, pic_width_mbs=width,
+                      transform_8x8_mode=1, num_ref_idx_l0_minus1=1, slice_id=slice_id & 0xFF, **ADAPTIVE)
+    content = Content(rng, MIXED)
+    build_slice(cases, ENHANCEMENT_ENGINE, desc, random_image(rng), content.macroblocks(desc, 3), content,
+                padding_rng=rng, note="uncoupled layer 1 at the top")
+
+
+def fill_unit(cases, rng, ratio, base_width, slice_id, images):
+    """A coupled access unit of 320 base macroblocks, more than the 256 records of the store.
+
+    The base runs through 256 quiet macroblocks while the enhancement engine decodes heavy ones, so it
+    must wait on the store before it writes base macroblocks 256 to 319. Their records are intra with
+    residual, unlike those of base macroblocks 0 to 63, so a record overwritten too early changes what
+    the enhancement slice decodes. The enhancement slice covers base macroblocks 0 to 159, enough to
+    release every base macroblock of the unit.
+    """
+    image_p, image_i, image_enh = images
+    records = {}
+    coupled_base(cases, rng, SLICE_P, 0, [(256, Content(rng, QUIET_P))], base_width, ratio, 1, slice_id,
+                 image_p, records)
+    coupled_base(cases, rng, SLICE_I, 256, [(64, Content(rng, QUIET_I))], base_width, ratio, 0, slice_id + 1,
+                 image_i, records)
+    width = base_width * (2 if ratio else 1)
+    total = 160 * (4 if ratio else 1)
+    heavy = 48
+    coupled_enhancement(cases, rng, SLICE_P, 0,
+                        [(heavy, Content(rng, HEAVY_ENH)), (total - heavy, Content(rng, SPARSE_ENH))],
+                        width, ratio, 1, slice_id + 2, image_enh, records, note="coupled enhancement, store fills")
+    return slice_id + 3
+
+
+def cut_unit(cases, rng, slice_id, images, late_au_start=1):
+    """A coupled enhancement slice that is still decoding when the pair is suspended.
+
+    The next enhancement descriptor is rejected (code 2) while the slice before it still has its last
+    beats to decode, and one after it is rejected with code 4. The base records read as zeros, so the
+    slice decodes the same whether its later reads find the store or the zeros of a suspended pair.
+    Where a base slice with au_start follows, the slice rejected with code 4 has no au_start, since
+    one with au_start would join that base slice's access unit if the base slice were already waiting.
+    """
+    image_p, _, image_enh = images
+    records = {}
+    coupled_base(cases, rng, SLICE_P, 0, [(48, Content(rng, QUIET_P))], 8, 0, 1, slice_id, image_p, records)
+    coupled_enhancement(cases, rng, SLICE_P, 0, [(16, Content(rng, HEAVY_ENH)), (32, Content(rng, LIGHT_ENH))],
+                        8, 0, 1, slice_id + 1, image_enh, records, note="coupled enhancement, cut by a suspension")
+    desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=0, mb_count=8, pic_width_mbs=8, coupled=1,
+                      data_bytes=40, scan_idx_end=14, slice_id=slice_id + 2, **ADAPTIVE)
+    reject(cases, rng, ENHANCEMENT_ENGINE, desc, cm.ERR_FIELD, note="coupled enhancement rejected, pair suspended")
+    desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=0, mb_count=8, pic_width_mbs=8, coupled=1,
+                      au_start=late_au_start, data_bytes=40, slice_id=slice_id + 3, **ADAPTIVE)
+    reject(cases, rng, ENHANCEMENT_ENGINE, desc, cm.ERR_COUPLING, note="coupled enhancement while suspended",
+           suspended=True)
+    return slice_id + 4
+
+
+def set_svc_store(seed):
+    """The inter-layer store filled at 1:1 and 2:1, then the pair suspended in mid-slice."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_store", "ENGINE_ENABLE=0x7 COUPLING_ENABLE=0x1")
+    images = (random_image(rng), random_image(rng), random_image(rng))
+    slice_id = 0x20
+    for ratio, base_width in ((0, 16), (1, 8)):
+        uncoupled_top(cases, rng, slice_id, 8)
+        slice_id = fill_unit(cases, rng, ratio, base_width, slice_id + 1, images)
+    slice_id = cut_unit(cases, rng, slice_id, images)
+    cases.notes.append("Each unit that fills the store follows an uncoupled layer 1 slice at the top of the "
+                       "picture. Pair 0 stays suspended at the end of the set.")
+    return cases
+
+
+def set_svc_order(seed):
+    """Store and suspension cases that depend on the order of access units."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_order", "ENGINE_ENABLE=0x7 COUPLING_ENABLE=0x1")
+    images = (random_image(rng), random_image(rng), random_image(rng))
+    slice_id = 0x30
+    # Units that fill the store with no uncoupled slice at the top before them: the first follows
+    # whatever enhancement slice came last (in the bench, the slice of svc_store cut by the
+    # suspension, which ended at base macroblock 47), the second the first, which ended at base
+    # macroblock 159.
+    slice_id = fill_unit(cases, rng, 0, 16, slice_id, images)
+    slice_id = fill_unit(cases, rng, 1, 8, slice_id, images)
+    # A suspension in mid-slice followed at once by a base slice with au_start: it must wait until the
+    # enhancement engine has finished the slice of the unit before.
+    slice_id = cut_unit(cases, rng, slice_id, images, late_au_start=0)
+    slice_id = svc_access_unit(cases, rng, 0, 8, [(SLICE_P, 0, 8)], [(SLICE_B, 0, 8)], slice_id, ADAPTIVE)
+    return cases
+
+
+def set_narrow(seed):
+    """Pictures one, two and three macroblocks wide on every engine."""
+    rng = random.Random(seed)
+    cases = CaseSet("narrow")
+    slice_id = 0x40
+    profile = dict(MIXED, pcm=0.0, cbp_luma=0.4, cbf=0.5, coefficients=1.2, mvd_scale=3.0)
+    plan = [(2, slice_type) for slice_type in (SLICE_I, SLICE_P, SLICE_B)] + [(1, SLICE_P), (3, SLICE_B)]
+    for width, slice_type in plan:
+        for engine in range(ENGINES):
+            count = {1: 8, 2: 16, 3: 15}[width]
+            desc = base_descriptor(engine, slice_type, slice_id, first_mb=width * rng.randrange(0, 3),
+                                   mb_count=count, pic_width_mbs=width, transform_8x8_mode=1,
+                                   num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1)
+            content = Content(rng, profile)
+            mbs = content.macroblocks(desc, count)
+            build_slice(cases, engine, desc, random_image(rng), mbs, content, padding_rng=rng,
+                        note=f"width {width}")
+            slice_id += 1
+    # an uncoupled layer 1 slice two macroblocks wide
+    desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=0, mb_count=16, pic_width_mbs=2,
+                      transform_8x8_mode=1, num_ref_idx_l0_minus1=1, slice_id=slice_id, **ADAPTIVE)
+    content = Content(rng, profile)
+    build_slice(cases, ENHANCEMENT_ENGINE, desc, random_image(rng), content.macroblocks(desc, 16), content,
+                padding_rng=rng, note="uncoupled layer 1, width 2")
+    return cases
+
+
+def set_enh_abort(seed):
+    """Three slices for engine 2: one with many records in few beats, then two ordinary ones."""
+    rng = random.Random(seed)
+    cases = CaseSet("enh_abort")
+    slice_id = 0x60
+    # I_NxN macroblocks without residual: about 30 records in a few bytes each
+    profile = dict(INTRA_QP28, i16=0.0, t8x8=0.0, cbp_luma=0.0, cbp_chroma=(1.0, 0.0, 0.0), qp_change=0.0)
+    plan = [(SLICE_I, 6, profile, "many records in few beats"), (SLICE_P, 10, MIXED, "second command"),
+            (SLICE_B, 8, MIXED, "after the reset")]
+    for slice_type, count, slice_profile, note in plan:
+        desc = base_descriptor(ENHANCEMENT_ENGINE, slice_type, slice_id, first_mb=0, mb_count=count,
+                               pic_width_mbs=8, transform_8x8_mode=0, num_ref_idx_l0_minus1=1)
+        content = Content(rng, slice_profile)
+        build_slice(cases, ENHANCEMENT_ENGINE, desc, random_image(rng), content.macroblocks(desc, count),
+                    content, padding_rng=rng, note=note)
+        slice_id += 1
+    return cases
+
+
 def small_good_slice(cases, rng, engine, slice_id, note="recovery", **fields):
     slice_type = (SLICE_I, SLICE_P, SLICE_B)[slice_id % 3]
     settings = dict(first_mb=rng.randrange(0, 30), mb_count=5, pic_width_mbs=12, transform_8x8_mode=1,
@@ -1011,6 +1197,10 @@ SETS = {
     "svc_1to1": set_svc_1to1,
     "svc_2to1": set_svc_2to1,
     "mvc": set_mvc,
+    "svc_store": set_svc_store,
+    "svc_order": set_svc_order,
+    "narrow": set_narrow,
+    "enh_abort": set_enh_abort,
     "bad_descriptor": set_bad_descriptor,
     "corrupt": set_corrupt,
     "length": set_length,

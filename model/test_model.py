@@ -142,6 +142,39 @@ class RoundTrip(unittest.TestCase):
             self.assertIn(result.status, (0, cm.ERR_DECODE))
             self.assertEqual(result.records[-1] >> 26, cm.REC_END)
 
+    def test_store_sets(self):
+        """The units of the store sets hold the base records that their tests rely on."""
+        for name in ("svc_store", "svc_order"):
+            lines = (gen.CASES / f"{name}.in.hex").read_text().split("\n")[1:]
+            commands = []
+            for line in lines:
+                if not line or line[0] == "F":
+                    continue
+                flags, engine, beat = int(line[0], 16), int(line[1], 16), int(line[2:], 16)
+                if flags & gen.FLAG_DESCRIPTOR:
+                    commands.append((engine, []))
+                commands[-1][1].append(beat)
+            units = []
+            for engine, beats in commands:
+                desc = Descriptor.unpack(beats[0])
+                if engine != 0 or not desc.coupled:
+                    continue
+                if desc.au_start:
+                    units.append({})
+                units[-1].update(cm.decode_command(beats).il_records)
+            sizes = [len(unit) for unit in units]
+            with self.subTest(set=name):
+                self.assertIn(320, sizes)
+                self.assertIn(48, sizes)
+            for unit in units:
+                if len(unit) == 320:
+                    # a record overwritten too early differs in the bits the enhancement layer reads
+                    for j in range(64):
+                        self.assertNotEqual(unit[j] & 0x40200, unit[256 + j] & 0x40200, (name, j))
+                if len(unit) == 48:
+                    # records that read as zeros to the enhancement layer
+                    self.assertTrue(all(record & 0x40200 == 0 for record in unit.values()), name)
+
     def test_cases_current(self):
         cases = gen.CASES
         with tempfile.TemporaryDirectory() as directory:

@@ -19,6 +19,8 @@ module iwerne_cabac_tb;
   localparam int AHB_TIMEOUT_EDGES = 2000;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real RUN_LIMIT_NS = 5.0e6;
+  localparam int MAX_CYCLES_PER_KBIN = 1300;        // each engine on the sustained workload
+  localparam int RESET_HOLD_EDGES = 2;              // last fabric cycles of a core reset whose access may wait
 
   localparam logic [5:0] KIND_EMPTY = 6'h00;
   localparam logic [5:0] KIND_END = 6'h14;
@@ -412,6 +414,7 @@ module iwerne_cabac_tb;
   bit    source_insist [ENGINES];         // offer the head beat even while not ready
   bit    source_one_command [ENGINES];    // next descriptor only after the last END came back
   int    source_stop_left [ENGINES];      // hold the command with this many beats unsent
+  longint source_stop_order [ENGINES];    // hold at the beat of this set epoch and file line, or -1
   int    source_idle_percent;
   int    source_bogus_percent;
   bit    source_junk;                     // random payload while bs_valid is low
@@ -426,6 +429,8 @@ module iwerne_cabac_tb;
       return 0;
     head = source_queue[engine][0];
     if (source_stop_left[engine] > 0 && int'(head.remaining) == source_stop_left[engine])
+      return 0;
+    if (source_stop_order[engine] >= 0 && longint'(head.order) == source_stop_order[engine])
       return 0;
     if (head.descriptor) begin
       if (source_one_command[engine] && descriptors_moved[engine] != ends_received[engine])
@@ -832,6 +837,9 @@ module iwerne_cabac_tb;
       if ((!enh_rst_n_sampled || enh_iso_en_sampled) && bs_ready[ENH_ENGINE] !== 1'b0)
         fail($sformatf("bs_ready[%0d] high while the enhancement domain is %s", ENH_ENGINE,
                        choose(enh_iso_en_sampled, "isolated", "in reset")));
+      // chains 14 to 19 leave the enhancement domain through its clamps
+      if (enh_iso_en_sampled && enh_iso_en === 1'b1 && test_mode === 1'b0 && scan_out[19:14] !== '0)
+        fail($sformatf("scan_out[19:14] is %06b while the enhancement domain is isolated", scan_out[19:14]));
     end
 
     if (checks_on) begin
@@ -1305,6 +1313,10 @@ module iwerne_cabac_tb;
       per_kbin = (span * 1000 + bin_totals[e] / 2) / bin_totals[e];
       $display("engine %0d: %0d bins, %0d cycles from first record beat to last END, BUSY_COUNT %0d, %0d cycles per kbin",
                e, bin_totals[e], span, busy[e], per_kbin);
+      // throughput budget of the plan: at most 1.3 cycles per bin for each engine
+      if (per_kbin > MAX_CYCLES_PER_KBIN)
+        fail($sformatf("engine %0d: %0d cycles per kbin in the sustained phase, the budget is %0d", e, per_kbin,
+                       MAX_CYCLES_PER_KBIN));
       if (per_kbin > worst)
         worst = per_kbin;
     end
@@ -1354,6 +1366,8 @@ module iwerne_cabac_tb;
     send_set("b_basic");
     sink_ready_percent = 80;
     send_set("pcm");
+    sink_ready_percent = 60;
+    send_set("narrow");
     check_error_registers();
   endtask
 
@@ -1421,6 +1435,10 @@ module iwerne_cabac_tb;
     source_bogus_percent = 5;
     send_set("svc_1to1");
     send_set("svc_2to1");
+    send_set("svc_store");
+    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended at the end of svc_store");
+    send_set("svc_order");
+    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 resumed at the end of svc_order");
     send_set("mvc");
 
     // coupled base slice on the base engine outside the pair
@@ -1581,8 +1599,9 @@ module iwerne_cabac_tb;
           fail($sformatf("COUPLING_ENABLE read 0x%08h across the core reset", data));
         if (kind[i] == 1)
           allowed[written[i][0]] = 1'b1;
-      end else if (accept <= rise_time && (resp === ERROR || done <= rise_time || accept < rise_time - 40.0)) begin
-        // only an access that meets the end of the reset may wait for the core
+      end else if (accept <= rise_time && (resp === ERROR || done <= rise_time ||
+                                           accept < rise_time - RESET_HOLD_EDGES * FABRIC_PERIOD_NS)) begin
+        // only an access in the last two fabric cycles of the reset may wait for the core
         if (resp !== ERROR)
           fail($sformatf("AHB access %0d (%s) accepted at %0.3f ns, while the core is in reset from %0.3f to %0.3f ns, answered OKAY at %0.3f ns",
                          i, access_name[kind[i]], accept, fall_time, rise_time, done));
@@ -1621,6 +1640,54 @@ module iwerne_cabac_tb;
     reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the core reset");
     check_error_registers();
     short_core_resets();
+    medium_core_resets();
+  endtask
+
+  // Core resets of three to nine fabric cycles with an access whose address phase falls at least two
+  // fabric cycles before the end of the reset: it is answered ERROR, a write has no effect, and the
+  // bus serves the next access.
+  task automatic medium_core_resets();
+    localparam int ITERATIONS = 16;
+    int          id;
+    int          tries;
+    logic        write;
+    logic        resp;
+    logic [31:0] data;
+    realtime     fall_time;
+    realtime     rise_time;
+
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      write = iteration % 2;
+      @(negedge fabric_clk);
+      #(0.2 + random_below(200) / 100.0);
+      core_rst_n = 1'b0;
+      fall_time = $realtime;
+      core_reset_window = 1;
+      id = ahb_post(write, write ? REG_COUPLING_ENABLE : REG_ID, 32'h1, iteration % 3);
+      while (!ahb_accept_time.exists(id))
+        @(posedge fabric_clk);
+      #(RESET_HOLD_EDGES * FABRIC_PERIOD_NS + 0.2 + (iteration % 4) * FABRIC_PERIOD_NS + random_below(100) / 100.0);
+      core_rst_n = 1'b1;
+      rise_time = $realtime;
+      ahb_wait(id);
+      if (ahb_resp_of[id] !== ERROR)
+        fail($sformatf("%s accepted %0.3f ns into a core reset of %0.3f ns answered OKAY (iteration %0d)",
+                       write ? "write" : "read", ahb_accept_time[id] - fall_time, rise_time - fall_time, iteration));
+      core_cycles(2);
+      core_reset_window = 0;
+      tries = 0;
+      do begin
+        ahb_access(0, REG_COUPLING_ENABLE, 0, resp, data);
+        tries++;
+      end while (resp !== OKAY && tries < 16);
+      if (resp !== OKAY)
+        fail($sformatf("AHB accesses still answered ERROR long after a core reset (iteration %0d)", iteration));
+      else if (data !== 32'h0)
+        fail($sformatf("COUPLING_ENABLE reads 0x%08h after a core reset and a write answered ERROR (iteration %0d)",
+                       data, iteration));
+    end
+    coupling_register = 0;
+    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the core resets");
   endtask
 
   // A reset shorter than a fabric cycle while the core completes a write. The
@@ -1820,9 +1887,14 @@ module iwerne_cabac_tb;
 
   // ENHANCEMENT RESET
   task automatic enh_reset_assert();
+    int outstanding;
     @(negedge core_clk);
-    if (descriptors_moved[ENH_ENGINE] != ends_received[ENH_ENGINE])
-      mark_slice(ENH_ENGINE, 0, command_open[ENH_ENGINE] ? MODE_ABORT_REQUIRED : MODE_ABORT_POSSIBLE);
+    // Slices whose descriptor was taken and whose END has not come back may be cut; the one whose
+    // command is still open must be.
+    outstanding = descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE];
+    for (int k = 0; k < outstanding; k++)
+      mark_slice(ENH_ENGINE, k, (k == outstanding - 1 && command_open[ENH_ENGINE]) ? MODE_ABORT_REQUIRED :
+                 MODE_ABORT_POSSIBLE);
     pair_suspended = 1;
     enh_rst_n = 1'b0;
   endtask
@@ -1841,6 +1913,41 @@ module iwerne_cabac_tb;
         if (engines[e] && (source_queue[e].size() != 0 || expect_queue[e].size() != 0))
           busy = 1;
     end while (busy);
+  endtask
+
+  // A reset while engine 2 holds two slice commands: the first is decoding, with its records
+  // backed up because the sink takes nothing, and the second is open after its descriptor and three
+  // image beats. Both must come back cut with code 7, and the slice after them must decode.
+  task automatic enh_reset_two_commands();
+    int first;
+    int stop_line;
+    load_set("enh_abort");
+    if (set_command_start[ENH_ENGINE].size() < 3) begin
+      fail("enh_abort needs three commands on engine 2");
+      end_run();
+    end
+    source_one_command[ENH_ENGINE] = 0;
+    sink_ready_percent = 0;
+    queue_slice(ENH_ENGINE, 0, ENH_ENGINE);
+    queue_slice(ENH_ENGINE, 1, ENH_ENGINE);
+    first = set_command_start[ENH_ENGINE][1];
+    stop_line = set_in_engine[ENH_ENGINE][first + 4];
+    source_stop_order[ENH_ENGINE] = longint'(set_epoch) * IN_LINES + stop_line;
+    while (source_queue[ENH_ENGINE].size() == 0 ||
+           longint'(source_queue[ENH_ENGINE][0].order) != source_stop_order[ENH_ENGINE])
+      @(negedge core_clk);
+    core_cycles(200);
+    if (descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE] != 2 || !command_open[ENH_ENGINE])
+      fail($sformatf("engine 2 holds %0d slices before the reset, expected 2 with the second open",
+                     descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE]));
+    enh_reset_assert();
+    core_cycles(12);
+    enh_reset_release();
+    source_stop_order[ENH_ENGINE] = -1;
+    sink_ready_percent = 80;
+    queue_slice(ENH_ENGINE, 2, ENH_ENGINE);
+    wait_done("enh_abort around the enhancement reset");
+    source_one_command[ENH_ENGINE] = 1;
   endtask
 
   task automatic run_reset_enh();
@@ -1885,6 +1992,7 @@ module iwerne_cabac_tb;
     source_insist[ENH_ENGINE] = 0;
     wait_done("p_basic around the enhancement resets");
     check_error_registers();
+    enh_reset_two_commands();
 
     // coupled access unit cut by the reset
     load_set("svc_1to1");
@@ -2278,6 +2386,7 @@ module iwerne_cabac_tb;
       source_insist[e] = 0;
       source_one_command[e] = 0;
       source_stop_left[e] = 0;
+      source_stop_order[e] = -1;
       descriptors_moved[e] = 0;
       ends_received[e] = 0;
       command_open[e] = 0;

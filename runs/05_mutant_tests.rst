@@ -1,0 +1,154 @@
+Mutant check: tests for the survivors
+=====================================
+
+The mutant check's draw over all modules (30 mutants, bar 26) left eleven
+survivors after the RTL reading was fixed. Each was read against the
+interface specification and the plan, and the bench was given a test for
+every survivor whose effect a port can show. The RTL and the draw are
+unchanged.
+
+Tests added
+-----------
+
+- ``il_hold`` ignored by the base engine's store writes (12): the
+  ``svc_store`` set has coupled access units of 320 base macroblocks at
+  1:1 and 2:1, more than the 256 records of the store. The enhancement
+  slice decodes heavy macroblocks while the base runs through skipped
+  ones, so the base must wait on the store, and the records it would
+  overwrite too early differ in the intra and residual bits that the
+  enhancement layer reads. Caught by ``+test=svc`` (record mismatch).
+- ``coupling_on`` in the store controller's zero read (20): in the same
+  set a coupled enhancement slice is still decoding when the next
+  enhancement descriptor is rejected and the pair is suspended; its later
+  reads must then get the zero record. The base records of that unit read
+  as zeros, so the expected records do not depend on when the suspension
+  lands. Caught by ``+test=svc`` (watchdog).
+- Bridge's view of the core reset (23): ``+test=reset_core`` now requires
+  ERROR for an access accepted during a core reset unless it falls in the
+  reset's last two fabric cycles (the bench allowed the last 40 ns), and
+  adds 16 core resets of three to nine fabric cycles with an access at
+  least two fabric cycles before the end. Caught by ``+test=reset_core``.
+- Packer abort count (2): ``+test=reset_enh`` adds an enhancement reset
+  while engine 2 holds two commands, the first decoding with its records
+  backed up and the second open (case set ``enh_abort``); both must come
+  back cut. The mutant survives it (see below).
+- Neighbour-read ordering (1): the ``narrow`` set, in ``+test=basic``,
+  decodes pictures one, two and three macroblocks wide on every engine.
+  The mutant survives it (see below).
+- Scan-out clamp (16): every run now checks that ``scan_out[19:14]`` is 0
+  while the enhancement domain is isolated. The mutant survives it (see
+  below).
+- Predictor (6): the workload run now fails if an engine needs more than
+  1.3 cycles per bin, the plan's throughput budget. The mutant survives it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant check
+     - ``--out``
+     - draw over all modules
+     - control draw
+   * - before, bench as committed
+     - ``build/bench_mut/m1``
+     - 19 of 30
+     - passes
+   * - after, ``svc_order`` reduced to one small coupled access unit
+     - ``build/bench_mut/m2_variant``
+     - 22 of 30 (12, 20 and 23 now caught)
+     - passes (18 caught, 2 equivalent, 2 survivors)
+   * - after, bench as committed
+     - ``build/bench_mut/m3_committed``
+     - not run: with no mutant on, ``+test=svc`` fails on the RTL
+     - not run
+
+The bar of 26 of 30 is not met. The committed bench cannot pass the mutant
+check until the two RTL faults below are fixed, because two of its runs
+fail with no mutant on. The 22 is therefore measured with the ``svc_order``
+case files replaced, for that run only, by a set of one small coupled
+access unit; the committed files were restored after it.
+
+The bench check (``build/bench_mut/bench``) passes 14 of its 16 items:
+ten runs pass and the two coupling runs fail on the faults below; all
+twelve runs take 5.0 s together, and the workload run prints
+``cycles_per_kbin`` 1252, as before. The coverage check on the committed
+bench (``build/bench_mut/cov``) stops on the same failing run; with
+``svc_order`` reduced as above (``build/bench_mut/cov_v``) it reaches 98.9%
+of lines and 98.2% of branches, against 98.7% and 97.8% before. The model
+self-test passes with the four new sets.
+
+RTL faults found
+----------------
+
+The ``svc_order`` set (``+test=svc`` and ``+test=svc +seed=2``) fails on
+the present RTL. Both faults break the interface specification, section
+Inter-layer coupling:
+
+- When a coupled enhancement slice starts, the store controller takes the
+  release point of the enhancement engine's previous slice as the new
+  slice's, so after a slice that ended low in the picture the base engine
+  overwrites records that the new unit's enhancement slice still needs.
+  The run ends with 20 record mismatches, the first::
+
+     ERROR 81311.901 ns: engine 2 slice 21 record 946: seen RESIDUAL_PRED
+     index 0 value 0x0001 (0x4c000001), expected RESIDUAL_PRED index 0 value
+     0x0000 (0x4c000000)
+
+- When a coupled enhancement descriptor is rejected while the slice before
+  it still decodes, a following coupled base slice with ``au_start`` is
+  released at once and clears the store's counters. The decoding slice
+  then waits for a base record that is never written, and the run stops
+  on the watchdog. The committed run stops on the first fault before it
+  gets there; with ``svc_order`` cut down to its last two units the run
+  ends::
+
+     engine 2: 141 beats to send, 623 records expected, 24 descriptors
+     taken, 21 END records, bs_ready 0
+     ERROR 103294.125 ns: no progress for 20000 core cycles
+
+  A debug build with a probe on the store controller showed the counters
+  cleared by the new unit's base slice while the enhancement slice of the
+  unit before waited at macroblock 16.
+
+Survivors left
+--------------
+
+- 1, ``issue_b`` stuck in the store address of engine 2's neighbour
+  reads: it changes only reads of the next column that are issued
+  directly, which follow a slice start, and that column is the top
+  neighbour of the slice's second macroblock, outside the slice. Narrow
+  pictures and runs of skipped macroblocks under varied rows did not reach
+  it otherwise.
+- 2, packer ``end_count[2]`` in the abort marking: it leaves all but the
+  first forwarded command unmarked in the first cycle of an abort, and
+  the abort lasts at least two cycles, in which the next one is marked.
+  The two-command reset reaches the case and passes with the mutant on.
+- 6, predictor word for B-slice ``mb_type``: costs 66 cycles on engine 1
+  of the workload (1246 to 1261 cycles per kbin), inside the budget; the
+  specification states no tighter figure that a port shows.
+- 7, ``level_inc`` of 8 for chroma DC: needs four earlier levels above 1
+  in a block of four coefficients, so the value is never used.
+- 16, scan-out clamp enable: the clamped signal is a constant 0 in the
+  RTL, so no input changes the output.
+- 17, ``empty`` of engine 1's record queue: only lets the busy flag fall a
+  few cycles early when an END record waits behind another; STATUS and
+  BUSY_COUNT carry no exact figure to judge it by.
+- 21, first stage of the fabric reset synchronizer: the bridge leaves
+  reset one fabric cycle earlier; no specified behaviour depends on it.
+- 22, inverted write clock of engine 1's context memory: writes land half
+  a cycle earlier, which only changes reads that meet a write of the same
+  word, and those are bypassed.
+
+Open point
+----------
+
+In a build with an experimental bench task (not committed), fabric resets
+of 0.3 ns with an ID read in the first cycle after them were answered
+ERROR in 16 of 16 tries. The interface specification says that an access
+in the first cycle after any reset ends is served normally, and states no
+minimum width for ``fabric_rst_n``. This was not added to the bench.
+
+Not checked: the two-command reset with the END of the first slice already
+in the packer's buffer (the packer's ``keep_ptr`` branch stays uncovered).
