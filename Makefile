@@ -28,7 +28,7 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN ROUTE_SETTI
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
 export PARTITION TOP
 
-.PHONY: synth floorplan power_grid scan place cts groute route gds abstract handoff signoff ci-flow run versions clean FORCE
+.PHONY: synth floorplan power_grid scan place cts groute route gds abstract handoff signoff ci-flow run versions clean ir-maps FORCE
 FORCE:
 
 # SYNTHESIS
@@ -207,13 +207,15 @@ handoff:
 # and then the project's own checks. Each is run even if one before it fails, and the target
 # fails if any does.
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
 	status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -236,3 +238,19 @@ include mk/checks.mk
 # README picture, from the routed top's image
 doc/layout.png: build/iwerne_cabac/final.png
 	convert $< -resize 640x -colors 64 $@
+
+# IR maps, from the static drop of the last whole sign-off run of each level. Red marks the
+# level's limit, and ground nets are drawn by their rise.
+SUPPLY_V := 0.7
+IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VDD_ENH $(TOP):VSS
+
+ir-maps:
+	@mkdir -p doc/ir
+	for map in $(IR_MAPS); do \
+	  level=$${map%%:*}; net=$${map#*:}; supply=$(SUPPLY_V); \
+	  if [ $$net = VSS ]; then supply=0; fi; \
+	  limit=$$(awk '/^ir_drop_pct/ {print $$3 * $(SUPPLY_V) * 10}' signoff/$$level.limits.toml); \
+	  test -n "$$limit" || exit 1; \
+	  python3 scripts/ir_map.py --voltages build/signoff/$$level/ir/$$net.voltage.csv --supply $$supply \
+	    --scale-mv $$limit --def build/$$level/final.def --out doc/ir/$${level}_$$net.png || exit 1; \
+	done
