@@ -75,7 +75,7 @@ scan-shift-check-bad: $(VT_MODELS)
 RESET_OUT ?= $(CHECKS_OUT)/reset_x
 RESET_RTL ?= $(RTL_FILES)
 RESET_MODELS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 reset-x-check: $(RESET_MODELS)
 	@$(call write_list,$(RESET_OUT)/files.f,$(RESET_MODELS) $(MACRO_MODELS) $(RESET_RTL) tests/xsim/reset_x_tb.sv)

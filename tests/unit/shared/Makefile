@@ -3,10 +3,10 @@ OUT ?= $(ROOT)/build/unit/shared
 RTL := $(ROOT)/rtl
 
 # KIT CELL MODELS
-# Read in place from the installed flow, for the clamp, inverter and clock-gate cells.
+# Read in place from the installed flow, for the clamp, inverter, reset multiplexer and clock-gate cells.
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 # BENCHES
 ahb_regs_tb_FILES := $(addprefix $(RTL)/,cabac_pkg.sv cabac_sync2.sv cabac_reset_sync.sv \
