@@ -104,6 +104,7 @@ reason = "the slave decodes word addresses 11:2, and the fabric decodes the rest
 [[allow]]
 what = "unread_input"
 names = [
+    "ahb_hwdata[3]",
     "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
     "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
     "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
@@ -112,7 +113,7 @@ names = [
     "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
     "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
 ]
-reason = "every writable register holds bits 3:0 alone"
+reason = "every writable register holds one bit for each of the three engines, bits 2:0, alone"
 
 # TEST LOGIC
 [[inserted]]
