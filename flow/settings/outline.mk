@@ -5,7 +5,7 @@ CORE_UTILIZATION := 53
 CORE_ASPECT := 1.6
 # Width and height of the top's core in um, which freeze the outline. Empty sizes it
 # from the latest synthesis.
-CORE_SIZE := 215.136 133.92
+CORE_SIZE := 209.088 133.92
 
 # Share of the core height that the partition takes in the north. Empty gives it the
 # partition's share of the cells and memories, so that both levels fill alike.
