@@ -215,7 +215,10 @@ pair 0 suspended.
        the enhancement engine's last slice ended at base macroblock 47),
        the 2:1 unit right after it (its enhancement slice ended at base
        macroblock 159), and the suspension in mid-slice followed at once by
-       a coupled access unit
+       a coupled access unit. The slice rejected with code 4 after the
+       suspension has no ``au_start``, because one with ``au_start`` that is
+       taken while the base slice ending the suspension is held joins the
+       new access unit.
      - 0x1
      - 42,440
    * - narrow

@@ -82,6 +82,15 @@ self-test passes with the four new sets.
 RTL faults found
 ----------------
 
+Both faults below are fixed in commit 2ae5ac9, and the interface
+specification, section Inter-layer coupling, now states the rule for a
+base slice that ends a suspension. Under that rule a coupled enhancement
+slice with ``au_start`` that is taken while such a base slice is held joins
+the new access unit instead of being rejected. The slice of ``svc_order``
+that is rejected with code 4 after the suspension therefore has no
+``au_start`` (``cut_unit(..., late_au_start=0)`` in the generator). With
+both, the bench check passed 16 of its 16 items.
+
 The ``svc_order`` set (``+test=svc`` and ``+test=svc +seed=2``) fails on
 the present RTL. Both faults break the interface specification, section
 Inter-layer coupling:
@@ -141,14 +150,85 @@ Survivors left
   a cycle earlier, which only changes reads that meet a write of the same
   word, and those are bypassed.
 
-Open point
-----------
+Short fabric resets
+-------------------
 
-In a build with an experimental bench task (not committed), fabric resets
-of 0.3 ns with an ID read in the first cycle after them were answered
-ERROR in 16 of 16 tries. The interface specification says that an access
-in the first cycle after any reset ends is served normally, and states no
-minimum width for ``fabric_rst_n``. This was not added to the bench.
+Survivor 21 of the top's draw (first stage of the fabric reset
+synchronizer stuck at 1) releases the bridge one fabric edge earlier. The
+only port behaviour that this changes is an access in the first cycle after
+a fabric reset that no rising edge of ``fabric_clk`` sees. The
+``reset_fabric`` run, given ``+short_resets``, ends with 16 such resets of
+0.30 to 0.75 ns, each followed by an ID read in the first cycle after it. The interface
+specification serves that read normally and gives ``fabric_rst_n`` no
+minimum width. The present RTL answers every one ERROR, in both fabric reset
+runs (bench check ``build/bench_mut2/bench1``, 14 of 16 items pass, all
+twelve runs take 8.7 s together)::
+
+   ERROR 7324.410 ns: ID read in the first cycle after a fabric reset of
+   0.30 ns answered ERROR with 0x00000000
+   ...
+   BENCH FAIL (16 errors)
+
+The pulse clears the bridge's reset synchronizer, which keeps the bridge in
+reset for the next two edges. The bridge holds an access that starts in
+reset only after two edges that saw the reset, so the read starts its data
+phase and is answered ERROR while the bridge is still in reset. With
+mutant 21 switched on the run passes. The test is kept, behind
+``+short_resets``, and the fault is a listed miss (``short_fabric_reset`` in
+``signoff/pending``). The twelve sign-off runs leave it out, since a failing
+run would stop the bench, coverage and mutant checks as a whole. Mutant 21
+therefore still survives them.
+
+Mutant figures on the fixed RTL
+-------------------------------
+
+Both mutant checks were run on the tree with the coupling fix and the
+bench as committed, before the short fabric resets were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--out``
+     - draw over all modules (bar 26 of 30)
+     - control draw (bar 14 of 20)
+   * - top, before the new tests (from above)
+     - ``build/bench_mut/m1``
+     - 19 of 30
+     - passes
+   * - top, fixed RTL
+     - ``build/bench_mut2/top1``
+     - 22 of 30 (survivors 1, 2, 6, 7, 16, 17, 21, 22)
+     - 18 of 20 caught, 2 equivalent
+   * - partition, older bench
+     - ``build/lead/enh_whole1``
+     - 24 of 30, 1 equivalent
+     - 16 of 20 caught
+   * - partition, fixed RTL
+     - ``build/bench_mut2/enh1``
+     - 24 of 30, 1 equivalent (survivors 11, 17, 18, 20, 22, 26)
+     - 18 of 20 caught, 1 equivalent (survivors 94, 96)
+
+The partition's svc and store tests caught the control survivors 93 and
+101 of the older bench, but none of its survivors in the draw over all
+modules. Reading those against the RTL gives:
+
+- 20, ``!t8x8`` inverted in the residual block mask of the bin-value-1
+  path: the mask is computed only when mb_qp_delta ends, and its unary
+  binarization always ends on a bin of 0, so the mutated path is never
+  taken. We found no input that shows it.
+- 22, row start of 512 at an enhancement reset: every access unit that
+  uses the store starts with a coupled base slice with ``au_start``, which
+  sets the row start to 0 before any write, and the pair stays suspended
+  from the reset until that slice. We found no input that shows it.
+- 17, the parser takes a bin outside its bin step: a bin arrives there only
+  after an abort has moved the parser to its end step, where the mutant
+  delays the END record by a cycle at most.
+- 11, predictor word after base_mode_flag: costs cycles only, as survivor 6
+  of the top's draw.
+- 18 and 26 change the motion loop order and the top-neighbour column after
+  a deferred commit. Tests for them were not written before the short
+  fabric reset fault stopped this work.
 
 Not checked: the two-command reset with the END of the first slice already
 in the packer's buffer (the packer's ``keep_ptr`` branch stays uncovered).

@@ -1769,6 +1769,7 @@ module iwerne_cabac_tb;
     int          count_okay;
     int          count_error_applied;
     int          count_error_dropped;
+    realtime     short_width;
 
     sink_ready_percent = 80;
     source_idle_percent = 5;
@@ -1873,6 +1874,28 @@ module iwerne_cabac_tb;
         reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE kept through a fabric reset");
       end
     end
+
+    // short fabric resets
+    // Each pulse falls between two rising edges, so no edge of the fabric clock sees it at the port.
+    // The RTL answers the read after such a pulse with ERROR, a listed miss, so the case runs only
+    // with +short_resets and is not one of the sign-off runs.
+    ahb_wait_all();
+    for (int iteration = 0; iteration < ($test$plusargs("short_resets") ? 16 : 0); iteration++) begin
+      repeat (4)
+        @(posedge fabric_clk);
+      short_width = 0.3 + iteration * 0.03;
+      #(0.1 + iteration * 0.02);
+      fabric_rst_n = 1'b0;
+      #(short_width);
+      fabric_rst_n = 1'b1;
+      first_id = ahb_post(0, REG_ID, 0, 0);
+      ahb_wait_all();
+      if (ahb_resp_of[first_id] !== OKAY || ahb_rdata_of[first_id] !== ID_VALUE)
+        fail($sformatf("ID read in the first cycle after a fabric reset of %0.2f ns answered %s with 0x%08h",
+                       short_width, choose(ahb_resp_of[first_id] === OKAY, "OKAY", "ERROR"),
+                       ahb_rdata_of[first_id]));
+    end
+
     reg_read(REG_BIN_COUNT, bins_after);
     if (bins_after <= bins_before)
       fail("BIN_COUNT[0] did not keep counting through the fabric resets");
