@@ -186,18 +186,22 @@ build/$(PARTITION)/abstract/$(PARTITION).lef build/$(PARTITION)/final.gds &: FOR
 endif
 
 # HAND-OFF
-# Views of both levels, copied under their own names.
+# Views and routed databases of both levels, copied under their own names, and the UPF.
 HANDOFF := build/handoff
 
 handoff:
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
+	mkdir -p $(HANDOFF)/$(TOP)
+	cp $(UPF_FILE) $(HANDOFF)/$(TOP)/$(TOP).upf
 	for level in $(PARTITION) $(TOP); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp build/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp build/$$level/final.odb $(HANDOFF)/$$level/$$level.odb; \
+	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  (cd $(HANDOFF)/$$level && sha256sum $$level.* $${level}_*.lib > SHA256SUMS); \
 	done
@@ -235,8 +239,11 @@ clean:
 include mk/ci.mk
 include mk/checks.mk
 
-# README picture, from the routed top's image
+# Layout pictures, from each level's routed image: the top for the README, and the partition
 doc/layout.png: build/iwerne_cabac/final.png
+	convert $< -resize 640x -colors 64 $@
+
+doc/layout_cabac_enh.png: build/cabac_enh/final.png
 	convert $< -resize 640x -colors 64 $@
 
 # IR maps, from the static drop of the last whole sign-off run of each level. Red marks the

@@ -54,8 +54,25 @@ memory with the lift of the inter-layer store and the margins (49.7 um).
      - 209.1 by 49.7 um (its share of 35% would give 47.5 um), with its
        core 1.08 um inside
 
-The outline moves with the RTL until it is frozen. Setting the core in
-``flow/settings/outline.mk`` fixes it then.
+The outline is frozen with the RTL (commit d5bea55) in
+``flow/settings/outline.mk``, at the core that holds the routed cells and
+memories of both levels at 53%. Before the freeze the synthesized netlist
+of the top still folded the raw reset into its logic, which gave 2,600 more
+cells, and the estimate above then routed at 53.92%. The frozen RTL gives:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top core
+     - 209.088 by 133.920 um, 28,001.1 um2 (1.56:1)
+   * - top die
+     - 213.408 by 138.240 um, 29,501.5 um2
+   * - partition die
+     - 209.088 by 49.680 um, 10,387.5 um2
+   * - routed utilization
+     - 53.02% (11,196 um2 of cells and 3,652 um2 of memories), run 06
 
 Floorplan
 ---------
@@ -155,30 +172,39 @@ typical views only, so every figure timed through them is an estimate.
 Power grid
 ----------
 
-The partition has its own grid of M1 and M2 rails, M5 and M6 straps and
-M7 straps every 10.8 um. The M7 straps are its supply pins. Its VDD pin is
+The partition has its own grid of M1 and M2 rails, M5 straps every 2.7 um,
+M6 straps every 5.4 um and M7 straps every 10.8 um. Its M5 pitch is half the
+top's, to shorten the thin rails between straps, because its share of the
+drop is only 0.4%. The M7 straps are its supply pins. Its VDD pin is
 joined to the top's VDD_ENH. The top's floorplan reads
 ``upf/iwerne_cabac.upf``, which puts ``u_enh`` in the switched domain, and
 its global connections follow the same split.
 
-The top adds an M8 and M9 mesh, with straps 1.6 um wide and 12 um apart for
-each net. VDD and VSS cover the south half and the bus band. Over the fence
+The top adds an M8 and M9 mesh, with straps 1.6 um wide and 6 um apart for
+each net. At 12 um apart the drop at the south-corner memories was over the
+top's share, and the generator allows no strap wider than 2 um, so the pitch
+was halved instead. VDD and VSS cover the south half and the bus band. Over the fence
 a macro grid carries VDD_ENH and VSS and joins the partition's M7 pins. The
 generator builds that grid apart from the core's and leaves a gap at the
 fence edge, so each M9 VSS strap over the fence is joined to the core strap
 in line with it. The M9 straps of VDD and VDD_ENH become the top's supply
 pins.
 
+The memories draw 2 to 3 mW each through their M4 bars. At both levels a
+macro grid over each memory adds M5 straps at a third and M6 straps at half
+the core's pitch, joined down to the bars and up to M7.
+
 Each rail has its bumps at a 50 um pitch. Supply and ground bumps alternate
-25 um apart along rows 50 um apart, and one row runs through the middle of
-the fence, where the supply bumps are VDD_ENH. The grid script gives each
-16 um pad to sign-off as points every 2 um along the M9 straps of its net
-under the pad, and writes them as a ``[power]`` table in
+25 um apart along rows 50 um apart, and swap places from row to row, so that
+both ends of every row reach both rails. One row runs through the middle of
+the fence, where the supply bumps are VDD_ENH. The grid script gives
+each 16 um pad to sign-off as points every 2 um along the M9 straps of its
+net under the pad, and writes them as a ``[power]`` table in
 ``build/iwerne_cabac/power_sources.toml``, which the top's sign-off
 configuration includes. A bump that lies over no strap of its net stops the
 stage. The partition is fed over its M7 pins, as sign-off does by default.
 
-.. list-table:: Bumps of the top from the present outline
+.. list-table:: Bumps of the top on the frozen outline
    :header-rows: 1
 
    * - net
@@ -186,16 +212,42 @@ stage. The partition is fed over its M7 pins, as sign-off does by default.
      - feed points
    * - VDD
      - 8, in two rows
-     - 108
+     - 189
    * - VDD_ENH
      - 4, over the fence
-     - 54
+     - 90
    * - VSS
      - 12
-     - 162
+     - 297
 
 Vias between M6 and M7 use a cut pitch of 78 nm, and between M8 and M9 one
 of 114 nm, since the default arrays break the cut spacing rules of the kit.
+
+.. list-table:: Static drop read by sign-off at the workload's power
+   :header-rows: 1
+
+   * - level and net
+     - limit
+     - core straps only
+     - with the memory straps
+   * - partition VDD and VSS
+     - 0.4%
+     - 0.87%
+     - 0.33%
+   * - top VDD
+     - 2.0%
+     - 2.44%
+     - 2.16%
+   * - top VSS
+     - 2.0%
+     - 2.43%
+     - 2.34%
+
+The partition's figure with the memory straps also has its M5 pitch halved.
+At the top VDD_ENH passes, and the worst drops (15 and 16 mV) lie at the
+context memories of the two south corners. The top is still over its share
+there. Bump rows moved over the middle of the base memories read worse
+(2.43% and 2.68%), so the rows stay on the middle of the fence.
 
 Scan
 ----
@@ -272,7 +324,7 @@ registers. Afterwards each memory gets a leaf buffer of its own beside its
 clock pins. Every size of clock buffer is tried on each of the eight tree
 nets nearest to the memory that lie ahead of any clock gate, and the pair
 that brings the memory's clock closest to the registers' mean arrival at SS
-is kept. The memories then sit within 5 ps of that mean. Hanging a memory on
+is kept. The memories then sit within 6 ps of that mean. Hanging a memory on
 the leaf of the nearest ungated register had put it 190 ps late, since that
 leaf stood some 60 um away, and a fixed BUFx4 left the context memory, with
 its two clock pins, 45 ps late. A clock of ten registers or fewer gets a
@@ -280,8 +332,9 @@ buffer at its port if the tree builder leaves it none.
 
 At the top the partition is a sink like any other, and its view gives its
 internal latency of about 200 ps at SS. The top's tree reaches
-``u_enh/core_clk`` at about 85 ps, so the partition's registers come within
-about 15 ps of the top's mean arrival of 271 ps.
+``u_enh/core_clk`` at about 90 ps. In flat timing of run 06 the partition's
+registers arrive at a mean of 263 ps and the top's at 274 ps at SS, with a
+flat skew of 38.7 ps over all 12,746 registers.
 
 After the tree the constraints are read again with the tree marked as
 built, so that every port budget counts from the register nearest the mean
@@ -292,8 +345,9 @@ macros' views at both. The margins are:
 - hold 10 ps in the partition, because hold inside a block reads 4 to 6 ps
   worse in flat timing than alone, and 5 ps at the top.
 
-The memories' inputs need about 50 ps of hold at every corner, which takes
-most of the hold buffers. Repairs keep the logic as synthesized
+The memories' inputs need about 50 ps of hold at every corner. Hold repair
+adds about 1,100 buffers in the partition and 2,800 at the top, over the
+tree and global route stages. Repairs keep the logic as synthesized
 (``-skip_pin_swap``), so the netlist can still be proved register to
 register.
 
@@ -305,7 +359,7 @@ pin access only, and clocks use M4 and up. Global routing takes a quarter of
 each layer's capacity off for the detailed router. It stops on overflow,
 and repair then runs on the global routes. Detailed routing starts only if
 setup at SS is no worse than -25 ps and hold at FF no worse than -5 ps.
-Setup has come out 10 to 17 ps better after detailed routing than at global
+Setup has come out 7 to 23 ps better after detailed routing than at global
 route, and nothing is repaired after it.
 
 Repairs never buffer against crosstalk, which no limit of ours asks for.
@@ -340,7 +394,7 @@ and its extracted parasitics.
 Results
 -------
 
-.. list-table:: Partition
+.. list-table:: Partition, run 06
    :header-rows: 1
 
    * - stage
@@ -349,27 +403,27 @@ Results
      - cell area (um2)
      - router markers
    * - placement
-     - 61.5
+     - 47.9
      - not timed
-     - 3,279
+     - 3,317
      -
    * - clock tree
-     - 38.8
-     - 10.1
-     - 3,396
+     - 29.7
+     - 10.0
+     - 3,433
      -
    * - global route
-     - 17.5
-     - 10.3
-     - 3,425
+     - 19.3
+     - 10.1
+     - 3,477
      -
    * - detailed route
-     - 34.0
-     - 8.9
-     - 3,425
+     - 33.5
+     - 10.3
+     - 3,477
      - 0
 
-.. list-table:: Top
+.. list-table:: Top, run 06
    :header-rows: 1
 
    * - stage
@@ -378,24 +432,24 @@ Results
      - cell area (um2)
      - router markers
    * - placement
-     - 36.7
+     - 33.2
      - not timed
-     - 11,236
+     - 10,906
      -
    * - clock tree
-     - 26.6
-     - 7.3
-     - 7,897
+     - 21.5
+     - 6.4
+     - 7,520
      -
    * - global route
-     - 21.0
-     - 9.2
-     - 7,997
+     - 13.0
+     - 8.9
+     - 7,638
      -
    * - detailed route
-     - 30.7
-     - 10.2
-     - 7,997
+     - 21.0
+     - 8.2
+     - 7,638
      - 0
 
 No endpoint fails at any stage, and global routing ends with no overflow at
@@ -440,10 +494,16 @@ tree on writes its figures to ``reports/figures_STAGE.txt``.
    * - ``make LEVEL=iwerne_cabac gds``
      - the top, after the routed partition and its views
    * - ``make handoff``
-     - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-       ``build/handoff/LEVEL/``, with their checksums
+     - GDS, LEF, Liberty, netlist, SPEF, SDC and the routed database (and
+       its DEF) of both levels in ``build/handoff/LEVEL/``, with the UPF at
+       the top and their checksums
    * - ``make signoff``
-     - both levels to GDS, then sign-off of the partition and of the top
+     - both levels to GDS, sign-off of the partition and of the top, then
+       ``make checks``; ``SIGNOFF_FLAGS=--record`` renews
+       ``runs/signoff.csv``
+   * - ``make ir-maps``
+     - PNG maps of each supply net's drop in ``doc/ir/``, from the last
+       whole sign-off run of each level
    * - ``make ci-flow``
      - the partition through global placement
 
