@@ -414,8 +414,23 @@ module cabac_bin_pipe
   );
 
   // CHECKS
-  same_word: assert property (@(posedge clk) disable iff (!rst_n) !(read_go && write_enable && read_word == write_address));
-  image_owns_port: assert property (@(posedge clk) disable iff (!rst_n) !(image_valid && writeback));
-  known_kind: assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && req_kind == 2'd3));
+  // The checks wait until the domain has been reset. One flag is set and one cleared by the
+  // reset, so neither an all-zero nor an all-one start arms them. Nothing else reads them.
+  logic reset_seen;
+  logic reset_seen_n;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      reset_seen_n <= 1'b0;
+    end
+  end
+
+  assign checking = rst_n && reset_seen && !reset_seen_n;
+
+  same_word: assert property (@(posedge clk) disable iff (!checking) !(read_go && write_enable && read_word == write_address));
+  image_owns_port: assert property (@(posedge clk) disable iff (!checking) !(image_valid && writeback));
+  known_kind: assert property (@(posedge clk) disable iff (!checking) !(req_valid && req_kind == 2'd3));
 
 endmodule
