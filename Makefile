@@ -78,6 +78,13 @@ $(B)/stamps/power_grid: $(B)/floorplan.odb FORCE
 
 $(B)/power_grid.odb: $(B)/stamps/power_grid
 	$(LAYOUT_RUN) flow/power_grid.tcl > $(B)/logs/power_grid.log 2>&1 || { tail -30 $(B)/logs/power_grid.log; exit 1; }
+	$(if $(filter $(TOP),$(LEVEL)),@$(SOURCES_CHECK))
+
+# The top's sign-off reads the bumps' feed points from a committed copy, so the stage fails
+# when the grid script writes others.
+SOURCES_COPY := signoff/$(TOP).sources.toml
+SOURCES_CHECK = grep -v '^\#' $(SOURCES_COPY) | cmp -s - $(B)/power_sources.toml \
+  || { echo "power grid: the feed points in $(B)/power_sources.toml differ from $(SOURCES_COPY)"; exit 1; }
 
 # SCAN SWAP
 scan: $(B)/scan.odb
@@ -246,18 +253,21 @@ doc/layout.png: build/iwerne_cabac/final.png
 doc/layout_cabac_enh.png: build/cabac_enh/final.png
 	convert $< -resize 640x -colors 64 $@
 
-# IR maps, from the static drop of the last whole sign-off run of each level. Red marks the
-# level's limit, and ground nets are drawn by their rise.
+# IR maps, from the static drop of a sign-off run of each level, by default its last whole
+# run. Red marks the level's limit, and ground nets are drawn by their rise.
 SUPPLY_V := 0.7
+PARTITION_IR_RUN ?= build/signoff/$(PARTITION)
+TOP_IR_RUN ?= build/signoff/$(TOP)
 IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VDD_ENH $(TOP):VSS
 
 ir-maps:
 	@mkdir -p doc/ir
 	for map in $(IR_MAPS); do \
 	  level=$${map%%:*}; net=$${map#*:}; supply=$(SUPPLY_V); \
+	  run=$(PARTITION_IR_RUN); if [ $$level = $(TOP) ]; then run=$(TOP_IR_RUN); fi; \
 	  if [ $$net = VSS ]; then supply=0; fi; \
 	  limit=$$(awk '/^ir_drop_pct/ {print $$3 * $(SUPPLY_V) * 10}' signoff/$$level.limits.toml); \
 	  test -n "$$limit" || exit 1; \
-	  python3 scripts/ir_map.py --voltages build/signoff/$$level/ir/$$net.voltage.csv --supply $$supply \
+	  python3 scripts/ir_map.py --voltages $$run/ir/$$net.voltage.csv --supply $$supply \
 	    --scale-mv $$limit --def build/$$level/final.def --out doc/ir/$${level}_$$net.png || exit 1; \
 	done

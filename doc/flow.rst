@@ -200,9 +200,10 @@ both ends of every row reach both rails. One row runs through the middle of
 the fence, where the supply bumps are VDD_ENH. The grid script gives
 each 16 um pad to sign-off as points every 2 um along the M9 straps of its
 net under the pad, and writes them as a ``[power]`` table in
-``build/iwerne_cabac/power_sources.toml``, which the top's sign-off
-configuration includes. A bump that lies over no strap of its net stops the
-stage. The partition is fed over its M7 pins, as sign-off does by default.
+``build/iwerne_cabac/power_sources.toml``. The top's sign-off configuration
+includes a committed copy, ``signoff/iwerne_cabac.sources.toml``, so that it
+reads from a clean checkout, and the stage fails if the two differ. A bump
+that lies over no strap of its net stops the stage. The partition is fed over its M7 pins, as sign-off does by default.
 
 .. list-table:: Bumps of the top on the frozen outline
    :header-rows: 1

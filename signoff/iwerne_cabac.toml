@@ -1,4 +1,4 @@
-include = ["signoff/iwerne_cabac.limits.toml", "build/iwerne_cabac/power_sources.toml"]
+include = ["signoff/iwerne_cabac.limits.toml", "signoff/iwerne_cabac.sources.toml"]
 design = "designs/iwerne_cabac.json"
 patience = 3
 
