@@ -268,7 +268,23 @@ module cabac_aligner
   // which keeps the late consume_bits off this flop.
   assign exhausted = exhausted_q || (data_end && ({1'b0, skip_q} > count_q));
 
+  // CHECKS
+  // The check waits until the domain has been reset. One flag is set and one cleared by the
+  // reset, so neither an all-zero nor an all-one start arms it. Nothing else reads them.
+  logic reset_seen;
+  logic reset_seen_n;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      reset_seen_n <= 1'b0;
+    end
+  end
+
+  assign checking = rst_n && reset_seen && !reset_seen_n;
+
   // The decoder and the PCM path never take bits in the same cycle.
-  shared_window: assert property (@(posedge clk) disable iff (!rst_n) !(consume && pcm_req));
+  shared_window: assert property (@(posedge clk) disable iff (!checking) !(consume && pcm_req));
 
 endmodule

@@ -64,7 +64,23 @@ module cabac_in_fifo #(
   assign out_last = slot[read_ptr][128];
   assign out_error = slot[read_ptr][129];
 
+  // CHECKS
+  // The check waits until the domain has been reset. One flag is set and one cleared by the
+  // reset, so neither an all-zero nor an all-one start arms it. Nothing else reads them.
+  logic reset_seen;
+  logic reset_seen_n;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      reset_seen_n <= 1'b0;
+    end
+  end
+
+  assign checking = rst_n && reset_seen && !reset_seen_n;
+
   // The dispatcher holds one credit per slot, so a push into a full buffer is a credit leak.
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
+  overflow: assert property (@(posedge clk) disable iff (!checking) !(push && full));
 
 endmodule
