@@ -269,20 +269,18 @@ module cabac_aligner
   assign exhausted = exhausted_q || (data_end && ({1'b0, skip_q} > count_q));
 
   // CHECKS
-  // The check waits until the domain has been reset. One flag is set and one cleared by the
-  // reset, so neither an all-zero nor an all-one start arms it. Nothing else reads them.
-  logic reset_seen;
-  logic reset_seen_n;
+  // The check waits until the domain has been reset, since gate-level runs start from any
+  // state. The flag starts at 0 in simulation and feeds nothing in the netlist.
+  logic reset_seen = 1'b0;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-      reset_seen_n <= 1'b0;
     end
   end
 
-  assign checking = rst_n && reset_seen && !reset_seen_n;
+  assign checking = rst_n && reset_seen;
 
   // The decoder and the PCM path never take bits in the same cycle.
   shared_window: assert property (@(posedge clk) disable iff (!checking) !(consume && pcm_req));

@@ -414,20 +414,18 @@ module cabac_bin_pipe
   );
 
   // CHECKS
-  // The checks wait until the domain has been reset. One flag is set and one cleared by the
-  // reset, so neither an all-zero nor an all-one start arms them. Nothing else reads them.
-  logic reset_seen;
-  logic reset_seen_n;
+  // The checks wait until the domain has been reset, since gate-level runs start from any
+  // state. The flag starts at 0 in simulation and feeds nothing in the netlist.
+  logic reset_seen = 1'b0;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-      reset_seen_n <= 1'b0;
     end
   end
 
-  assign checking = rst_n && reset_seen && !reset_seen_n;
+  assign checking = rst_n && reset_seen;
 
   same_word: assert property (@(posedge clk) disable iff (!checking) !(read_go && write_enable && read_word == write_address));
   image_owns_port: assert property (@(posedge clk) disable iff (!checking) !(image_valid && writeback));

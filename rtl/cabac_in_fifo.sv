@@ -65,20 +65,18 @@ module cabac_in_fifo #(
   assign out_error = slot[read_ptr][129];
 
   // CHECKS
-  // The check waits until the domain has been reset. One flag is set and one cleared by the
-  // reset, so neither an all-zero nor an all-one start arms it. Nothing else reads them.
-  logic reset_seen;
-  logic reset_seen_n;
+  // The check waits until the domain has been reset, since gate-level runs start from any
+  // state. The flag starts at 0 in simulation and feeds nothing in the netlist.
+  logic reset_seen = 1'b0;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-      reset_seen_n <= 1'b0;
     end
   end
 
-  assign checking = rst_n && reset_seen && !reset_seen_n;
+  assign checking = rst_n && reset_seen;
 
   // The dispatcher holds one credit per slot, so a push into a full buffer is a credit leak.
   overflow: assert property (@(posedge clk) disable iff (!checking) !(push && full));
