@@ -254,11 +254,12 @@ doc/layout_cabac_enh.png: build/cabac_enh/final.png
 	convert $< -resize 640x -colors 64 $@
 
 # IR maps, from the static drop of a sign-off run of each level, by default its last whole
-# run. Red marks the level's limit, and ground nets are drawn by their rise.
+# run. Red marks the level's limit, and ground nets are drawn by their rise. The switched
+# rail is the partition's VDD; at the top it has one load point, the partition's pin.
 SUPPLY_V := 0.7
 PARTITION_IR_RUN ?= build/signoff/$(PARTITION)
 TOP_IR_RUN ?= build/signoff/$(TOP)
-IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VDD_ENH $(TOP):VSS
+IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VSS
 
 ir-maps:
 	@mkdir -p doc/ir
