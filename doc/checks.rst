@@ -142,7 +142,7 @@ Memories count as registers here.
 Results on the present design
 -----------------------------
 
-Both levels were routed when these were run.
+These ran on the routed layouts of run 06, from the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Both levels were routed when these were run.
      - figures
    * - scan shift
      - pass
-     - 20 chains, 12,815 scan flops, 78 to 697 a chain, 2,804 shift cycles
+     - 20 chains, 12,817 scan flops, 80 to 697 a chain, 2,804 shift cycles
    * - reset
      - pass
      - 200 cycles after reset, no unknown control output
@@ -165,13 +165,13 @@ Both levels were routed when these were run.
        flop unknown in either copy at the end
    * - SLVT
      - pass
-     - 0% of 78,624 cells (60,922 RVT, 17,702 LVT)
+     - 0% of 76,459 cells (52,084 RVT, 24,375 LVT)
    * - utilization
-     - fail
-     - 53.95% of 28,001 um2 (11,456 um2 of cells, 3,652 um2 of memories)
+     - pass
+     - 53.02% of 28,001 um2 (11,196 um2 of cells, 3,652 um2 of memories)
    * - flat timing
      - pass
-     - worst setup 17.0 ps at SS, worst hold 31.8 ps at SS and 10.2 ps at FF
+     - worst setup 21.0 ps at SS, worst hold 24.9 ps at SS and 8.4 ps at FF
 
 .. list-table:: Clock arrival of ``core_clk`` in ``func``
    :header-rows: 1
@@ -184,43 +184,43 @@ Both levels were routed when these were run.
      - skew (ps)
    * - SS
      - top
-     - 254.1
-     - 279.3
-     - 264.9
-     - 25.2
+     - 263.8
+     - 286.7
+     - 273.6
+     - 22.9
    * - SS
      - partition
-     - 245.0
-     - 274.0
-     - 260.3
-     - 29.0
+     - 248.0
+     - 279.8
+     - 263.3
+     - 31.8
    * - SS
      - flat
-     - 245.0
-     - 279.3
-     - 263.6
-     - 34.3
+     - 248.0
+     - 286.7
+     - 270.6
+     - 38.7
    * - FF
      - top
-     - 142.6
-     - 157.4
-     - 150.2
-     - 14.8
+     - 145.0
+     - 163.2
+     - 154.8
+     - 18.2
    * - FF
      - partition
-     - 138.1
-     - 156.5
-     - 148.9
-     - 18.4
+     - 139.6
+     - 157.3
+     - 150.9
+     - 17.7
    * - FF
      - flat
-     - 138.1
-     - 157.4
-     - 149.8
-     - 19.3
+     - 139.6
+     - 163.2
+     - 153.7
+     - 23.6
 
 The worst setup path ends at the top (``g_base[1].u_engine.u_parser``), and
-the partition's worst is 34.0 ps. All six sessions give the same arrivals,
+the partition's worst is 33.5 ps. All six sessions give the same arrivals,
 since the modes share the clock tree. The memories have typical views only,
 so the slack of paths through them is an estimate.
 

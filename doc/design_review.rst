@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below was shown with a
 failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. "Open" means that the cover
-does not exist yet or does not pass.
+does not exist yet or does not pass. Faults found later by the bench and by
+sign-off, which changed the specification or the RTL, follow as T1 to T4.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ does not exist yet or does not pass.
      - The clamp enable is ``enh_iso_en`` AND NOT ``test_mode``, from the
        port through buffers only.
      - scan shift simulation through every chain, the partition's included
-       (``make scan-shift-check``, passes on the routed netlists of run 03)
+       (``make scan-shift-check``, passes on the routed netlists of run 06)
    * - R3
      - A 1080p access unit with its base layer split over engines 0 and 1
        and its enhancement on engine 2 stalls for good. With 2:1, releasing
@@ -100,8 +101,7 @@ does not exist yet or does not pass.
        against a share of 2.0%.
      - high
      - Each bump is given as feed points along M9 straps under its pad.
-     - sign-off IR check at both levels (open: the feed points are not
-       written yet)
+     - sign-off IR check at both levels with the bump feed points (run 07)
    * - R10
      - A mispredicted flag costs two cycles, and a run of skipped
        macroblocks costs four store accesses each, so P and B slices miss
@@ -185,3 +185,35 @@ does not exist yet or does not pass.
        cycles per bin is unchanged.
      - case set ``bad_descriptor`` in run ``errors``; floorplan check;
        bench run ``workload``
+   * - T1
+     - A coupled enhancement slice started with the release point of the
+       slice before it, so after a slice that ended low in the picture the
+       base engine overwrote store records that the new slice still needed.
+     - high
+     - The enhancement engine clears its release point at each slice start
+       (2ae5ac9).
+     - case sets ``svc_store`` and ``svc_order`` in bench run ``svc``
+   * - T2
+     - A coupled base slice with ``au_start`` that ended a suspension was
+       forwarded at once and cleared the store's counters, and the
+       enhancement slice still decoding waited for good.
+     - high
+     - That base slice is held until the enhancement engine has retired its
+       earlier commands or holds only the first slice of the new access
+       unit, and an enhancement slice with ``au_start`` taken meanwhile is
+       held with it (2ae5ac9, specification section Inter-layer coupling).
+     - case set ``svc_order`` in bench run ``svc``
+   * - T3
+     - Synthesis folded ``core_rst_n`` into a redundant term of the reset
+       synchronizer's test multiplexer, so the raw reset reached 3,067
+       functional registers with ``test_mode`` at 0.
+     - high
+     - The multiplexer is built from kit cells (d5bea55).
+     - sign-off crossing check at the top (run 07)
+   * - T4
+     - A fabric reset shorter than one fabric cycle leaves the bridge in
+       reset for two more edges, and an access in the first cycle after it
+       is answered ERROR, against the specification.
+     - medium
+     - None yet; listed in ``signoff/pending``.
+     - open: bench run ``reset_fabric`` with ``+short_resets`` fails

@@ -224,31 +224,40 @@ that lies over no strap of its net stops the stage. The partition is fed over it
 Vias between M6 and M7 use a cut pitch of 78 nm, and between M8 and M9 one
 of 114 nm, since the default arrays break the cut spacing rules of the kit.
 
-.. list-table:: Static drop read by sign-off at the workload's power
+.. list-table:: Static drop read by sign-off at the workload's power, run 07
    :header-rows: 1
 
    * - level and net
      - limit
-     - core straps only
-     - with the memory straps
-   * - partition VDD and VSS
+     - drop
+     - worst place
+   * - partition VDD (the switched rail)
      - 0.4%
-     - 0.87%
-     - 0.33%
+     - 0.29% (2.00 mV)
+     - clock pin of the context memory
+   * - partition VSS
+     - 0.4%
+     - 0.33% (2.28 mV)
+     - context memory
    * - top VDD
      - 2.0%
-     - 2.44%
-     - 2.16%
+     - 1.26% (8.82 mV)
+     - east context memory
+   * - top VDD_ENH
+     - 2.0%
+     - 0.21% (1.46 mV)
+     - the partition's pin
    * - top VSS
      - 2.0%
-     - 2.43%
-     - 2.34%
+     - 1.14% (7.95 mV)
+     - west neighbour store
 
-The partition's figure with the memory straps also has its M5 pitch halved.
-At the top VDD_ENH passes, and the worst drops (15 and 16 mV) lie at the
-context memories of the two south corners. The top is still over its share
-there. Bump rows moved over the middle of the base memories read worse
-(2.43% and 2.68%), so the rows stay on the middle of the fence.
+The top's figures count the partition's own power of 22.05 mW, out of 60.71
+mW in all. With the M8 and M9 straps 12 um apart the top had read 2.16% on
+VDD and 2.34% on VSS, and with the core's straps alone over the memories the
+partition had read 0.87%. The maps in ``doc/ir/`` (``make ir-maps``) draw
+each net's drop with red at its level's limit. Memories show grey, since
+only their pins are nodes of the grid.
 
 Scan
 ----

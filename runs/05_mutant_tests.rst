@@ -232,3 +232,80 @@ modules. Reading those against the RTL gives:
 
 Not checked: the two-command reset with the END of the first slice already
 in the packer's buffer (the packer's ``keep_ptr`` branch stays uncovered).
+
+Partition survivors 18 and 26
+-----------------------------
+
+We read both survivors against the RTL and measured the timing they depend
+on with a debug build of the bench, in which a probe is bound to every
+parser and neighbour block. We found no way for either mutant to change
+what a port shows, so no case set was added and the bench is unchanged.
+
+- 18 sits in the copy of ``motion_next`` that path 0 reaches after the
+  second mvd component of a motion item (the ``E_MVD`` branch, through
+  ``enter_next``). It drops ref_idx_l0 of partition 1 only when the item
+  held in the ``nxt`` fields comes before that pass. In this branch the
+  held item always follows the current mvd, so its index is 16 or more and
+  the mutated term is always 0. The copies used when the loops are entered
+  and after a ref_idx are separate cells. Engine 2 goes through them in
+  ``p_basic`` (26 ref_idx_l0 records of partition 1), and the run passes
+  with the mutant on.
+- 26 makes the neighbour block take the parser's column of the previous
+  cycle instead of its own. The two differ only for a macroblock whose
+  commit fires at least one cycle after its end_of_slice_flag has been
+  decoded, that is after a commit wait of two cycles. On the enhancement
+  engine only the store port can hold a commit, because the wait on the
+  inter-layer store applies to the coupled base engine alone. By our
+  reading the port holds a commit for one cycle at most. A second cycle
+  would need both words of a motion macroblock in the write buffer and a
+  read of the next column still to be made, and every motion macroblock
+  takes at least six bins, in which the port finishes its read-ahead.
+
+The probe recorded the longest commit wait of engine 2 and every commit
+whose column the mutant would change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - longest commit wait, engine 2
+     - commits the mutant changes
+   * - the twelve runs
+     - 1 cycle
+     - none on engine 2, 36 on engine 0 in each svc run
+   * - 20 extra sets of ten engine 2 slices in the ``basic`` and
+       ``slices`` runs: pictures 1 to 16 macroblocks wide, skipped
+       macroblocks after direct and inferred base-mode macroblocks, slices
+       starting in several columns
+     - 1 cycle
+     - none
+
+The engine 0 cases are coupled base slices held by the full store, outside
+the partition. The extra sets served this measurement only and are not
+committed. Neither conclusion is proved, and the mutant check did not prove
+either mutant equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition mutant check
+     - ``--out``
+     - draw over all modules (bar 26 of 30)
+     - control draw (bar 14 of 20)
+   * - before
+     - ``build/bench_mut2/enh1``
+     - 24 of 30, 1 equivalent
+     - 18 of 20, 1 equivalent
+   * - after, bench unchanged
+     - ``build/bench_mut3/enh1``
+     - 24 of 30, 1 equivalent (survivors 11, 17, 18, 20, 22, 26)
+     - 18 of 20, 1 equivalent (survivors 94, 96)
+
+Both checks ran on the RTL of commit 1e5326f. The bench check passes 16 of
+16 items there (``build/bench_mut3/bench1``, the twelve runs take 7.9 s
+together) and on the RTL of 0bd935d, whose changes are confined to checks
+(``build/bench_mut3/bench2``). The bar of 26 is not met. Of the six
+survivors, 11 and 17 change timing only, and 18, 20, 22 and 26 have no
+effect that we found at a port. The coverage check on the RTL
+of 0bd935d (``build/bench_mut3/cov1``) gives 98.9% of lines and 98.3% of
+branches.

@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is core_clk at SS with 5% OCV
 and the specification's uncertainties, hold is at FF. Placement rows are the
-layout tool's estimates before a clock tree.
+layout tool's estimates before a clock tree. Sign-off rows are sign-off's own
+figures, which at the top leave out the paths inside the partition (flat
+timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +64,48 @@ layout tool's estimates before a clock tree.
      - 
      - 0
      - 29,491 die
+   * - 05 mutant tests
+     - both
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 06 frozen outline
+     - ``cabac_enh``
+     - detailed route
+     - +33.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,387 die
+   * - 06 frozen outline
+     - ``iwerne_cabac``
+     - detailed route
+     - +21.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 29,502 die
+   * - 07 first whole sign-off
+     - ``cabac_enh``
+     - sign-off
+     - +41.0
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 10,387 die
+   * - 07 first whole sign-off
+     - ``iwerne_cabac``
+     - sign-off
+     - +92.1
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 29,502 die
