@@ -105,9 +105,11 @@ partition's run had failed on its mutants, and is open with them.
    * - figure
      - top
    * - setup slack, func, SS
-     - +92.1 ps (the top's own paths)
+     - +28.7 ps (the top's own paths)
    * - hold slack, func, FF
-     - +9.1 ps
+     - +7.7 ps
+   * - clock skew and latency of core_clk at the top's registers
+     - 23.5 ps and 273 ps
    * - coverage, lines and branches
      - 98.9% and 98.3%
    * - mutants, all modules and control
@@ -115,13 +117,19 @@ partition's run had failed on its mutants, and is open with them.
    * - DRC markers judged
      - 0 (62,265 in the 14 rules that stock blocks break too)
 
-The top's rtl check had not ended when this record was written, after 70
-minutes; the partition's took 56. Its verdict and the top's row of
-``runs/signoff.csv`` are not in this record.
+The top's rtl check passed, 7 of 7 items, after 111 minutes (the
+partition's took 56). The whole run ended::
 
-``runs/signoff.csv`` holds the partition's figures, as written by
+   SIGNOFF FAIL iwerne_cabac (not signed off): 26 passed; failed: gatesim, levels; open: mutants
+
+with gatesim passing on the rerun above and levels open with the
+partition's mutants.
+
+``runs/signoff.csv`` holds the figures of both levels, as written by
 ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``), for the
-record check of later runs.
+record check of later runs. The top's power there (38.7 mW) leaves out the
+partition's, since the two runs went side by side; a run of the top after
+the partition's will read 60.7 mW and needs a new record.
 
 Not run or not judged: the partition's own power at the top in the whole
 run (see above), DRC beyond the deck's windows that sign-off draws (36 of

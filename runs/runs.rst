@@ -103,9 +103,9 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
    * - 07 first whole sign-off
      - ``iwerne_cabac``
      - sign-off
-     - +92.1
+     - +28.7
      - 0
-     - +9.1
+     - +7.7
      - 
      - 0
      - 29,502 die
