@@ -27,7 +27,8 @@ On the frozen layout every check passed but the mutant check::
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
 The run ended ``SIGNOFF FAIL cabac_enh (not signed off): 26 passed; failed:
-mutants``, with the mutant check listed in ``signoff/pending``. Coverage was
+mutants``. The partition's mutant check was added to ``signoff/pending``
+afterwards, so the same run would now end open. Coverage was
 99.2% of lines and 98.7% of branches, and the control draw of the mutant
 check caught 18 of 20. The rtl check took 56 minutes.
 
