@@ -90,6 +90,9 @@ module cabac_ahb_bridge #(
   // recent address phases alone, which also clears an unknown state at
   // power-up. A transfer that starts in reset waits two cycles for the
   // release before it is answered ERROR.
+  // The age follows the synchronized reset, which is low for at least two
+  // edges. A port pulse that no edge sees starts it too, and a transfer
+  // taken at its first edge waits for the release in the same way.
   logic reset_1;
   logic reset_2;
   logic long_reset;
@@ -130,7 +133,7 @@ module cabac_ahb_bridge #(
     finish_error = 1'b0;
     if (busy) begin
       if (!rst_n) begin
-        finish_error = 1'b1;
+        finish_error = !(phase_1 && reset_1);
       end else if (phase_1) begin
         // wait for core_reset_seen_n of the address phase
       end else if (!request) begin

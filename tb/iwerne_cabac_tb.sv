@@ -1877,10 +1877,8 @@ module iwerne_cabac_tb;
 
     // short fabric resets
     // Each pulse falls between two rising edges, so no edge of the fabric clock sees it at the port.
-    // The RTL answers the read after such a pulse with ERROR, a listed miss, so the case runs only
-    // with +short_resets and is not one of the sign-off runs.
     ahb_wait_all();
-    for (int iteration = 0; iteration < ($test$plusargs("short_resets") ? 16 : 0); iteration++) begin
+    for (int iteration = 0; iteration < 16; iteration++) begin
       repeat (4)
         @(posedge fabric_clk);
       short_width = 0.3 + iteration * 0.03;
