@@ -36,13 +36,13 @@ synth: $(B)/synth.v
 
 $(B)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) constraints/margins.sdc tools/synth.tcl $(LEVEL_SETTINGS) \
-	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES)
+	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES SYNTH_EFFORT)
 
 $(B)/synth.v: $(B)/stamps/synth
 	@mkdir -p $(B)/logs
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(B) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(SDC_FILE) \
-	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) $(SYNTH_RUN) > $(B)/logs/synth.log 2>&1 \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) > $(B)/logs/synth.log 2>&1 \
 	  || { tail -20 $(B)/logs/synth.log; exit 1; }
 	@grep -h "cells\|area" $(B)/synth_area.json
 

@@ -1,6 +1,7 @@
 # SYNTHESIS
 DESIGN_NAME := cabac_enh
 SYNTH_BLACKBOXES :=
+SYNTH_EFFORT := medium
 SDC_FILE := constraints/cabac_enh_func.sdc
 SCAN_SDC_FILE := constraints/cabac_enh_scan_shift.sdc
 

@@ -1,6 +1,9 @@
 # SYNTHESIS
 DESIGN_NAME := iwerne_cabac
 SYNTH_BLACKBOXES := cabac_enh
+# The parser's next-state path missed the core clock by 9% at the default effort once the
+# bridge fix had moved the draw of cells. High effort met it by the layout estimate.
+SYNTH_EFFORT := high
 SDC_FILE := constraints/iwerne_cabac_func.sdc
 SCAN_SDC_FILE := constraints/iwerne_cabac_scan_shift.sdc
 
