@@ -215,5 +215,6 @@ sign-off, which changed the specification or the RTL, follow as T1 to T4.
        reset for two more edges, and an access in the first cycle after it
        is answered ERROR, against the specification.
      - medium
-     - None yet; listed in ``signoff/pending``.
-     - open: bench run ``reset_fabric`` with ``+short_resets`` fails
+     - The bridge holds an access taken at the first edge of its
+       synchronized reset until the release (4882400).
+     - bench runs ``reset_fabric`` (16 short resets in each, run 08)

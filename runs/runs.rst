@@ -109,3 +109,12 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
      - 
      - 0
      - 29,502 die
+   * - 08 bridge fix
+     - ``iwerne_cabac``
+     - detailed route
+     - +20.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 29,502 die
