@@ -7,8 +7,9 @@ top as the macro ``u_enh``. Each of its 44 outputs passes an AND clamp of
 ``test_mode``, and its six scan chains reach ``scan_out[19:14]`` through the
 same clamps. Sign-off judges each level alone and takes every supply as on.
 We check the rest ourselves: the chains, unknown state after reset, the
-clamps, the top with the partition off, the cell mix and utilization of both
-levels, and timing across the hierarchy.
+clamps against the UPF, the top with the partition off, the power-down and
+power-up of the partition, the cell mix and utilization of both levels, and
+timing across the hierarchy.
 
 ``make checks`` runs every check, each one first on its bad input, which
 must fail. A check of the layout reads the latest view of a level, which is
@@ -31,12 +32,17 @@ in ``tools/sim/rules.mk``, and the timing sessions run in the layout tool.
      - the RTL
      - no control output is unknown after reset
    * - ``clamp-check``
-     - the top's netlist
-     - every output of ``u_enh`` reaches only clamps
+     - the UPF and the top's netlist
+     - every output of the switched domain reaches only clamps that the UPF
+       describes, and no other net has one
    * - ``isolation-check``
      - two copies of the top's netlist, the partition a black box
      - both copies agree in every output and flop, and the base engines
        decode their slices
+   * - ``power-sequence-check``
+     - the top's netlist with the partition's netlist in ``u_enh``
+     - no always-on flop or output is unknown through a power-down in
+       mid-slice and a power-up, and every record is right
    * - ``vt-utilization-check``
      - the DEFs of both levels
      - SLVT is at most 28% of cells and utilization is 53%
@@ -80,20 +86,42 @@ enhancement domain powered. For the next 200 core cycles none of
 Clamp count
 -----------
 
-``scripts/clamp_count.py`` takes each output pin of ``u_enh`` from the
-partition's LEF and follows its net through buffers. Every load must be an
-AND2 whose other input comes, through buffers, from a NAND2 of
-``enh_iso_en`` and an inverted ``test_mode``. The count of outputs, clamped,
-unclamped and unused is printed.
+The UPF is the source of what is checked. ``scripts/upf_reader.py`` reads
+the commands that the file uses, each with the options it knows, and stops
+at any other command, option or line. The switched domain is the one whose
+primary supply a state of the power state table turns off. Its elements,
+the strategy on its outputs and that strategy's interface cells come from
+the file.
+
+``scripts/clamp_count.py`` takes each output pin of every element from its
+LEF and follows the net through buffers and inverters. Every load must be
+an interface cell of the strategy, whose other inputs come from the
+isolation signal through buffers and inverters. The cell's function in the
+Liberty must give the clamp value with the signal at its active sense, and
+pass the data otherwise. A load of the isolation signal that is no clamp
+of a domain output fails, so a clamp on a net that the UPF does not name is
+found.
+
+The isolation signal ``enh_clamp_n`` is a net of the top's RTL, and
+synthesis renames it. The script finds the kept cell that drives it in the
+RTL (``u_clamp_nand``) and takes its output net in the netlist. The cone of
+that net must come from ports through gates only, never from the domain,
+and the clamps must be closed exactly when ``enh_iso_en`` is 1 and
+``test_mode`` is 0 (``CLAMP_CLOSED_WHEN``). Location ``parent`` is the only
+one checked, and the isolation supply must be one that no state turns off.
+The netlist has no supply pins, so the supply of each clamp is taken from
+the floorplan's rule that every cell but ``u_enh`` is on VDD.
 
 Isolation
 ---------
 
 ``tests/xsim/enh_off_tb.sv`` holds two copies of the top's netlist with
 ``enh_iso_en`` at 1 and ``enh_rst_n`` at 0 from power-up. In both the
-partition is the black box ``tests/xsim/cabac_enh_box.sv``, whose outputs are
-unknown. The bench forces them to 0 in the reference copy, which is the
-value that the closed clamps give. Both copies decode the engine 0 and
+partition is the black box ``tests/xsim/cabac_enh_box.sv``, which drives
+nothing. ``scripts/domain_bench.py`` writes the forces from the UPF: every
+output port of the switched domain's elements, as their LEF gives them, is
+forced unknown in one copy and to the UPF's clamp value in the reference
+copy. Both copies decode the engine 0 and
 engine 1 commands of ``tests/cases/i_basic`` with a random ``se_ready``, and
 the records are compared with the case's expected records.
 
@@ -109,6 +137,108 @@ decoding, although hardware has no such state. With the flops at 0, the
 partition and unwritten memory words are the only sources of unknowns. A
 flop that is unknown in both copies shows nothing, so the run reports how
 many there are at the end.
+
+Power sequence
+--------------
+
+``tests/xsim/power_sequence_tb.sv`` runs the top's netlist with the
+partition's netlist in ``u_enh`` on the kit's cell models. It decodes
+``tests/cases/svc_1to1``, whose first two coupled access units go to
+engines 0 and 2, and engine 1 takes its uncoupled slices alongside.
+COUPLING_ENABLE is written to 1 through the AHB port after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - what the bench does
+   * - on
+     - engines 0 and 2 decode the first access unit, engine 1 its slices
+   * - power-down
+     - once engine 2 has sent half the records of its slice, ``enh_iso_en``
+       rises, ``enh_rst_n`` falls 2 cycles later, and after 2 more cycles
+       every output of the switched domain is forced unknown
+   * - off
+     - engines 0 and 1 finish their slices, for at least 300 cycles, and
+       STATUS must show the domain isolated and pair 0 suspended
+   * - power-up
+     - the forces are released and every flop, latch, clock gate and
+       memory word of the partition is made unknown, ``enh_rst_n`` is held
+       low for 20 cycles, ``enh_iso_en`` falls, and ``enh_rst_n`` rises 2
+       cycles later
+   * - after
+     - the rest of the aborted command is sent and dropped, then engines 0
+       and 2 decode the second access unit
+
+The flops of the kit's models are state tables, which go unknown on any
+change of their notifier, so the bench makes the partition's state unknown
+by writing every notifier. The enhancement descriptors of the second access
+unit are offered 16 cycles after engine 0 has taken its first descriptor,
+the one that ends the suspension.
+
+In every cycle no always-on flop and no output may be unknown. The
+partition's chains (``scan_out[19:14]``) are left out once the clamps open,
+since the flops they show need no reset. The slice that engine 2 was
+decoding must end with one END record of status 7 and its ``slice_id``, and
+the records it sent before must match the expected ones. Every other record
+must match exactly. The run starts with every flop and every word of the
+top's memories at 0, so that the partition is the only source of unknowns.
+
+Power intent by step
+--------------------
+
+The floorplan, the clamp count and ``scripts/domain_bench.py``, which writes
+the forces of both benches, read the UPF. Each acts on only some of its
+commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - floorplan
+     - clamp count
+     - isolation and power sequence benches
+   * - ``create_power_domain``
+     - read, the domain has no area
+     - elements of the switched domain
+     - elements whose outputs are forced
+   * - ``create_supply_port``, ``create_supply_net``,
+       ``connect_supply_net``, ``set_domain_supply_net``
+     - read
+     - which domain is switched, and the isolation supply
+     - which domain is switched
+   * - ``set_isolation``
+     - read, crossings reported
+     - outputs, clamp value, signal, sense, location, supply
+     - clamp value of the reference copy
+   * - ``use_interface_cell``
+     - read
+     - the cells that may clamp
+     - read, not used
+   * - ``add_port_state``, ``create_pst``, ``add_pst_state``
+     - read
+     - which supply can be off
+     - which supply can be off
+
+The floorplan reads the file at the top only. The partition's VDD pin is
+tied to VDD_ENH by the floorplan's own global connection, not by the UPF,
+and no isolation cell is inserted. The floorplan's log reports all 44
+crossings of the domain boundary as lacking isolation, because the layout
+tool does not take the RTL's clamps for the strategy's cells. The warning
+does not stop the flow.
+
+Neither the layout tool nor sign-off judges these points, which only our
+checks cover:
+
+- that every output of the partition is clamped, with the right value, cell
+  and enable;
+- that the clamps close with ``enh_iso_en`` and open in test mode;
+- that no unknown passes the clamps with the rail off;
+- that the domain can be powered down in mid-slice and up again in the
+  specified order, and then decodes right.
+
+Sign-off takes every supply as on, so the switched rail's IR drop and
+power-up current are not judged either, and no check of ours covers them.
 
 SLVT share and utilization
 --------------------------
@@ -158,11 +288,19 @@ These ran on the routed layouts of run 06, from the frozen RTL.
      - 200 cycles after reset, no unknown control output
    * - clamps
      - pass
-     - 44 outputs, 44 clamped, 0 unclamped, enable from ``u_clamp_nand``
+     - 44 outputs, 44 clamped as the UPF gives, enable from
+       ``u_clamp_nand``, closed exactly with ``enh_iso_en`` 1 and
+       ``test_mode`` 0, no other clamp
    * - isolation
      - pass
      - 13,255 cycles, 2,703 and 1,877 records right, no difference, and no
        flop unknown in either copy at the end
+   * - power sequence
+     - pass
+     - 8,786 cycles (1,876 on, 1,925 off, 22 in the power-up reset, 4,963
+       after), 2,836 records right (1,038, 655 and 1,143 of engines 0, 1
+       and 2), engine 2's slice aborted after 272 records with END status 7,
+       no unknown always-on flop or output
    * - SLVT
      - pass
      - 0% of 76,459 cells (52,084 RVT, 24,375 LVT)
@@ -219,6 +357,12 @@ These ran on the routed layouts of run 06, from the frozen RTL.
      - 153.7
      - 23.6
 
+The clamp count first failed on the clamps of ``rec_valid[0]`` and
+``scan_out[5:0]``, which timing repair had moved to the LVT cell
+``AND2x2_ASAP7_75t_L`` while ``use_interface_cell`` listed only the RVT
+one. Their function, enable and supply were right, so the UPF now lists
+both cells, and the count gives 44 of 44.
+
 The worst setup path ends at the top (``g_base[1].u_engine.u_parser``), and
 the partition's worst is 33.5 ps. All six sessions give the same arrivals,
 since the modes share the clock tree. The memories have typical views only,
@@ -228,7 +372,8 @@ How each check fails
 --------------------
 
 The bad inputs stand in ``tests/cases/``. The sed scripts among them edit a
-copy of the latest view.
+copy of the latest view or of the UPF. The clamp count has three bad inputs,
+listed in ``BAD_clamp-check``, and ``make checks`` runs them all.
 
 .. list-table::
    :header-rows: 1
@@ -246,11 +391,24 @@ copy of the latest view.
    * - ``clamp-check-bad``
      - ``clamp_bad.sed`` ties the enable of the clamp on the partition's
        ``scan_out[0]`` high
-     - 43 clamped, 1 unclamped (``u_enh/scan_out[0]``, enable tied to 1)
+     - ``u_enh/scan_out[0]`` fails with B from ``1'b1``
+   * - ``clamp-check-value-bad``
+     - ``clamp_value_bad.sed`` sets ``-clamp_value 1`` in a copy of the UPF
+     - 0 of 44 clamped as the UPF gives, each clamping to 0
+   * - ``clamp-check-missing-bad``
+     - ``clamp_missing.sed`` puts a buffer in place of the clamp on
+       ``in_credit[0]``
+     - ``u_enh/in_credit[0]`` reaches an AND of the landing logic whose
+       other input is no isolation signal
    * - ``isolation-check-bad``
      - ``clamp_bad.sed`` as above
      - ``scan_out[14]`` unknown in one copy and 0 in the other, in every
        cycle
+   * - ``power-sequence-check-bad``
+     - ``+isolation_late`` switches the rail off 2 cycles before
+       ``enh_iso_en`` rises
+     - ``land_rec_data`` unknown in all 1,927 cycles with the domain off,
+       and in 60 more after the power-up
    * - ``vt-utilization-check-bad``
      - ``vt_bad.sed`` turns every RVT cell of the top into SLVT
      - SLVT 56.3% of cells

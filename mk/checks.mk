@@ -1,6 +1,6 @@
 # OWN CHECKS
 PYTHON ?= python3
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 CHECK_THREADS ?= 4
 ENH_INSTANCE := u_enh
 
@@ -19,16 +19,21 @@ NETLIST_MODELS = $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODELS)
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-OWN_CHECKS := scan-shift-check reset-x-check clamp-check isolation-check vt-utilization-check flat-timing-check
+OWN_CHECKS := scan-shift-check reset-x-check clamp-check isolation-check power-sequence-check \
+  vt-utilization-check flat-timing-check
 
-.PHONY: checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+# Bad inputs of a check that has several; any other check has CHECK-bad.
+BAD_clamp-check := clamp-check-bad clamp-check-value-bad clamp-check-missing-bad
+bad_variants = $(or $(BAD_$1),$1-bad)
+CHECK_SEQUENCE := $(foreach check,$(OWN_CHECKS),$(call bad_variants,$(check)) $(check))
 
-# Each check is first seen to fail on its bad input. Every check runs, and the target
+.PHONY: checks $(OWN_CHECKS) $(foreach check,$(OWN_CHECKS),$(call bad_variants,$(check)))
+
+# Each check is first seen to fail on its bad inputs. Every check runs, and the target
 # fails if any of them did.
 checks:
-	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(CHECKS_MAKE) $$check-bad || failed="$$failed $$check-bad"; \
-	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	@failed=""; for target in $(CHECK_SEQUENCE); do \
+	  $(CHECKS_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
 
@@ -94,13 +99,19 @@ reset-x-check-bad:
 	grep -q '^FAIL .*unknown se_last$$' $(CHECKS_OUT)/reset_x_bad/reset.log
 
 # CLAMP COUNT
+# The switched domain, its isolation strategy and interface cells come from the UPF. The
+# isolation signal is a net of the top's RTL, found in the netlist by the kept cell that
+# drives it.
 CLAMP_OUT ?= $(CHECKS_OUT)/clamps
 CLAMP_NETLIST ?= $(call latest,$(TOP),v)
+CLAMP_UPF ?= $(UPF_FILE)
+CLAMP_CLOSED_WHEN := enh_iso_en=1 test_mode=0
 
 clamp-check:
 	@mkdir -p $(CLAMP_OUT)
-	$(PYTHON) scripts/clamp_count.py --netlist $(CLAMP_NETLIST) --top $(TOP) --instance $(ENH_INSTANCE) \
-	  $(CHECK_LIBRARY) > $(CLAMP_OUT)/clamps.log; status=$$?; cat $(CLAMP_OUT)/clamps.log; exit $$status
+	$(PYTHON) scripts/clamp_count.py --upf $(CLAMP_UPF) --netlist $(CLAMP_NETLIST) --top $(TOP) --rtl rtl/$(TOP).sv \
+	  $(addprefix --liberty ,$(SS_LIBS)) $(addprefix --closed-when ,$(CLAMP_CLOSED_WHEN)) $(CHECK_LIBRARY) \
+	  > $(CLAMP_OUT)/clamps.log; status=$$?; cat $(CLAMP_OUT)/clamps.log; exit $$status
 
 # The bad netlist ties the enable of the clamp on the partition's scan_out[0] high.
 clamp-check-bad:
@@ -109,14 +120,36 @@ clamp-check-bad:
 	! $(CHECKS_MAKE) clamp-check CLAMP_OUT=$(CHECKS_OUT)/clamps_bad \
 	  CLAMP_NETLIST=$(CHECKS_OUT)/clamps_bad/$(TOP).v
 	@echo "The clamp count fails on tests/cases/clamp_bad.sed as it should."
-	grep -q "^FAIL  $(ENH_INSTANCE)/scan_out\[0\]: .*enable is tied to 1'b1" $(CHECKS_OUT)/clamps_bad/clamps.log
-	test "$$(grep -c '^FAIL' $(CHECKS_OUT)/clamps_bad/clamps.log)" -eq 1
+	grep -q "^FAIL  $(ENH_INSTANCE)/scan_out\[0\]: .*B comes from 1'b1, not " $(CHECKS_OUT)/clamps_bad/clamps.log
+
+# The bad UPF asks for a clamp value of 1, which no AND clamp gives.
+clamp-check-value-bad:
+	@mkdir -p $(CHECKS_OUT)/clamps_value_bad
+	sed -f tests/cases/clamp_value_bad.sed $(UPF_FILE) > $(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
+	! cmp -s $(UPF_FILE) $(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
+	! $(CHECKS_MAKE) clamp-check CLAMP_OUT=$(CHECKS_OUT)/clamps_value_bad \
+	  CLAMP_UPF=$(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
+	@echo "The clamp count fails on tests/cases/clamp_value_bad.sed as it should."
+	grep -q '^FAIL  $(ENH_INSTANCE)/rec_valid\[0\]: .*clamps to 0 with data 0, the UPF asks 1' \
+	  $(CHECKS_OUT)/clamps_value_bad/clamps.log
+	grep -q '^clamps: .* 0 clamped as the UPF gives,' $(CHECKS_OUT)/clamps_value_bad/clamps.log
+
+# The bad netlist has a buffer in place of the clamp on the partition's in_credit[0], so the
+# output reaches the landing logic unclamped.
+clamp-check-missing-bad:
+	@mkdir -p $(CHECKS_OUT)/clamps_missing_bad
+	sed -f tests/cases/clamp_missing.sed $(CLAMP_NETLIST) > $(CHECKS_OUT)/clamps_missing_bad/$(TOP).v
+	! cmp -s $(CLAMP_NETLIST) $(CHECKS_OUT)/clamps_missing_bad/$(TOP).v
+	! $(CHECKS_MAKE) clamp-check CLAMP_OUT=$(CHECKS_OUT)/clamps_missing_bad \
+	  CLAMP_NETLIST=$(CHECKS_OUT)/clamps_missing_bad/$(TOP).v
+	@echo "The clamp count fails on tests/cases/clamp_missing.sed as it should."
+	grep -q '^FAIL  $(ENH_INSTANCE)/in_credit\[0\]: .* comes from .*, not ' $(CHECKS_OUT)/clamps_missing_bad/clamps.log
 
 # ISOLATION
 # Two copies of the top's netlist decode the base engines' slices of one case with the
-# domain isolated, one with the partition's outputs unknown and one with them at 0. Both
-# start with their flops at 0, so that the partition and unwritten memory words are the
-# only sources of unknowns.
+# domain isolated. The outputs of the UPF's switched domain are unknown in one copy and at
+# the UPF's clamp value in the other. Both start with their flops at 0, so that the
+# partition and unwritten memory words are the only sources of unknowns.
 ISOLATION_OUT ?= $(CHECKS_OUT)/isolation
 ISOLATION_CASE ?= tests/cases/i_basic
 ISOLATION_NETLIST ?= $(call latest,$(TOP),v)
@@ -125,8 +158,11 @@ isolation-check: $(VT_MODELS)
 	@mkdir -p $(ISOLATION_OUT)
 	$(PYTHON) scripts/flop_list.py --netlist $(ISOLATION_NETLIST) --top $(TOP) --module enh_off_flops \
 	  --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference -o $(ISOLATION_OUT)/flops.sv
+	$(PYTHON) scripts/domain_bench.py --upf $(UPF_FILE) --netlist $(ISOLATION_NETLIST) --top $(TOP) $(CHECK_LIBRARY) \
+	  --module enh_domain --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference \
+	  -o $(ISOLATION_OUT)/domain.sv
 	@$(call write_list,$(ISOLATION_OUT)/files.f,$(NETLIST_MODELS) rtl/cabac_pkg.sv tests/xsim/cabac_enh_box.sv \
-	  $(ISOLATION_NETLIST) $(ISOLATION_OUT)/flops.sv tests/xsim/enh_off_tb.sv)
+	  $(ISOLATION_NETLIST) $(ISOLATION_OUT)/flops.sv $(ISOLATION_OUT)/domain.sv tests/xsim/enh_off_tb.sv)
 	$(call sim_netlist_from_zero,$(ISOLATION_OUT)/files.f,enh_off_tb,+case=$(ISOLATION_CASE)) > $(ISOLATION_OUT)/isolation.log 2>&1; \
 	  status=$$?; grep '^FAIL\|^isolation:' $(ISOLATION_OUT)/isolation.log | tail -20; \
 	  [ $$status -eq 0 ] && grep -q '^isolation: 0 cycles with differing outputs, 0 flop differences, 0 cycles with an unknown control output, 0 wrong records' $(ISOLATION_OUT)/isolation.log
@@ -138,6 +174,38 @@ isolation-check-bad: $(VT_MODELS)
 	  ISOLATION_NETLIST=$(CHECKS_OUT)/isolation_bad/$(TOP).v
 	@echo "The isolation check fails on tests/cases/clamp_bad.sed as it should."
 	grep -q '^FAIL  cycle [0-9]*: outputs differ: scan_out' $(CHECKS_OUT)/isolation_bad/isolation.log
+
+# POWER SEQUENCE
+# Both levels' netlists decode two coupled access units. The domain is powered down in the
+# middle of an enhancement slice and powered up again with its state unknown, in the order
+# of the interface specification, while the base engines keep decoding. The run starts with
+# every flop and every word of the top's memories at 0, so that the partition is the only
+# source of unknowns.
+POWER_OUT ?= $(CHECKS_OUT)/power
+POWER_CASE ?= tests/cases/svc_1to1
+POWER_NETLIST ?= $(call latest,$(TOP),v)
+POWER_PARTITION_NETLIST ?= $(call latest,$(PARTITION),v)
+POWER_OPTIONS ?=
+
+power-sequence-check: $(VT_MODELS)
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/flop_list.py --netlist $(POWER_NETLIST) --top $(TOP) --module power_sequence_flops \
+	  --copy dut=power_sequence_tb.dut -o $(POWER_OUT)/flops.sv
+	$(PYTHON) scripts/domain_bench.py --upf $(UPF_FILE) --netlist $(POWER_NETLIST) --top $(TOP) $(CHECK_LIBRARY) \
+	  --module enh_domain --copy dut=power_sequence_tb.dut --state $(POWER_PARTITION_NETLIST) --clear-memories \
+	  -o $(POWER_OUT)/domain.sv
+	@$(call write_list,$(POWER_OUT)/files.f,$(NETLIST_MODELS) $(POWER_PARTITION_NETLIST) $(POWER_NETLIST) \
+	  $(POWER_OUT)/flops.sv $(POWER_OUT)/domain.sv tests/xsim/power_sequence_tb.sv)
+	$(call sim_netlist_from_zero,$(POWER_OUT)/files.f,power_sequence_tb,+case=$(POWER_CASE) $(POWER_OPTIONS)) \
+	  > $(POWER_OUT)/power.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^note\|^power:' $(POWER_OUT)/power.log | tail -24; \
+	  [ $$status -eq 0 ] && grep -q '^power: 0 cycles with an unknown always-on flop, 0 with an unknown output, 0 wrong records' $(POWER_OUT)/power.log
+
+# The bad sequence switches the rail off before the isolation is enabled.
+power-sequence-check-bad: $(VT_MODELS)
+	! $(CHECKS_MAKE) power-sequence-check POWER_OUT=$(CHECKS_OUT)/power_bad POWER_OPTIONS=+isolation_late
+	@echo "The power sequence check fails with the isolation enabled late, as it should."
+	grep -q '^FAIL  cycle [0-9]* (off): always-on flop ' $(CHECKS_OUT)/power_bad/power.log
 
 # SLVT SHARE AND UTILIZATION
 CELLS_OUT ?= $(CHECKS_OUT)/cells

@@ -1,4 +1,4 @@
-// Black box of the switched partition whose outputs are all unknown, as with its rail off.
+// Black box of the switched partition, whose outputs the bench forces from the UPF.
 module cabac_enh
   import cabac_pkg::*;
 (
@@ -29,14 +29,5 @@ module cabac_enh
   output logic [ENH_ENGINES-1:0]      busy,
   output logic [ENH_ENGINES-1:0]      bin_pulse
 );
-
-  assign scan_out = 'x;
-  assign in_credit = 'x;
-  assign rec_valid = 'x;
-  assign rec_data = 'x;
-  assign rec_last = 'x;
-  assign il_hold = 'x;
-  assign busy = 'x;
-  assign bin_pulse = 'x;
 
 endmodule

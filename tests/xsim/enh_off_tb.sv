@@ -88,17 +88,14 @@ module enh_off_tb;
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(FABRIC_PERIOD / 2) fabric_clk = !fabric_clk;
 
-  // The reference copy sees 0 on every partition output, which is what the closed clamps
-  // pass on, so any difference between the copies is an unknown that got past them.
+  // The reference copy sees the UPF's clamp value on every output of the switched domain,
+  // which is what the closed clamps pass on, so any difference between the copies is an
+  // unknown that got past them.
+  enh_domain domain ();
+
   initial begin
-    force dut_reference.u_enh.scan_out = '0;
-    force dut_reference.u_enh.in_credit = '0;
-    force dut_reference.u_enh.rec_valid = '0;
-    force dut_reference.u_enh.rec_data = '0;
-    force dut_reference.u_enh.rec_last = '0;
-    force dut_reference.u_enh.il_hold = '0;
-    force dut_reference.u_enh.busy = '0;
-    force dut_reference.u_enh.bin_pulse = '0;
+    domain.off_rail_off();
+    domain.reference_clamped();
   end
 
   // CASE FILES

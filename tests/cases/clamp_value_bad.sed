@@ -1,0 +1,1 @@
+s/-clamp_value 0/-clamp_value 1/
