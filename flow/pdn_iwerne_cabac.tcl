@@ -86,6 +86,17 @@ foreach box [[lindex [$vdd_enh getSWires] 0] getWires] {
     $pin setPlacementStatus FIRM
 }
 
+# The fence's VSS straps carry the ground bumps of the fence's row, so they are VSS pins too.
+set vss_pins 0
+foreach box [[lindex [$vss getSWires] 0] getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMin] < $fence_bottom} continue
+    set pin [odb::dbBPin_create [$block findBTerm VSS]]
+    odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+    incr vss_pins
+}
+puts "power grid: $vss_pins VSS pins over the fence"
+
 # BUMP FEED POINTS
 # Each rail has its bumps 50 um apart. Supply and ground bumps alternate 25 um apart along
 # rows 50 um apart, and swap places from row to row, so that both ends of each row reach
