@@ -196,22 +196,33 @@ endif
 # Views and routed databases of both levels, copied under their own names, and the UPF.
 HANDOFF := build/handoff
 
+# Each mode's constraints are written out plain by the layout tool, since the sources read
+# helpers that only this machine has. doc/handoff.sha256 is the manifest that is committed.
 handoff:
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
-	mkdir -p $(HANDOFF)/$(TOP)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/ir
 	cp $(UPF_FILE) $(HANDOFF)/$(TOP)/$(TOP).upf
+	cp doc/ir/*.png $(HANDOFF)/ir/
 	for level in $(PARTITION) $(TOP); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc; \
 	  cp build/$$level/final.odb $(HANDOFF)/$$level/$$level.odb; \
 	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  (cd $(HANDOFF)/$$level && sha256sum $$level.* $${level}_*.lib > SHA256SUMS); \
+	  for sdc in constraints/$${level}_*.sdc; do \
+	    mode=$$(basename $$sdc .sdc); \
+	    $(MAKE) --no-print-directory LEVEL=$$level run SCRIPT=flow/mode_sdc.tcl MODE_SDC=$$sdc \
+	      MODE_SDC_OUT=$(HANDOFF)/$$level/$$mode.sdc > build/$$level/logs/handoff_$$mode.log 2>&1 \
+	      || { tail -20 build/$$level/logs/handoff_$$mode.log; exit 1; }; \
+	  done; \
 	done
+	{ echo "# make handoff, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	  cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum; } > $(HANDOFF)/SHA256SUMS
+	cp $(HANDOFF)/SHA256SUMS doc/handoff.sha256
 
 # SIGN-OFF
 # Both levels to GDS, then the partition's sign-off ahead of the top's, which reads its result,
