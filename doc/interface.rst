@@ -132,10 +132,17 @@ Ports
      - scan chains (chain 0 fabric, 1 to 13 core always-on, 14 to 19
        enhancement domain)
 
-Every output is driven by a flop. Every input lands on a flop except
-``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` (to the HREADYOUT and response
-flops), ``se_ready`` (load enable of the syntax-out register) and
-``enh_iso_en`` (the clamps).
+Every output is driven by a flop, except ``scan_out[19:14]``, which leave
+the enhancement domain through its clamps. Every input lands on a flop
+except these, whose logic is timed against the port budgets:
+
+- ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` (to the HREADYOUT and
+  response flops), and ``ahb_hsize`` (one gate to the size flag);
+- ``bs_valid``, ``bs_engine`` and ``bs_last`` (through up to seven gates to
+  the dispatcher's credits, ``bs_ready`` and command state);
+- ``se_ready`` (load enable of the syntax-out register);
+- ``enh_rst_n`` (through two to four gates to five flops of the top);
+- ``enh_iso_en`` (the clamps, and through them ``scan_out[19:14]``).
 
 The engine count is 3 (``ENGINES``). Engines 0 and 1 are base engines (base
 layer or base view). Engine 2 is the enhancement engine (SVC enhancement
@@ -615,6 +622,16 @@ answered.
 
 Reads of WO registers return 0. Writes to RO registers are ignored and
 answered OKAY.
+
+The busy bit of engine e in STATUS is set from the start of a slice until
+the engine has passed the slice's END record to the output packer, and stays
+set if the engine has started its next slice by then. BUSY_COUNT[e] counts
+the core cycles in which the bit is set. Of each engine's records, the
+packer holds at most the beat on the syntax-out port, the beat being
+assembled and eight more records, so the bit can fall while the last
+records of a slice still wait for the sink. While the sink holds back, the
+bit stays set as long as an END record of a slice that the engine has taken
+lies beyond those two beats and eight records.
 
 Same-cycle outcomes:
 

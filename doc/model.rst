@@ -232,6 +232,18 @@ pair 0 suspended.
        bench cuts the first two with an enhancement reset
      - 0x0
      - 3,096
+   * - enh_abort_four
+     - five slices for engine 2: a P slice of 17 or 18 records, two P
+       slices of one skipped macroblock, then a P and a B slice of eight
+       macroblocks; the bench cuts the first four with a reset of one cycle
+     - 0x0
+     - 1,490
+   * - busy_tail
+     - on every engine a P slice of 17 or 18 records and a P slice of one
+       skipped macroblock, for the STATUS busy check while the sink holds
+       back
+     - 0x0
+     - 182
    * - bad_descriptor
      - rejections with codes 1 to 4 on every engine, each followed by a
        good slice, including coupled slices on engine 1 or naming pair 1, a

@@ -217,8 +217,9 @@ is bounded in the constraints by a maximum delay.
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the ports. Each is
 synchronized by ``cabac_reset_sync`` (asynchronous assertion, synchronous
 release) and then used as a synchronous reset, because no ASAP7 scan flop has
-a reset pin. ``enh_rst_n`` is synchronous to ``core_clk``. It is flopped at
-the top and resets the partition together with the core reset.
+a reset pin. ``enh_rst_n`` is synchronous to ``core_clk``. It reaches flops of
+the top through a few gates and resets the partition together with the core
+reset.
 ``cabac_clock_gate`` ORs its domain's reset into the enable, so every gated
 flop is clocked while its reset is asserted.
 
@@ -365,8 +366,8 @@ as 2.0% for the top (bumps to cells and to the partition's supply pins) and
 
 Each rail's bumps are 50 um apart. A single feed point per bump would read
 about 3.3% over the partition at its power density, about 2 W/mm2, so each
-bump is given to sign-off as feed points along the M9 straps under its pad,
-with the straps as wide as the pad. For IR analysis each 256x64 macro counts
+bump is given to sign-off as feed points along the M9 straps of its net
+under its 16 um pad (1.6 um straps at a 6 um pitch, so two or three a pad). For IR analysis each 256x64 macro counts
 3 mW and each 128x64 macro 2 mW.
 
 Targets

@@ -35,7 +35,8 @@ it in the case file has been taken, which is the order the host must keep
 after a suspension.
 
 ``se_ready`` is random in every cycle, with a probability that each run
-sets (100% in the workload run). The reference bus input is random in every
+sets (100% in the workload run). A run can also hold the sink and let it take
+a given number of beats. The reference bus input is random in every
 cycle, except in the sustained phase of the workload run, where it holds,
 and in the peak phase, where nearly every bit toggles in every cycle.
 
@@ -134,8 +135,7 @@ Runs
      - 48 fabric resets during a write to COUPLING_ENABLE, at 0 to 11 fabric
        cycles after its address phase and a random point in the cycle, while
        all engines decode. An access is presented in the first cycle after
-       each reset. With ``+short_resets``, then 16 fabric resets of 0.30
-       to 0.75 ns that fall between two rising edges of ``fabric_clk``,
+       each reset. Then 16 fabric resets of 0.30 to 0.75 ns that fall between two rising edges of ``fabric_clk``,
        each followed by an ID read in the first cycle after it.
      - ``i_basic``
      - R5, S6
@@ -144,9 +144,10 @@ Runs
        between slices with the next slice offered from the first cycle
        after it, one while engine 2 holds two commands (the first decoding
        with its records backed up because the sink takes nothing, the
-       second open after three image beats), and one in a coupled access
-       unit.
-     - ``p_basic``, ``enh_abort``, ``svc_1to1``
+       second open after three image beats), a reset of one core cycle
+       while engine 2 holds four commands (see below), and one in a
+       coupled access unit.
+     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -156,9 +157,10 @@ Runs
      - R7
    * - ``+test=ahb``
      - The register map, back-to-back and spaced accesses, errors, a burst
-       with a BUSY cycle, COUNTER_CLEAR while counting, and ENGINE_ENABLE
-       cleared in mid-slice.
-     - ``i_basic``
+       with a BUSY cycle, COUNTER_CLEAR while counting, ENGINE_ENABLE
+       cleared in mid-slice, and STATUS busy while the sink holds back an
+       END record (see below).
+     - ``i_basic``, ``busy_tail``
      - R1
    * - ``+test=slices``
      - Back-to-back slices on one engine with no gap at the source, a long
@@ -242,9 +244,26 @@ Enhancement reset and power:
   end with code 7.
 - While the pair is suspended, a coupled enhancement slice that is taken
   must come back as a single END record with code 4.
+- In the reset of one core cycle (``enh_abort_four``) the sink is held, so
+  the first slice (17 or 18 records) fills the packer and leaves its END
+  in the engine, two slices of one skipped macroblock decode behind it, and
+  the fifth command is held open after three image beats. The packer then
+  queues four commands, and none has its END in the packer's buffer. The
+  run checks that engine 2 holds four slices before the reset, and each
+  must come back complete or cut, the open one cut with code 7.
 - During isolation no record of engine 2 may appear, and STATUS bit 10 is
   set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
   set again.
+
+STATUS busy (``ahb``): each engine in turn gets a slice of 17 or 18
+records and a slice of one skipped macroblock (``busy_tail``) while the
+sink takes nothing. The sink then takes one beat at a time, and after each
+beat and 120 idle cycles STATUS is read. Whenever an END record of the
+engine lies beyond the two beats and eight records that the interface
+specification lets the packer hold, the engine's busy bit must be set. The
+run fails if no such state had the first END inside that window, which is
+the state where the short slice has decoded behind an END still in the
+engine.
 
 ENGINE_ENABLE cleared in mid-slice (``ahb``): engine 1 is held halfway
 through a command when the write completes, so it must take the rest of the
@@ -257,27 +276,12 @@ Results
 The two coupling faults that ``svc_order`` found are fixed in the RTL, and
 the slice of ``svc_order`` rejected with code 4 after the suspension now has
 no ``au_start`` (see the model notes). Every one of the twelve runs passes.
-The short fabric resets are a listed miss: with ``+short_resets`` the fabric
-reset run fails on every short reset, because the bridge answers the ID
-read ERROR, so that case is left out of the twelve runs until the bridge
-is fixed::
-
-   ERROR 7324.410 ns: ID read in the first cycle after a fabric reset of
-   0.30 ns answered ERROR with 0x00000000
-   ...
-   fabric reset on a write: 28 completed before the reset, 16 answered
-   ERROR and applied, 4 answered ERROR and dropped
-   BENCH FAIL (16 errors)
-
-A reset that no rising edge of ``fabric_clk`` sees still clears the
-bridge's reset synchronizer, which holds the bridge in reset for the next
-two edges. The bridge's hold for an access that starts in reset needs two
-edges that saw the reset, so the read in the first cycle after the pulse
-starts its data phase and is then answered ERROR while the bridge is still
-in reset. The resets of the first part of the run cover at least two edges
-and pass. With mutant 21 of the top's mutant draw switched on (the first
-stage of the fabric reset synchronizer stuck at 1, which releases the
-bridge one edge earlier), the run passes.
+The short fabric resets at the end of the fabric reset run were a listed
+miss until the bridge was fixed: a reset that no rising edge of
+``fabric_clk`` sees cleared the bridge's reset synchronizer, and the ID read
+in the first cycle after it was answered ERROR. The bridge now holds such a
+read until its release and serves it, and the resets are part of every
+fabric reset run.
 
 The coverage figures of the twelve runs are in run 07.
 
@@ -315,7 +319,7 @@ before the short resets were added (10.2 s for all twelve together).
      - After the 32 short resets the interrupted write was dropped 27
        times, cleared by the reset once and kept 4 times.
    * - ``+test=reset_fabric``
-     - fail (short resets)
+     - pass
      - 0.30
      - Of 48 interrupted writes, 28 completed before the reset, 16 were
        answered ERROR and applied, and 4 were answered ERROR and dropped.
@@ -340,7 +344,7 @@ before the short resets were added (10.2 s for all twelve together).
      - 2.28
      -
    * - ``+test=reset_fabric +seed=3``
-     - fail (short resets)
+     - pass
      - 0.25
      - as ``reset_fabric``
 
@@ -427,6 +431,10 @@ the design or of a case file with a fault built in:
    * - a wrong slice_id in the second cut slice of ``enh_abort``
      - ``reset_enh``
      - END record of the cut slice
+   * - engine 1's busy bit falls when an END record leaves its record
+       queue with another END behind it
+     - ``ahb``
+     - STATUS busy clear while an END record lies beyond the packer
 
 Limits
 ------
@@ -446,9 +454,10 @@ Limits
   sustained workload. Changes that cost a few cycles (a wrong prediction of
   one element's context word, for example 1246 to 1261 cycles per kbin on
   engine 1) pass.
-- STATUS busy and BUSY_COUNT are checked only when the engines are idle
-  and against whole passes, so an engine that reports idle a few cycles
-  early is not seen.
+- BUSY_COUNT is checked only against whole passes, and STATUS busy only
+  when the engines are idle and, in the ``ahb`` run, while the sink holds
+  back. An engine that reports idle a few cycles early while the sink
+  takes records is not seen.
 - The scan outputs are judged only while the enhancement domain is
   isolated; the RTL ties them low and the chains exist only in the
   netlist, so scan shift is not simulated here.

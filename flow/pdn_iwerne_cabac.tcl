@@ -10,8 +10,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 # M8 and M9 carry the whole block's current to bumps 50 um apart on a thin M9. A pitch of
-# 6 um for each pair, half that of the lower straps, halves their resistance. Wider straps
-# are not allowed above 2 um.
+# 6 um for each pair, half the 12 um of the first grid, halves their resistance. Straps
+# wider than 2 um are not allowed.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}

@@ -922,6 +922,57 @@ def set_enh_abort(seed):
     return cases
 
 
+def held_slice(cases, rng, engine, slice_id, note):
+    """A P slice of 17 or 18 records: with the sink held, its END stays in the engine's record queue."""
+    profile = dict(P_QP28, skip=0.0, intra=0.0, cbp_luma=0.0, cbp_chroma=(1.0, 0.0, 0.0), qp_change=0.0)
+    while True:
+        desc = base_descriptor(engine, SLICE_P, slice_id, first_mb=rng.randrange(0, 40), mb_count=3,
+                               pic_width_mbs=20, transform_8x8_mode=0)
+        content = Content(rng, profile)
+        mbs = content.macroblocks(desc, 2) + [Macroblock(skip=1)]
+        if len(cm.encode_slice(desc, random_image(rng), mbs, None, content.block).records) in (17, 18):
+            break
+    build_slice(cases, engine, desc, random_image(rng), mbs, content, padding_rng=rng, note=note)
+
+
+def skipped_slice(cases, rng, engine, slice_id, note="one skipped macroblock"):
+    desc = base_descriptor(engine, SLICE_P, slice_id, first_mb=rng.randrange(0, 40), mb_count=1,
+                           pic_width_mbs=20)
+    build_slice(cases, engine, desc, random_image(rng), [Macroblock(skip=1)], Content(rng, P_QP28),
+                padding_rng=rng, note=note)
+
+
+def set_busy_tail(seed):
+    """On every engine a slice of 17 or 18 records and then a slice of one skipped macroblock."""
+    rng = random.Random(seed)
+    cases = CaseSet("busy_tail")
+    slice_id = 0x70
+    for engine in range(ENGINES):
+        held_slice(cases, rng, engine, slice_id, "END held in the record queue")
+        skipped_slice(cases, rng, engine, slice_id + 1)
+        slice_id += 2
+    return cases
+
+
+def set_enh_abort_four(seed):
+    """Engine 2: a slice of 17 or 18 records, two of a skipped macroblock, then two ordinary slices."""
+    rng = random.Random(seed)
+    cases = CaseSet("enh_abort_four")
+    slice_id = 0x78
+    held_slice(cases, rng, ENHANCEMENT_ENGINE, slice_id, "END held in the record queue")
+    skipped_slice(cases, rng, ENHANCEMENT_ENGINE, slice_id + 1)
+    skipped_slice(cases, rng, ENHANCEMENT_ENGINE, slice_id + 2)
+    slice_id += 3
+    for slice_type, note in ((SLICE_P, "open at the reset"), (SLICE_B, "after the reset")):
+        desc = base_descriptor(ENHANCEMENT_ENGINE, slice_type, slice_id, first_mb=0, mb_count=8,
+                               pic_width_mbs=8, num_ref_idx_l0_minus1=1)
+        content = Content(rng, MIXED)
+        build_slice(cases, ENHANCEMENT_ENGINE, desc, random_image(rng), content.macroblocks(desc, 8),
+                    content, padding_rng=rng, note=note)
+        slice_id += 1
+    return cases
+
+
 def small_good_slice(cases, rng, engine, slice_id, note="recovery", **fields):
     slice_type = (SLICE_I, SLICE_P, SLICE_B)[slice_id % 3]
     settings = dict(first_mb=rng.randrange(0, 30), mb_count=5, pic_width_mbs=12, transform_8x8_mode=1,
@@ -1201,6 +1252,8 @@ SETS = {
     "svc_order": set_svc_order,
     "narrow": set_narrow,
     "enh_abort": set_enh_abort,
+    "enh_abort_four": set_enh_abort_four,
+    "busy_tail": set_busy_tail,
     "bad_descriptor": set_bad_descriptor,
     "corrupt": set_corrupt,
     "length": set_length,

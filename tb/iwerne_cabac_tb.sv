@@ -533,11 +533,12 @@ module iwerne_cabac_tb;
 
   // SINK AND REFERENCE BUS DRIVE
   int sink_ready_percent;
+  int sink_grant;                         // beats taken regardless of sink_ready_percent
   int ref_mode;                           // 0 hold, 1 random, 2 toggle
   logic [271:0] ref_toggle_mask;
 
   always @(negedge core_clk) begin
-    se_ready = chance(sink_ready_percent);
+    se_ready = (sink_grant > 0 && se_valid === 1'b1) ? 1'b1 : chance(sink_ready_percent);
     case (ref_mode)
       1: begin
         for (int w = 0; w < 8; w++)
@@ -895,6 +896,8 @@ module iwerne_cabac_tb;
       end
       if (se_valid === 1'b1 && se_ready === 1'b1) begin
         progress = 1;
+        if (sink_grant > 0)
+          sink_grant--;
         if (!core_reset_window)
           check_beat();
       end
@@ -1971,6 +1974,42 @@ module iwerne_cabac_tb;
     source_one_command[ENH_ENGINE] = 1;
   endtask
 
+  // A reset of one core cycle while engine 2 holds four commands, as many as the packer queues. With
+  // the sink held, the first slice fills the packer and leaves its END in the engine, the next two (one
+  // skipped macroblock each) decode behind it, and the fourth is open after its descriptor and three
+  // image beats. The first three may come back complete or cut, the open one must be cut with code 7,
+  // and the slice after them must decode.
+  task automatic enh_reset_four_commands();
+    int first;
+    int stop_line;
+    load_set("enh_abort_four");
+    if (set_command_start[ENH_ENGINE].size() != 5) begin
+      fail("enh_abort_four needs five commands on engine 2");
+      end_run();
+    end
+    source_one_command[ENH_ENGINE] = 0;
+    sink_ready_percent = 0;
+    for (int c = 0; c < 4; c++)
+      queue_slice(ENH_ENGINE, c, ENH_ENGINE);
+    first = set_command_start[ENH_ENGINE][3];
+    stop_line = set_in_engine[ENH_ENGINE][first + 4];
+    source_stop_order[ENH_ENGINE] = longint'(set_epoch) * IN_LINES + stop_line;
+    while (source_queue[ENH_ENGINE].size() == 0 ||
+           longint'(source_queue[ENH_ENGINE][0].order) != source_stop_order[ENH_ENGINE])
+      @(negedge core_clk);
+    core_cycles(300);
+    if (descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE] != 4 || !command_open[ENH_ENGINE])
+      fail($sformatf("engine 2 holds %0d slices before the reset, expected 4 with the last open",
+                     descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE]));
+    enh_reset_assert();
+    enh_reset_release();
+    source_stop_order[ENH_ENGINE] = -1;
+    sink_ready_percent = 80;
+    queue_slice(ENH_ENGINE, 4, ENH_ENGINE);
+    wait_done("enh_abort_four around a reset of one cycle");
+    source_one_command[ENH_ENGINE] = 1;
+  endtask
+
   task automatic run_reset_enh();
     int command;
     int base_first;
@@ -2014,6 +2053,7 @@ module iwerne_cabac_tb;
     wait_done("p_basic around the enhancement resets");
     check_error_registers();
     enh_reset_two_commands();
+    enh_reset_four_commands();
 
     // coupled access unit cut by the reset
     load_set("svc_1to1");
@@ -2223,6 +2263,96 @@ module iwerne_cabac_tb;
     reg_write(REG_ENGINE_ENABLE, 32'h7);
   endtask
 
+  // STATUS BUSY WHILE THE SINK HOLDS BACK
+  // An END record must keep its engine busy while it lies beyond what the packer can hold, that is
+  // past the first two beats and the eight records after them.
+  function automatic bit end_beyond_packer(int engine);
+    int index;
+    int fill;
+    bit is_end;
+    index = 0;
+    for (int beat = 0; beat < 2; beat++) begin
+      fill = 0;
+      is_end = 0;
+      while (index < expect_queue[engine].size() && fill < 4 && !is_end) begin
+        is_end = expect_queue[engine][index][36];
+        index++;
+        fill++;
+      end
+    end
+    for (int i = index + 8; i < expect_queue[engine].size(); i++)
+      if (expect_queue[engine][i][36])
+        return 1;
+    return 0;
+  endfunction
+
+  // Each engine gets a slice of 17 or 18 records and one of a skipped macroblock. With the sink held,
+  // the first END waits in the engine and the short slice decodes behind it. The sink then takes one
+  // beat at a time, and STATUS is read once the block has settled.
+  task automatic busy_while_held();
+    logic [31:0] status;
+    int          required;
+    int          behind;
+
+    load_set("busy_tail");
+    sink_ready_percent = 0;
+    required = 0;
+    behind = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (set_command_start[e].size() != 2) begin
+        fail($sformatf("busy_tail needs two commands on engine %0d", e));
+        end_run();
+      end
+      queue_slice(e, 0, e);
+      queue_slice(e, 1, e);
+      while (source_queue[e].size() != 0)
+        @(negedge core_clk);
+      while (expect_queue[e].size() != 0) begin
+        core_cycles(120);
+        reg_read(REG_STATUS, status);
+        if (end_beyond_packer(e)) begin
+          required++;
+          if (!status[e])
+            fail($sformatf("STATUS reads 0x%03h with engine %0d idle while %0d of its records wait and its last END is beyond the packer",
+                           status, e, expect_queue[e].size()));
+          if (!end_beyond_packer_first(e))
+            behind++;
+        end
+        sink_grant = 1;
+        while (sink_grant != 0)
+          @(negedge core_clk);
+      end
+    end
+    $display("STATUS busy checked %0d times with an END beyond the packer, %0d of them behind an END inside it",
+             required, behind);
+    if (behind == 0)
+      fail("busy_tail never left an END record beyond the packer behind one inside it");
+    sink_ready_percent = 70;
+  endtask
+
+  // the first END of the engine lies beyond the packer
+  function automatic bit end_beyond_packer_first(int engine);
+    int index;
+    int fill;
+    bit is_end;
+    index = 0;
+    for (int beat = 0; beat < 2; beat++) begin
+      fill = 0;
+      is_end = 0;
+      while (index < expect_queue[engine].size() && fill < 4 && !is_end) begin
+        is_end = expect_queue[engine][index][36];
+        index++;
+        fill++;
+      end
+      if (is_end)
+        return 0;
+    end
+    for (int i = index; i < index + 8 && i < expect_queue[engine].size(); i++)
+      if (expect_queue[engine][i][36])
+        return 0;
+    return 1;
+  endfunction
+
   task automatic run_ahb();
     int          ids [$];
     longint      bins_first [ENGINES];
@@ -2363,6 +2493,9 @@ module iwerne_cabac_tb;
       fail($sformatf("BIN_COUNT[2] %0d after a clear in mid-pass, a full pass is %0d", bins_second[2],
                      bins_first[2]));
     check_error_registers();
+
+    busy_while_held();
+    check_error_registers();
   endtask
 
   // MAIN
@@ -2378,6 +2511,7 @@ module iwerne_cabac_tb;
     source_bogus_percent = 0;
     source_junk = 1;
     sink_ready_percent = 100;
+    sink_grant = 0;
     ref_mode = 1;
     stats_on = 0;
     enh_quiet = 0;
