@@ -1,0 +1,133 @@
+Timing exceptions
+=================
+
+The top ``iwerne_cabac`` runs on two asynchronous clocks, ``core_clk``
+(1.122 ns) and ``fabric_clk`` (2.5 ns). Only the AHB bridge
+``cabac_ahb_bridge`` crosses between them. It passes each access to the
+register file ``cabac_regs`` by a four-phase handshake, with a two-flop
+synchronizer at each end, and holds the address, direction and write data
+stable while the request is up. Both resets are asserted asynchronously and
+released through ``cabac_reset_sync``. Every other path is timed as a
+single-clock path, so a new path between the clocks shows up as a
+violation instead of being excepted.
+
+The constraints of the top are written for three modes: ``func``,
+``func_enh_off`` (which reads the ``func`` file and closes the clamps) and
+``scan_shift`` (both clocks at 10 ns). The partition ``cabac_enh`` has
+one clock and no exceptions in either of its modes.
+
+Each exception below is a ``set_max_delay`` to the period of the capturing
+clock and a ``set_false_path -hold`` on the same start and end points.
+Between the clocks the bound ignores clock latency. Start and end points
+are named by their registers in the routed netlist, so that no exception
+covers more than the handshake. The counts are timing endpoints in the
+routed top of run 06, found by timing each mode without the exceptions, and
+they agree with the coverage that sign-off records for each exception.
+
+Functional modes
+----------------
+
+The counts are the same in ``func`` and ``func_enh_off``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - bound
+     - reason
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - RESETN of both flops of each reset synchronizer, D of
+       ``u_bridge.u_core_reset_sync.meta``
+     - 5
+     - 1.122 ns
+     - Release is asynchronous to both clocks and is resolved by the
+       two-flop synchronizers. With ``test_mode`` low the ports reach
+       nothing else.
+   * - ``u_bridge.request``
+     - ``u_regs.u_request_sync.meta``
+     - 1
+     - 1.122 ns
+     - Level into the core's synchronizer, held until the core
+       acknowledges it.
+   * - ``u_bridge.request_address``, ``request_write``, ``request_wdata``
+       (14 flops)
+     - ``u_regs`` response (33), control (4), error (51) and counter (192)
+       registers, and the six counter clock gates
+     - 286
+     - 1.122 ns
+     - Loaded only when a request starts, which waits until the previous
+       request has fallen at both ends, and read only while the core's
+       synchronizer shows the request high.
+   * - ``u_regs.acknowledge``, ``engaged``, ``not_ready``
+     - ``meta`` of ``u_ack_sync``, ``u_engaged_sync``, ``u_core_sync`` in
+       the bridge
+     - 3
+     - 2.5 ns
+     - Levels into the bridge's synchronizers, held until the bridge has
+       answered them.
+   * - ``u_regs.response_rdata``, ``response_error`` (33 flops)
+     - ``u_bridge.hrdata`` (32), ``hreadyout``, ``hresp``, ``request``,
+       ``settle`` (3)
+     - 38
+     - 2.5 ns
+     - Loaded with the acknowledge and stable until the request falls. The
+       bridge reads them only once its synchronizer shows the acknowledge.
+       ``response_error`` also ends the transfer, so it reaches the state
+       flops beside ``hrdata``.
+
+In all 333 endpoints are excepted in each functional mode.
+
+Scan shift
+----------
+
+In test mode the multiplexer of each ``cabac_reset_sync`` passes its port
+straight to the registers, so ``core_rst_n`` and ``fabric_rst_n`` reach
+3,132 endpoints in shift. We time these as data, with the budget of every
+other port in shift (0 to 2 ns against the mean clock arrival). Hold is then
+met on all 3,128 data endpoints at every corner, the worst by 34 ps at FF
+(``u_regs.response_rdata[14]``). Only the synchronizers' own flops keep
+an exception. They are off the chains and their output is not selected in
+test mode, so their state in shift reaches no register. Their removal check would fail by up to 41 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - bound
+     - reason
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - RESETN of both flops of each reset synchronizer
+     - 4
+     - 10 ns
+     - Off the chains and bypassed in test mode.
+   * - ``u_bridge.request``
+     - ``u_regs.u_request_sync.meta``
+     - 1
+     - 10 ns
+     - As in the functional modes.
+   * - ``u_bridge.request_address``, ``request_write``, ``request_wdata``
+     - the same ``u_regs`` registers and clock gates as in the functional
+       modes
+     - 286
+     - 10 ns
+     - As in the functional modes.
+   * - ``u_regs.acknowledge``, ``engaged``, ``not_ready``
+     - the bridge's three synchronizers
+     - 3
+     - 10 ns
+     - As in the functional modes.
+   * - ``u_regs.response_rdata``, ``response_error``
+     - ``u_bridge.hrdata``, ``hreadyout``, ``hresp``, ``request``,
+       ``settle``
+     - 38
+     - 10 ns
+     - As in the functional modes.
+
+In all 332 endpoints are excepted in shift.
+
+Sign-off counts each excepted endpoint once for setup and once for hold, so
+the three modes of the top give 1,996 excepted endpoints.
