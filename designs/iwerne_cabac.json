@@ -19,6 +19,7 @@
     "rtl/cabac_neighbor.sv",
     "rtl/cabac_se_format.sv",
     "rtl/cabac_mb_parser.sv",
+    "rtl/cabac_engine_monitor.sv",
     "rtl/cabac_engine.sv",
     "rtl/cabac_il_ctrl.sv",
     "rtl/cabac_enh.sv",

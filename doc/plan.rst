@@ -95,6 +95,33 @@ Two timing rules drive the engine:
 - A syntax-element switch reaches the next element's first bin in at most
   four cycles, context read included.
 
+Each engine carries a simulation monitor that measures these latencies in
+every run. We count cycles between decoded bins, so two bins in consecutive
+cycles are one cycle apart. An element ends at the bin after which the
+parser pushes a record, takes a step without a bin, or shows another element
+or block position. The measures are:
+
+- Switch: from the last bin of an element to the first bin of the next one,
+  at most 4 cycles.
+- Significance map: from a significant or last flag to the next significant
+  or last flag of the same block, at most 1 cycle.
+- Misprediction: after a skip, coded block or base mode flag whose next
+  element reads the word of the predictor's second hint, the cycles in which
+  that element's first bin is requested but not decoded, counted from the
+  third cycle after the flag came into view, at most 1. The third cycle is
+  the first in which the predicted word could be used.
+
+Wait cycles are left out of every measure and counted apart. A cycle is a
+wait when the record buffer has no room, when a bin is requested and not
+decoded because the aligner's bit window lacks the bits it needs, when a
+read of the inter-layer store is outstanding, when the store holds the
+base engine with a macroblock record still to be written, or when the
+parser sends the record of an inferred motion_prediction_flag. Such a flag
+has no bin, and the parser sends one record a cycle, so a macroblock with
+several inferred flags takes a cycle for each of them. A measure is
+dropped when the slice starts or ends, or when I_PCM samples are read
+within it.
+
 The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
 for High Definition H.264/AVC", sections III-C and IV. A table serves
 branches that depend on the element type alone, and an MPS-based two-bit

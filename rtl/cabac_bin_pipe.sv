@@ -29,6 +29,7 @@ module cabac_bin_pipe
   input  logic [9:0]   req_addr,
   output logic         bin_valid,
   output logic         bin_value,
+  output logic         window_ok,        // the bit window holds the request's bits
 
   // word fetch hints
   input  logic         fetch_valid,
@@ -189,7 +190,6 @@ module cabac_bin_pipe
 
   // BIN LOOP
   logic       regular;
-  logic       window_ok;
   logic       bin_go;
   logic [5:0] next_state;
   logic       next_mps;
@@ -258,6 +258,9 @@ module cabac_bin_pipe
   // The entry of the current request is never replaced, because its model
   // may be updated in the same cycle. A resident word is never read from the
   // memory, so the write-back of a victim cannot meet a read of its address.
+  // The words of both hints are kept as well, because a late fill for the
+  // element before would otherwise evict the word that the next element
+  // needs. At most three entries are kept, so WORDS must be at least 4.
   logic [WORDS-1:0] candidate;
   logic [WORDS-1:0] free;
   logic [WORDS-1:0] oldest;
@@ -285,7 +288,8 @@ module cabac_bin_pipe
   end
 
   always_comb begin
-    candidate = ~((req_match & {WORDS{req_valid}}) | (fetch_match & {WORDS{fetch_valid}}));
+    candidate = ~((req_match & {WORDS{req_valid}}) | (fetch_match & {WORDS{fetch_valid}})
+                  | (alt_match & {WORDS{alt_valid_q}}));
     free = candidate & ~entry_valid_q;
     for (int i = 0; i < WORDS; i++) begin
       oldest[i] = candidate[i];

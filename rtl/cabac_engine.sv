@@ -102,6 +102,7 @@ module cabac_engine #(
   logic [9:0]   req_addr;
   logic         bin_valid;
   logic         bin_value;
+  logic         window_ok;
   logic         fetch_valid;
   logic [6:0]   fetch_word;
   logic         fetch_alt_valid;
@@ -131,6 +132,7 @@ module cabac_engine #(
     .req_addr        (req_addr),
     .bin_valid       (bin_valid),
     .bin_value       (bin_value),
+    .window_ok       (window_ok),
     .fetch_valid     (fetch_valid),
     .fetch_word      (fetch_word),
     .fetch_alt_valid (fetch_alt_valid),
@@ -374,5 +376,33 @@ module cabac_engine #(
 
   assign error_code = error_code_reg;
   assign error_slice_id = error_slice_reg;
+
+  // CHECKS
+  cabac_engine_monitor #(
+    .ENHANCED  (ENHANCED),
+    .ENGINE_ID (ENGINE_ID)
+  ) u_monitor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slice_start    (slice_start),
+    .slice_done     (slice_done),
+    .pcm_req        (pcm_req),
+    .req_valid      (req_valid),
+    .req_kind       (req_kind),
+    .req_addr       (req_addr),
+    .bin_valid      (bin_valid),
+    .view           (pred_view),
+    .fetch_word     (fetch_word),
+    .fetch_alt_word (fetch_alt_word),
+    .rec_push       (rec_push),
+    .rec_kind       (rec_kind),
+    .rec_room       (rec_room),
+    .window_ok      (window_ok),
+    .mb_end         (nb_mb_end),
+    .coupled        (descriptor[D_COUPLED]),
+    .il_hold        (il_hold),
+    .il_rd_req      (il_rd_req_int),
+    .il_rd_valid    (il_rd_valid)
+  );
 
 endmodule

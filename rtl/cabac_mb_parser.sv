@@ -116,7 +116,6 @@ module cabac_mb_parser #(
   localparam logic [4:0] S_BM_INFER = 5'd13;
   localparam logic [4:0] S_AFTER_PRED = 5'd14;
   localparam logic [4:0] S_END = 5'd15;
-  localparam logic [4:0] S_MP_INFER = 5'd16;
   localparam logic [4:0] S_PCM_END = 5'd17;
   localparam logic [4:0] S_MOTION = 5'd18;
   localparam logic [4:0] S_MOTION_ENTER = 5'd19;
@@ -193,6 +192,7 @@ module cabac_mb_parser #(
     logic [3:0]  mp_l1;
     logic [23:0] passes;       // partitions of each motion pass, pass {kind, list} in bits 4p+3:4p
     logic        motion_first;
+    logic [7:0]  mp_todo;      // inferred motion_prediction_flag records still to send, {list, part}
     logic        il_have;
     // loops
     logic [1:0]  mkind;
@@ -271,6 +271,7 @@ module cabac_mb_parser #(
   logic        layer_svc;
   logic        slice_b;
   logic        il_coupled;
+  logic        inferred_motion;    // motion_prediction_flag takes its default
 
   assign slice_type = descriptor[D_SLICE_TYPE +: 3];
   assign slice_qp = descriptor[D_SLICE_QP +: 6];
@@ -294,6 +295,7 @@ module cabac_mb_parser #(
   assign layer_svc = ENHANCED && layer == LAYER_SVC;
   assign slice_b = slice_type == SLICE_B;
   assign il_coupled = layer_svc && coupled;
+  assign inferred_motion = layer_svc && !adaptive_motion;
 
   // INTER-LAYER RECORD AND START-UP REGISTERS
   logic [63:0] il_rec;
@@ -423,8 +425,9 @@ module cabac_mb_parser #(
     logic [3:0] uses;
     uses = list ? s.uses_l1 : s.uses_l0;
     case (kind)
-      M_PRED: motion_mask = layer_svc ? uses : 4'd0;
-      M_REF: motion_mask = uses & ~(list ? s.mp_l1 : s.mp_l0) & {4{(list ? refs_l1 : refs_l0) != 5'd0}};
+      M_PRED: motion_mask = (layer_svc && !inferred_motion) ? uses : 4'd0;
+      M_REF: motion_mask = uses & ~(inferred_motion ? {4{default_motion}} : list ? s.mp_l1 : s.mp_l0)
+                           & {4{(list ? refs_l1 : refs_l0) != 5'd0}};
       default: motion_mask = uses;
     endcase
   endfunction
@@ -532,12 +535,19 @@ module cabac_mb_parser #(
     set_next = n;
   endfunction
 
+  // The read of the base record for residual_prediction_flag starts here
+  // and not in S_AFTER_PRED, to keep that step off the switch.
   function automatic state_t leave_motion(input state_t s);
     state_t n;
     n = start_elem(s, E_CBP);
     if (layer_svc) begin
       n.step = S_AFTER_PRED;
       n.req = 1'b0;
+      if (adaptive_residual && !s.intra && il_coupled && !s.il_have) begin
+        n.step = S_IL_WAIT;
+        n.ret = S_AFTER_PRED;
+        n.il_req = 1'b1;
+      end
     end
     leave_motion = n;
   endfunction
@@ -557,10 +567,6 @@ module cabac_mb_parser #(
       n.comp = 1'b0;
       n.corner = s.nxt_corner;
       n.mvd_mask = s.nxt_mask;
-      if (s.nxt_kind == M_PRED && !adaptive_motion) begin
-        n.step = S_MP_INFER;
-        n.req = 1'b0;
-      end
       n = set_next(n, item_after(s, s.nxt_kind, s.nxt_list, s.nxt_part, s.nxt_sub));
     end
     enter_next = n;
@@ -575,6 +581,27 @@ module cabac_mb_parser #(
     n.rec_index = index;
     n.rec_value = value;
     record = n;
+  endfunction
+
+  // Record of the first inferred motion_prediction_flag still to send.
+  function automatic state_t infer_motion(input state_t s);
+    state_t     n;
+    logic [2:0] item;
+    n = s;
+    item = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (s.mp_todo[k]) begin
+        item = 3'(k);
+      end
+    end
+    n = record(n, REC_MOTION_PRED, {7'd0, item}, 16'(default_motion));
+    n.mp_todo = s.mp_todo & (s.mp_todo - 8'd1);
+    if (item[2]) begin
+      n.mp_l1[item[1:0]] = default_motion;
+    end else begin
+      n.mp_l0[item[1:0]] = default_motion;
+    end
+    infer_motion = n;
   endfunction
 
   // Macroblock record and the first element of the macroblock.
@@ -607,6 +634,7 @@ module cabac_mb_parser #(
     n.small_parts = 1'b0;
     n.mp_l0 = 4'd0;
     n.mp_l1 = 4'd0;
+    n.mp_todo = 8'd0;
     n.il_have = 1'b0;
     n.part = 2'd0;
     n.list = 1'b0;
@@ -1163,27 +1191,32 @@ module cabac_mb_parser #(
           // The motion loops are entered in two steps. The first looks up
           // the first item, or the item after a motion_prediction_flag,
           // whose value changes the ref_idx passes. The second enters it.
+          // Inferred motion_prediction_flags are not items of the loops.
+          // Their records are sent one per step from the first step on, so
+          // up to two of them add no step before the first motion bin.
           S_MOTION: begin
-            n.passes = motion_passes(cur);
-            n = set_next(n, cur.motion_first ? {motion_next(n.passes, 2'd0, 1'b0, 2'd0, 1'b1), 2'd0}
-                                             : item_after(n, cur.mkind, cur.list, cur.part, cur.sub));
-            n.step = S_MOTION_ENTER;
+            if (rec_room || !inferred_motion || !cur.motion_first) begin
+              n.passes = motion_passes(cur);
+              n = set_next(n, cur.motion_first ? {motion_next(n.passes, 2'd0, 1'b0, 2'd0, 1'b1), 2'd0}
+                                               : item_after(n, cur.mkind, cur.list, cur.part, cur.sub));
+              n.step = S_MOTION_ENTER;
+              if (inferred_motion && cur.motion_first) begin
+                n.mp_todo = {cur.uses_l1, cur.uses_l0};
+                if (n.mp_todo != 8'd0) begin
+                  n = infer_motion(n);
+                end
+              end
+            end
           end
 
           S_MOTION_ENTER: begin
-            n = enter_next(n);
-          end
-
-          S_MP_INFER: begin
-            if (rec_room) begin
-              n = record(n, REC_MOTION_PRED, {7'd0, cur.list, cur.part}, 16'(default_motion));
-              if (cur.list) begin
-                n.mp_l1[cur.part] = default_motion;
-              end else begin
-                n.mp_l0[cur.part] = default_motion;
+            if (cur.mp_todo == 8'd0) begin
+              n = enter_next(n);
+            end else if (rec_room) begin
+              n = infer_motion(n);
+              if ((cur.mp_todo & (cur.mp_todo - 8'd1)) == 8'd0) begin
+                n = enter_next(n);
               end
-              n.motion_first = 1'b0;
-              n.step = S_MOTION;
             end
           end
 
@@ -1505,8 +1538,18 @@ module cabac_mb_parser #(
   assign active = cur.step != S_IDLE;
   assign end_status = cur.status;
 
+  // Macroblock and sub-macroblock types have no block position, so the
+  // predictor gets in that field what selects the next element. Bit 0 marks
+  // the last sub_mb_type after three direct ones, bits 1 and 2 an inferred
+  // motion_prediction_flag and its default, bit 3 adaptive residual prediction.
   function automatic logic [24:0] view(input state_t s);
-    view = {(s.step == S_BIN) ? s.elem : E_NONE, s.phase, s.cat, s.pos, s.comp, s.bseq_next, s.t8x8, s.i16};
+    logic [5:0] pos;
+    pos = s.pos;
+    if (s.elem == E_MBT_P || s.elem == E_MBT_B || s.elem == E_SUB_P || s.elem == E_SUB_B) begin
+      pos = {2'd0, adaptive_residual, default_motion, inferred_motion,
+             s.elem == E_SUB_B && s.part == 2'd3 && s.sub_types[11:0] == 12'd0};
+    end
+    view = {(s.step == S_BIN) ? s.elem : E_NONE, s.phase, s.cat, pos, s.comp, s.bseq_next, s.t8x8, s.i16};
   endfunction
 
   assign pred_view = view(cur);

@@ -236,7 +236,9 @@ module cabac_neighbor (
   assign next_flags = single_column ? record[27:0] : next_word0[27:0];
   assign top_mvd = top_word0[F_MOTION] ? {top_word1[59:0], top_word0[63:28]} : 96'd0;
   assign top_ready = top0_valid;
-  assign motion_ready = top1_valid || !need1 || !top_word0[F_MOTION];
+  // Word 1 counts as ready while its read result is on the port, because
+  // the motion loops reach the first motion vector difference two steps later.
+  assign motion_ready = top1_valid || (read_busy && read_word1) || !need1 || !top_word0[F_MOTION];
   assign commit_ready = (a_valid || single_column)
                         && ((!buf0_valid && !buf1_valid) || (issue_write && !(buf0_valid && buf1_valid)));
 
@@ -252,7 +254,7 @@ module cabac_neighbor (
   // result is routed to the first slot once the columns have moved on. A read of the column held in the write buffer takes the
   // buffer's data, because the store returns the old record until the
   // buffer has drained.
-  assign want_read1 = need1 && !top1_valid && top_word0[F_MOTION] && top0_valid
+  assign want_read1 = (need1 || need_motion) && !top1_valid && top_word0[F_MOTION] && top0_valid
                       && !(read_busy && read_word1 && read_col == cur_col);
   assign want_a = !next0_valid && !single_column && !(read_busy && !read_word1 && read_col == col_a);
   assign want_b = two_ahead && !ahead_valid && !(read_busy && !read_word1 && read_col == col_b);

@@ -98,4 +98,8 @@ package cabac_pkg;
   localparam logic [1:0] BIN_BYPASS = 2'd1;
   localparam logic [1:0] BIN_TERMINATE = 2'd2;
 
+  // SIMULATION FIGURES
+  // Written only inside assertions, so synthesis reads a constant that nothing uses.
+  int unsigned se_switch_worst = 0;   // worst syntax-element switch over all engines
+
 endpackage

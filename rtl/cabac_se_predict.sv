@@ -45,6 +45,15 @@ module cabac_se_predict (
 
   localparam logic [5:0] BSEQ_END = 6'd27;
 
+  // Frame-coded 8x8 blocks, ITU-T H.264 Table 9-43: ctxIdxInc of
+  // significant_coeff_flag by levelListIdx.
+  localparam logic [3:0] SIG8X8 [64] = '{
+    4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd5, 4'd4, 4'd4, 4'd3, 4'd3, 4'd4, 4'd4, 4'd4, 4'd5, 4'd5,
+    4'd4, 4'd4, 4'd4, 4'd4, 4'd3, 4'd3, 4'd6, 4'd7, 4'd7, 4'd7, 4'd8, 4'd9, 4'd10, 4'd9, 4'd8, 4'd7,
+    4'd7, 4'd6, 4'd11, 4'd12, 4'd13, 4'd11, 4'd6, 4'd7, 4'd8, 4'd9, 4'd14, 4'd10, 4'd9, 4'd8, 4'd6, 4'd11,
+    4'd12, 4'd13, 4'd11, 4'd6, 4'd9, 4'd14, 4'd10, 4'd9, 4'd11, 4'd12, 4'd13, 4'd11, 4'd14, 4'd10, 4'd12, 4'd0
+  };
+
   typedef struct packed {
     logic [4:0] elem;
     logic [1:0] phase;
@@ -121,7 +130,10 @@ module cabac_se_predict (
     if (v.bseq_next == BSEQ_END) begin
       block_word = first_word;
     end else if (next_cat == 3'd5) begin
-      block_word = 7'd46;
+      // Name the last-flag word ahead of an 8x8 block, because a last flag can
+      // follow the first significant flag one cycle later. The significant word
+      // can still be read on demand within the switch.
+      block_word = 7'd48;
     end else begin
       block_word = cbf_word(next_cat);
     end
@@ -134,9 +146,19 @@ module cabac_se_predict (
     logic [6:0] first;
     logic [6:0] second;
     logic       known;
+    logic [5:0] ahead;
+    logic [6:0] sig_ahead;
+    logic [6:0] last_ahead;
+    logic [6:0] motion_first;
+    logic [6:0] motion_second;
     first = 7'd0;
     second = 7'd0;
     known = 1'b1;
+
+    // First motion word after a type
+    motion_first = (layer_svc && !v.pos[1]) ? 7'd52 : (refs_l0 && !(v.pos[1] && v.pos[2])) ? 7'd10 : 7'd8;
+    motion_second = (motion_first == 7'd10) ? 7'd8 : 7'd10;
+
     case (v.elem)
       E_SKIP: begin
         first = predict_one ? skip_word : (layer_svc ? 7'd52 : mb_type_word);
@@ -155,11 +177,17 @@ module cabac_se_predict (
           first = 7'd13;
           second = 7'd12;
         end else begin
-          first = refs_l0 ? 7'd10 : 7'd8;
-          second = (v.elem == E_MBT_B) ? 7'd7 : 7'd3;
+          // B_Direct_16x16 goes straight to coded_block_pattern when
+          // residual_prediction_flag is inferred.
+          first = motion_first;
+          second = (v.elem == E_MBT_B && layer_svc && !v.pos[3]) ? 7'd14 : motion_second;
         end
       end
-      E_SUB_P, E_SUB_B, E_MOTION_PRED: begin
+      E_SUB_P, E_SUB_B: begin
+        first = motion_first;
+        second = v.pos[0] ? 7'd14 : motion_second;
+      end
+      E_MOTION_PRED: begin
         first = refs_l0 ? 7'd10 : 7'd8;
         second = 7'd8;
       end
@@ -169,7 +197,7 @@ module cabac_se_predict (
       end
       E_MVD: begin
         first = v.comp ? 7'd8 : 7'd9;
-        second = 7'd14;
+        second = layer_svc ? 7'd52 : 7'd14;
       end
       E_PREV, E_REM: begin
         first = 7'd12;
@@ -200,14 +228,19 @@ module cabac_se_predict (
         second = predict_one ? level_word(v.cat) : sig_word(v.cat);
       end
       E_SIG, E_LAST: begin
+        // 8x8 blocks name the words of the position four ahead, because a word
+        // named by the second hint is usable only four cycles later.
+        ahead = (v.pos > 6'd58) ? 6'd62 : v.pos + 6'd4;
+        sig_ahead = 7'd46 + 7'(SIG8X8[ahead] >= 4'd8);
+        last_ahead = 7'd48 + 7'(ahead >= 6'd60);
         if (v.cat == 3'd5) begin
-          first = (v.elem == E_SIG) ? 7'd48 + 7'(v.pos > 6'd39) : 7'd46 + 7'(v.pos > 6'd21);
+          first = (v.elem == E_SIG) ? last_ahead : sig_ahead;
         end else if (v.pos[5:2] == 4'd3 || (v.cat == 3'd3)) begin
           first = level_word(v.cat);
         end else begin
           first = sig_word(v.cat) + 7'(v.pos[5:2]) + 7'd1;
         end
-        second = level_word(v.cat);
+        second = (v.cat == 3'd5 && v.elem == E_SIG) ? sig_ahead : level_word(v.cat);
       end
       E_LEVEL: begin
         first = level_word(v.cat) + 7'd1;
