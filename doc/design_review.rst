@@ -7,7 +7,7 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. "Open" means that the cover
 does not exist yet or does not pass. Faults found later by the bench and by
-sign-off, which changed the specification or the RTL, follow as T1 to T4.
+sign-off, which changed the specification or the RTL, follow as T1 to T8.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,30 @@ sign-off, which changed the specification or the RTL, follow as T1 to T4.
      - The bridge holds an access taken at the first edge of its
        synchronized reset until the release (4882400).
      - bench runs ``reset_fabric`` (16 short resets in each, run 08)
+   * - T5
+     - In 8x8 blocks the significance map waited up to 3 cycles for a
+       context read, against one bin a cycle.
+     - medium
+     - The predictor names the words of the position four ahead
+       (c4337da).
+     - latency monitor in every bench run (run 09)
+   * - T6
+     - Switches after mb_type and sub_mb_type to the motion elements took 6
+       to 16 cycles, against four.
+     - medium
+     - Motion-word hints after the types, the top-neighbour motion read
+       started earlier, inferred motion_prediction_flags sent one a step
+       (c4337da).
+     - latency monitor in every bench run (run 09)
+   * - T7
+     - A late fill could evict the word of the second hint, so a
+       mispredicted flag cost 2 cycles, against one.
+     - low
+     - The reservoir keeps the words of both hints (c4337da).
+     - latency monitor in every bench run (run 09)
+   * - T8
+     - Seven of the 44 clamps had been moved to the LVT cell by repair,
+       which the UPF did not list as an isolation cell.
+     - low
+     - The UPF lists both cells (4d8033c).
+     - clamp count from the UPF (``make checks``)

@@ -118,3 +118,12 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
      - 0
      - 0
      - 29,502 die
+   * - 09 latency monitor
+     - both
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
