@@ -210,9 +210,14 @@ module cabac_engine_monitor
                  ENGINE_ID, switch_cycles, bin_elem_q, elem, wait_q);
       switch_worst_kept: assert (1'b1) switch_worst = switch_cycles;
     end
-    if (checking && measured && switch_cycles > se_switch_worst) begin
-      figure_shown: assert (1'b1) $display("FIGURE se_switch_cycles_max %0d", switch_cycles);
-      figure_kept: assert (1'b1) se_switch_worst = switch_cycles;
+    // The worst over all engines is a package variable that only assertions touch,
+    // since the readers of synthesis and equivalence drop assertions and would find
+    // it undriven elsewhere. The two assertions hold until a switch exceeds that
+    // worst, and their else branches then print and keep the new one.
+    if (checking && measured) begin
+      figure_shown: assert (switch_cycles <= se_switch_worst)
+        else $display("FIGURE se_switch_cycles_max %0d", switch_cycles);
+      figure_kept: assert (switch_cycles <= se_switch_worst) else se_switch_worst = switch_cycles;
     end
     if (checking && measured && sigmap_pair && switch_cycles > sigmap_worst) begin
       sigmap_worst_shown: assert (1'b1)

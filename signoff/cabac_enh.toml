@@ -50,11 +50,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or test multiplexer, so its test mode port reads nothing"
 
-# MUTANTS
-[[mutants.keep]]
-module = "cabac_engine_monitor"
-reason = "a simulation check of the bin latencies whose logic feeds only assertions and drives no output"
-
 # TEST LOGIC
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

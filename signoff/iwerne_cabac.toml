@@ -115,11 +115,6 @@ names = [
 ]
 reason = "every writable register holds one bit for each of the three engines, bits 2:0, alone"
 
-# MUTANTS
-[[mutants.keep]]
-module = "cabac_engine_monitor"
-reason = "a simulation check of the bin latencies whose logic feeds only assertions and drives no output"
-
 # TEST LOGIC
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
