@@ -270,7 +270,7 @@ doc/layout_cabac_enh.png: build/cabac_enh/final.png
 SUPPLY_V := 0.7
 PARTITION_IR_RUN ?= build/signoff/$(PARTITION)
 TOP_IR_RUN ?= build/signoff/$(TOP)
-IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VSS
+IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VDD_ENH $(TOP):VSS
 
 ir-maps:
 	@mkdir -p doc/ir
@@ -283,3 +283,8 @@ ir-maps:
 	  python3 scripts/ir_map.py --voltages $$run/ir/$$net.voltage.csv --supply $$supply \
 	    --scale-mv $$limit --def build/$$level/final.def --out doc/ir/$${level}_$$net.png || exit 1; \
 	done
+	! python3 scripts/ir_mission.py --top tests/cases/ir_mission_bad.json --partition $(PARTITION_IR_RUN)/report.json \
+	  > /dev/null
+	@echo "The drop at 1.25 times the workload's power fails on tests/cases/ir_mission_bad.json as it should."
+	python3 scripts/ir_mission.py --top $(TOP_IR_RUN)/report.json --partition $(PARTITION_IR_RUN)/report.json \
+	  --out doc/ir/mission.rst
