@@ -140,6 +140,8 @@ except these, whose logic is timed against the port budgets:
   response flops), and ``ahb_hsize`` (one gate to the size flag);
 - ``bs_valid``, ``bs_engine`` and ``bs_last`` (through up to seven gates to
   the dispatcher's credits, ``bs_ready`` and command state);
+- ``ref_in_data`` and ``ref_in_ctrl`` (one gate, the synchronous clear of
+  the reference bus's first stage);
 - ``se_ready`` (load enable of the syntax-out register);
 - ``enh_rst_n`` (through two to four gates to five flops of the top);
 - ``enh_iso_en`` (the clamps, and through them ``scan_out[19:14]``).
@@ -817,6 +819,12 @@ Resets
   and acts on the always-on side as an enhancement reset does.
 
 An access in the first cycle after any reset ends is served normally.
+
+With ``test_mode`` at 1, ``core_rst_n`` and ``fabric_rst_n`` drive the
+registers of their domains directly, without the two edges of their
+synchronizers, so each domain leaves reset at the first rising edge of its
+clock after the port is released. After a core reset ``bs_ready`` therefore
+rises two ``core_clk`` edges earlier than with ``test_mode`` at 0.
 
 Enhancement power sequence
 --------------------------

@@ -74,6 +74,15 @@ Checks in every run
   nonzero END status of each engine since the last clear, ERROR_CLEAR is
   written, and the registers are read again.
 
+Each engine also carries a latency monitor (``cabac_engine_monitor``),
+which the testbench cannot read, since it sees the block only at its ports.
+The monitor measures the syntax-element switch, the significance map and
+the cost of a mispredicted flag as the plan's bin pipeline section defines
+them, leaves wait cycles out, and fails the run with an assertion when a
+measure exceeds its limit (4, 1 and 1 cycles). It prints a ``MONITOR`` line
+when an engine's worst case rises and a summary at each END. Gate-level
+runs have no monitor, because synthesis removes it.
+
 Where a case summary (``SET.txt``) exists, the bench writes the
 COUPLING_ENABLE value it names before the set, and compares BIN_COUNT with
 its bins in the workload and ``ahb`` runs.
@@ -128,7 +137,8 @@ Runs
        cycle after the reset. Then 32 short core resets (0.3 to 2 ns) at
        different delays after a write, and 16 core resets of three to nine
        fabric cycles, each with a read or a write whose address phase falls
-       at least two fabric cycles before the reset ends.
+       at least two fabric cycles before the reset ends. Last, two idle core
+       resets, released once with ``test_mode`` at 0 and once at 1.
      - ``i_basic``
      - R5
    * - ``+test=reset_fabric``
@@ -183,7 +193,7 @@ every END record.
 Figures
 -------
 
-The workload run prints three figures:
+The workload run prints these figures:
 
 - ``FIGURE cycles_per_kbin N`` is the highest over the engines of 1,000
   times the busy cycles over the bins decoded in the sustained phase. The
@@ -194,6 +204,10 @@ The workload run prints three figures:
   first record beat on the syntax-out port to its last END beat,
   inclusive. BUSY_COUNT[e] is printed beside it for comparison but is not
   used, because it also counts the image load of each slice.
+- ``FIGURE se_switch_cycles_max N`` is the worst syntax-element switch
+  over every engine and element. The monitors print it, not the testbench,
+  each time the worst over all engines rises, so the last such line of a
+  run holds its worst case. It is printed in every run.
 - ``FIGURE peak_start_ns N`` and ``FIGURE peak_end_ns N`` bound the window
   in which every engine decodes in the peak phase. The window opens when
   the last engine sends its first record beat and closes when the first
@@ -219,6 +233,11 @@ Core reset:
   have taken effect.
 - After a short reset, the next access is served within 16 tries, and a
   write that follows it is not overwritten by the interrupted one.
+- After the idle resets, each ``bs_ready`` bit must rise exactly two
+  ``core_clk`` edges earlier with ``test_mode`` at 1 than at 0, because in
+  test mode the port acts on the core registers without the synchronizer.
+  ``scan_en`` stays 0. The fabric reset is not checked in test mode, since
+  an access in the first cycle after any reset is served either way.
 
 Fabric reset:
 
@@ -435,6 +454,11 @@ the design or of a case file with a fault built in:
        queue with another END behind it
      - ``ahb``
      - STATUS busy clear while an END record lies beyond the packer
+   * - the core reset always taken through the synchronizer, also in test
+       mode
+     - ``reset_core``
+     - ``bs_ready[0]`` rises 3 core edges after a core reset with
+       ``test_mode`` at 1 and 3 with ``test_mode`` at 0
 
 Limits
 ------
@@ -458,6 +482,10 @@ Limits
   when the engines are idle and, in the ``ahb`` run, while the sink holds
   back. An engine that reports idle a few cycles early while the sink
   takes records is not seen.
+- The test-mode reset is judged only by when ``bs_ready`` rises after the
+  release. A fault that leaves the synchronizer's output acting beside the
+  port in test mode is not seen, and cannot be at the ports, because the
+  synchronizer is cleared at once whenever the port is low.
 - The scan outputs are judged only while the enhancement domain is
   isolated; the RTL ties them low and the chains exist only in the
   netlist, so scan shift is not simulated here.

@@ -1644,6 +1644,51 @@ module iwerne_cabac_tb;
     check_error_registers();
     short_core_resets();
     medium_core_resets();
+    test_mode_release();
+  endtask
+
+  // Idle core resets with test_mode 0 and 1. In test mode the release skips the synchronizer, so
+  // bs_ready must rise exactly two edges earlier.
+  task automatic test_mode_release();
+    int rise_edge [2][ENGINES];
+    int edges;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      @(negedge core_clk);
+      test_mode = 1'(mode);
+      core_rst_n = 1'b0;
+      core_reset_window = 1;
+      core_cycles(8);
+      #0.1;
+      core_rst_n = 1'b1;
+      edges = 0;
+      for (int e = 0; e < ENGINES; e++)
+        rise_edge[mode][e] = -1;
+      while (edges < 200 && bs_ready !== ALL_ENGINES) begin
+        @(negedge core_clk);
+        edges++;
+        for (int e = 0; e < ENGINES; e++)
+          if (rise_edge[mode][e] < 0 && bs_ready[e] === 1'b1)
+            rise_edge[mode][e] = edges;
+      end
+      core_cycles(4);
+      test_mode = 1'b0;
+      core_cycles(2);
+      core_reset_window = 0;
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (rise_edge[0][e] < 0 || rise_edge[1][e] < 0)
+        fail($sformatf("bs_ready[%0d] not up 200 core cycles after a core reset (test_mode 0: edge %0d, test_mode 1: edge %0d)",
+                       e, rise_edge[0][e], rise_edge[1][e]));
+      else if (rise_edge[1][e] != rise_edge[0][e] - 2)
+        fail($sformatf("bs_ready[%0d] rises %0d core edges after a core reset with test_mode 1 and %0d with test_mode 0, not two earlier",
+                       e, rise_edge[1][e], rise_edge[0][e]));
+    end
+    $display("test-mode reset: bs_ready rises at core edges %0d %0d %0d with test_mode 0, %0d %0d %0d with test_mode 1",
+             rise_edge[0][0], rise_edge[0][1], rise_edge[0][2], rise_edge[1][0], rise_edge[1][1], rise_edge[1][2]);
+    coupling_register = 0;
+    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the test-mode reset");
   endtask
 
   // Core resets of three to nine fabric cycles with an access whose address phase falls at least two
