@@ -2,10 +2,10 @@ Checks beside sign-off
 ======================
 
 The partition ``cabac_enh`` sits on the switched rail and is placed at the
-top as the macro ``u_enh``. Each of its 44 outputs passes an AND clamp of
-``cabac_iso_clamp`` at the top, enabled by ``enh_iso_en`` AND NOT
-``test_mode``, and its six scan chains reach ``scan_out[19:14]`` through the
-same clamps. Sign-off judges each level alone and takes every supply as on.
+top as the macro ``u_enh``. Each of its 44 outputs passes a clamp of
+``cabac_iso_clamp`` at the top ("Iwerne-CABAC plan", section Shared units),
+and its six scan chains reach ``scan_out[19:14]`` through the same
+clamps. Sign-off judges each level alone and takes every supply as on.
 We check the rest ourselves: the chains, unknown state after reset, the
 clamps against the UPF, the top with the partition off, the power-down and
 power-up of the partition, the cell mix and utilization of both levels, and
@@ -45,7 +45,7 @@ in ``tools/sim/rules.mk``, and the timing sessions run in the layout tool.
        mid-slice and a power-up, and every record is right
    * - ``vt-utilization-check``
      - the DEFs of both levels
-     - SLVT is at most 28% of cells and utilization is 53%
+     - SLVT share and utilization meet the plan's targets
    * - ``flat-timing-check``
      - both netlists and their parasitics
      - setup slack at SS and hold slack at SS and FF are not negative, in
@@ -59,8 +59,9 @@ Scan shift
 buffers and inverters, into the partition's netlist at its ``scan_in`` pins
 and out again through the clamp behind its ``scan_out`` pins. It counts the
 flops and the inversions. Every SDFH flop inverts, since it has only QN. A
-chain that branches or stops, a scan flop on no chain, or a chain over 1,000
-flops fails here.
+chain that branches or stops, a scan flop on no chain, or a chain longer
+than the plan allows ("Iwerne-CABAC plan", section Scan and clock gating)
+fails here.
 
 The bench ``tests/scan/scan_shift_tb.sv`` then runs the netlist from unknown
 state with the kit's cell models, with ``scan_en`` and ``test_mode`` at 1 and
@@ -71,7 +72,7 @@ fails even though the pattern repeats every four cycles. Every bit that
 leaves a chain is compared, unknowns included.
 
 Because the partition's chains cross the clamps, this run also covers the
-clamp enable in test mode (R2).
+clamp enable in test mode ("Design review", R2).
 
 Reset with unknown state
 ------------------------
@@ -81,7 +82,8 @@ and memory unknown at the start. All three resets are held for 20 core
 cycles, and ``enh_rst_n`` is released 4 cycles after the others, with the
 enhancement domain powered. For the next 200 core cycles none of
 ``bs_ready``, ``se_valid``, ``se_last``, ``se_engine``, ``ahb_hreadyout``,
-``ahb_hresp``, ``ref_out_ctrl`` and ``scan_out`` may be unknown (R7).
+``ahb_hresp``, ``ref_out_ctrl`` and ``scan_out`` may be unknown ("Design
+review", R7).
 
 Clamp count
 -----------
@@ -246,8 +248,9 @@ SLVT share and utilization
 ``scripts/vt_utilization.py`` counts the cells of both DEFs by Vt flavour,
 leaving out taps and fill. Utilization is the area of the standard cells,
 taps included, and the memories of both levels over the top's core. The partition counts by its
-content, not by its outline. The target of 53% is met when the figure rounds
-to it, from 52.5% to 53.5%.
+content, not by its outline. The planned utilization ("Iwerne-CABAC plan",
+section Floorplan) is met when the figure rounds to it, from 52.5% to
+53.5%. SLVT must stay within the plan's share (section Targets).
 
 Flat timing
 -----------
@@ -269,10 +272,11 @@ late arrival of the rising edge, and the spread between them as the skew.
 Memories count as registers here.
 ``scripts/flat_timing_table.py`` puts the six sessions into one table.
 
-Results on the present design
------------------------------
+Results
+-------
 
-These ran on the routed layouts of run 06, from the frozen RTL.
+These ran on the routed layouts of the frozen RTL (run record "Power grid,
+RTL freeze and outline"), before the bridge fix of the fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +369,8 @@ both cells, and the count gives 44 of 44.
 
 The worst setup path ends at the top (``g_base[1].u_engine.u_parser``), and
 the partition's worst is 33.5 ps. All six sessions give the same arrivals,
-since the modes share the clock tree. The memories have typical views only,
-so the slack of paths through them is an estimate.
+since the modes share the clock tree. The slack of paths through the
+memories is an estimate ("Iwerne-CABAC plan", section Memories).
 
 How each check fails
 --------------------
@@ -420,7 +424,7 @@ From unknown state the isolation run missed a broken clamp on
 ``rec_valid[0]``. The landing flops behind the clamps are cleared while the
 domain is down, and the data register that ``rec_valid`` enables was unknown
 in both copies anyway. With the flops at 0 the same edit turns
-``land_rec_data`` unknown in the first cycle. The R7 fault itself (the clock
-gate without the reset in its enable) leaves every control output known in
-the idle reset run, so the reset check is shown failing on a missing reset
+``land_rec_data`` unknown in the first cycle. The fault of finding R7 (the
+clock gate without the reset in its enable) leaves every control output known
+in the idle reset run, so the reset check is shown failing on a missing reset
 instead.

@@ -1,27 +1,25 @@
 Timing exceptions
 =================
 
-The top ``iwerne_cabac`` runs on two asynchronous clocks, ``core_clk``
-(1.122 ns) and ``fabric_clk`` (2.5 ns). Only the AHB bridge
-``cabac_ahb_bridge`` crosses between them. It passes each access to the
-register file ``cabac_regs`` by a four-phase handshake, with a two-flop
-synchronizer at each end, and holds the address, direction and write data
-stable while the request is up. Both resets are asserted asynchronously and
-released through ``cabac_reset_sync``. Every other path is timed as a
-single-clock path, so a new path between the clocks shows up as a
-violation instead of being excepted.
+The top ``iwerne_cabac`` runs on two asynchronous clocks, ``core_clk`` and
+``fabric_clk``. Only the AHB bridge ``cabac_ahb_bridge`` crosses between
+them, by the handshake and reset synchronizers that the plan describes
+("Iwerne-CABAC plan", section Clocking and resets). Every other path is
+timed as a single-clock path, so a new path between the clocks shows up as
+a violation instead of being excepted.
 
-The constraints of the top are written for three modes: ``func``,
-``func_enh_off`` (which reads the ``func`` file and closes the clamps) and
-``scan_shift`` (both clocks at 10 ns). The partition ``cabac_enh`` has
-one clock and no exceptions in either of its modes.
+The constraints of the top are written for the three modes of the plan.
+``func_enh_off`` reads the ``func`` file and closes the clamps. The
+partition ``cabac_enh`` has one clock and no exceptions in either of its
+modes.
 
 Each exception below is a ``set_max_delay`` to the period of the capturing
 clock and a ``set_false_path -hold`` on the same start and end points.
 Between the clocks the bound ignores clock latency. Start and end points
 are named by their registers in the routed netlist, so that no exception
 covers more than the handshake. The counts are timing endpoints in the
-routed top of run 06, found by timing each mode without the exceptions, and
+routed top of the frozen RTL (run record "Power grid, RTL freeze and
+outline"), found by timing each mode without the exceptions, and
 they agree with the coverage that sign-off records for each exception.
 
 Functional modes

@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was shown with a
 failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
-names the test or run that covers the finding. "Open" means that the cover
-does not exist yet or does not pass. Faults found later by the bench and by
-sign-off, which changed the specification or the RTL, follow as T1 to T8.
+names the test or run that covers the finding. Faults found later in
+verification and sign-off, which changed the specification or the RTL,
+follow as T1 to T8.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` reach the HREADYOUT
        and response flops through a few gates. ``se_ready`` drives the load
        enable of the syntax-out register. Both fit their port budgets
-       (1.425 ns and 0.588 ns).
+       ("Iwerne-CABAC plan", section Port budgets).
      - bench runs ``ahb`` (back-to-back accesses, with and without IDLE)
        and ``basic`` (``se_ready`` random every cycle)
    * - R2
@@ -38,15 +38,16 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - The clamp enable is ``enh_iso_en`` AND NOT ``test_mode``, from the
        port through buffers only.
      - scan shift simulation through every chain, the partition's included
-       (``make scan-shift-check``, passes on the routed netlists of run 06)
+       (``make scan-shift-check``, passes on the routed netlists of the
+       frozen RTL)
    * - R3
      - A 1080p access unit with its base layer split over engines 0 and 1
        and its enhancement on engine 2 stalls for good. With 2:1, releasing
        base row j after enhancement row 2j lets row 2j+1 read overwritten
        records.
      - high
-     - Coupling by access unit on a fixed pair named in the descriptor; a
-       coupled slice on another engine is rejected (code 4); base row j is
+     - Coupling by access unit on a fixed pair named in the descriptor. A
+       coupled slice on another engine is rejected (code 4). Base row j is
        released after enhancement row 2j+1.
      - bench run ``svc`` (``svc_1to1``, ``svc_2to1``, a coupled slice on the
        wrong engine)
@@ -55,9 +56,9 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
        loop is about seven cycles, and ``bs_ready[2]`` stays high for cycles
        after ``enh_rst_n`` falls.
      - high
-     - Credits per engine in the dispatcher (eight for engines 2 and 3);
-       ``bs_ready[e]`` is low in every cycle in which engine e is in reset
-       or isolated.
+     - Credits per engine in the dispatcher, eight for an enhancement
+       engine. ``bs_ready[e]`` is low in every cycle in which engine e is in
+       reset or isolated.
      - overflow assertion in ``cabac_in_fifo``; bench run ``reset_enh``
        (no beat taken by an engine in reset, a slice in the first cycle
        after the reset)
@@ -73,7 +74,7 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - bench runs ``reset_core`` and ``reset_fabric``, each with an access
        in the first cycle after the reset
    * - R6
-     - Slice N leaves a dirty reservoir word; slice N+1 loads its image, and
+     - Slice N leaves a dirty reservoir word. Slice N+1 loads its image, and
        the first word switch writes slice N's states over it.
      - high
      - A descriptor invalidates the reservoir without write-back, and the
@@ -101,15 +102,16 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
        against a share of 2.0%.
      - high
      - Each bump is given as feed points along M9 straps under its pad.
-     - sign-off IR check at both levels with the bump feed points (run 07)
+     - sign-off IR check at both levels with the bump feed points (run
+       record "First whole sign-off of both levels")
    * - R10
      - A mispredicted flag costs two cycles, and a run of skipped
        macroblocks costs four store accesses each, so P and B slices miss
-       1.3 cycles per bin while an intra-only workload hides it.
+       the throughput budget while an intra-only workload hides it.
      - medium
-     - The sustained workload mixes I, P and B slices; the predictor reads
-       the word of the branch not predicted; a skipped macroblock touches
-       the store once each way.
+     - The sustained workload mixes I, P and B slices. The predictor reads
+       the word of the branch not predicted, and a skipped macroblock
+       touches the store once each way.
      - bench run ``workload`` (figure ``cycles_per_kbin``); case set
        ``skip_run`` in run ``slices``
    * - S1
@@ -176,13 +178,14 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
    * - A1
      - Three engines in place of four (set from the first synthesis). A
        coupled slice for pair 1 has no enhancement engine, so a host that
-       still sends one would wait for good; SVC and MVC streams now share
-       engine 2; the block peaks at 2.06 Gbin/s instead of 2.74.
+       still sends one would wait for good. SVC and MVC streams now share
+       engine 2, and the block's peak rate falls by a quarter
+       ("Iwerne-CABAC plan", section Throughput).
      - medium
-     - Only pair 0 exists; a coupled slice on engine 1 or naming pair 1 is
+     - Only pair 0 exists. A coupled slice on engine 1 or naming pair 1 is
        rejected with code 4. The inter-layer store sits in the partition's
-       south-west, close to engines 0 and 2. The per-engine bound of 1.3
-       cycles per bin is unchanged.
+       south-west, close to engines 0 and 2. The per-engine throughput
+       budget is unchanged.
      - case set ``bad_descriptor`` in run ``errors``; floorplan check;
        bench run ``workload``
    * - T1
@@ -201,7 +204,8 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - That base slice is held until the enhancement engine has retired its
        earlier commands or holds only the first slice of the new access
        unit, and an enhancement slice with ``au_start`` taken meanwhile is
-       held with it (2ae5ac9, specification section Inter-layer coupling).
+       held with it (2ae5ac9, "Iwerne-CABAC interface", section
+       Inter-layer coupling).
      - case set ``svc_order`` in bench run ``svc``
    * - T3
      - Synthesis folded ``core_rst_n`` into a redundant term of the reset
@@ -209,7 +213,8 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
        functional registers with ``test_mode`` at 0.
      - high
      - The multiplexer is built from kit cells (d5bea55).
-     - sign-off crossing check at the top (run 07)
+     - sign-off crossing check at the top (run record "First whole
+       sign-off of both levels")
    * - T4
      - A fabric reset shorter than one fabric cycle leaves the bridge in
        reset for two more edges, and an access in the first cycle after it
@@ -217,14 +222,16 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - medium
      - The bridge holds an access taken at the first edge of its
        synchronized reset until the release (4882400).
-     - bench runs ``reset_fabric`` (16 short resets in each, run 08)
+     - bench runs ``reset_fabric`` (16 short resets in each, run record
+       "Bridge fix for short fabric resets")
    * - T5
      - In 8x8 blocks the significance map waited up to 3 cycles for a
        context read, against one bin a cycle.
      - medium
      - The predictor names the words of the position four ahead
        (c4337da).
-     - latency monitor in every bench run (run 09)
+     - latency monitor in every bench run (run record "Latency monitor
+       and the faults it found")
    * - T6
      - Switches after mb_type and sub_mb_type to the motion elements took 6
        to 16 cycles, against four.
@@ -232,13 +239,15 @@ sign-off, which changed the specification or the RTL, follow as T1 to T8.
      - Motion-word hints after the types, the top-neighbour motion read
        started earlier, inferred motion_prediction_flags sent one a step
        (c4337da).
-     - latency monitor in every bench run (run 09)
+     - latency monitor in every bench run (run record "Latency monitor
+       and the faults it found")
    * - T7
      - A late fill could evict the word of the second hint, so a
        mispredicted flag cost 2 cycles, against one.
      - low
      - The reservoir keeps the words of both hints (c4337da).
-     - latency monitor in every bench run (run 09)
+     - latency monitor in every bench run (run record "Latency monitor
+       and the faults it found")
    * - T8
      - Seven of the 44 clamps had been moved to the LVT cell by repair,
        which the UPF did not list as an isolation cell.

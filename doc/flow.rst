@@ -6,12 +6,12 @@ engine 2, its memories and the inter-layer store on the switched rail. It
 is built to a routed database and GDS first, and abstracted from them. The
 top ``iwerne_cabac`` then places it as one hard macro in its north, beside
 engines 0 and 1, the shared units and the isolation clamps on the always-on
-rail. Synthesis and placement time the slow corner (SS, 0.63 V, 100 C) with
-5% on-chip variation and the clock uncertainties in. From the clock tree on,
-hold is timed and repaired at the fast corner (FF) as well.
+rail. Synthesis and placement time the setup corner of the plan, with its
+on-chip variation and clock uncertainties ("Iwerne-CABAC plan", section
+Targets). From the clock tree on, hold is timed and repaired at the fast
+corner (FF) as well.
 
-The tools behind each step and their versions are listed in
-``tools/README.rst``.
+The tools behind each step and their versions are listed in "Tools".
 
 Outline
 -------
@@ -23,8 +23,8 @@ synthesized cell area of both levels:
   floorplan (SDFHx1 is 0.073 um2 larger than DFFHQNx1).
 - Placement adds about 6% to the cells for taps, port buffers and repair.
 - The seven memories are added at their full size.
-- The sum is divided by the utilization of 53%, and the core is made 1.6
-  times as wide as it is tall.
+- The sum is divided by the planned utilization, and the core is given the
+  planned aspect ratio ("Iwerne-CABAC plan", section Floorplan).
 - The width is rounded up to 0.864 um (site, M5 and M7 pitches) and the
   height to 4.32 um, so that the fence edge falls on a row and on the M4
   grid of the memory pins.
@@ -72,7 +72,8 @@ cells, and the estimate above then routed at 53.92%. The frozen RTL gives:
    * - partition die
      - 209.088 by 49.680 um, 10,387.5 um2
    * - routed utilization
-     - 53.02% (11,196 um2 of cells and 3,652 um2 of memories), run 06
+     - 53.02% (11,196 um2 of cells and 3,652 um2 of memories), run record
+       "Power grid, RTL freeze and outline"
 
 Floorplan
 ---------
@@ -82,15 +83,14 @@ north and east edges. Its pins are all on its south edge, so the clamp row
 of the top forms along the fence and every crossing is one flop-to-flop
 path.
 
-Each engine's two memories stand at the nearest west or east edge. The
-neighbour store is against the edge and the context memory inboard of it,
-4 um clear, with its pins facing the engine. The context read path is then
+Each engine's two memories stand as the plan places them ("Iwerne-CABAC plan",
+section Floorplan), the neighbour store against the edge and the context
+memory inboard with its pins facing the engine. The context read path is then
 short and crosses no macro, and the neighbour store, which is read once a
-macroblock, reaches its engine over the context memory on M5 to M7. At the
-top the base memories stand on the south edge, and in the partition the
-memories of engine 2 stand on the west edge against its north side. That
-leaves a band of 42.2 um between the base memories and the fence on each
-side edge.
+macroblock, reaches its engine over the context memory on M5 to M7. At the top
+the base memories stand on the south edge, and in the partition the memories
+of engine 2 stand on the west edge against its north side. That leaves a band
+of 42.2 um between the base memories and the fence on each side edge.
 
 The inter-layer store stands on the partition's south side, 5.4 um up from
 its edge, in the middle of the west half, with its pins facing east. It is
@@ -159,26 +159,25 @@ Partition budgets
 The partition's ports are not locked, so we split each crossing here. Both
 ends are flops, and the partition takes 500 ps of the 1,122 ps period on
 each side (input and output delay of 500 ps). An input then has 588 ps to
-reach its flop after uncertainty, enough to cross the 74 um height of the
+reach its flop after uncertainty, enough to cross the 49.68 um height of the
 partition. The top keeps 588 ps for its own flop, clamp and route to the
 fence, which sits next to the clamp row. The timing views are written from
 the routed partition without port drivers and without derates, because the
 top applies both to the macro as to any cell. Each corner is written in a
 session of its own, since a session with several corners gives every view
 the slow clock-to-output. The views carry the partition's clock latency
-(about 200 ps at SS), which the top's tree allows for. The memories have
-typical views only, so every figure timed through them is an estimate.
+(about 200 ps at SS), which the top's tree allows for.
 
 Power grid
 ----------
 
-The partition has its own grid of M1 and M2 rails, M5 straps every 2.7 um,
-M6 straps every 5.4 um and M7 straps every 10.8 um. Its M5 pitch is half the
-top's, to shorten the thin rails between straps, because its share of the
-drop is only 0.4%. The M7 straps are its supply pins. Its VDD pin is
-joined to the top's VDD_ENH. The top's floorplan reads
-``upf/iwerne_cabac.upf``, which puts ``u_enh`` in the switched domain, and
-its global connections follow the same split.
+The partition has its own grid of M1 and M2 rails, M5 straps every 2.7 um, M6
+straps every 5.4 um and M7 straps every 10.8 um. Its M5 pitch is half the
+top's, to shorten the thin rails between straps, because its share of the drop
+is the smaller one ("Iwerne-CABAC plan", section IR drop). The M7 straps are
+its supply pins. Its VDD pin is joined to the top's VDD_ENH. The top's
+floorplan reads ``upf/iwerne_cabac.upf``, which puts ``u_enh`` in the switched
+domain, and its global connections follow the same split.
 
 The top adds an M8 and M9 mesh, with straps 1.6 um wide and 6 um apart for
 each net. At 12 um apart the drop at the south-corner memories was over the
@@ -190,11 +189,11 @@ fence edge, so each M9 VSS strap over the fence is joined to the core strap
 in line with it. The M9 straps of VDD and VDD_ENH become the top's supply
 pins.
 
-The memories draw 2 to 3 mW each through their M4 bars. At both levels a
+The memories draw their current through their M4 bars. At both levels a
 macro grid over each memory adds M5 straps at a third and M6 straps at half
 the core's pitch, joined down to the bars and up to M7.
 
-Each rail has its bumps at a 50 um pitch. Supply and ground bumps alternate
+Supply and ground bumps alternate
 25 um apart along rows 50 um apart, and swap places from row to row, so that
 both ends of every row reach both rails. One row runs through the middle of
 the fence, where the supply bumps are VDD_ENH. The grid script gives
@@ -224,7 +223,8 @@ that lies over no strap of its net stops the stage. The partition is fed over it
 Vias between M6 and M7 use a cut pitch of 78 nm, and between M8 and M9 one
 of 114 nm, since the default arrays break the cut spacing rules of the kit.
 
-.. list-table:: Static drop read by sign-off at the workload's power, run 07
+.. list-table:: Static drop read by sign-off at the workload's power (run
+   record "First whole sign-off of both levels")
    :header-rows: 1
 
    * - level and net
@@ -294,8 +294,9 @@ only passes them through the clamps.
      - 14 to 19
      - through the partition's chains 0 to 5
 
-No chain may hold more than 1,000 flops. The SDFH cells have only an
-inverted output, so each chain inverts its data at every flop.
+Chain length is bounded as the plan gives ("Iwerne-CABAC plan", section
+Scan and clock gating). The SDFH cells have only an inverted output, so each
+chain inverts its data at every flop.
 
 Placement
 ---------
@@ -313,7 +314,8 @@ Placement runs in these steps:
   register to register.
 
 Cells come from the RVT and LVT libraries. SLVT is not loaded so far, which
-keeps it well under the limit of 28% of cells. The stage reports setup slack
+keeps it well under the plan's limit ("Iwerne-CABAC plan", section
+Targets). The stage reports setup slack
 for each clock before and after the repair, the utilization of both levels
 over the top's core, the layout tool's congestion estimate, and a picture
 (``place.png``).
@@ -341,10 +343,11 @@ its two clock pins, 45 ps late. A clock of ten registers or fewer gets a
 buffer at its port if the tree builder leaves it none.
 
 At the top the partition is a sink like any other, and its view gives its
-internal latency of about 200 ps at SS. The top's tree reaches
-``u_enh/core_clk`` at about 90 ps. In flat timing of run 06 the partition's
-registers arrive at a mean of 263 ps and the top's at 274 ps at SS, with a
-flat skew of 38.7 ps over all 12,746 registers.
+internal latency. The top's tree reaches ``u_enh/core_clk`` at about 90 ps.
+In flat timing of the frozen RTL (run record "Power grid, RTL freeze and
+outline") the partition's registers arrive at a mean of 263 ps and the
+top's at 274 ps at SS, with a flat skew of 38.7 ps over all 12,746
+registers.
 
 After the tree the constraints are read again with the tree marked as
 built, so that every port budget counts from the register nearest the mean
@@ -357,9 +360,8 @@ macros' views at both. The margins are:
 
 The memories' inputs need about 50 ps of hold at every corner. Hold repair
 adds about 1,100 buffers in the partition and 2,800 at the top, over the
-tree and global route stages. Repairs keep the logic as synthesized
-(``-skip_pin_swap``), so the netlist can still be proved register to
-register.
+tree and global route stages. These repairs keep the logic as synthesized
+too (``-skip_pin_swap``).
 
 Routing
 -------
@@ -404,7 +406,7 @@ and its extracted parasitics.
 Results
 -------
 
-.. list-table:: Partition, run 06
+.. list-table:: Partition (run record "Power grid, RTL freeze and outline")
    :header-rows: 1
 
    * - stage
@@ -433,7 +435,7 @@ Results
      - 3,477
      - 0
 
-.. list-table:: Top, run 06
+.. list-table:: Top (run record "Power grid, RTL freeze and outline")
    :header-rows: 1
 
    * - stage
@@ -509,8 +511,8 @@ tree on writes its figures to ``reports/figures_STAGE.txt``.
        the top and their checksums
    * - ``make signoff``
      - both levels to GDS, sign-off of the partition and of the top, then
-       ``make checks``; ``SIGNOFF_FLAGS=--record`` renews
-       ``runs/signoff.csv``
+       ``make checks``. ``SIGNOFF_FLAGS=--record`` renews
+       ``runs/signoff.csv``.
    * - ``make ir-maps``
      - PNG maps of each supply net's drop in ``doc/ir/``, from the last
        whole sign-off run of each level

@@ -163,10 +163,10 @@ high. ``bs_ready`` is a registered vector that does not depend on
 another beat. ``bs_ready[e]`` is low in every cycle in which engine e is
 disabled between slices, is in reset, or has its domain isolated.
 
-The dispatcher gives each engine credits for its input buffer: four beats for
-engines 0 and 1 and eight for engine 2, whose credit loop crosses the domain
-boundary. An engine never loses a beat that it has taken, except as
-stated under Resets.
+The dispatcher gives each engine credits for its input buffer, more for
+engine 2, whose credit loop crosses the domain boundary ("Iwerne-CABAC
+plan", section Credits). An engine never loses a beat that it has taken,
+except as stated under Resets.
 
 Slice command
 ~~~~~~~~~~~~~
@@ -286,11 +286,11 @@ other than 4:2:0, bit depths above 8 and partial scan ranges are all
 rejected here.
 
 Context image: beats 1 to 64 hold the 1,024 initial context models in model
-address order. Byte j of beat i (bits 8j+7:8j) is model 16(i-1)+j: bits 5:0
-pStateIdx, bit 6 valMPS, bit 7 zero. Model address a lies in context-memory
-word a/8, slot a mod 8. The host writes the states that the standard's
-initialization gives for the slice's cabac_init_idc and SliceQP_Y at the
-addresses of the model address map below, and zero elsewhere.
+address order. Byte j of beat i (bits 8j+7:8j) is model 16(i-1)+j, with
+pStateIdx in bits 5:0, valMPS in bit 6 and bit 7 zero. Model address a lies in
+context-memory word a/8, slot a mod 8. The host writes the states that the
+standard's initialization gives for the slice's cabac_init_idc and SliceQP_Y
+at the addresses of the model address map below, and zero elsewhere.
 
 Slice data: the bytes of slice_data(), from the first byte after
 cabac_alignment_one_bit, as they stand in the NAL unit. Byte n of the slice
@@ -637,15 +637,17 @@ lies beyond those two beats and eight records.
 
 Same-cycle outcomes:
 
-- An error and an ERROR_CLEAR of the same engine in one core cycle: the
-  error is recorded, so the pending bit stays set with the new code.
-- A counter increment and a COUNTER_CLEAR of it in one core cycle: the
-  counter reads 1 afterwards, because the clear applies to the value before
-  that cycle's increment.
-- ENGINE_ENABLE written to 0 while the engine decodes: the engine finishes
-  its slice command and then takes no beat until it is enabled again.
-- COUPLING_ENABLE written while a coupled access unit is decoding: the new
-  value takes effect at the next descriptor of pair k.
+- When an error and an ERROR_CLEAR of the same engine fall in one core
+  cycle, the error is recorded, so the pending bit stays set with the new
+  code.
+- When a counter increment and a COUNTER_CLEAR of it fall in one core cycle,
+  the counter reads 1 afterwards, because the clear applies to the value
+  before that cycle's increment.
+- When ENGINE_ENABLE is written to 0 while the engine decodes, the engine
+  finishes its slice command and then takes no beat until it is enabled
+  again.
+- When COUPLING_ENABLE is written while a coupled access unit is decoding,
+  the new value takes effect at the next descriptor of pair k.
 
 Errors
 ------
@@ -776,18 +778,43 @@ inter base record as an inter macroblock that is neither skipped nor direct,
 with reference index 0 and mvd 0. A partition with motion_prediction_flag 1
 counts as reference index 0.
 
-Inter-layer record (64 bits): bits 5:0 mb_type (0 for a skipped
-macroblock), 7:6 slice class (0 P, 1 B, 2 I), 8 skip, 9 intra (I_PCM
-included), 10 I_PCM, 16:11 coded_block_pattern (implied by mb_type for
-Intra_16x16, 0 for I_PCM), 17 transform_size_8x8_flag, 18 residual (some
-coefficient nonzero or coded_block_pattern not 0; 0 for I_PCM), 19
-base_mode_flag, 20 residual_prediction_flag, 21 and 22 any
-motion_prediction_flag_l0 and _l1 (19 to 22 are 0 in base records), 35:23
-macroblock address, 63:36 zero.
+.. list-table:: Inter-layer record (64 bits)
+   :header-rows: 1
 
-The store is read and written through one port. A base write and an
-enhancement read in the same cycle: the write is done first and the read
-one cycle later, so the read always returns the newest record.
+   * - bits
+     - contents
+   * - 5:0
+     - mb_type (0 for a skipped macroblock)
+   * - 7:6
+     - slice class (0 P, 1 B, 2 I)
+   * - 8
+     - skip
+   * - 9
+     - intra (I_PCM included)
+   * - 10
+     - I_PCM
+   * - 16:11
+     - coded_block_pattern (implied by mb_type for Intra_16x16, 0 for I_PCM)
+   * - 17
+     - transform_size_8x8_flag
+   * - 18
+     - residual, set when some coefficient is nonzero or
+       coded_block_pattern is not 0 (0 for I_PCM)
+   * - 19
+     - base_mode_flag (0 in base records)
+   * - 20
+     - residual_prediction_flag (0 in base records)
+   * - 21, 22
+     - any motion_prediction_flag_l0, any motion_prediction_flag_l1 (0 in
+       base records)
+   * - 35:23
+     - macroblock address
+   * - 63:36
+     - zero
+
+The store is read and written through one port. When a base write and an
+enhancement read fall in the same cycle, the write is done first and the
+read one cycle later, so the read always returns the newest record.
 
 Resets
 ------

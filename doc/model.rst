@@ -40,16 +40,17 @@ decoder itself:
   bit 0, suspension, and whether a coupled access unit is open).
 
 Emulation prevention bytes are inserted after two zero bytes when the next
-byte is 0x00 to 0x03 and when the data end in a zero byte. The decoder drops
-a 0x03 that follows two zero bytes of the carried stream, and its zero count
-starts at the first byte of the slice data.
+byte is 0x00 to 0x03 and when the data end in a zero byte. The decoder
+removes them as the interface specification gives ("Iwerne-CABAC
+interface", section Slice command).
 
 Decoding errors
 ~~~~~~~~~~~~~~~
 
-The decoder ends a slice with END code 6 at the first of these events. The
-records of every syntax element that was completed before it are sent, and
-the element in error gives no record.
+The decoder ends a slice with END code 6 at the first of the events that
+the interface specification lists ("Iwerne-CABAC interface", section
+Errors), and the element in error gives no record. The table gives the bin
+at which the model detects each event.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +60,13 @@ the element in error gives no record.
    * - a bit is needed beyond the last byte of the slice data
      - the bit read (initialisation, renormalisation, bypass bin or I_PCM
        sample)
-   * - ref_idx_lX above num_ref_idx_lX_active_minus1
+   * - ref_idx_lX out of range
      - the bin equal to 1 that makes the value too large
-   * - mb_qp_delta outside -26 to 25
+   * - mb_qp_delta out of range
      - the 53rd bin equal to 1, or the last bin of the value
-   * - mvd_lX outside -32768 to 32767
+   * - mvd_lX out of range
      - the 13th bin equal to 1 of the Exp-Golomb prefix, or the sign bin
-   * - coefficient level outside -32768 to 32767
+   * - coefficient level out of range
      - the 16th bin equal to 1 of the Exp-Golomb prefix, or the sign bin
    * - end_of_slice_flag equal to 0 in macroblock ``mb_count``
      - the terminate bin
@@ -267,8 +268,8 @@ pair 0 suspended.
 The workload images are adapted states, which we get by coding 120
 macroblocks of the same statistics from equiprobable states. The bin mix is
 then close to that of real video (about 10% bypass bins, about half of the
-macroblocks skipped in P slices and 60% in B slices). At 1.3 cycles a bin, the
-longest engine of any set needs under 19,000 cycles (engine 2 in
+macroblocks skipped in P slices and 60% in B slices). At the throughput
+budget, the longest engine of any set needs under 19,000 cycles (engine 2 in
 bad_descriptor).
 
 Regenerating

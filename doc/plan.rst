@@ -50,8 +50,8 @@ cells at the top (two base engines and the shared units) and 39,151 in the
 partition (two enhancement engines), 83,983 in all. One engine is about
 17,000 to 19,500 cells, against about 10,000 in the plan. Three engines give
 about 64,800 cells and five about 101,000, so ``ENGINES`` is 3, the count
-nearest the planned 48,000 cells (runs/, first synthesis). The block then has
-one coupling pair, seven SRAMs and about 2.06 Gbin/s at 1.3 cycles per bin.
+nearest the planned 48,000 cells (run record "First synthesis and the engine
+count"). The block then has one coupling pair and seven SRAMs.
 
 Engine
 ------
@@ -59,8 +59,8 @@ Engine
 Each engine is ``cabac_engine`` with a parameter that selects a base or an
 enhancement engine. It contains:
 
-- ``cabac_in_fifo``: the input buffer, four beats for a base engine and eight
-  for an enhancement engine.
+- ``cabac_in_fifo``: the input buffer, as deep as the engine's credits (see
+  Credits).
 - ``cabac_aligner``: removes emulation prevention bytes and keeps a bit
   window ahead of the arithmetic decoder, so that a renormalization of up to
   seven bits never waits for a beat.
@@ -92,8 +92,8 @@ Two timing rules drive the engine:
   context update) closes in one cycle. The requests into it come straight
   from flops, and the decoded bin only selects among next states that were
   computed in parallel.
-- A syntax-element switch reaches the next element's first bin in at most
-  four cycles, context read included.
+- A syntax-element switch reaches the next element's first bin within the
+  switch limit below, context read included.
 
 Each engine carries a simulation monitor that measures these latencies in
 every run. We count cycles between decoded bins, so two bins in consecutive
@@ -156,15 +156,14 @@ per macroblock, and the enhancement engine reads the co-located record for
 base_mode_flag and residual_prediction_flag. The store is a ring of 256
 records indexed by base macroblock address. ``cabac_il_ctrl`` stalls the
 enhancement engine until its record is written and holds the base engine
-before it overwrites a record that is still needed. With 2:1, base row j is
-released after enhancement row 2j+1. A ring of 256 records covers two base
-rows at the largest widths (128 macroblocks at 1:1, 64 at 2:1), so neither
-side waits in steady state.
+before it overwrites a record that is still needed, releasing base rows as
+the interface specification gives ("Iwerne-CABAC interface", section
+Inter-layer coupling). A ring of 256 records covers two base rows at the
+largest widths (128 macroblocks at 1:1, 64 at 2:1), so neither side waits in
+steady state.
 
-A reset or isolation of the enhancement domain, or a rejected or aborted
-coupled enhancement slice, suspends the pair's coupling until the next base
-slice that starts an access unit. The base engine therefore never waits on a
-record that nobody will read.
+Coupling is suspended on the events that the same section lists, so the base
+engine never waits on a record that nobody will read.
 
 Shared units
 ------------
@@ -239,7 +238,7 @@ The two clocks are asynchronous. The only crossings are the request and
 acknowledge of the register handshake, the core reset state seen by the
 bridge, and the address, data and read data, which are held stable while the
 handshake is up. Each crossing is a two-flop synchronizer or a held bus, and
-is bounded in the constraints by a maximum delay.
+is bounded by a maximum delay ("Timing exceptions").
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the ports. Each is
 synchronized by ``cabac_reset_sync`` (asynchronous assertion, synchronous
@@ -273,9 +272,9 @@ Scan and clock gating
 ---------------------
 
 Every flop except those of the reset synchronizers is a scan flop. Chains
-stay within one clock domain and one power domain: chain 0 on
-``fabric_clk``, chains 1 to 13 on ``core_clk`` in the always-on logic and
-chains 14 to 19 through the partition's six scan ports. No chain is longer
+stay within one clock domain and one power domain, numbered as the port
+table of the interface specification gives them, and the partition's six
+chains leave through its own scan ports. No chain is longer
 than 1,000 flops. Scan ports stand in the RTL with their outputs tied low
 until the flow stitches them. The clamps are open in test mode, so the
 partition's chains shift through them.
@@ -319,8 +318,8 @@ utilization of the standard cells and SRAMs of both levels over the core.
   south edge.
 - Long routes (dispatcher to engine 2, engine 2 to the packer) have a
   register stage on each side of the domain boundary.
-- Signals use M1 to M7 at the top and M1 to M6 in the partition. M8 and M9
-  carry power only.
+- Signals use M2 to M7 at the top and M2 to M6 in the partition, with M1
+  for pin access only. M8 and M9 carry power only.
 
 Budgets
 -------
@@ -394,8 +393,9 @@ as 2.0% for the top (bumps to cells and to the partition's supply pins) and
 Each rail's bumps are 50 um apart. A single feed point per bump would read
 about 3.3% over the partition at its power density, about 2 W/mm2, so each
 bump is given to sign-off as feed points along the M9 straps of its net
-under its 16 um pad (1.6 um straps at a 6 um pitch, so two or three a pad). For IR analysis each 256x64 macro counts
-3 mW and each 128x64 macro 2 mW.
+under its 16 um pad, two or three straps a pad at the pitch of the power grid
+("Physical flow", section Power grid). For IR analysis each 256x64 macro
+counts 3 mW and each 128x64 macro 2 mW.
 
 Targets
 -------
@@ -405,13 +405,6 @@ Targets
 
    * - item
      - target
-   * - cells
-     - about 48,000 over both levels planned; three engines give about
-       64,800
-   * - throughput
-     - at most 1.3 cycles per bin for each engine on the sustained workload
-   * - syntax-element switch
-     - at most 4 cycles to the next element's first bin
    * - setup
      - SS, 0.63 V, 100 C, 5% OCV, uncertainty 34 ps (core) and 75 ps
        (fabric)
@@ -419,7 +412,3 @@ Targets
      - SS and FF, uncertainty 10 ps
    * - SLVT
      - at most 28% of cells
-   * - utilization
-     - 53%, outline about 1.6:1
-   * - IR drop
-     - 2.0% top, 0.4% partition, at the workload's power

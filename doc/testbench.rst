@@ -60,8 +60,8 @@ Checks in every run
   ``enh_iso_en`` high at the previous edge, ``bs_ready[2]`` is 0.
 - While ``enh_iso_en`` is high (and was at the previous edge) and
   ``test_mode`` is 0, ``scan_out[19:14]``, the chains of the enhancement
-  domain, are 0: the interface specification clamps every output of the
-  domain while it is isolated. The other scan outputs are not judged,
+  domain, are 0, because the interface specification clamps every output of
+  the domain while it is isolated. The other scan outputs are not judged,
   because the specification gives no functional value for them.
 - ``ref_out`` equals ``ref_in`` of two edges earlier. In the first 8 cycles
   after a core reset it may also be 0.
@@ -74,13 +74,13 @@ Checks in every run
   nonzero END status of each engine since the last clear, ERROR_CLEAR is
   written, and the registers are read again.
 
-Each engine also carries a latency monitor (``cabac_engine_monitor``),
-which the testbench cannot read, since it sees the block only at its ports.
-The monitor measures the syntax-element switch, the significance map and
-the cost of a mispredicted flag as the plan's bin pipeline section defines
-them, leaves wait cycles out, and fails the run with an assertion when a
-measure exceeds its limit (4, 1 and 1 cycles). It prints a ``MONITOR`` line
-when an engine's worst case rises and a summary at each END. Gate-level
+Each engine also carries a latency monitor (``cabac_engine_monitor``), which
+the testbench cannot read, since it sees the block only at its ports. The
+monitor measures the syntax-element switch, the significance map and the cost
+of a mispredicted flag, leaves wait cycles out, and fails the run with an
+assertion when a measure exceeds its limit. Measures and limits are those of
+the plan ("Iwerne-CABAC plan", section Bin pipeline). It prints a ``MONITOR``
+line when an engine's worst case rises and a summary at each END. Gate-level
 runs have no monitor, because synthesis removes it.
 
 Where a case summary (``SET.txt``) exists, the bench writes the
@@ -101,8 +101,8 @@ Runs
    * - ``+test=workload``
      - Sustained phase with every engine decoding at once and the sink
        always ready, then the peak phase with the reference bus toggling.
-       Prints the three figures below and fails if an engine needs more
-       than 1.3 cycles per bin in the sustained phase.
+       Prints the three figures below and fails if an engine misses the
+       throughput budget in the sustained phase.
      - ``workload``, ``peak``
      - R10, S5
    * - ``+test=basic``
@@ -195,15 +195,15 @@ Figures
 
 The workload run prints these figures:
 
-- ``FIGURE cycles_per_kbin N`` is the highest over the engines of 1,000
-  times the busy cycles over the bins decoded in the sustained phase. The
-  run fails if any engine is above 1,300, the plan's throughput budget of
-  1.3 cycles per bin on the sustained workload. The
-  bins are BIN_COUNT[e], read over AHB after the phase, and must equal the
-  case summary. The busy cycles of an engine are the core edges from its
-  first record beat on the syntax-out port to its last END beat,
-  inclusive. BUSY_COUNT[e] is printed beside it for comparison but is not
-  used, because it also counts the image load of each slice.
+- ``FIGURE cycles_per_kbin N`` is the highest over the engines of 1,000 times
+  the busy cycles over the bins decoded in the sustained phase. The run fails
+  if any engine is above the throughput budget ("Iwerne-CABAC plan", section
+  Throughput), which is 1,300 in this unit. The bins are BIN_COUNT[e], read
+  over AHB after the phase, and must equal the case summary. The busy cycles
+  of an engine are the core edges from its first record beat on the syntax-out
+  port to its last END beat, inclusive. BUSY_COUNT[e] is printed beside it for
+  comparison but is not used, because it also counts the image load of each
+  slice.
 - ``FIGURE se_switch_cycles_max N`` is the worst syntax-element switch
   over every engine and element. The monitors print it, not the testbench,
   each time the worst over all engines rises, so the last such line of a
@@ -233,9 +233,10 @@ Core reset:
   have taken effect.
 - After a short reset, the next access is served within 16 tries, and a
   write that follows it is not overwritten by the interrupted one.
-- After the idle resets, each ``bs_ready`` bit must rise exactly two
-  ``core_clk`` edges earlier with ``test_mode`` at 1 than at 0, because in
-  test mode the port acts on the core registers without the synchronizer.
+- After the idle resets, each ``bs_ready`` bit must rise earlier with
+  ``test_mode`` at 1 than at 0, by the number of ``core_clk`` edges that the
+  interface specification gives (section Resets), because in test mode the
+  port acts on the core registers without the synchronizer.
   ``scan_en`` stays 0. The fabric reset is not checked in test mode, since
   an access in the first cycle after any reset is served either way.
 
@@ -257,7 +258,7 @@ Enhancement reset and power:
 - The slice that a reset cuts must end with one END record with code 7 and
   its slice_id, after a prefix of its records. Engine 2 gets its next
   command only after the END of the last one, so that slice is known,
-  except in the reset with two commands: there each slice whose descriptor
+  except in the reset with two commands. There each slice whose descriptor
   was taken and whose END has not come back may end either way (complete,
   or a prefix and code 7), and the one whose command is still open must
   end with code 7.
@@ -292,17 +293,18 @@ until it is enabled again, while the source keeps offering it beats.
 Results
 -------
 
-The two coupling faults that ``svc_order`` found are fixed in the RTL, and
-the slice of ``svc_order`` rejected with code 4 after the suspension now has
-no ``au_start`` (see the model notes). Every one of the twelve runs passes.
-The short fabric resets at the end of the fabric reset run were a listed
-miss until the bridge was fixed: a reset that no rising edge of
-``fabric_clk`` sees cleared the bridge's reset synchronizer, and the ID read
-in the first cycle after it was answered ERROR. The bridge now holds such a
-read until its release and serves it, and the resets are part of every
-fabric reset run.
+The two coupling faults that ``svc_order`` found are fixed in the RTL, and the
+slice of ``svc_order`` rejected with code 4 after the suspension now has no
+``au_start`` ("Reference model and test cases", section Case sets). Every one
+of the twelve runs passes. The short fabric resets at the end of the fabric
+reset run were a listed miss until the bridge was fixed: a reset that no
+rising edge of ``fabric_clk`` sees cleared the bridge's reset synchronizer,
+and the ID read in the first cycle after it was answered ERROR. The bridge now
+holds such a read until its release and serves it, and the resets are part of
+every fabric reset run.
 
-The coverage figures of the twelve runs are in run 07.
+The coverage figures of the twelve runs are in the run record "First whole
+sign-off of both levels".
 
 The times below are the simulator's wall-clock times for the runs alone
 before the short resets were added (10.2 s for all twelve together).
@@ -487,5 +489,6 @@ Limits
   port in test mode is not seen, and cannot be at the ports, because the
   synchronizer is cleared at once whenever the port is low.
 - The scan outputs are judged only while the enhancement domain is
-  isolated; the RTL ties them low and the chains exist only in the
-  netlist, so scan shift is not simulated here.
+  isolated. The RTL ties them low and the chains exist only in the
+  netlist, so scan shift is not simulated here ("Checks beside sign-off",
+  section Scan shift).

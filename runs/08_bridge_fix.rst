@@ -23,7 +23,7 @@ at the reset's first edge waits for the release as one that starts in a
 longer reset does, and is answered ERROR two cycles after its address
 phase if the reset lasts. The RTL change is commit 4882400, and the 16 short
 pulses now run in both ``reset_fabric`` runs of the bench. The top's bench
-check then passed 16 of 16 items (``build/lead/bench_fix``).
+check on commit 4882400 then passed 16 of 16 items.
 
 Mutant 21 of the top's draw (the first stage of the fabric reset
 synchronizer stuck at 1) releases the bridge one edge early. With the fix,
