@@ -23,6 +23,30 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# PORT BUFFERS
+# Setup repair may remove the buffer behind an input, which leaves the port on logic with no
+# buffer between (core_rst_n at the top). Each such input gets one back. The ports held by
+# case analysis are left alone, as in the first port buffering.
+set held_ports {scan_en test_mode}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in $held_ports} continue
+    set net [get_nets -of_objects $port]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -buffer_name port_buffer
+            puts "global route: buffer put back behind $name"
+            break
+        }
+    }
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
