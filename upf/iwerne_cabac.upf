@@ -31,9 +31,10 @@ set_isolation iso_enh_outputs -domain PD_ENH \
     -isolation_power_net VDD \
     -isolation_ground_net VSS
 
-# Timing repair may move a clamp to the LVT cell of the same function.
+# Timing repair may resize a clamp or move it to the LVT cell of the same function.
 use_interface_cell iso_enh_and -domain PD_ENH -strategy {iso_enh_outputs} \
-    -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L}
+    -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R \
+                AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L}
 
 # POWER STATES
 add_port_state VDD -state {ON 0.7}
