@@ -259,3 +259,26 @@ flat-timing-check-bad:
 	  FLAT_SPEF=tests/cases/flat_timing_bad.spef FLAT_PARTITION_SPEF=tests/cases/flat_timing_bad.spef
 	@echo "The flat timing check fails on tests/cases/flat_timing_bad.spef as it should."
 	grep -q 'loaded nets without parasitics' $(CHECKS_OUT)/flat_bad/SS_func.log
+
+# MUTANT PROOFS
+# Survivors of the mutant check that change no output of their unit. Each proof is built
+# from the RTL and a mutation in tests/cases, and any result but a proof fails. The proofs
+# take several minutes, so they stay out of OWN_CHECKS.
+.PHONY: mutant-proofs mutant-proofs-bad
+PROOFS_OUT ?= build/proofs/mutants
+MUTANT_PROOF_NAMES ?=
+PROOF_JOBS ?= 3
+
+mutant-proofs:
+	@mkdir -p $(PROOFS_OUT)
+	$(PYTHON) scripts/mutant_proofs.py --out $(PROOFS_OUT) --jobs $(PROOF_JOBS) $(MUTANT_PROOF_NAMES) \
+	  > $(PROOFS_OUT)/proofs.log 2>&1; \
+	  status=$$?; cat $(PROOFS_OUT)/proofs.log; \
+	  [ $$status -eq 0 ] && grep -q '^mutant proofs: [1-9][0-9]* run, 0 failed' $(PROOFS_OUT)/proofs.log
+
+# The bad input is a mutant that the bench catches, in the load of the inter-layer
+# controller's enh_data.
+mutant-proofs-bad:
+	! $(CHECKS_MAKE) mutant-proofs PROOFS_OUT=build/proofs/mutants_bad MUTANT_PROOF_NAMES=enh2
+	@echo "The mutant proofs fail on tests/cases/mutant_enh2.sed as they should."
+	grep -q '^FAIL  enh2 .*: refuted;' build/proofs/mutants_bad/proofs.log

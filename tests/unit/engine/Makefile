@@ -8,7 +8,7 @@ SETS ?= i_basic p_basic b_basic pcm skip_run back_to_back epb workload peak svc_
 RTL := $(addprefix $(ROOT)/rtl/,cabac_pkg.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
 	cabac_ctx_ram.sv cabac_in_fifo.sv cabac_aligner.sv cabac_arith_dec.sv cabac_bin_pipe.sv cabac_nb_ram.sv \
 	cabac_debin.sv cabac_ctx_select.sv cabac_se_predict.sv cabac_neighbor.sv cabac_se_format.sv \
-	cabac_mb_parser.sv cabac_engine.sv)
+	cabac_mb_parser.sv cabac_engine_monitor.sv cabac_engine.sv)
 
 .PHONY: test clean $(SETS)
 

@@ -1,0 +1,1 @@
+s/^  \/\/ READ SEQUENCE$/  logic proof_au_seen;\n  logic proof_assume;\n\n  always_ff @(posedge clk) begin\n    if (!rst_n) begin\n      proof_au_seen <= 1'b0;\n    end else if (base_start \&\& base_au_start) begin\n      proof_au_seen <= 1'b1;\n    end\n  end\n\n  assign proof_assume = proof_au_seen || !coupling_on;\n\n&/

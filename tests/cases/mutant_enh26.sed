@@ -1,0 +1,1 @@
+/^        buf1_valid <= motion;$/{n;s/^      end$/&\n      cur_col <= seek_col;/}
