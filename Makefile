@@ -195,6 +195,7 @@ endif
 # HAND-OFF
 # Views and routed databases of both levels, copied under their own names, and the UPF.
 HANDOFF := build/handoff
+HANDOFF_RUN ?=
 
 # Each mode's constraints are written out plain by the layout tool, since the sources read
 # helpers that only this machine has. doc/handoff.sha256 is the manifest that is committed.
@@ -220,7 +221,7 @@ handoff:
 	      || { tail -20 build/$$level/logs/handoff_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	{ echo "# make handoff, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	{ echo "# make handoff$(if $(HANDOFF_RUN), of $(HANDOFF_RUN)), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum; } > $(HANDOFF)/SHA256SUMS
 	cp $(HANDOFF)/SHA256SUMS doc/handoff.sha256
 
