@@ -127,3 +127,30 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
      - 
      - 
      - 
+   * - 10 release run
+     - ``cabac_enh``
+     - sign-off
+     - +42.7
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die
+   * - 10 release run
+     - ``iwerne_cabac``
+     - sign-off
+     - +39.3
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 29,502 die
+   * - 11 mutant proofs
+     - both
+     - proofs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
