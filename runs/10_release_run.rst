@@ -86,21 +86,55 @@ partition bit for bit the same) and its whole sign-off run again
 (``signoff run --record -j 8``) with the partition's run of the one call
 in place, with no other top run beside it.
 
-The second run, on the layout of 87212a1, passed every check that had
-ended when this record was written, but the mutant check::
+The second run, on the layout of 87212a1, ended open on the mutant check
+and on the check of levels, which waits for the partition's PASS::
 
    PASS  electrical   19 of 19 items passed, 1356 s
-   PASS  slack        63 of 63 items passed, 1359 s
-   PASS  ir           3 of 3 items passed, 1687 s
+   PASS  drc          3 of 3 items passed, 2132 s
+   PASS  gatesim      24 of 24 items passed, 2152 s
    OPEN  mutants      1 of 2 items passed, 2471 s
            fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  rtl          7 of 7 items passed, 7275 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN iwerne_cabac (not signed off): 27 passed; open: mutants, levels
 
-Its gatesim, drc and rtl checks were still running. Setup slack was +39.3 ps
-(func, SS) and hold +8.0 ps (func, FF) from its timing reports, and the
-static drop 1.26% on VDD, 0.21% on VDD_ENH and 1.13% on VSS against 2.0%,
-with the partition's power counted. Added to the partition's drops and
-taken at 1.25 times the workload's power, the rails come to 1.58% (VDD),
-0.61% (VDD_ENH) and 1.83% (VSS) against 3%.
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's own)
+     - ``cabac_enh``
+     - ``iwerne_cabac``
+   * - setup slack, SS
+     - +42.7 ps
+     - +27.4 ps
+   * - hold slack, FF
+     - +9.7 ps
+     - +8.0 ps
+   * - power at TT, workload
+     - 22.14 mW
+     - 60.80 mW, the partition's counted
+   * - static drop
+     - 0.28% VDD, 0.33% VSS
+     - 1.26% VDD, 0.21% VDD_ENH, 1.13% VSS
+   * - coverage, lines and branches
+     - 98.9%, 98.3%
+     - 98.7%, 97.9%
+   * - mutants over all modules
+     - 24 of 30
+     - 23 of 30
+   * - excepted endpoints
+     - 0
+     - 1,996 (8,650 in run 07)
+   * - goals
+     - die area
+     - cycles per kbin 1242, switch 4, die area
+
+Added to the partition's drops and taken at 1.25 times the workload's
+power, the rails come to 1.58% (VDD), 0.61% (VDD_ENH) and 1.83% (VSS)
+against 3% (``doc/ir/mission.rst``). ``runs/signoff.csv`` holds both
+levels' figures from these two runs, written by ``--record`` with the
+partition first.
 
 Own checks
 ----------

@@ -139,7 +139,7 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
    * - 10 release run
      - ``iwerne_cabac``
      - sign-off
-     - +39.3
+     - +27.4
      - 0
      - +8.0
      - 
