@@ -79,7 +79,9 @@ Case sets
 ``model/gen_cases.py`` writes every case set into ``tests/cases``. Each set
 has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
-and bins. Both hex files start with a comment line and end with a line whose
+and bins. The sets that the partition testbench reads (p_basic, b_basic,
+svc_1to1, svc_2to1, narrow and enh_switch) also have ``SET.bins.hex``, the
+per-bin trace of engine 2's slices described in the testbench notes. Both hex files start with a comment line and end with a line whose
 flag nibble is F.
 
 .. list-table:: SET.in.hex, one beat a line (34 hex digits)
@@ -227,6 +229,13 @@ pair 0 suspended.
        every engine, and an uncoupled layer 1 slice two macroblocks wide
      - 0x0
      - 18,858
+   * - enh_switch
+     - six uncoupled layer 1 P and B slices for engine 2 with
+       residual_prediction_flag inferred, so that base_mode_flag of 1 is
+       followed at once by coded_block_pattern; read only by the partition
+       testbench
+     - 0x0
+     - 21,141
    * - enh_abort
      - three slices for engine 2: six I_NxN macroblocks without residual
        (about 28 records in few bytes each), then a P and a B slice; the

@@ -492,3 +492,235 @@ Limits
   isolated. The RTL ties them low and the chains exist only in the
   netlist, so scan shift is not simulated here ("Checks beside sign-off",
   section Scan shift).
+
+Partition testbench
+-------------------
+
+The top-level bench cannot see decoded bins, so a few cycles more per
+element inside the enhancement engine pass it unless a record changes or
+the workload misses the throughput budget. The
+partition testbench ``tb/cabac_enh_tb.sv`` (module ``cabac_enh_tb``) closes
+this gap for the enhancement partition. It instantiates ``cabac_enh`` once
+as ``dut`` with default parameters and judges the latencies of the plan
+("Iwerne-CABAC plan", section Bin pipeline) at the ``bin_pulse`` port, which
+follows the engine's decoded-bin strobe by two flops, so the distance
+between two pulses is the distance between the two bins.
+
+We drive ``core_clk`` from ``+period_ns`` (1.122 ns by default) and hold
+``rst_n`` low for 10 to 15 cycles. ``engine_enable`` is set after the
+reset, and ``coupling_enable``, the store's write ports, ``scan_en`` and
+``test_mode`` stay at 0. The bench keeps the eight input credits of the
+enhancement engine and sends a beat in every cycle in which it holds one,
+so the engine never waits for input. After a command it waits 0 to 3
+cycles, or 20 to 200 cycles after one command in four, and ``+seed``
+chooses these pauses and the reset length. Because the input buffer is
+full while a slice decodes, a pause rarely shifts the engine's timing (the
+``base_mode`` run takes 25,542 to 25,547 cycles over seeds 1 to 8). The
+credit of every record is returned in the cycle after the record.
+
+Only engine 2's uncoupled slices that decode without error are sent. With
+immediate credits and no base engine, none of the plan's wait cycles can
+occur except the inferred motion_prediction_flag records, which the trace
+marks. With assertions on, the engine monitor reports no wait cycle in the
+``inter`` and ``layer1`` runs, and 13 in the ``base_mode`` run, all in the
+slice with 19 inferred motion_prediction_flag records.
+
+Bin trace
+~~~~~~~~~
+
+For the sets it sends, the case generator writes a fourth file,
+``SET.bins.hex``, with one line for each bin that the model decodes. The
+model decides which measure ends at a bin:
+
+- A bin starts an element when the model sent a record since the previous
+  bin, when its context belongs to another syntax element, or when the
+  previous bin was end_of_slice_flag. The gap before it is a switch.
+- A significant or last flag that follows such a flag of the same block,
+  with no record between them, closes a significance map gap.
+- The measure is dropped at the first bin of a slice, at the final
+  end_of_slice_flag, at the first bin after I_PCM samples and after an
+  inferred motion_prediction_flag record.
+
+.. list-table:: SET.bins.hex, one line a slice or bin (14 hex digits)
+   :header-rows: 1
+
+   * - line
+     - bits
+     - contents
+   * - slice
+     - 55:52
+     - 1
+   * -
+     - 51:36, 35:20
+     - number of the command among engine 2's commands of ``SET.in.hex``,
+       number of its END record among engine 2's END records
+   * -
+     - 19:0
+     - bins of the slice
+   * - bin
+     - 55:52
+     - 0
+   * -
+     - 51:48
+     - measure ending at the bin: 0 none, 1 switch, 2 significance map
+   * -
+     - 47:44
+     - 0 judged, 1 slice start, 2 slice end, 3 after I_PCM, 4 inferred
+       motion_prediction_flag
+   * -
+     - 43:36
+     - element, as the record kind it gives (0x18 significant_coeff_flag,
+       0x19 last_significant_coeff_flag, 0x15 end_of_slice_flag)
+   * -
+     - 33:24, 23:16
+     - block as in its BLOCK record, and scanning position (significance
+       map only)
+   * -
+     - 15:0
+     - CurrMbAddr
+
+The file ends with a line whose first digit is F. The trace uses a
+subclass of the reference decoder that notes each bin, so the model itself
+is unchanged, and the other files of these sets are identical to the
+committed ones.
+
+Checks
+~~~~~~
+
+- Every record equals the next expected record of its slice, and
+  ``rec_last`` is high exactly on END records.
+- Every significance map gap is exactly 1 cycle and every switch is at most
+  4 cycles, where the trace judges the measure.
+- The number of pulses equals the bins of the trace.
+- At each END record, the bins so far equal those of the slices in the
+  trace up to that one.
+- A case file that cannot be read or has no end line, a trace in which no
+  switch or no significance map gap is judged, 20,000 cycles without a
+  beat, record or bin, or 5 ms of simulated time fail the run.
+
+Every run prints one line with the bins, the switches judged and the worst
+of them, the significance map gaps judged and the worst of them, the
+measures dropped and the cycles of the run.
+
+Runs
+~~~~
+
+The new set ``enh_switch`` holds six uncoupled layer 1 P and B slices with
+adaptive base_mode_flag, inferred residual_prediction_flag and 60%
+base-mode macroblocks, so that base_mode_flag 1 is followed at once by
+coded_block_pattern. One B slice also infers motion_prediction_flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - case sets
+     - bins
+     - switches judged
+     - map gaps judged
+     - cycles
+     - seconds
+   * - ``+test=inter``
+     - ``p_basic``, ``b_basic``
+     - 7,092
+     - 1,867
+     - 1,673
+     - 8,637
+     - 0.05
+   * - ``+test=layer1``
+     - ``svc_1to1``, ``svc_2to1``, ``narrow``
+     - 12,934
+     - 3,687
+     - 3,992
+     - 16,548
+     - 0.09
+   * - ``+test=base_mode``
+     - ``enh_switch``
+     - 21,141
+     - 5,544
+     - 8,245
+     - 25,544
+     - 0.14
+   * - ``+test=base_mode +seed=2``
+     - ``enh_switch``
+     - 21,141
+     - 5,544
+     - 8,245
+     - 25,544
+     - 0.12
+
+The seconds are the simulator's wall-clock times for the runs alone.
+Every run passes with a worst switch of 4 cycles and a worst significance
+map gap of 1. The same holds for seeds 1 to 8 of the bench and of
+Verilator's random start, with and without assertions.
+
+Each check was seen to fail on a copy of the design or of a case set with
+a fault built in. The two design faults are the sed scripts
+``tests/cases/mutant_enh11.sed`` (on ``rtl/cabac_se_predict.sv``) and
+``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``), built
+without assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - first failing check
+   * - the predictor's entry for base_mode_flag moved to another element
+       (``mutant_enh11.sed``)
+     - ``layer1``, ``base_mode``
+     - switch from base_mode_flag to coded_block_pattern of 6 cycles
+       (``base_mode``), significance map gap of 3 cycles (``layer1``)
+   * - the predictor's view of macroblock types inverted
+       (``mutant_enh18.sed``)
+     - all four
+     - significance map gap of 3 cycles
+   * - one expected record changed
+     - ``base_mode``
+     - record mismatch
+   * - one bin line missing from the trace
+     - ``base_mode``
+     - bin lines do not add up to the slices' bins (at loading)
+   * - one bin missing from the trace and from its slice's count
+     - ``base_mode``
+     - significance map gaps, then each END record after one bin more
+       than the trace
+   * - trace cut short, with no end line
+     - ``base_mode``
+     - line unreadable or no end line (at loading)
+   * - one record expected that is never sent
+     - ``base_mode``
+     - watchdog
+   * - every measure of the trace dropped
+     - ``base_mode``
+     - nothing judged
+   * - trace file missing
+     - ``base_mode``
+     - case file cannot be read
+
+With the four runs above added to the partition's sign-off, the mutant
+check of ``cabac_enh`` catches 26 of the 30 mutants of its draw, against
+24 with the top-level bench alone, and all 20 of the control draw. The two
+new catches are the mutants that the sed scripts above copy. In the mutant
+check's own build, mutant 11 fails the ``inter``, ``layer1`` and
+``base_mode`` runs with 1, 5 and 30 excesses, and mutant 18 with 52, 190
+and 373. Line and branch coverage (98.9% and 98.3%) are unchanged by the
+bench.
+
+Limits
+~~~~~~
+
+- The misprediction measure is not judged, because the bench cannot tell
+  which hint the predictor used. A mispredicted flag that costs more than
+  one cycle is seen only when it also takes the switch beyond 4 cycles.
+- The bench knows elements only as the model sends records and uses
+  contexts. The monitor counts more switches (3,544 against 1,867 in the
+  ``inter`` run), so some boundaries that it judges, for example inside a
+  multi-bin element such as coded_block_pattern, are not judged here.
+- Coupled slices are not sent, so the waits on the inter-layer store and
+  the switches next to a store read are judged only by the monitor.
+- Errors, resets, isolation and a disabled engine are left to the
+  top-level bench.
+- A wait for the aligner's bit window cannot be told from a slow switch.
+  None occurs with full input credits, and one that did would fail the run
+  rather than pass it.

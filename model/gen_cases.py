@@ -251,6 +251,8 @@ class CaseSet:
             out.write(f"{END_MARKER:X}0{0:08X}\n")
         with open(directory / f"{self.name}.txt", "w") as out:
             out.write(self.summary())
+        if self.name in TRACED:
+            write_trace(self, directory / f"{self.name}.bins.hex")
 
     def summary(self):
         names = {SLICE_P: "P", SLICE_B: "B", SLICE_I: "I"}
@@ -1235,6 +1237,219 @@ def set_length(seed):
     return cases
 
 
+def set_enh_switch(seed):
+    """Uncoupled layer 1 slices for the partition bench, with many base-mode macroblocks."""
+    rng = random.Random(seed)
+    cases = CaseSet("enh_switch")
+    slice_id = 0x60
+    variants = [
+        (SLICE_P, dict(default_residual_prediction=0, adaptive_motion_prediction=1)),
+        (SLICE_B, dict(default_residual_prediction=1, adaptive_motion_prediction=1)),
+        (SLICE_P, dict(default_residual_prediction=1, adaptive_motion_prediction=1)),
+        (SLICE_B, dict(default_residual_prediction=0, adaptive_motion_prediction=0,
+                       default_motion_prediction=1)),
+        (SLICE_P, dict(default_residual_prediction=0, adaptive_motion_prediction=1)),
+        (SLICE_B, dict(default_residual_prediction=1, adaptive_motion_prediction=1)),
+    ]
+    for number, (slice_type, fields) in enumerate(variants):
+        width = rng.choice((6, 11, 40))
+        count = rng.randrange(18, 26)
+        desc = Descriptor(slice_type=slice_type, layer=1, first_mb=rng.randrange(0, 2 * width),
+                          mb_count=count, pic_width_mbs=width, slice_qp=rng.randrange(22, 36),
+                          transform_8x8_mode=number % 2, num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1,
+                          adaptive_base_mode=1, adaptive_residual_prediction=0, slice_id=slice_id, **fields)
+        profile = dict(MIXED, skip=0.15, intra=0.1, pcm=0.0, base_mode=0.6, cbp_luma=0.6)
+        content = Content(rng, profile)
+        image = random_image(rng) if number < 3 else trained_image(rng, P_QP28, slice_type, layer=1)
+        build_slice(cases, ENHANCEMENT_ENGINE, desc, image, content.macroblocks(desc, count), content,
+                    padding_rng=rng, note="uncoupled layer 1, residual prediction inferred")
+        slice_id += 1
+    return cases
+
+
+# BIN TRACES
+# Only the slices that the partition bench sends are traced: engine 2's
+# uncoupled slices that decode without error.
+
+TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "narrow", "enh_switch")
+
+MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP = 0, 1, 2
+DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
+
+# Elements are named by the kind of the record they give. The significance
+# map, whose flags give no record of their own, and end_of_slice_flag get
+# codes above the record kinds.
+ELEM_SIG, ELEM_LAST, ELEM_EOS = 0x18, 0x19, 0x15
+ELEMENT_RANGES = (
+    (0, 8, cm.REC_MB_TYPE), (8, 11, cm.REC_SKIP), (16, 23, cm.REC_MB_TYPE), (24, 27, cm.REC_SUB_MB_TYPE),
+    (32, 35, cm.REC_SKIP), (40, 49, cm.REC_MB_TYPE), (56, 60, cm.REC_SUB_MB_TYPE), (64, 79, cm.REC_MVD),
+    (80, 86, cm.REC_REF_IDX), (88, 92, cm.REC_QP_DELTA), (96, 100, cm.REC_CHROMA_PRED),
+    (104, 105, cm.REC_PREV_INTRA), (105, 106, cm.REC_REM_INTRA), (108, 111, cm.REC_T8X8),
+    (112, 128, cm.REC_CBP), (128, 148, cm.REC_BLOCK), (288, 368, cm.REC_COEFF), (368, 383, ELEM_SIG),
+    (384, 393, ELEM_LAST), (400, 416, cm.REC_COEFF), (416, 419, cm.REC_BASE_MODE),
+    (419, 421, cm.REC_MOTION_PRED), (421, 423, cm.REC_RESIDUAL_PRED),
+)
+
+
+def element_of(addr):
+    if 152 <= addr < 288:
+        return ELEM_SIG if addr % 8 < 4 else ELEM_LAST
+    for low, high, element in ELEMENT_RANGES:
+        if low <= addr < high:
+            return element
+    raise AssertionError(f"no element at model address {addr}")
+
+
+class TraceDecoder(cm.ArithDecoder):
+    """Reference decoder that notes, for each bin, the records sent before it."""
+
+    def __init__(self, rbsp, contexts):
+        super().__init__(rbsp, contexts)
+        self.syntax = None
+        self.events = []
+
+    def note(self, kind, addr=None):
+        syntax = self.syntax
+        self.events.append([kind, addr, len(syntax.records), syntax.in_tree, None])
+
+    def decision(self, addr, _value=None):
+        self.note("regular", addr)
+        self.events[-1][4] = super().decision(addr)
+        return self.events[-1][4]
+
+    def bypass(self, _value=None):
+        self.note("bypass")
+        self.events[-1][4] = super().bypass()
+        return self.events[-1][4]
+
+    def terminate(self, _value=None):
+        self.note("terminate")
+        self.events[-1][4] = super().terminate()
+        return self.events[-1][4]
+
+    def pcm_samples(self, _samples=None):
+        self.note("pcm")
+        return super().pcm_samples()
+
+
+class TraceSyntax(cm.SliceSyntax):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.in_tree = False
+
+    def tree(self, codes, ctx, value):
+        self.in_tree = True
+        try:
+            return super().tree(codes, ctx, value)
+        finally:
+            self.in_tree = False
+
+
+def trace_slice(desc, image, data):
+    """Bin lines of one slice, with the records the decoder gives."""
+    rbsp = cm.remove_emulation_prevention(data)
+    decoder = TraceDecoder(rbsp, cm.contexts_from_image(image))
+    syntax = TraceSyntax(desc, decoder)
+    decoder.syntax = syntax
+    syntax.run()
+    records = syntax.records
+    kinds = [record >> 26 for record in records]
+    lines = []
+    previous = None
+    pcm_seen = False
+    position = 0
+    bins = [event for event in decoder.events if event[0] != "pcm"]
+    for event in decoder.events:
+        kind, addr, sent, in_tree, value = event
+        if kind == "pcm":
+            pcm_seen = True
+            continue
+        between = kinds[previous[2]:sent] if previous else []
+        if kind == "regular":
+            element = element_of(addr)
+        elif kind == "terminate" and not in_tree:
+            element = ELEM_EOS
+        else:
+            element = previous[5]
+        event.append(element)
+
+        # measure ending at this bin
+        in_map = element in (ELEM_SIG, ELEM_LAST)
+        if previous is None:
+            measure = MEASURE_SWITCH
+        elif in_map and previous[5] in (ELEM_SIG, ELEM_LAST) and not between:
+            measure = MEASURE_MAP
+        elif between or element != previous[5] or previous[5] == ELEM_EOS:
+            measure = MEASURE_SWITCH
+        else:
+            measure = MEASURE_NONE
+
+        # scanning position within the block's map
+        if in_map:
+            if previous is None or previous[5] not in (ELEM_SIG, ELEM_LAST) or between:
+                position = 0
+            elif previous[5] == ELEM_LAST or not previous[4]:
+                position += 1
+
+        drop = DROP_NONE
+        if previous is None:
+            drop = DROP_SLICE_START
+        elif event is bins[-1]:
+            drop = DROP_SLICE_END
+        elif pcm_seen:
+            drop = DROP_PCM
+        elif desc.layer == 1 and not desc.adaptive_motion_prediction and cm.REC_MOTION_PRED in between:
+            drop = DROP_MOTION_PRED
+        if measure == MEASURE_NONE:
+            drop = DROP_NONE
+        pcm_seen = False
+
+        block = 0
+        if in_map:
+            block_record = next(r for r in records[sent:] if r >> 26 == cm.REC_BLOCK)
+            block = (block_record >> 16) & 0x3FF
+        address = next((r & 0xFFFF for r in reversed(records[:sent]) if r >> 26 == cm.REC_MB), 0)
+        lines.append((measure, drop, element, block, position if in_map else 0, address))
+        previous = event
+    return lines, records
+
+
+def write_trace(cases, path):
+    commands = []
+    for flags, engine, beat in cases.beats:
+        if engine != ENHANCEMENT_ENGINE:
+            continue
+        if flags & FLAG_DESCRIPTOR:
+            commands.append([])
+        commands[-1].append(beat)
+    groups = [[]]
+    for flags, engine, record in cases.records:
+        if engine != ENHANCEMENT_ENGINE:
+            continue
+        groups[-1].append((flags, record))
+        if flags & FLAG_END:
+            groups.append([])
+    groups.pop()
+    assert len(groups) == len(commands), cases.name
+
+    with open(path, "w") as out:
+        out.write(HEADER + "\n")
+        for number, (beats, group) in enumerate(zip(commands, groups)):
+            desc, image, data = cm.split_command(beats)
+            if desc.coupled or any(flags & ~FLAG_END for flags, _ in group):
+                continue
+            if cm.check_descriptor(desc, ENHANCEMENT_ENGINE, coupling_enabled=False):
+                continue
+            if len(beats) != 65 + (desc.data_bytes + 15) // 16 or group[-1][1] & 0xF:
+                continue
+            lines, records = trace_slice(desc, image, data)
+            assert records == [record for _, record in group], (cases.name, number)
+            out.write(f"1{number:04X}{number:04X}{len(lines):05X}\n")
+            for measure, drop, element, block, position, address in lines:
+                out.write(f"0{measure:X}{drop:X}{element:02X}{block:03X}{position:02X}{address:04X}\n")
+        out.write(f"{END_MARKER:X}{0:013X}\n")
+
+
 SETS = {
     "i_basic": set_i_basic,
     "pcm": set_pcm,
@@ -1257,6 +1472,7 @@ SETS = {
     "bad_descriptor": set_bad_descriptor,
     "corrupt": set_corrupt,
     "length": set_length,
+    "enh_switch": set_enh_switch,
 }
 
 

@@ -56,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
+
+# PARTITION BENCH
+[[extra_bench]]
+top = "cabac_enh_tb"
+files = ["tb/cabac_enh_tb.sv"]
+plusargs = ["+test=inter", "+test=layer1", "+test=base_mode", "+test=base_mode +seed=2"]

@@ -1,0 +1,1 @@
+s/^    if (s\.elem == E_MBT_P || s\.elem == E_MBT_B || s\.elem == E_SUB_P || s\.elem == E_SUB_B) begin$/    if (!(s.elem == E_MBT_P || s.elem == E_MBT_B) || s.elem == E_SUB_P || s.elem == E_SUB_B) begin/
