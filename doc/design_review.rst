@@ -7,7 +7,7 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T8.
+follow as T1 to T9.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,8 @@ follow as T1 to T8.
      - The predictor names the words of the position four ahead
        (c4337da).
      - latency monitor in every bench run (run record "Latency monitor
-       and the faults it found")
+       and the faults it found"); the partition testbench judges the same
+       limit at the partition's ports
    * - T6
      - Switches after mb_type and sub_mb_type to the motion elements took 6
        to 16 cycles, against four.
@@ -254,3 +255,11 @@ follow as T1 to T8.
      - low
      - The UPF lists both cells (4d8033c).
      - clamp count from the UPF (``make checks``)
+   * - T9
+     - Once the top synthesized at high effort for the bridge fix, the
+       frozen outline held 52.33% of cells and memories, against 53%.
+     - low
+     - The top's core is 2.16 um lower and the partition's height is
+       pinned, so the partition's layout stays as it was (7370820).
+     - utilization check (``make checks``, run record "Release run with
+       the partition testbench and the lower core")

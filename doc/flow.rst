@@ -60,20 +60,31 @@ memories of both levels at 53%. Before the freeze the synthesized netlist
 of the top still folded the raw reset into its logic, which gave 2,600 more
 cells, and the estimate above then routed at 53.92%. The frozen RTL gives:
 
-.. list-table:: Frozen outline
+.. list-table:: Frozen outline and the lower core of run 12
    :header-rows: 1
 
    * - item
-     - value
+     - frozen (run 06)
+     - since run 12
    * - top core
      - 209.088 by 133.920 um, 28,001.1 um2 (1.56:1)
+     - 209.088 by 131.760 um, 27,549.4 um2 (1.59:1)
    * - top die
      - 213.408 by 138.240 um, 29,501.5 um2
+     - 213.408 by 136.080 um, 29,040.6 um2
    * - partition die
      - 209.088 by 49.680 um, 10,387.5 um2
+     - the same
    * - routed utilization
-     - 53.02% (11,196 um2 of cells and 3,652 um2 of memories), run record
-       "Power grid, RTL freeze and outline"
+     - 53.02% (11,196 um2 of cells and 3,652 um2 of memories)
+     - 53.34% (11,043 um2 of cells and 3,652 um2 of memories)
+
+The bridge fix of run 08 made the top synthesize at high effort, which left
+195 um2 fewer cells and the frozen core at 52.33% (run 10). Run 12 lowers
+the core by one macro grid step (2.16 um) and pins the partition's share of
+the height (``FENCE_SHARE``), so that the partition keeps its outline and
+its layout bit for bit. The die stays within the die-area goal of
+29,502 um2.
 
 Floorplan
 ---------
