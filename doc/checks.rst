@@ -275,8 +275,9 @@ Memories count as registers here.
 Results
 -------
 
-These ran on the routed layouts of the frozen RTL (run record "Power grid,
-RTL freeze and outline"), before the bridge fix of the fabric reset.
+These ran in run 12 (commit 10eecbd) on the routed layouts of that run,
+the lower core's (run record "Release run with the partition testbench and
+the lower core").
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +287,7 @@ RTL freeze and outline"), before the bridge fix of the fabric reset.
      - figures
    * - scan shift
      - pass
-     - 20 chains, 12,817 scan flops, 80 to 697 a chain, 2,804 shift cycles
+     - 20 chains, 12,839 scan flops, 80 to 699 a chain, 2,812 shift cycles
    * - reset
      - pass
      - 200 cycles after reset, no unknown control output
@@ -297,23 +298,23 @@ RTL freeze and outline"), before the bridge fix of the fabric reset.
        ``test_mode`` 0, no other clamp
    * - isolation
      - pass
-     - 13,255 cycles, 2,703 and 1,877 records right, no difference, and no
+     - 13,236 cycles, 2,703 and 1,877 records right, no difference, and no
        flop unknown in either copy at the end
    * - power sequence
      - pass
-     - 8,786 cycles (1,876 on, 1,925 off, 22 in the power-up reset, 4,963
+     - 8,735 cycles (1,875 on, 1,901 off, 22 in the power-up reset, 4,937
        after), 2,836 records right (1,038, 655 and 1,143 of engines 0, 1
        and 2), engine 2's slice aborted after 272 records with END status 7,
        no unknown always-on flop or output
    * - SLVT
      - pass
-     - 0% of 76,459 cells (52,084 RVT, 24,375 LVT)
+     - 0% of 74,698 cells (58,476 RVT, 16,222 LVT)
    * - utilization
      - pass
-     - 53.02% of 28,001 um2 (11,196 um2 of cells, 3,652 um2 of memories)
+     - 53.34% of 27,549 um2 (11,043 um2 of cells, 3,652 um2 of memories)
    * - flat timing
      - pass
-     - worst setup 21.0 ps at SS, worst hold 24.9 ps at SS and 8.4 ps at FF
+     - worst setup 19.6 ps at SS, worst hold 24.0 ps at SS and 5.6 ps at FF
 
 .. list-table:: Clock arrival of ``core_clk`` in ``func``
    :header-rows: 1
@@ -326,40 +327,40 @@ RTL freeze and outline"), before the bridge fix of the fabric reset.
      - skew (ps)
    * - SS
      - top
-     - 263.8
-     - 286.7
-     - 273.6
-     - 22.9
+     - 268.0
+     - 295.2
+     - 280.9
+     - 27.2
    * - SS
      - partition
-     - 248.0
-     - 279.8
-     - 263.3
-     - 31.8
+     - 249.8
+     - 286.6
+     - 262.4
+     - 36.8
    * - SS
      - flat
-     - 248.0
-     - 286.7
-     - 270.6
-     - 38.7
+     - 249.8
+     - 295.2
+     - 275.5
+     - 45.4
    * - FF
      - top
-     - 145.0
-     - 163.2
-     - 154.8
-     - 18.2
+     - 149.3
+     - 166.7
+     - 160.1
+     - 17.4
    * - FF
      - partition
-     - 139.6
-     - 157.3
-     - 150.9
-     - 17.7
+     - 142.1
+     - 159.9
+     - 150.0
+     - 17.8
    * - FF
      - flat
-     - 139.6
-     - 163.2
-     - 153.7
-     - 23.6
+     - 142.1
+     - 166.7
+     - 157.2
+     - 24.6
 
 The clamp count first failed on the clamps of ``rec_valid[0]`` and
 ``scan_out[5:0]``, which timing repair had moved to the LVT cell
@@ -367,8 +368,8 @@ The clamp count first failed on the clamps of ``rec_valid[0]`` and
 one. Their function, enable and supply were right, so the UPF now lists
 both cells, and the count gives 44 of 44.
 
-The worst setup path ends at the top (``g_base[1].u_engine.u_parser``), and
-the partition's worst is 33.5 ps. All six sessions give the same arrivals,
+The worst setup path ends at the top (``g_base[0].u_engine.u_parser``), and
+the partition's worst is 32.8 ps. All six sessions give the same arrivals,
 since the modes share the clock tree. The slack of paths through the
 memories is an estimate ("Iwerne-CABAC plan", section Memories).
 

@@ -5,7 +5,7 @@ One row per run that decided something. Slack is core_clk at SS with 5% OCV
 and the specification's uncertainties, hold is at FF. Placement rows are the
 layout tool's estimates before a clock tree. Sign-off rows are sign-off's own
 figures, which at the top leave out the paths inside the partition (flat
-timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
+timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,21 @@ timing of run 06 covers them: +21.0 ps setup, +8.4 ps hold).
      - 
      - 
      - 
+   * - 12 release run, lower core
+     - ``cabac_enh``
+     - sign-off
+     - +42.7
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die
+   * - 12 release run, lower core
+     - ``iwerne_cabac``
+     - sign-off
+     - +34.8
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 29,041 die
