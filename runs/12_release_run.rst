@@ -27,13 +27,14 @@ a per-bin trace that the case generator writes beside each case set
 has base_mode_flag followed at once by coded_block_pattern. On mutated
 copies of the RTL without assertions, survivor 18 fails all four of the
 bench's runs, and survivor 11 fails ``layer1`` and ``base_mode`` and passes
-``inter``. In the mutant check's own build, 11 fails ``inter`` too. On the original RTL, 48 runs (three tests, seeds 1 to 8, with
-and without assertions) pass with a worst switch of 4 cycles and a worst
-map gap of 1. Each check of the bench fails on a bad trace or record.
+``inter``. In the mutant check's own build, 11 fails ``inter`` too. On the
+original RTL, 48 runs (three tests, seeds 1 to 8, with and without
+assertions) pass with a worst switch of 4 cycles and a worst map gap of 1.
+Each check of the bench fails on a bad trace or record.
 
-The same reading of the top's survivor 6 (``SLICE_B`` read as
-``SLICE_P`` in the predictor's word table) gave no monitor message in seven
-bench runs. It costs engine 1 of the workload run 55 busy cycles (5,652 to
+A copy of the RTL with the top's survivor 6 (``SLICE_B`` read as
+``SLICE_P`` in the predictor's word table) and assertions on gave no
+monitor message in seven runs of the top-level bench. It costs engine 1 of the workload run 55 busy cycles (5,652 to
 5,707) and stays within every latency that the specification states, so
 only a cycle-exact model of the predictor and reservoir could see it.
 
