@@ -24,7 +24,11 @@ set_keep_registers
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 
 # CLOCK GATING
 if {$::env(SYNTH_CLOCK_GATE) ne ""} {
