@@ -35,19 +35,9 @@
     "sync": true
   },
   "bench": {
-    "top": "iwerne_cabac_tb",
-    "instance": "dut.u_enh",
+    "top": "cabac_enh_tb",
     "files": [
-      "rtl/cabac_sync2.sv",
-      "rtl/cabac_reset_sync.sv",
-      "rtl/cabac_iso_clamp.sv",
-      "rtl/cabac_dispatch.sv",
-      "rtl/cabac_packer.sv",
-      "rtl/cabac_ahb_bridge.sv",
-      "rtl/cabac_regs.sv",
-      "rtl/cabac_refbus_pipe.sv",
-      "rtl/iwerne_cabac.sv",
-      "tb/iwerne_cabac_tb.sv"
+      "tb/cabac_enh_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -57,17 +47,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=svc",
+      "+test=inter",
+      "+test=layer1",
+      "+test=base_mode",
+      "+test=coupled",
+      "+test=coupled +seed=2",
       "+test=errors",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_enh",
-      "+test=power",
-      "+test=ahb",
-      "+test=slices",
-      "+test=svc +seed=2",
-      "+test=reset_fabric +seed=3"
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=disable",
+      "+test=disable +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,10 +79,14 @@ Case sets
 ``model/gen_cases.py`` writes every case set into ``tests/cases``. Each set
 has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
-and bins. The sets that the partition testbench reads (p_basic, b_basic,
-svc_1to1, svc_2to1, narrow and enh_switch) also have ``SET.bins.hex``, the
-per-bin trace of engine 2's slices described in the testbench notes. Both hex files start with a comment line and end with a line whose
-flag nibble is F.
+and bins. The sets whose bins the partition testbench judges (p_basic,
+b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, workload and
+peak) also have ``SET.bins.hex``, the per-bin trace of engine 2's slices.
+The sets with coupled access units that it sends (svc_1to1, svc_2to1 and
+svc_store) also have ``SET.il.hex``, the store records that base engine 0
+writes, in case file order with engine 2's commands. Both files are
+described in "Testbench", section Partition testbench. The hex files start
+with a comment line and end with a line whose flag nibble is F.
 
 .. list-table:: SET.in.hex, one beat a line (34 hex digits)
    :header-rows: 1
@@ -92,7 +96,7 @@ flag nibble is F.
    * - 135:132
      - flags: bit 132 ``bs_last``, bit 133 descriptor beat
    * - 131:128
-     - engine (0 to 2)
+     - engine (0 to 2, 0 to 3 in ``tests/cases_x4``)
    * - 127:0
      - beat data
 
@@ -281,6 +285,36 @@ macroblocks skipped in P slices and 60% in B slices). At the throughput
 budget, the longest engine of any set needs under 19,000 cycles (engine 2 in
 bad_descriptor).
 
+Four engines
+------------
+
+The model follows the release's three engines unless ``configure(4)``
+switches it to the four-engine build. Pair k is then base engine k and
+enhancement engine 2 + k, and ``check_descriptor`` accepts a coupled slice
+only on an engine of the pair that its ``pair`` bit names. The caller passes
+the state of that pair. ``gen_cases.py --engines 4`` writes the same sets
+for four engines into ``tests/cases_x4``, so the three-engine files stay as
+they are. Their summaries give ENGINE_ENABLE 0xF and, for the coupled sets,
+COUPLING_ENABLE 0x3.
+
+The sets change as follows:
+
+- Sets that spread slices over the engines take engine 3 into the rotation,
+  which makes it an MVC second-view engine (layer 2). The workload set
+  gives engine 3 an I, a B and a P slice, 4,453 bins.
+- svc_1to1 and svc_2to1 hold the three units of pair 0 and the same units
+  on pair 1, whose slices come before the uncoupled ones of engines 1 and
+  2. svc_store and svc_order repeat their whole sequence on pair 1, so both
+  pairs fill their stores and both are left suspended.
+- In bad_descriptor, engine 1 refuses a coupled slice only when it names
+  pair 0, engine 3 gets its own field, layer and coupling errors (naming
+  pair 0), and both enhancement engines suspend their pairs at the end.
+- enh_abort and enh_abort_four hold their slices for engines 2 and 3, and
+  corrupt plants range errors on engine 3 as well.
+
+A rejected coupled enhancement slice suspends the pair of its engine,
+whichever pair its descriptor names, as the dispatcher does.
+
 Regenerating
 ------------
 
@@ -288,6 +322,7 @@ The case files are committed. After a change to the model or the generator
 we regenerate them and run the self-test::
 
    python3 model/gen_cases.py
+   python3 model/gen_cases.py --engines 4
    python3 model/test_model.py
 
 ``gen_cases.py`` takes set names to write only those sets and ``--seed`` to
@@ -295,10 +330,11 @@ change the base seed (2024). The generator decodes every slice command it
 writes and stops if the decoder and the encoder disagree, or if the
 descriptor of a good slice would be rejected. The self-test
 codes 150 random slices and decodes them again, checks emulation prevention,
-descriptor packing and the descriptor checks, decodes corrupted data,
-decodes the coupled base slices of svc_store and svc_order to check the
-records that their units rely on (see Limits), and checks that the
-committed case files match the generator.
+descriptor packing and the descriptor checks at three and four engines,
+decodes corrupted data, decodes the coupled base slices of svc_store and
+svc_order of every pair to check the records that their units rely on (see
+Limits), and checks that the committed case files of both folders match the
+generator.
 
 Limits
 ------
@@ -322,3 +358,5 @@ Limits
   has both bits clear, so the slice decodes the same from the store and from
   the zeros that a suspended pair gives. The other SVC sets hold at most 24
   base macroblocks per access unit, so there the store never fills.
+  ``SET.il.hex`` gives the base records without their timing, which the
+  partition testbench chooses.

@@ -1,12 +1,14 @@
 Testbench
 =========
 
-The top-level testbench is ``tb/iwerne_cabac_tb.sv`` (module
-``iwerne_cabac_tb``). It was written from the interface specification alone
-and sees the block only at its ports, with the design instantiated once as
-``dut``. Every run loads case sets from ``tests/cases``, sends their beats,
-compares the records that come back, and ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and an ``$error``.
+Each level has its own testbench. The top's is ``tb/iwerne_cabac_tb.sv``
+(module ``iwerne_cabac_tb``), and the partition's is the partition
+testbench (see Partition testbench below). The top-level testbench was
+written from the interface specification alone and sees the block only at
+its ports, with the design instantiated once as ``dut``. Every run loads
+case sets from ``tests/cases``, sends their beats, compares the records that
+come back, and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and an
+``$error``.
 
 Clocks and stimulus
 -------------------
@@ -493,43 +495,267 @@ Limits
   netlist, so scan shift is not simulated here ("Checks beside sign-off",
   section Scan shift).
 
+Four-engine build
+-----------------
+
+The same bench serves the four-engine build. The derivative's design files
+define ``CABAC_ENGINES`` as 4 for the bench too, which then sizes
+``bs_ready`` and the scan ports from it and reads its case sets from
+``tests/cases_x4`` ("Reference model and test cases", section Four
+engines). The twelve runs keep their names and plusargs, and every rule
+above holds with these changes:
+
+- Engine numbers 4 to 7 are the offers that must not be taken, and
+  ``se_engine`` must be below 4.
+- During an enhancement reset or isolation ``bs_ready[3:2]`` must be 0, and
+  during isolation ``scan_out[25:14]`` must be 0.
+- The coupling runs send the units of both pairs at once, and STATUS bits
+  9:8 stand for the pairs. Engine 1 given a base slice of pair 0, engine 0
+  one of pair 1 and engine 3 an enhancement slice of pair 0 must each
+  answer with code 4, and both pairs are suspended and resumed together.
+- The enhancement resets cut both enhancement engines, two commands each in
+  the reset with two commands. The reset of one cycle with four commands is
+  run on engine 2 and then on engine 3, because only one engine's beat can
+  wait on the syntax-out port while the sink is held, and the other engine
+  then holds fewer than four slices.
+- The power run clears ENGINE_ENABLE bits 2 and 3, waits for both engines
+  idle, and powers them down and up together.
+- In the reset runs COUPLING_ENABLE is written with both pair bits equal,
+  or with any value where the reads are judged against the written one.
+  ENGINE_ENABLE resets to 0xF, and the registers of engine 4 are the
+  unmapped ones.
+
+The workload run prints a line with the throughput of all engines, which is
+the engine count times the core clock over the worst cycles per bin. It is
+not judged, because the release's three engines stay below the plan's
+2.7 Gbin/s. The partition level of the derivative has no bench of its own
+yet, and the top-level bench stands in for it with the partition as
+``dut.u_enh``.
+
+At three engines the bench behaves as before. Each of the twelve runs
+printed the same lines as the bench before the change, apart from the
+throughput line (2.15 Gbin/s).
+
+.. list-table:: Four-engine runs
+   :header-rows: 1
+
+   * - run
+     - result
+     - printed
+   * - ``+test=workload``
+     - pass
+     - ``cycles_per_kbin`` 1250, the worst of 1214, 1222, 1250 and 1216
+       for engines 0 to 3, 2.85 Gbin/s, a peak window from 8445 to
+       13161 ns
+   * - the other eleven
+     - pass
+     -
+
+The worst switch is 4 cycles, in the workload run and seven others, and no
+monitor fails.
+
 Partition testbench
 -------------------
 
-The top-level bench cannot see decoded bins, so a few cycles more per
-element inside the enhancement engine pass it unless a record changes or
-the workload misses the throughput budget. The
-partition testbench ``tb/cabac_enh_tb.sv`` (module ``cabac_enh_tb``) closes
-this gap for the enhancement partition. It instantiates ``cabac_enh`` once
-as ``dut`` with default parameters and judges the latencies of the plan
-("Iwerne-CABAC plan", section Bin pipeline) at the ``bin_pulse`` port, which
-follows the engine's decoded-bin strobe by two flops, so the distance
-between two pulses is the distance between the two bins.
+The partition testbench ``tb/cabac_enh_tb.sv`` (module ``cabac_enh_tb``) is
+the partition's own bench, named in ``designs/cabac_enh.json``. It
+instantiates ``cabac_enh`` once as ``dut`` with default parameters and
+drives it alone at its ports. An integrator of the partition expects its
+bench at those ports, and a bench that reaches the partition inside a
+larger design cannot judge them, because the top's dispatch, packer and
+store writer shape every input it gets. The top-level bench still runs on
+the partition as an extra bench of its sign-off, where it counts for
+coverage and mutants but not at a release.
 
-We drive ``core_clk`` from ``+period_ns`` (1.122 ns by default) and hold
-``rst_n`` low for 10 to 15 cycles. ``engine_enable`` is set after the
-reset, and ``coupling_enable``, the store's write ports, ``scan_en`` and
-``test_mode`` stay at 0. The bench keeps the eight input credits of the
-enhancement engine and sends a beat in every cycle in which it holds one,
-so the engine never waits for input. After a command it waits 0 to 3
-cycles, or 20 to 200 cycles after one command in four, and ``+seed``
-chooses these pauses and the reset length. Because the input buffer is
-full while a slice decodes, a pause rarely shifts the engine's timing (the
-``base_mode`` run takes 25,542 to 25,547 cycles over seeds 1 to 8). The
-credit of every record is returned in the cycle after the record.
+The bench judges the latencies of the plan ("Iwerne-CABAC plan", section
+Bin pipeline) at the ``bin_pulse`` port, which follows the engine's
+decoded-bin strobe by two flops, so the distance between two pulses is the
+distance between the two bins. It reads the same case sets as the top-level
+bench, with a per-bin trace and a file of store writes written beside them
+by the case generator.
 
-Only engine 2's uncoupled slices that decode without error are sent. With
-immediate credits and no base engine, none of the plan's wait cycles can
-occur except the inferred motion_prediction_flag records, which the trace
-marks. With assertions on, the engine monitor reports no wait cycle in the
-``inter`` and ``layer1`` runs, and 13 in the ``base_mode`` run, all in the
-slice with 19 inferred motion_prediction_flag records.
+Stimulus
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - driven by the bench
+   * - ``core_clk``
+     - period from ``+period_ns``, 1.122 ns by default
+   * - ``rst_n``
+     - low for 10 to 15 cycles at the start, and for 1 to 12 cycles in
+       mid-slice in the ``reset`` run
+   * - ``engine_enable``
+     - high after the reset, low twice for 300 cycles in the ``disable``
+       run
+   * - ``coupling_enable``
+     - high in the ``coupled`` run, low from halfway through the slice
+       that a suspension cuts until the next coupled slice
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_error``
+     - one beat in each cycle in which the bench holds one of the eight
+       input credits, with ``in_last`` and ``in_error`` as the dispatcher
+       forwards a command: ``in_last`` on the beat that the descriptor's
+       length names, ``in_error`` on a last beat that came early or late
+   * - ``rec_credit``
+     - one credit a cycle, in the cycle after the record, or 0 to 20
+       cycles later in the ``disable`` run
+   * - ``il_start``, ``il_au_start``, ``il_width``, ``il_wr_valid``,
+       ``il_wr_mb``, ``il_wr_data``
+     - the store writes of base engine 0 from ``SET.il.hex``, stopped
+       while ``il_hold`` is high; in the ``workload`` run the address and
+       data move every 400 to 700 cycles with ``il_wr_valid`` low, as the
+       port of an uncoupled base engine does
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 0
+
+After a command the bench waits 0 to 3 cycles, or 20 to 200 cycles after
+one command in four, and ``+seed`` chooses these pauses, the reset lengths
+and the pacing of the store writes. Because the input buffer is full while
+a slice decodes, a pause rarely shifts the engine's timing.
+
+The store writes are played as base engine 0 would make them: a slice start
+for each coupled base slice, then one record per macroblock, 0 to 3 cycles
+apart and 4 to 40 cycles apart for one write in eight. With a seed other
+than 1 the writes of the first two coupled sets are 20 to 300 cycles apart,
+so that the enhancement engine reaches records not yet written. An access
+unit starts on the store only when the slices of the one before have ended,
+and a coupled enhancement command is sent only after the start of its
+unit.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - plusargs
+     - what the run does
+     - case sets
+   * - ``+test=workload``
+     - engine 2's slices of the workload, then of the peak phase; prints
+       the figures below and fails above the throughput budget
+     - ``workload``, ``peak``
+   * - ``+test=inter``
+     - P and B slices of the base layer
+     - ``p_basic``, ``b_basic``
+   * - ``+test=layer1``
+     - uncoupled layer 1 slices and pictures one to three macroblocks wide
+     - ``svc_1to1``, ``svc_2to1``, ``narrow``
+   * - ``+test=base_mode``
+     - base_mode_flag of 1 followed at once by coded_block_pattern
+     - ``enh_switch``
+   * - ``+test=coupled``
+     - every accepted command of engine 2, coupled ones included, with the
+       store writes of base engine 0; units that fill the store, so that
+       ``il_hold`` stops the writes, and a slice cut by a suspension
+     - ``svc_1to1``, ``svc_2to1``, ``svc_store``
+   * - ``+test=coupled +seed=2``
+     - as above, with slow writes in the first two sets
+     - as ``coupled``
+   * - ``+test=errors``
+     - every accepted uncoupled command of every engine, since the
+       enhancement engine decodes all three layers alike: corrupt data
+       (code 6), early and late ``in_last`` (code 5) and the good slices
+       around the dispatcher's rejections
+     - ``corrupt``, ``length``, ``bad_descriptor``
+   * - ``+test=reset``, ``+test=reset +seed=2``
+     - four resets of 1 to 12 cycles, each 30 to 600 cycles after an END
+       record. The slice in decoding and every command behind it are sent
+       again.
+     - ``p_basic`` (traced), ``i_basic``, ``pcm``
+   * - ``+test=disable``, ``+test=disable +seed=2``
+     - ``engine_enable`` falls twice while a command is half sent, with
+       record credits 0 to 20 cycles late
+     - ``skip_run``, ``back_to_back``, ``epb``, ``mvc``
+
+The dispatcher answers a rejected descriptor itself, so rejected commands
+are never sent. Bins are judged in the runs with traced sets, which are
+all but ``errors`` and ``disable``, and in ``reset`` only in the traced
+``p_basic`` slices.
+
+Checks
+~~~~~~
+
+- Records: every record equals the next expected record of its slice,
+  ``rec_last`` is high exactly on END records, and a slice whose file flags
+  say so is checked at its END record only (slice_id, and the status or,
+  where the file says so, any nonzero status).
+- Bins: the pulses equal the bins of the trace, and at each END record the
+  bins so far equal those of the slices up to that one.
+- Switch: at most 4 cycles from the last bin of an element to the first
+  bin of the next, where the trace judges the measure.
+- Significance map: at most 1 cycle between two significant or last flags
+  of one block.
+- Misprediction: a mispredicted flag costs at most 1 cycle before its
+  next element (see below).
+- Store reads: no bin uses a base record that the bench has not written,
+  and the switch next to a store read is judged apart (see below).
+- Busy: no bin while ``busy`` is low, and ``busy`` low within 16 cycles of
+  the last END record once nothing is being sent. ``il_hold`` stays low
+  while ``coupling_enable`` is low.
+- Reset: from the second edge of a reset on, ``rec_valid``, ``busy``,
+  ``bin_pulse``, ``in_credit`` and ``il_hold`` are 0. The slices then decode
+  again from their first beat.
+- Disable: after ``engine_enable`` falls, the engine takes the rest of the
+  command in hand and finishes its slice, then gives no bin and no record
+  for 300 cycles and has ``busy`` low, while the beats of the next command
+  wait in its buffer.
+- Workload: at most 1,300 cycles per 1,000 bins in the sustained phase
+  ("Iwerne-CABAC plan", section Throughput).
+- A case file that cannot be read or has no end line, a traced run in which
+  no switch, no map gap or no mispredicted flag is judged, a coupled run in
+  which no store read is judged, 20,000 cycles without a beat, record or
+  bin, or 5 ms of simulated time fail the run.
+
+A mispredicted flag is judged from the flag values in the trace. The bench
+keeps one two-bit counter for each of mb_skip_flag, coded_block_flag and
+base_mode_flag, at 01 after a reset and counting each flag value up or
+down, as the predictor does. A flag whose value differs from its counter's
+upper bit, and whose next element reads the word of the second hint, is
+mispredicted. The flag came into view one cycle after the bin before it, so
+with p cycles before the flag, the third cycle after it came into view is
+max(1, 4 - p) cycles after the flag. The cycles to the next bin beyond that
+are the cost, which must be at most 1. Predicted flags are measured the
+same way and only printed. Flags are judged only in runs whose slices are
+all traced, since the counters also count the flags of untraced slices,
+so not in the ``reset`` runs.
+
+A store read is judged at the first bin that needs the base record: after
+base_mode_flag of 1, or at an adaptive residual_prediction_flag. No such bin
+may come before the bench has written the record. A record written by the
+bench in cycle c can be read 4 cycles later as ``bin_pulse`` counts, and
+the cycles in which the read waits for it are left out. The rest of the
+switch may take 4 cycles, 2 more for the read, and one more for each base
+write that holds the store's port. After a suspension the pair answers
+with zeros, which are judged the same way without a write.
+
+Every run prints one line with the slices, records, bins, the switches and
+map gaps judged and the worst of them, the measures dropped, resets,
+disables, the cycles in which ``il_hold`` was high, and the cycles of the
+run. Traced runs add the mispredicted and predicted flags with their worst
+cost, and coupled runs the store reads judged, waited and answered with
+zeros.
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints ``FIGURE cycles_per_kbin`` (1,000 times the
+cycles from the first to the last bin of the sustained phase over its
+bins), ``FIGURE se_switch_cycles_max`` (the worst switch judged), and
+``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, the first and last bin
+of the peak phase. The sign-off takes the partition's power in that window
+of this run.
 
 Bin trace
 ~~~~~~~~~
 
-For the sets it sends, the case generator writes a fourth file,
-``SET.bins.hex``, with one line for each bin that the model decodes. The
+For the sets it traces, the case generator writes ``SET.bins.hex`` with
+one line for each bin that the model decodes in engine 2's slices that end
+without error. A coupled slice is traced with the base records of its
+access unit, and only in the sets whose store writes the bench plays. The
 model decides which measure ends at a bin:
 
 - A bin starts an element when the model sent a record since the previous
@@ -537,9 +763,19 @@ model decides which measure ends at a bin:
   previous bin was end_of_slice_flag. The gap before it is a switch.
 - A significant or last flag that follows such a flag of the same block,
   with no record between them, closes a significance map gap.
+- In a coupled slice, the switch after base_mode_flag of 1, or else the one
+  into an adaptive residual_prediction_flag, takes the macroblock's store
+  read.
 - The measure is dropped at the first bin of a slice, at the final
   end_of_slice_flag, at the first bin after I_PCM samples and after an
   inferred motion_prediction_flag record.
+
+A flag line also gives the flag's value and whether the next element reads
+the word that the predictor names second for that value when the other
+value is predicted. These are the type word after mb_skip_flag of 0, the
+coded_block_pattern word after base_mode_flag of 1 and the type word after
+0, and the significance map after coded_block_flag of 1. A flag followed by
+inferred records is left out.
 
 .. list-table:: SET.bins.hex, one line a slice or bin (14 hex digits)
    :header-rows: 1
@@ -562,7 +798,8 @@ model decides which measure ends at a bin:
      - 0
    * -
      - 51:48
-     - measure ending at the bin: 0 none, 1 switch, 2 significance map
+     - measure ending at the bin: 0 none, 1 switch, 2 significance map,
+       3 switch with a store read
    * -
      - 47:44
      - 0 judged, 1 slice start, 2 slice end, 3 after I_PCM, 4 inferred
@@ -572,6 +809,10 @@ model decides which measure ends at a bin:
      - element, as the record kind it gives (0x18 significant_coeff_flag,
        0x19 last_significant_coeff_flag, 0x15 end_of_slice_flag)
    * -
+     - 35, 34
+     - value of a skip, coded block or base mode flag, and whether its next
+       element reads the second hint
+   * -
      - 33:24, 23:16
      - block as in its BLOCK record, and scanning position (significance
        map only)
@@ -579,92 +820,167 @@ model decides which measure ends at a bin:
      - 15:0
      - CurrMbAddr
 
-The file ends with a line whose first digit is F. The trace uses a
+For the sets with coupled access units, ``SET.il.hex`` lists in case file
+order each coupled base slice of engine 0 with the records it writes, and
+each command of engine 2, so that the bench can order the two.
+
+.. list-table:: SET.il.hex, one line an event (24 hex digits)
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 95:92
+     - 0 record write, 1 base slice start, 2 command of engine 2
+   * - 88
+     - ``au_start`` of the base slice; on a command line, 1 for the slice
+       that a suspension cuts
+   * - 87:80
+     - PicWidthInMbs of the base slice (start lines)
+   * - 79:64
+     - base macroblock address (write and start lines), or number of the
+       command among engine 2's commands
+   * - 63:0
+     - the 64-bit store record (write lines), or the records that the
+       slice writes (start lines)
+
+Both files end with a line whose first digit is F. The trace uses a
 subclass of the reference decoder that notes each bin, so the model itself
 is unchanged, and the other files of these sets are identical to the
 committed ones.
 
-Checks
-~~~~~~
+Results
+~~~~~~~
 
-- Every record equals the next expected record of its slice, and
-  ``rec_last`` is high exactly on END records.
-- Every significance map gap is exactly 1 cycle and every switch is at most
-  4 cycles, where the trace judges the measure.
-- The number of pulses equals the bins of the trace.
-- At each END record, the bins so far equal those of the slices in the
-  trace up to that one.
-- A case file that cannot be read or has no end line, a trace in which no
-  switch or no significance map gap is judged, 20,000 cycles without a
-  beat, record or bin, or 5 ms of simulated time fail the run.
-
-Every run prints one line with the bins, the switches judged and the worst
-of them, the significance map gaps judged and the worst of them, the
-measures dropped and the cycles of the run.
-
-Runs
-~~~~
-
-The new set ``enh_switch`` holds six uncoupled layer 1 P and B slices with
-adaptive base_mode_flag, inferred residual_prediction_flag and 60%
-base-mode macroblocks, so that base_mode_flag 1 is followed at once by
-coded_block_pattern. One B slice also infers motion_prediction_flag.
+Every run passes with a worst switch of 4 cycles, a worst significance map
+gap of 1 and a worst misprediction cost of 1. The seconds are Verilator's
+wall-clock times for the runs alone, far below the 10 s that the design
+file allows for each.
 
 .. list-table::
    :header-rows: 1
 
    * - plusargs
-     - case sets
      - bins
      - switches judged
      - map gaps judged
+     - mispredicted flags judged
      - cycles
      - seconds
+   * - ``+test=workload``
+     - 8,748
+     - 2,454
+     - 3,191
+     - 73
+     - 10,690
+     - 0.04
    * - ``+test=inter``
-     - ``p_basic``, ``b_basic``
      - 7,092
      - 1,867
      - 1,673
+     - 72
      - 8,637
-     - 0.05
+     - 0.03
    * - ``+test=layer1``
-     - ``svc_1to1``, ``svc_2to1``, ``narrow``
      - 12,934
      - 3,687
      - 3,992
+     - 204
      - 16,548
-     - 0.09
+     - 0.13
    * - ``+test=base_mode``
-     - ``enh_switch``
      - 21,141
      - 5,544
      - 8,245
+     - 229
      - 25,544
-     - 0.14
-   * - ``+test=base_mode +seed=2``
-     - ``enh_switch``
-     - 21,141
-     - 5,544
-     - 8,245
-     - 25,544
-     - 0.12
+     - 0.09
+   * - ``+test=coupled``
+     - 49,686
+     - 14,115
+     - 17,957
+     - 445
+     - 61,662
+     - 0.34
+   * - ``+test=coupled +seed=2``
+     - 49,686
+     - 14,115
+     - 17,957
+     - 445
+     - 62,850
+     - 0.26
+   * - ``+test=errors``
+     - 75,819
+     - 0
+     - 0
+     - 0
+     - 99,881
+     - 0.30
+   * - ``+test=reset``
+     - 35,946
+     - 1,114
+     - 1,015
+     - 0
+     - 56,420
+     - 0.19
+   * - ``+test=reset +seed=2``
+     - 36,281
+     - 1,114
+     - 1,015
+     - 0
+     - 56,555
+     - 0.18
+   * - ``+test=disable``
+     - 46,177
+     - 0
+     - 0
+     - 0
+     - 69,407
+     - 0.37
+   * - ``+test=disable +seed=2``
+     - 46,177
+     - 0
+     - 0
+     - 0
+     - 69,468
+     - 0.21
 
-The seconds are the simulator's wall-clock times for the runs alone.
-Every run passes with a worst switch of 4 cycles and a worst significance
-map gap of 1. The same holds for seeds 1 to 8 of the bench and of
-Verilator's random start, with and without assertions.
+The workload run gives 1,244 cycles per 1,000 bins and a peak window from
+6,679 to 11,967 ns. In the coupled runs 254 store reads are judged, with a
+worst of 6 cycles less waits and base writes, 35 of them answered with
+zeros after the suspension. With seed 1 no read waits for its record, with
+seed 2 six do, and ``il_hold`` is high for 20,342 and 20,595 cycles. In the
+reset runs the bins include the slices decoded again.
 
-Each check was seen to fail on a copy of the design or of a case set with
-a fault built in. The two design faults are the sed scripts
-``tests/cases/mutant_enh11.sed`` (on ``rtl/cabac_se_predict.sv``) and
-``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``), built
-without assertions.
+With this bench alone, the mutant check of ``cabac_enh`` catches 26 of the
+30 mutants of its draw (one more is proved equivalent) and all 20 of the
+control draw (one equivalent), against 24 of 30 by the top-level bench. It
+catches every mutant that the top-level bench catches, and 11 and 18 as
+well. Of the survivors, 17 and 22 change no output, and 23 shows only after
+a base slice start without ``il_au_start`` as the first start after a
+reset, with coupling on, which the top never sends ("Mutant check: proofs
+for the survivors", sections Partition 23 and Survivor 2 and partition
+26). Survivor 26 remains undecided. Coverage by this bench alone is 97.6%
+of lines and 97.3% of branches.
+
+On the routed netlist of release 1.0, the gate-level check passes every run
+on the synthesised and the final netlist, from three random starts and from
+all ones. The partition's power, taken in the peak window of the
+``workload`` run, is 22.15 mW, as with the top-level bench.
+
+Faults
+~~~~~~
+
+Each check was seen to fail on a copy of a case set or of the design with
+a fault built in. Design copies were built without assertions, so the
+engine monitor does not stop them first. The first two rows are the sed
+scripts ``tests/cases/mutant_enh11.sed`` (on ``rtl/cabac_se_predict.sv``)
+and ``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``).
 
 .. list-table::
    :header-rows: 1
 
    * - fault
-     - runs that fail
+     - run
      - first failing check
    * - the predictor's entry for base_mode_flag moved to another element
        (``mutant_enh11.sed``)
@@ -673,8 +989,59 @@ without assertions.
        (``base_mode``), significance map gap of 3 cycles (``layer1``)
    * - the predictor's view of macroblock types inverted
        (``mutant_enh18.sed``)
-     - all four
+     - ``inter``, ``layer1``, ``base_mode``
      - significance map gap of 3 cycles
+   * - the predictor's second hint names the first hint's word
+     - ``inter``
+     - mispredicted coded_block_flag costs 2 cycles to
+       significant_coeff_flag after a gap of 3, limit 1
+   * - every second-hint bit of the trace cleared
+     - ``inter``
+     - no mispredicted flag judged
+   * - the store write of base macroblock 5 in ``svc_1to1.il.hex`` given
+       macroblock 6
+     - ``coupled``
+     - base record 5 used by residual_prediction_flag before the bench
+       wrote it, then record mismatch
+   * - store reads issued one cycle late (``cabac_il_ctrl.sv``)
+     - ``coupled``
+     - switch to coded_block_pattern next to a store read took 7 cycles,
+       limit 6 with 0 base writes
+   * - store reads issued without waiting for the record
+       (``cabac_il_ctrl.sv``)
+     - ``coupled +seed=2``
+     - base record 3 used by residual_prediction_flag before the bench
+       wrote it, then record mismatch
+   * - the store's write count seen two cycles late by the read side
+       (``cabac_il_ctrl.sv``)
+     - ``coupled +seed=2`` (``coupled`` passes, no read waits)
+     - switch to residual_prediction_flag next to a store read took 8
+       cycles after its record landed (98 waited), limit 6 with 0 base
+       writes
+   * - ``svc_2to1.il.hex`` cut short, with no end line
+     - ``coupled``
+     - line unreadable or no end line (at loading)
+   * - the expected END code 5 of engine 2's first ``length`` slice made 0
+     - ``errors``
+     - END 5000de05, expected 5000de00
+   * - ``busy`` held once it rises (``cabac_enh.sv``)
+     - ``inter``, ``disable``
+     - busy high 17 cycles after the last END with no command sent
+       (``inter``), busy high while disabled and idle (``disable``)
+   * - output flops of ``cabac_enh.sv`` without reset
+     - ``reset``
+     - outputs not idle in reset (``busy`` 1, ``bin_pulse`` 1)
+   * - ``engine_enable`` ignored (``cabac_enh.sv``)
+     - ``disable``
+     - disabled engine decoded 4 bins and sent 66 records after ``epb``
+       engine 0 command 0
+   * - ``il_hold`` high whenever coupling is off (``cabac_enh.sv``)
+     - ``inter``, ``coupled``
+     - il_hold high without coupling
+   * - a throughput budget of 1,200, below the measured 1,244 (a copy of
+       the bench)
+     - ``workload``
+     - 1244 cycles per 1000 bins in the sustained phase, budget 1200
    * - one expected record changed
      - ``base_mode``
      - record mismatch
@@ -698,29 +1065,31 @@ without assertions.
      - ``base_mode``
      - case file cannot be read
 
-With the four runs above added to the partition's sign-off, the mutant
-check of ``cabac_enh`` catches 26 of the 30 mutants of its draw, against
-24 with the top-level bench alone, and all 20 of the control draw. The two
-new catches are the mutants that the sed scripts above copy. In the mutant
-check's own build, mutant 11 fails the ``inter``, ``layer1`` and
-``base_mode`` runs with 1, 5 and 30 excesses, and mutant 18 with 52, 190
-and 373. Line and branch coverage (98.9% and 98.3%) are unchanged by the
-bench.
-
 Limits
 ~~~~~~
 
-- The misprediction measure is not judged, because the bench cannot tell
-  which hint the predictor used. A mispredicted flag that costs more than
-  one cycle is seen only when it also takes the switch beyond 4 cycles.
+- The misprediction measure uses the predictor's counter rule, which the
+  plan ("Iwerne-CABAC plan", section Bin pipeline) gives only as an
+  MPS-based two-bit predictor. A flag that the predictor calls otherwise
+  than the bench is judged against the wrong start, or not at all.
+- The cost is counted from the third cycle after the flag came into view,
+  so a mispredicted flag after a short gap may take up to the switch limit.
+  A second-hint bit set on coded_block_flag of 0, whose next element reads
+  neither hint, did not fail the ``inter`` run.
 - The bench knows elements only as the model sends records and uses
   contexts. The monitor counts more switches (3,544 against 1,867 in the
   ``inter`` run), so some boundaries that it judges, for example inside a
   multi-bin element such as coded_block_pattern, are not judged here.
-- Coupled slices are not sent, so the waits on the inter-layer store and
-  the switches next to a store read are judged only by the monitor.
-- Errors, resets, isolation and a disabled engine are left to the
-  top-level bench.
+- ``il_hold`` is judged only through its effects: a record overwritten
+  before its last read changes the decoded records of ``svc_store``
+  ("Reference model and test cases", section Limits), and a hold that never
+  falls stops the run. When it rises and falls is not compared with a
+  model of the store.
+- Only a few reads wait for their record (0 with seed 1, 6 with seed 2).
+- Bins are not judged in the ``errors`` and ``disable`` runs, which have no
+  trace, nor in the untraced slices of the ``reset`` run.
+- Isolation and scan are left to the top-level bench and the own checks
+  ("Checks beside sign-off").
 - A wait for the aligner's bit window cannot be told from a slow switch.
   None occurs with full input credits, and one that did would fail the run
   rather than pass it.

@@ -1,13 +1,21 @@
 # OWN CHECKS
 PYTHON ?= python3
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= build/checks$(PRODUCT)
 CHECK_THREADS ?= 4
 ENH_INSTANCE := u_enh
+
+# PRODUCT
+# Each product's checks read its own UPF, case sets and engine count. Levels keep the module
+# names, so only their folders carry the product's suffix.
+CHECK_UPF ?= upf/$(TOP).upf
+CHECK_CASES ?= tests/cases$(PRODUCT)
+CHECK_DEFINES := $(addprefix +define+,$(RTL_DEFINES))
+ENH_CHAINS := $(if $(filter _x4,$(PRODUCT)),\(1[4-9]\|2[0-5]\),1[4-9])
 
 # The latest netlist or DEF of a level: the routed one once it exists, else the placed one.
 latest = $(firstword $(wildcard build/$1/final.$2) build/$1/place.$2)
 
-PARTITION_LEF := build/$(PARTITION)/abstract/$(PARTITION).lef
+PARTITION_LEF := build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef
 CHECK_LIBRARY = --platform $(PLATFORM_DIR) $(addprefix --lef ,$(PARTITION_LEF) $(MACRO_LEFS))
 
 KIT_VERILOG ?= $(PLATFORM_DIR)/verilog/stdcell
@@ -56,10 +64,10 @@ SCAN_PARTITION_NETLIST ?= $(call latest,$(PARTITION),v)
 
 scan-shift-check: $(VT_MODELS)
 	@mkdir -p $(SCAN_OUT)
-	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP) \
-	  --block $(PARTITION)=$(SCAN_PARTITION_NETLIST) $(CHECK_LIBRARY) --table $(SCAN_OUT)/chains.hex
-	@$(call write_list,$(SCAN_OUT)/files.f,$(NETLIST_MODELS) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) \
-	  tests/scan/scan_shift_tb.sv)
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP_MODULE) \
+	  --block $(PARTITION_MODULE)=$(SCAN_PARTITION_NETLIST) $(CHECK_LIBRARY) --table $(SCAN_OUT)/chains.hex
+	@$(call write_list,$(SCAN_OUT)/files.f,$(CHECK_DEFINES) $(NETLIST_MODELS) $(SCAN_PARTITION_NETLIST) \
+	  $(SCAN_TOP_NETLIST) tests/scan/scan_shift_tb.sv)
 	$(call sim_netlist,$(SCAN_OUT)/files.f,scan_shift_tb,+chains=$(SCAN_OUT)/chains.hex) > $(SCAN_OUT)/shift.log 2>&1; \
 	  status=$$?; grep -v '^PASS' $(SCAN_OUT)/shift.log | tail -25; \
 	  [ $$status -eq 0 ] && grep -q '^scan shift: [0-9]* chains, 0 failed' $(SCAN_OUT)/shift.log
@@ -71,7 +79,7 @@ scan-shift-check-bad: $(VT_MODELS)
 	! $(CHECKS_MAKE) scan-shift-check SCAN_OUT=$(CHECKS_OUT)/scan_bad \
 	  SCAN_PARTITION_NETLIST=$(CHECKS_OUT)/scan_bad/$(PARTITION).v
 	@echo "The scan shift check fails on tests/cases/scan_shift_bad.sed as it should."
-	grep -q '^FAIL  chain 1[4-9]:' $(CHECKS_OUT)/scan_bad/shift.log
+	grep -q '^FAIL  chain $(ENH_CHAINS):' $(CHECKS_OUT)/scan_bad/shift.log
 	! grep -q '^FAIL  chain [0-9]:' $(CHECKS_OUT)/scan_bad/shift.log
 
 # RESET WITH UNKNOWN STATE
@@ -83,7 +91,8 @@ RESET_MODELS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 reset-x-check: $(RESET_MODELS)
-	@$(call write_list,$(RESET_OUT)/files.f,$(RESET_MODELS) $(MACRO_MODELS) $(RESET_RTL) tests/xsim/reset_x_tb.sv)
+	@$(call write_list,$(RESET_OUT)/files.f,$(CHECK_DEFINES) $(RESET_MODELS) $(MACRO_MODELS) $(RESET_RTL) \
+	  tests/xsim/reset_x_tb.sv)
 	$(call sim_run,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/reset.log 2>&1; \
 	  status=$$?; tail -8 $(RESET_OUT)/reset.log; \
 	  [ $$status -eq 0 ] && grep -q '^reset: [0-9]* cycles after reset, 0 with an unknown' $(RESET_OUT)/reset.log
@@ -104,12 +113,13 @@ reset-x-check-bad:
 # drives it.
 CLAMP_OUT ?= $(CHECKS_OUT)/clamps
 CLAMP_NETLIST ?= $(call latest,$(TOP),v)
-CLAMP_UPF ?= $(UPF_FILE)
+CLAMP_UPF ?= $(CHECK_UPF)
 CLAMP_CLOSED_WHEN := enh_iso_en=1 test_mode=0
 
 clamp-check:
 	@mkdir -p $(CLAMP_OUT)
-	$(PYTHON) scripts/clamp_count.py --upf $(CLAMP_UPF) --netlist $(CLAMP_NETLIST) --top $(TOP) --rtl rtl/$(TOP).sv \
+	$(PYTHON) scripts/clamp_count.py --upf $(CLAMP_UPF) --netlist $(CLAMP_NETLIST) --top $(TOP_MODULE) \
+	  --rtl rtl/$(TOP_MODULE).sv \
 	  $(addprefix --liberty ,$(SS_LIBS)) $(addprefix --closed-when ,$(CLAMP_CLOSED_WHEN)) $(CHECK_LIBRARY) \
 	  > $(CLAMP_OUT)/clamps.log; status=$$?; cat $(CLAMP_OUT)/clamps.log; exit $$status
 
@@ -125,10 +135,10 @@ clamp-check-bad:
 # The bad UPF asks for a clamp value of 1, which no AND clamp gives.
 clamp-check-value-bad:
 	@mkdir -p $(CHECKS_OUT)/clamps_value_bad
-	sed -f tests/cases/clamp_value_bad.sed $(UPF_FILE) > $(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
-	! cmp -s $(UPF_FILE) $(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
+	sed -f tests/cases/clamp_value_bad.sed $(CHECK_UPF) > $(CHECKS_OUT)/clamps_value_bad/$(notdir $(CHECK_UPF))
+	! cmp -s $(CHECK_UPF) $(CHECKS_OUT)/clamps_value_bad/$(notdir $(CHECK_UPF))
 	! $(CHECKS_MAKE) clamp-check CLAMP_OUT=$(CHECKS_OUT)/clamps_value_bad \
-	  CLAMP_UPF=$(CHECKS_OUT)/clamps_value_bad/$(notdir $(UPF_FILE))
+	  CLAMP_UPF=$(CHECKS_OUT)/clamps_value_bad/$(notdir $(CHECK_UPF))
 	@echo "The clamp count fails on tests/cases/clamp_value_bad.sed as it should."
 	grep -q '^FAIL  $(ENH_INSTANCE)/rec_valid\[0\]: .*clamps to 0 with data 0, the UPF asks 1' \
 	  $(CHECKS_OUT)/clamps_value_bad/clamps.log
@@ -151,18 +161,19 @@ clamp-check-missing-bad:
 # the UPF's clamp value in the other. Both start with their flops at 0, so that the
 # partition and unwritten memory words are the only sources of unknowns.
 ISOLATION_OUT ?= $(CHECKS_OUT)/isolation
-ISOLATION_CASE ?= tests/cases/i_basic
+ISOLATION_CASE ?= $(CHECK_CASES)/i_basic
 ISOLATION_NETLIST ?= $(call latest,$(TOP),v)
 
 isolation-check: $(VT_MODELS)
 	@mkdir -p $(ISOLATION_OUT)
-	$(PYTHON) scripts/flop_list.py --netlist $(ISOLATION_NETLIST) --top $(TOP) --module enh_off_flops \
+	$(PYTHON) scripts/flop_list.py --netlist $(ISOLATION_NETLIST) --top $(TOP_MODULE) --module enh_off_flops \
 	  --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference -o $(ISOLATION_OUT)/flops.sv
-	$(PYTHON) scripts/domain_bench.py --upf $(UPF_FILE) --netlist $(ISOLATION_NETLIST) --top $(TOP) $(CHECK_LIBRARY) \
-	  --module enh_domain --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference \
+	$(PYTHON) scripts/domain_bench.py --upf $(CHECK_UPF) --netlist $(ISOLATION_NETLIST) --top $(TOP_MODULE) \
+	  $(CHECK_LIBRARY) --module enh_domain --copy off=enh_off_tb.dut_off --copy reference=enh_off_tb.dut_reference \
 	  -o $(ISOLATION_OUT)/domain.sv
-	@$(call write_list,$(ISOLATION_OUT)/files.f,$(NETLIST_MODELS) rtl/cabac_pkg.sv tests/xsim/cabac_enh_box.sv \
-	  $(ISOLATION_NETLIST) $(ISOLATION_OUT)/flops.sv $(ISOLATION_OUT)/domain.sv tests/xsim/enh_off_tb.sv)
+	@$(call write_list,$(ISOLATION_OUT)/files.f,$(CHECK_DEFINES) $(NETLIST_MODELS) rtl/cabac_pkg.sv \
+	  tests/xsim/cabac_enh_box.sv $(ISOLATION_NETLIST) $(ISOLATION_OUT)/flops.sv $(ISOLATION_OUT)/domain.sv \
+	  tests/xsim/enh_off_tb.sv)
 	$(call sim_netlist_from_zero,$(ISOLATION_OUT)/files.f,enh_off_tb,+case=$(ISOLATION_CASE)) > $(ISOLATION_OUT)/isolation.log 2>&1; \
 	  status=$$?; grep '^FAIL\|^isolation:' $(ISOLATION_OUT)/isolation.log | tail -20; \
 	  [ $$status -eq 0 ] && grep -q '^isolation: 0 cycles with differing outputs, 0 flop differences, 0 cycles with an unknown control output, 0 wrong records' $(ISOLATION_OUT)/isolation.log
@@ -182,20 +193,20 @@ isolation-check-bad: $(VT_MODELS)
 # every flop and every word of the top's memories at 0, so that the partition is the only
 # source of unknowns.
 POWER_OUT ?= $(CHECKS_OUT)/power
-POWER_CASE ?= tests/cases/svc_1to1
+POWER_CASE ?= $(CHECK_CASES)/svc_1to1
 POWER_NETLIST ?= $(call latest,$(TOP),v)
 POWER_PARTITION_NETLIST ?= $(call latest,$(PARTITION),v)
 POWER_OPTIONS ?=
 
 power-sequence-check: $(VT_MODELS)
 	@mkdir -p $(POWER_OUT)
-	$(PYTHON) scripts/flop_list.py --netlist $(POWER_NETLIST) --top $(TOP) --module power_sequence_flops \
+	$(PYTHON) scripts/flop_list.py --netlist $(POWER_NETLIST) --top $(TOP_MODULE) --module power_sequence_flops \
 	  --copy dut=power_sequence_tb.dut -o $(POWER_OUT)/flops.sv
-	$(PYTHON) scripts/domain_bench.py --upf $(UPF_FILE) --netlist $(POWER_NETLIST) --top $(TOP) $(CHECK_LIBRARY) \
-	  --module enh_domain --copy dut=power_sequence_tb.dut --state $(POWER_PARTITION_NETLIST) --clear-memories \
-	  -o $(POWER_OUT)/domain.sv
-	@$(call write_list,$(POWER_OUT)/files.f,$(NETLIST_MODELS) $(POWER_PARTITION_NETLIST) $(POWER_NETLIST) \
-	  $(POWER_OUT)/flops.sv $(POWER_OUT)/domain.sv tests/xsim/power_sequence_tb.sv)
+	$(PYTHON) scripts/domain_bench.py --upf $(CHECK_UPF) --netlist $(POWER_NETLIST) --top $(TOP_MODULE) \
+	  $(CHECK_LIBRARY) --module enh_domain --copy dut=power_sequence_tb.dut --state $(POWER_PARTITION_NETLIST) \
+	  --clear-memories -o $(POWER_OUT)/domain.sv
+	@$(call write_list,$(POWER_OUT)/files.f,$(CHECK_DEFINES) $(NETLIST_MODELS) $(POWER_PARTITION_NETLIST) \
+	  $(POWER_NETLIST) $(POWER_OUT)/flops.sv $(POWER_OUT)/domain.sv tests/xsim/power_sequence_tb.sv)
 	$(call sim_netlist_from_zero,$(POWER_OUT)/files.f,power_sequence_tb,+case=$(POWER_CASE) $(POWER_OPTIONS)) \
 	  > $(POWER_OUT)/power.log 2>&1; \
 	  status=$$?; grep '^FAIL\|^note\|^power:' $(POWER_OUT)/power.log | tail -24; \
@@ -214,7 +225,7 @@ CELLS_PARTITION_DEF ?= $(call latest,$(PARTITION),def)
 
 vt-utilization-check:
 	@mkdir -p $(CELLS_OUT)
-	$(PYTHON) scripts/vt_utilization.py --def $(CELLS_TOP_DEF) --block $(PARTITION)=$(CELLS_PARTITION_DEF) \
+	$(PYTHON) scripts/vt_utilization.py --def $(CELLS_TOP_DEF) --block $(PARTITION_MODULE)=$(CELLS_PARTITION_DEF) \
 	  $(CHECK_LIBRARY) > $(CELLS_OUT)/vt_utilization.log; status=$$?; cat $(CELLS_OUT)/vt_utilization.log; exit $$status
 
 # The bad layout has every RVT cell of the top turned into its SLVT twin.

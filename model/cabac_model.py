@@ -192,10 +192,34 @@ DESCRIPTOR_FIELDS = {
 
 ERR_NONE, ERR_COMMAND, ERR_FIELD, ERR_LAYER, ERR_COUPLING, ERR_LENGTH, ERR_DECODE = range(7)
 
+# ENGINES AND PAIRS
+# The release builds three engines. configure(4) switches to the four-engine build, where pair k is base
+# engine k and enhancement engine 2 + k.
 ENGINES = 3
 BASE_ENGINES = (0, 1)
-COUPLED_BASE_ENGINE = 0    # pair 0, the only pair
-ENHANCEMENT_ENGINE = 2
+ENHANCEMENT_ENGINES = (2,)
+PAIRS = 1
+COUPLED_BASE_ENGINE = 0    # base engine of pair 0
+ENHANCEMENT_ENGINE = 2     # enhancement engine of pair 0
+
+
+def configure(engines):
+    global ENGINES, ENHANCEMENT_ENGINES, PAIRS
+    assert engines in (3, 4), engines
+    ENGINES = engines
+    ENHANCEMENT_ENGINES = tuple(range(len(BASE_ENGINES), engines))
+    PAIRS = len(ENHANCEMENT_ENGINES)
+
+
+def pair_of(engine):
+    """Pair of an engine, or None for a base engine without an enhancement engine."""
+    pair = engine if engine in BASE_ENGINES else engine - len(BASE_ENGINES)
+    return pair if pair < PAIRS else None
+
+
+def pair_engines(pair):
+    assert 0 <= pair < PAIRS
+    return BASE_ENGINES[pair], ENHANCEMENT_ENGINES[pair]
 
 
 def check_descriptor(desc, engine, coupling_enabled=True, suspended=False, unit_open=True):
@@ -223,11 +247,11 @@ def check_descriptor(desc, engine, coupling_enabled=True, suspended=False, unit_
         return ERR_LAYER
     if not d.coupled:
         return ERR_NONE
-    if d.pair != 0 or engine not in (COUPLED_BASE_ENGINE, ENHANCEMENT_ENGINE):
+    if pair_of(engine) is None or d.pair != pair_of(engine):
         return ERR_COUPLING
 
     # A coupled base slice is decoded uncoupled when coupling is off or suspended, never rejected.
-    if engine == ENHANCEMENT_ENGINE:
+    if engine in ENHANCEMENT_ENGINES:
         if not coupling_enabled or suspended or not (d.au_start or unit_open):
             return ERR_COUPLING
     return ERR_NONE

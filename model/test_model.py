@@ -100,6 +100,38 @@ class RoundTrip(unittest.TestCase):
         with self.assertRaises(AssertionError):
             check(3)
 
+    def test_descriptor_checks_four_engines(self):
+        def check(engine, state=None, **fields):
+            desc = Descriptor(layer=0 if engine < 2 else 1, pic_width_mbs=12, mb_count=5, data_bytes=40)
+            for name, value in fields.items():
+                setattr(desc, name, value)
+            return cm.check_descriptor(desc, engine, **(state or {}))
+
+        cases = [
+            (3, {}, {}, cm.ERR_NONE),
+            (3, {}, dict(layer=0), cm.ERR_LAYER),
+            (3, {}, dict(layer=2, coupled=1, pair=1), cm.ERR_FIELD),
+            (1, {}, dict(coupled=1, pair=1, au_start=1), cm.ERR_NONE),
+            (1, {}, dict(coupled=1), cm.ERR_COUPLING),
+            (0, {}, dict(coupled=1, pair=1), cm.ERR_COUPLING),
+            (3, {}, dict(coupled=1, pair=1), cm.ERR_NONE),
+            (3, {}, dict(coupled=1, au_start=1), cm.ERR_COUPLING),
+            (2, {}, dict(coupled=1, pair=1, au_start=1), cm.ERR_COUPLING),
+            (3, dict(unit_open=False), dict(coupled=1, pair=1), cm.ERR_COUPLING),
+            (3, dict(suspended=True), dict(coupled=1, pair=1, au_start=1), cm.ERR_COUPLING),
+            (1, dict(suspended=True, coupling_enabled=False), dict(coupled=1, pair=1, au_start=1), cm.ERR_NONE),
+        ]
+        cm.configure(4)
+        try:
+            for engine, state, fields, code in cases:
+                with self.subTest(engine=engine, state=state, fields=fields):
+                    self.assertEqual(check(engine, state, **fields), code)
+            self.assertEqual(cm.pair_engines(1), (1, 3))
+            with self.assertRaises(AssertionError):
+                check(4)
+        finally:
+            cm.configure(3)
+
     def test_slices(self):
         rng = random.Random(11)
         profiles = [gen.MIXED, gen.INTRA_HIGH, gen.P_QP28, gen.B_QP28,
@@ -144,8 +176,10 @@ class RoundTrip(unittest.TestCase):
 
     def test_store_sets(self):
         """The units of the store sets hold the base records that their tests rely on."""
-        for name in ("svc_store", "svc_order"):
-            lines = (gen.CASES / f"{name}.in.hex").read_text().split("\n")[1:]
+        for folder, name, base_engine in [(gen.CASES, "svc_store", 0), (gen.CASES, "svc_order", 0),
+                                          (gen.CASES_X4, "svc_store", 0), (gen.CASES_X4, "svc_order", 0),
+                                          (gen.CASES_X4, "svc_store", 1), (gen.CASES_X4, "svc_order", 1)]:
+            lines = (folder / f"{name}.in.hex").read_text().split("\n")[1:]
             commands = []
             for line in lines:
                 if not line or line[0] == "F":
@@ -157,13 +191,13 @@ class RoundTrip(unittest.TestCase):
             units = []
             for engine, beats in commands:
                 desc = Descriptor.unpack(beats[0])
-                if engine != 0 or not desc.coupled:
+                if engine != base_engine or not desc.coupled:
                     continue
                 if desc.au_start:
                     units.append({})
                 units[-1].update(cm.decode_command(beats).il_records)
             sizes = [len(unit) for unit in units]
-            with self.subTest(set=name):
+            with self.subTest(folder=folder.name, set=name, engine=base_engine):
                 self.assertIn(320, sizes)
                 self.assertIn(48, sizes)
             for unit in units:
@@ -176,14 +210,15 @@ class RoundTrip(unittest.TestCase):
                     self.assertTrue(all(record & 0x40200 == 0 for record in unit.values()), name)
 
     def test_cases_current(self):
-        cases = gen.CASES
-        with tempfile.TemporaryDirectory() as directory:
-            with contextlib.redirect_stdout(io.StringIO()):
-                gen.main(["--out", directory])
-            for path in sorted(Path(directory).iterdir()):
-                with self.subTest(file=path.name):
-                    self.assertTrue(filecmp.cmp(path, cases / path.name, shallow=False),
-                                    f"{path.name} differs, run model/gen_cases.py")
+        for engines, cases in ((3, gen.CASES), (4, gen.CASES_X4)):
+            with tempfile.TemporaryDirectory() as directory:
+                with contextlib.redirect_stdout(io.StringIO()):
+                    gen.main(["--engines", str(engines), "--out", directory])
+                for path in sorted(Path(directory).iterdir()):
+                    with self.subTest(engines=engines, file=path.name):
+                        self.assertTrue(filecmp.cmp(path, cases / path.name, shallow=False),
+                                        f"{path.name} differs, run model/gen_cases.py --engines {engines}")
+        cm.configure(3)
 
 
 if __name__ == "__main__":

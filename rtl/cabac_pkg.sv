@@ -2,7 +2,12 @@
 package cabac_pkg;
 
   // SIZING
+  // Each product sets its engine count by a define, and the release's three is the default.
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
   localparam int ENGINES = 3;
+`endif
   localparam int BASE_ENGINES = 2;
   localparam int ENH_ENGINES = ENGINES - BASE_ENGINES;   // one pair per enhancement engine
 
@@ -13,8 +18,10 @@ package cabac_pkg;
   localparam int CMD_DEPTH = 4;       // slice commands queued per engine in the packer
 
   // SCAN
-  localparam int SCAN_CHAINS = 20;
-  localparam int ENH_SCAN_CHAINS = 6;
+  // Six partition chains per enhancement engine keep every chain under 1,000 flops.
+  localparam int AON_SCAN_CHAINS = 14;                 // chain 0 fabric, 1 to 13 core
+  localparam int ENH_SCAN_CHAINS = 6 * ENH_ENGINES;
+  localparam int SCAN_CHAINS = AON_SCAN_CHAINS + ENH_SCAN_CHAINS;
 
   // COMMAND
   localparam logic [7:0] SLICE_COMMAND = 8'hC5;

@@ -57,8 +57,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
 
-# PARTITION BENCH
+# TOP-LEVEL BENCH
+# The partition as it stands in the top, driven by the top's own bench.
 [[extra_bench]]
-top = "cabac_enh_tb"
-files = ["tb/cabac_enh_tb.sv"]
-plusargs = ["+test=inter", "+test=layer1", "+test=base_mode", "+test=base_mode +seed=2"]
+top = "iwerne_cabac_tb"
+files = [
+  "rtl/cabac_sync2.sv",
+  "rtl/cabac_reset_sync.sv",
+  "rtl/cabac_iso_clamp.sv",
+  "rtl/cabac_dispatch.sv",
+  "rtl/cabac_packer.sv",
+  "rtl/cabac_ahb_bridge.sv",
+  "rtl/cabac_regs.sv",
+  "rtl/cabac_refbus_pipe.sv",
+  "rtl/iwerne_cabac.sv",
+  "tb/iwerne_cabac_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=basic",
+  "+test=svc",
+  "+test=errors",
+  "+test=reset_core",
+  "+test=reset_fabric",
+  "+test=reset_enh",
+  "+test=power",
+  "+test=ahb",
+  "+test=slices",
+  "+test=svc +seed=2",
+  "+test=reset_fabric +seed=3",
+]

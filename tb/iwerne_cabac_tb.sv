@@ -3,11 +3,24 @@
 module iwerne_cabac_tb;
 
   // CONSTANTS
+  // The four-engine build defines CABAC_ENGINES as 4, and the release builds three.
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
   localparam int ENGINES = 3;
-  localparam int ENH_ENGINE = 2;
-  localparam logic [ENGINES-1:0] ALL_ENGINES = 3'b111;
-  localparam logic [ENGINES-1:0] BASE_ENGINES = 3'b011;
-  localparam logic [ENGINES-1:0] ENH_ENGINES = 3'b100;
+`endif
+  localparam int ENH_ENGINE = 2;                    // first enhancement engine, that of pair 0
+  localparam int PAIRS = ENGINES - ENH_ENGINE;      // pair k: base engine k, enhancement engine 2 + k
+  localparam logic [ENGINES-1:0] ALL_ENGINES = '1;
+  localparam logic [ENGINES-1:0] BASE_ENGINES = ENGINES'(3);
+  localparam logic [ENGINES-1:0] ENH_ENGINES = ALL_ENGINES & ~BASE_ENGINES;
+  localparam logic [31:0] PAIR_BITS = (32'd1 << PAIRS) - 1;   // COUPLING_ENABLE and STATUS bits of the pairs
+  localparam logic [31:0] STATUS_SUSPENDED = PAIR_BITS << 8;
+  localparam logic [31:0] STATUS_ENH_DOWN = 32'h400;
+  localparam logic [31:0] STATUS_BUSY = 32'(ALL_ENGINES);
+  localparam logic [31:0] STATUS_ERRORS = 32'(ALL_ENGINES) << 4;
+  localparam int SCAN_CHAINS = 14 + 6 * PAIRS;     // chains 14 and up leave the enhancement domain
+  localparam int COUPLING_VALUES = 1 << PAIRS;
 
   // Arrays of queues have a power-of-two size, because the simulator loses
   // pushes to a queue in an array of three.
@@ -82,8 +95,8 @@ module iwerne_cabac_tb;
   logic         ahb_hresp;
   logic         scan_en;
   logic         test_mode;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -275,6 +288,7 @@ module iwerne_cabac_tb;
     logic [3:0] flags;
     int    engine;
     bit    slice_done [ENGINES];
+    string counts;
 
     in_path = {case_dir, "/", name, ".in.hex"};
     out_path = {case_dir, "/", name, ".out.hex"};
@@ -359,8 +373,10 @@ module iwerne_cabac_tb;
       end
     end
     read_summary({case_dir, "/", name, ".txt"});
-    $display("set %s: commands %0d %0d %0d", name, set_command_start[0].size(), set_command_start[1].size(),
-             set_command_start[2].size());
+    counts = "";
+    for (int e = 0; e < ENGINES; e++)
+      counts = {counts, $sformatf(" %0d", set_command_start[e].size())};
+    $display("set %s: commands%s", name, counts);
   endtask
 
   // the optional summary gives the register settings and the bins of each engine
@@ -410,7 +426,7 @@ module iwerne_cabac_tb;
   } beat_t;
 
   beat_t source_queue [QUEUE_SLOTS][$];
-  int    au_start_order [$];          // coupled base descriptors with au_start not yet taken
+  int    au_start_order [QUEUE_SLOTS][$];   // coupled base descriptors with au_start of each pair not yet taken
   bit    source_insist [ENGINES];         // offer the head beat even while not ready
   bit    source_one_command [ENGINES];    // next descriptor only after the last END came back
   int    source_stop_left [ENGINES];      // hold the command with this many beats unsent
@@ -436,7 +452,8 @@ module iwerne_cabac_tb;
       if (source_one_command[engine] && descriptors_moved[engine] != ends_received[engine])
         return 0;
       // after a suspension only a base slice with au_start lets the enhancement slices in
-      if (engine == ENH_ENGINE && au_start_order.size() > 0 && int'(head.order) > au_start_order[0])
+      if (engine >= ENH_ENGINE && au_start_order[engine - ENH_ENGINE].size() > 0 &&
+          int'(head.order) > au_start_order[engine - ENH_ENGINE][0])
         return 0;
     end
     return 1;
@@ -458,13 +475,14 @@ module iwerne_cabac_tb;
       beat.last = in_lines[line][132];
       beat.data = in_lines[line][127:0];
       source_queue[target].push_back(beat);
-      if (b == 0 && target == 0 && beat.data[65] && beat.data[104])
-        au_start_order.push_back(beat.order);
+      if (b == 0 && target < PAIRS && beat.data[65] && beat.data[104])
+        au_start_order[target].push_back(beat.order);
     end
   endtask
 
   task automatic flush_source();
-    au_start_order.delete();
+    for (int k = 0; k < PAIRS; k++)
+      au_start_order[k].delete();
     for (int e = 0; e < ENGINES; e++) begin
       source_queue[e].delete();
       command_open[e] = 0;
@@ -502,13 +520,13 @@ module iwerne_cabac_tb;
     if (offer >= 0) begin
       engine_code = offer;
     end else if (any_list.size() > 0 && chance(source_bogus_percent)) begin
-      // offers that must not be taken: a blocked engine, or an engine number above 2
+      // offers that must not be taken: a blocked engine, or an engine number that does not exist
       if (blocked_list.size() > 0 && chance(50)) begin
         offer = blocked_list[random_below(blocked_list.size())];
         engine_code = offer;
       end else begin
         offer = any_list[random_below(any_list.size())];
-        engine_code = chance(75) ? offer + 4 : 3 + 4 * random_below(2);
+        engine_code = chance(75) ? offer + 4 : ENGINES + (7 - ENGINES) * random_below(2);
       end
     end else if (ready_list.size() > 0 && !chance(source_idle_percent)) begin
       offer = ready_list[random_below(ready_list.size())];
@@ -571,7 +589,7 @@ module iwerne_cabac_tb;
   longint      last_end_cycle [ENGINES];
   realtime     first_beat_time [ENGINES];
   realtime     last_end_time [ENGINES];
-  bit          enh_quiet;                    // no record of engine 2 may appear
+  bit          enh_quiet;                    // no record of an enhancement engine may appear
 
   task automatic queue_expect(int engine, int index, int target);
     int line;
@@ -749,7 +767,7 @@ module iwerne_cabac_tb;
       fail($sformatf("syntax-out beat with se_engine %0d", engine));
       return;
     end
-    if (enh_quiet && engine == ENH_ENGINE)
+    if (enh_quiet && engine >= ENH_ENGINE)
       fail($sformatf("syntax-out beat from engine %0d while its domain is powered down", engine));
     end_slot = -1;
     used = 0;
@@ -789,18 +807,19 @@ module iwerne_cabac_tb;
   endfunction
 
   // COUPLING MODEL
-  bit   model_suspension;       // the bench predicts rejections while pair 0 is suspended
-  bit   pair_suspended;
-  logic coupling_register;
+  bit   model_suspension;       // the bench predicts rejections while a pair is suspended
+  bit   pair_suspended [PAIRS];
+  logic [PAIRS-1:0] coupling_register;
 
   function automatic void descriptor_taken(int engine, logic [127:0] descriptor);
     bit coupled;
     coupled = descriptor[65];
     if (!model_suspension)
       return;
-    if (engine == 0 && coupled && descriptor[10:9] == 2'd0 && descriptor[104] && !descriptor[66] && coupling_register)
-      pair_suspended = 0;
-    if (engine == ENH_ENGINE && coupled && descriptor[10:9] == 2'd1 && pair_suspended) begin
+    if (engine < PAIRS && coupled && descriptor[10:9] == 2'd0 && descriptor[104] && descriptor[66] == engine[0] &&
+        coupling_register[engine])
+      pair_suspended[engine] = 0;
+    if (engine >= ENH_ENGINE && coupled && descriptor[10:9] == 2'd1 && pair_suspended[engine - ENH_ENGINE]) begin
       // the whole slice becomes one END record with code 4
       replace_slice(engine, descriptors_moved[engine] - 1 - ends_received[engine],
                     end_record(descriptor[119:112], 4'd4));
@@ -829,18 +848,20 @@ module iwerne_cabac_tb;
     if (reset_checks_on) begin
       if (!core_rst_n_sampled) begin
         if (bs_ready !== '0)
-          fail($sformatf("bs_ready %03b while the core is in reset", bs_ready));
+          fail($sformatf("bs_ready %b while the core is in reset", bs_ready));
         if (se_valid !== 1'b0)
           fail("se_valid high while the core is in reset");
         if ({ref_out_ctrl, ref_out_data} !== '0)
           fail("reference bus not cleared while the core is in reset");
       end
-      if ((!enh_rst_n_sampled || enh_iso_en_sampled) && bs_ready[ENH_ENGINE] !== 1'b0)
-        fail($sformatf("bs_ready[%0d] high while the enhancement domain is %s", ENH_ENGINE,
-                       choose(enh_iso_en_sampled, "isolated", "in reset")));
-      // chains 14 to 19 leave the enhancement domain through its clamps
-      if (enh_iso_en_sampled && enh_iso_en === 1'b1 && test_mode === 1'b0 && scan_out[19:14] !== '0)
-        fail($sformatf("scan_out[19:14] is %06b while the enhancement domain is isolated", scan_out[19:14]));
+      for (int e = ENH_ENGINE; e < ENGINES; e++)
+        if ((!enh_rst_n_sampled || enh_iso_en_sampled) && bs_ready[e] !== 1'b0)
+          fail($sformatf("bs_ready[%0d] high while the enhancement domain is %s", e,
+                         choose(enh_iso_en_sampled, "isolated", "in reset")));
+      // chains 14 and up leave the enhancement domain through its clamps
+      if (enh_iso_en_sampled && enh_iso_en === 1'b1 && test_mode === 1'b0 && scan_out[SCAN_CHAINS-1:14] !== '0)
+        fail($sformatf("scan_out[%0d:14] is %b while the enhancement domain is isolated", SCAN_CHAINS - 1,
+                       scan_out[SCAN_CHAINS-1:14]));
     end
 
     if (checks_on) begin
@@ -872,8 +893,8 @@ module iwerne_cabac_tb;
           end else begin
             head = source_queue[engine].pop_front();
             if (head.descriptor) begin
-              if (engine == 0 && head.data[65] && head.data[104] && au_start_order.size() > 0)
-                void'(au_start_order.pop_front());
+              if (engine < PAIRS && head.data[65] && head.data[104] && au_start_order[engine].size() > 0)
+                void'(au_start_order[engine].pop_front());
               descriptors_moved[engine]++;
               command_open[engine] = 1;
               if (verbose)
@@ -1133,7 +1154,7 @@ module iwerne_cabac_tb;
     if (resp !== OKAY)
       fail($sformatf("write of 0x%08h to 0x%03h answered ERROR", data, addr));
     if (addr[11:0] == REG_COUPLING_ENABLE[11:0] && resp === OKAY)
-      coupling_register = data[0];
+      coupling_register = data[PAIRS-1:0];
   endtask
 
   task automatic reg_expect(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
@@ -1157,6 +1178,14 @@ module iwerne_cabac_tb;
   task automatic core_cycles(int count);
     repeat (count) @(negedge core_clk);
   endtask
+
+  function automatic longint records_sum();
+    longint sum;
+    sum = 0;
+    for (int e = 0; e < ENGINES; e++)
+      sum += records_checked[e];
+    return sum;
+  endfunction
 
   function automatic bit traffic_done();
     for (int e = 0; e < ENGINES; e++)
@@ -1227,14 +1256,14 @@ module iwerne_cabac_tb;
     expected_status = 0;
     for (int e = 0; e < ENGINES; e++)
       expected_status[4 + e] = error_latched[e];
-    reg_expect(REG_STATUS, expected_status, 32'h0000_0077, "STATUS busy and error bits when idle");
+    reg_expect(REG_STATUS, expected_status, STATUS_BUSY | STATUS_ERRORS, "STATUS busy and error bits when idle");
     if (clear) begin
-      reg_write(REG_ERROR_CLEAR, 32'h7);
+      reg_write(REG_ERROR_CLEAR, 32'(ALL_ENGINES));
       for (int e = 0; e < ENGINES; e++)
         error_latched[e] = 0;
       for (int e = 0; e < ENGINES; e++)
         reg_expect(REG_ERROR_CODE + 4 * e, 32'h0, 32'h0000_FF0F, "ERROR_CODE after ERROR_CLEAR");
-      reg_expect(REG_STATUS, 32'h0, 32'h0000_0070, "STATUS error bits after ERROR_CLEAR");
+      reg_expect(REG_STATUS, 32'h0, STATUS_ERRORS, "STATUS error bits after ERROR_CLEAR");
     end
   endtask
 
@@ -1271,7 +1300,7 @@ module iwerne_cabac_tb;
       @(negedge core_clk);
       cycles++;
       if (cycles > 500) begin
-        fail($sformatf("bs_ready is %03b, not all ones, 500 cycles after reset", bs_ready));
+        fail($sformatf("bs_ready is %b, not all ones, 500 cycles after reset", bs_ready));
         end_run();
       end
     end
@@ -1324,6 +1353,10 @@ module iwerne_cabac_tb;
         worst = per_kbin;
     end
     $display("FIGURE cycles_per_kbin %0d", worst);
+    // Every engine at its worst case gives the throughput of the block, which the plan puts at about 2.7 Gbin/s.
+    if (worst > 0)
+      $display("throughput: %0d engines at %0.0f MHz and %0d cycles per kbin give %0.2f Gbin/s", ENGINES,
+               1000.0 / core_period_ns, worst, ENGINES * 1000.0 / core_period_ns / worst);
     check_error_registers();
 
     // peak phase with every engine on intra slices and the bus toggling
@@ -1412,13 +1445,13 @@ module iwerne_cabac_tb;
     return -1;
   endfunction
 
-  // base commands of the first coupled access unit of the loaded set
-  function automatic void first_access_unit(output int first, output int last);
+  // commands of the first coupled access unit of the loaded set on a base engine
+  function automatic void first_access_unit(int engine, output int first, output int last);
     logic [127:0] descriptor;
     first = -1;
     last = -1;
-    for (int c = 0; c < set_command_start[0].size(); c++) begin
-      descriptor = command_descriptor(0, c);
+    for (int c = 0; c < set_command_start[engine].size(); c++) begin
+      descriptor = command_descriptor(engine, c);
       if (descriptor[65] && descriptor[104]) begin
         if (first >= 0)
           break;
@@ -1430,8 +1463,8 @@ module iwerne_cabac_tb;
   endfunction
 
   task automatic run_svc();
-    int base_command;
-    int enh_command;
+    int base_command [PAIRS];
+    int enh_command [PAIRS];
 
     sink_ready_percent = 70;
     source_idle_percent = 10;
@@ -1439,35 +1472,45 @@ module iwerne_cabac_tb;
     send_set("svc_1to1");
     send_set("svc_2to1");
     send_set("svc_store");
-    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended at the end of svc_store");
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED, "STATUS every pair suspended at the end of svc_store");
     send_set("svc_order");
-    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 resumed at the end of svc_order");
+    reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, "STATUS every pair resumed at the end of svc_order");
     send_set("mvc");
 
-    // coupled base slice on the base engine outside the pair
+    // coupled slices on an engine outside the pair that they name
     load_set("svc_1to1");
-    reg_write(REG_COUPLING_ENABLE, 32'h1);
-    base_command = find_command(0, 1, 2'd0);
-    enh_command = find_command(ENH_ENGINE, 1, 2'd1);
-    if (base_command < 0 || enh_command < 0 || !command_descriptor(ENH_ENGINE, enh_command)[104]) begin
-      fail("svc_1to1 has no coupled base slice and coupled enhancement slice with au_start");
-      end_run();
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    for (int k = 0; k < PAIRS; k++) begin
+      base_command[k] = find_command(k, 1, 2'd0);
+      enh_command[k] = find_command(ENH_ENGINE + k, 1, 2'd1);
+      if (base_command[k] < 0 || enh_command[k] < 0 || !command_descriptor(ENH_ENGINE + k, enh_command[k])[104]) begin
+        fail($sformatf("svc_1to1 has no coupled base slice and coupled enhancement slice with au_start on pair %0d",
+                       k));
+        end_run();
+      end
     end
-    queue_reject(0, base_command, 1, 4'd4);
+    queue_reject(0, base_command[0], 1, 4'd4);
+    if (PAIRS > 1) begin
+      queue_reject(1, base_command[1], 0, 4'd4);
+      queue_reject(ENH_ENGINE, enh_command[0], ENH_ENGINE + 1, 4'd4);
+    end
     wait_done("coupled base slice on engine 1");
 
     // a refused enhancement slice suspends the pair until a base slice with au_start
     reg_write(REG_COUPLING_ENABLE, 32'h0);
-    queue_reject(ENH_ENGINE, enh_command, ENH_ENGINE, 4'd4);
+    for (int k = 0; k < PAIRS; k++)
+      queue_reject(ENH_ENGINE + k, enh_command[k], ENH_ENGINE + k, 4'd4);
     wait_done("coupled enhancement slice with coupling disabled");
-    reg_write(REG_COUPLING_ENABLE, 32'h1);
-    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended after a refused enhancement slice");
-    queue_reject(ENH_ENGINE, enh_command, ENH_ENGINE, 4'd4);
-    wait_done("coupled enhancement slice while pair 0 is suspended");
-    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 still suspended");
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED,
+               "STATUS pairs suspended after a refused enhancement slice");
+    for (int k = 0; k < PAIRS; k++)
+      queue_reject(ENH_ENGINE + k, enh_command[k], ENH_ENGINE + k, 4'd4);
+    wait_done("coupled enhancement slice while its pair is suspended");
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED, "STATUS pairs still suspended");
     queue_set(ALL_ENGINES);
     wait_done("svc_1to1 after the suspension");
-    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 resumed after a base slice with au_start");
+    reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, "STATUS pairs resumed after a base slice with au_start");
     check_error_registers();
   endtask
 
@@ -1480,10 +1523,10 @@ module iwerne_cabac_tb;
     logic [31:0] written [int];
     realtime fall_time;
     realtime rise_time;
-    logic    model;
+    logic [PAIRS-1:0] model;
     string   access_name [3];
-    logic [1:0] allowed;
-    logic [1:0] held_before;
+    logic [COUPLING_VALUES-1:0] allowed;
+    logic [COUPLING_VALUES-1:0] held_before;
     bit      okay_after;
     bit      reset_seen;
     int      errors_after;
@@ -1496,14 +1539,14 @@ module iwerne_cabac_tb;
     source_idle_percent = 5;
     source_bogus_percent = 5;
     access_name = '{"ID read", "COUPLING_ENABLE write", "COUPLING_ENABLE read"};
-    reg_write(REG_COUPLING_ENABLE, 32'h1);
-    model = 1'b1;
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    model = '1;
     load_set("i_basic");
     queue_set(ALL_ENGINES);
 
     // wait for mid-traffic, with back-to-back AHB accesses running
     first_id = ahb_next_id;
-    while (records_checked[0] + records_checked[1] + records_checked[2] < 24) begin
+    while (records_sum() < 24) begin
       @(negedge fabric_clk);
       if (ahb_queue.size() < 2) begin
         id = ahb_post(0, REG_ID, 0, 0);
@@ -1568,7 +1611,7 @@ module iwerne_cabac_tb;
     wait_done("i_basic after the core reset");
 
     // judge every access against the reset, with the set of values the register may hold
-    allowed = 2'b00;
+    allowed = '0;
     allowed[model] = 1'b1;
     reset_seen = 0;
     okay_after = 0;
@@ -1584,24 +1627,25 @@ module iwerne_cabac_tb;
         else if (kind[i] == 0 && data !== ID_VALUE)
           fail($sformatf("ID read 0x%08h before the core reset", data));
         else if (kind[i] == 1)
-          allowed = 2'b01 << written[i][0];
-        else if (kind[i] == 2 && (data[31:1] != 0 || !allowed[data[0]]))
+          allowed = 1 << written[i][PAIRS-1:0];
+        else if (kind[i] == 2 && (data[31:PAIRS] != 0 || !allowed[data[PAIRS-1:0]]))
           fail($sformatf("COUPLING_ENABLE read 0x%08h before the core reset", data));
         continue;
       end
       if (!reset_seen) begin
         held_before = allowed;
-        allowed = 2'b01;
+        allowed = 1;
         reset_seen = 1;
       end
       if (accept < fall_time) begin
         // in flight at the reset: a read sees either side, a write may or may not count
         if (resp === OKAY && kind[i] == 0 && data !== ID_VALUE)
           fail($sformatf("ID read 0x%08h across the core reset", data));
-        if (resp === OKAY && kind[i] == 2 && (data[31:1] != 0 || !(held_before[data[0]] || data[0] == 1'b0)))
+        if (resp === OKAY && kind[i] == 2 &&
+            (data[31:PAIRS] != 0 || !(held_before[data[PAIRS-1:0]] || data[PAIRS-1:0] == 0)))
           fail($sformatf("COUPLING_ENABLE read 0x%08h across the core reset", data));
         if (kind[i] == 1)
-          allowed[written[i][0]] = 1'b1;
+          allowed[written[i][PAIRS-1:0]] = 1'b1;
       end else if (accept <= rise_time && (resp === ERROR || done <= rise_time ||
                                            accept < rise_time - RESET_HOLD_EDGES * FABRIC_PERIOD_NS)) begin
         // only an access in the last two fabric cycles of the reset may wait for the core
@@ -1609,11 +1653,11 @@ module iwerne_cabac_tb;
           fail($sformatf("AHB access %0d (%s) accepted at %0.3f ns, while the core is in reset from %0.3f to %0.3f ns, answered OKAY at %0.3f ns",
                          i, access_name[kind[i]], accept, fall_time, rise_time, done));
         if (kind[i] == 1)
-          allowed[written[i][0]] = 1'b1;
+          allowed[written[i][PAIRS-1:0]] = 1'b1;
       end else if (resp === ERROR) begin
         errors_after++;
         if (kind[i] == 1)
-          allowed[written[i][0]] = 1'b1;
+          allowed[written[i][PAIRS-1:0]] = 1'b1;
         if (okay_after)
           fail($sformatf("AHB access accepted at %0.3f ns answered ERROR after the core reset had ended", accept));
         if (accept > rise_time + 50.0)
@@ -1624,12 +1668,12 @@ module iwerne_cabac_tb;
         if (kind[i] == 0 && data !== ID_VALUE)
           fail($sformatf("ID read 0x%08h after the core reset", data));
         else if (kind[i] == 1)
-          allowed = 2'b01 << written[i][0];
-        else if (kind[i] == 2 && (data[31:1] != 0 || !allowed[data[0]]))
-          fail($sformatf("COUPLING_ENABLE read 0x%08h after the core reset, allowed %02b (write repeated or lost)",
+          allowed = 1 << written[i][PAIRS-1:0];
+        else if (kind[i] == 2 && (data[31:PAIRS] != 0 || !allowed[data[PAIRS-1:0]]))
+          fail($sformatf("COUPLING_ENABLE read 0x%08h after the core reset, allowed %b (write repeated or lost)",
                          data, allowed));
         else if (kind[i] == 2)
-          allowed = 2'b01 << data[0];
+          allowed = 1 << data[PAIRS-1:0];
       end
     end
     if (!okay_after)
@@ -1637,10 +1681,10 @@ module iwerne_cabac_tb;
     $display("core reset: %0d AHB accesses, %0d answered ERROR after the reset ended", last_id - first_id,
              errors_after);
     reg_read(REG_COUPLING_ENABLE, data);
-    if (data[31:1] != 0 || !allowed[data[0]])
-      fail($sformatf("COUPLING_ENABLE reads 0x%08h after the core reset traffic, allowed %02b", data, allowed));
-    coupling_register = data[0];
-    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the core reset");
+    if (data[31:PAIRS] != 0 || !allowed[data[PAIRS-1:0]])
+      fail($sformatf("COUPLING_ENABLE reads 0x%08h after the core reset traffic, allowed %b", data, allowed));
+    coupling_register = data[PAIRS-1:0];
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after the core reset");
     check_error_registers();
     short_core_resets();
     medium_core_resets();
@@ -1652,6 +1696,7 @@ module iwerne_cabac_tb;
   task automatic test_mode_release();
     int rise_edge [2][ENGINES];
     int edges;
+    string edges_text [2];
 
     for (int mode = 0; mode < 2; mode++) begin
       @(negedge core_clk);
@@ -1685,10 +1730,15 @@ module iwerne_cabac_tb;
         fail($sformatf("bs_ready[%0d] rises %0d core edges after a core reset with test_mode 1 and %0d with test_mode 0, not two earlier",
                        e, rise_edge[1][e], rise_edge[0][e]));
     end
-    $display("test-mode reset: bs_ready rises at core edges %0d %0d %0d with test_mode 0, %0d %0d %0d with test_mode 1",
-             rise_edge[0][0], rise_edge[0][1], rise_edge[0][2], rise_edge[1][0], rise_edge[1][1], rise_edge[1][2]);
+    for (int mode = 0; mode < 2; mode++) begin
+      edges_text[mode] = "";
+      for (int e = 0; e < ENGINES; e++)
+        edges_text[mode] = {edges_text[mode], $sformatf(" %0d", rise_edge[mode][e])};
+    end
+    $display("test-mode reset: bs_ready rises at core edges%s with test_mode 0,%s with test_mode 1", edges_text[0],
+             edges_text[1]);
     coupling_register = 0;
-    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the test-mode reset");
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after the test-mode reset");
   endtask
 
   // Core resets of three to nine fabric cycles with an access whose address phase falls at least two
@@ -1735,7 +1785,7 @@ module iwerne_cabac_tb;
                        data, iteration));
     end
     coupling_register = 0;
-    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after the core resets");
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after the core resets");
   endtask
 
   // A reset shorter than a fabric cycle while the core completes a write. The
@@ -1778,7 +1828,7 @@ module iwerne_cabac_tb;
       end while (resp !== OKAY && tries < 16);
       if (resp !== OKAY)
         fail($sformatf("AHB accesses still answered ERROR long after a short core reset (iteration %0d)", iteration));
-      else if (data[31:1] != 0)
+      else if (data[31:PAIRS] != 0 || (data != 0 && data != ((32'h1 | (iteration << 1)) & PAIR_BITS)))
         fail($sformatf("COUPLING_ENABLE reads 0x%08h after a short core reset (iteration %0d)", data, iteration));
       else
         outcome[{ahb_resp_of[write_id] === OKAY, data[0]}]++;
@@ -1797,6 +1847,11 @@ module iwerne_cabac_tb;
 
   // FABRIC RESET
   bit keep_traffic;
+
+  // COUPLING_ENABLE with every pair bit equal and nothing above them
+  function automatic bit coupling_uniform(logic [31:0] data);
+    return data == 0 || data == PAIR_BITS;
+  endfunction
 
   task automatic run_reset_fabric();
     localparam int ITERATIONS = 48;
@@ -1843,9 +1898,9 @@ module iwerne_cabac_tb;
     count_error_dropped = 0;
 
     for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
-      // the one writable bit alternates, so a late repeat of this write shows as a wrong value
+      // the pair bits alternate together, so a late repeat of this write shows as a wrong value
       new_value = !old_value;
-      write_id = ahb_post(1, REG_COUPLING_ENABLE, {random32() & 32'hFFFF_FFFE, new_value}, 0);
+      write_id = ahb_post(1, REG_COUPLING_ENABLE, (random32() & ~PAIR_BITS) | (new_value ? PAIR_BITS : 0), 0);
       follow_id = (iteration % 3 == 1) ? ahb_post(0, REG_ID, 0, 0) : -1;
       while (!ahb_accept_time.exists(write_id))
         @(posedge fabric_clk);
@@ -1862,7 +1917,7 @@ module iwerne_cabac_tb;
       #(FABRIC_PERIOD_NS / 2.0 - 0.1);
       fabric_rst_n = 1'b1;
       next_value = !new_value;
-      write2_id = ahb_post(1, REG_COUPLING_ENABLE, {31'h0, next_value}, 0);
+      write2_id = ahb_post(1, REG_COUPLING_ENABLE, next_value ? PAIR_BITS : 0, 0);
       read2_id = ahb_post(0, REG_COUPLING_ENABLE, 0, 0);
       ahb_wait_all();
 
@@ -1898,7 +1953,7 @@ module iwerne_cabac_tb;
       // the access in the first cycle after the reset
       if (ahb_resp_of[first_id] !== OKAY) begin
         fail($sformatf("access in the first cycle after the fabric reset answered ERROR (iteration %0d)", iteration));
-      end else if (ahb_rdata_of[first_id][31:1] != 0 || !allowed[ahb_rdata_of[first_id][0]]) begin
+      end else if (!coupling_uniform(ahb_rdata_of[first_id]) || !allowed[ahb_rdata_of[first_id][0]]) begin
         fail($sformatf("COUPLING_ENABLE reads %0d after the fabric reset, old %0d, written %0d (iteration %0d)",
                        ahb_rdata_of[first_id], old_value, new_value, iteration));
       end else if (ahb_resp_of[write_id] === ERROR) begin
@@ -1909,7 +1964,7 @@ module iwerne_cabac_tb;
       end
       if (ahb_resp_of[write2_id] !== OKAY || ahb_resp_of[read2_id] !== OKAY)
         fail($sformatf("access after the fabric reset answered ERROR (iteration %0d)", iteration));
-      else if (ahb_rdata_of[read2_id] !== {31'h0, next_value})
+      else if (ahb_rdata_of[read2_id] !== (next_value ? PAIR_BITS : 0))
         fail($sformatf("COUPLING_ENABLE reads 0x%08h, expected %0d after the fabric reset (iteration %0d)",
                        ahb_rdata_of[read2_id], next_value, iteration));
       old_value = next_value;
@@ -1918,8 +1973,9 @@ module iwerne_cabac_tb;
       if (iteration % 4 == 3) begin
         repeat (60)
           @(posedge fabric_clk);
-        reg_expect(REG_COUPLING_ENABLE, {31'h0, old_value}, 32'hFFFF_FFFF, "COUPLING_ENABLE long after a fabric reset");
-        reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE kept through a fabric reset");
+        reg_expect(REG_COUPLING_ENABLE, old_value ? PAIR_BITS : 0, 32'hFFFF_FFFF,
+                   "COUPLING_ENABLE long after a fabric reset");
+        reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE kept through a fabric reset");
       end
     end
 
@@ -1960,11 +2016,13 @@ module iwerne_cabac_tb;
     @(negedge core_clk);
     // Slices whose descriptor was taken and whose END has not come back may be cut; the one whose
     // command is still open must be.
-    outstanding = descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE];
-    for (int k = 0; k < outstanding; k++)
-      mark_slice(ENH_ENGINE, k, (k == outstanding - 1 && command_open[ENH_ENGINE]) ? MODE_ABORT_REQUIRED :
-                 MODE_ABORT_POSSIBLE);
-    pair_suspended = 1;
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      outstanding = descriptors_moved[e] - ends_received[e];
+      for (int k = 0; k < outstanding; k++)
+        mark_slice(e, k, (k == outstanding - 1 && command_open[e]) ? MODE_ABORT_REQUIRED : MODE_ABORT_POSSIBLE);
+    end
+    for (int k = 0; k < PAIRS; k++)
+      pair_suspended[k] = 1;
     enh_rst_n = 1'b0;
   endtask
 
@@ -1984,79 +2042,111 @@ module iwerne_cabac_tb;
     end while (busy);
   endtask
 
-  // A reset while engine 2 holds two slice commands: the first is decoding, with its records
-  // backed up because the sink takes nothing, and the second is open after its descriptor and three
-  // image beats. Both must come back cut with code 7, and the slice after them must decode.
+  // Each enhancement engine is held with its head beat at the file line of source_stop_order.
+  task automatic wait_stop_orders();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      while (source_queue[e].size() == 0 || longint'(source_queue[e][0].order) != source_stop_order[e])
+        @(negedge core_clk);
+  endtask
+
+  task automatic one_command_each(bit on);
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      source_one_command[e] = on;
+  endtask
+
+  // A reset while each enhancement engine holds two slice commands: the first is decoding, with its
+  // records backed up because the sink takes nothing, and the second is open after its descriptor and
+  // three image beats. Both must come back cut with code 7, and the slice after them must decode.
   task automatic enh_reset_two_commands();
     int first;
-    int stop_line;
     load_set("enh_abort");
-    if (set_command_start[ENH_ENGINE].size() < 3) begin
-      fail("enh_abort needs three commands on engine 2");
-      end_run();
-    end
-    source_one_command[ENH_ENGINE] = 0;
+    one_command_each(0);
     sink_ready_percent = 0;
-    queue_slice(ENH_ENGINE, 0, ENH_ENGINE);
-    queue_slice(ENH_ENGINE, 1, ENH_ENGINE);
-    first = set_command_start[ENH_ENGINE][1];
-    stop_line = set_in_engine[ENH_ENGINE][first + 4];
-    source_stop_order[ENH_ENGINE] = longint'(set_epoch) * IN_LINES + stop_line;
-    while (source_queue[ENH_ENGINE].size() == 0 ||
-           longint'(source_queue[ENH_ENGINE][0].order) != source_stop_order[ENH_ENGINE])
-      @(negedge core_clk);
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      if (set_command_start[e].size() < 3) begin
+        fail($sformatf("enh_abort needs three commands on engine %0d", e));
+        end_run();
+      end
+      queue_slice(e, 0, e);
+      queue_slice(e, 1, e);
+      first = set_command_start[e][1];
+      source_stop_order[e] = longint'(set_epoch) * IN_LINES + set_in_engine[e][first + 4];
+    end
+    wait_stop_orders();
     core_cycles(200);
-    if (descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE] != 2 || !command_open[ENH_ENGINE])
-      fail($sformatf("engine 2 holds %0d slices before the reset, expected 2 with the second open",
-                     descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE]));
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      if (descriptors_moved[e] - ends_received[e] != 2 || !command_open[e])
+        fail($sformatf("engine %0d holds %0d slices before the reset, expected 2 with the second open", e,
+                       descriptors_moved[e] - ends_received[e]));
     enh_reset_assert();
     core_cycles(12);
     enh_reset_release();
-    source_stop_order[ENH_ENGINE] = -1;
     sink_ready_percent = 80;
-    queue_slice(ENH_ENGINE, 2, ENH_ENGINE);
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      source_stop_order[e] = -1;
+      queue_slice(e, 2, e);
+    end
     wait_done("enh_abort around the enhancement reset");
-    source_one_command[ENH_ENGINE] = 1;
+    one_command_each(1);
   endtask
 
-  // A reset of one core cycle while engine 2 holds four commands, as many as the packer queues. With
-  // the sink held, the first slice fills the packer and leaves its END in the engine, the next two (one
-  // skipped macroblock each) decode behind it, and the fourth is open after its descriptor and three
-  // image beats. The first three may come back complete or cut, the open one must be cut with code 7,
-  // and the slice after them must decode.
+  // A reset of one core cycle while an enhancement engine holds four commands, as many as the packer
+  // queues. With the sink held, the first slice fills the packer and leaves its END in the engine, the
+  // next two (one skipped macroblock each) decode behind it, and the fourth is open after its descriptor
+  // and three image beats. The first three may come back complete or cut, the open one must be cut with
+  // code 7, and the slice after them must decode. Only one engine's beat can wait on the syntax-out port,
+  // so the engines take turns.
   task automatic enh_reset_four_commands();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      enh_reset_four_on(e);
+  endtask
+
+  task automatic enh_reset_four_on(int engine);
     int first;
     int stop_line;
     load_set("enh_abort_four");
-    if (set_command_start[ENH_ENGINE].size() != 5) begin
-      fail("enh_abort_four needs five commands on engine 2");
+    if (set_command_start[engine].size() != 5) begin
+      fail($sformatf("enh_abort_four needs five commands on engine %0d", engine));
       end_run();
     end
-    source_one_command[ENH_ENGINE] = 0;
+    source_one_command[engine] = 0;
     sink_ready_percent = 0;
     for (int c = 0; c < 4; c++)
-      queue_slice(ENH_ENGINE, c, ENH_ENGINE);
-    first = set_command_start[ENH_ENGINE][3];
-    stop_line = set_in_engine[ENH_ENGINE][first + 4];
-    source_stop_order[ENH_ENGINE] = longint'(set_epoch) * IN_LINES + stop_line;
-    while (source_queue[ENH_ENGINE].size() == 0 ||
-           longint'(source_queue[ENH_ENGINE][0].order) != source_stop_order[ENH_ENGINE])
+      queue_slice(engine, c, engine);
+    first = set_command_start[engine][3];
+    stop_line = set_in_engine[engine][first + 4];
+    source_stop_order[engine] = longint'(set_epoch) * IN_LINES + stop_line;
+    while (source_queue[engine].size() == 0 ||
+           longint'(source_queue[engine][0].order) != source_stop_order[engine])
       @(negedge core_clk);
     core_cycles(300);
-    if (descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE] != 4 || !command_open[ENH_ENGINE])
-      fail($sformatf("engine 2 holds %0d slices before the reset, expected 4 with the last open",
-                     descriptors_moved[ENH_ENGINE] - ends_received[ENH_ENGINE]));
+    if (descriptors_moved[engine] - ends_received[engine] != 4 || !command_open[engine])
+      fail($sformatf("engine %0d holds %0d slices before the reset, expected 4 with the last open", engine,
+                     descriptors_moved[engine] - ends_received[engine]));
     enh_reset_assert();
     enh_reset_release();
-    source_stop_order[ENH_ENGINE] = -1;
+    source_stop_order[engine] = -1;
     sink_ready_percent = 80;
-    queue_slice(ENH_ENGINE, 4, ENH_ENGINE);
+    queue_slice(engine, 4, engine);
     wait_done("enh_abort_four around a reset of one cycle");
-    source_one_command[ENH_ENGINE] = 1;
+    source_one_command[engine] = 1;
+  endtask
+
+  // hold every enhancement engine about half way through its head command
+  task automatic hold_enhancement_engines();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      hold_mid_command(e);
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      wait_stopped(e);
+  endtask
+
+  task automatic release_enhancement_engines();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      source_stop_left[e] = 0;
   endtask
 
   task automatic run_reset_enh();
-    int command;
+    int command [PAIRS];
     int base_first;
     int base_last;
 
@@ -2064,72 +2154,77 @@ module iwerne_cabac_tb;
     source_idle_percent = 5;
     source_bogus_percent = 10;
     model_suspension = 1;
-    source_one_command[ENH_ENGINE] = 1;
+    one_command_each(1);
 
     // base engines keep decoding throughout
     load_set("p_basic");
     for (int pass = 0; pass < 3; pass++)
       queue_set(BASE_ENGINES);
 
-    // reset with the enhancement engine part way through a command
+    // reset with the enhancement engines part way through a command
     queue_set(ENH_ENGINES);
-    hold_mid_command(ENH_ENGINE);
-    wait_stopped(ENH_ENGINE);
+    hold_enhancement_engines();
     core_cycles(20);
     enh_reset_assert();
     core_cycles(4);
-    reg_expect(REG_STATUS, 32'h500, 32'h500, "STATUS during the enhancement reset");
+    reg_expect(REG_STATUS, STATUS_ENH_DOWN | STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED,
+               "STATUS during the enhancement reset");
     core_cycles(10);
     enh_reset_release();
-    source_stop_left[ENH_ENGINE] = 0;
+    release_enhancement_engines();
     wait_engines_idle(ENH_ENGINES);
-    reg_expect(REG_STATUS, 32'h100, 32'h500, "STATUS after the enhancement reset");
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED, "STATUS after the enhancement reset");
 
     // reset between slices, with a slice offered from the first cycle after it
     enh_reset_assert();
     core_cycles(2);
-    for (int c = 0; c < set_command_start[ENH_ENGINE].size(); c++)
-      queue_slice(ENH_ENGINE, c, ENH_ENGINE);
-    source_insist[ENH_ENGINE] = 1;
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      for (int c = 0; c < set_command_start[e].size(); c++)
+        queue_slice(e, c, e);
+      source_insist[e] = 1;
+    end
     core_cycles(18);
     enh_reset_release();
     wait_engines_idle(ENH_ENGINES);
-    source_insist[ENH_ENGINE] = 0;
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      source_insist[e] = 0;
     wait_done("p_basic around the enhancement resets");
     check_error_registers();
     enh_reset_two_commands();
     enh_reset_four_commands();
 
-    // coupled access unit cut by the reset
+    // coupled access units cut by the reset
     load_set("svc_1to1");
-    reg_write(REG_COUPLING_ENABLE, 32'h1);
-    command = find_command(ENH_ENGINE, 1, 2'd1);
-    first_access_unit(base_first, base_last);
-    if (command < 0 || base_first < 0) begin
-      fail("svc_1to1 has no coupled access unit");
-      end_run();
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    for (int k = 0; k < PAIRS; k++) begin
+      command[k] = find_command(ENH_ENGINE + k, 1, 2'd1);
+      first_access_unit(k, base_first, base_last);
+      if (command[k] < 0 || base_first < 0) begin
+        fail($sformatf("svc_1to1 has no coupled access unit on pair %0d", k));
+        end_run();
+      end
+      for (int c = base_first; c <= base_last; c++)
+        queue_slice(k, c, k);
+      queue_slice(ENH_ENGINE + k, command[k], ENH_ENGINE + k);
     end
-    for (int c = base_first; c <= base_last; c++)
-      queue_slice(0, c, 0);
-    queue_slice(ENH_ENGINE, command, ENH_ENGINE);
-    hold_mid_command(ENH_ENGINE);
-    wait_stopped(ENH_ENGINE);
+    hold_enhancement_engines();
     core_cycles(20);
     enh_reset_assert();
     core_cycles(30);
     enh_reset_release();
-    source_stop_left[ENH_ENGINE] = 0;
+    release_enhancement_engines();
 
     // the base slices go on uncoupled, and the next coupled enhancement slice is refused
-    wait_done("base slices of pair 0 after the enhancement reset");
-    reg_expect(REG_STATUS, 32'h100, 32'h100, "STATUS pair 0 suspended after the reset");
-    queue_slice(ENH_ENGINE, command, ENH_ENGINE);
+    wait_done("base slices of the pairs after the enhancement reset");
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED, "STATUS pairs suspended after the reset");
+    for (int k = 0; k < PAIRS; k++)
+      queue_slice(ENH_ENGINE + k, command[k], ENH_ENGINE + k);
     wait_done("coupled enhancement slice while suspended");
 
     // a base slice with au_start ends the suspension
     queue_set(ALL_ENGINES);
     wait_done("svc_1to1 after the enhancement reset");
-    reg_expect(REG_STATUS, 32'h000, 32'h100, "STATUS pair 0 suspension ended");
+    reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, "STATUS pair suspension ended");
     reg_write(REG_COUPLING_ENABLE, 32'h0);
     check_error_registers();
   endtask
@@ -2148,30 +2243,35 @@ module iwerne_cabac_tb;
     queue_set(ENH_ENGINES);
     queue_set(ENH_ENGINES);
 
-    // power-down with a slice in flight on the enhancement engine
-    while (descriptors_moved[ENH_ENGINE] < 1)
-      @(negedge core_clk);
-    reg_write(REG_ENGINE_ENABLE, 32'h3);
-    disable_state[ENH_ENGINE] = command_open[ENH_ENGINE] ? 1 : 2;
+    // power-down with a slice in flight on every enhancement engine
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      while (descriptors_moved[e] < 1)
+        @(negedge core_clk);
+    reg_write(REG_ENGINE_ENABLE, 32'(BASE_ENGINES));
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      disable_state[e] = command_open[e] ? 1 : 2;
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
       polls++;
       if (polls > 2000) begin
-        fail("STATUS never showed engine 2 idle");
+        fail("STATUS never showed the enhancement engines idle");
         end_run();
       end
-    end while (status[ENH_ENGINE]);
-    while (descriptors_moved[ENH_ENGINE] != ends_received[ENH_ENGINE])
-      @(negedge core_clk);
+    end while ((status & 32'(ENH_ENGINES)) != 0);
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      while (descriptors_moved[e] != ends_received[e])
+        @(negedge core_clk);
     core_cycles(8);
     enh_quiet = 1;
     enh_iso_en = 1'b1;
     core_cycles(2);
     enh_rst_n = 1'b0;
-    pair_suspended = 1;
+    for (int k = 0; k < PAIRS; k++)
+      pair_suspended[k] = 1;
     core_cycles(20);
-    reg_expect(REG_STATUS, 32'h500, 32'h504, "STATUS while the enhancement domain is off");
+    reg_expect(REG_STATUS, STATUS_ENH_DOWN | STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES),
+               "STATUS while the enhancement domain is off");
     core_cycles(300);
 
     // power-up
@@ -2180,9 +2280,11 @@ module iwerne_cabac_tb;
     core_cycles(2);
     enh_rst_n = 1'b1;
     core_cycles(20);
-    reg_expect(REG_STATUS, 32'h100, 32'h504, "STATUS after power-up, engine 2 still disabled");
-    disable_state[ENH_ENGINE] = 0;
-    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES),
+               "STATUS after power-up, enhancement engines still disabled");
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      disable_state[e] = 0;
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
     enh_quiet = 0;
     wait_done("enhancement slices after power-up");
     check_error_registers();
@@ -2199,14 +2301,14 @@ module iwerne_cabac_tb;
     values.push_back(ID_VALUE);
     masks.push_back(32'hFFFF_FFFF);
     addresses.push_back(REG_ENGINE_ENABLE);
-    values.push_back(32'h7);
+    values.push_back(32'(ALL_ENGINES));
     masks.push_back(32'hFFFF_FFFF);
     addresses.push_back(REG_COUPLING_ENABLE);
     values.push_back(32'h0);
     masks.push_back(32'hFFFF_FFFF);
     addresses.push_back(REG_STATUS);
     values.push_back(32'h0);
-    masks.push_back(32'h0000_0477);
+    masks.push_back(STATUS_ENH_DOWN | STATUS_ERRORS | STATUS_BUSY);
     addresses.push_back(REG_ERROR_CLEAR);
     values.push_back(32'h0);
     masks.push_back(32'hFFFF_FFFF);
@@ -2246,8 +2348,8 @@ module iwerne_cabac_tb;
     int          pick;
 
     model[0] = ID_VALUE;
-    model[1] = 32'h7;
-    model[2] = {31'h0, coupling_register};
+    model[1] = 32'(ALL_ENGINES);
+    model[2] = 32'(coupling_register);
     model[3] = 32'h0;
     for (int i = 0; i < count; i++) begin
       pick = random_below(10);
@@ -2256,7 +2358,7 @@ module iwerne_cabac_tb;
         0, 1: begin
           address = REG_ENGINE_ENABLE;
           ids.push_back(ahb_post(1, address, data, random_below(max_gap + 1)));
-          model[1] = data & 32'h7;
+          model[1] = data & 32'(ALL_ENGINES);
           writes.push_back(1);
           expected.push_back(0);
           expect_error.push_back(0);
@@ -2264,13 +2366,13 @@ module iwerne_cabac_tb;
         2, 3: begin
           address = REG_COUPLING_ENABLE;
           ids.push_back(ahb_post(1, address, data, random_below(max_gap + 1)));
-          model[2] = data & 32'h1;
+          model[2] = data & PAIR_BITS;
           writes.push_back(1);
           expected.push_back(0);
           expect_error.push_back(0);
         end
         4: begin
-          address = random_below(2) == 0 ? 32'h018 + 4 * random_below(2) : REG_ERROR_CODE + 12;
+          address = random_below(2) == 0 ? 32'h018 + 4 * random_below(2) : REG_ERROR_CODE + 4 * ENGINES;
           ids.push_back(ahb_post(random32() % 2, address, data, random_below(max_gap + 1)));
           writes.push_back(0);
           expected.push_back(0);
@@ -2304,8 +2406,8 @@ module iwerne_cabac_tb;
         fail($sformatf("access %0d: 0x%03h reads 0x%08h, expected 0x%08h", i, addresses[i], ahb_rdata_of[ids[i]],
                        expected[i]));
     end
-    coupling_register = model[2][0];
-    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    coupling_register = model[2][PAIRS-1:0];
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
   endtask
 
   // STATUS BUSY WHILE THE SINK HOLDS BACK
@@ -2419,15 +2521,15 @@ module iwerne_cabac_tb;
 
     // read-write bits
     reg_write(REG_ENGINE_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after writing all ones");
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after writing all ones");
     reg_write(REG_ENGINE_ENABLE, 32'hA);
-    reg_expect(REG_ENGINE_ENABLE, 32'h2, 32'hFFFF_FFFF, "ENGINE_ENABLE");
+    reg_expect(REG_ENGINE_ENABLE, 32'hA & 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE");
     reg_write(REG_ENGINE_ENABLE, 32'h5);
     reg_expect(REG_ENGINE_ENABLE, 32'h5, 32'hFFFF_FFFF, "ENGINE_ENABLE");
-    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
     reg_write(REG_COUPLING_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(REG_COUPLING_ENABLE, 32'h1, 32'hFFFF_FFFF, "COUPLING_ENABLE after writing all ones");
-    reg_write(REG_COUPLING_ENABLE, 32'h2);
+    reg_expect(REG_COUPLING_ENABLE, PAIR_BITS, 32'hFFFF_FFFF, "COUPLING_ENABLE after writing all ones");
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS + 1);
     reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE");
 
     // write-only registers read 0, read-only registers ignore writes
@@ -2442,9 +2544,10 @@ module iwerne_cabac_tb;
     reg_write(REG_BUSY_COUNT + 8, 32'hFFFF_FFFF);
     register_reset_values(0);
 
-    // unmapped addresses, the registers of a fourth engine, and sizes other than 32 bits
+    // unmapped addresses, the registers of an engine past the last, and sizes other than 32 bits
     ahb_cancel_on_error = 1;
-    unmapped = {32'h018, 32'h01C, 32'h02C, 32'h030, 32'h03C, 32'h058, 32'h05C, 32'h060, 32'h100, 32'h7FC, 32'hFFC};
+    unmapped = {32'h018, 32'h01C, REG_ERROR_CODE + 4 * ENGINES, 32'h030, 32'h03C, REG_BIN_COUNT + 8 * ENGINES,
+                REG_BUSY_COUNT + 8 * ENGINES, 32'h060, 32'h100, 32'h7FC, 32'hFFC};
     foreach (unmapped[i]) begin
       reg_expect_error(0, unmapped[i], 3'd2, "unmapped read");
       reg_expect_error(1, unmapped[i], 3'd2, "unmapped write");
@@ -2454,7 +2557,7 @@ module iwerne_cabac_tb;
     reg_expect_error(0, REG_ID, 3'd1, "halfword read");
     reg_expect_error(0, REG_ENGINE_ENABLE, 3'd3, "doubleword read");
     reg_expect_error(1, REG_ENGINE_ENABLE, 3'd3, "doubleword write");
-    reg_expect(REG_ENGINE_ENABLE, 32'h7, 32'hFFFF_FFFF, "ENGINE_ENABLE after refused writes");
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after refused writes");
     reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF, "COUPLING_ENABLE after refused writes");
     reg_expect(32'hABCD_E000, ID_VALUE, 32'hFFFF_FFFF, "ID through address bits above 11");
 
@@ -2465,7 +2568,7 @@ module iwerne_cabac_tb;
     ids.push_back(ahb_post(0, REG_COUPLING_ENABLE, 0, 0, 3'd2, HTRANS_SEQ, 3'd1));
     ahb_wait_all();
     if (ahb_resp_of[ids[0]] !== OKAY || ahb_rdata_of[ids[0]] !== ID_VALUE ||
-        ahb_resp_of[ids[2]] !== OKAY || ahb_rdata_of[ids[2]] !== 32'h7 ||
+        ahb_resp_of[ids[2]] !== OKAY || ahb_rdata_of[ids[2]] !== 32'(ALL_ENGINES) ||
         ahb_resp_of[ids[3]] !== OKAY || ahb_rdata_of[ids[3]] !== 32'h0)
       fail("burst with a BUSY cycle read wrong values");
 
@@ -2475,7 +2578,7 @@ module iwerne_cabac_tb;
     ahb_cancel_on_error = 0;
 
     // counters, first pass
-    reg_write(REG_COUNTER_CLEAR, 32'h7);
+    reg_write(REG_COUNTER_CLEAR, 32'(ALL_ENGINES));
     load_set("i_basic");
     queue_set(ALL_ENGINES);
     wait_done("i_basic, first pass");
@@ -2504,7 +2607,7 @@ module iwerne_cabac_tb;
     wait_stopped(0);
     wait_stopped(1);
     reg_write(REG_COUNTER_CLEAR, 32'h1);
-    reg_write(REG_ENGINE_ENABLE, 32'h5);
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES) & ~32'h2);
     disable_state[1] = command_open[1] ? 1 : 2;
     if (!command_open[1])
       fail("engine 1 is not inside a command at its hold point");
@@ -2517,7 +2620,7 @@ module iwerne_cabac_tb;
     core_cycles(400);
     reg_expect(REG_STATUS, 32'h0, 32'h2, "STATUS engine 1 idle while disabled");
     disable_state[1] = 0;
-    reg_write(REG_ENGINE_ENABLE, 32'h7);
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
 
     // engine 2 cleared while it counts bins
     while (records_checked[2] == seen_before)
@@ -2597,12 +2700,13 @@ module iwerne_cabac_tb;
       disable_state[e] = 0;
       first_beat_cycle[e] = -1;
     end
-    pair_suspended = 0;
+    for (int k = 0; k < PAIRS; k++)
+      pair_suspended[k] = 0;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
-    case_dir = "tests/cases";
+    case_dir = ENGINES == 3 ? "tests/cases" : $sformatf("tests/cases_x%0d", ENGINES);
     void'($value$plusargs("cases=%s", case_dir));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));

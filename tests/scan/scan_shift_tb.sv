@@ -2,7 +2,12 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 20;
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
+  localparam int ENGINES = 3;
+`endif
+  localparam int CHAINS = 14 + 6 * (ENGINES - 2);   // six partition chains per enhancement engine
   localparam real PERIOD = 10.0;   // 100 MHz shift
 
   // PORTS
@@ -16,7 +21,7 @@ module scan_shift_tb;
   logic [2:0]   bs_engine = '0;
   logic         bs_last = 1'b0;
   logic [127:0] bs_data = '0;
-  logic [2:0]   bs_ready;
+  logic [ENGINES-1:0] bs_ready;
   logic         se_valid;
   logic [2:0]   se_engine;
   logic         se_last;

@@ -11,6 +11,12 @@ module enh_off_tb;
   localparam int WATCHDOG_CYCLES = 50000;
   localparam int BASE = 2;
   localparam int REPORTED = 5;
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
+  localparam int ENGINES = 3;
+`endif
+  localparam int CHAINS = 14 + 6 * (ENGINES - 2);
 
   // SHARED INPUTS
   logic         core_clk = 1'b0;
@@ -38,11 +44,11 @@ module enh_off_tb;
   logic         ahb_hready = 1'b1;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [19:0]  scan_in = '0;
+  logic [CHAINS-1:0] scan_in = '0;
 
   // OUTPUTS OF BOTH COPIES
   typedef struct packed {
-    logic [2:0]   bs_ready;
+    logic [ENGINES-1:0] bs_ready;
     logic         se_valid;
     logic [2:0]   se_engine;
     logic         se_last;
@@ -52,7 +58,7 @@ module enh_off_tb;
     logic [31:0]  ahb_hrdata;
     logic         ahb_hreadyout;
     logic         ahb_hresp;
-    logic [19:0]  scan_out;
+    logic [CHAINS-1:0] scan_out;
   } outputs_t;
 
   outputs_t off;         // partition outputs unknown

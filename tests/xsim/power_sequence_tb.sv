@@ -12,12 +12,19 @@ module power_sequence_tb;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_RECORDS = 65536;
   localparam int WATCHDOG_CYCLES = 60000;
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
   localparam int ENGINES = 3;
-  localparam int ENH = 2;
+`endif
+  localparam int ENH = 2;                               // enhancement engine of pair 0, cut in mid-slice
+  localparam int PAIRS = ENGINES - ENH;                 // pair k: base engine k, enhancement engine 2 + k
   localparam int COUPLED_BASE = 0;
   localparam int REPORTED = 5;
   localparam logic [5:0] KIND_END = 6'h14;
-  localparam logic [19:0] DOMAIN_CHAINS = 20'hFC000;   // scan_out[19:14]
+  localparam int CHAINS = 14 + 6 * PAIRS;
+  localparam logic [CHAINS-1:0] DOMAIN_CHAINS = ~CHAINS'(16'h3FFF);   // scan_out[CHAINS-1:14]
+  localparam logic [31:0] PAIR_BITS = (32'd1 << PAIRS) - 1;
   localparam logic [31:0] REG_COUPLING_ENABLE = 32'h008;
   localparam logic [31:0] REG_STATUS = 32'h00C;
 
@@ -47,8 +54,8 @@ module power_sequence_tb;
   logic         ahb_hready = 1'b1;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [2:0]   bs_ready;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [ENGINES-1:0] bs_ready;
   logic         se_valid;
   logic [2:0]   se_engine;
   logic         se_last;
@@ -58,7 +65,7 @@ module power_sequence_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
-  logic [19:0]  scan_out;
+  logic [CHAINS-1:0] scan_out;
 
   iwerne_cabac dut (.*);
 
@@ -143,9 +150,10 @@ module power_sequence_tb;
   int next_record [ENGINES];
   int record_limit [ENGINES];
   int received [ENGINES];
-  int abort_slice = -1;
-  int abort_records = 0;
-  bit abort_seen = 0;
+  // Engine 2 must be cut; another enhancement engine may finish its slice before the rail goes off.
+  int abort_slice [ENGINES];
+  int abort_records [ENGINES];
+  bit abort_seen [ENGINES];
 
   function automatic int slice_of(int engine, int index);
     for (int slice = 1; slice < slice_first_record[engine].size(); slice++)
@@ -154,7 +162,7 @@ module power_sequence_tb;
   endfunction
 
   task automatic watch();
-    logic [19:0] chains;
+    logic [CHAINS-1:0] chains;
     if (!checking) return;
     phase_cycles[phase]++;
     if ($isunknown(flops.dut)) begin
@@ -210,11 +218,11 @@ module power_sequence_tb;
         continue;
       end
       slice = slice_of(engine, next_record[engine]);
-      if (engine == ENH && slice == abort_slice && record[31:26] == KIND_END && record[3:0] == 4'd7) begin
+      if (engine >= ENH && slice == abort_slice[engine] && record[31:26] == KIND_END && record[3:0] == 4'd7) begin
         if (record[15:8] != slice_id[engine][slice] || record[25:16] != 0)
-          record_fault($sformatf("engine 2: abort END %h of slice %h", record, slice_id[engine][slice]));
-        abort_seen = 1;
-        abort_records = next_record[engine] - slice_first_record[engine][slice];
+          record_fault($sformatf("engine %0d: abort END %h of slice %h", engine, record, slice_id[engine][slice]));
+        abort_seen[engine] = 1;
+        abort_records[engine] = next_record[engine] - slice_first_record[engine][slice];
         next_record[engine] = slice_first_record[engine][slice + 1];
         continue;
       end
@@ -222,7 +230,7 @@ module power_sequence_tb;
         record_fault($sformatf("engine %0d record %0d: %h, expected %h", engine, next_record[engine], record,
                                expected[engine][next_record[engine]]));
       end
-      if (engine == ENH && slice == abort_slice && record[31:26] == KIND_END)
+      if (engine == ENH && slice == abort_slice[engine] && record[31:26] == KIND_END)
         record_fault($sformatf("engine 2: slice %h ended with status %0d, not aborted", slice_id[engine][slice],
                                record[3:0]));
       next_record[engine]++;
@@ -264,7 +272,7 @@ module power_sequence_tb;
     for (int step = 0; step < ENGINES && !offered; step++) begin
       engine = (turn + step) % ENGINES;
       if (sent[engine] < beat_limit[engine] && bs_ready[engine] === 1'b1
-          && !(engine == ENH && hold_enh_descriptor && beat_lines[beats[engine][sent[engine]]][133])) begin
+          && !(engine >= ENH && hold_enh_descriptor && beat_lines[beats[engine][sent[engine]]][133])) begin
         bs_valid = 1'b1;
         bs_engine = 3'(engine);
         bs_data = beat_lines[beats[engine][sent[engine]]][127:0];
@@ -283,11 +291,23 @@ module power_sequence_tb;
     ref_in_data = {8{$urandom()}};
     ref_in_ctrl = 16'($urandom());
     if (cycle > WATCHDOG_CYCLES) begin
-      $display("FAIL  watchdog in %s: engines at %0d/%0d, %0d/%0d, %0d/%0d records", phase, next_record[0],
-               record_limit[0], next_record[1], record_limit[1], next_record[2], record_limit[2]);
+      $display("FAIL  watchdog in %s: engines at%s records", phase, progress_text());
       finish();
     end
   endtask
+
+  function automatic string progress_text();
+    string text;
+    text = "";
+    for (int engine = 0; engine < ENGINES; engine++)
+      text = {text, $sformatf(" %0d/%0d", next_record[engine], record_limit[engine])};
+    return text;
+  endfunction
+
+  // Base engines of a pair and enhancement engines decode access unit by access unit.
+  function automatic bit paired(int engine);
+    return engine < PAIRS || engine >= ENH;
+  endfunction
 
   function automatic bit engines_done(int first, int last);
     for (int engine = first; engine <= last; engine++)
@@ -298,23 +318,35 @@ module power_sequence_tb;
   // RESULT
   task automatic finish();
     int total;
+    string received_text;
+    received_text = "";
     total = 0;
     foreach (phase_cycles[name]) total += phase_cycles[name];
     $display("power: %0d cycles checked: %0d with the domain on, %0d off, %0d in its power-up reset, %0d after",
              total, phase_cycles["on"], phase_cycles["off"], phase_cycles["power-up"], phase_cycles["after"]);
-    $display("power: %0d records checked, %0d, %0d and %0d from engines 0, 1 and 2; at %0d of %0d, %0d of %0d and %0d of %0d expected",
-             records_checked, received[0], received[1], received[2], next_record[0], record_limit[0],
-             next_record[1], record_limit[1], next_record[2], record_limit[2]);
-    $display("power: slice %0d of engine 2 aborted after %0d records%s", abort_slice, abort_records,
-             abort_seen ? "" : ", no END 7 seen");
+    for (int engine = 0; engine < ENGINES; engine++)
+      received_text = {received_text, $sformatf(" %0d", received[engine])};
+    $display("power: %0d records checked, from each engine%s; at each engine's records expected%s",
+             records_checked, received_text, progress_text());
+    for (int engine = ENH; engine < ENGINES; engine++)
+      $display("power: slice %0d of engine %0d %s", abort_slice[engine], engine,
+               abort_seen[engine] ? $sformatf("aborted after %0d records", abort_records[engine])
+                                  : engine == ENH ? "not aborted, no END 7 seen" : "decoded before the rail went off");
     $display("power: cycles with an unknown always-on flop: %0d on, %0d off, %0d in the power-up reset, %0d after",
              phase_unknown["on"], phase_unknown["off"], phase_unknown["power-up"], phase_unknown["after"]);
     $display("power: %0d cycles with an unknown always-on flop, %0d with an unknown output, %0d wrong records",
-             unknown_flops, unknown_outputs, record_faults + !abort_seen);
-    if (unknown_flops + unknown_outputs + record_faults != 0 || !abort_seen)
+             unknown_flops, unknown_outputs, record_faults + !abort_seen[ENH]);
+    if (unknown_flops + unknown_outputs + record_faults != 0 || !abort_seen[ENH])
       $error("power: the power sequence went wrong");
     $finish;
   endtask
+
+  function automatic bit others_begun();
+    for (int engine = ENH + 1; engine < ENGINES; engine++)
+      if (next_record[engine] <= slice_first_record[engine][abort_slice[engine]])
+        return 0;
+    return 1;
+  endfunction
 
   // SEQUENCE
   initial begin
@@ -336,10 +368,14 @@ module power_sequence_tb;
       sent[engine] = 0;
       next_record[engine] = 0;
       received[engine] = 0;
+      abort_slice[engine] = -1;
+      abort_records[engine] = 0;
+      abort_seen[engine] = 0;
     end
-    if (slices_through(ENH, 0) == 0 || slices_through(ENH, 1) == slices_through(ENH, 0)
-        || slices_through(COUPLED_BASE, 1) == slices_through(COUPLED_BASE, 0))
-      $fatal(1, "power: %s needs two coupled access units on engines 0 and 2", case_name);
+    for (int k = 0; k < PAIRS; k++)
+      if (slices_through(ENH + k, 0) == 0 || slices_through(ENH + k, 1) == slices_through(ENH + k, 0)
+          || slices_through(k, 1) == slices_through(k, 0))
+        $fatal(1, "power: %s needs two coupled access units on engines %0d and %0d", case_name, k, ENH + k);
 
     // RESET, DOMAIN ON
     repeat (RESET_CYCLES) @(posedge core_clk);
@@ -350,19 +386,23 @@ module power_sequence_tb;
     #0.2;
     enh_rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge core_clk);
-    ahb_access(1'b1, REG_COUPLING_ENABLE, 32'h1, status);
+    ahb_access(1'b1, REG_COUPLING_ENABLE, PAIR_BITS, status);
     checking = 1;
     phase = "on";
 
     // FIRST ACCESS UNIT
-    // Engines 0 and 2 get their first access unit, and engine 1 all its slices.
+    // The engines of each pair get their first access unit, and a base engine without a pair all its
+    // slices. The rail goes off halfway through engine 2's last slice of the unit, once every other
+    // enhancement engine has begun its own.
     for (int engine = 0; engine < ENGINES; engine++) begin
-      beat_limit[engine] = engine == 1 ? beats[engine].size() : beats_through(engine, 0);
-      record_limit[engine] = slice_first_record[engine][engine == 1 ? slice_unit[engine].size()
-                                                                    : slices_through(engine, 0)];
+      beat_limit[engine] = paired(engine) ? beats_through(engine, 0) : beats[engine].size();
+      record_limit[engine] = slice_first_record[engine][paired(engine) ? slices_through(engine, 0)
+                                                                       : slice_unit[engine].size()];
     end
-    abort_slice = slices_through(ENH, 0) - 1;
-    while (next_record[ENH] < (slice_first_record[ENH][abort_slice] + slice_first_record[ENH][abort_slice + 1]) / 2)
+    for (int engine = ENH; engine < ENGINES; engine++)
+      abort_slice[engine] = slices_through(engine, 0) - 1;
+    while (next_record[ENH] < (slice_first_record[ENH][abort_slice[ENH]]
+                               + slice_first_record[ENH][abort_slice[ENH] + 1]) / 2 || !others_begun())
       cycle_step();
 
     // POWER-DOWN IN MID-SLICE
@@ -381,15 +421,16 @@ module power_sequence_tb;
     end
     off_start = cycle;
     fork
-      while (!engines_done(0, 1) || cycle - off_start < MIN_OFF_CYCLES) cycle_step();
+      while (!engines_done(0, ENH - 1) || cycle - off_start < MIN_OFF_CYCLES) cycle_step();
       begin
         repeat (20) @(posedge fabric_clk);
         ahb_access(1'b0, REG_STATUS, 32'h0, status);
-        if (status[10] !== 1'b1 || status[8] !== 1'b1)
-          record_fault($sformatf("STATUS %h while the domain is off, bits 10 and 8 should be set", status));
+        if (status[10] !== 1'b1 || status[8 +: PAIRS] !== PAIR_BITS[PAIRS-1:0])
+          record_fault($sformatf("STATUS %h while the domain is off, bit 10 and the pairs' bits from 8 should be set",
+                                 status));
       end
     join
-    while (!engines_done(ENH, ENH)) cycle_step();
+    while (!engines_done(ENH, ENGINES - 1)) cycle_step();
 
     // POWER-UP
     phase = "power-up";
@@ -404,16 +445,20 @@ module power_sequence_tb;
     // SECOND ACCESS UNIT
     // The rest of the aborted command is dropped. The enhancement descriptors wait until
     // the base slice that ends the suspension has been taken.
-    for (int engine = 0; engine < ENGINES; engine += ENH) begin
-      beat_limit[engine] = beats_through(engine, 1);
-      record_limit[engine] = slice_first_record[engine][slices_through(engine, 1)];
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (paired(engine)) begin
+        beat_limit[engine] = beats_through(engine, 1);
+        record_limit[engine] = slice_first_record[engine][slices_through(engine, 1)];
+      end
     end
     hold_enh_descriptor = 1;
-    unit_after = beats_through(COUPLED_BASE, 0);
-    while (sent[COUPLED_BASE] <= unit_after) cycle_step();
+    for (int k = 0; k < PAIRS; k++) begin
+      unit_after = beats_through(k, 0);
+      while (sent[k] <= unit_after) cycle_step();
+    end
     repeat (16) cycle_step();
     hold_enh_descriptor = 0;
-    while (!engines_done(0, ENH)) cycle_step();
+    while (!engines_done(0, ENGINES - 1)) cycle_step();
     repeat (100) cycle_step();
     finish();
   end

@@ -7,6 +7,12 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 20;
   localparam int ENH_LAG_CYCLES = 4;        // enh_rst_n stays low 24 cycles, above the 16 after the rail is good
   localparam int CHECK_CYCLES = 200;
+`ifdef CABAC_ENGINES
+  localparam int ENGINES = `CABAC_ENGINES;
+`else
+  localparam int ENGINES = 3;
+`endif
+  localparam int CHAINS = 14 + 6 * (ENGINES - 2);
 
   // PORTS
   logic         core_clk = 1'b0;
@@ -19,7 +25,7 @@ module reset_x_tb;
   logic [2:0]   bs_engine = '0;
   logic         bs_last = 1'b0;
   logic [127:0] bs_data = '0;
-  logic [2:0]   bs_ready;
+  logic [ENGINES-1:0] bs_ready;
   logic         se_valid;
   logic [2:0]   se_engine;
   logic         se_last;
@@ -44,8 +50,8 @@ module reset_x_tb;
   logic         ahb_hresp;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
   iwerne_cabac dut (.*);
 
@@ -54,14 +60,14 @@ module reset_x_tb;
 
   // CONTROL OUTPUTS
   typedef struct packed {
-    logic [2:0]  bs_ready;
+    logic [ENGINES-1:0] bs_ready;
     logic        se_valid;
     logic        se_last;
     logic [2:0]  se_engine;
     logic        ahb_hreadyout;
     logic        ahb_hresp;
     logic [15:0] ref_out_ctrl;
-    logic [19:0] scan_out;
+    logic [CHAINS-1:0] scan_out;
   } controls_t;
 
   controls_t controls;
