@@ -1,32 +1,44 @@
-LEVEL ?= cabac_enh
-PARTITION := cabac_enh
-TOP := iwerne_cabac
+# PRODUCTS
+# The release builds three engines. PRODUCT=_x4 builds the four-engine derivative, whose
+# levels carry the suffix in their names, folders and settings but keep the module names.
+# A level named with the suffix selects its product.
+ifeq ($(origin PRODUCT),undefined)
+PRODUCT := $(if $(filter %_x4,$(LEVEL)),_x4)
+endif
+LEVEL ?= cabac_enh$(PRODUCT)
+PARTITION := cabac_enh$(PRODUCT)
+TOP := iwerne_cabac$(PRODUCT)
+PARTITION_MODULE := cabac_enh
+TOP_MODULE := iwerne_cabac
+ifeq ($(filter $(LEVEL),$(PARTITION) $(TOP)),)
+$(error LEVEL $(LEVEL) is neither $(PARTITION) nor $(TOP) of PRODUCT '$(PRODUCT)')
+endif
 THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 
 include flow/kit.mk
 include tools/tools.mk
-include flow/settings/outline.mk
+include flow/settings/outline$(PRODUCT).mk
 include flow/settings/$(LEVEL).mk
 
 B := build/$(LEVEL)
 RTL_FILES ?= rtl/cabac_pkg.sv $(filter-out rtl/cabac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UPF_FILE ?= upf/iwerne_cabac.upf
 STAMP := python3 flow/stamp.py
-LEVEL_SETTINGS := flow/settings/$(LEVEL).mk flow/settings/outline.mk flow/kit.mk tools/tools.mk
+LEVEL_SETTINGS := flow/settings/$(LEVEL).mk flow/settings/outline$(PRODUCT).mk flow/kit.mk tools/tools.mk
 # Values that a stage reads go into its signature too, since make may take them from its command line.
 values = $(foreach name,$1,"-$(name)=$($(name))")
 # The top's layout stages also read the partition's views.
-PARTITION_VIEWS := $(if $(filter $(TOP),$(LEVEL)),$(addprefix build/$(PARTITION)/,abstract/$(PARTITION).lef \
-  abstract/$(PARTITION)_SS.lib abstract/$(PARTITION)_FF.lib reports/place_area.txt))
+PARTITION_VIEWS := $(if $(filter $(TOP),$(LEVEL)),$(addprefix build/$(PARTITION)/,abstract/$(PARTITION_MODULE).lef \
+  abstract/$(PARTITION_MODULE)_SS.lib abstract/$(PARTITION_MODULE)_FF.lib reports/place_area.txt))
 
 export LEVEL DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS TT_LIBS
 export SDC_FILE SCAN_SDC_FILE UPF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export MACRO_ROWS_HALO PDN_TCL SCAN_CHAINS SCAN_PLAN PLACE_DENSITY DONT_USE REPAIR_DESIGN_ARGS PLACE_REPORTS_TCL CORE_UTILIZATION CORE_ASPECT CORE_SIZE FENCE_SHARE
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN ROUTE_SETTINGS_TCL
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
-export PARTITION TOP
+export PARTITION TOP PARTITION_MODULE TOP_MODULE
 
 .PHONY: synth floorplan power_grid scan place cts groute route gds abstract handoff signoff ci-flow run versions clean ir-maps FORCE
 FORCE:
@@ -36,11 +48,12 @@ synth: $(B)/synth.v
 
 $(B)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) constraints/margins.sdc tools/synth.tcl $(LEVEL_SETTINGS) \
-	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES SYNTH_EFFORT)
+	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES SYNTH_EFFORT) \
+	  $(if $(RTL_DEFINES),$(call values,RTL_DEFINES))
 
 $(B)/synth.v: $(B)/stamps/synth
 	@mkdir -p $(B)/logs
-	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(B) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(B) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) > $(B)/logs/synth.log 2>&1 \
 	  || { tail -20 $(B)/logs/synth.log; exit 1; }
@@ -51,7 +64,7 @@ $(B)/synth.v: $(B)/stamps/synth
 floorplan: $(B)/floorplan.odb
 
 $(B)/stamps/floorplan: build/$(PARTITION)/synth.v build/$(TOP)/synth.v \
-  $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION).lef) FORCE
+  $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef) FORCE
 	@$(STAMP) $@ $(B)/synth.v build/$(PARTITION)/synth_area.json build/$(TOP)/synth_area.json \
 	  $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/floorplan.tcl flow/floorplan.py $(LEVEL_SETTINGS) \
 	  $(if $(filter $(TOP),$(LEVEL)),$(UPF_FILE)) $(PARTITION_VIEWS) \
@@ -160,7 +173,7 @@ $(B)/final.def: $(B)/stamps/route
 gds: $(B)/final.gds
 
 LEVEL_GDS := $(SC_GDS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/final.gds)
-LEVEL_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION).lef)
+LEVEL_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef)
 
 $(B)/stamps/gds: $(B)/final.def $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/final.gds) FORCE
 	@$(STAMP) $@ $(B)/final.def flow/gds.py $(KLAYOUT_TECH) $(LEVEL_LEFS) $(LEVEL_GDS) $(call values,GDS_ALLOW_EMPTY)
@@ -178,7 +191,7 @@ abstract: $(B)/abstract/$(DESIGN_NAME).lef
 
 $(B)/stamps/abstract: $(B)/final.def FORCE
 	@$(STAMP) $@ $(B)/final.odb $(B)/final.spef flow/load.tcl flow/abstract.tcl $(SDC_FILE) constraints/margins.sdc \
-	  $(PARTITION_VIEWS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION)_TT.lib)
+	  $(PARTITION_VIEWS) $(if $(filter $(TOP),$(LEVEL)),build/$(PARTITION)/abstract/$(PARTITION_MODULE)_TT.lib)
 
 $(B)/abstract/$(DESIGN_NAME).lef: $(B)/stamps/abstract
 	@mkdir -p $(B)/abstract
@@ -188,13 +201,13 @@ $(B)/abstract/$(DESIGN_NAME).lef: $(B)/stamps/abstract
 	done
 
 ifeq ($(LEVEL),$(TOP))
-build/$(PARTITION)/abstract/$(PARTITION).lef build/$(PARTITION)/final.gds &: FORCE
+build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef build/$(PARTITION)/final.gds &: FORCE
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) abstract gds
 endif
 
 # HAND-OFF
 # Views and routed databases of both levels, copied under their own names, and the UPF.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(PRODUCT)
 HANDOFF_RUN ?=
 
 # Each mode's constraints are written out plain by the layout tool, since the sources read
@@ -205,7 +218,7 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/ir
 	cp $(UPF_FILE) $(HANDOFF)/$(TOP)/$(TOP).upf
-	cp doc/ir/*.png $(HANDOFF)/ir/
+	cp $(IR_MAP_FILES) $(HANDOFF)/ir/
 	for level in $(PARTITION) $(TOP); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -213,8 +226,12 @@ handoff:
 	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp build/$$level/final.odb $(HANDOFF)/$$level/$$level.odb; \
 	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  for sdc in constraints/$${level}_*.sdc; do \
+	  module=$${level%$(PRODUCT)}; \
+	  cp build/$$level/abstract/$$module.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in SS TT FF; do \
+	    cp build/$$level/abstract/$${module}_$$corner.lib $(HANDOFF)/$$level/$${level}_$$corner.lib; \
+	  done; \
+	  for sdc in constraints/$${level}_func*.sdc constraints/$${level}_scan_shift.sdc; do \
 	    mode=$$(basename $$sdc .sdc); \
 	    $(MAKE) --no-print-directory LEVEL=$$level run SCRIPT=flow/mode_sdc.tcl MODE_SDC=$$sdc \
 	      MODE_SDC_OUT=$(HANDOFF)/$$level/$$mode.sdc > build/$$level/logs/handoff_$$mode.log 2>&1 \
@@ -223,7 +240,7 @@ handoff:
 	done
 	{ echo "# make handoff$(if $(HANDOFF_RUN), of $(HANDOFF_RUN)), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum; } > $(HANDOFF)/SHA256SUMS
-	cp $(HANDOFF)/SHA256SUMS doc/handoff.sha256
+	cp $(HANDOFF)/SHA256SUMS doc/handoff$(PRODUCT).sha256
 
 # SIGN-OFF
 # Both levels to GDS, then the partition's sign-off ahead of the top's, which reads its result,
@@ -265,6 +282,12 @@ doc/layout.png: build/iwerne_cabac/final.png
 doc/layout_cabac_enh.png: build/cabac_enh/final.png
 	convert $< -resize 640x -colors 64 $@
 
+doc/layout_x4.png: build/iwerne_cabac_x4/final.png
+	convert $< -resize 640x -colors 64 $@
+
+doc/layout_cabac_enh_x4.png: build/cabac_enh_x4/final.png
+	convert $< -resize 640x -colors 64 $@
+
 # IR maps, from the static drop of a sign-off run of each level, by default its last whole
 # run. Red marks the level's limit, and ground nets are drawn by their rise. The switched
 # rail is the partition's VDD; at the top it has one load point, the partition's pin.
@@ -272,6 +295,7 @@ SUPPLY_V := 0.7
 PARTITION_IR_RUN ?= build/signoff/$(PARTITION)
 TOP_IR_RUN ?= build/signoff/$(TOP)
 IR_MAPS := $(PARTITION):VDD $(PARTITION):VSS $(TOP):VDD $(TOP):VDD_ENH $(TOP):VSS
+IR_MAP_FILES = $(foreach map,$(IR_MAPS),doc/ir/$(subst :,_,$(map)).png)
 
 ir-maps:
 	@mkdir -p doc/ir
@@ -288,4 +312,4 @@ ir-maps:
 	  > /dev/null
 	@echo "The drop at 1.25 times the workload's power fails on tests/cases/ir_mission_bad.json as it should."
 	python3 scripts/ir_mission.py --top $(TOP_IR_RUN)/report.json --partition $(PARTITION_IR_RUN)/report.json \
-	  --out doc/ir/mission.rst
+	  --out doc/ir/mission$(PRODUCT).rst

@@ -429,3 +429,68 @@ in both copies anyway. With the flops at 0 the same edit turns
 clock gate without the reset in its enable) leaves every control output known
 in the idle reset run, so the reset check is shown failing on a missing reset
 instead.
+
+Four-engine build
+-----------------
+
+The checks run for the four-engine build when ``make checks`` gets
+``PRODUCT=_x4``, or a level named with the suffix (``LEVEL=iwerne_cabac_x4``).
+They then read the derivative's levels in ``build/cabac_enh_x4/`` and
+``build/iwerne_cabac_x4/``, the UPF ``upf/iwerne_cabac_x4.upf``, the case sets
+of ``tests/cases_x4``, and write to ``build/checks_x4/``. The UPF names the
+same domain element ``u_enh``, which now holds engines 2 and 3 with both
+inter-layer stores. The RTL and every bench are compiled with
+``CABAC_ENGINES`` defined as 4 (``RTL_DEFINES`` of the level's settings),
+so the benches take four ``bs_ready`` bits and 26 scan chains from it, 14 to
+25 in the partition. The partition then has 88 outputs, each behind a clamp.
+
+The checks and their bad inputs stay as above, with two changes for the
+derivative:
+
+- ``scan-shift-check-bad`` expects its failures on chains 14 to 25.
+- The power sequence decodes the units of both pairs. The rail goes off
+  halfway through engine 2's slice once engine 3 has begun its own, so
+  engine 2's slice must end with code 7, and engine 3's may end either
+  way. STATUS must show both pairs suspended while the rail is off.
+
+We ran ``make checks PRODUCT=_x4`` on the derivative's first routed layouts.
+Every check but flat timing passed, and every bad input but flat timing's
+failed as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - scan shift
+     - pass
+     - 26 chains, 17,363 scan flops, 81 to 773 a chain, 3,108 shift cycles;
+       the bad netlist fails chains 14 to 25 alone
+   * - reset
+     - pass
+     - 200 cycles after reset, no unknown control output
+   * - clamps
+     - pass
+     - 88 outputs, 88 clamped as the UPF gives, no other clamp
+   * - isolation
+     - pass
+     - 7,321 cycles, 1,454 and 1,395 records of engines 0 and 1
+   * - power sequence
+     - pass
+     - 8,450 cycles, engine 2's slice cut after 272 records and engine 3's
+       after 292, both with code 7
+   * - SLVT share and utilization
+     - pass
+     - 0% SLVT of 102,232 cells, utilization 53.23%
+   * - flat timing
+     - fails to start
+     - the script links the top by the level's name, which carries the
+       suffix, and not by the module's
+
+With the script linking the module ``iwerne_cabac`` instead, in a copy
+outside the project, flat timing passed in all six sessions with +17.4 ps
+setup at SS and +7.8 ps hold at FF, and its bad parasitics failed as they
+should. At three engines the power-sequence bench, run on the RTL with
+empty stand-ins for the flop list and the domain, ran the same cycles and
+records as before the change.

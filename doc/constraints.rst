@@ -129,3 +129,50 @@ In all 332 endpoints are excepted in shift.
 
 Sign-off counts each excepted endpoint once for setup and once for hold, so
 the three modes of the top give 1,996 excepted endpoints.
+
+Four-engine derivative
+----------------------
+
+The derivative's constraints (``constraints/*_x4_*.sdc``) are the ones
+above, with scan chains 1 to 25 on the core clock, since the partition's
+twelve chains pass through the top as chains 14 to 25. The partition's
+files are unchanged. The exceptions name the same registers, but the
+register file holds the enables, error registers, counters and counter
+clock gates of four engines, so the request's address and write data reach
+more endpoints. The counts below were found on the routed top of the
+frozen four-engine outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - three engines
+     - four engines
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - the reset synchronizers (and in the functional modes the bridge's
+       ``meta``)
+     - 5, in shift 4
+     - 5, in shift 4
+   * - ``u_bridge.request``
+     - ``u_regs.u_request_sync.meta``
+     - 1
+     - 1
+   * - ``u_bridge.request_address``, ``request_write``, ``request_wdata``
+     - ``u_regs`` response, control, error and counter registers and the
+       counter clock gates
+     - 286
+     - 371 (33, 6, 68, 256 and 8)
+   * - ``u_regs.acknowledge``, ``engaged``, ``not_ready``
+     - the bridge's three synchronizers
+     - 3
+     - 3
+   * - ``u_regs.response_rdata``, ``response_error``
+     - ``u_bridge.hrdata``, ``hreadyout``, ``hresp``, ``request``,
+       ``settle``
+     - 38
+     - 38
+
+In all 418 endpoints are excepted in each functional mode and 417 in
+shift, so sign-off counts 2,506 excepted endpoints over the three modes of
+the four-engine top.

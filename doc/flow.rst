@@ -536,3 +536,162 @@ no net. A later stage fails on a constraint that matches nothing, on an
 unconstrained endpoint other than an unread input port, on overflow, on a
 global route too far from timing, and on any router marker or antenna
 violation.
+
+Four-engine derivative
+----------------------
+
+The derivative builds the same RTL with ``CABAC_ENGINES`` defined as 4. Its
+levels are ``cabac_enh_x4`` (engines 2 and 3, their memories and both
+inter-layer stores) and ``iwerne_cabac_x4``, and they keep the module names
+``cabac_enh`` and ``iwerne_cabac``. A level named with the suffix, or
+``PRODUCT=_x4``, selects the derivative's settings
+(``flow/settings/*_x4.mk`` and ``outline_x4.mk``), constraints, build
+folders and UPF (``upf/iwerne_cabac_x4.upf``). The three-engine stages read
+the same settings and values as before. The partition's views keep the
+module's name (``build/cabac_enh_x4/abstract/cabac_enh.lef``), since the top
+places the partition by it. ``make LEVEL=iwerne_cabac_x4 gds abstract``
+builds both levels.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition cells
+     - 40,289, of which 7,238 flops, 5,645 um2
+   * - top cells
+     - 43,660, of which 10,129 flops, 6,370 um2
+   * - core sized from synthesis at 53%
+     - 242.784 by 151.200 um, which routed at 55.71%
+   * - frozen top core
+     - 247.104 by 155.520 um (1.59:1), 53.23% routed (15,119 um2 of cells
+       and 5,337 um2 of memories)
+   * - top die
+     - 251.424 by 159.840 um, 40,187.6 um2
+   * - partition die
+     - 247.104 by 79.920 um, 19,748.5 um2 (``FENCE_SHARE`` 0.51)
+
+At four engines the cells grew 14% from their scan size to routing, more
+than the 6% that the planner allows for, so the core sized from synthesis
+routed at 55.71%. We froze the core that holds the routed cells and
+memories of that first layout at 53%, with the height on the macro grid.
+Its width is also chosen so that an M7 VDD strap crosses the macro grid of
+the east base context memory. That grid is 8.36 um wide against a strap
+pitch of 10.8 um, and core widths from 247.968 to 251.424 um leave the
+memory off the supply, which the power grid check reports.
+
+Floorplan
+~~~~~~~~~
+
+Each pair stands on one side. In the partition the memories of engine 2
+stand on the west edge and those of engine 3 on the east edge, against its
+north side, each in the release's order. Inter-layer store k stands on the
+south side in the middle of its pair's half, with its pins facing the
+middle. The pins of engine k sit under the middle of its half and those of
+pair k under its store, with the shared beat, clock, reset and scan pins in
+the middle. The top is drawn as at three engines, with engine 0 below
+engine 2 in the west and engine 1 below engine 3 in the east.
+
+The context read path of every engine is short and crosses no macro. At
+placement, at SS, the worst slack is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - out of the context memory (ps)
+     - into it (ps)
+   * - 0 (top, west)
+     - 738.7
+     - 158.1
+   * - 1 (top, east)
+     - 732.7
+     - 195.1
+   * - 2 (partition, west)
+     - 716.4
+     - 271.7
+   * - 3 (partition, east)
+     - 716.1
+     - 245.0
+
+The worst paths of both levels are the parsers' next-state paths, as at
+three engines.
+
+Power grid and scan
+~~~~~~~~~~~~~~~~~~~
+
+The grids are those of three engines. The bumps give 243 feed points on
+VDD, 117 on VDD_ENH and 351 on VSS, and their committed copy is
+``signoff/iwerne_cabac_x4.sources.toml``. The partition has twelve chains of
+603 or 604 flops, and the top's longest chain holds 773 flops.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - cell area (um2)
+     - router markers
+   * - ``cabac_enh_x4``
+     - placement
+     - 40.1
+     - not timed
+     - 6,476
+     -
+   * - ``cabac_enh_x4``
+     - clock tree
+     - 19.6
+     - 10.0
+     - 6,787
+     -
+   * - ``cabac_enh_x4``
+     - global route
+     - 9.3
+     - 10.2
+     - 6,842
+     -
+   * - ``cabac_enh_x4``
+     - detailed route
+     - 23.2
+     - 7.8
+     - 6,842
+     - 0
+   * - ``iwerne_cabac_x4``
+     - placement
+     - 45.6
+     - not timed
+     - 8,089
+     -
+   * - ``iwerne_cabac_x4``
+     - clock tree
+     - 34.2
+     - 5.7
+     - 8,021
+     -
+   * - ``iwerne_cabac_x4``
+     - global route
+     - 9.9
+     - 10.1
+     - 8,162
+     -
+   * - ``iwerne_cabac_x4``
+     - detailed route
+     - 17.4
+     - 9.4
+     - 8,162
+     - 0
+
+Global routing ends with no overflow at either level. The partition's
+first global route left one endpoint 3.3 ps short, which its repair
+recovered. The placement rows count the taps, and the top's leaves out the
+partition. Sign-off's slack, clock and electrical checks pass on both routed
+levels, with setup +30.5 ps and hold +7.2 ps in the partition, and +26.1 ps
+and +8.5 ps at the top, which times the partition by its views.

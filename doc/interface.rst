@@ -862,3 +862,62 @@ then lowers ``enh_rst_n``, and the regulator switches the rail off.
 Power-up: the rail is switched on, ``enh_rst_n`` is held low for at least 16
 core cycles after the rail is good, ``enh_iso_en`` falls, ``enh_rst_n`` rises,
 and software sets the enable bits.
+
+Four-engine build
+-----------------
+
+The same RTL builds with four engines when ``CABAC_ENGINES`` is defined as
+4. Engines 0 and 1 stay the base engines, and engines 2 and 3 are
+enhancement engines in the enhancement domain. Pair k is base engine k,
+inter-layer store k and enhancement engine k+2, for k = 0 and 1, and the
+``pair`` bit of a coupled descriptor names the pair of its engine. Each pair
+keeps its own access units, holds and suspension, so both can decode
+coupled access units at the same time. The two enhancement engines share
+one beat stage into the domain, so together they take at most one beat a
+cycle. Everything else in this document holds, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - three engines
+     - four engines
+   * - ``bs_engine`` taken
+     - 0 to 2
+     - 0 to 3
+   * - ``bs_ready``
+     - 3 bits
+     - 4 bits
+   * - ``scan_in``, ``scan_out``
+     - 20, chains 14 to 19 in the enhancement domain
+     - 26, chains 14 to 25 in the enhancement domain
+   * - ``layer`` accepted
+     - 1 or 2 on engine 2
+     - 1 or 2 on engines 2 and 3
+   * - ``pair`` of a coupled descriptor
+     - 0
+     - 0 on engines 0 and 2, 1 on engines 1 and 3
+   * - ENGINE_ENABLE reset
+     - 0x7
+     - 0xF
+   * - COUPLING_ENABLE
+     - bit 0, pair 0
+     - bits 1:0, bit k for pair k
+   * - STATUS
+     - bits 2:0 busy, 6:4 error pending, bit 8 pair 0 suspended
+     - bits 3:0 busy, 7:4 error pending, bits 9:8 pair k suspended
+   * - ERROR_CODE[e], BIN_COUNT[e], BUSY_COUNT[e]
+     - e = 0 to 2
+     - e = 0 to 3
+   * - bits and registers that do not exist
+     - engine numbers 3 and above
+     - engine numbers 4 and above
+   * - error 4 for the pair
+     - every coupled slice on engine 1, or naming pair 1
+     - a coupled slice whose ``pair`` bit is not its engine's pair
+
+An enhancement reset or isolation resets engines 2 and 3 and both
+inter-layer controllers, aborts the open commands of both engines and
+suspends both pairs, and ``bs_ready[3:2]`` is 0 while it lasts. Before
+power-down, software clears ENGINE_ENABLE bits 2 and 3 and waits until
+STATUS shows both engines idle.

@@ -412,3 +412,67 @@ Targets
      - SS and FF, uncertainty 10 ps
    * - SLVT
      - at most 28% of cells
+
+Four-engine derivative
+----------------------
+
+Three engines give 2.15 Gbin/s and seven SRAMs, short of the specification's
+throughput of about 2.7 Gbin/s and its ten SRAMs. The derivative builds the
+same RTL with four engines (``CABAC_ENGINES`` defined as 4) on its own
+outline, as a second product of the block. The three-engine product stays as
+released, and its synthesized netlists do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - supply
+   * - ``iwerne_cabac_x4``
+     - ``iwerne_cabac``
+     - engines 0 and 1 and every shared unit, as at three engines, sized for
+       four
+     - VDD
+   * - ``cabac_enh_x4``
+     - ``cabac_enh``
+     - engines 2 and 3 with their four memories, both inter-layer stores and
+       their controller
+     - VDD_ENH
+
+- Pair k is base engine k, inter-layer store k and enhancement engine k+2,
+  for k = 0 and 1. Clocks, modes and port prefixes are those of three
+  engines, and ``bs_ready`` is four bits wide.
+- Each level of each product has its own design description, sign-off
+  configuration, settings and build folder. The level names carry the
+  suffix, the module names do not.
+- The scan chains follow the engine count: 14 always-on chains and six
+  partition chains for each enhancement engine, so that no chain holds
+  more than 1,000 flops. Three engines keep 20 chains, 6 in the partition.
+- The first synthesis at four engines gave about 45,000 cells at the top
+  and 40,000 in the partition.
+- Budgets are those above, except IR, which is shared as 1.8% for the top
+  and 0.6% for the partition at the workload's power. The aggregate
+  throughput is four times 891 MHz over the worst engine's cycles per bin,
+  and must be 2.7 Gbin/s or more.
+
+The outline is again about 1.6:1 at 53% utilization of the cells and SRAMs
+of both levels over the top's core. Each pair keeps to its own side, and
+every engine's memories stand as at three engines, with the neighbour store
+against the edge and the context memory inboard, pins facing the engine.
+
+::
+
+   north +-----------------------------------------------------------------+
+         | cabac_enh_x4 (VDD_ENH)                                          |
+         | [nb2][ctx2] engine 2   [IL0]      [IL1]   engine 3 [ctx3][nb3]  |
+         +----------------------- clamp row (VDD) -------------------------+
+    west | ref stage A ======= reference bus, M4 and M6 ======= ref stage B | east
+    ref  |                                                  packer         | ref, se
+         | [nb0][ctx0] engine 0   dispatcher  regs, bridge   engine 1 [ctx1][nb1]
+   south +-----------------------------------------------------------------+
+           bs_*, ahb_*, enh_*, clocks, resets, scan
+
+Inter-layer store k stands on the partition's south side at its pair's side.
+The bumps, the grid on M8 and M9 and the partition's pins on its south edge
+are as at three engines.

@@ -34,7 +34,7 @@ def content(facts, level):
     areas = facts["areas"][level]
     area = (areas["cell_area"] + areas["flops"] * SCAN_FLOP_GROWTH) * PLACE_GROWTH
     return area + sum(facts["macro_sizes"][m][0] * facts["macro_sizes"][m][1]
-                      for m in areas["macros"] if m != facts["partition"])
+                      for m in areas["macros"] if m != facts["partition_module"])
 
 
 def outline(facts):

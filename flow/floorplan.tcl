@@ -45,7 +45,7 @@ foreach level [list $::env(PARTITION) $::env(TOP)] {
 }
 file mkdir $build/plan
 set facts [open $build/plan/facts.json w]
-puts $facts "{\"level\": \"$::env(LEVEL)\", \"partition\": \"$::env(PARTITION)\","
+puts $facts "{\"level\": \"$::env(LEVEL)\", \"partition\": \"$::env(PARTITION)\", \"partition_module\": \"$::env(PARTITION_MODULE)\","
 puts $facts " \"utilization\": $::env(CORE_UTILIZATION), \"aspect\": $::env(CORE_ASPECT), \"core_size\": \"$::env(CORE_SIZE)\",\
     \"fence_share\": \"$::env(FENCE_SHARE)\","
 puts $facts " \"areas\": {[join $areas {, }]},"

@@ -5,7 +5,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 if {$::env(LEVEL) eq $::env(TOP)} {
-    read_lef build/$::env(PARTITION)/abstract/$::env(PARTITION).lef
+    read_lef build/$::env(PARTITION)/abstract/$::env(PARTITION_MODULE).lef
 }
 read_def $build/$stage.def
 

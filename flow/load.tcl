@@ -32,8 +32,8 @@ foreach each $corners {
 # PARTITION VIEWS
 if {$::env(LEVEL) eq $::env(TOP)} {
     set views build/$::env(PARTITION)/abstract
-    read_lef $views/$::env(PARTITION).lef
+    read_lef $views/$::env(PARTITION_MODULE).lef
     foreach each $corners {
-        read_corner_liberty $each $views/$::env(PARTITION)_$each.lib
+        read_corner_liberty $each $views/$::env(PARTITION_MODULE)_$each.lib
     }
 }

@@ -241,7 +241,7 @@ set memories 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($microns * $microns)}]
-    if {[$master getName] eq $::env(PARTITION)} continue
+    if {[$master getName] eq $::env(PARTITION_MODULE)} continue
     if {[$master isBlock]} {
         set memories [expr {$memories + $area}]
     } elseif {![$master isFiller]} {

@@ -67,8 +67,20 @@ def chains_of(flops, count):
     return result
 
 
+def off_first_stage(chain, everyone):
+    """The chain with its last flop that is no synchronizer's first stage moved to its end."""
+    def first_stage(flop):
+        source = everyone.get(flop["data"])
+        return source is not None and source["clock"] != flop["clock"]
+    last = len(chain) - 1
+    while last > 0 and first_stage(chain[last]):
+        last -= 1
+    return chain[:last] + chain[last + 1:] + [chain[last]]
+
+
 def main():
     flops = json.load(open(sys.argv[1]))
+    everyone = {flop["name"]: flop for flop in flops}
     ports = json.load(open(sys.argv[2]))
     plan = chain_plan(sys.argv[3])
     planned = sorted(index for indexes in plan.values() for index in indexes)
@@ -84,6 +96,8 @@ def main():
         members = [flop for flop in flops if flop["clock"] == f"port:{source}"]
         indexes = sorted(indexes, key=lambda index: ports[f"scan_in[{index}]"][0])
         for index, chain in zip(indexes, chains_of(members, len(indexes))):
+            # A first stage at the tail would drive the scan output besides its second stage.
+            chain = off_first_stage(chain, everyone)
             if len(chain) > LONGEST:
                 sys.exit(f"scan: chain {index} of {source} holds {len(chain)} flops, over {LONGEST}")
             lines.append(f"scan_head {{scan_in[{index}]}} {{{chain[0]['name']}}}")

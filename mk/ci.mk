@@ -4,12 +4,12 @@ SIGNOFF ?= signoff
 CI_CORES ?= 4
 CI_OUT := build/ci
 
-ENH_PLACED_DEF ?= build/cabac_enh/place.def
-ENH_SETTINGS ?= flow/settings/cabac_enh.mk
-TOP_SYNTH ?= build/iwerne_cabac/synth.v
-TOP_PLACED_DEF ?= build/iwerne_cabac/place.def
-TOP_SETTINGS ?= flow/settings/outline.mk flow/settings/iwerne_cabac.mk
-BLOCK_LEF ?= build/cabac_enh/abstract/cabac_enh.lef
+ENH_PLACED_DEF ?= build/$(PARTITION)/place.def
+ENH_SETTINGS ?= flow/settings/$(PARTITION).mk
+TOP_SYNTH ?= build/$(TOP)/synth.v
+TOP_PLACED_DEF ?= build/$(TOP)/place.def
+TOP_SETTINGS ?= flow/settings/outline$(PRODUCT).mk flow/settings/$(TOP).mk
+BLOCK_LEF ?= build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef
 
 # Each tool folder brings the rules that name its tool.
 include $(wildcard tools/*/rules.mk)
@@ -27,9 +27,13 @@ ci:
 # FUNCTION
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+# The model's self-test also checks that the committed case files equal the generator's.
 ci-function:
+	$(PYTHON) model/test_model.py
 	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --only $(CI_FUNCTION_CHECKS)
-	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --only lock,design
+	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac_x4.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh_x4.toml --only lock,design
 
 # CONSTRAINTS BEFORE ROUTING
 # The two levels are judged side by side, each on its own cores.
@@ -37,18 +41,18 @@ ci-early: $(TOP_SYNTH)
 	$(MAKE) -j 2 --output-sync ci-early-partition ci-early-top
 
 ci-early-partition:
-	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --early $(ENH_PLACED_DEF)
+	$(SIGNOFF) run -j $(CI_CORES) signoff/$(PARTITION).toml --early $(ENH_PLACED_DEF)
 
 ci-early-top:
-	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac.toml --early $(TOP_SYNTH)
+	$(SIGNOFF) run -j $(CI_CORES) signoff/$(TOP).toml --early $(TOP_SYNTH)
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-bad
-	$(PYTHON) scripts/check_floorplan.py --design cabac_enh --def $(ENH_PLACED_DEF) $(addprefix --settings ,$(ENH_SETTINGS))
+	$(PYTHON) scripts/check_floorplan.py --design $(PARTITION_MODULE) --level $(PARTITION) --def $(ENH_PLACED_DEF) $(addprefix --settings ,$(ENH_SETTINGS))
 
 floorplan-check-top:
-	$(PYTHON) scripts/check_floorplan.py --design iwerne_cabac --def $(TOP_PLACED_DEF) $(addprefix --settings ,$(TOP_SETTINGS)) \
-	    --lef $(BLOCK_LEF) --block cabac_enh=$(ENH_PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --design $(TOP_MODULE) --level $(TOP) --def $(TOP_PLACED_DEF) $(addprefix --settings ,$(TOP_SETTINGS)) \
+	    --lef $(BLOCK_LEF) --block $(PARTITION_MODULE)=$(ENH_PLACED_DEF)
 
 # The bad case turns one memory outwards and moves one scan output to the east edge.
 floorplan-check-bad:

@@ -35,6 +35,10 @@ TARGETS = {
     },
 }
 
+# The four-engine levels keep the same targets, with six more chains in the partition.
+TARGETS["iwerne_cabac_x4"] = dict(TARGETS["iwerne_cabac"], chains="fabric_clk:0 core_clk:1-13 u_enh:14-25")
+TARGETS["cabac_enh_x4"] = dict(TARGETS["cabac_enh"], chains="core_clk:0-11")
+
 MAX_CHAIN_FLOPS = 1000
 SETTINGS_NAMES = ["DESIGN_NAME", "PLATFORM", "PLATFORM_DIR", "CORE_UTILIZATION",
                   "CORE_ASPECT", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "MACRO_ROWS_HALO",
@@ -376,8 +380,9 @@ def layer_index(name):
 
 # CHECK
 class Check:
-    def __init__(self, def_path, settings_paths, design, block_defs, lefs):
+    def __init__(self, def_path, settings_paths, design, block_defs, lefs, level=None):
         self.results = []
+        self.level = level or design
         self.lefs = lefs
         self.block_defs = block_defs
         self.def_path = def_path
@@ -392,7 +397,7 @@ class Check:
         self.layout = DefReader(self.def_path)
         if self.layout.design != self.design:
             raise InputError(f"the DEF holds design {self.layout.design}, not {self.design}")
-        self.targets = TARGETS[self.design]
+        self.targets = TARGETS[self.level]
         self.library = {"macros": {}, "sites": {}}
         lef_files = sorted(glob.glob(os.path.join(self.settings["PLATFORM_DIR"], "lef", "*.lef")))
         if not lef_files:
@@ -874,7 +879,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, action="append",
                         help="the flow's settings in make syntax, read in the order given")
-    parser.add_argument("--design", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--design", required=True, choices=["cabac_enh", "iwerne_cabac"])
+    parser.add_argument("--level", choices=sorted(TARGETS),
+                        help="level whose targets apply, by default the one named as the design")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=DEF",
                         help="placed DEF of a hardened block, whose cells and memories count at this level")
     parser.add_argument("--lef", action="append", default=[],
@@ -882,7 +889,7 @@ def main():
     arguments = parser.parse_args()
 
     block_defs = dict(item.split("=", 1) for item in arguments.block)
-    check = Check(arguments.def_path, arguments.settings, arguments.design, block_defs, arguments.lef)
+    check = Check(arguments.def_path, arguments.settings, arguments.design, block_defs, arguments.lef, arguments.level)
     try:
         check.load()
         check.run()

@@ -28,7 +28,7 @@ foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
 }
 read_verilog $partition_netlist
 read_verilog $netlist
-link_design $top
+link_design $::env(TOP_MODULE)
 
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival of the built tree.

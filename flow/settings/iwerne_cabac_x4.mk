@@ -1,0 +1,36 @@
+# SYNTHESIS
+DESIGN_NAME := iwerne_cabac
+RTL_DEFINES := CABAC_ENGINES=4
+SYNTH_BLACKBOXES := cabac_enh
+# High effort, as at three engines, where the parser's next-state path missed the core
+# clock at the default.
+SYNTH_EFFORT := high
+SDC_FILE := constraints/iwerne_cabac_x4_func.sdc
+SCAN_SDC_FILE := constraints/iwerne_cabac_x4_scan_shift.sdc
+
+# FLOORPLAN
+UPF_FILE := upf/iwerne_cabac_x4.upf
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+IO_PLACER_H := M4 M6
+IO_PLACER_V := M5
+MACRO_ROWS_HALO := 1.08
+
+# POWER GRID
+PDN_TCL := flow/pdn_iwerne_cabac.tcl
+
+# SCAN
+# The always-on chains stay as at three engines, and the partition's twelve pass through.
+SCAN_CHAINS := 26
+SCAN_PLAN := fabric_clk:0 core_clk:1-13 u_enh:14-25
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+
+# CLOCK TREE AND ROUTING
+# Margins in ps, kept at every repair from the tree on.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 5
+# Detailed routing starts only from a global route within these slacks.
+ROUTE_SETUP_FLOOR := -25
+ROUTE_HOLD_FLOOR := -5
