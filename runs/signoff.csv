@@ -1,7 +1,7 @@
 name,figure,value
-cabac_enh,bench_cycles_per_kbin,1242
-cabac_enh,bench_peak_end_ns,13130
-cabac_enh,bench_peak_start_ns,8033
+cabac_enh,bench_cycles_per_kbin,1244
+cabac_enh,bench_peak_end_ns,11967
+cabac_enh,bench_peak_start_ns,6679
 cabac_enh,bench_se_switch_cycles_max,4
 cabac_enh,cell_area_um2,3490.38
 cabac_enh,core_area_um2,9833.22
