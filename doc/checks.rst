@@ -453,9 +453,9 @@ derivative:
   engine 2's slice must end with code 7, and engine 3's may end either
   way. STATUS must show both pairs suspended while the rail is off.
 
-We ran ``make checks PRODUCT=_x4`` on the derivative's first routed layouts.
-Every check but flat timing passed, and every bad input but flat timing's
-failed as it should:
+``make checks PRODUCT=_x4`` ran on the derivative's routed layouts of
+commit 558bef5 (run 14). Every check passed, and every bad input failed as
+it should:
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +465,8 @@ failed as it should:
      - figures
    * - scan shift
      - pass
-     - 26 chains, 17,363 scan flops, 81 to 773 a chain, 3,108 shift cycles;
-       the bad netlist fails chains 14 to 25 alone
+     - 26 chains, 17,363 scan flops, 3,108 shift cycles; the bad netlist
+       fails chains 14 to 25 alone
    * - reset
      - pass
      - 200 cycles after reset, no unknown control output
@@ -479,18 +479,11 @@ failed as it should:
    * - power sequence
      - pass
      - 8,450 cycles, engine 2's slice cut after 272 records and engine 3's
-       after 292, both with code 7
+       after 292
    * - SLVT share and utilization
      - pass
-     - 0% SLVT of 102,232 cells, utilization 53.23%
+     - 0% SLVT of 101,852 cells, utilization 53.27%
    * - flat timing
-     - fails to start
-     - the script links the top by the level's name, which carries the
-       suffix, and not by the module's
-
-With the script linking the module ``iwerne_cabac`` instead, in a copy
-outside the project, flat timing passed in all six sessions with +17.4 ps
-setup at SS and +7.8 ps hold at FF, and its bad parasitics failed as they
-should. At three engines the power-sequence bench, run on the RTL with
-empty stand-ins for the flop list and the domain, ran the same cycles and
-records as before the change.
+     - pass
+     - six sessions; +17.2 ps setup at SS and +7.8 ps hold at FF, both
+       of ``func``
