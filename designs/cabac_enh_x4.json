@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=reset +seed=2",
       "+test=disable",
-      "+test=disable +seed=2"
+      "+test=disable +seed=2",
+      "+test=coupled +lane=1"
     ],
     "defines": [
       "CABAC_ENGINES=4"

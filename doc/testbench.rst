@@ -676,6 +676,19 @@ are never sent. Bins are judged in the runs with traced sets, which are
 all but ``errors`` and ``disable``, and in ``reset`` only in the traced
 ``p_basic`` slices.
 
+The per-lane ports have one lane for each enhancement engine, and
+``+lane=N`` (0 by default) chooses the lane that the bench drives and
+judges. Lane 0 is engine 2, and lane 1 is engine 3 of the four-engine
+build. Either lane gets engine 2's commands and is judged against the same
+records and trace, since the two engines are the same hardware and the
+engine reads no engine number from a command. The other lane has its
+enables set as the driven one but gets no beat, credit or store write, and
+its ``rec_valid``, ``rec_last``, ``bin_pulse``, ``busy``, ``in_credit`` and
+``il_hold`` must stay 0 throughout the run. A lane that the build lacks
+fails the run at loading. The four-engine design file adds
+``+test=coupled +lane=1`` to the eleven runs above, as sign-off takes at
+most twelve, and that run gives the same results as ``+test=coupled``.
+
 Checks
 ~~~~~~
 

@@ -579,6 +579,7 @@ module cabac_enh_tb;
   int credit_delay_max = 0;     // record credits come back 0 to this many cycles late
   int reset_count = 0;          // resets in mid-slice
   bit disable_test = 1'b0;
+  int lane = 0;                 // enhancement lane that is driven and judged
 
   // CYCLE COUNT
   longint cycle = 0;
@@ -610,7 +611,7 @@ module cabac_enh_tb;
       in_last <= 1'b0;
       in_error <= 1'b0;
     end else begin
-      automatic int available = credits + int'(in_credit[0]);
+      automatic int available = credits + int'(in_credit[lane]);
       automatic bit gated = 1'b0;
       in_valid <= '0;
       in_last <= 1'b0;
@@ -621,7 +622,7 @@ module cabac_enh_tb;
       if (idle_left > 0) begin
         idle_left--;
       end else if (!gated && available > 0 && next_beat < beats.size()) begin
-        in_valid <= 1'b1;
+        in_valid[lane] <= 1'b1;
         in_data <= beats[next_beat].data;
         in_last <= beats[next_beat].last;
         in_error <= beats[next_beat].error;
@@ -643,23 +644,23 @@ module cabac_enh_tb;
   always @(posedge core_clk) begin
     rec_credit <= '0;
     if (running) begin
-      if (rec_valid[0]) begin
+      if (rec_valid[lane]) begin
         automatic longint due = cycle + ((credit_delay_max > 0) ? $urandom_range(0, credit_delay_max) : 0);
         if (credit_due.size() != 0 && credit_due[$] > due) due = credit_due[$];
         credit_due.push_back(due);
       end
       if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
-        rec_credit <= 1'b1;
+        rec_credit[lane] <= 1'b1;
         void'(credit_due.pop_front());
       end
     end
   end
 
   // STORE WRITES
-  // The bench plays base engine 0: a start for each coupled base slice and
-  // one record per macroblock, paced at random, stopped while il_hold is
-  // high. An access unit starts only when the slices of the one before have
-  // ended.
+  // The bench plays the lane's base engine: a start for each coupled base
+  // slice and one record per macroblock, paced at random, stopped while
+  // il_hold is high. An access unit starts only when the slices of the one
+  // before have ended.
   longint written_at [int];
   longint write_cycles [$];
   int     store_pause = 0;
@@ -677,34 +678,34 @@ module cabac_enh_tb;
     end else begin
       il_wr_valid <= '0;
       il_start <= '0;
-      if (il_hold[0]) hold_cycles++;
+      if (il_hold[lane]) hold_cycles++;
       if (toggle_store) begin
         // the write port of an uncoupled base engine: data moves, nothing is written
         if (toggle_left > 0) begin
           toggle_left--;
         end else begin
-          il_wr_mb <= 13'($urandom());
-          il_wr_data <= {$urandom(), $urandom()};
+          il_wr_mb[13*lane +: 13] <= 13'($urandom());
+          il_wr_data[64*lane +: 64] <= {$urandom(), $urandom()};
           toggle_left = $urandom_range(400, 700);
         end
       end else if (store_pause > 0) begin
         store_pause--;
-      end else if (store_issued < store_events.size() && !il_hold[0]) begin
+      end else if (store_issued < store_events.size() && !il_hold[lane]) begin
         automatic store_t event_ = store_events[store_issued];
         if (!event_.au_start || jobs_ended >= event_.jobs_before) begin
           if (event_.start) begin
-            il_start <= 1'b1;
-            il_au_start <= event_.au_start;
-            il_width <= event_.width;
+            il_start[lane] <= 1'b1;
+            il_au_start[lane] <= event_.au_start;
+            il_width[8*lane +: 8] <= event_.width;
             if (event_.au_start) written_at.delete();
           end else begin
-            il_wr_valid <= 1'b1;
-            il_wr_data <= event_.data;
+            il_wr_valid[lane] <= 1'b1;
+            il_wr_data[64*lane +: 64] <= event_.data;
             written_at[int'(event_.mb)] = cycle;
             write_cycles.push_back(cycle);
             if (write_cycles.size() > 64) void'(write_cycles.pop_front());
           end
-          il_wr_mb <= event_.mb;
+          il_wr_mb[13*lane +: 13] <= event_.mb;
           store_issued++;
           if (store_issued < slow_store_events) store_pause = $urandom_range(20, 300);
           else store_pause = ($urandom_range(0, 7) == 0) ? $urandom_range(4, 40) : $urandom_range(0, 3);
@@ -733,7 +734,7 @@ module cabac_enh_tb;
   int     phase_bins [int];
 
   always @(posedge core_clk) begin
-    if (running && bin_pulse[0]) begin
+    if (running && bin_pulse[lane]) begin
       automatic int gap = int'(cycle - last_bin_cycle);
       automatic bin_t bin;
       automatic int phase = (ending_job < jobs.size()) ? jobs[ending_job].phase : -1;
@@ -741,7 +742,7 @@ module cabac_enh_tb;
       last_bin_cycle = cycle;
       bins_seen++;
       job_bins++;
-      if (!busy[0]) fail($sformatf("bin %0d decoded while busy is low", bins_seen));
+      if (!busy[lane]) fail($sformatf("bin %0d decoded while busy is low", bins_seen));
       if (!first_bin_cycle.exists(phase)) begin
         first_bin_cycle[phase] = cycle;
         first_bin_time[phase] = $realtime;
@@ -816,7 +817,7 @@ module cabac_enh_tb;
 
     // A suspended pair answers with zeros and waits for no record.
     wait_cycles = 0;
-    if (jobs[bin.job].suspend && !coupling_enable[0]) begin
+    if (jobs[bin.job].suspend && !coupling_enable[lane]) begin
       zero_reads++;
     end else if (!written_at.exists(base)) begin
       fail($sformatf("%s used by %s before the bench wrote it (%s, macroblock %0d, bin %0d)",
@@ -917,12 +918,12 @@ module cabac_enh_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (running && rec_valid[0]) begin
-      automatic logic [31:0] record = rec_data[31:0];
+    if (running && rec_valid[lane]) begin
+      automatic logic [31:0] record = rec_data[32*lane +: 32];
       automatic bit is_end = record[31:26] == REC_END;
       last_move = cycle;
       records_seen++;
-      if (rec_last[0] !== is_end) fail($sformatf("rec_last %b on record %s", rec_last[0], record_text(record)));
+      if (rec_last[lane] !== is_end) fail($sformatf("rec_last %b on record %s", rec_last[lane], record_text(record)));
       if (ending_job >= jobs.size()) begin
         fail($sformatf("record %s beyond the last expected slice", record_text(record)));
       end else begin
@@ -967,19 +968,34 @@ module cabac_enh_tb;
   int     coupling_low_cycles = 0;
 
   always @(posedge core_clk) begin
-    if (in_valid[0]) last_sent_cycle = cycle;
-    coupling_low_cycles = coupling_enable[0] ? 0 : coupling_low_cycles + 1;
+    if (in_valid[lane]) last_sent_cycle = cycle;
+    coupling_low_cycles = coupling_enable[lane] ? 0 : coupling_low_cycles + 1;
   end
 
   always @(posedge core_clk) begin
     if (running) begin
-      if (busy[0] && ending_job == sending_job && next_beat == (ending_job < jobs.size() ? jobs[ending_job].beat_first : beats.size())
+      if (busy[lane] && ending_job == sending_job && next_beat == (ending_job < jobs.size() ? jobs[ending_job].beat_first : beats.size())
           && cycle - last_end_cycle > BUSY_SETTLE && cycle - last_sent_cycle > BUSY_SETTLE + 8) begin
         fail($sformatf("busy high %0d cycles after the last END with no command sent", cycle - last_end_cycle));
         last_end_cycle = cycle;
       end
-      if (il_hold[0] && coupling_enable[0] == 1'b0 && coupling_low_cycles > 4) begin
+      if (il_hold[lane] && coupling_enable[lane] == 1'b0 && coupling_low_cycles > 4) begin
         fail("il_hold high without coupling");
+      end
+    end
+  end
+
+  // OTHER LANE
+  // The lane that the bench does not drive gets no command and must stay idle.
+  always @(posedge core_clk) begin
+    if (running) begin
+      for (int other = 0; other < ENH_ENGINES; other++) begin
+        if (other != lane && {rec_valid[other], rec_last[other], bin_pulse[other], busy[other], in_credit[other],
+                              il_hold[other]} !== '0) begin
+          fail($sformatf("undriven lane %0d not idle (rec_valid %b, rec_last %b, bin_pulse %b, busy %b, in_credit %b, il_hold %b)",
+                         other, rec_valid[other], rec_last[other], bin_pulse[other], busy[other], in_credit[other],
+                         il_hold[other]));
+        end
       end
     end
   end
@@ -1040,7 +1056,7 @@ module cabac_enh_tb;
       fail($sformatf("disabled engine decoded %0d bins and sent %0d records after %s", bins_seen - bins_at_end,
                      records_seen - records_at_end, jobs[job].name));
     end
-    if (busy[0]) fail("busy high while disabled and idle");
+    if (busy[lane]) fail("busy high while disabled and idle");
     if (next_beat <= jobs[job].beat_first + jobs[job].beat_count) fail("disabled engine took the rest of no command");
     engine_enable <= '1;
     disables_done++;
@@ -1052,6 +1068,7 @@ module cabac_enh_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("lane=%d", lane));
     test_name = "inter";
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1100,6 +1117,7 @@ module cabac_enh_tb;
       end
       default: load_fail($sformatf("unknown test %s", test_name));
     endcase
+    if (lane < 0 || lane >= ENH_ENGINES) load_fail($sformatf("lane %0d outside 0 to %0d", lane, ENH_ENGINES - 1));
     if (load_failed) begin
       $finish;
     end else begin
@@ -1142,11 +1160,11 @@ module cabac_enh_tb;
       begin
         forever begin
           @(posedge core_clk);
-          if (ending_job < jobs.size() && jobs[ending_job].suspend && coupling_enable[0]
+          if (ending_job < jobs.size() && jobs[ending_job].suspend && coupling_enable[lane]
               && record_in_job > jobs[ending_job].record_count / 2) begin
             coupling_enable <= '0;
           end
-          if (!coupling_enable[0] && store_events.size() != 0 && ending_job < jobs.size()
+          if (!coupling_enable[lane] && store_events.size() != 0 && ending_job < jobs.size()
               && !jobs[ending_job].suspend && jobs[ending_job].store_gate >= 0) begin
             coupling_enable <= '1;
           end
@@ -1157,7 +1175,7 @@ module cabac_enh_tb;
     // until every record is back, or nothing moves
     forever begin
       @(posedge core_clk);
-      if (ending_job >= jobs.size() && next_beat >= beats.size() && !busy[0]
+      if (ending_job >= jobs.size() && next_beat >= beats.size() && !busy[lane]
           && (toggle_store || store_issued >= store_events.size())) begin
         break;
       end
