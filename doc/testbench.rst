@@ -528,9 +528,9 @@ above holds with these changes:
 The workload run prints a line with the throughput of all engines, which is
 the engine count times the core clock over the worst cycles per bin. It is
 not judged, because the release's three engines stay below the plan's
-2.7 Gbin/s. The partition level of the derivative has no bench of its own
-yet, and the top-level bench stands in for it with the partition as
-``dut.u_enh``.
+2.7 Gbin/s. The derivative's partition has its own bench, the partition
+testbench below built at four engines, and runs this bench as its extra
+bench with the partition as ``dut.u_enh``.
 
 At three engines the bench behaves as before. Each of the twelve runs
 printed the same lines as the bench before the change, apart from the
