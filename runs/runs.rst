@@ -172,3 +172,12 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 29,041 die
+   * - 13 release 1.0.1, partition's own bench
+     - ``cabac_enh``
+     - release sign-off
+     - +42.7
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die
