@@ -80,8 +80,8 @@ Case sets
 has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
 and bins. The sets whose bins the partition testbench judges (p_basic,
-b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, workload and
-peak) also have ``SET.bins.hex``, the per-bin trace of engine 2's slices.
+b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, large_mvd, workload
+and peak) also have ``SET.bins.hex``, the per-bin trace of engine 2's slices.
 The sets with coupled access units that it sends (svc_1to1, svc_2to1 and
 svc_store) also have ``SET.il.hex``, the store records that base engine 0
 writes, in case file order with engine 2's commands. Both files are
@@ -240,6 +240,14 @@ pair 0 suspended.
        testbench
      - 0x0
      - 21,141
+   * - large_mvd
+     - seven P and B slices for engine 2 on pictures one to four
+       macroblocks wide, two of them uncoupled layer 1, with motion vector
+       differences spread over both thresholds of the context increment
+       (neighbour sums of 3 and 33) and above the 63 that the neighbour
+       store keeps; read only by the partition testbench
+     - 0x0
+     - 25,068
    * - enh_abort
      - three slices for engine 2: six I_NxN macroblocks without residual
        (about 28 records in few bytes each), then a P and a B slice; the

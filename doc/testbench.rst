@@ -647,6 +647,11 @@ Runs
    * - ``+test=base_mode``
      - base_mode_flag of 1 followed at once by coded_block_pattern
      - ``enh_switch``
+   * - ``+test=motion``
+     - P and B slices in which most macroblocks have a top neighbour, with
+       motion vector differences of 32 and more in both lists, so that the
+       top neighbour's stored magnitude decides the context of mvd
+     - ``large_mvd``
    * - ``+test=coupled``
      - every accepted command of engine 2, coupled ones included, with the
        store writes of base engine 0; units that fill the store, so that
@@ -688,6 +693,9 @@ its ``rec_valid``, ``rec_last``, ``bin_pulse``, ``busy``, ``in_credit`` and
 fails the run at loading. The four-engine design file adds
 ``+test=coupled +lane=1`` to the eleven runs above, as sign-off takes at
 most twelve, and that run gives the same results as ``+test=coupled``.
+The ``motion`` run of both lanes stands in ``signoff/cabac_enh_x4.toml``
+as a second extra bench, because the design file's bench is full. The
+three-engine sign-off leaves it out.
 
 Checks
 ~~~~~~

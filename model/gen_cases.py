@@ -1304,12 +1304,59 @@ def set_enh_switch(seed):
     return cases
 
 
+# Motion vector differences spread over both thresholds of the context
+# increment (a neighbour sum of 3 and of 33) and above the 63 that the
+# neighbour store keeps.
+WIDE_MOTION = dict(MIXED, skip=0.1, intra=0.05, pcm=0.0, p_types=(0.2, 0.3, 0.3, 0.2),
+                   b_types=(0.05, 0.15, 0.5, 0.3), sub_small=0.5, cbp_luma=0.3, cbf=0.5,
+                   coefficients=1.2, qp_change=0.05)
+MVD_RANGES = ((0, 3), (3, 32), (32, 64), (64, 300))
+MVD_WEIGHTS = (0.3, 0.2, 0.35, 0.15)
+
+
+class WideMotion(Content):
+    def mvd_value(self):
+        low, high = self.rng.choices(MVD_RANGES, MVD_WEIGHTS)[0]
+        magnitude = self.rng.randrange(low, high)
+        if magnitude and self.chance(0.5):
+            return -magnitude
+        return magnitude
+
+
+def set_large_mvd(seed):
+    """P and B slices for engine 2 on narrow pictures, so that most macroblocks have a top neighbour."""
+    rng = random.Random(seed)
+    cases = CaseSet("large_mvd")
+    slice_id = 0x70
+    plan = [(SLICE_B, 2, 0), (SLICE_B, 3, 0), (SLICE_P, 3, 0), (SLICE_B, 4, 0), (SLICE_B, 1, 0),
+            (SLICE_B, 3, 1), (SLICE_P, 2, 1)]
+    for number, (slice_type, width, layer) in enumerate(plan):
+        adapted = number % 2 == 1
+        count = min(40, 10 * width + rng.randrange(0, 4))
+        fields = dict(first_mb=width * rng.randrange(0, 3), mb_count=count, pic_width_mbs=width,
+                      slice_qp=rng.randrange(22, 36), transform_8x8_mode=number % 2,
+                      num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1, direct_8x8_inference=(number // 2) % 2)
+        if layer:
+            desc = Descriptor(slice_type=slice_type, layer=1, slice_id=slice_id, **fields, **ADAPTIVE)
+        else:
+            desc = base_descriptor(cm.ENHANCEMENT_ENGINE, slice_type, slice_id, **fields)
+        content = WideMotion(rng, WIDE_MOTION)
+        image = trained_image(rng, B_QP28 if slice_type == SLICE_B else P_QP28, slice_type, layer=desc.layer) \
+            if adapted else random_image(rng)
+        note = f"width {width}" + (", uncoupled layer 1" if layer else "")
+        build_slice(cases, cm.ENHANCEMENT_ENGINE, desc, image, content.macroblocks(desc, count), content,
+                    padding_rng=rng, note=note)
+        slice_id += 1
+    return cases
+
+
 # BIN TRACES
 # Only engine 2's slices that decode without error are traced. A coupled
 # slice is traced with the base records of its access unit, and only in the
 # sets whose store writes the partition bench plays.
 
-TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak")
+TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
+          "large_mvd")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -1616,6 +1663,7 @@ SETS = {
     "corrupt": set_corrupt,
     "length": set_length,
     "enh_switch": set_enh_switch,
+    "large_mvd": set_large_mvd,
 }
 
 

@@ -88,3 +88,14 @@ plusargs = [
   "+test=svc +seed=2",
   "+test=reset_fabric +seed=3",
 ]
+
+# PARTITION BENCH, MORE RUNS
+# The design file's bench holds twelve runs already.
+[[extra_bench]]
+top = "cabac_enh_tb"
+files = ["tb/cabac_enh_tb.sv"]
+defines = ["CABAC_ENGINES=4"]
+plusargs = [
+  "+test=motion",
+  "+test=motion +lane=1",
+]

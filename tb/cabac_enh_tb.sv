@@ -1082,6 +1082,7 @@ module cabac_enh_tb;
         load_traced("narrow", 0);
       end
       "base_mode": load_traced("enh_switch", 0);
+      "motion": load_traced("large_mvd", 0);
       "coupled": begin
         load_coupled("svc_1to1", 0);
         load_coupled("svc_2to1", 0);
