@@ -130,11 +130,19 @@ PROOFS = [
     Proof("enh26_activation", "cabac_engine", "neighbour unit, cur_col load", reset="rst_n",
           constants={"scan_en": 0}, parameters=ENGINE),
 
+    # four-engine draw
+    Proof("enh_x4_3_activation", "cabac_mb_parser", "parser path 0, macroblock type tree at bin 38", reset="rst_n",
+          parameters={"ENHANCED": 1}),
+    Proof("enh_x4_97_activation", "cabac_mb_parser", "parser path 0, Exp-Golomb phase 1 match in phases 2 and 3",
+          reset="rst_n", parameters={"ENHANCED": 1}),
+
     # caught by the bench, the check's bad input
     Proof("enh2", "cabac_il_ctrl", "inter-layer controller, enh_data load", reset="rst_n"),
 ]
 
 # Survivors whose proof closes. The others stay runnable by name.
+# The two proofs of the four-engine draw close as well, in about 3 minutes each. Run beside
+# top7_activation at three jobs they pushed it past the time-out twice, so they are run by name.
 CHECKED = ["top16", "top21", "top7_activation", "top22_activation", "enh17_activation", "enh22_activation",
            "enh23_rules", "enh23_dispatch"]
 
