@@ -162,8 +162,66 @@ its bad input had failed.
 Sign-off
 --------
 
-A whole ``signoff run --record -j 6`` of each level, one at a time, the
-partition first, is under way on the layouts of 558bef5.
+A whole ``signoff run --record -j 6`` of each level ran alone on the
+layouts of 558bef5, the partition first, from commit ebd73e2 (the same
+design and bench files as 94e41ae, with the partition testbench's
+``+lane``).
+
+``cabac_enh_x4`` ran from 15:55 to 18:45 and ended SIGNOFF FAIL on the
+mutant check alone::
+
+   PASS  bench        15 of 15 items passed, 1142 s
+   PASS  power        3 of 3 items passed, 1482 s
+   PASS  drc          3 of 3 items passed, 1608 s
+   PASS  gatesim      24 of 24 items passed, 1638 s
+   PASS  ir           2 of 2 items passed, 1746 s
+   FAIL  mutants      1 of 2 items passed, 1999 s
+   PASS  rtl          7 of 7 items passed, 9336 s
+   SIGNOFF FAIL cabac_enh_x4 (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cabac_enh_x4``
+   * - setup slack, SS; hold slack, FF
+     - +30.5 ps; +7.2 ps
+   * - coverage, lines and branches
+     - 98.9% and 98.5% (97.6% and 97.4% by its own bench alone)
+   * - mutants, all modules
+     - 25 of 30, bar 26 (23 of 30 by its own bench alone); survivors 3,
+       7, 17, 25 and 26
+   * - mutants, control logic
+     - 19 of 20 (95%); survivor 97
+   * - power at TT, workload
+     - 43.08 mW
+   * - static IR drop
+     - 0.33%
+   * - cells: synthesized, logic, placed
+     - 40,289; 40,048; 46,892
+   * - die
+     - 19,748.6 um2
+
+The rtl check took 2.6 hours and about 20 GB; 39 of 22,468 compare points
+rest on random cycles. ``--record`` wrote the level's first rows into
+``runs/signoff.csv`` (commit 4779df9).
+
+After the run, commit 592c1a0 adds the ``large_mvd`` case set, whose P and
+B slices give most macroblocks a top neighbour with motion vector
+differences of 32 and more, as ``+test=motion`` on both lanes in a second
+extra bench of ``signoff/cabac_enh_x4.toml`` (the design file's bench holds
+twelve runs, the most that sign-off takes). Its lane 1 run catches
+survivor 7 (bit 53 of engine 3's stored top neighbour, the list 1 vertical
+mvd of column 2), which no earlier case reached; ``--only mutants`` on the
+same files then gave 26 of 30, the bar, and 19 of 20 in control logic.
+Commit 2d03d36 proves that survivors 3 and 97 change no output of the
+parser (``python3 scripts/mutant_proofs.py enh_x4_3_activation
+enh_x4_97_activation``): 3 makes a macroblock-type tree end at bin 38,
+which no tree reaches, and 97 changes the next phase only with ``egk``
+above 0 in a phase where it is always 0. Added to ``make mutant-proofs``
+they pushed an older proof past its time-out, so they run by name. A
+release counts only the design file's bench, which catches 23 of 30.
+
 
 Crossings. The scan stitcher paired a synchronizer's first and second
 stages only among the flops of one clock, so it never saw a first stage
@@ -177,12 +235,13 @@ changes.
 
 Mutants. Up to 558bef5 the partition testbench drove enhancement engine 2
 alone, so every mutant drawn in engine 3 (``g_pair[1]``) survived it, and
-the first sign-off at an earlier build caught 22 of 30. Commit 248e925 lets the bench drive
-either lane (``+lane``) and adds ``+test=coupled +lane=1`` as the
-four-engine bench's twelfth run, the most that the design file takes;
-``--only mutants`` then gave 25 of 30 and 19 of 20 in control logic, with
-survivors 3, 7 and 97 in engine 3 and 17, 25 and 26 in engine 2. None of
-the eleven tests at lane 1 catches 3, 7 or 97.
+the first sign-off at an earlier build caught 22 of 30. Commit 248e925
+lets the bench drive either lane (``+lane``) and adds ``+test=coupled
++lane=1`` as the four-engine bench's twelfth run, the most that the design
+file takes; the whole run above then gave 25 of 30 and 19 of 20 in control
+logic, with survivors 3, 7 and 97 in engine 3 and 17, 25 and 26 in
+engine 2. None of the eleven tests at lane 1 catches 3, 7 or 97; the
+``motion`` run and the two proofs above settle them.
 
 Gate-level simulation. In the first sign-off of the top at an earlier
 build, the ``reset_core`` run failed on the
