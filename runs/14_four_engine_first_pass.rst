@@ -163,9 +163,8 @@ Sign-off
 --------
 
 A whole ``signoff run --record -j 6`` of each level ran alone on the
-layouts of 558bef5, the partition first, from commit ebd73e2 (the same
-design and bench files as 94e41ae, with the partition testbench's
-``+lane``).
+layouts of 558bef5, the partition first at commit ebd73e2 (the partition
+testbench with ``+lane``), then the top at 2d03d36.
 
 ``cabac_enh_x4`` ran from 15:55 to 18:45 and ended SIGNOFF FAIL on the
 mutant check alone::
@@ -205,6 +204,54 @@ mutant check alone::
 The rtl check took 2.6 hours and about 20 GB; 39 of 22,468 compare points
 rest on random cycles. ``--record`` wrote the level's first rows into
 ``runs/signoff.csv`` (commit 4779df9).
+
+``iwerne_cabac_x4`` ran alone next, from 18:45 to 19:56 at commit
+2d03d36, whose top-level files are those of ebd73e2, and ended SIGNOFF
+FAIL on three checks::
+
+   FAIL  gatesim      22 of 24 items passed, 3154 s
+   PASS  rtl          6 of 6 items passed, 3335 s
+   PASS  drc          3 of 3 items passed, 3590 s
+   FAIL  mutants      1 of 2 items passed, 4127 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL iwerne_cabac_x4 (not signed off): 26 passed; failed: mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure or failing item
+     - ``iwerne_cabac_x4``
+   * - setup slack, SS; hold slack, FF
+     - +34.7 ps; +8.4 ps (the partition timed by its views)
+   * - coverage, lines and branches
+     - 98.7% and 97.9%
+   * - mutants, all modules
+     - fail: 22 of 30, bar 26; survivors 1, 2, 7, 8, 16, 20, 24 and 28
+   * - mutants, control logic
+     - 17 of 20 (85%); survivors 93, 96 and 103
+   * - gatesim
+     - fail: ``+test=reset_core`` on the synthesized netlist from random
+       start 3 and from all ones, and on the routed netlist from all ones
+       (``ID read 0x00000000 across the core reset``), the core-reset fault
+       below
+   * - levels
+     - fail: the partition's whole run says FAIL (its mutant check)
+   * - power at TT, workload, with the partition
+     - 83.64 mW
+   * - static IR drop
+     - 0.94%; with the partition at 1.25 times the workload's power,
+       VDD 1.06%, VDD_ENH 1.02%, VSS 1.59% (``doc/ir/mission_x4.rst``)
+   * - cells: synthesized, logic, placed; both levels
+     - 43,660; 43,465; 54,960; 83,513
+   * - die
+     - 40,187.6 um2
+
+The crossing check passes (10 of 10) with the stitcher's fix, and the rtl
+check took 56 minutes alone. ``--record`` wrote the level's first rows
+into ``runs/signoff.csv``. ``make handoff PRODUCT=_x4`` then wrote the
+derivative's manifest, ``doc/handoff_x4.sha256``, and ``make ir-maps
+PRODUCT=_x4`` its drop maps under ``doc/ir/``.
 
 After the run, commit 592c1a0 adds the ``large_mvd`` case set, whose P and
 B slices give most macroblocks a top neighbour with motion vector
@@ -273,5 +320,5 @@ bridge has taken it.
 From an all-ones start state, the dispatcher's ``credit_overflow``
 assertion fires at 1 ns, before the reset has taken hold.
 
-Not run yet: the whole runs of both levels, the derivative's hand-off
-views and IR maps, and equivalence in CI for the derivative.
+Not run: equivalence in CI for the derivative, and a release run of
+either level (neither has its mutant bar by its own bench).

@@ -181,3 +181,21 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 10,387 die
+   * - 14 four-engine first pass
+     - ``cabac_enh_x4``
+     - whole sign-off, FAIL (mutants)
+     - +30.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 19,748.6 die
+   * - 14 four-engine first pass
+     - ``iwerne_cabac_x4``
+     - whole sign-off, FAIL (mutants, gatesim, levels)
+     - +34.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 40,187.6 die

@@ -48,3 +48,20 @@ iwerne_cabac,setup_slack_ns,0.03482
 iwerne_cabac,synth_cells,40463
 iwerne_cabac,timed_endpoints,59342
 iwerne_cabac,wire_length_um,363520
+iwerne_cabac_x4,bench_cycles_per_kbin,1250
+iwerne_cabac_x4,bench_peak_end_ns,13161
+iwerne_cabac_x4,bench_peak_start_ns,8445
+iwerne_cabac_x4,bench_se_switch_cycles_max,4
+iwerne_cabac_x4,cell_area_um2,8176.2
+iwerne_cabac_x4,core_area_um2,18414.2
+iwerne_cabac_x4,die_area_um2,40187.6
+iwerne_cabac_x4,excepted_endpoints,2506
+iwerne_cabac_x4,exceptions,27
+iwerne_cabac_x4,hold_slack_ns,0.008427
+iwerne_cabac_x4,max_delays_ns,13.622
+iwerne_cabac_x4,period_ns,1.122
+iwerne_cabac_x4,power_mw,83.6394
+iwerne_cabac_x4,setup_slack_ns,0.034747
+iwerne_cabac_x4,synth_cells,43660
+iwerne_cabac_x4,timed_endpoints,65423
+iwerne_cabac_x4,wire_length_um,408157
