@@ -828,8 +828,13 @@ Resets
   two fabric cycles of a reset can instead be held with wait states and
   served after the reset ends. A write answered ERROR because of a core
   reset shorter than two fabric cycles may have been done once in the core,
-  and is never done twice. Beats and records in flight are lost. After release, the first beat for
-  each engine is a descriptor.
+  and is never done twice. An access whose address phase came before the
+  reset ends either with the response that the core gave it (the register's
+  value and OKAY for a read, OKAY for a write, ERROR at an unmapped address)
+  or with ERROR. A read answered OKAY always returns the value that the core
+  read, and a write is done in the core at most once, however it is
+  answered. Every access is answered. Beats and records in flight are lost.
+  After release, the first beat for each engine is a descriptor.
 - ``fabric_rst_n`` resets the AHB slave side only. An access in flight when
   it is asserted is answered ERROR if its data phase is still open, and a
   write that the core has already seen completes in the core exactly once.
