@@ -139,8 +139,9 @@ Runs
        cycle after the reset. Then 32 short core resets (0.3 to 2 ns) at
        different delays after a write, and 16 core resets of three to nine
        fabric cycles, each with a read or a write whose address phase falls
-       at least two fabric cycles before the reset ends. Last, two idle core
-       resets, released once with ``test_mode`` at 0 and once at 1.
+       at least two fabric cycles before the reset ends. Then two idle core
+       resets, released once with ``test_mode`` at 0 and once at 1. Last,
+       the reset sweep across back-to-back accesses (see below).
      - ``i_basic``
      - R5
    * - ``+test=reset_fabric``
@@ -242,6 +243,63 @@ Core reset:
   ``scan_en`` stays 0. The fabric reset is not checked in test mode, since
   an access in the first cycle after any reset is served either way.
 
+Core reset sweep (``reset_core``): each of the four patterns below, a pair
+of back-to-back accesses, is first run without a reset to find when its
+second access is answered. A core reset then falls at every step of
+0.25 ns from 0.05 ns after the first address phase to one fabric cycle past
+that answer, about 170 offsets for each pattern and 700 resets in all. The
+step is under a quarter of a core cycle, so about 20 resets fall in the few
+nanoseconds between the core's acknowledge of an access and the bridge's
+answer. The reset lasts 3.3, 9.1 or
+16.6 ns in turn, which is shorter than two fabric cycles, shorter than
+four, or long enough for the second address phase to fall inside it. No
+reset edge falls on a rising edge of ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - first access
+     - second access
+   * - 0
+     - ID read
+     - ENGINE_ENABLE read
+   * - 1
+     - COUPLING_ENABLE write
+     - read of the unmapped offset 0x018
+   * - 2
+     - read of 0x018
+     - COUPLING_ENABLE write
+   * - 3
+     - write to 0x018
+     - ID read
+
+ENGINE_ENABLE is never written in the sweep, so it holds its reset value
+on both sides of every reset. Each access must end as follows:
+
+- A read answered OKAY returns the ID value or the reset value of
+  ENGINE_ENABLE, never the 0 of a cleared response.
+- An access to 0x018 is answered ERROR.
+- An access whose address phase falls more than two fabric cycles after
+  the reset falls and more than two before it ends is answered ERROR. The
+  bridge sees the reset through its two-flop synchronizer, so an address
+  phase in the first two fabric cycles of the reset is judged as one that
+  came before it.
+- An access whose address phase falls after the reset ends is served
+  normally.
+- ``ahb_hreadyout`` never stays low for more than 64 fabric cycles, and
+  the run stops if it does.
+- After the reset, COUPLING_ENABLE is read until the read is answered OKAY,
+  within 16 tries. It must read 0 or the written value. It must read 0 if
+  the write was answered OKAY before the reset ended, because the core then
+  took the write before the reset cleared the register, and also if the
+  write's address phase fell in the reset. It must read the written value
+  if the write was served after the reset. Then 0 is written and read
+  again 20 fabric cycles later.
+
+The first eight broken rules count as errors, the rest are only printed,
+and a summary line gives the resets, the answers and the broken rules.
+
 Fabric reset:
 
 - A write whose data phase is still open when ``fabric_rst_n`` falls is
@@ -298,7 +356,8 @@ Results
 The two coupling faults that ``svc_order`` found are fixed in the RTL, and the
 slice of ``svc_order`` rejected with code 4 after the suspension now has no
 ``au_start`` ("Reference model and test cases", section Case sets). Every one
-of the twelve runs passes. The short fabric resets at the end of the fabric
+of the twelve runs passes, except the core reset run on the release RTL
+(see the reset sweep below). The short fabric resets at the end of the fabric
 reset run were a listed miss until the bridge was fixed: a reset that no
 rising edge of ``fabric_clk`` sees cleared the bridge's reset synchronizer,
 and the ID read in the first cycle after it was answered ERROR. The bridge now
@@ -370,6 +429,25 @@ before the short resets were added (10.2 s for all twelve together).
      - pass
      - 0.25
      - as ``reset_fabric``
+
+The reset sweep fails on the release RTL. There the register file clears
+its response registers in a core reset, so a reset that falls while the
+acknowledge is still crossing to the fabric clock lets the bridge answer
+the access OKAY with read data 0, and an unmapped address OKAY instead of
+ERROR. With seed 1 the sweep breaks 111 rules at all three widths, with the
+reset 7.6 to 14.8 ns after the first address phase of a pattern for its
+first access and 27.6 to 42.3 ns after it for the second. The first message is
+``ID read (access 0 of pattern 0), core reset of 3.30 ns at 7.55 ns after
+the first address phase answered OKAY with 0x00000000, expected
+0x43414201``. With the response registers loaded on an access and given no
+reset, the twelve runs pass with three and with four engines, and so does
+the core reset run with seeds 9 and 12.
+
+The sweep adds about 700 resets and 79,000 core cycles to the core reset
+run. Its wall-clock time rises from 0.4 s to between 1.2 and 1.9 s
+with three engines and from 0.3 to 0.6 s to about 2 s with four. All
+twelve runs take 11.9 s with three engines and 14.5 s with four. These
+times come from a shared machine and vary by about a third.
 
 Each check was seen to fail once. We ran the bench against a behavioural
 model of the block's ports with one fault built in at a time:
@@ -475,7 +553,15 @@ Limits
 - After a core reset has cleared a register, a write that was repeated
   cannot be told from one that was done once after the reset. The bench
   checks for stalls and for an interrupted write that lands after a later
-  one instead.
+  one instead. The reset sweep catches a repeated write only where the
+  write was answered OKAY before the reset ended. A copy of the register
+  file that takes a request still high after its reset as a new access
+  passes the core reset run. Such a repeat needs a reset that ends before
+  the bridge answers, and an answer after the release cannot show on which
+  side of the reset the write was done.
+- The reset sweep runs with the engines idle. Its reads in flight at a
+  reset are of ID and ENGINE_ENABLE, whose values the reset does not
+  change, so a read served from the wrong side of the reset is not seen.
 - During isolation the partition's internal state is not disturbed, since
   the bench cannot reach inside the design.
 - Cycle counts are judged only against the plan's throughput budget for the

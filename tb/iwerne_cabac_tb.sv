@@ -1689,6 +1689,7 @@ module iwerne_cabac_tb;
     short_core_resets();
     medium_core_resets();
     test_mode_release();
+    reset_sweep();
   endtask
 
   // Idle core resets with test_mode 0 and 1. In test mode the release skips the synchronizer, so
@@ -1843,6 +1844,231 @@ module iwerne_cabac_tb;
     coupling_register = 0;
     $display("short core resets on a write: ERROR and dropped %0d, ERROR and applied %0d, OKAY and cleared %0d, OKAY and kept %0d",
              outcome[0], outcome[1], outcome[2], outcome[3]);
+  endtask
+
+  // Core resets swept across back-to-back accesses. Each pattern is first timed without a reset,
+  // and the reset then falls at every step from the first address phase to a fabric cycle past
+  // the last answer, so it also lands between the core's acknowledge and the bridge's answer.
+  localparam real SWEEP_STEP_NS = 0.25;
+  localparam int SWEEP_PATTERNS = 4;
+  localparam int SWEEP_WIDTHS = 3;
+  localparam int SWEEP_HANG_EDGES = 64;             // fabric cycles with HREADYOUT low
+  localparam int SWEEP_REPORTED = 8;                // broken rules counted as errors, the rest only printed
+  localparam logic [31:0] REG_UNMAPPED = 32'h018;
+
+  typedef struct packed {
+    logic        write;
+    logic [31:0] addr;
+    logic [31:0] value;        // written, or the only value a read answered OKAY may return
+    logic        mapped;
+  } sweep_access_t;
+
+  int sweep_broken;
+  int sweep_okay;
+  int sweep_error;
+  int sweep_in_reset;
+  int sweep_cleared;
+
+  // pattern p is the back-to-back pair of entries 2p and 2p + 1
+  function automatic sweep_access_t sweep_access(int pattern, int slot);
+    sweep_access_t entries [2 * SWEEP_PATTERNS];
+    entries[0] = '{write: 1'b0, addr: REG_ID, value: ID_VALUE, mapped: 1'b1};
+    entries[1] = '{write: 1'b0, addr: REG_ENGINE_ENABLE, value: 32'(ALL_ENGINES), mapped: 1'b1};
+    entries[2] = '{write: 1'b1, addr: REG_COUPLING_ENABLE, value: PAIR_BITS, mapped: 1'b1};
+    entries[3] = '{write: 1'b0, addr: REG_UNMAPPED, value: 32'h0, mapped: 1'b0};
+    entries[4] = '{write: 1'b0, addr: REG_UNMAPPED, value: 32'h0, mapped: 1'b0};
+    entries[5] = '{write: 1'b1, addr: REG_COUPLING_ENABLE, value: PAIR_BITS, mapped: 1'b1};
+    entries[6] = '{write: 1'b1, addr: REG_UNMAPPED, value: 32'hFFFF_FFFF, mapped: 1'b0};
+    entries[7] = '{write: 1'b0, addr: REG_ID, value: ID_VALUE, mapped: 1'b1};
+    return entries[2 * pattern + slot];
+  endfunction
+
+  function automatic string sweep_access_name(sweep_access_t access);
+    if (!access.mapped)
+      return $sformatf("%s unmapped 0x%03h", choose(access.write, "write to", "read of"), access.addr);
+    if (access.addr == REG_ID)
+      return "ID read";
+    if (access.addr == REG_ENGINE_ENABLE)
+      return "ENGINE_ENABLE read";
+    return "COUPLING_ENABLE write";
+  endfunction
+
+  function automatic void sweep_fail(string message);
+    sweep_broken++;
+    if (sweep_broken <= SWEEP_REPORTED)
+      fail(message);
+    else
+      $display("ERROR %0.3f ns (not counted): %s", $realtime, message);
+  endfunction
+
+  // Both accesses of a pattern, with a core reset of the given width at the given offset after the
+  // first address phase, or none for a negative offset. Returns the later answer's offset.
+  task automatic sweep_pattern(int pattern, real offset, real width, output real answered);
+    sweep_access_t access [2];
+    int          id [2];
+    realtime     accept [2];
+    realtime     fall_time;
+    realtime     rise_time;
+    int          low_edges;
+    string       where;
+    string       name;
+    bit          write_either;      // the write may show after the reset or not
+    bit          write_cleared;     // the reset must have cleared the write
+    bit          write_after;       // the write was served after the reset
+    int          tries;
+    logic        resp;
+    logic [31:0] data;
+
+    ahb_wait_all();
+    for (int slot = 0; slot < 2; slot++) begin
+      access[slot] = sweep_access(pattern, slot);
+      id[slot] = ahb_post(access[slot].write, access[slot].addr, access[slot].value, 0);
+    end
+    while (!ahb_accept_time.exists(id[0])) begin
+      @(posedge fabric_clk);
+      #0.01;
+    end
+    fall_time = -1.0;
+    rise_time = -1.0;
+    if (offset >= 0.0) begin
+      #(ahb_accept_time[id[0]] + offset - $realtime);
+      core_rst_n = 1'b0;
+      fall_time = $realtime;
+      core_reset_window = 1;
+      #(width);
+      core_rst_n = 1'b1;
+      rise_time = $realtime;
+    end
+
+    // watchdog on HREADYOUT
+    low_edges = 0;
+    while (!ahb_done.exists(id[1])) begin
+      @(posedge fabric_clk);
+      low_edges = ahb_hreadyout === 1'b1 ? 0 : low_edges + 1;
+      if (low_edges > SWEEP_HANG_EDGES) begin
+        fail($sformatf("reset sweep: HREADYOUT low for %0d fabric cycles, core reset of %0.2f ns at %0.2f ns after the first address phase of pattern %0d",
+                       SWEEP_HANG_EDGES, width, offset, pattern));
+        end_run();
+      end
+    end
+    answered = ahb_done_time[id[1]] - ahb_accept_time[id[0]];
+    if (offset < 0.0) begin
+      for (int slot = 0; slot < 2; slot++)
+        if (ahb_resp_of[id[slot]] !== (access[slot].mapped ? OKAY : ERROR) ||
+            (access[slot].mapped && !access[slot].write && ahb_rdata_of[id[slot]] !== access[slot].value))
+          fail($sformatf("reset sweep: %s without a reset answered %s with 0x%08h", sweep_access_name(access[slot]),
+                         ahb_resp_of[id[slot]] === OKAY ? "OKAY" : "ERROR", ahb_rdata_of[id[slot]]));
+      return;
+    end
+    core_cycles(2);
+    core_reset_window = 0;
+
+    // each answer against the reset
+    write_either = 0;
+    write_cleared = 0;
+    write_after = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      accept[slot] = ahb_accept_time[id[slot]];
+      resp = ahb_resp_of[id[slot]];
+      data = ahb_rdata_of[id[slot]];
+      name = sweep_access_name(access[slot]);
+      where = $sformatf("%s (access %0d of pattern %0d), core reset of %0.2f ns at %0.2f ns after the first address phase",
+                        name, slot, pattern, width, offset);
+      if (resp === OKAY)
+        sweep_okay++;
+      else
+        sweep_error++;
+      if (!access[slot].mapped && resp !== ERROR)
+        sweep_fail($sformatf("reset sweep: %s answered OKAY", where));
+      if (resp === OKAY && access[slot].mapped && !access[slot].write && data !== access[slot].value)
+        sweep_fail($sformatf("reset sweep: %s answered OKAY with 0x%08h, expected 0x%08h", where, data,
+                             access[slot].value));
+      if (accept[slot] > rise_time) begin
+        // the reset has ended, so the access is served normally
+        if (access[slot].mapped && resp !== OKAY)
+          sweep_fail($sformatf("reset sweep: %s, address phase %0.2f ns after the reset ended, answered ERROR", where,
+                               accept[slot] - rise_time));
+        if (access[slot].mapped && access[slot].write && resp === OKAY)
+          write_after = 1;
+      end else if (accept[slot] > fall_time + RESET_HOLD_EDGES * FABRIC_PERIOD_NS &&
+                   accept[slot] < rise_time - RESET_HOLD_EDGES * FABRIC_PERIOD_NS) begin
+        // the bridge sees the reset at the address phase
+        sweep_in_reset++;
+        if (resp !== ERROR)
+          sweep_fail($sformatf("reset sweep: %s, address phase %0.2f ns into the reset, answered OKAY", where,
+                               accept[slot] - fall_time));
+        if (access[slot].mapped && access[slot].write)
+          write_cleared = 1;
+      end else if (access[slot].mapped && access[slot].write) begin
+        // Answered OKAY before the reset ended, the core took the write before the reset, so the
+        // reset value must stay. Otherwise it may have been done once on either side of the reset.
+        if (resp === OKAY && ahb_done_time[id[slot]] < rise_time)
+          write_cleared = 1;
+        else
+          write_either = 1;
+      end
+    end
+
+    // the bus serves again, and a write is done at most once
+    tries = 0;
+    do begin
+      ahb_access(0, REG_COUPLING_ENABLE, 0, resp, data);
+      tries++;
+    end while (resp !== OKAY && tries < 16);
+    if (resp !== OKAY) begin
+      fail($sformatf("reset sweep: AHB accesses still answered ERROR after a core reset of %0.2f ns at %0.2f ns in pattern %0d",
+                     width, offset, pattern));
+    end else if (data !== 32'h0 && data !== PAIR_BITS) begin
+      sweep_fail($sformatf("reset sweep: COUPLING_ENABLE reads 0x%08h after a core reset of %0.2f ns at %0.2f ns in pattern %0d",
+                           data, width, offset, pattern));
+    end else if (data === PAIR_BITS && write_cleared) begin
+      sweep_fail($sformatf("reset sweep: COUPLING_ENABLE write done again after a core reset of %0.2f ns at %0.2f ns in pattern %0d",
+                           width, offset, pattern));
+    end else if (data === 32'h0 && write_after) begin
+      sweep_fail($sformatf("reset sweep: COUPLING_ENABLE write answered OKAY after a core reset of %0.2f ns at %0.2f ns in pattern %0d is lost",
+                           width, offset, pattern));
+    end
+    if (resp === OKAY && write_cleared)
+      sweep_cleared++;
+    if (write_either || write_cleared || write_after) begin
+      reg_write(REG_COUPLING_ENABLE, 32'h0);
+      repeat (20)
+        @(posedge fabric_clk);
+      reg_expect(REG_COUPLING_ENABLE, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("reset sweep: COUPLING_ENABLE some time after a core reset at %0.2f ns in pattern %0d", offset,
+                           pattern));
+    end
+  endtask
+
+  task automatic reset_sweep();
+    real  widths [SWEEP_WIDTHS];
+    real  span;
+    real  answered;
+    int   resets;
+    int   steps;
+
+    widths = '{3.3, 9.1, 16.6};
+    sweep_broken = 0;
+    sweep_okay = 0;
+    sweep_error = 0;
+    sweep_in_reset = 0;
+    sweep_cleared = 0;
+    resets = 0;
+    for (int pattern = 0; pattern < SWEEP_PATTERNS; pattern++) begin
+      sweep_pattern(pattern, -1.0, 0.0, span);
+      steps = int'($ceil((span + FABRIC_PERIOD_NS) / SWEEP_STEP_NS));
+      $display("reset sweep: pattern %0d (%s, %s) answered %0.2f ns after its first address phase, %0d offsets",
+               pattern, sweep_access_name(sweep_access(pattern, 0)), sweep_access_name(sweep_access(pattern, 1)), span,
+               steps);
+      for (int step = 0; step < steps; step++) begin
+        sweep_pattern(pattern, 0.05 + step * SWEEP_STEP_NS, widths[step % SWEEP_WIDTHS], answered);
+        resets++;
+      end
+    end
+    coupling_register = 0;
+    reg_expect(REG_ENGINE_ENABLE, 32'(ALL_ENGINES), 32'hFFFF_FFFF, "ENGINE_ENABLE after the reset sweep");
+    $display("reset sweep: %0d core resets, %0d answers OKAY and %0d ERROR, %0d address phases in reset, %0d writes that the reset must clear, %0d broken rules",
+             resets, sweep_okay, sweep_error, sweep_in_reset, sweep_cleared, sweep_broken);
   endtask
 
   // FABRIC RESET
