@@ -441,7 +441,10 @@ first access and 27.6 to 42.3 ns after it for the second. The first message is
 the first address phase answered OKAY with 0x00000000, expected
 0x43414201``. With the response registers loaded on an access and given no
 reset, the twelve runs pass with three and with four engines, and so does
-the core reset run with seeds 9 and 12.
+the core reset run with seeds 9 and 12. These two seeds fail on the release
+RTL already in the reset in mid-traffic (``ID read 0x00000000 across the
+core reset``), and the continuous integration runs them at three engines
+as ``make bench-regress``, which fails unless both end with ``BENCH PASS``.
 
 The sweep adds about 700 resets and 79,000 core cycles to the core reset
 run. Its wall-clock time rises from 0.4 s to between 1.2 and 1.9 s

@@ -34,6 +34,27 @@ ci-function:
 	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(CI_CORES) signoff/iwerne_cabac_x4.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(CI_CORES) signoff/cabac_enh_x4.toml --only lock,design
+	$(MAKE) bench-regress
+
+# REGRESSION
+# Runs of the top-level bench at three engines that once failed and are not among the twelve of
+# sign-off. With seeds 9 and 12 the reset in mid-traffic of the core reset run falls while the
+# core's acknowledge of an ID read is still crossing to the fabric clock.
+REGRESS_OUT ?= build/regress
+REGRESS_SEEDS := 9 12
+
+.PHONY: bench-regress
+
+bench-regress:
+	@$(call write_list,$(REGRESS_OUT)/files.f,$(KIT_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/iwerne_cabac_tb.sv)
+	@failed=""; for seed in $(REGRESS_SEEDS); do \
+	  log=$(REGRESS_OUT)/reset_core_seed$$seed.log; \
+	  $(call sim_run,$(REGRESS_OUT)/files.f,iwerne_cabac_tb,+test=reset_core +seed=$$seed) > $$log 2>&1; \
+	  status=$$?; echo "reset_core seed $$seed: $$(grep -m1 '^BENCH' $$log)"; grep -m1 '^ERROR' $$log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench regression failed for reset_core seeds:$$failed"; exit 1; fi; \
+	echo "bench regression passed"
 
 # CONSTRAINTS BEFORE ROUTING
 # The two levels are judged side by side, each on its own cores.
