@@ -447,10 +447,11 @@ core reset``), and the continuous integration runs them at three engines
 as ``make bench-regress``, which fails unless both end with ``BENCH PASS``.
 
 The sweep adds about 700 resets and 79,000 core cycles to the core reset
-run. Its wall-clock time rises from 0.4 s to between 1.2 and 1.9 s
-with three engines and from 0.3 to 0.6 s to about 2 s with four. All
-twelve runs take 11.9 s with three engines and 14.5 s with four. These
-times come from a shared machine and vary by about a third.
+run. Its wall-clock time rises from 0.4 s to 1.2 to 2.0 s with three
+engines and from 0.3 to 0.6 s to 1.8 to 2.7 s with four. All twelve runs
+take 11.9 to 12.2 s with three engines (10.1 s before) and 14.3 to 14.5 s
+with four (14.5 s before). These times come from a shared machine and vary
+by about a third.
 
 Each check was seen to fail once. We ran the bench against a behavioural
 model of the block's ports with one fault built in at a time:
