@@ -263,3 +263,170 @@ follow as T1 to T9.
        pinned, so the partition's layout stays as it was (7370820).
      - utilization check (``make checks``, run record "Release run with
        the partition testbench and the lower core")
+
+Handshakes through resets and isolation
+---------------------------------------
+
+After the acknowledge fault, every crossing between the fabric and core
+clocks and between the always-on core and the enhancement domain was read
+against one rule. A value that one side samples after a synchronized
+request or acknowledge, or after a valid and ready handshake, must stay
+stable until it is taken, through a reset or an isolation of either side.
+A value that is a one-cycle pulse under credits need not be held, but then
+both sides must drop it together. The response registers are taken here
+without their reset, as the fix for that fault makes them. Every row below
+was read for ``core_rst_n`` alone, ``fabric_rst_n`` alone, ``enh_rst_n``
+and ``enh_iso_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 43 15
+
+   * - value
+     - sampled by
+     - held by
+     - verdict
+   * - ``request``
+     - register file, two core edges after it rises
+     - The bridge keeps it high until the acknowledge is seen or the access
+       ends in ERROR. A fabric reset drops it, and the core then takes it
+       once or not at all. After a core reset the core takes no request
+       that it has not first seen low.
+     - holds
+   * - ``request_address``, ``request_write``, ``request_wdata``
+     - register file, at the access
+     - No reset, and their gate opens only for a new request. That needs
+       the request low, the acknowledge and ``engaged`` seen low and the
+       settle count spent, and neither reset opens the gate (S6).
+     - holds
+   * - ``acknowledge``
+     - bridge, through ``u_ack_sync``
+     - A core reset clears it, so the bridge may see it as a pulse or not
+       at all. Any pulse seen completes the access with the response
+       registers, and a pulse missed leaves the not-ready flag high, so the
+       access ends in ERROR, which the specification allows.
+     - need not hold
+   * - ``response_rdata``, ``response_error``
+     - bridge, when it sees the acknowledge
+     - Loaded only at an access. After a core reset the next access waits
+       until the core has seen the request low, which happens only after
+       the bridge has taken the response.
+     - holds
+   * - ``engaged``, ``not_ready``
+     - bridge, before it starts a request
+     - A core reset clears ``engaged`` and sets ``not_ready`` at the same
+       edge. Their two synchronizers can resolve a fabric cycle apart and
+       let a request start, but the core ignores it unless it has seen the
+       request low since its reset. With a long reset the access ends in
+       ERROR, and its address phase then fell in the reset.
+     - holds
+   * - ``core_rst_n`` seen by the bridge
+     - bridge, two fabric edges after the address phase
+     - Not held. A reset shorter than two fabric cycles can be missed, and
+       the access then goes through the handshake ("Iwerne-CABAC
+       interface", section Resets).
+     - need not hold
+   * - beats into the partition (``north_*``)
+     - partition input flops, next edge
+     - Pulse under credits. A beat loaded as ``enh_stop`` rises reaches a
+       partition already in reset. The dispatcher drops the rest of the
+       command and the packer sends END with code 7.
+     - holds
+   * - ``in_credit``
+     - dispatcher, after the landing flop
+     - Pulse. Clamps and cleared landing flops drop the credits in flight,
+       while the dispatcher resets its count to the full depth and the
+       input buffer restarts empty.
+     - holds
+   * - ``rec_valid``, ``rec_data``, ``rec_last``
+     - packer, after the landing flop
+     - Pulse under credits. The clamps close one edge before ``enh_run``
+       falls, and the packer ignores records while ``enh_run`` or its
+       delayed copy is low. A record lost at that edge belongs to a slice
+       that ends with code 7.
+     - holds
+   * - ``rec_credit``
+     - engine 2 output queue
+     - Pulse, lost in the partition reset. The packer returns no credit for
+       records kept over an abort and keeps ``bs_ready[2]`` low until they
+       have gone.
+     - holds
+   * - inter-layer writes and starts (``il_wr_*``, ``il_start``,
+       ``il_au_start``, ``il_width``)
+     - partition landing, store one edge later
+     - Data and valid move together at both stages. A domain reset drops
+       writes, and the pair stays suspended until a base slice with
+       ``au_start`` restarts the store counters.
+     - holds
+   * - store records read by engine 2
+     - engine 2, on ``enh_valid``
+     - Both ends are inside the partition and reset together. Until
+       coupling is back, reads return 0.
+     - holds
+   * - ``il_hold``
+     - base engine, every cycle
+     - Forced to 0 while the domain is down, so the base engine never waits
+       on a store that is off.
+     - holds
+   * - ``suspended``, ``coupling_on``, ``engine_enable[2]``
+     - dispatcher, partition input flops
+     - Levels. The suspension follows ``enh_stop`` at the ports, and the
+       partition input flops reset to 0.
+     - holds
+   * - ``busy`` of engine 2 and ``bin_pulse``
+     - STATUS, BUSY_COUNT, BIN_COUNT
+     - Busy falls one edge after the END record and on the same two flops,
+       so STATUS idle means the END has landed. Both read 0 while the
+       domain is down.
+     - holds
+   * - STATUS idle of engine 2 as the power-down condition
+     - software, before ``enh_iso_en`` rises
+     - Covers a started slice only. A command that was taken before
+       ENGINE_ENABLE bit 2 was cleared waits unstarted in the partition.
+     - can change
+   * - ``bs_ready[2]`` and the beat taken
+     - dispatcher
+     - Falls in the cycle after the reset or isolation is sampled. A beat
+       taken at that edge is part of a command that ends with code 7.
+     - holds
+   * - ``se_valid``, ``se_data`` and the other ``se_*`` outputs
+     - sink, on ``se_ready``
+     - The output register loads only when it is empty or taken. An abort
+       cuts the packer's buffer and stage but never this register. A core
+       reset clears ``se_valid``, as specified.
+     - holds
+   * - reference bus
+     - east stage, two edges later
+     - Always-on flops in the band south of the partition, with no
+       handshake, reset by ``core_rst_n`` alone.
+     - holds
+
+The one crossing that can change is the idle condition of the power
+sequence. The dispatcher stops taking descriptors for engine 2 once
+ENGINE_ENABLE bit 2 is clear. The engine itself will not start a descriptor
+from its input buffer while its enable is low, even one the port took
+before the write. A command queued behind the slice being decoded is
+therefore never started. Busy falls when the first slice ends, software
+sees engine 2 idle and isolates the domain, and the queued slice comes
+back as END with status 7. This goes against "Iwerne-CABAC interface",
+section Registers, where the engine finishes its slice command, and it
+defeats the wait for idle. We confirmed it with the top-level bench on
+``i_basic``. Engine 2 took the descriptor of slice 5 at 4,717 ns while
+slice 2 decoded, and bit 2 was then cleared. STATUS read 0 at 5,797 ns, and
+slice 5 had still not started 3,000 core cycles later. After the specified
+power-down and power-up it ended with status 7, and ERROR_CODE[2] read
+0x0507.
+
+We propose a second power-down in bench run ``power``. Bit 2 is cleared
+once engine 2 holds two commands (the second descriptor taken and the first
+slice still decoding), and the specified sequence follows. Every slice
+taken before the write must end with status 0, and ERROR_CODE[2] must stay
+0. The RTL fix has two parts:
+
+- ``cabac_engine`` takes every descriptor that reaches its input buffer,
+  because the dispatcher already holds back new descriptors of a disabled
+  engine. The engine's ``enable`` input then goes unused.
+- The busy bit in STATUS, but not BUSY_COUNT, is also set while a command
+  of the engine has been taken and not retired (the dispatcher's command
+  credit below ``CMD_DEPTH``). Otherwise STATUS can still read idle
+  between the END of one slice and the start of the next queued one.
