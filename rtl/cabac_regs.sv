@@ -131,11 +131,11 @@ module cabac_regs
     end
   end
 
+  // The response has no reset. A core reset can fall while the acknowledge
+  // is still on its way through the bridge's synchronizer, and the bridge
+  // then takes the response after it, so the response holds until the next access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       response_rdata <= read_value;
       response_error <= !address_valid;
     end
