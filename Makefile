@@ -247,15 +247,18 @@ handoff:
 # and then the project's own checks. Each is run even if one before it fails, and the target
 # fails if any does.
 SIGNOFF_JOBS ?= 4
-# --record renews runs/signoff.csv after a change that moves the figures.
+# --record renews runs/signoff.csv after a change that moves the figures, and --release
+# judges a level by the release bars. Each level can take its own.
 SIGNOFF_FLAGS ?=
+PARTITION_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+TOP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) gds abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) gds abstract
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
+	$(SIGNOFF) run $(PARTITION_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml || status=1; \
+	$(SIGNOFF) run $(TOP_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
