@@ -594,7 +594,8 @@ answered.
      - RO
      - 
      - bits 2:0 busy, bits 6:4 error pending, bit 8 coupling of pair 0
-       suspended, bit 10 enhancement domain in reset or isolated
+       suspended, bit 10 enhancement domain in reset or isolated, bits
+       14:12 command held
    * - 0x010
      - ERROR_CLEAR
      - WO
@@ -635,6 +636,12 @@ records of a slice still wait for the sink. While the sink holds back, the
 bit stays set as long as an END record of a slice that the engine has taken
 lies beyond those two beats and eight records.
 
+The command-held bit of engine e (bit 12 + e) is set from the cycle after
+the first beat of a command for engine e is taken until the output packer
+has put that command's END record into a syntax-out beat. It covers a
+command that waits behind the slice being decoded, which the busy bit does
+not, and a rejected command until its END record.
+
 Same-cycle outcomes:
 
 - When an error and an ERROR_CLEAR of the same engine fall in one core
@@ -644,8 +651,9 @@ Same-cycle outcomes:
   the counter reads 1 afterwards, because the clear applies to the value
   before that cycle's increment.
 - When ENGINE_ENABLE is written to 0 while the engine decodes, the engine
-  finishes its slice command and then takes no beat until it is enabled
-  again.
+  finishes every slice command that the block has already taken, including
+  one that waits behind the current slice, and the block then takes no
+  beat for the engine until it is enabled again.
 - When COUPLING_ENABLE is written while a coupled access unit is decoding,
   the new value takes effect at the next descriptor of pair k.
 
@@ -862,7 +870,7 @@ Enhancement power sequence
 --------------------------
 
 Power-down: software clears ENGINE_ENABLE bit 2 and waits until STATUS
-shows engine 2 idle, the power controller raises ``enh_iso_en``,
+shows engine 2 idle and holding no command (bits 2 and 14 clear), the power controller raises ``enh_iso_en``,
 then lowers ``enh_rst_n``, and the regulator switches the rail off.
 Power-up: the rail is switched on, ``enh_rst_n`` is held low for at least 16
 core cycles after the rail is good, ``enh_iso_en`` falls, ``enh_rst_n`` rises,
@@ -909,8 +917,10 @@ cycle. Everything else in this document holds, with these changes:
      - bit 0, pair 0
      - bits 1:0, bit k for pair k
    * - STATUS
-     - bits 2:0 busy, 6:4 error pending, bit 8 pair 0 suspended
-     - bits 3:0 busy, 7:4 error pending, bits 9:8 pair k suspended
+     - bits 2:0 busy, 6:4 error pending, bit 8 pair 0 suspended, 14:12
+       command held
+     - bits 3:0 busy, 7:4 error pending, bits 9:8 pair k suspended, 15:12
+       command held
    * - ERROR_CODE[e], BIN_COUNT[e], BUSY_COUNT[e]
      - e = 0 to 2
      - e = 0 to 3
@@ -925,4 +935,5 @@ An enhancement reset or isolation resets engines 2 and 3 and both
 inter-layer controllers, aborts the open commands of both engines and
 suspends both pairs, and ``bs_ready[3:2]`` is 0 while it lasts. Before
 power-down, software clears ENGINE_ENABLE bits 2 and 3 and waits until
-STATUS shows both engines idle.
+STATUS shows both engines idle and holding no command (bits 3:2 and
+15:14 clear).
