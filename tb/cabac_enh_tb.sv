@@ -166,6 +166,7 @@ module cabac_enh_tb;
     logic [12:0] mb;
     logic [63:0] data;
     int          jobs_before;  // jobs that must have ended before an access unit starts
+    bit          reset_first;  // the idle partition is reset before this start, which then has no au_start
   } store_t;
 
   beat_t       beats [$];
@@ -487,7 +488,11 @@ module cabac_enh_tb;
   endtask
 
   // Engine 2's commands with base engine 0's store writes of the same set.
-  task automatic load_coupled(string name, int phase);
+  // With unit_resets the idle partition is reset before each access unit, and
+  // the unit's first start goes out without au_start. The reset must leave the
+  // store's counters as au_start does, which the top never relies on, since
+  // it always sends au_start after a reset.
+  task automatic load_coupled(string name, int phase, bit unit_resets = 1'b0);
     string       path;
     logic [95:0] line;
     int          last_unit;
@@ -516,12 +521,13 @@ module cabac_enh_tb;
       end
       case (line[95:92])
         4'h0: begin
-          event_ = '{start: 1'b0, au_start: 1'b0, width: '0, mb: line[76:64], data: line[63:0], jobs_before: 0};
+          event_ = '{start: 1'b0, au_start: 1'b0, width: '0, mb: line[76:64], data: line[63:0], jobs_before: 0,
+                     reset_first: 1'b0};
           store_events.push_back(event_);
         end
         4'h1: begin
           event_ = '{start: 1'b1, au_start: line[88], width: line[87:80], mb: line[76:64], data: '0,
-                     jobs_before: jobs.size()};
+                     jobs_before: jobs.size(), reset_first: line[88] && unit_resets};
           if (line[88]) last_unit = store_events.size();
           store_events.push_back(event_);
         end
@@ -671,7 +677,11 @@ module cabac_enh_tb;
   bit     toggle_store = 1'b0;
   int     toggle_left = 0;
 
+  int     unit_reset_done = -1;   // store event whose reset is done
+  bit     unit_reset_due = 1'b0;  // the next start waits for its reset
+
   always @(posedge core_clk) begin
+    unit_reset_due = 1'b0;
     if (!running) begin
       il_wr_valid <= '0;
       il_start <= '0;
@@ -692,10 +702,12 @@ module cabac_enh_tb;
         store_pause--;
       end else if (store_issued < store_events.size() && !il_hold[lane]) begin
         automatic store_t event_ = store_events[store_issued];
-        if (!event_.au_start || jobs_ended >= event_.jobs_before) begin
+        if (event_.reset_first && unit_reset_done != store_issued) begin
+          unit_reset_due = jobs_ended >= event_.jobs_before;
+        end else if (!event_.au_start || jobs_ended >= event_.jobs_before) begin
           if (event_.start) begin
             il_start[lane] <= 1'b1;
-            il_au_start[lane] <= event_.au_start;
+            il_au_start[lane] <= event_.au_start && !event_.reset_first;
             il_width[8*lane +: 8] <= event_.width;
             if (event_.au_start) written_at.delete();
           end else begin
@@ -1007,6 +1019,11 @@ module cabac_enh_tb;
   // The slice in decoding and every command behind it are sent again after
   // the reset, and their records and bins are expected again.
   task automatic mid_reset();
+    reset_partition();
+    resets_done++;
+  endtask
+
+  task automatic reset_partition();
     int length;
     length = $urandom_range(1, 12);
     running = 1'b0;
@@ -1029,7 +1046,6 @@ module cabac_enh_tb;
     credits = ENH_IN_DEPTH;
     idle_left = 0;
     credit_due.delete();
-    resets_done++;
     @(posedge core_clk);
     running = 1'b1;
     last_move = cycle;
@@ -1063,14 +1079,64 @@ module cabac_enh_tb;
   endtask
 
   // RUN
+  // +test names a test, or several joined by +, and each test runs on every
+  // lane of the build in turn, or on the lane that +lane names. A pass is one
+  // test on one lane. It starts from a reset with the bench's state cleared,
+  // and the run passes when every pass does.
+  int     lanes [$];
+  longint pass_first_cycle = 0;
+  int     unit_resets = 0;       // starts that wait for a reset of the idle partition
+  int     unit_resets_done = 0;
+  bit     stopped = 1'b0;        // the watchdog ended the run
+
   initial begin
+    string list;
+    string tests [$];
+    int    chosen;
     case_dir = "tests/cases";
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    void'($value$plusargs("lane=%d", lane));
-    test_name = "inter";
-    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("lane=%d", chosen)) begin
+      lanes.push_back(chosen);
+    end else begin
+      for (int l = 0; l < ENH_ENGINES; l++) lanes.push_back(l);
+    end
+    list = "inter";
+    void'($value$plusargs("test=%s", list));
+    tests.push_back("");
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == "+") tests.push_back("");
+      else tests[$] = {tests[$], string'(list[i])};
+    end
+    run_passes(tests);
+    $finish;
+  end
+
+  task automatic run_passes(string tests [$]);
+    foreach (tests[t]) begin
+      foreach (lanes[l]) begin
+        clear_pass();
+        test_name = tests[t];
+        lane = lanes[l];
+        load_test();
+        if (lane < 0 || lane >= ENH_ENGINES) load_fail($sformatf("lane %0d outside 0 to %0d", lane, ENH_ENGINES - 1));
+        if (load_failed) return;
+        $display("test %s%s, seed %0d, period %0.3f ns, %0d slices, %0d beats, %0d records, %0d bins", test_name,
+                 (ENH_ENGINES > 1) ? $sformatf(" on lane %0d", lane) : "", seed, period_ns, jobs.size(),
+                 beats.size(), wanted.size(), trace.size());
+        run(t == 0 && l == 0);
+        if (stopped) return;
+      end
+    end
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d failures", failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+  endtask
+
+  task automatic load_test();
     case (test_name)
       "inter": begin
         load_traced("p_basic", 0);
@@ -1092,6 +1158,7 @@ module cabac_enh_tb;
         // the enhancement engine waits on records not yet written.
         if (seed != 1) slow_store_events = store_count_before_store_set;
       end
+      "store_reset": load_coupled("svc_store", 0, 1'b1);
       "errors": begin
         load_records("corrupt", 1'b1, 0);
         load_records("length", 1'b1, 0);
@@ -1118,18 +1185,80 @@ module cabac_enh_tb;
       end
       default: load_fail($sformatf("unknown test %s", test_name));
     endcase
-    if (lane < 0 || lane >= ENH_ENGINES) load_fail($sformatf("lane %0d outside 0 to %0d", lane, ENH_ENGINES - 1));
-    if (load_failed) begin
-      $finish;
-    end else begin
-      $display("test %s, seed %0d, period %0.3f ns, %0d slices, %0d beats, %0d records, %0d bins", test_name,
-               seed, period_ns, jobs.size(), beats.size(), wanted.size(), trace.size());
-      run();
-    end
-  end
+    foreach (store_events[i]) if (store_events[i].reset_first) unit_resets++;
+  endtask
 
-  task automatic run();
+  // Everything that a pass counts or queues starts empty.
+  function automatic void clear_pass();
+    pass_first_cycle = cycle;
+    beats.delete();
+    wanted.delete();
+    trace.delete();
+    jobs.delete();
+    store_events.delete();
+    judge_latency = 1'b1;
+    credit_delay_max = 0;
+    reset_count = 0;
+    disable_test = 1'b0;
+    unit_resets = 0;
+
+    last_move = cycle;
+    next_beat = 0;
+    idle_left = 0;
+    sending_job = 0;
+    store_issued = 0;
+    credit_due.delete();
+    written_at.delete();
+    write_cycles.delete();
+    store_pause = 0;
+    slow_store_events = 0;
+    store_count_before_store_set = 0;
+    hold_cycles = 0;
+    jobs_ended = 0;
+    toggle_store = 1'b0;
+    toggle_left = 0;
+    unit_reset_done = -1;
+
+    next_bin = 0;
+    job_bins = 0;
+    last_bin_cycle = cycle;
+    judged_switches = 0;
+    judged_maps = 0;
+    dropped = 0;
+    worst_switch = 0;
+    worst_map = 0;
+    bins_seen = 0;
+    ending_job = 0;
+    first_bin_cycle.delete();
+    final_bin_cycle.delete();
+    first_bin_time.delete();
+    final_bin_time.delete();
+    phase_bins.delete();
+    judged_reads = 0;
+    waited_reads = 0;
+    zero_reads = 0;
+    worst_read = 0;
+    judged_misses = 0;
+    judged_hits = 0;
+    worst_miss = -99;
+    worst_hit = -99;
+
+    record_in_job = 0;
+    records_seen = 0;
+    last_end_cycle = cycle;
+    last_sent_cycle = cycle;
+    resets_done = 0;
+    disables_done = 0;
+    unit_resets_done = 0;
+  endfunction
+
+  // The first pass of a run prints the workload figures, later ones only
+  // their own line.
+  task automatic run(bit figures);
     // reset
+    rst_n <= 1'b0;
+    engine_enable <= '0;
+    coupling_enable <= '0;
     credits = ENH_IN_DEPTH;
     reset_counters();
     judge_miss = judge_latency;
@@ -1159,6 +1288,17 @@ module cabac_enh_tb;
         end
       end
       begin
+        // the idle partition reset before a unit start that waits for it
+        forever begin
+          wait (unit_reset_due && unit_reset_done != store_issued);
+          wait (!busy[lane]);
+          repeat ($urandom_range(1, 40)) @(posedge core_clk);
+          reset_partition();
+          unit_reset_done = store_issued;
+          unit_resets_done++;
+        end
+      end
+      begin
         forever begin
           @(posedge core_clk);
           if (ending_job < jobs.size() && jobs[ending_job].suspend && coupling_enable[lane]
@@ -1184,55 +1324,58 @@ module cabac_enh_tb;
         $display("BENCH FAIL watchdog: nothing moved for %0d cycles (beat %0d of %0d, slice %0d of %0d, bin %0d of %0d, store event %0d of %0d)",
                  WATCHDOG_CYCLES, next_beat, beats.size(), ending_job, jobs.size(), next_bin, trace.size(),
                  store_issued, store_events.size());
-        $finish;
+        stopped = 1'b1;
         return;
       end
     end
     repeat (20) @(posedge core_clk);
     running = 1'b0;
+    disable fork;
 
-    if (test_name == "workload") report_workload();
+    if (test_name == "workload") report_workload(figures);
     if (store_events.size() != 0 && judge_latency) begin
       $display("STORE reads judged %0d, worst switch %0d cycles less waits and base writes, %0d reads that waited for their record, %0d zero reads",
                judged_reads, worst_read, waited_reads, zero_reads);
       if (judged_reads == 0) fail("no switch next to a store read judged");
     end
+    if (unit_resets != 0) $display("UNIT RESETS %0d before a start without au_start", unit_resets_done);
     if (judge_miss) begin
       $display("FLAGS mispredicted %0d, worst cost %0d; predicted %0d, worst cost %0d", judged_misses, worst_miss,
                judged_hits, worst_hit);
     end
     $display("SUMMARY slices %0d, records %0d, bins %0d, switches judged %0d, worst switch %0d, map pairs judged %0d, worst map gap %0d, dropped %0d, resets %0d, disables %0d, hold cycles %0d, cycles %0d",
              ending_job, records_seen, bins_seen, judged_switches, worst_switch, judged_maps, worst_map, dropped,
-             resets_done, disables_done, hold_cycles, cycle);
+             resets_done, disables_done, hold_cycles, cycle - pass_first_cycle);
     if (trace.size() != 0 && next_bin != trace.size()) fail($sformatf("%0d bins decoded, the trace has %0d", next_bin, trace.size()));
     if (resets_done != reset_count) fail($sformatf("%0d of %0d resets done", resets_done, reset_count));
+    if (unit_resets_done != unit_resets) fail($sformatf("%0d of %0d resets before a unit done", unit_resets_done, unit_resets));
     if (disable_test && disables_done != 2) fail($sformatf("%0d of 2 disables done", disables_done));
     if (judge_latency && trace.size() != 0 && (judged_switches == 0 || judged_maps == 0)) fail("nothing judged");
     if (judge_miss && judged_misses == 0) fail("no mispredicted flag judged");
-    if (failures != 0) begin
-      $display("BENCH FAIL %0d failures", failures);
-    end else begin
-      $display("BENCH PASS");
-    end
-    $finish;
   endtask
 
   // WORKLOAD FIGURES
   // Phase 0 is the sustained decode, phase 1 the peak on intra slices.
-  task automatic report_workload();
+  task automatic report_workload(bit figures);
     int cycles_per_kbin;
     if (!first_bin_cycle.exists(0) || !first_bin_cycle.exists(1)) begin
       fail("a workload phase decoded no bin");
       return;
     end
     cycles_per_kbin = int'((final_bin_cycle[0] - first_bin_cycle[0] + 1) * 1000 / phase_bins[0]);
-    $display("FIGURE cycles_per_kbin %0d", cycles_per_kbin);
+    if (figures) $display("FIGURE cycles_per_kbin %0d", cycles_per_kbin);
     if (cycles_per_kbin > KBIN_BUDGET) begin
       fail($sformatf("%0d cycles per 1000 bins in the sustained phase, budget %0d", cycles_per_kbin, KBIN_BUDGET));
     end
-    $display("FIGURE se_switch_cycles_max %0d", worst_switch);
-    $display("FIGURE peak_start_ns %0d", longint'($ceil(first_bin_time[1])));
-    $display("FIGURE peak_end_ns %0d", longint'($floor(final_bin_time[1])));
+    if (figures) begin
+      $display("FIGURE se_switch_cycles_max %0d", worst_switch);
+      $display("FIGURE peak_start_ns %0d", longint'($ceil(first_bin_time[1])));
+      $display("FIGURE peak_end_ns %0d", longint'($floor(final_bin_time[1])));
+    end else begin
+      $display("LANE %0d cycles_per_kbin %0d, se_switch_cycles_max %0d, peak from %0d to %0d ns", lane,
+               cycles_per_kbin, worst_switch, longint'($ceil(first_bin_time[1])),
+               longint'($floor(final_bin_time[1])));
+    end
   endtask
 
   initial begin
