@@ -51,7 +51,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=inter",
+      "+test=inter+motion",
       "+test=layer1",
       "+test=base_mode",
       "+test=coupled",
@@ -61,7 +61,7 @@
       "+test=reset +seed=2",
       "+test=disable",
       "+test=disable +seed=2",
-      "+test=coupled +lane=1"
+      "+test=store_reset+errors +seed=2"
     ],
     "defines": [
       "CABAC_ENGINES=4"
