@@ -585,8 +585,9 @@ Stimulus
    * - ``core_clk``
      - period from ``+period_ns``, 1.122 ns by default
    * - ``rst_n``
-     - low for 10 to 15 cycles at the start, and for 1 to 12 cycles in
-       mid-slice in the ``reset`` run
+     - low for 10 to 15 cycles at the start of each pass, for 1 to 12
+       cycles in mid-slice in the ``reset`` run, and for 1 to 12 cycles
+       before each access unit in the ``store_reset`` run
    * - ``engine_enable``
      - high after the reset, low twice for 300 cycles in the ``disable``
        run
@@ -604,9 +605,11 @@ Stimulus
    * - ``il_start``, ``il_au_start``, ``il_width``, ``il_wr_valid``,
        ``il_wr_mb``, ``il_wr_data``
      - the store writes of base engine 0 from ``SET.il.hex``, stopped
-       while ``il_hold`` is high; in the ``workload`` run the address and
-       data move every 400 to 700 cycles with ``il_wr_valid`` low, as the
-       port of an uncoupled base engine does
+       while ``il_hold`` is high, with ``il_au_start`` low on the first
+       start after each reset of the ``store_reset`` run; in the
+       ``workload`` run the address and data move every 400 to 700 cycles
+       with ``il_wr_valid`` low, as the port of an uncoupled base engine
+       does
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 0
 
@@ -660,6 +663,11 @@ Runs
    * - ``+test=coupled +seed=2``
      - as above, with slow writes in the first two sets
      - as ``coupled``
+   * - ``+test=store_reset``
+     - the units that fill the store and the suspended slice, with a
+       reset of the idle partition before each access unit, whose first
+       base slice start then has ``il_au_start`` low (see below)
+     - ``svc_store``
    * - ``+test=errors``
      - every accepted uncoupled command of every engine, since the
        enhancement engine decodes all three layers alike: corrupt data
@@ -681,21 +689,45 @@ are never sent. Bins are judged in the runs with traced sets, which are
 all but ``errors`` and ``disable``, and in ``reset`` only in the traced
 ``p_basic`` slices.
 
-The per-lane ports have one lane for each enhancement engine, and
-``+lane=N`` (0 by default) chooses the lane that the bench drives and
-judges. Lane 0 is engine 2, and lane 1 is engine 3 of the four-engine
-build. Either lane gets engine 2's commands and is judged against the same
+The per-lane ports have one lane for each enhancement engine. Lane 0 is
+engine 2, and lane 1 is engine 3 of the four-engine build. A run takes its
+test on every lane in turn, or on the lane that ``+lane=N`` names, and
+``+test`` can join several tests with ``+`` (``+test=inter+motion``),
+which then run one after the other. Each test on each lane is a pass of
+its own. It begins with the same reset as the start of a run and with the
+bench's counters and queues cleared, and the run passes only if every pass
+does. Either lane gets engine 2's commands and is judged against the same
 records and trace, since the two engines are the same hardware and the
 engine reads no engine number from a command. The other lane has its
 enables set as the driven one but gets no beat, credit or store write, and
 its ``rec_valid``, ``rec_last``, ``bin_pulse``, ``busy``, ``in_credit`` and
-``il_hold`` must stay 0 throughout the run. A lane that the build lacks
-fails the run at loading. The four-engine design file adds
-``+test=coupled +lane=1`` to the eleven runs above, as sign-off takes at
-most twelve, and that run gives the same results as ``+test=coupled``.
-The ``motion`` run of both lanes stands in ``signoff/cabac_enh_x4.toml``
-as a second extra bench, because the design file's bench is full. The
-three-engine sign-off leaves it out.
+``il_hold`` must stay 0 throughout the pass. A lane that the build lacks
+fails the run at loading.
+
+At three engines there is one lane, so every run is a single pass and
+prints what it printed before. The four-engine design file runs every
+test on both lanes, adds ``motion`` to the ``inter`` run, and has
+``+test=store_reset+errors +seed=2`` as its twelfth run, so that its own
+bench takes the motion, error, drain and emulation prevention cases to
+engine 3 as well. The ``workload`` run prints its figures from lane 0 and
+a ``LANE 1`` line with the same measures for lane 1, and both lanes must
+meet the throughput budget. The ``motion`` run of both lanes also stands
+in ``signoff/cabac_enh_x4.toml`` as a second extra bench. The three-engine
+design file keeps its eleven runs.
+
+The ``store_reset`` run checks the store's counters after a reset. Before
+each access unit of ``svc_store`` the bench waits until the lane has ended
+every slice before the unit and ``busy`` is low, resets the partition, and
+sends the unit's first base slice start with ``il_au_start`` low. A reset
+must leave the counters as an access-unit start does, so the records and
+bins are those of ``svc_store`` in the ``coupled`` run. The top never
+sends such a start,
+because it suspends the pair at an enhancement reset until a base slice
+with ``au_start`` ("Iwerne-CABAC interface", section Inter-layer
+coupling), so this is a property of the partition's ports alone. With a
+wrong reset value of the 2:1 release point, ``il_hold`` stays low while
+the store fills, the bench's writes overwrite records that are still
+needed, and the decoded records differ.
 
 Checks
 ~~~~~~
@@ -726,10 +758,11 @@ Checks
   wait in its buffer.
 - Workload: at most 1,300 cycles per 1,000 bins in the sustained phase
   ("Iwerne-CABAC plan", section Throughput).
-- A case file that cannot be read or has no end line, a traced run in which
-  no switch, no map gap or no mispredicted flag is judged, a coupled run in
-  which no store read is judged, 20,000 cycles without a beat, record or
-  bin, or 5 ms of simulated time fail the run.
+- A case file that cannot be read or has no end line, a traced pass in
+  which no switch, no map gap or no mispredicted flag is judged, a coupled
+  pass in which no store read is judged, a ``store_reset`` pass with a
+  unit reset left out, 20,000 cycles without a beat, record or bin, or
+  5 ms of simulated time fail the run.
 
 A mispredicted flag is judged from the flag values in the trace. The bench
 keeps one two-bit counter for each of mb_skip_flag, coded_block_flag and
@@ -753,12 +786,12 @@ switch may take 4 cycles, 2 more for the read, and one more for each base
 write that holds the store's port. After a suspension the pair answers
 with zeros, which are judged the same way without a write.
 
-Every run prints one line with the slices, records, bins, the switches and
-map gaps judged and the worst of them, the measures dropped, resets,
+Every pass prints one line with the slices, records, bins, the switches
+and map gaps judged and the worst of them, the measures dropped, resets,
 disables, the cycles in which ``il_hold`` was high, and the cycles of the
-run. Traced runs add the mispredicted and predicted flags with their worst
-cost, and coupled runs the store reads judged, waited and answered with
-zeros.
+pass. Traced passes add the mispredicted and predicted flags with their
+worst cost, coupled passes the store reads judged, waited and answered
+with zeros, and ``store_reset`` passes the resets before a unit.
 
 Figures
 ~~~~~~~
@@ -983,6 +1016,23 @@ for the survivors", sections Partition 23 and Survivor 2 and partition
 26). Survivor 26 remains undecided. Coverage by this bench alone is 97.6%
 of lines and 97.3% of branches.
 
+At four engines, with both lanes in every run, the design file's bench
+alone catches 27 of the 30 mutants of the ``cabac_enh_x4`` draw (one more
+proved equivalent, one set aside) and 19 of the 20 in control logic (two
+proved equivalent), against 23 of 30 before. Its coverage is 98.6% of
+lines and 98.3% of branches, and the twelve runs take 10.8 s together in
+the simulator. The lane 1 passes catch the three survivors of engine 3
+that only the extra benches had caught: 4, the aligner's zero byte detect
+(``disable``, with ``epb``), 7, a stored list 1 vertical mvd
+(``inter+motion``), and 24, the aligner's drain state (``disable``).
+``store_reset`` catches 26, the reset value of engine 2's ``row_start``,
+which is survivor 23 of the three-engine draw. Survivors 17 and 25 are the
+three-engine survivors 17 and 22 in engine 2, proved to change no output,
+and survivors 3 and 97 in engine 3 change no output of the parser (run
+record "Four-engine derivative: first synthesis, layout and sign-off",
+section Sign-off). The three-engine runs are unchanged, so ``store_reset``
+does not count there.
+
 On the routed netlist of release 1.0, the gate-level check passes every run
 on the synthesised and the final netlist, from three random starts and from
 all ones. The partition's power, taken in the peak window of the
@@ -1045,6 +1095,11 @@ and ``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``).
    * - the expected END code 5 of engine 2's first ``length`` slice made 0
      - ``errors``
      - END 5000de05, expected 5000de00
+   * - reset value 0x200 of the store controller's ``row_start``
+       (``mutant_enh23.sed``, on ``rtl/cabac_il_ctrl.sv``)
+     - ``store_reset`` (``coupled`` passes)
+     - record mismatch in the 2:1 unit that fills the store (engine 2
+       command 3 of ``svc_store``, record 232)
    * - ``busy`` held once it rises (``cabac_enh.sv``)
      - ``inter``, ``disable``
      - busy high 17 cycles after the last END with no command sent
