@@ -19,6 +19,8 @@ module iwerne_cabac_tb;
   localparam logic [31:0] STATUS_ENH_DOWN = 32'h400;
   localparam logic [31:0] STATUS_BUSY = 32'(ALL_ENGINES);
   localparam logic [31:0] STATUS_ERRORS = 32'(ALL_ENGINES) << 4;
+  localparam logic [31:0] STATUS_HELD = 32'(ALL_ENGINES) << 12;
+  localparam logic [31:0] STATUS_ENH_HELD = 32'(ENH_ENGINES) << 12;
   localparam int SCAN_CHAINS = 14 + 6 * PAIRS;     // chains 14 and up leave the enhancement domain
   localparam int COUPLING_VALUES = 1 << PAIRS;
 
@@ -437,6 +439,7 @@ module iwerne_cabac_tb;
 
   int    descriptors_moved [ENGINES];
   int    ends_received [ENGINES];
+  int    ends_offered [ENGINES];          // END beats shown on the syntax-out port, taken or not
   bit    command_open [ENGINES];
 
   function automatic bit source_sendable(int engine);
@@ -915,6 +918,8 @@ module iwerne_cabac_tb;
         if (se_valid !== 1'b1 || {se_engine, se_last, se_data} !== se_waiting_beat)
           fail("syntax-out beat changed or withdrawn before it was taken");
       end
+      if (se_valid === 1'b1 && !se_waiting && se_last === 1'b1 && se_engine < ENGINES)
+        ends_offered[se_engine]++;
       if (se_valid === 1'b1 && se_ready === 1'b1) begin
         progress = 1;
         if (sink_grant > 0)
@@ -1256,7 +1261,8 @@ module iwerne_cabac_tb;
     expected_status = 0;
     for (int e = 0; e < ENGINES; e++)
       expected_status[4 + e] = error_latched[e];
-    reg_expect(REG_STATUS, expected_status, STATUS_BUSY | STATUS_ERRORS, "STATUS busy and error bits when idle");
+    reg_expect(REG_STATUS, expected_status, STATUS_BUSY | STATUS_HELD | STATUS_ERRORS,
+               "STATUS busy, held and error bits when idle");
     if (clear) begin
       reg_write(REG_ERROR_CLEAR, 32'(ALL_ENGINES));
       for (int e = 0; e < ENGINES; e++)
@@ -1564,6 +1570,7 @@ module iwerne_cabac_tb;
     for (int e = 0; e < ENGINES; e++) begin
       descriptors_moved[e] = 0;
       ends_received[e] = 0;
+      ends_offered[e] = 0;
       error_latched[e] = 0;
     end
 
@@ -2456,13 +2463,96 @@ module iwerne_cabac_tb;
   endtask
 
   // ENHANCEMENT POWER SEQUENCE
-  task automatic run_power();
+  int held_judged;
+  int held_missed [ENGINES];
+
+  // A STATUS read that also judges the command-held bits: an engine with a descriptor taken before
+  // the read and no END beat offered on the syntax-out port by its answer must show its bit. Only
+  // the first miss of each engine counts as an error, so that a run without the bits still reaches
+  // the power-down.
+  task automatic read_status_held(output logic [31:0] status);
+    int taken [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      taken[e] = descriptors_moved[e];
+    reg_read(REG_STATUS, status);
+    for (int e = 0; e < ENGINES; e++)
+      if (taken[e] > ends_offered[e]) begin
+        held_judged++;
+        if (!status[12 + e]) begin
+          held_missed[e]++;
+          if (held_missed[e] == 1)
+            fail($sformatf("STATUS 0x%04h: bit %0d clear while engine %0d holds %0d command%s without an END beat",
+                           status[15:0], 12 + e, e, taken[e] - ends_offered[e],
+                           choose(taken[e] - ends_offered[e] > 1, "s", "")));
+        end
+      end
+  endtask
+
+  // Software's half of the power-down: poll STATUS until every enhancement engine is idle and holds
+  // no command. Every slice taken must then have offered its END beat, and the bench lets the sink
+  // take those beats before the domain is isolated.
+  task automatic wait_enh_released();
     logic [31:0] status;
     int          polls;
+    int          cycles;
+    polls = 0;
+    do begin
+      read_status_held(status);
+      polls++;
+      if (polls > 2000) begin
+        fail("STATUS never showed the enhancement engines idle and holding no command");
+        end_run();
+      end
+    end while ((status & (32'(ENH_ENGINES) | STATUS_ENH_HELD)) != 0);
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      if (ends_offered[e] != descriptors_moved[e])
+        fail($sformatf("STATUS 0x%04h shows engine %0d idle and holding no command, but %0d of the slices it took sent no END",
+                       status[15:0], e, descriptors_moved[e] - ends_offered[e]));
+    cycles = 0;
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      while (descriptors_moved[e] != ends_received[e] && cycles < 2000) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+  endtask
 
+  // Isolation, reset and rail off, then power-up in the specified order and the enable set again.
+  task automatic enh_power_cycle();
+    core_cycles(8);
+    enh_quiet = 1;
+    enh_iso_en = 1'b1;
+    core_cycles(2);
+    enh_rst_n = 1'b0;
+    for (int k = 0; k < PAIRS; k++)
+      pair_suspended[k] = 1;
+    core_cycles(20);
+    reg_expect(REG_STATUS, STATUS_ENH_DOWN | STATUS_SUSPENDED,
+               STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES) | STATUS_ENH_HELD,
+               "STATUS while the enhancement domain is off");
+    core_cycles(300);
+
+    // power-up
+    core_cycles(20);
+    enh_iso_en = 1'b0;
+    core_cycles(2);
+    enh_rst_n = 1'b1;
+    core_cycles(20);
+    reg_expect(REG_STATUS, STATUS_SUSPENDED,
+               STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES) | STATUS_ENH_HELD,
+               "STATUS after power-up, enhancement engines still disabled");
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      disable_state[e] = 0;
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
+    enh_quiet = 0;
+  endtask
+
+  task automatic run_power();
     sink_ready_percent = 80;
     source_idle_percent = 5;
     source_bogus_percent = 10;
+    held_judged = 0;
+    for (int e = 0; e < ENGINES; e++)
+      held_missed[e] = 0;
     load_set("i_basic");
     for (int pass = 0; pass < 6; pass++)
       queue_set(BASE_ENGINES);
@@ -2476,44 +2566,11 @@ module iwerne_cabac_tb;
     reg_write(REG_ENGINE_ENABLE, 32'(BASE_ENGINES));
     for (int e = ENH_ENGINE; e < ENGINES; e++)
       disable_state[e] = command_open[e] ? 1 : 2;
-    polls = 0;
-    do begin
-      reg_read(REG_STATUS, status);
-      polls++;
-      if (polls > 2000) begin
-        fail("STATUS never showed the enhancement engines idle");
-        end_run();
-      end
-    end while ((status & 32'(ENH_ENGINES)) != 0);
-    for (int e = ENH_ENGINE; e < ENGINES; e++)
-      while (descriptors_moved[e] != ends_received[e])
-        @(negedge core_clk);
-    core_cycles(8);
-    enh_quiet = 1;
-    enh_iso_en = 1'b1;
-    core_cycles(2);
-    enh_rst_n = 1'b0;
-    for (int k = 0; k < PAIRS; k++)
-      pair_suspended[k] = 1;
-    core_cycles(20);
-    reg_expect(REG_STATUS, STATUS_ENH_DOWN | STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES),
-               "STATUS while the enhancement domain is off");
-    core_cycles(300);
-
-    // power-up
-    core_cycles(20);
-    enh_iso_en = 1'b0;
-    core_cycles(2);
-    enh_rst_n = 1'b1;
-    core_cycles(20);
-    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED | 32'(ENH_ENGINES),
-               "STATUS after power-up, enhancement engines still disabled");
-    for (int e = ENH_ENGINE; e < ENGINES; e++)
-      disable_state[e] = 0;
-    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
-    enh_quiet = 0;
+    wait_enh_released();
+    enh_power_cycle();
     wait_done("enhancement slices after power-up");
     check_error_registers();
+    $display("command-held bits judged %0d times, missing %0d times", held_judged, held_missed.sum());
   endtask
 
   // REGISTERS AND AHB
@@ -2918,6 +2975,7 @@ module iwerne_cabac_tb;
       source_stop_order[e] = -1;
       descriptors_moved[e] = 0;
       ends_received[e] = 0;
+      ends_offered[e] = 0;
       command_open[e] = 0;
       slice_open[e] = 0;
       slice_skip[e] = 0;
