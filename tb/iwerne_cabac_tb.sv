@@ -2546,6 +2546,63 @@ module iwerne_cabac_tb;
     enh_quiet = 0;
   endtask
 
+  // Power-down while each enhancement engine decodes one slice and holds the descriptor of the next.
+  // Every enhancement engine gets the same slices of engine 2, so that all reach that state together.
+  task automatic power_down_held();
+    logic [31:0] status;
+    int          ends_before [ENGINES];
+    bit          waiting;
+
+    load_set("i_basic");
+    if (set_command_start[ENH_ENGINE].size() < 2) begin
+      fail("i_basic needs two commands on engine 2");
+      end_run();
+    end
+    queue_set(BASE_ENGINES);
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      ends_before[e] = ends_offered[e];
+      queue_slice(ENH_ENGINE, 0, e);
+      queue_slice(ENH_ENGINE, 1, e);
+      queue_slice(ENH_ENGINE, 0, e);
+    end
+
+    // held from the first descriptor on
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      while (descriptors_moved[e] == ends_before[e])
+        @(negedge core_clk);
+    read_status_held(status);
+
+    // second descriptor taken, first slice still decoding
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+        if (ends_offered[e] != ends_before[e]) begin
+          fail($sformatf("engine %0d ended its first slice before every enhancement engine held two commands", e));
+          end_run();
+        end
+        if (descriptors_moved[e] - ends_before[e] < 2)
+          waiting = 1;
+      end
+    end while (waiting);
+    read_status_held(status);
+    reg_write(REG_ENGINE_ENABLE, 32'(BASE_ENGINES));
+    for (int e = ENH_ENGINE; e < ENGINES; e++) begin
+      disable_state[e] = command_open[e] ? 1 : 2;
+      if (ends_offered[e] != ends_before[e])
+        fail($sformatf("engine %0d ended its first slice before ENGINE_ENABLE was written", e));
+      $display("engine %0d disabled with %0d commands taken, the last one %s", e, descriptors_moved[e] - ends_before[e],
+               choose(command_open[e], "still open", "complete"));
+    end
+
+    wait_enh_released();
+    enh_power_cycle();
+    wait_done("i_basic after the power-down with a command held");
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      reg_expect(REG_ERROR_CODE + 4 * e, 32'h0, 32'h0000_FF0F,
+                 $sformatf("ERROR_CODE[%0d] after the power-down with a command held", e));
+  endtask
+
   task automatic run_power();
     sink_ready_percent = 80;
     source_idle_percent = 5;
@@ -2569,6 +2626,9 @@ module iwerne_cabac_tb;
     wait_enh_released();
     enh_power_cycle();
     wait_done("enhancement slices after power-up");
+    check_error_registers();
+
+    power_down_held();
     check_error_registers();
     $display("command-held bits judged %0d times, missing %0d times", held_judged, held_missed.sum());
   endtask
