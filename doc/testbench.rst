@@ -74,7 +74,8 @@ Checks in every run
   for 20,000 core cycles, and a run stops at 5 ms of simulated time.
 - At the end of most runs ERROR_CODE and STATUS are compared with the first
   nonzero END status of each engine since the last clear, ERROR_CLEAR is
-  written, and the registers are read again.
+  written, and the registers are read again. The busy and command-held bits
+  of STATUS must then be 0.
 
 Each engine also carries a latency monitor (``cabac_engine_monitor``), which
 the testbench cannot read, since it sees the block only at its ports. The
@@ -165,7 +166,9 @@ Runs
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
        base engines decode; the isolated domain's scan outputs are checked
-       in every cycle.
+       in every cycle. Then a second power-down with ENGINE_ENABLE cleared
+       while engine 2 decodes one slice and holds the next command (see
+       below).
      - ``i_basic``
      - R7
    * - ``+test=ahb``
@@ -335,6 +338,32 @@ Enhancement reset and power:
   set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
   set again.
 
+Power-down with a command held (``power``): after the first power cycle,
+engine 2 gets slices 2 and 5 of ``i_basic`` and slice 2 again. When it has
+taken the descriptor of slice 5 and slice 2 has not yet offered its END,
+ENGINE_ENABLE bit 2 is cleared. The engine then holds two commands, the
+second still open, so the block must take the rest of slice 5 and nothing
+of the third command. The bench polls STATUS until bits 2 and 14 are both
+clear and then powers the domain down and up as the interface
+specification orders it. The run checks the following:
+
+- When the poll ends, every slice that engine 2 took has offered its END
+  beat on the syntax-out port.
+- Both slices come back with all their records and status 0, and after
+  power-up ERROR_CODE[2] reads 0. The third slice decodes once the enable
+  is set again.
+- The run fails if slice 2 offers its END before the second descriptor is
+  taken or before the write completes, because the state would then not
+  be reached.
+
+Command-held bits (``power``): every STATUS read of the run judges bits
+14:12. An engine that took a descriptor before the read was posted and had
+offered no END beat for it by the answer must show its bit. This covers
+the read right after engine 2 takes its first descriptor, the read while
+the second waits, and every poll. Only the first miss of each engine
+counts as an error, so that a design without the bits still reaches the
+power-down. The run prints how many times a bit was judged.
+
 STATUS busy (``ahb``): each engine in turn gets a slice of 17 or 18
 records and a slice of one skipped macroblock (``busy_tail``) while the
 sink takes nothing. The sink then takes one beat at a time, and after each
@@ -452,6 +481,19 @@ engines and from 0.3 to 0.6 s to 1.8 to 2.7 s with four. All twelve runs
 take 11.9 to 12.2 s with three engines (10.1 s before) and 14.3 to 14.5 s
 with four (14.5 s before). These times come from a shared machine and vary
 by about a third.
+
+The power-down with a command held fails on the RTL without the
+command-held bits. STATUS reads 0x0007 with bits 14:12 clear at the first
+poll (84 ns), and the second poll ends at 95,304 ns with STATUS 0x0103
+while slice 5 has not offered its END. That slice then comes back during
+isolation as a single END record with code 7 (0x50000507), and
+ERROR_CODE[2] reads 0x0507 after power-up. With four engines both
+enhancement engines fail the same way (slice 6, code 7). With the bits in
+STATUS and a disabled engine kept running until it holds no command, the
+power run passes with three and with four engines and judges the held bits
+1,269 and 1,849 times. It now takes 1.9 to 2.0 s with three engines and
+1.3 to 1.4 s with four (0.9 s before), and all twelve runs take 12.8 to
+14.2 s and 16.6 s.
 
 Each check was seen to fail once. We ran the bench against a behavioural
 model of the block's ports with one fault built in at a time:
@@ -580,6 +622,13 @@ Limits
   release. A fault that leaves the synchronizer's output acting beside the
   port in test mode is not seen, and cannot be at the ports, because the
   synchronizer is cleared at once whenever the port is low.
+- The command-held bits are judged only at the reads of the power run and
+  when the engines are idle. The cycle in which a bit falls against its END
+  beat is not judged, nor is the bit of a rejected command, because the
+  bench cannot place a read in a given core cycle.
+- In the power-down with a command held the second command is still open
+  when the enable falls. A second command taken whole before the write, or
+  a third one, is not reached with ``i_basic``.
 - The scan outputs are judged only while the enhancement domain is
   isolated. The RTL ties them low and the chains exist only in the
   netlist, so scan shift is not simulated here ("Checks beside sign-off",
@@ -608,8 +657,11 @@ above holds with these changes:
   run on engine 2 and then on engine 3, because only one engine's beat can
   wait on the syntax-out port while the sink is held, and the other engine
   then holds fewer than four slices.
-- The power run clears ENGINE_ENABLE bits 2 and 3, waits for both engines
-  idle, and powers them down and up together.
+- The power run clears ENGINE_ENABLE bits 2 and 3, waits until both
+  engines are idle and hold no command (bits 3:2 and 15:14), and powers
+  them down and up together. In the power-down with a command held both
+  engines get engine 2's slices (2 and 6), so that each takes its second
+  descriptor while its first slice still decodes.
 - In the reset runs COUPLING_ENABLE is written with both pair bits equal,
   or with any value where the reads are judged against the written one.
   ENGINE_ENABLE resets to 0xF, and the registers of engine 4 are the
