@@ -39,6 +39,7 @@ module cabac_dispatch
   // slice commands to the packer
   output logic [ENGINES-1:0]                  cmd_push,
   output logic [ENGINES-1:0]                  cmd_forwarded,  // the engine will send the END record
+  output logic [ENGINES-1:0]                  cmd_held,       // a taken command is not yet retired
   output logic [ENGINES-1:0][3:0]             cmd_code,
   output logic [ENGINES-1:0][7:0]             cmd_slice_id,
   input  logic [ENGINES-1:0]                  cmd_retire,
@@ -446,6 +447,7 @@ module cabac_dispatch
     assign credit_next = down ? 4'(DEPTH)
                               : credit + 4'(in_credit[e]) + 4'(returned) - 4'(taking);
     assign cmd_credit_next = cmd_credit + CMD_BITS'(cmd_retire[e]) - CMD_BITS'(taking && !port_open[e]);
+    assign cmd_held[e] = cmd_credit != CMD_BITS'(CMD_DEPTH);
     assign open_next = taking ? !bs_last : port_open[e];
     assign desc_pending = (taking && !port_open[e]) || s0_eval || s1_held[e];
 

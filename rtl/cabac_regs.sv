@@ -28,6 +28,7 @@ module cabac_regs
   input  logic [ENGINES-1:0][3:0]     error_code,
   input  logic [ENGINES-1:0][7:0]     error_slice_id,
   input  logic [ENH_ENGINES-1:0]      suspended,
+  input  logic [ENGINES-1:0]          held,
   input  logic                        enh_down
 );
 
@@ -112,6 +113,7 @@ module cabac_regs
       read_value[4 +: ENGINES] = error_pending;
       read_value[8 +: ENH_ENGINES] = suspended;
       read_value[10] = enh_down;
+      read_value[12 +: ENGINES] = held;
     end else if (!hit_error_clear && !hit_counter_clear) begin
       address_valid = 1'b0;
       for (int e = 0; e < ENGINES; e++) begin

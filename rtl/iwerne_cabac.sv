@@ -112,6 +112,12 @@ module iwerne_cabac
   logic [ENGINES-1:0][3:0] error_code;
   logic [ENGINES-1:0][7:0] error_slice_id;
   logic [PAIRS-1:0]        suspended;
+  logic [ENGINES-1:0]      cmd_held;
+  logic [ENGINES-1:0]      engine_run;
+
+  // An engine also runs while it holds a command that was taken before its
+  // enable fell, so every command taken is finished before STATUS shows it idle.
+  assign engine_run = engine_enable | cmd_held;
 
   logic        request;
   logic [9:0]  request_address;
@@ -170,6 +176,7 @@ module iwerne_cabac
     .error_code      (error_code),
     .error_slice_id  (error_slice_id),
     .suspended       (suspended),
+    .held            (cmd_held),
     .enh_down        (!enh_run)
   );
 
@@ -217,6 +224,7 @@ module iwerne_cabac
     .in_credit       (in_credit),
     .cmd_push        (cmd_push),
     .cmd_forwarded   (cmd_forwarded),
+    .cmd_held        (cmd_held),
     .cmd_code        (cmd_code),
     .cmd_slice_id    (cmd_slice_id),
     .cmd_retire      (cmd_retire),
@@ -291,7 +299,7 @@ module iwerne_cabac
       .clk            (core_clk),
       .rst_n          (core_rst_sync_n),
       .scan_en        (scan_en),
-      .enable         (engine_enable[e]),
+      .enable         (engine_run[e]),
       .in_valid       (beat_valid[e]),
       .in_data        (beat_data[e]),
       .in_last        (beat_last[e]),
@@ -418,7 +426,7 @@ module iwerne_cabac
     .test_mode       (test_mode),
     .scan_in         (scan_in[SCAN_CHAINS-1 -: ENH_SCAN_CHAINS]),
     .scan_out        (enh_scan_out),
-    .engine_enable   (engine_enable[ENGINES-1:BASE]),
+    .engine_enable   (engine_run[ENGINES-1:BASE]),
     .coupling_enable (coupling_on),
     .in_valid        (north_valid),
     .in_data         (north_data),
