@@ -149,6 +149,21 @@ module cabac_dispatch
   logic [PAIRS-1:0]          enh_idle;
   logic [PAIRS-1:0]          base_held;
 
+  // CHECKS
+  // The checks wait until the domain has been reset, since gate-level runs start from any
+  // state, and a reset port that is low from the start reaches the logic only at the first
+  // clock edge. The flag starts at 0 in simulation and feeds nothing in the netlist.
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = rst_n && reset_seen;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     localparam bit ENH = e >= BASE_ENGINES;
     localparam int PAIR = ENH ? e - BASE_ENGINES : e;
@@ -485,7 +500,7 @@ module cabac_dispatch
 
     assign credit_overflow = credit > 4'(DEPTH);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !credit_overflow);
+    assert property (@(posedge clk) disable iff (!checking) !credit_overflow);
   end
 
   // BEATS TO THE BASE ENGINES
@@ -544,7 +559,7 @@ module cabac_dispatch
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checking)
                    $countones({s1_valid[ENGINES-1:BASE_ENGINES] & ~s1_held[ENGINES-1:BASE_ENGINES]}) <= 1);
 
   // PAIR STATE

@@ -45,6 +45,19 @@ module cabac_packer
   logic [ENGINES-1:0][127:0] staged_data;
   logic [ENGINES-1:0]        taken;
 
+  // CHECKS
+  // The checks wait until the domain has been reset, as in the dispatcher.
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = rst_n && reset_seen;
+
   // The abort lasts one cycle past the domain reset, to cover a command
   // that the dispatcher forwarded just before it and that is still on its
   // way into the command queue.
@@ -289,8 +302,8 @@ module cabac_packer
 
     assign rec_clear[e] = !credit_mask;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && wptr - rptr == (RP+1)'(REC_DEPTH)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(cmd_push[e] && cmd_tail - cmd_head == (CP+1)'(CMD_DEPTH)));
+    assert property (@(posedge clk) disable iff (!checking) !(push && wptr - rptr == (RP+1)'(REC_DEPTH)));
+    assert property (@(posedge clk) disable iff (!checking) !(cmd_push[e] && cmd_tail - cmd_head == (CP+1)'(CMD_DEPTH)));
   end
 
   // ROUND-ROBIN OUTPUT
