@@ -7,7 +7,8 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T9.
+follow as T1 to T11, and the findings of the four-engine derivative's plan
+as D1 to D3.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,64 @@ follow as T1 to T9.
        pinned, so the partition's layout stays as it was (7370820).
      - utilization check (``make checks``, run record "Release run with
        the partition testbench and the lower core")
+   * - T10
+     - A core reset within about two fabric cycles after an acknowledge
+       cleared the response registers while the acknowledge still crossed
+       the bridge's synchronizer, so the access ended OKAY with 0 (also at
+       an unmapped address). Found by gate-level simulation of the
+       four-engine top (``reset_core`` from random start 3 and from all
+       ones). The top-level bench failed it too with ``+test=reset_core
+       +seed=9`` and ``+seed=12``.
+     - high
+     - The response registers have no reset and load only at an access
+       (fd11f69). The specification states what an access in flight at a
+       core reset returns.
+     - core reset sweep in bench run ``reset_core``, which fails on the
+       release 1.0 RTL at about 110 offsets, and ``make bench-regress``
+       (seeds 9 and 12, in CI); run record "Release 1.1"
+   * - T11
+     - A command taken for engine 2 behind the slice being decoded was
+       never started once ENGINE_ENABLE bit 2 was cleared. STATUS showed
+       the engine idle, the specified power-down followed, and the slice
+       came back with status 7. Found by reading every handshake through
+       resets and isolation (section below).
+     - medium
+     - An engine runs while it holds a command taken before its enable
+       fell, and STATUS bits 14:12 show a command held, which the
+       power-down also waits for.
+     - second power-down in bench run ``power``; run record "Release
+       1.1"
+   * - D1
+     - The partition's scan chains pass 1,000 flops at two engines, with
+       the chain count fixed at 20.
+     - high
+     - The chain counts follow the engine count, six partition chains for
+       each enhancement engine, and stay those of release 1.0 at three.
+     - scan shift check of both four-engine levels: 26 chains, the
+       partition's 603 or 604 flops, the top's longest 773 (run record
+       "Four-engine derivative: first synthesis, layout and sign-off")
+   * - D2
+     - The first drawing of the derivative put the top-neighbour stores
+       inboard, so the context memory's pins faced the back of the
+       neighbour store.
+     - medium
+     - Macro order as in release 1.0, the neighbour store against the
+       edge and the context memory inboard with its pins facing the
+       engine.
+     - floorplan check, ten items at both four-engine levels, and the
+       placed context read paths of all four engines, at least 690 ps of
+       slack out of the memory and 158 ps into it (same run record)
+   * - D3
+     - The top-level bench took engine tags below 3 alone, and the
+       partition's own bench missed the mutant bar, so neither derivative
+       level could sign off.
+     - medium
+     - The bench covers engine 3, pair 1 and the power-down of two engines
+       (248e925), and the partition testbench runs every test on both
+       lanes.
+     - the derivative's bench runs and its mutant check at both levels
+       (run record "Release 2.0"; at run 14 the partition's own bench
+       caught 23 of 30 and the top 22 of 30)
 
 Handshakes through resets and isolation
 ---------------------------------------
@@ -383,7 +442,7 @@ and ``enh_iso_en``.
      - software, before ``enh_iso_en`` rises
      - Covers a started slice only. A command that was taken before
        ENGINE_ENABLE bit 2 was cleared waits unstarted in the partition.
-     - can change
+     - could change, fixed (T11)
    * - ``bs_ready[2]`` and the beat taken
      - dispatcher
      - Falls in the cycle after the reset or isolation is sampled. A beat
@@ -401,7 +460,7 @@ and ``enh_iso_en``.
        handshake, reset by ``core_rst_n`` alone.
      - holds
 
-The one crossing that can change is the idle condition of the power
+The one crossing that could change was the idle condition of the power
 sequence. The dispatcher stops taking descriptors for engine 2 once
 ENGINE_ENABLE bit 2 is clear. The engine itself will not start a descriptor
 from its input buffer while its enable is low, even one the port took
@@ -417,16 +476,22 @@ slice 5 had still not started 3,000 core cycles later. After the specified
 power-down and power-up it ended with status 7, and ERROR_CODE[2] read
 0x0507.
 
-We propose a second power-down in bench run ``power``. Bit 2 is cleared
-once engine 2 holds two commands (the second descriptor taken and the first
-slice still decoding), and the specified sequence follows. Every slice
-taken before the write must end with status 0, and ERROR_CODE[2] must stay
-0. The RTL fix has two parts:
+The bench run ``power`` now ends with a second power-down of this kind.
+Bit 2 is cleared once engine 2 holds two commands (the second descriptor
+taken and the first slice still decoding), and the specified sequence
+follows. Every slice taken before the write must end with status 0, and
+ERROR_CODE[2] must stay 0. The fix is in the top alone, so the partition
+is unchanged:
 
-- ``cabac_engine`` takes every descriptor that reaches its input buffer,
-  because the dispatcher already holds back new descriptors of a disabled
-  engine. The engine's ``enable`` input then goes unused.
-- The busy bit in STATUS, but not BUSY_COUNT, is also set while a command
-  of the engine has been taken and not retired (the dispatcher's command
-  credit below ``CMD_DEPTH``). Otherwise STATUS can still read idle
-  between the END of one slice and the start of the next queued one.
+- An engine's enable input is ENGINE_ENABLE OR a command held, where a
+  command is held from the cycle after its first beat is taken until the
+  packer has retired it (the dispatcher's command credit below
+  ``CMD_DEPTH``). An engine therefore starts every command that the block
+  took before its bit was cleared, and the dispatcher still takes no new
+  descriptor for it.
+- STATUS bits 14:12 show the held commands, and the power-down waits for
+  them as well as for busy, because busy can fall for a few cycles between
+  the END of one slice and the start of the next queued one.
+
+The specification says both ("Iwerne-CABAC interface", sections Registers
+and Enhancement power sequence). This is finding T11 in the table above.
