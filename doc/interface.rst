@@ -652,8 +652,9 @@ Same-cycle outcomes:
   before that cycle's increment.
 - When ENGINE_ENABLE is written to 0 while the engine decodes, the engine
   finishes every slice command that the block has already taken, including
-  one that waits behind the current slice, and the block then takes no
-  beat for the engine until it is enabled again.
+  one that waits behind the current slice. The block takes the remaining
+  beats of a command whose first beat it has taken, and then no beat for
+  the engine until it is enabled again.
 - When COUPLING_ENABLE is written while a coupled access unit is decoding,
   the new value takes effect at the next descriptor of pair k.
 
@@ -850,11 +851,12 @@ Resets
 - ``enh_rst_n`` low resets engine 2 and the inter-layer controller.
   ``bs_ready[2]`` is 0 from the cycle after ``enh_rst_n``
   is sampled low until the reset has ended and the credits are restored.
-  For each engine with an open slice command, the dispatcher drops the
-  remaining beats of that command through ``bs_last`` before it takes a
-  descriptor, the packer drops partial records of the aborted slice and
-  sends one END record with code 7, and coupling of the engine's pair is
-  suspended.
+  Every command of engine 2 that the block has taken and whose END record
+  has not reached the packer ends with one END record with code 7, a
+  command that waits behind the current slice included. The dispatcher
+  drops the remaining beats of an open command through ``bs_last`` before
+  it takes a descriptor, the packer drops partial records of the aborted
+  slice, and coupling of the engine's pair is suspended.
 - ``enh_iso_en`` high forces every output of the enhancement domain to 0
   and acts on the always-on side as an enhancement reset does.
 
