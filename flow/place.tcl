@@ -211,6 +211,20 @@ puts [exec python3 flow/scan_stitch.py $build/plan/flops.json $build/plan/scan_p
     $::env(SCAN_PLAN) $::env(SCAN_CHAINS) $build/plan/chains.tcl]
 source $build/plan/chains.tcl
 
+# SWITCHED OUTPUTS
+# Repair would give a buffer on a net from the partition to its clamp the switched supply,
+# which has no rails outside the fence, so these nets are kept as synthesized.
+if {$::env(LEVEL) eq $::env(TOP)} {
+    set kept 0
+    foreach iterm [[$block findInst u_enh] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+        $net setDoNotTouch 1
+        incr kept
+    }
+    puts "place: $kept nets from the partition's outputs kept unbuffered"
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_initial_place
 # Taps stand in the band, which legalization would count against the blockage.
