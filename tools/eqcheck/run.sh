@@ -6,6 +6,8 @@ netlist=$2
 shift 2
 : "${EQUIV_LIBS:?no Liberty files given}"
 : "${EQUIV_BOXES:=}"
+: "${EQUIV_TOP:=$level}"
+: "${EQUIV_DEFINES:=}"
 : "${THREADS:=4}"
 
 # INPUTS
@@ -27,10 +29,14 @@ box_options=()
 for box in $EQUIV_BOXES; do
     box_options+=(--blackbox "$box")
 done
+define_options=()
+for define in $EQUIV_DEFINES; do
+    define_options+=(-D "$define")
+done
 
-gatesyn ref --top "$level" --threads "$THREADS" "${library_options[@]}" "${box_options[@]}" \
+gatesyn ref --top "$EQUIV_TOP" --threads "$THREADS" "${library_options[@]}" "${box_options[@]}" "${define_options[@]}" \
     --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
-python3 tools/eqcheck/drop_ports.py "$netlist" "$work/in/net.v" --top "$level" --port scan_out
+python3 tools/eqcheck/drop_ports.py "$netlist" "$work/in/net.v" --top "$EQUIV_TOP" --port scan_out
 hints=()
 for folder in "$@"; do
     hint="in/hints_${#hints[@]}"
@@ -46,7 +52,7 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
     golden_x=dont_care
 fi
 {
-    sed -e "s/@TOP@/$level/g" -e "s/@THREADS@/$THREADS/" -e "s/@GOLDEN_X@/$golden_x/" tools/eqcheck/job.yaml
+    sed -e "s/@TOP@/$EQUIV_TOP/g" -e "s/@THREADS@/$THREADS/" -e "s/@GOLDEN_X@/$golden_x/" tools/eqcheck/job.yaml
     printf "clock: [%s]\n" "$(printf "'%s', " "${clocks[@]}" | sed 's/, $//')"
     printf "liberty_files: [%s]\n" "$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')"
     if [ ${#hints[@]} -gt 0 ]; then
