@@ -14,6 +14,8 @@ BLOCK_LEF ?= build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef
 # Each tool folder brings the rules that name its tool.
 include $(wildcard tools/*/rules.mk)
 
+# The four-engine calls name their level, because LEVEL reaches them in the environment
+# and PRODUCT=_x4 alone would pair it with the wrong product.
 .PHONY: ci ci-function ci-early ci-early-partition ci-early-top floorplan-check floorplan-check-top floorplan-check-bad
 
 ci:
@@ -23,6 +25,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) ci-early
 	$(MAKE) floorplan-check
+	$(MAKE) LEVEL=cabac_enh_x4 ci-flow
+	$(MAKE) LEVEL=cabac_enh_x4 equivalence
 
 # FUNCTION
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
