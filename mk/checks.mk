@@ -273,23 +273,28 @@ flat-timing-check-bad:
 
 # MUTANT PROOFS
 # Survivors of the mutant check that change no output of their unit. Each proof is built
-# from the RTL and a mutation in tests/cases, and any result but a proof fails. The proofs
-# take several minutes, so they stay out of OWN_CHECKS.
+# from the RTL and a mutation in tests/cases, runs under its own time-out, and any result
+# but a proof fails. The proofs take about half an hour, so they stay out of OWN_CHECKS.
 .PHONY: mutant-proofs mutant-proofs-bad
 PROOFS_OUT ?= build/proofs/mutants
 MUTANT_PROOF_NAMES ?=
 PROOF_JOBS ?= 3
+PROOF_TIMEOUT ?=
 
 mutant-proofs:
 	@mkdir -p $(PROOFS_OUT)
-	$(PYTHON) scripts/mutant_proofs.py --out $(PROOFS_OUT) --jobs $(PROOF_JOBS) $(MUTANT_PROOF_NAMES) \
-	  > $(PROOFS_OUT)/proofs.log 2>&1; \
+	$(PYTHON) scripts/mutant_proofs.py --out $(PROOFS_OUT) --jobs $(PROOF_JOBS) \
+	  $(if $(PROOF_TIMEOUT),--timeout $(PROOF_TIMEOUT)) $(MUTANT_PROOF_NAMES) > $(PROOFS_OUT)/proofs.log 2>&1; \
 	  status=$$?; cat $(PROOFS_OUT)/proofs.log; \
 	  [ $$status -eq 0 ] && grep -q '^mutant proofs: [1-9][0-9]* run, 0 failed' $(PROOFS_OUT)/proofs.log
 
-# The bad input is a mutant that the bench catches, in the load of the inter-layer
-# controller's enh_data.
+# The bad inputs are a mutant that the bench catches, in the load of the inter-layer
+# controller's enh_data, and the longest proof cut short by a time-out of 30 s.
 mutant-proofs-bad:
 	! $(CHECKS_MAKE) mutant-proofs PROOFS_OUT=build/proofs/mutants_bad MUTANT_PROOF_NAMES=enh2
 	@echo "The mutant proofs fail on tests/cases/mutant_enh2.sed as they should."
 	grep -q '^FAIL  enh2 .*: refuted;' build/proofs/mutants_bad/proofs.log
+	! $(CHECKS_MAKE) mutant-proofs PROOFS_OUT=build/proofs/mutants_short MUTANT_PROOF_NAMES=top7_activation \
+	  PROOF_TIMEOUT=30
+	@echo "The mutant proofs fail on a time-out as they should."
+	grep -q '^FAIL  top7_activation .*: undecided; time-out;' build/proofs/mutants_short/proofs.log

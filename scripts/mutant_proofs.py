@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -92,37 +93,39 @@ class Proof:
     rules: str = ""              # file that adds proof_assume, a rule of the unit's neighbours
     wrapper: str = ""
     engine: str = "abc pdr"
+    timeout: int = 900           # seconds for the whole proof, synthesis included
 
 
 ENGINE = {"ENHANCED": 1, "ENGINE_ID": 2}
 BASE_ENGINE = {"ENHANCED": 0, "ENGINE_ID": 0}
 
+# A proof's time-out is about twice the longest time that it took, alone or beside two others.
 PROOFS = [
-    Proof("top16", "scan_clamp_unit", "scan-out clamp, bit 2", reset="rst_n", wrapper=SCAN_CLAMP_UNIT),
-    Proof("top21", "cabac_reset_sync", "reset synchronizer, test-mode inverter"),
+    Proof("top16", "scan_clamp_unit", "scan-out clamp, bit 2", reset="rst_n", wrapper=SCAN_CLAMP_UNIT, timeout=60),
+    Proof("top21", "cabac_reset_sync", "reset synchronizer, test-mode inverter", timeout=60),
     Proof("top2", "cabac_packer", "packer, abort marking of engine 2", reset="rst_n", constants={"scan_en": 0}),
     Proof("top2_rules", "cabac_packer", "packer, abort marking of engine 2", reset="rst_n", constants={"scan_en": 0},
           sed="top2", rules="top2_rules"),
     Proof("top7", "cabac_engine", "chroma DC level increment", reset="rst_n", constants={"scan_en": 0},
           parameters=BASE_ENGINE),
     Proof("top7_activation", "cabac_mb_parser", "chroma DC level increment", reset="rst_n",
-          parameters={"ENHANCED": 0}),
+          parameters={"ENHANCED": 0}, timeout=2400),
     Proof("top22_activation", "cabac_engine", "context memory of base engine 1, write clock", reset="rst_n",
-          constants={"scan_en": 0}, parameters={"ENHANCED": 0, "ENGINE_ID": 1}),
+          constants={"scan_en": 0}, parameters={"ENHANCED": 0, "ENGINE_ID": 1}, timeout=600),
     Proof("enh23", "cabac_il_ctrl", "inter-layer controller, row_start reset", reset="rst_n"),
     Proof("enh23_rules", "cabac_il_ctrl", "inter-layer controller, row_start reset", reset="rst_n",
-          sed="enh23", rules="enh23_rules"),
+          sed="enh23", rules="enh23_rules", timeout=60),
     Proof("enh23_dispatch", "cabac_dispatch", "dispatch, the rule of enh23_rules", reset="rst_n",
-          constants={"scan_en": 0}),
+          constants={"scan_en": 0}, timeout=60),
     Proof("enh23_partition", "cabac_enh", "inter-layer controller, row_start reset", reset="rst_n",
           constants={"scan_en": 0, "test_mode": 0}, sed="enh23"),
     Proof("enh22", "cabac_mb_parser", "parser, blocks after mb_qp_delta", reset="rst_n", parameters={"ENHANCED": 1}),
     Proof("enh22_activation", "cabac_mb_parser", "parser, blocks after mb_qp_delta", reset="rst_n",
-          parameters={"ENHANCED": 1}),
+          parameters={"ENHANCED": 1}, timeout=450),
     Proof("enh17", "cabac_engine", "parser, choice of the next state", reset="rst_n", constants={"scan_en": 0},
           parameters=ENGINE),
     Proof("enh17_activation", "cabac_engine", "parser, choice of the next state", reset="rst_n",
-          constants={"scan_en": 0}, parameters=ENGINE),
+          constants={"scan_en": 0}, parameters=ENGINE, timeout=600),
     Proof("enh17_parser", "cabac_mb_parser", "parser, choice of the next state", reset="rst_n",
           parameters={"ENHANCED": 1}, sed="enh17_activation"),
     Proof("enh26", "cabac_engine", "neighbour unit, cur_col load", reset="rst_n", constants={"scan_en": 0},
@@ -132,19 +135,18 @@ PROOFS = [
 
     # four-engine draw
     Proof("enh_x4_3_activation", "cabac_mb_parser", "parser path 0, macroblock type tree at bin 38", reset="rst_n",
-          parameters={"ENHANCED": 1}),
+          parameters={"ENHANCED": 1}, timeout=600),
     Proof("enh_x4_97_activation", "cabac_mb_parser", "parser path 0, Exp-Golomb phase 1 match in phases 2 and 3",
-          reset="rst_n", parameters={"ENHANCED": 1}),
+          reset="rst_n", parameters={"ENHANCED": 1}, timeout=600),
 
     # caught by the bench, the check's bad input
-    Proof("enh2", "cabac_il_ctrl", "inter-layer controller, enh_data load", reset="rst_n"),
+    Proof("enh2", "cabac_il_ctrl", "inter-layer controller, enh_data load", reset="rst_n", timeout=60),
 ]
 
-# Survivors whose proof closes. The others stay runnable by name.
-# The two proofs of the four-engine draw close as well, in about 3 minutes each. Run beside
-# top7_activation at three jobs they pushed it past the time-out twice, so they are run by name.
-CHECKED = ["top16", "top21", "top7_activation", "top22_activation", "enh17_activation", "enh22_activation",
-           "enh23_rules", "enh23_dispatch"]
+# Survivors whose proof closes, which make mutant-proofs runs, longest first. The others stay
+# runnable by name.
+CHECKED = ["top7_activation", "top22_activation", "enh17_activation", "enh_x4_3_activation", "enh_x4_97_activation",
+           "enh22_activation", "top16", "enh23_rules", "enh23_dispatch", "top21"]
 
 # A check of activation watches mutant_active, and a check of a neighbour's rule watches
 # rule_broken. Either must stay 0.
@@ -156,10 +158,17 @@ FF_GATES = ("$_DFF", "$_SDFF", "$_ALDFF", "$_FF_")
 
 
 def run(command, log, cwd, timeout):
-    # ABC can hang with a long TMPDIR.
+    # ABC can hang with a long TMPDIR. A time-out stops the whole process group, so that no
+    # engine goes on loading the other proofs.
     with open(log, "w") as out:
-        return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
-                              env=dict(os.environ, TMPDIR="/tmp")).returncode
+        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True,
+                                   env=dict(os.environ, TMPDIR="/tmp"))
+        try:
+            return process.wait(timeout=max(timeout, 1))
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise
 
 
 def rtl_files(folder):
@@ -291,7 +300,7 @@ def ungate(text):
     return text[:start] + "\n".join(wires) + "\n" + text[start:end] + "\n" + "\n".join(cells) + text[end:], held
 
 
-def signal(name, bit):
+def bit_name(name, bit):
     return f"\\{name} [{bit}]"
 
 
@@ -325,8 +334,8 @@ def constrain(proof, work, netlist, activation):
              "    parameter \\Y_WIDTH 1", "    connect \\A $mp_init", "    connect \\Y $mp_not_init", "  end"]
     checks = []
     if pairs:
-        gold_bits = " ".join(signal("gold." + n, i) for n, i in pairs)
-        gate_bits = " ".join(signal("gate." + n, i) for n, i in pairs)
+        gold_bits = " ".join(bit_name("gold." + n, i) for n, i in pairs)
+        gate_bits = " ".join(bit_name("gate." + n, i) for n, i in pairs)
         checks.append(("pairs", f"{{ {gold_bits} }}", f"{{ {gate_bits} }}", len(pairs), True))
     if proof.reset:
         checks.append(("reset", f"\\{prefix}{proof.reset}", "1'0", 1, True))
@@ -393,36 +402,36 @@ def verdict_of(sby_dir):
     return "undecided", summary
 
 
-def prove(proof, out, timeout):
+def prove(proof, out, deadline, facts):
     work = out / proof.name
     work.mkdir(parents=True, exist_ok=True)
     sed = ROOT / "tests/cases" / f"mutant_{proof.sed or proof.name}.sed"
     if not sed.exists():
-        return "error", f"no mutation file {sed.relative_to(ROOT)}", {}
+        return "error", f"no mutation file {sed.relative_to(ROOT)}"
     changed = mutate(proof, work, sed)
     if not changed:
-        return "error", f"{sed.name} changes no RTL file", {}
+        return "error", f"{sed.name} changes no RTL file"
+    facts["mutated"] = " ".join(changed)
 
     activation = any(re.search(WATCHED, (work / "gate" / name).read_text()) for name in changed)
     (work / "miter.ys").write_text(yosys_script(proof, work, activation))
-    started = time.time()
     if run(["yosys", "-q", "-l", str(work / "miter.log"), "-s", str(work / "miter.ys")],
-           work / "yosys.out", work, timeout) != 0:
-        return "error", f"yosys failed, see {work}/miter.log", {}
+           work / "yosys.out", work, deadline - time.time()) != 0:
+        return "error", f"yosys failed, see {work}/miter.log"
     netlist = json.loads((work / "miter.json").read_text())
     pairs, gold_count, gate_count, held = constrain(proof, work, netlist, activation)
-
-    (work / "proof.sby").write_text(sby_job(proof, work, timeout))
-    sby_dir = work / "proof"
-    run(["sby", "-f", "proof.sby"], work / "sby.out", work, timeout + 120)
-    verdict, log = verdict_of(sby_dir)
-    facts = {"mutated": " ".join(changed), "seconds": round(time.time() - started, 1)}
     if activation:
         facts["check"] = "activation"
     else:
         facts["flops"] = f"{gold_count} and {gate_count}, {pairs} paired"
     if held:
         facts["gated flops"] = held
+
+    # The solver gets what is left of the time-out, and a short grace to stop its engines.
+    (work / "proof.sby").write_text(sby_job(proof, work, max(int(deadline - time.time()), 1)))
+    sby_dir = work / "proof"
+    run(["sby", "-f", "proof.sby"], work / "sby.out", work, deadline - time.time() + 60)
+    verdict, log = verdict_of(sby_dir)
     if verdict == "proved":
         engine_log = "".join(p.read_text() for p in sby_dir.glob("engine_*/logfile.txt"))
         frame = re.findall(r"Proved output \d+ in frame (\d+)", engine_log)
@@ -432,23 +441,29 @@ def prove(proof, out, timeout):
         traces = sorted(sby_dir.glob("engine_*/trace*.vcd"))
         facts["step"] = step[-1] if step else "?"
         facts["trace"] = str(traces[0].relative_to(ROOT)) if traces else "none"
-    return verdict, "", facts
+    if verdict == "undecided" and time.time() >= deadline:
+        return verdict, "time-out"
+    return verdict, ""
 
 
 def attempt(proof, out, timeout):
+    started = time.time()
+    facts = {}
     try:
-        return prove(proof, out, timeout)
+        verdict, note = prove(proof, out, started + timeout, facts)
     except subprocess.TimeoutExpired:
-        return "undecided", "time-out", {}
+        verdict, note = "undecided", "time-out"
     except (OSError, RuntimeError, ValueError, KeyError) as error:
-        return "error", str(error), {}
+        verdict, note = "error", str(error)
+    facts["seconds"] = f"{time.time() - started:.0f} of {timeout}"
+    return verdict, note, facts
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--out", default="build/proofs/mutants")
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--timeout", type=int, help="seconds for every chosen proof instead of its own")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
@@ -461,7 +476,7 @@ def main():
 
     out = ROOT / args.out
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda proof: attempt(proof, out, args.timeout), chosen))
+        results = list(pool.map(lambda proof: attempt(proof, out, args.timeout or proof.timeout), chosen))
 
     failed = 0
     for proof, (verdict, note, facts) in zip(chosen, results):
