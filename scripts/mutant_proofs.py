@@ -93,11 +93,18 @@ class Proof:
     rules: str = ""              # file that adds proof_assume, a rule of the unit's neighbours
     wrapper: str = ""
     engine: str = "abc pdr"
+    defines: dict = field(default_factory=dict)
+    boxes: list = field(default_factory=list)   # modules cut out as the macros are
     timeout: int = 900           # seconds for the whole proof, synthesis included
 
 
 ENGINE = {"ENHANCED": 1, "ENGINE_ID": 2}
 BASE_ENGINE = {"ENHANCED": 0, "ENGINE_ID": 0}
+X4 = {"CABAC_ENGINES": 4}
+
+# Units of the top, cut out as the macros are, for a proof on the top's own logic
+TOP_UNITS = ["cabac_engine", "cabac_enh", "cabac_dispatch", "cabac_packer", "cabac_regs", "cabac_ahb_bridge",
+             "cabac_refbus_pipe"]
 
 # A proof's time-out is about twice the longest time that it took, alone or beside two others.
 PROOFS = [
@@ -139,6 +146,12 @@ PROOFS = [
     Proof("enh_x4_97_activation", "cabac_mb_parser", "parser path 0, Exp-Golomb phase 1 match in phases 2 and 3",
           reset="rst_n", parameters={"ENHANCED": 1}, timeout=600),
 
+    # four-engine top
+    Proof("top_x4_16", "iwerne_cabac", "record data clamp of pair 1, bit 6", reset="core_rst_n",
+          constants={"scan_en": 0}, defines=X4, boxes=TOP_UNITS, timeout=120),
+    Proof("top_x4_103_activation", "cabac_neighbor", "neighbour unit, second read of the column two ahead",
+          reset="rst_n", timeout=900),
+
     # caught by the bench, the check's bad input
     Proof("enh2", "cabac_il_ctrl", "inter-layer controller, enh_data load", reset="rst_n", timeout=60),
 ]
@@ -146,7 +159,7 @@ PROOFS = [
 # Survivors whose proof closes, which make mutant-proofs runs, longest first. The others stay
 # runnable by name.
 CHECKED = ["top7_activation", "top22_activation", "enh17_activation", "enh_x4_3_activation", "enh_x4_97_activation",
-           "enh22_activation", "top16", "enh23_rules", "enh23_dispatch", "top21"]
+           "enh22_activation", "top_x4_16", "top16", "enh23_rules", "enh23_dispatch", "top21"]
 
 # A check of activation watches mutant_active, and a check of a neighbour's rule watches
 # rule_broken. Either must stay 0.
@@ -211,16 +224,19 @@ def yosys_script(proof, work, activation):
     for side in ("gate",) if activation else ("gold", "gate"):
         files = " ".join(str(p) for p in rtl_files(work / side))
         overrides = " ".join(f"-G {key}={value}" for key, value in proof.parameters.items())
-        boxes = " ".join(f"--blackboxed-module {name}" for name in ["ICGx1_ASAP7_75t_R"] + MACROS)
+        cut = MACROS + proof.boxes
+        boxes = " ".join(f"--blackboxed-module {name}" for name in ["ICGx1_ASAP7_75t_R"] + cut)
+        defines = " ".join(f"-D {key}={value}" for key, value in proof.defines.items())
         lines += [
-            f"read_slang -j 1 --top {proof.unit} --ignore-assertions --ignore-timing {boxes} {overrides} {files}",
+            f"read_slang -j 1 --top {proof.unit} --ignore-assertions --ignore-timing {boxes} {defines} {overrides} "
+            f"{files}",
             f"hierarchy -top {proof.unit}",
             "setattr -set keep 1 w:*mutant_active w:*rule_broken w:*proof_assume",
             "proc -norom",
             "flatten",
             "delete t:$print t:$scopeinfo",
             "opt_clean",
-            "expose -evert " + " ".join(f"t:{macro}" for macro in MACROS),
+            "expose -evert " + " ".join(f"t:{name}" for name in cut),
             "memory -nordff",
             "opt_clean",
         ]
