@@ -110,7 +110,9 @@ Runs
    * - ``+test=basic``
      - I, P, B and I_PCM slices with ``se_ready`` random in every cycle
        (30% to 80%), idle cycles and offers that must not be taken, then
-       pictures one to three macroblocks wide on every engine.
+       pictures one to three macroblocks wide on every engine. Last, the
+       I slices on the enhancement engines with one beat offered every 400
+       cycles, so that each engine runs out of bitstream within a slice.
      - ``i_basic``, ``p_basic``, ``b_basic``, ``pcm``, ``narrow``
      - R1, S1, S5
    * - ``+test=svc``

@@ -433,6 +433,7 @@ module iwerne_cabac_tb;
   longint source_stop_order [ENGINES];    // hold at the beat of this set epoch and file line, or -1
   int    source_idle_percent;
   int    source_bogus_percent;
+  int    source_spacing;                  // offers only every this many core cycles, or 0
   bit    source_junk;                     // random payload while bs_valid is low
 
   int    descriptors_moved [ENGINES];
@@ -528,7 +529,8 @@ module iwerne_cabac_tb;
         offer = any_list[random_below(any_list.size())];
         engine_code = chance(75) ? offer + 4 : ENGINES + (7 - ENGINES) * random_below(2);
       end
-    end else if (ready_list.size() > 0 && !chance(source_idle_percent)) begin
+    end else if (ready_list.size() > 0 && !chance(source_idle_percent)
+                 && (source_spacing == 0 || core_cycle % source_spacing == 0)) begin
       offer = ready_list[random_below(ready_list.size())];
       engine_code = offer;
     end
@@ -1404,7 +1406,22 @@ module iwerne_cabac_tb;
     send_set("pcm");
     sink_ready_percent = 60;
     send_set("narrow");
+    starved_enhancement_engines();
     check_error_registers();
+  endtask
+
+  // One beat every 400 cycles, slower than an I slice takes bits, so each enhancement engine runs out of
+  // bitstream within its second I slice and must wait for every beat.
+  task automatic starved_enhancement_engines();
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+    source_bogus_percent = 0;
+    source_spacing = 400;
+    load_set("i_basic");
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      queue_slice(e, 1, e);
+    wait_done("i_basic with the enhancement engines starved");
+    source_spacing = 0;
   endtask
 
   // SLICE SEQUENCES
@@ -2703,6 +2720,7 @@ module iwerne_cabac_tb;
     for (int k = 0; k < PAIRS; k++)
       pair_suspended[k] = 0;
 
+    source_spacing = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
