@@ -7,8 +7,9 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T11, and the findings of the four-engine derivative's plan
-as D1 to D3.
+follow as T1 to T11. D1 to D3 are the findings of the four-engine
+derivative's plan, and D4 to D6 those of its sign-off, with the core-reset
+fault (T10) shared by both products.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +321,40 @@ as D1 to D3.
        (248e925), and the partition testbench runs every test on both
        lanes.
      - the derivative's bench runs and its mutant check at both levels
-       (run record "Release 2.0"; at run 14 the partition's own bench
-       caught 23 of 30 and the top 22 of 30)
+       (at run 14 the partition's own bench caught 23 of 30 and the top 22
+       of 30; D4 below)
+   * - D4
+     - The four-engine partition's own bench, the design file's, caught 23
+       of 30 mutants. Its twelve runs drove engine 3 with too few case
+       sets, and the ``motion`` runs and the top-level bench that caught
+       the rest count only as extra benches, which a release leaves out.
+     - high
+     - Every run of the design file's bench runs each test on both lanes,
+       ``+test=inter+motion`` carries the large-mvd set, and a store reset
+       run reaches the store's row start (a36f796).
+     - ``--only mutants,coverage`` of the design file's bench alone: 27 of
+       30, 19 of 20 in control logic, 98.6% of lines and 98.3% of branches
+       (run record "Release 1.1", section Four-engine derivative)
+   * - D5
+     - The proofs of the four-engine partition's survivors 3 and 97 ran only
+       by name, because with them in ``make mutant-proofs`` an older proof
+       passed the single time-out, and a time-out did not fail the target.
+     - medium
+     - Every proof has its own time-out, sized from its measured time, and
+       an undecided or timed-out proof fails the target (5bdf73f).
+     - ``make mutant-proofs``, 11 proofs, and its bad input with a 30 s
+       time-out, which fails (same run record)
+   * - D6
+     - Repair at the top put a buffer on the net from engine 2's busy output
+       to its clamp. It took the switched supply from the partition's power
+       domain, with no rail outside the fence, and the router left a short
+       between VDD_ENH and VDD.
+     - medium
+     - The top's placement keeps every net from a partition output to its
+       clamp unbuffered (8729e8f). The three-engine top rebuilds byte for
+       byte.
+     - re-layout of the four-engine top with 0 router markers (same run
+       record)
 
 Handshakes through resets and isolation
 ---------------------------------------
