@@ -50,6 +50,25 @@ mutant and every survivor is the same, and so are the figures.
      - 22 of 30
      - 18 of 20 (96 caught)
 
+Draw after the held-command fix
+-------------------------------
+
+Release 1.1 keeps an engine enabled while it holds a command that was taken
+before its enable fell (section Registers of the interface specification).
+That adds a new survivor 0, in base engine 1: ``beat_last`` stuck at 1 in
+``command_open <= !beat_last``, so the engine never marks a command as
+open. The flag only lets an open command's beats through while the
+engine's enable is low. A command is held from the cycle after its first
+beat is taken at the port until its END record is retired, which comes
+after its last beat, and the engine's enable is ENGINE_ENABLE OR held, so
+it is high whenever a command is open. The flag therefore reaches no
+output at the top's ports. This is argued from the RTL and not proved. The
+three-engine top has the same survivor, also numbered 0.
+
+``signoff run signoff/iwerne_cabac_x4.toml --only mutants`` at ccd9d82
+caught 21 of 30 over all modules and 18 of 20 in control logic, with
+survivors 0, 1, 2, 7, 8, 16, 20, 24 and 28, and 93 and 103 in control.
+
 Survivors
 ---------
 
