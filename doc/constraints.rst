@@ -88,6 +88,10 @@ met on all 3,128 data endpoints at every corner, the worst by 34 ps at FF
 (``u_regs.response_rdata[14]``). Only the synchronizers' own flops keep
 an exception. They are off the chains and their output is not selected in
 test mode, so their state in shift reaches no register. Their removal check would fail by up to 41 ps at FF.
+Release 1.1 takes the reset off the 33 response registers of ``u_regs``,
+so they are no longer among these endpoints. The counts and the worst hold
+endpoint above are those of the release 1.0 top and were not timed again;
+sign-off's slack check covers the shift mode of the new top (run 15).
 
 .. list-table::
    :header-rows: 1
