@@ -151,6 +151,8 @@ PROOFS = [
           constants={"scan_en": 0}, defines=X4, boxes=TOP_UNITS, timeout=120),
     Proof("top_x4_103_activation", "cabac_neighbor", "neighbour unit, second read of the column two ahead",
           reset="rst_n", timeout=900),
+    Proof("top_x4_28_activation", "cabac_mb_parser", "parser path 0, clear of the list 1 flag of partition 0",
+          reset="rst_n", parameters={"ENHANCED": 1}, timeout=400),
 
     # caught by the bench, the check's bad input
     Proof("enh2", "cabac_il_ctrl", "inter-layer controller, enh_data load", reset="rst_n", timeout=60),
@@ -159,7 +161,7 @@ PROOFS = [
 # Survivors whose proof closes, which make mutant-proofs runs, longest first. The others stay
 # runnable by name.
 CHECKED = ["top7_activation", "top22_activation", "enh17_activation", "enh_x4_3_activation", "enh_x4_97_activation",
-           "enh22_activation", "top_x4_16", "top16", "enh23_rules", "enh23_dispatch", "top21"]
+           "enh22_activation", "top_x4_28_activation", "top_x4_16", "top16", "enh23_rules", "enh23_dispatch", "top21"]
 
 # A check of activation watches mutant_active, and a check of a neighbour's rule watches
 # rule_broken. Either must stay 0.
