@@ -68,6 +68,10 @@ three-engine top has the same survivor, also numbered 0.
 ``signoff run signoff/iwerne_cabac_x4.toml --only mutants`` at ccd9d82
 caught 21 of 30 over all modules and 18 of 20 in control logic, with
 survivors 0, 1, 2, 7, 8, 16, 20, 24 and 28, and 93 and 103 in control.
+The same run after the proof of 28 was added, with the bench unchanged
+(``build/x4top_mut``, 1409 s), gives the same figures and survivors. Its
+list gives 28 without a source line, because Yosys made that inversion
+from the flag store and it is not written in the RTL.
 
 Survivors
 ---------
@@ -108,9 +112,9 @@ Survivors
      - 22
      - proved (``top22_activation``)
    * - 28
-     - engine 3 parser path 0, bit 0 of the reference-index pass mask
+     - engine 3 parser path 0, bit 0 kept when a list 1 flag of 0 is stored
      - none
-     - a port can show it, no test yet
+     - proved (``top_x4_28_activation``)
    * - 93
      - packer engine 2, ``rec_clear`` held high
      - none
@@ -140,19 +144,6 @@ Shown at a port
   98,417. All twelve runs of the bench check take 15.8 s together
   (``build/bench4``), and the three-engine top's bench check passes with
   the same bench in 9.9 s (``build/bench3``).
-- 28 keeps partition 0 in the reference-index pass of path 0 in engine 3's
-  parser. The pass should leave out every partition whose
-  ``motion_prediction_flag`` is 1, or every partition of an inferred
-  motion with the default flag set. Path 0 assumes that the bin which
-  ends the flag pass is 0, so the mutant acts on a macroblock of two
-  partitions with flags 1 and 0, for example, and more than one reference
-  index in the list. The parser then reads a ``ref_idx`` that the stream
-  does not hold, and the records go wrong from there. The same change on
-  both paths of every engine fails ``+test=svc`` on engine 3 at record 7
-  of its first slice (``REF_IDX`` where an ``MVD`` was expected), which
-  shows that a wrong pass mask reaches the records. No run gives engine
-  3's path 0 such a macroblock, and a case set with one needs the case
-  generator, which was not changed here. 28 stays a survivor.
 
 Proved to change no output
 --------------------------
@@ -184,6 +175,30 @@ Proved to change no output
   same cycle could see. ``top22_activation`` proves that base engine 1
   never issues one, and the engine's RTL does not depend on the engine
   count.
+- 28 lies where path 0 of engine 3's parser stores a coded
+  ``motion_prediction_flag`` of list 1 (``n.mp_l1[cur.part] = b``). On
+  path 0 the bin is 0, so the check reads the store as ``mp_l1`` AND the
+  inverted one-hot of ``part``. The mutant holds bit 0 of that inversion at
+  1, so a flag of 0 for partition 0 leaves ``mp_l1[0]`` as it was. We first
+  read it as the reference-index pass mask, which is a 4-bit inversion of
+  the flags in the same block. That was wrong, as the check's netlist
+  shows. The pass mask with bit 0 stuck at 1 on path 0 of engine 3 fails
+  ``+test=svc`` at record 7 of engine 3's first slice (``REF_IDX`` where an
+  ``MVD`` was expected), and on list 1 alone at record 47 of its fifth
+  slice.
+
+  ``begin_mb`` clears ``mp_l1`` at the start of every macroblock, each
+  flag of a macroblock is decoded once, and a slice whose flags are
+  inferred decodes none. ``mp_l1[0]`` is therefore already 0 when the flag
+  of partition 0 is stored, and the mutant changes no state.
+  ``top_x4_28_activation`` proves this on the enhanced parser with every
+  input free. Its ``mutant_active`` is path 0 at a list 1 flag of
+  partition 0 with ``mp_l1[0]`` set, and it is proved in frame 2 in 172 s
+  and 205 s. The same check with ``mp_l0[0]`` in its place is refuted in
+  step 26, so the check does reach the flag. In simulation the ``svc`` run
+  reaches the store 9 times on engine 3 and the ``reset_enh`` run 4 times,
+  always with ``mp_l1`` at 0000, and all twelve runs pass with the
+  mutation built into engine 3 of a copy of the RTL.
 
 Neither
 -------
@@ -241,11 +256,11 @@ Neither
   one of skipped macroblocks, with the sink held, should reach it, and we
   did not find one among the case sets.
 
-The draw over all modules stays at 22 of 30, against 26. Its survivors 8,
-16, 20 and 24 are proved to change no output of their unit, but the
+The draw over all modules stays at 21 of 30, against 26. Its survivors 8,
+16, 20, 24 and 28 are proved to change no output of their unit, but the
 check's own proof, bounded at about a minute, leaves them undecided and
-counts them as survivors. With the four proofs counted it would be 26 of
-30. The control draw now catches 18 of 20 and passes.
+counts them as survivors. With the five proofs counted it would be 26 of
+30. The control draw catches 18 of 20 and passes.
 
 Proof times
 -----------
@@ -287,6 +302,10 @@ seconds, alone (one job) and at the target's three jobs.
      - 184
      - 195, 244
      - 450
+   * - ``top_x4_28_activation``
+     - 172, 205
+     - not run
+     - 400
    * - ``top_x4_16``
      - 21
      - 22
@@ -323,6 +342,9 @@ Not checked
   the try at 103 would need (a slice start before the first commit, and a
   width that holds within a slice) were not proved for the parser.
 - The proof of 16 was checked against one near variant only.
-- No case set was made for 28, and the state that 93 needs was not
-  reached.
+- The state that 93 needs was not reached.
+- ``make mutant-proofs`` was not run again as a whole with
+  ``top_x4_28_activation`` in it, so its time at three jobs is not known.
+  The first of its two times alone was measured while a mutant check
+  shared the machine.
 - Cycle counts of 7 were not measured on this top.

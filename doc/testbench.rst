@@ -698,6 +698,14 @@ throughput line (2.15 Gbin/s).
 The worst switch is 4 cycles, in the workload run and seven others, and no
 monitor fails.
 
+Survivor 28 of the four-engine top's mutant check sits where path 0 of
+engine 3's parser stores a coded list 1 ``motion_prediction_flag`` of 0
+for partition 0. The ``svc`` run reaches that store 9 times on engine 3
+and the ``reset_enh`` run 4 times, always with the stored flags clear, so
+the mutant cannot show at a port. It is proved to change no output ("Mutant
+survivors of the four-engine top", section Proved to change no output),
+and no run or case set was added for it.
+
 Partition testbench
 -------------------
 
