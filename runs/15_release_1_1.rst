@@ -104,9 +104,104 @@ Release run
 
 The release run is ``make signoff PARTITION_SIGNOFF_FLAGS=--release
 TOP_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in one call from a clean clone
-of 977b259 into an empty ``build/``, started at 21:53. The partition's
-release run ended SIGNOFF PASS, with the figures of release 1.0.1. The
-top's run was still in its rtl check when this record was first written.
+of 977b259 into an empty ``build/``, from 21:53 to about 02:20. It built
+both levels, ran the partition's release run, then the top's whole run,
+then ``make checks``::
+
+   cabac_enh (--release)
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cabac_enh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   iwerne_cabac (--record)
+   PASS  gatesim      24 of 24 items passed, 2693 s
+   OPEN  mutants      1 of 2 items passed, 3252 s
+   PASS  rtl          7 of 7 items passed, 9558 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN iwerne_cabac (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone has no lock to compare, so the lock check is N/A in both runs
+(``signoff lock`` passes in the working tree). The top's rtl check took
+2.7 hours, 136 of 28,827 compare points resting on random cycles.
+``--record`` renewed the top's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 12)
+     - release 1.1 (this run)
+   * - partition verdict
+     - SIGNOFF PASS; release run PASS (run 13)
+     - release run SIGNOFF PASS, 28 passed
+   * - partition mutants, own bench
+     - 26 of 30, 20 of 20 (run 13)
+     - 26 of 30, 20 of 20
+   * - partition setup SS, hold FF, power
+     - +42.7 ps, +9.7 ps, 22.15 mW (run 13)
+     - +42.7 ps, +9.7 ps, 22.15 mW
+   * - top verdict
+     - SIGNOFF OPEN (mutants), 28 passed
+     - SIGNOFF OPEN (mutants), 27 passed
+   * - top gate-level simulation
+     - 24 of 24
+     - 24 of 24
+   * - top mutants, all and control
+     - 23 of 30, 20 of 20 passes
+     - 22 of 30, 17 of 20
+   * - top coverage, lines and branches
+     - 98.7%, 97.9%
+     - 98.7%, 98.0%
+   * - top setup SS, hold FF (its own paths)
+     - +34.8 ps, +5.8 ps
+     - +33.5 ps, +6.5 ps
+   * - flat setup and hold (``make checks``)
+     - +19.6 ps, +5.6 ps
+     - +22.1 ps, +7.3 ps
+   * - cells after synthesis, top
+     - 40,463
+     - 39,981
+   * - power with the partition, TT workload
+     - 60.84 mW
+     - 61.12 mW
+   * - top static IR drop
+     - 1.27%
+     - 1.27%
+   * - excepted endpoints over the three modes
+     - 1,996
+     - 1,996
+   * - die area
+     - 29,040.6 um2
+     - 29,040.6 um2
+
+The top's control draw moved with the RTL, and 17 of 20 passes its bar of
+14. Survivors over all modules are 0, 1, 2, 6, 7, 15, 21 and 22; the
+pending row gives each one's reason. A later ``--only mutants`` at 2549e91,
+with the starved-input check of fe6689b, caught 18 of 20 in control logic
+and the same 22 of 30.
+
+``make checks`` then passed every check on the release layouts (scan
+shift, reset from unknown state, clamps, isolation, power sequence, Vt
+share and utilization, flat timing), and the whole call ended with exit 0
+after 254 minutes. ``make ir-maps`` and ``make handoff HANDOFF_RUN="run
+15"`` ran in the clone afterwards; their results are in
+``doc/ir/mission.rst`` and ``doc/handoff.sha256``.
+
+Weaknesses
+----------
+
+- The sweep judges accesses at the ports only, with the engines idle, and
+  reads only registers that a core reset leaves as they were. A write done
+  twice is seen only when it was answered OKAY before the reset ended.
+- The held bits are judged in the power run and at idle, not in the cycle
+  in which they fall, and the power-down is run with the second command
+  still open. A second command taken whole before the write is not
+  reached.
+- The top's survivor 0 is argued from the RTL and not proved.
+- The scan-shift endpoint counts in the constraint notes are those of
+  release 1.0 and were not counted again.
+
 
 Four-engine derivative
 ----------------------

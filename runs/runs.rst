@@ -199,3 +199,30 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 0
      - 0
      - 40,187.6 die
+   * - 15 release 1.1
+     - ``cabac_enh``
+     - release sign-off
+     - +42.7
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die
+   * - 15 release 1.1
+     - ``iwerne_cabac``
+     - sign-off, OPEN (mutants)
+     - +33.5
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 29,041 die
+   * - 15 four-engine top re-laid
+     - ``iwerne_cabac_x4``
+     - ``--only gatesim,slack,electrical``
+     - +32.1
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 40,187.6 die

@@ -35,19 +35,19 @@ iwerne_cabac,bench_cycles_per_kbin,1242
 iwerne_cabac,bench_peak_end_ns,13130
 iwerne_cabac,bench_peak_start_ns,8033
 iwerne_cabac,bench_se_switch_cycles_max,4
-iwerne_cabac,cell_area_um2,7472.75
+iwerne_cabac,cell_area_um2,7454.56
 iwerne_cabac,core_area_um2,16936.1
 iwerne_cabac,die_area_um2,29040.6
 iwerne_cabac,excepted_endpoints,1996
 iwerne_cabac,exceptions,27
-iwerne_cabac,hold_slack_ns,0.005776
+iwerne_cabac,hold_slack_ns,0.006522
 iwerne_cabac,max_delays_ns,13.622
 iwerne_cabac,period_ns,1.122
-iwerne_cabac,power_mw,60.8419
-iwerne_cabac,setup_slack_ns,0.03482
-iwerne_cabac,synth_cells,40463
+iwerne_cabac,power_mw,61.1157
+iwerne_cabac,setup_slack_ns,0.033459
+iwerne_cabac,synth_cells,39981
 iwerne_cabac,timed_endpoints,59342
-iwerne_cabac,wire_length_um,363520
+iwerne_cabac,wire_length_um,359423
 iwerne_cabac_x4,bench_cycles_per_kbin,1250
 iwerne_cabac_x4,bench_peak_end_ns,13161
 iwerne_cabac_x4,bench_peak_start_ns,8445
