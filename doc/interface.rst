@@ -544,9 +544,10 @@ A beat moves in a cycle with ``se_valid`` and ``se_ready`` high. Record slot r
 of a beat is in bits 32r+31:32r. A beat holds records of one engine,
 ``se_engine``, in order from slot 0. An engine's records are sent in beats of
 four, except that the beat holding an END record may have empty slots after
-it, and ``se_last`` marks it. The packer serves engines with a full beat or an
-END record round-robin, so the order of beats between engines is free, and
-the order within one engine is its decoding order. ``se_valid`` and the beat
+it, and ``se_last`` marks it. An END record is always the last record of its
+beat, and every slot after it is empty (0). The packer serves engines with a
+full beat or an END record round-robin, so the order of beats between engines
+is free, and the order within one engine is its decoding order. ``se_valid`` and the beat
 stay stable until taken.
 
 Reference-pixel bus
@@ -600,7 +601,8 @@ answered.
      - ERROR_CLEAR
      - WO
      - 
-     - writing 1 to bit e clears engine e's error pending bit and code
+     - writing 1 to bit e clears engine e's error pending bit and the whole
+       of ERROR_CODE[e], slice_id included
    * - 0x014
      - COUNTER_CLEAR
      - WO
@@ -700,8 +702,7 @@ including ``layer`` 3, ``coupled`` with layer 2, ``data_bytes`` of 0 and an odd
 ignored on layers 0 and 2. A coupled base slice is never rejected for
 disabled or suspended coupling: it is decoded uncoupled.
 
-The engine stops a slice with code 6 at the first of these points, and every
-element completed before it keeps its record:
+The engine stops a slice with code 6 at the first of these points:
 
 - a bit is needed past the last slice-data byte;
 - ref_idx_lX exceeds num_ref_idx_lX_active_minus1, at the bin that makes it
@@ -710,6 +711,10 @@ element completed before it keeps its record:
 - an mvd or a coefficient level outside -32768 to 32767 (at the 13th or 16th
   one-bin of its Exp-Golomb prefix, else after its sign);
 - end_of_slice_flag 0 on the macroblock that reaches ``mb_count``.
+
+Every element completed before that point keeps its record. A BLOCK record is
+complete once its significance map is decoded, so an error in a coefficient
+level keeps it and the COEFF records before that level.
 
 ``bs_last`` on the descriptor or an image beat, and a ``bs_last`` later than
 the beat that ``data_bytes`` gives, end the slice with code 5 even if the data
