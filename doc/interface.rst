@@ -752,24 +752,38 @@ coupled enhancement slice with ``au_start`` that is taken while such a base
 slice is held is not rejected: it is held too and belongs to the new access
 unit. A core reset clears the suspension.
 
-An access unit of pair 0 opens when a coupled base slice with ``au_start``
+An access unit of pair k opens when a coupled base slice with ``au_start``
 is taken while coupling is in use, and stays open until the next such
-slice, a suspension or a core reset. While coupling is in use, the
-dispatcher keeps the two layers of an access unit in step:
+slice, a suspension or a core reset. Its enhancement side begins with the
+first coupled enhancement slice that is forwarded for it, with or without
+``au_start``. While coupling is in use, the dispatcher keeps the two layers
+of an access unit in step:
 
-- A coupled enhancement slice with ``au_start`` is held (its ``bs_ready`` bit
-  stays low after its descriptor) until the base engine has started the
-  same access unit.
-- A coupled base slice with ``au_start`` is held until the enhancement
-  engine has finished the previous access unit and has taken the
-  descriptor of the next one. Every coupled access unit must therefore hold
-  at least one coupled enhancement slice, and the source must keep offering
-  beats to both engines. An access unit without enhancement slices is sent
-  uncoupled.
-- A coupled enhancement slice without ``au_start`` while no coupled access
-  unit is open is rejected with code 4.
+- A coupled enhancement slice with ``au_start`` starts the enhancement side
+  of the open access unit if that side has not begun, and else of the next
+  access unit. It is held (its ``bs_ready`` bit stays low after its
+  descriptor) until the base engine has started the access unit that it
+  starts.
+- A coupled enhancement slice without ``au_start`` belongs to the open
+  access unit and is held until the base engine has started that unit. While
+  no coupled access unit is open it is rejected with code 4.
+- A coupled base slice with ``au_start`` is held until the base engine has
+  started the open access unit and its enhancement side has begun, and the
+  enhancement engine has retired every earlier command and holds the
+  descriptor of the next access unit's enhancement start. Every coupled
+  access unit must therefore hold at least one coupled enhancement slice,
+  and the source must keep offering beats to both engines. An access unit
+  without enhancement slices is sent uncoupled.
 - Any rejected coupled enhancement descriptor suspends the pair, whatever
   its code.
+
+A coupled enhancement slice with ``au_start`` that is rejected with code 4
+while the pair is suspended and its COUPLING_ENABLE bit is set counts as the
+enhancement start of the access unit that ends the suspension, whose
+enhancement side has then begun. A later coupled enhancement slice with
+``au_start`` takes its place if it is taken before the coupled base slice
+with ``au_start`` of the next access unit, and starts the next access unit
+otherwise.
 
 The SVC elements of a layer 1 macroblock come in this order: all
 motion_prediction_flag_l0, then all motion_prediction_flag_l1, after the

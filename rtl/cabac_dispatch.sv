@@ -59,15 +59,12 @@ module cabac_dispatch
     MODE_DROP
   } mode_t;
 
-  // Access-unit phase of a pair. In AU_OPEN a coupled base slice with
-  // au_start has been forwarded but its engine has not started it, in
-  // AU_BASE the base engine has started an access unit that the enhancement
-  // engine has not begun, and in AU_BOTH both have.
+  // Base side of a pair's open access unit. In AU_OPEN a coupled base slice
+  // with au_start has been forwarded but its engine has not started it.
   typedef enum logic [1:0] {
     AU_NONE,
     AU_OPEN,
-    AU_BASE,
-    AU_BOTH
+    AU_STARTED
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -138,12 +135,17 @@ module cabac_dispatch
 
   // pair state
   phase_t [PAIRS-1:0]        phase;
+  logic [PAIRS-1:0]          enh_begun;     // a coupled enhancement slice of the open access unit was forwarded
+  logic [PAIRS-1:0]          start_lost;    // an enhancement start was refused while the pair was suspended
 
   // events from the engines to their pairs
   logic [ENGINES-1:0]        ev_base_begin; // coupled base slice opens an access unit
   logic [ENGINES-1:0]        ev_uncouple;   // coupled base slice forwarded uncoupled
-  logic [ENGINES-1:0]        ev_enh_begin;  // coupled enhancement slice opens an access unit
+  logic [ENGINES-1:0]        ev_enh_begin;  // coupled enhancement slice with au_start forwarded
+  logic [ENGINES-1:0]        ev_enh_join;   // coupled enhancement slice without au_start forwarded
   logic [ENGINES-1:0]        ev_suspend;    // coupled enhancement slice rejected
+  logic [ENGINES-1:0]        ev_start_lost; // enhancement start rejected because the pair is suspended
+  logic [ENGINES-1:0]        ev_start_kept; // enhancement start taken for the open or the held access unit
   logic [ENGINES-1:0]        release_now;   // a held descriptor leaves stage 1 this cycle
   logic [PAIRS-1:0]          enh_done;
   logic [PAIRS-1:0]          enh_idle;
@@ -240,6 +242,8 @@ module cabac_dispatch
     logic   pair_enabled;
     logic   pair_suspended;
     phase_t pair_phase;
+    logic   pair_begun;
+    logic   pair_lost;
     logic   pair_done;
     logic   pair_idle;
     logic   pair_base_held;
@@ -248,6 +252,8 @@ module cabac_dispatch
       assign pair_enabled = coupling_enable[PAIR];
       assign pair_suspended = suspended[PAIR];
       assign pair_phase = phase[PAIR];
+      assign pair_begun = enh_begun[PAIR];
+      assign pair_lost = start_lost[PAIR];
       assign pair_done = enh_done[PAIR];
       assign pair_idle = enh_idle[PAIR];
       assign pair_base_held = base_held[PAIR];
@@ -255,6 +261,8 @@ module cabac_dispatch
       assign pair_enabled = 1'b0;
       assign pair_suspended = 1'b0;
       assign pair_phase = AU_NONE;
+      assign pair_begun = 1'b0;
+      assign pair_lost = 1'b0;
       assign pair_done = 1'b0;
       assign pair_idle = 1'b1;
       assign pair_base_held = 1'b0;
@@ -280,7 +288,8 @@ module cabac_dispatch
           end else if (au_start) begin
             // A slice that ends a suspension waits until the enhancement engine has retired the
             // slice it was decoding, which would otherwise read the new access unit's store.
-            if (pair_phase == AU_OPEN || pair_phase == AU_BASE || (pair_phase == AU_BOTH && !pair_done)
+            if (pair_phase == AU_OPEN
+                || (pair_phase == AU_STARTED && ((!pair_begun && !pair_lost) || !pair_done))
                 || (pair_suspended && !pair_idle && !pair_done)) begin
               action = ACT_HOLD;
             end
@@ -294,11 +303,16 @@ module cabac_dispatch
           if (!pair_enabled || (pair_suspended && !(au_start && pair_base_held))) begin
             action = ACT_REJECT;
           end else if (au_start) begin
-            if (pair_phase != AU_BASE) begin
+            // Once the open unit's start was refused during the suspension that the unit ended, a
+            // start that comes while the next unit's base slice waits belongs to that next unit.
+            if (pair_phase != AU_STARTED || pair_begun || (pair_lost && pair_base_held)) begin
               action = ACT_HOLD;
             end
-          end else if (pair_phase != AU_BOTH) begin
+          end else if (pair_phase == AU_NONE) begin
             action = ACT_REJECT;
+          end else if (pair_phase == AU_OPEN) begin
+            // the store reads as zeros until the base engine has started the unit
+            action = ACT_HOLD;
           end
         end
       end
@@ -331,7 +345,12 @@ module cabac_dispatch
     assign ev_base_begin[e] = !ENH && forwarding && coupled && action == ACT_FORWARD && au_start;
     assign ev_uncouple[e] = !ENH && forwarding && coupled && action == ACT_UNCOUPLE;
     assign ev_enh_begin[e] = ENH && forwarding && coupled && au_start;
+    assign ev_enh_join[e] = ENH && forwarding && coupled && !au_start;
     assign ev_suspend[e] = ENH && rejecting && coupled;
+    assign ev_start_lost[e] = ev_suspend[e] && au_start && field_code == ERR_NONE && !down
+                              && pair_enabled && pair_suspended;
+    assign ev_start_kept[e] = ENH && s0_eval && action != ACT_REJECT && coupled && au_start
+                              && (!pair_base_held || pair_suspended);
 
     // BEAT HANDLING
     logic beat_forward;
@@ -491,7 +510,7 @@ module cabac_dispatch
     if (ENH && HAS_PAIR) begin : g_done
       // The enhancement engine has retired every earlier command and holds
       // the first slice of the next access unit.
-      assign enh_done[PAIR] = s1_held[e] && cmd_credit == CMD_BITS'(CMD_DEPTH - 1);
+      assign enh_done[PAIR] = s1_held[e] && s1_data[e][D_AU_START] && cmd_credit == CMD_BITS'(CMD_DEPTH - 1);
       assign enh_idle[PAIR] = cmd_credit == CMD_BITS'(CMD_DEPTH);
     end
 
@@ -573,6 +592,8 @@ module cabac_dispatch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         phase[k] <= AU_NONE;
+        enh_begun[k] <= 1'b0;
+        start_lost[k] <= 1'b0;
         suspended[k] <= 1'b0;
         coupling_on[k] <= 1'b0;
       end else begin
@@ -588,15 +609,29 @@ module cabac_dispatch
         // comes after the phase was cleared and opens nothing.
         if (enh_stop || ev_suspend[ENH_E] || ev_uncouple[BASE_E]) begin
           phase[k] <= AU_NONE;
+          enh_begun[k] <= 1'b0;
         end else if (ev_base_begin[BASE_E]) begin
           phase[k] <= AU_OPEN;
-        end else if (base_au_begin[k] && phase[k] == AU_OPEN) begin
-          phase[k] <= AU_BASE;
-        end else if (ev_enh_begin[ENH_E]) begin
-          phase[k] <= AU_BOTH;
+          enh_begun[k] <= 1'b0;
+        end else begin
+          if (base_au_begin[k] && phase[k] == AU_OPEN) begin
+            phase[k] <= AU_STARTED;
+          end
+          if (ev_enh_begin[ENH_E] || ev_enh_join[ENH_E]) begin
+            enh_begun[k] <= 1'b1;
+          end
         end
 
-        coupling_on[k] <= (phase[k] == AU_BASE || phase[k] == AU_BOTH) && !suspended[k];
+        // A refused start stays with the access unit that ends the suspension
+        if (enh_stop || (ev_suspend[ENH_E] && !suspended[k]) || ev_start_kept[ENH_E]) begin
+          start_lost[k] <= 1'b0;
+        end else if (ev_start_lost[ENH_E]) begin
+          start_lost[k] <= 1'b1;
+        end else if (ev_base_begin[BASE_E] && !suspended[k]) begin
+          start_lost[k] <= 1'b0;
+        end
+
+        coupling_on[k] <= phase[k] == AU_STARTED && !suspended[k];
       end
     end
   end
