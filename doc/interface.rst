@@ -745,8 +745,11 @@ the store otherwise, nor while the enhancement domain is in reset or
 isolated.
 
 Coupling of pair k is suspended when the enhancement domain is reset or
-isolated while the core domain runs, or when a coupled enhancement slice of pair k is rejected or
-aborted. While it is suspended, coupled base slices of pair k are decoded
+isolated while the core domain runs, or when a coupled enhancement slice of
+pair k is rejected or aborted. The first holds in every core cycle after the
+core domain leaves reset in which ``enh_rst_n`` is low or ``enh_iso_en`` is
+high, so the pair is also suspended when the enhancement domain leaves reset
+after the core domain at power-up. While it is suspended, coupled base slices of pair k are decoded
 uncoupled and coupled enhancement slices of pair k are rejected with code 4.
 The suspension ends at the next coupled base slice of pair k with
 ``au_start`` set, which starts a new access unit with cleared counters. That
