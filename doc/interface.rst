@@ -682,7 +682,8 @@ Errors
      - coupled slice on an engine other than its pair's (every coupled
        slice on engine 1, or naming pair 1), or a coupled
        enhancement slice while the pair's COUPLING_ENABLE bit is clear or
-       its coupling is suspended
+       its coupling is suspended, or a coupled enhancement slice without
+       ``au_start`` while no coupled access unit of the pair is open
      - dispatcher
    * - 5
      - ``bs_last`` not on the beat that ``data_bytes`` gives
