@@ -134,6 +134,18 @@ fill the store need the enhancement slice to lag the base, which the heavy
 enhancement macroblocks at the top of the picture and the mostly skipped
 base macroblocks give at any back-pressure the bench applies.
 
+The svc_reopen and svc_rejoin sets are sent in rounds, each after an
+enhancement reset that suspends the pair. A round opens with a coupled
+enhancement slice with ``au_start``, which the suspension rejects (code 4),
+and its unit's base slices follow. In svc_reopen that unit (A) has no other
+enhancement slice, and the next unit (B) follows with base and enhancement
+slices. A's base records read as zeros to the enhancement layer and B's
+mostly as intra with residual, so each enhancement slice of B decodes
+otherwise with A's records, which the generator checks. In svc_rejoin the
+unit's later enhancement slices, without ``au_start``, follow its base
+slices. Pictures are two to nine base macroblocks wide and one or two rows
+high, at 1:1 and 2:1.
+
 The bad_descriptor set must start with no coupled access unit open (after a
 core reset, for example). Its first coupled enhancement slice has no
 ``au_start`` and is expected to be rejected for that reason. The set leaves
@@ -228,6 +240,19 @@ pair 0 suspended.
        new access unit.
      - 0x1
      - 42,440
+   * - svc_reopen
+     - three rounds on pair 0 (1:1 five wide and two rows, 2:1 three wide
+       and one row, 2:1 two wide and two rows), each a rejected
+       enhancement start, the base slices of unit A and then unit B with
+       two enhancement slices
+     - 0x1
+     - 10,521
+   * - svc_rejoin
+     - two rounds on pair 0 (1:1 six wide and two rows, 2:1 four wide and
+       one row), each a rejected enhancement start, the unit's base slices
+       and two later enhancement slices without ``au_start``
+     - 0x1
+     - 4,681
    * - narrow
      - I, P and B slices on pictures one, two and three macroblocks wide on
        every engine, and an uncoupled layer 1 slice two macroblocks wide
@@ -313,7 +338,9 @@ The sets change as follows:
 - svc_1to1 and svc_2to1 hold the three units of pair 0 and the same units
   on pair 1, whose slices come before the uncoupled ones of engines 1 and
   2. svc_store and svc_order repeat their whole sequence on pair 1, so both
-  pairs fill their stores and both are left suspended.
+  pairs fill their stores and both are left suspended. svc_reopen and
+  svc_rejoin run as many rounds on pair 1 as on pair 0, with other picture
+  sizes.
 - In bad_descriptor, engine 1 refuses a coupled slice only when it names
   pair 0, engine 3 gets its own field, layer and coupling errors (naming
   pair 0), and both enhancement engines suspend their pairs at the end.

@@ -901,6 +901,115 @@ def set_svc_order(seed):
     return cases
 
 
+# ACCESS UNITS AFTER A REJECTED ENHANCEMENT START
+# Each round is sent after an enhancement reset that suspends the pair. Its first enhancement slice has
+# au_start and is rejected with code 4, then the base slices of unit A open the unit.
+
+REOPEN_ROUNDS = (    # (ratio, base width, base rows) of each round, one row of rounds per pair
+    ((0, 5, 2), (1, 3, 1), (1, 2, 2)),
+    ((0, 7, 1), (1, 4, 2), (0, 2, 2)),
+)
+REJOIN_ROUNDS = (
+    ((0, 6, 2), (1, 4, 1)),
+    ((1, 3, 2), (0, 9, 1)),
+)
+
+
+def spans(total, parts):
+    """First macroblock and count of each of parts near-equal runs."""
+    bounds = [total * i // parts for i in range(parts + 1)]
+    return [(bounds[i], bounds[i + 1] - bounds[i]) for i in range(parts)]
+
+
+def rejected_start(cases, rng, pair, ratio, width, first, count, slice_id):
+    """A coupled enhancement slice with au_start while the pair is suspended."""
+    desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=first, mb_count=count,
+                      pic_width_mbs=width * (2 if ratio else 1), coupled=1, pair=pair, ratio_2to1=ratio,
+                      au_start=1, data_bytes=40, transform_8x8_mode=1, slice_id=slice_id & 0xFF, **ADAPTIVE)
+    reject(cases, rng, cm.pair_engines(pair)[1], desc, cm.ERR_COUPLING,
+           note="coupled enhancement start while suspended", suspended=True)
+
+
+def picture_base(cases, rng, pair, ratio, width, rows, slice_id, note, profile=None, slice_types=None):
+    """Coupled base slices over the whole picture, the first with au_start; returns the store records."""
+    records = {}
+    for number, (first, count) in enumerate(spans(width * rows, min(2, rows))):
+        slice_type = rng.choice(slice_types or (SLICE_P, SLICE_B, SLICE_I))
+        desc = Descriptor(slice_type=slice_type, layer=0, first_mb=first, mb_count=count, pic_width_mbs=width,
+                          coupled=1, pair=pair, ratio_2to1=ratio, au_start=int(number == 0),
+                          transform_8x8_mode=1, num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1,
+                          slice_id=(slice_id + number) & 0xFF)
+        content = Content(rng, profile or dict(MIXED, skip=0.2, intra=0.35, pcm=0.0))
+        encoded = build_slice(cases, cm.pair_engines(pair)[0], desc, random_image(rng),
+                              content.macroblocks(desc, count), content, padding_rng=rng, note=note)[0]
+        records.update(encoded.il_records)
+    return records
+
+
+def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records, slice_id, note, other=None):
+    """Coupled enhancement slices over the given runs; with other, each must decode otherwise with those
+    base records."""
+    for number, (first, count) in enumerate(runs):
+        for _ in range(50):
+            trial = CaseSet(cases.name)
+            desc = Descriptor(slice_type=rng.choice((SLICE_P, SLICE_B)), layer=1, first_mb=first, mb_count=count,
+                              pic_width_mbs=width * (2 if ratio else 1), coupled=1, pair=pair, ratio_2to1=ratio,
+                              au_start=int(au_start and number == 0), transform_8x8_mode=1,
+                              num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1, slice_id=(slice_id + number) & 0xFF,
+                              **ADAPTIVE)
+            content = Content(rng, dict(MIXED, skip=0.1, intra=0.1, pcm=0.0))
+            beats = build_slice(trial, cm.pair_engines(pair)[1], desc, random_image(rng),
+                                content.macroblocks(desc, count, records), content, records, padding_rng=rng,
+                                note=note)[2]
+            expected = [record for _, _, record in trial.records]
+            if other is None or cm.decode_command(beats, other).records != expected:
+                break
+        else:
+            raise AssertionError(f"{cases.name}: no enhancement slice that tells the two units apart")
+        cases.beats += trial.beats
+        cases.records += trial.records
+        cases.rows += trial.rows
+
+
+def set_svc_reopen(seed):
+    """After a rejected enhancement start, unit A with base slices only, then unit B with both layers."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_reopen", coupling=True)
+    slice_id = 0x90
+    for pair in range(cm.PAIRS):
+        for ratio, width, rows in REOPEN_ROUNDS[pair]:
+            enhancement_total = width * rows * (4 if ratio else 1)
+            rejected_start(cases, rng, pair, ratio, width, 0, enhancement_total, slice_id)
+            unit_a = picture_base(cases, rng, pair, ratio, width, rows, slice_id + 1, "unit A base, quiet", QUIET_P,
+                                  (SLICE_P,))
+            unit_b = picture_base(cases, rng, pair, ratio, width, rows, slice_id + 3, "unit B base, intra",
+                                  dict(MIXED, skip=0.0, intra=0.7, pcm=0.0))
+            picture_enhancement(cases, rng, pair, ratio, width, spans(enhancement_total, 2), 1, unit_b,
+                                slice_id + 5, "unit B enhancement", other=unit_a)
+            slice_id += 7
+    cases.notes.append("Each round starts with an enhancement reset. Unit A's base records read as zeros to "
+                       "the enhancement layer and unit B's mostly as intra with residual, so unit B's "
+                       "enhancement slices decode otherwise with unit A's records.")
+    return cases
+
+
+def set_svc_rejoin(seed):
+    """After a rejected enhancement start, the later enhancement slices of the unit that its base opens."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_rejoin", coupling=True)
+    slice_id = 0xB0
+    for pair in range(cm.PAIRS):
+        for ratio, width, rows in REJOIN_ROUNDS[pair]:
+            runs = spans(width * rows * (4 if ratio else 1), 3)
+            rejected_start(cases, rng, pair, ratio, width, *runs[0], slice_id)
+            records = picture_base(cases, rng, pair, ratio, width, rows, slice_id + 1, "unit base")
+            picture_enhancement(cases, rng, pair, ratio, width, runs[1:], 0, records, slice_id + 3,
+                                "later enhancement slice")
+            slice_id += 5
+    cases.notes.append("Each round starts with an enhancement reset.")
+    return cases
+
+
 def set_narrow(seed):
     """Pictures one, two and three macroblocks wide on every engine."""
     rng = random.Random(seed)
@@ -1655,6 +1764,8 @@ SETS = {
     "mvc": set_mvc,
     "svc_store": set_svc_store,
     "svc_order": set_svc_order,
+    "svc_reopen": set_svc_reopen,
+    "svc_rejoin": set_svc_rejoin,
     "narrow": set_narrow,
     "enh_abort": set_enh_abort,
     "enh_abort_four": set_enh_abort_four,
