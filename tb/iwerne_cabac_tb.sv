@@ -2475,8 +2475,87 @@ module iwerne_cabac_tb;
     queue_set(ALL_ENGINES);
     wait_done("svc_1to1 after the enhancement reset");
     reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, "STATUS pair suspension ended");
+
+    // access units opened after their enhancement start was rejected
+    reopened_units("svc_rejoin", 1);
+    reopened_units("svc_reopen", 2);
     reg_write(REG_COUPLING_ENABLE, 32'h0);
     check_error_registers();
+  endtask
+
+  // ACCESS UNITS AFTER A REJECTED ENHANCEMENT START
+  // A round of svc_reopen or svc_rejoin begins on each enhancement engine with a command whose records
+  // are a lone END with code 4.
+  function automatic bit rejected_start(int engine, int index);
+    logic [39:0] line;
+    line = out_lines[set_out_engine[engine][set_slice_start[engine][index]]];
+    return set_slice_records[engine][index] == 1 && line[31:26] == KIND_END && line[3:0] == 4'd4;
+  endfunction
+
+  task automatic queue_commands(int engine, int first, int stop);
+    for (int c = first; c < stop; c++)
+      queue_slice(engine, c, engine);
+  endtask
+
+  // Each round follows an enhancement reset of four cycles: the rejected start while the pairs are
+  // suspended, then the first base unit alone, and last the round's other base units with its
+  // remaining enhancement slices.
+  task automatic reopened_units(string name, int units_per_round);
+    int starts [QUEUE_SLOTS][$];   // enhancement command that opens each round
+    int units [QUEUE_SLOTS][$];    // base commands with au_start
+    int rounds;
+    int enh;
+    int unit;
+    int stop;
+
+    load_set(name);
+    rounds = -1;
+    for (int k = 0; k < PAIRS; k++) begin
+      enh = ENH_ENGINE + k;
+      for (int c = 0; c < set_command_start[enh].size(); c++)
+        if (rejected_start(enh, c))
+          starts[k].push_back(c);
+      for (int c = 0; c < set_command_start[k].size(); c++)
+        if (command_descriptor(k, c)[104])
+          units[k].push_back(c);
+      if (starts[k].size() == 0 || starts[k][0] != 0 || units[k].size() != units_per_round * starts[k].size()
+          || (rounds >= 0 && rounds != starts[k].size())) begin
+        fail($sformatf("%s: pair %0d has %0d rejected starts and %0d base units, not rounds of %0d", name, k,
+                       starts[k].size(), units[k].size(), units_per_round));
+        end_run();
+      end
+      rounds = starts[k].size();
+    end
+
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    for (int r = 0; r < rounds; r++) begin
+      $display("%s round %0d", name, r);
+      enh_reset_assert();
+      core_cycles(3);
+      enh_reset_release();
+      for (int k = 0; k < PAIRS; k++)
+        queue_slice(ENH_ENGINE + k, starts[k][r], ENH_ENGINE + k);
+      wait_done($sformatf("%s round %0d, enhancement start while suspended", name, r));
+
+      for (int k = 0; k < PAIRS; k++) begin
+        unit = r * units_per_round;
+        stop = unit + 1 < units[k].size() ? units[k][unit + 1] : set_command_start[k].size();
+        queue_commands(k, units[k][unit], stop);
+      end
+      wait_done($sformatf("%s round %0d, first base unit", name, r));
+
+      for (int k = 0; k < PAIRS; k++) begin
+        enh = ENH_ENGINE + k;
+        unit = (r + 1) * units_per_round;
+        stop = unit < units[k].size() ? units[k][unit] : set_command_start[k].size();
+        if (units_per_round > 1)
+          queue_commands(k, units[k][r * units_per_round + 1], stop);
+        stop = r + 1 < rounds ? starts[k][r + 1] : set_command_start[enh].size();
+        queue_commands(enh, starts[k][r] + 1, stop);
+      end
+      wait_done($sformatf("%s round %0d, rest of the round", name, r));
+      reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
+    end
   endtask
 
   // ENHANCEMENT POWER SEQUENCE
