@@ -1068,6 +1068,17 @@ module iwerne_cabac_tb;
     end
   end
 
+  function automatic void ahb_drive_address();
+    ahb_hsel = 1'b1;
+    ahb_htrans = ahb_address_op.trans;
+    ahb_haddr = ahb_address_op.addr;
+    ahb_hwrite = ahb_address_op.write;
+    ahb_hsize = ahb_address_op.size;
+    ahb_hburst = ahb_address_op.burst;
+    ahb_hprot = ahb_address_op.id[3:0];
+    ahb_hmastlock = ahb_address_op.id[4] & ahb_address_op.id[5];
+  endfunction
+
   always @(negedge fabric_clk) begin
     // the first cycle of an ERROR response may cancel the next transfer
     if (ahb_address_busy && ahb_error_first && ahb_cancel_on_error && ahb_address_op.trans == HTRANS_NONSEQ &&
@@ -1088,14 +1099,7 @@ module iwerne_cabac_tb;
     end
 
     if (ahb_address_busy) begin
-      ahb_hsel = 1'b1;
-      ahb_htrans = ahb_address_op.trans;
-      ahb_haddr = ahb_address_op.addr;
-      ahb_hwrite = ahb_address_op.write;
-      ahb_hsize = ahb_address_op.size;
-      ahb_hburst = ahb_address_op.burst;
-      ahb_hprot = ahb_address_op.id[3:0];
-      ahb_hmastlock = ahb_address_op.id[4] & ahb_address_op.id[5];
+      ahb_drive_address();
     end else begin
       ahb_hsel = random32() % 2;
       ahb_htrans = HTRANS_IDLE;
@@ -1110,14 +1114,19 @@ module iwerne_cabac_tb;
   end
 
   // AHB PROTOCOL
+  // The ERROR pair rules compare two edges, so they are judged from the second edge after a fabric
+  // reset, in time for the response to an access in the first cycle after it. The others wait for the
+  // fourth edge.
   always @(posedge fabric_clk) begin
-    if (ahb_checks_on && fabric_up_edges >= 4) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp}))
-        fail("unknown value on ahb_hreadyout or ahb_hresp");
+    if (ahb_checks_on && fabric_up_edges >= 1 && !$isunknown({ahb_prev_hreadyout, ahb_prev_hresp})) begin
       if (ahb_prev_hresp && !ahb_prev_hreadyout && !(ahb_hresp && ahb_hreadyout))
         fail("ERROR response without its second cycle");
       if (ahb_hresp && ahb_hreadyout && !(ahb_prev_hresp && !ahb_prev_hreadyout))
         fail("ERROR response without its first cycle");
+    end
+    if (ahb_checks_on && fabric_up_edges >= 4) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("unknown value on ahb_hreadyout or ahb_hresp");
       if (ahb_prev_idle && !(ahb_hreadyout && !ahb_hresp))
         fail("IDLE or BUSY transfer not given a zero-wait OKAY response");
     end
@@ -2257,7 +2266,108 @@ module iwerne_cabac_tb;
     keep_traffic = 0;
     core_cycles(40);
     wait_done("i_basic during the fabric resets");
+    enable_write_resets();
     check_error_registers();
+  endtask
+
+  // ENGINE_ENABLE WRITE CUT BY A FABRIC RESET
+  // The master drives only at falling edges, so a release after a falling edge has the read driven at
+  // once to present it at the first rising edge. Reset edges keep 0.1 ns from every edge of fabric_clk.
+  localparam int CUT_WIDTHS = 8;
+  localparam int CUT_DELAYS = 6;
+  localparam real CUT_SHORTEST_NS = 0.3;
+  localparam real CUT_LONGEST_NS = 7.0;
+
+  function automatic real clear_of_fabric_edges(real delay);
+    real phase;
+    phase = $realtime + delay - fabric_phase_ns;
+    phase = phase - FABRIC_PERIOD_NS / 2.0 * $floor(phase / (FABRIC_PERIOD_NS / 2.0));
+    if (phase < 0.1)
+      return delay + 0.1 - phase;
+    if (phase > FABRIC_PERIOD_NS / 2.0 - 0.1)
+      return delay + FABRIC_PERIOD_NS / 2.0 - phase + 0.1;
+    return delay;
+  endfunction
+
+  function automatic void ahb_present_now();
+    if (!ahb_address_busy && ahb_queue.size() > 0) begin
+      ahb_address_op = ahb_queue.pop_front();
+      ahb_address_busy = 1;
+      ahb_idle_count = 0;
+      ahb_drive_address();
+    end
+  endfunction
+
+  task automatic enable_write_resets();
+    int          write_id;
+    int          read_id;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    real         delay;
+    real         width;
+    realtime     assert_time;
+    realtime     release_time;
+    bit          allowed_old;
+    int          cut;
+    int          errors_before;
+
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    old_value = 32'(ALL_ENGINES);
+    cut = 0;
+    for (int w = 0; w < CUT_WIDTHS; w++) begin
+      for (int d = 0; d < CUT_DELAYS; d++) begin
+        errors_before = error_count;
+        new_value = old_value ^ 32'h1;
+        repeat (4)
+          @(posedge fabric_clk);
+        write_id = ahb_post(1, REG_ENGINE_ENABLE, new_value, 0);
+        while (!ahb_accept_time.exists(write_id))
+          #0.05;
+
+        // reset in the write's data phase
+        delay = clear_of_fabric_edges(ahb_accept_time[write_id] + 0.15 + 0.83 * d + 0.11 * w - $realtime);
+        #(delay);
+        fabric_rst_n = 1'b0;
+        assert_time = $realtime;
+        width = clear_of_fabric_edges(CUT_SHORTEST_NS + (CUT_LONGEST_NS - CUT_SHORTEST_NS) * w / (CUT_WIDTHS - 1));
+        #(width);
+        fabric_rst_n = 1'b1;
+        release_time = $realtime;
+        read_id = ahb_post(0, REG_ENGINE_ENABLE, 0, 0);
+        if (fabric_clk === 1'b0)
+          ahb_present_now();
+        ahb_wait_all();
+
+        if (ahb_done_time[write_id] >= assert_time)
+          cut++;
+        allowed_old = ahb_done_time[write_id] >= assert_time && ahb_resp_of[write_id] === ERROR;
+        if (ahb_done_time[write_id] > assert_time + FABRIC_PERIOD_NS && ahb_resp_of[write_id] !== ERROR)
+          fail($sformatf("ENGINE_ENABLE write whose data phase was open at a fabric reset of %0.2f ns answered OKAY",
+                         width));
+        if (ahb_resp_of[read_id] !== OKAY)
+          fail($sformatf("ENGINE_ENABLE read in the first cycle after a fabric reset of %0.2f ns (%0.2f ns into the write's data phase) answered ERROR",
+                         width, assert_time - ahb_accept_time[write_id]));
+        else if (ahb_rdata_of[read_id] !== new_value && !(allowed_old && ahb_rdata_of[read_id] === old_value))
+          fail($sformatf("ENGINE_ENABLE reads 0x%08h in the first cycle after a fabric reset of %0.2f ns, old 0x%0h, written 0x%0h",
+                         ahb_rdata_of[read_id], width, old_value, new_value));
+        reg_read(REG_ENGINE_ENABLE, data);
+        if (data !== new_value && !(allowed_old && data === old_value))
+          fail($sformatf("ENGINE_ENABLE reads 0x%08h after a fabric reset of %0.2f ns, old 0x%0h, written 0x%0h", data,
+                         width, old_value, new_value));
+        if (error_count != errors_before)
+          $display("in the fabric reset of %0.2f ns from %0.3f to %0.3f ns, %0.2f ns into the data phase of the ENGINE_ENABLE write",
+                   width, assert_time, release_time, assert_time - ahb_accept_time[write_id]);
+        old_value = data;
+      end
+    end
+    if (cut < CUT_WIDTHS * CUT_DELAYS / 2)
+      fail($sformatf("only %0d of %0d fabric resets fell in the data phase of the ENGINE_ENABLE write", cut,
+                     CUT_WIDTHS * CUT_DELAYS));
+    reg_expect(REG_COUPLING_ENABLE, PAIR_BITS, 32'hFFFF_FFFF, "COUPLING_ENABLE after the cut ENGINE_ENABLE writes");
+    reg_write(REG_ENGINE_ENABLE, 32'(ALL_ENGINES));
+    reg_write(REG_COUPLING_ENABLE, 32'h0);
+    $display("fabric reset on an ENGINE_ENABLE write: %0d of %0d in its data phase", cut, CUT_WIDTHS * CUT_DELAYS);
   endtask
 
   // ENHANCEMENT RESET
