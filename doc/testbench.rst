@@ -69,7 +69,10 @@ Checks in every run
   after a core reset it may also be 0.
 - On the AHB bus the second cycle of every ERROR response follows its
   first, neither comes alone, and every IDLE or BUSY transfer gets a
-  zero-wait OKAY. No access may wait more than 2,000 fabric cycles.
+  zero-wait OKAY. No access may wait more than 2,000 fabric cycles. The
+  ERROR pairs are judged from the second fabric edge after a fabric reset,
+  so that they cover the answer to an access in the first cycle after it,
+  and the other AHB rules from the fourth.
 - A watchdog ends the run when no beat, record beat or AHB access has moved
   for 20,000 core cycles, and a run stops at 5 ms of simulated time.
 - At the end of most runs ERROR_CODE and STATUS are compared with the first
@@ -152,7 +155,10 @@ Runs
        cycles after its address phase and a random point in the cycle, while
        all engines decode. An access is presented in the first cycle after
        each reset. Then 16 fabric resets of 0.30 to 0.75 ns that fall between two rising edges of ``fabric_clk``,
-       each followed by an ID read in the first cycle after it.
+       each followed by an ID read in the first cycle after it. Last, 48
+       fabric resets of 0.3 to 7 ns in the data phase of a write to
+       ENGINE_ENABLE, each followed by a read of ENGINE_ENABLE in the first
+       cycle after it.
      - ``i_basic``
      - R5, S6
    * - ``+test=reset_enh``
@@ -162,8 +168,10 @@ Runs
        with its records backed up because the sink takes nothing, the
        second open after three image beats), a reset of one core cycle
        while engine 2 holds four commands (see below), and one in a
-       coupled access unit.
-     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``
+       coupled access unit. Last, resets of four cycles before access units
+       whose enhancement start is rejected (see below).
+     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``,
+       ``svc_rejoin``, ``svc_reopen``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -317,6 +325,16 @@ Fabric reset:
 - The ID read after each short reset is answered OKAY with the ID value.
   The interface specification serves an access in the first cycle after
   any reset and gives ``fabric_rst_n`` no minimum width.
+- In the ENGINE_ENABLE sweep the reset falls 0.15 to about 5 ns after the
+  write's address phase and lasts 0.3 to 7 ns, with every edge at least
+  0.1 ns from an edge of ``fabric_clk``. The read is presented at the first
+  rising edge after the release, and the master drives it at once when
+  the release comes after a falling edge. The read must be answered OKAY
+  with the written value, or with the old one if the write was answered
+  ERROR. The write must be answered ERROR if its data phase stayed open
+  for more than a fabric cycle after the reset fell. At least half of the
+  resets must fall in the data phase, and COUPLING_ENABLE must be
+  unchanged afterwards.
 
 Enhancement reset and power:
 
@@ -329,6 +347,15 @@ Enhancement reset and power:
   end with code 7.
 - While the pair is suspended, a coupled enhancement slice that is taken
   must come back as a single END record with code 4.
+- The rounds of ``svc_rejoin`` and ``svc_reopen`` each follow a reset of
+  four core cycles. Every pair first gets the round's enhancement slice
+  with ``au_start`` (code 4), then the base slices of the unit that it
+  belonged to. Last come the unit's later enhancement slices
+  (``svc_rejoin``), or a second unit's base and enhancement slices, whose
+  first enhancement descriptor is offered once the base descriptor with
+  ``au_start`` has been taken (``svc_reopen``). These slices must decode
+  with the base records of their own unit, and STATUS must show no pair
+  suspended after each round.
 - In the reset of one core cycle (``enh_abort_four``) the sink is held, so
   the first slice (17 or 18 records) fills the packer and leaves its END
   in the engine, two slices of one skipped macroblock decode behind it, and
@@ -388,12 +415,23 @@ The two coupling faults that ``svc_order`` found are fixed in the RTL, and the
 slice of ``svc_order`` rejected with code 4 after the suspension now has no
 ``au_start`` ("Reference model and test cases", section Case sets). Every one
 of the twelve runs passes, except the core reset run on the release RTL
-(see the reset sweep below). The short fabric resets at the end of the fabric
+(see the reset sweep below) and the three runs named at the end of this
+section. The short fabric resets at the end of the fabric
 reset run were a listed miss until the bridge was fixed: a reset that no
 rising edge of ``fabric_clk`` sees cleared the bridge's reset synchronizer,
 and the ID read in the first cycle after it was answered ERROR. The bridge now
 holds such a read until its release and serves it, and the resets are part of
 every fabric reset run.
+
+The enhancement reset run and both fabric reset runs fail on the release
+RTL, at three and four engines, and stay as listed misses until the RTL is
+mended. In ``svc_rejoin`` the later enhancement slices end with END code 4
+and the pair is suspended again. In ``svc_reopen`` the second unit's
+enhancement slices decode with the first unit's base records (the first
+miss is a RESIDUAL_PRED record of 0 where 1 is expected). In the
+ENGINE_ENABLE sweep the read is answered ERROR after resets of 1.3 to
+4.1 ns, and after resets of 3.2 to 6 ns its first ERROR cycle is followed
+by a wait state.
 
 The coverage figures of the twelve runs are in the run record "First whole
 sign-off of both levels".
