@@ -87,14 +87,18 @@ module cabac_ahb_bridge #(
   // RESET AGE
   // The first two cycles of a fabric reset finish the response in
   // progress with ERROR. Later reset cycles drive the response from the
-  // recent address phases alone, which also clears an unknown state at
-  // power-up. A transfer that starts in reset waits two cycles for the
+  // address phases taken in reset alone, which also clears an unknown
+  // state at power-up. A transfer taken in reset waits two cycles for the
   // release before it is answered ERROR.
   // The age follows the synchronized reset, which is low for at least two
   // edges. A port pulse that no edge sees starts it too, and a transfer
-  // taken at its first edge waits for the release in the same way.
+  // taken at its first edge waits for the release in the same way. The
+  // synchronized reset also stays low for two edges after the port rises,
+  // so the master's first transfer after the release can be taken in
+  // reset, and it is then held and served.
   logic reset_1;
   logic reset_2;
+  logic reset_3;
   logic long_reset;
   logic phase_1;
   logic phase_2;
@@ -103,6 +107,7 @@ module cabac_ahb_bridge #(
   always_ff @(posedge clk) begin
     reset_1 <= !rst_n;
     reset_2 <= reset_1;
+    reset_3 <= reset_2;
     phase_1 <= address_phase;
     phase_2 <= phase_1;
     phase_3 <= phase_2;
@@ -153,11 +158,14 @@ module cabac_ahb_bridge #(
     end
   end
 
-  // hsel, htrans and hready reach these two flops through a few gates
+  // hsel, htrans and hready reach these two flops through a few gates.
+  // The address phase three edges back may be that of the transfer whose
+  // response the reset's first cycles have ended, so in a long reset it
+  // counts only if it was taken in reset.
   always_ff @(posedge clk) begin
     if (long_reset) begin
       hreadyout <= !(address_phase || phase_1 || phase_2);
-      hresp <= phase_2 || phase_3;
+      hresp <= phase_2 || (phase_3 && reset_3);
     end else if (busy) begin
       hreadyout <= finish_ok;
       hresp <= finish_error;
