@@ -6,10 +6,10 @@ top as the macro ``u_enh``. Each of its 44 outputs passes a clamp of
 ``cabac_iso_clamp`` at the top ("Iwerne-CABAC plan", section Shared units),
 and its six scan chains reach ``scan_out[19:14]`` through the same
 clamps. Sign-off judges each level alone and takes every supply as on.
-We check the rest ourselves: the chains, unknown state after reset, the
-clamps against the UPF, the top with the partition off, the power-down and
-power-up of the partition, the cell mix and utilization of both levels, and
-timing across the hierarchy.
+We check the rest ourselves: the floorplan of both levels, the chains,
+unknown state after reset, the clamps against the UPF, the top with the
+partition off, the power-down and power-up of the partition, the cell mix
+and utilization of both levels, and timing across the hierarchy.
 
 ``make checks`` runs every check, each one first on its bad input, which
 must fail. A check of the layout reads the latest view of a level, which is
@@ -24,6 +24,12 @@ in ``tools/sim/rules.mk``, and the timing sessions run in the layout tool.
    * - target
      - runs on
      - passes when
+   * - ``floorplan-check``
+     - the partition's DEF and settings
+     - every floorplan and scan target of the partition is met
+   * - ``floorplan-check-top``
+     - the top's DEF and settings, with the partition's LEF and DEF
+     - every floorplan and scan target of the top is met
    * - ``scan-shift-check``
      - the top's netlist with the partition's netlist in ``u_enh``
      - every chain shifts 0011 and 1100 out of its ``scan_out`` after its
@@ -50,6 +56,62 @@ in ``tools/sim/rules.mk``, and the timing sessions run in the layout tool.
      - both netlists and their parasitics
      - setup slack at SS and hold slack at SS and FF are not negative, in
        every mode
+
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` holds a level's DEF and flow settings to the
+targets below ("Iwerne-CABAC plan", sections Floorplan and Scan and clock
+gating). Each item passes or fails on its own line. At the top, the macro
+``u_enh`` is read from the partition's abstract LEF, and its cells and
+memories count in the utilization by the partition's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top
+     - partition
+   * - utilization
+     - 50 to 56% of the core, over both levels
+     - 40 to 70% of its own core
+   * - aspect (width over height) of the die and of ``CORE_ASPECT``
+     - 1.5 to 1.7
+     - 1.6 or more
+   * - macros and keep-out
+     - inside the core, no overlap, no standard cell within the halo
+     - the same
+   * - orientation
+     - the signal pins of every macro, ``u_enh`` included, face the core's
+       centre
+     - the same
+   * - pin sides
+     - ``bs_*``, ``ahb_*``, ``enh_*``, clocks, resets, ``scan_*`` and
+       ``test_mode`` south, ``se_*`` and ``ref_out_*`` east, ``ref_in_*``
+       west, and no pin without a side
+     - every pin south
+   * - layers
+     - ``MAX_ROUTING_LAYER`` is M7, and no signal pin lies above it
+     - M6 in place of M7
+   * - scan chains
+     - 20 chains (26 at four engines) in their planned clock domains, the
+       partition's passing through ``u_enh``, ``SCAN_CHAINS`` and
+       ``SCAN_PLAN`` to match, at most 1000 flops a chain, and every scan
+       flop on one
+     - 6 chains (12 at four engines) on ``core_clk``, otherwise the same
+
+CI places the partition alone and checks its placed DEF. ``make checks``
+checks both levels on the latest DEF of each. The partition's bad input
+``tests/cases/floorplan_bad.def`` turns one memory outwards and moves one
+scan output to the east edge. The top has two, both applied to its own
+DEF:
+
+- ``tests/cases/floorplan_top_bad.sed`` moves ``ahb_hresp`` to the west
+  edge and mirrors ``u_enh`` (FS), so that its pins face north. Exactly
+  the pin-side and orientation items must fail.
+- ``tests/cases/floorplan_top_outline_bad.sed`` makes the die 200 um
+  tall. Exactly the aspect and utilization items must fail, since the
+  partition stays north of the core's centre.
 
 Scan shift
 ----------

@@ -97,8 +97,8 @@ fault (T10) shared by both products.
      - medium
      - Neighbour store against the edge, context memory inboard with its
        pins facing the engine.
-     - floorplan check in CI (macro orientation, pin sides); placed timing
-       of the context read path
+     - floorplan checks of both levels in ``make checks`` (macro
+       orientation, pin sides); placed timing of the context read path
    * - R9
      - One feed point per bump reads about 3.3% drop over the partition
        against a share of 2.0%.

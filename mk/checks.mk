@@ -27,10 +27,11 @@ NETLIST_MODELS = $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODELS)
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-OWN_CHECKS := scan-shift-check reset-x-check clamp-check isolation-check power-sequence-check \
-  vt-utilization-check flat-timing-check
+OWN_CHECKS := floorplan-check floorplan-check-top scan-shift-check reset-x-check clamp-check \
+  isolation-check power-sequence-check vt-utilization-check flat-timing-check
 
 # Bad inputs of a check that has several; any other check has CHECK-bad.
+BAD_floorplan-check-top := floorplan-check-top-bad floorplan-check-top-outline-bad
 BAD_clamp-check := clamp-check-bad clamp-check-value-bad clamp-check-missing-bad
 bad_variants = $(or $(BAD_$1),$1-bad)
 CHECK_SEQUENCE := $(foreach check,$(OWN_CHECKS),$(call bad_variants,$(check)) $(check))
@@ -54,6 +55,50 @@ $(VT_MODELS): $(KIT_MODELS) scripts/vt_models.py
 
 $(KIT_MODELS):
 	@echo "no kit cell model $@ (PLATFORM_DIR is '$(PLATFORM_DIR)')" >&2; exit 1
+
+# FLOORPLAN
+# The partition's check and its bad case stand with CI's (mk/ci.mk). The top's holds its pin
+# sides, macro orientations, outline, keep-outs, layers and chains, from its latest DEF and
+# its settings. The partition's DEF gives the content of u_enh to the utilization over
+# both levels.
+FLOORPLAN_OUT ?= $(CHECKS_OUT)/floorplan
+FLOORPLAN_TOP_DEF ?= $(call latest,$(TOP),def)
+FLOORPLAN_PARTITION_DEF ?= $(call latest,$(PARTITION),def)
+FLOORPLAN_SETTINGS := flow/settings/outline$(PRODUCT).mk flow/settings/$(TOP).mk
+
+floorplan-check-top:
+	@mkdir -p $(FLOORPLAN_OUT)
+	$(PYTHON) scripts/check_floorplan.py --design $(TOP_MODULE) --level $(TOP) --def $(FLOORPLAN_TOP_DEF) \
+	  $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) --lef $(PARTITION_LEF) \
+	  --block $(PARTITION_MODULE)=$(FLOORPLAN_PARTITION_DEF) > $(FLOORPLAN_OUT)/floorplan.log; \
+	  status=$$?; cat $(FLOORPLAN_OUT)/floorplan.log; exit $$status
+
+# The bad layout has ahb_hresp on the west edge and the partition mirrored, so that its pins
+# face north.
+floorplan-check-top-bad:
+	@mkdir -p $(CHECKS_OUT)/floorplan_bad
+	sed -f tests/cases/floorplan_top_bad.sed $(FLOORPLAN_TOP_DEF) > $(CHECKS_OUT)/floorplan_bad/$(TOP).def
+	! cmp -s $(FLOORPLAN_TOP_DEF) $(CHECKS_OUT)/floorplan_bad/$(TOP).def
+	! $(CHECKS_MAKE) floorplan-check-top FLOORPLAN_OUT=$(CHECKS_OUT)/floorplan_bad \
+	  FLOORPLAN_TOP_DEF=$(CHECKS_OUT)/floorplan_bad/$(TOP).def
+	@echo "The top's floorplan check fails on tests/cases/floorplan_top_bad.sed as it should."
+	grep -q '^FAIL  orientation  u_enh (FS) faces north$$' $(CHECKS_OUT)/floorplan_bad/floorplan.log
+	grep -q '^FAIL  pin_sides .*; 1 on the wrong side (ahb_hresp on west, wanted south)$$' \
+	  $(CHECKS_OUT)/floorplan_bad/floorplan.log
+	test "$$(grep -c '^FAIL' $(CHECKS_OUT)/floorplan_bad/floorplan.log)" -eq 2
+
+# The bad outline is 200 um tall, which leaves the aspect and the utilization out of their
+# bands while the partition stays north of the core's centre.
+floorplan-check-top-outline-bad:
+	@mkdir -p $(CHECKS_OUT)/floorplan_outline_bad
+	sed -f tests/cases/floorplan_top_outline_bad.sed $(FLOORPLAN_TOP_DEF) > $(CHECKS_OUT)/floorplan_outline_bad/$(TOP).def
+	! cmp -s $(FLOORPLAN_TOP_DEF) $(CHECKS_OUT)/floorplan_outline_bad/$(TOP).def
+	! $(CHECKS_MAKE) floorplan-check-top FLOORPLAN_OUT=$(CHECKS_OUT)/floorplan_outline_bad \
+	  FLOORPLAN_TOP_DEF=$(CHECKS_OUT)/floorplan_outline_bad/$(TOP).def
+	@echo "The top's floorplan check fails on tests/cases/floorplan_top_outline_bad.sed as it should."
+	grep -q '^FAIL  aspect       die [0-9.]* by 200.0 um, ' $(CHECKS_OUT)/floorplan_outline_bad/floorplan.log
+	grep -q '^FAIL  utilization  [0-9.]*% of ' $(CHECKS_OUT)/floorplan_outline_bad/floorplan.log
+	test "$$(grep -c '^FAIL' $(CHECKS_OUT)/floorplan_outline_bad/floorplan.log)" -eq 2
 
 # SCAN SHIFT
 # The chains are traced in the top's netlist with the partition's own netlist in place of

@@ -7,16 +7,13 @@ CI_OUT := build/ci
 ENH_PLACED_DEF ?= build/$(PARTITION)/place.def
 ENH_SETTINGS ?= flow/settings/$(PARTITION).mk
 TOP_SYNTH ?= build/$(TOP)/synth.v
-TOP_PLACED_DEF ?= build/$(TOP)/place.def
-TOP_SETTINGS ?= flow/settings/outline$(PRODUCT).mk flow/settings/$(TOP).mk
-BLOCK_LEF ?= build/$(PARTITION)/abstract/$(PARTITION_MODULE).lef
 
 # Each tool folder brings the rules that name its tool.
 include $(wildcard tools/*/rules.mk)
 
 # The four-engine calls name their level, because LEVEL reaches them in the environment
 # and PRODUCT=_x4 alone would pair it with the wrong product.
-.PHONY: ci ci-function ci-early ci-early-partition ci-early-top floorplan-check floorplan-check-top floorplan-check-bad
+.PHONY: ci ci-function ci-early ci-early-partition ci-early-top floorplan-check floorplan-check-bad
 
 ci:
 	$(MAKE) ci-function
@@ -24,7 +21,7 @@ ci:
 	$(MAKE) sdc-match-check-bad sdc-match-check
 	$(MAKE) equivalence
 	$(MAKE) ci-early
-	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-bad floorplan-check
 	$(MAKE) LEVEL=cabac_enh_x4 ci-flow
 	$(MAKE) LEVEL=cabac_enh_x4 equivalence
 
@@ -72,12 +69,12 @@ ci-early-top:
 	$(SIGNOFF) run -j $(CI_CORES) signoff/$(TOP).toml --early $(TOP_SYNTH)
 
 # FLOORPLAN AND SCAN TARGETS
-floorplan-check: floorplan-check-bad
-	$(PYTHON) scripts/check_floorplan.py --design $(PARTITION_MODULE) --level $(PARTITION) --def $(ENH_PLACED_DEF) $(addprefix --settings ,$(ENH_SETTINGS))
+# CI places the partition alone, so it checks the partition's floorplan. The project's own
+# checks run this one and the top's (mk/checks.mk), each on the latest DEF of its level.
+ENH_FLOORPLAN_DEF ?= $(firstword $(wildcard build/$(PARTITION)/final.def) $(ENH_PLACED_DEF))
 
-floorplan-check-top:
-	$(PYTHON) scripts/check_floorplan.py --design $(TOP_MODULE) --level $(TOP) --def $(TOP_PLACED_DEF) $(addprefix --settings ,$(TOP_SETTINGS)) \
-	    --lef $(BLOCK_LEF) --block $(PARTITION_MODULE)=$(ENH_PLACED_DEF)
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py --design $(PARTITION_MODULE) --level $(PARTITION) --def $(ENH_FLOORPLAN_DEF) $(addprefix --settings ,$(ENH_SETTINGS))
 
 # The bad case turns one memory outwards and moves one scan output to the east edge.
 floorplan-check-bad:
