@@ -71,6 +71,12 @@ at which the model detects each event.
    * - end_of_slice_flag equal to 0 in macroblock ``mb_count``
      - the terminate bin
 
+Each I_PCM sample counts as an element of its own. When the data end
+inside the samples, every pair of samples that lies within the data keeps
+its PCM record, and when they end after the samples, all 192 records are
+sent and the initialisation that follows fails as the first bit read of
+end_of_slice_flag.
+
 A value of 510 or 511 in codIOffset after initialisation is not checked.
 
 Case sets
