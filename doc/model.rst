@@ -291,6 +291,28 @@ pair 0 suspended.
        bytes
      - 0x0
      - 13,524
+   * - late_last
+     - on every engine, ``bs_last`` one to three beats after the beat that
+       ``data_bytes`` gives, twice with 300 unused bytes after the slice
+       end and three times without (END code 5), each followed by a good
+       slice
+     - 0x0
+     - 10,283
+   * - cut_data
+     - slice data that end at a byte boundary inside an element (END code
+       6 in place of its record): on each base engine an I slice with its
+       first two bytes, and on every engine one cut for each kind of bit
+       read (regular bin, significance map, bypass bin of a coefficient and
+       of an mvd, a terminate bin where a cut gives one, I_PCM sample,
+       initialisation after I_PCM), in the last bin of an element where
+       the slice has such a cut
+     - 0x0
+     - 14,173
+   * - high_address
+     - base slices of 4 and 40 macroblocks from 8188 to 8190 on pictures 64
+       to 128 macroblocks wide, so that CurrMbAddr passes 8191
+     - 0x0
+     - 6,410
 
 The workload images are adapted states, which we get by coding 120
 macroblocks of the same statistics from equiprobable states. The bin mix is

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import math
 import random
 import sys
@@ -1274,6 +1275,183 @@ def set_length(seed):
     return cases
 
 
+def set_high_address(seed):
+    """Base slices that run past macroblock 8191."""
+    rng = random.Random(seed)
+    cases = CaseSet("high_address")
+    slice_id = 0x60
+    plans = {
+        0: ((64, 8190, 4, SLICE_I), (128, 8188, 40, SLICE_P), (None, 8189, 4, SLICE_B), (None, 8190, 40, SLICE_B)),
+        1: ((128, 8189, 4, SLICE_P), (64, 8190, 40, SLICE_B), (None, 8190, 4, SLICE_I), (None, 8188, 40, SLICE_P)),
+    }
+    profiles = {SLICE_I: INTRA_QP28, SLICE_P: P_QP28, SLICE_B: B_QP28}
+    for engine in cm.BASE_ENGINES:
+        for width, first, count, slice_type in plans[engine]:
+            width = width or rng.randrange(65, 128)
+            desc = base_descriptor(engine, slice_type, slice_id, first_mb=first, mb_count=count,
+                                   pic_width_mbs=width, transform_8x8_mode=1, num_ref_idx_l0_minus1=1,
+                                   num_ref_idx_l1_minus1=1)
+            content = Content(rng, profiles[slice_type])
+            build_slice(cases, engine, desc, random_image(rng), content.macroblocks(desc, count), content,
+                        padding_rng=rng, note=f"macroblocks {first} to {first + count - 1}")
+            slice_id += 1
+    return cases
+
+
+def set_late_last(seed):
+    """bs_last one to three beats late, with and without 300 bytes after the slice end."""
+    rng = random.Random(seed)
+    cases = CaseSet("late_last")
+    slice_id = 0x70
+    for engine in range(cm.ENGINES):
+        for number, trailing in enumerate((300, 300, 0, 0, 0)):
+            late = 1 + (engine + number) % 3
+            slice_type = (SLICE_I, SLICE_P, SLICE_B)[(engine + number) % 3]
+            desc = base_descriptor(engine, slice_type, slice_id, first_mb=rng.randrange(0, 40), mb_count=10,
+                                   pic_width_mbs=16, transform_8x8_mode=1, num_ref_idx_l0_minus1=1,
+                                   num_ref_idx_l1_minus1=1)
+            content = Content(rng, MIXED)
+            image = random_image(rng)
+            encoded = cm.encode_slice(desc, image, content.macroblocks(desc, 10), None, content.block)
+            data = encoded.data + bytes(rng.randrange(1, 256) for _ in range(trailing))
+            desc.data_bytes = len(data)
+            padding = bytes(rng.randrange(256) for _ in range(16))
+            beats = cm.command_beats(desc, image, data, padding)
+            decoded = cm.decode_command(beats)
+            assert decoded.status == 0 and decoded.records == encoded.records
+            beats += [rng.getrandbits(128) for _ in range(late)]
+            cases.add_command(engine, beats)
+            cases.add_records(engine, [cm.end_record(cm.ERR_LENGTH, desc.slice_id)],
+                              end_flags=FLAG_END | FLAG_NO_COMPARE)
+            after = f", {trailing} bytes after the slice end" if trailing else ""
+            cases.add_row(engine, desc, 0, Bins(), cm.ERR_LENGTH,
+                          f"bs_last {late} beat{'s' if late > 1 else ''} late{after}")
+            slice_id += 1
+            small_good_slice(cases, rng, engine, slice_id)
+            slice_id += 1
+    return cases
+
+
+class CutDecoder(cm.ArithDecoder):
+    """Reference decoder that notes the kind of the last bit read, its element and its event number."""
+
+    def __init__(self, rbsp, contexts):
+        super().__init__(rbsp, contexts)
+        self.reading = None
+        self.element = None
+        self.events = 0
+
+    def start(self):
+        self.reading = "initialisation"
+        super().start()
+
+    def decision(self, addr, _value=None):
+        self.reading = "regular"
+        self.element = element_of(addr)
+        self.events += 1
+        return super().decision(addr)
+
+    def bypass(self, _value=None):
+        self.reading = "bypass"
+        self.events += 1
+        return super().bypass()
+
+    def terminate(self, _value=None):
+        self.reading = "terminate"
+        self.events += 1
+        return super().terminate()
+
+    def pcm_samples(self, _samples=None):
+        self.reading = "I_PCM sample"
+        self.events += 1
+        return super().pcm_samples()
+
+
+def cut_reading(desc, image, data):
+    """The bit read that needs a bit past the data, its element and its event number in the trace,
+    or None if the slice decodes."""
+    decoder = CutDecoder(cm.remove_emulation_prevention(data), cm.contexts_from_image(image))
+    try:
+        cm.SliceSyntax(desc, decoder).run()
+    except cm.DecodeError:
+        return decoder.reading, decoder.element, decoder.events - 1
+    return None
+
+
+def completing_events(desc, image, data):
+    """Trace events after which the whole slice's decode sends a record."""
+    decoder = TraceDecoder(cm.remove_emulation_prevention(data), cm.contexts_from_image(image))
+    syntax = TraceSyntax(desc, decoder)
+    decoder.syntax = syntax
+    syntax.run()
+    sent = [event[2] for event in decoder.events] + [len(syntax.records)]
+    return {number for number in range(len(decoder.events)) if sent[number + 1] > sent[number]}
+
+
+CUT_KINDS = {
+    "regular bin": lambda reading, element: reading == "regular" and element in (
+        cm.REC_MB_TYPE, cm.REC_PREV_INTRA, cm.REC_REM_INTRA, cm.REC_CHROMA_PRED, cm.REC_REF_IDX, cm.REC_CBP),
+    "significance map": lambda reading, element: reading == "regular" and element in (ELEM_SIG, ELEM_LAST),
+    "coefficient bypass bin": lambda reading, element: reading == "bypass" and element == cm.REC_COEFF,
+    "mvd bypass bin": lambda reading, element: reading == "bypass" and element == cm.REC_MVD,
+    "terminate bin": lambda reading, element: reading == "terminate",
+    "I_PCM sample": lambda reading, element: reading == "I_PCM sample",
+    "initialisation after I_PCM": lambda reading, element: reading == "initialisation",
+}
+
+
+def set_cut_data(seed):
+    """Slices whose data_bytes ends the data inside an element, so END 6 comes in its place."""
+    rng = random.Random(seed)
+    cases = CaseSet("cut_data")
+    slice_id = 0xE0
+    for engine in cm.BASE_ENGINES:
+        desc = base_descriptor(engine, SLICE_I, slice_id, first_mb=rng.randrange(0, 20), mb_count=6,
+                               pic_width_mbs=10, transform_8x8_mode=1)
+        content = Content(rng, INTRA_HIGH)
+        image = random_image(rng)
+        encoded = cm.encode_slice(desc, image, content.macroblocks(desc, 6), None, content.block)
+        desc.data_bytes = 2
+        beats = cm.command_beats(desc, image, encoded.data[:2])
+        decoded = cm.decode_command(beats)
+        assert decoded.status == cm.ERR_DECODE
+        add_error_slice(cases, engine, desc, beats, decoded, 0, "first two bytes")
+        slice_id += 1
+
+    # One cut for each kind of bit read, a terminate bin only where some cut gives one. A cut
+    # whose bin is the last of an element is taken where there is one, because the element's
+    # record must then give way to END.
+    for engine in range(cm.ENGINES):
+        slice_type = (SLICE_P, SLICE_B)[engine % 2]
+        desc = base_descriptor(engine, slice_type, slice_id, first_mb=rng.randrange(0, 20), mb_count=6,
+                               pic_width_mbs=10, transform_8x8_mode=1, num_ref_idx_l0_minus1=2,
+                               num_ref_idx_l1_minus1=1)
+        content = Content(rng, dict(MIXED, skip=0.1, pcm=0.0, mvd_large=0.2))
+        mbs = content.macroblocks(desc, 6)
+        mbs[3] = Macroblock(mb_type=25 + cm.INTRA_OFFSET[slice_type],
+                            pcm=bytes(rng.randrange(256) for _ in range(384)))
+        image = random_image(rng)
+        data = cm.encode_slice(desc, image, mbs, None, content.block).data
+        readings = {cut: cut_reading(desc, image, data[:cut]) for cut in range(3, len(data))}
+        completing = completing_events(desc, image, data)
+        for kind, match in CUT_KINDS.items():
+            cuts = [cut for cut, reading in readings.items() if reading and match(*reading[:2])]
+            if not cuts and kind == "terminate bin":
+                continue
+            assert cuts, (engine, kind)
+            last_bins = [cut for cut in cuts if readings[cut][2] in completing]
+            cut = rng.choice(last_bins or cuts)
+            cut_desc = dataclasses.replace(desc, slice_id=slice_id & 0xFF, data_bytes=cut)
+            beats = cm.command_beats(cut_desc, image, data[:cut], bytes(rng.randrange(256) for _ in range(16)))
+            decoded = cm.decode_command(beats)
+            assert decoded.status == cm.ERR_DECODE
+            add_error_slice(cases, engine, cut_desc, beats, decoded, 0, f"cut at byte {cut}, {kind}")
+            slice_id += 1
+        small_good_slice(cases, rng, engine, slice_id)
+        slice_id += 1
+    return cases
+
+
 def set_enh_switch(seed):
     """Uncoupled layer 1 slices for the partition bench, with many base-mode macroblocks."""
     rng = random.Random(seed)
@@ -1662,6 +1840,9 @@ SETS = {
     "bad_descriptor": set_bad_descriptor,
     "corrupt": set_corrupt,
     "length": set_length,
+    "high_address": set_high_address,
+    "late_last": set_late_last,
+    "cut_data": set_cut_data,
     "enh_switch": set_enh_switch,
     "large_mvd": set_large_mvd,
 }
