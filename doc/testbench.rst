@@ -133,8 +133,12 @@ Runs
    * - ``+test=errors``
      - Rejected descriptors (codes 1 to 4), corrupt slice data (code 6) and
        wrong ``bs_last`` positions (code 5), each followed by a slice that
-       must decode. ERROR_CODE and STATUS are checked after each set.
-     - ``bad_descriptor``, ``corrupt``, ``length``
+       must decode. Then ``bs_last`` one to three beats late on every
+       engine, after 300 unused bytes or none, and slice data that end
+       inside an element (see below). ERROR_CODE and STATUS are checked
+       after each set.
+     - ``bad_descriptor``, ``corrupt``, ``length``, ``late_last``,
+       ``cut_data``
      - S1, A1
    * - ``+test=reset_core``
      - A core reset of 120 cycles in mid-traffic, with back-to-back AHB
@@ -182,8 +186,9 @@ Runs
      - R1
    * - ``+test=slices``
      - Back-to-back slices on one engine with no gap at the source, a long
-       run of skipped macroblocks, and emulation prevention bytes.
-     - ``back_to_back``, ``skip_run``, ``epb``
+       run of skipped macroblocks, emulation prevention bytes, and base
+       slices that run from macroblock 8188 to 8190 past 8191.
+     - ``back_to_back``, ``skip_run``, ``epb``, ``high_address``
      - R6, R10, S3
    * - ``+test=svc +seed=2``
      - The coupling run with other random back-pressure.
@@ -340,6 +345,26 @@ Enhancement reset and power:
   set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
   set again.
 
+Slice data ends (``errors``):
+
+- A late ``bs_last`` must end the slice with code 5 even where the data
+  decode, also when ``data_bytes`` covers 300 bytes after the slice's end
+  and the engine has decoded end_of_slice_flag long before the beat that
+  should have had ``bs_last``. Only the END record is compared. Each
+  engine's first late slice has the trailing bytes, so ERROR_CODE must
+  hold its code 5 and slice_id after the set.
+- In ``cut_data`` the slice data end at a byte boundary inside an element,
+  one slice for each kind of bit read that runs past the end: the
+  renormalisation of a regular bin, a flag of the significance map, a
+  bypass bin of a coefficient and of an mvd, an I_PCM sample, and the
+  initialisation after I_PCM, on every engine. Where it can, the generator
+  cuts in the last bin of an element, whose record the engine would
+  otherwise have ready to send. Each base engine also gets an I slice with
+  ``data_bytes`` 2, its first two bytes. All records are compared, so the
+  END record with code 6 must come in place of the record of the element
+  whose bit read passed the end. Each pair of I_PCM samples that lies
+  within the data keeps its PCM record.
+
 Power-down with a command held (``power``): after the first power cycle,
 engine 2 gets slices 2 and 5 of ``i_basic`` and slice 2 again. When it has
 taken the descriptor of slice 5 and slice 2 has not yet offered its END,
@@ -394,6 +419,27 @@ rising edge of ``fabric_clk`` sees cleared the bridge's reset synchronizer,
 and the ID read in the first cycle after it was answered ERROR. The bridge now
 holds such a read until its release and serves it, and the resets are part of
 every fabric reset run.
+
+The ``slices`` and ``errors`` runs fail on the current RTL with three and
+with four engines, and their new sets stay in as listed misses until the
+design is mended:
+
+- ``high_address``: the MB record after 8191 carries 0, 1 and so on
+  (``engine 0 slice 14 record 86: seen MB index 0 value 0x0000
+  (0x08000000), expected MB index 0 value 0x2000 (0x08002000)``), because
+  the parser keeps a 13-bit macroblock address. Every other record is
+  right. In a copy of the parser whose address has 14 bits the ``slices``
+  run passes at both engine counts.
+- ``late_last``: every slice with 300 unused bytes ends with status 0
+  (``engine 1 slice 44: END status 0, expected 5``), six slices at three
+  engines and eight at four. The late slices without unused bytes pass
+  with seed 1.
+- ``cut_data``: the record of the element whose last bin read past the end
+  comes before END 6, on every engine and for every kind of bit read but
+  I_PCM (``engine 0 slice 57 record 9: seen PREV_INTRA_FLAG index 2 value
+  0x0001 (0x1c020001), expected END index 0 value 0xe006 (0x5000e006)``).
+  The I_PCM cuts pass, and so does the two-byte I slice of engine 1, whose
+  last bin ends no element.
 
 The coverage figures of the twelve runs are in the run record "First whole
 sign-off of both levels".
@@ -824,8 +870,12 @@ Runs
      - every accepted uncoupled command of every engine, since the
        enhancement engine decodes all three layers alike: corrupt data
        (code 6), early and late ``in_last`` (code 5) and the good slices
-       around the dispatcher's rejections
-     - ``corrupt``, ``length``, ``bad_descriptor``
+       around the dispatcher's rejections, then ``in_error`` on the last
+       beat after 300 unused bytes, as for a late ``bs_last`` (code 5), and
+       slice data that end inside an element (code 6 in place of its
+       record)
+     - ``corrupt``, ``length``, ``bad_descriptor``, ``late_last``,
+       ``cut_data``
    * - ``+test=reset``, ``+test=reset +seed=2``
      - four resets of 1 to 12 cycles, each 30 to 600 cycles after an END
        record. The slice in decoding and every command behind it are sent
@@ -1149,6 +1199,14 @@ file allows for each.
      - 0
      - 69,468
      - 0.21
+
+The ``errors`` run fails on the current RTL with both engine counts,
+because engine 2 (and engine 3 on lane 1) sends END 0 for the late slices
+of ``late_last`` (``late_last engine 0 command 0: END 50007000 (kind
+0x14), expected 50007005 (kind 0x14)``) and the element's record before
+END 6 in ``cut_data`` (``cut_data engine 0 command 0: record 8 is 1c020001
+(kind 0x07), expected 5000e006 (kind 0x14)``). These sets add about 56,000
+cycles to the run, and the table above was taken before they were added.
 
 The workload run gives 1,244 cycles per 1,000 bins and a peak window from
 6,679 to 11,967 ns. In the coupled runs 254 store reads are judged, with a

@@ -1441,6 +1441,7 @@ module iwerne_cabac_tb;
     source_bogus_percent = 5;
     send_set("skip_run");
     send_set("epb");
+    send_set("high_address");
     check_error_registers();
   endtask
 
@@ -1454,6 +1455,17 @@ module iwerne_cabac_tb;
     send_set("corrupt");
     check_error_registers();
     send_set("length");
+    check_error_registers();
+    data_end_errors();
+  endtask
+
+  // Each engine's first error of both sets is the one judged in ERROR_CODE: a late bs_last
+  // after 300 bytes past the slice end, then the first two bytes of an I slice or a cut in a
+  // regular bin.
+  task automatic data_end_errors();
+    send_set("late_last");
+    check_error_registers();
+    send_set("cut_data");
     check_error_registers();
   endtask
 
