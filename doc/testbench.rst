@@ -871,11 +871,11 @@ Runs
        enhancement engine decodes all three layers alike: corrupt data
        (code 6), early and late ``in_last`` (code 5) and the good slices
        around the dispatcher's rejections, then ``in_error`` on the last
-       beat after 300 unused bytes, as for a late ``bs_last`` (code 5), and
+       beat after 300 unused bytes, as for a late ``bs_last`` (code 5),
        slice data that end inside an element (code 6 in place of its
-       record)
+       record), and slices that run past macroblock 8191
      - ``corrupt``, ``length``, ``bad_descriptor``, ``late_last``,
-       ``cut_data``
+       ``cut_data``, ``high_address``
    * - ``+test=reset``, ``+test=reset +seed=2``
      - four resets of 1 to 12 cycles, each 30 to 600 cycles after an END
        record. The slice in decoding and every command behind it are sent
@@ -1203,10 +1203,11 @@ file allows for each.
 The ``errors`` run fails on the current RTL with both engine counts,
 because engine 2 (and engine 3 on lane 1) sends END 0 for the late slices
 of ``late_last`` (``late_last engine 0 command 0: END 50007000 (kind
-0x14), expected 50007005 (kind 0x14)``) and the element's record before
+0x14), expected 50007005 (kind 0x14)``), the element's record before
 END 6 in ``cut_data`` (``cut_data engine 0 command 0: record 8 is 1c020001
-(kind 0x07), expected 5000e006 (kind 0x14)``). These sets add about 56,000
-cycles to the run, and the table above was taken before they were added.
+(kind 0x07), expected 5000e006 (kind 0x14)``), and MB records 0, 1 and so
+on after 8191 in ``high_address``. These sets add about 70,000 cycles to
+the run, and the table above was taken before they were added.
 
 The workload run gives 1,244 cycles per 1,000 bins and a peak window from
 6,679 to 11,967 ns. In the coupled runs 254 store reads are judged, with a

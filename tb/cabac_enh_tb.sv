@@ -1165,6 +1165,7 @@ module cabac_enh_tb;
         load_records("bad_descriptor", 1'b1, 0);
         load_records("late_last", 1'b1, 0);
         load_records("cut_data", 1'b1, 0);
+        load_records("high_address", 1'b1, 0);
       end
       "reset": begin
         load_traced("p_basic", 0);
