@@ -817,7 +817,7 @@ counts as reference index 0.
      - any motion_prediction_flag_l0, any motion_prediction_flag_l1 (0 in
        base records)
    * - 35:23
-     - macroblock address
+     - macroblock address modulo 8192
    * - 63:36
      - zero
 

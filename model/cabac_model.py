@@ -681,7 +681,7 @@ def il_record(slice_type, mb, info, address, residual):
     record |= (0 if info.pcm else info.cbp) << 11 | info.transform_8x8 << 17
     record |= int(residual) << 18 | info.base_mode << 19 | mb.residual_pred << 20
     record |= int(any(mb.motion_pred[0].values())) << 21 | int(any(mb.motion_pred[1].values())) << 22
-    record |= address << 23
+    record |= (address & 0x1FFF) << 23
     return record
 
 

@@ -28,8 +28,8 @@ module cabac_engine #(
   input  logic         il_hold,
   // inter-layer store, enhancement side
   output logic         il_rd_req,
-  output logic [12:0]  il_rd_mb,
-  output logic [12:0]  il_rd_release,
+  output logic [13:0]  il_rd_mb,
+  output logic [13:0]  il_rd_release,
   output logic         il_rd_coupled,
   output logic         il_rd_ratio,
   input  logic         il_rd_valid,
@@ -184,8 +184,8 @@ module cabac_engine #(
   logic         il_au_start_int;
   logic [7:0]   il_width_int;
   logic         il_rd_req_int;
-  logic [12:0]  il_rd_mb_int;
-  logic [12:0]  il_rd_release_int;
+  logic [13:0]  il_rd_mb_int;
+  logic [13:0]  il_rd_release_int;
   logic         il_rd_coupled_int;
   logic         il_rd_ratio_int;
 

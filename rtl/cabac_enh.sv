@@ -115,8 +115,8 @@ module cabac_enh
     end
 
     logic        rd_req;
-    logic [12:0] rd_mb;
-    logic [12:0] rd_release;
+    logic [13:0] rd_mb;
+    logic [13:0] rd_release;
     logic        rd_coupled;
     logic        rd_ratio;
     logic        rd_valid;

@@ -8,7 +8,7 @@ module cabac_il_ctrl #(
 
   // base engine side
   input  logic        base_write,
-  input  logic [12:0] base_mb,
+  input  logic [12:0] base_mb,      // macroblock address modulo 8192
   input  logic [63:0] base_data,
   input  logic        base_start,
   input  logic        base_au_start,
@@ -17,8 +17,8 @@ module cabac_il_ctrl #(
 
   // enhancement engine side
   input  logic        enh_request,
-  input  logic [12:0] enh_mb,
-  input  logic [12:0] enh_release,
+  input  logic [13:0] enh_mb,
+  input  logic [13:0] enh_release,
   input  logic        enh_coupled,
   input  logic        enh_ratio,
   output logic        enh_valid,
@@ -60,7 +60,7 @@ module cabac_il_ctrl #(
   logic zero_issue;
 
   assign read_ready = enh_request && enh_coupled && read_phase == 2'd0;
-  assign read_issue = read_ready && coupling_on && !base_write && {1'b0, enh_mb} < written;
+  assign read_issue = read_ready && coupling_on && !base_write && enh_mb < written;
   assign zero_issue = read_ready && !coupling_on;
 
   assign ram_enable = base_write || read_issue;
@@ -69,6 +69,13 @@ module cabac_il_ctrl #(
   assign ram_write_data = base_data;
 
   // COUNTERS
+  // A base write brings only the low 13 bits of its address. The writes of an
+  // access unit climb from the written mark, so a write whose low bits fall
+  // below the mark's lies 8192 further on.
+  logic [13:0] write_address;
+
+  assign write_address = {written[13] || base_mb < written[12:0], base_mb};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
@@ -85,12 +92,12 @@ module cabac_il_ctrl #(
         width <= base_width;
       end
       if (base_write) begin
-        written <= {1'b0, base_mb} + 14'd1;
+        written <= write_address + 14'd1;
       end else if (base_start && {1'b0, base_mb} > written) begin
         written <= {1'b0, base_mb};
       end
-      if (enh_coupled && {1'b0, enh_release} > released) begin
-        released <= {1'b0, enh_release};
+      if (enh_coupled && enh_release > released) begin
+        released <= enh_release;
       end
       if (width != 8'd0 && next_row <= released) begin
         row_start <= next_row;

@@ -66,8 +66,8 @@ module cabac_mb_parser #(
   input  logic         il_hold,
   // inter-layer store, enhancement side
   output logic         il_rd_req,
-  output logic [12:0]  il_rd_mb,
-  output logic [12:0]  il_rd_release,
+  output logic [13:0]  il_rd_mb,
+  output logic [13:0]  il_rd_release,
   output logic         il_rd_coupled,
   output logic         il_rd_ratio,
   input  logic         il_rd_valid,
@@ -151,11 +151,11 @@ module cabac_mb_parser #(
     logic        il_write;
     logic        commit;       // the macroblock record waits for the neighbour store
     logic        mb_begin;
-    logic [12:0] commit_addr;
+    logic [13:0] commit_addr;
     logic [3:0]  status;
     // position
-    logic [12:0] mb_addr;
-    logic [12:0] next_addr;
+    logic [13:0] mb_addr;
+    logic [13:0] next_addr;
     logic [6:0]  col;
     logic [7:0]  row;
     logic [12:0] mbs_left;
@@ -609,7 +609,7 @@ module cabac_mb_parser #(
     state_t n;
     n = record(s, REC_MB, 10'd0, 16'(s.mb_addr));
     n.mb_begin = 1'b1;
-    n.next_addr = s.mb_addr + 13'd1;
+    n.next_addr = s.mb_addr + 14'd1;
     n.last_col = s.col_left == 7'd0;
     n.avail_b_next = s.top_wait <= 8'd1;
     n.skip = 1'b0;
@@ -1047,7 +1047,7 @@ module cabac_mb_parser #(
           S_INIT: begin
             if (div_left == 4'd0 && rec_room) begin
               n.step = S_WAIT;
-              n.mb_addr = first_mb;
+              n.mb_addr = 14'(first_mb);
               n.col = 7'(div_rem);
               n.col_left = 7'(width - 8'd1 - 8'(div_rem));
               n.top_wait = width;
@@ -1473,7 +1473,7 @@ module cabac_mb_parser #(
     if (!ENHANCED && cur.step == S_IDLE && slice_start) begin
       il_wr_mb <= descriptor[D_FIRST_MB +: 13];
     end else if (!ENHANCED && cur.mb_end) begin
-      il_wr_mb <= cur.commit_addr;
+      il_wr_mb <= cur.commit_addr[12:0];
     end
     if (!ENHANCED && cur.mb_end) begin
       il_wr_data <= '0;
@@ -1489,7 +1489,7 @@ module cabac_mb_parser #(
       il_wr_data[20] <= cur.res_pred;
       il_wr_data[21] <= cur.mp_l0 != 4'd0;
       il_wr_data[22] <= cur.mp_l1 != 4'd0;
-      il_wr_data[35:23] <= cur.commit_addr;
+      il_wr_data[35:23] <= cur.commit_addr[12:0];
     end
   end
 
@@ -1517,8 +1517,8 @@ module cabac_mb_parser #(
       end
       if (ENHANCED && cur.mb_begin) begin
         if (ratio_2to1) begin
-          il_rd_mb <= cur.base_row + 13'(cur.col[6:1]);
-          il_rd_release <= cur.row[0] ? cur.base_row + 13'(cur.col[6:1]) : cur.base_row;
+          il_rd_mb <= 14'(cur.base_row + 13'(cur.col[6:1]));
+          il_rd_release <= 14'(cur.row[0] ? cur.base_row + 13'(cur.col[6:1]) : cur.base_row);
         end else begin
           il_rd_mb <= cur.mb_addr;
           il_rd_release <= cur.mb_addr;
