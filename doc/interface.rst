@@ -713,7 +713,10 @@ element completed before it keeps its record:
 
 ``bs_last`` on the descriptor or an image beat, and a ``bs_last`` later than
 the beat that ``data_bytes`` gives, end the slice with code 5 even if the data
-decoded. Bytes within ``data_bytes`` after the slice's end are ignored.
+decoded, and code 5 then replaces a code 6 found earlier in the slice. The
+engine therefore sends the END record only after it has taken the beat that
+``data_bytes`` gives, or an earlier beat with ``bs_last``. Bytes within
+``data_bytes`` after the slice's end are ignored.
 
 A rejected slice command is taken beat by beat through its ``bs_last`` and
 dropped. Errors 1 to 4 are found at the descriptor. For error 5 the engine

@@ -18,7 +18,9 @@ module cabac_aligner
   output logic [5:0]   image_index,
   input  logic         image_ready,      // take the image beat (both words written)
   output logic         image_done,       // all image beats taken
-  output logic         command_cut,      // pulse: last beat with error taken before slice_done
+  output logic         command_cut,      // pulse: last beat with error taken
+  output logic         command_end,      // the command's last beat has been taken
+  input  logic         slice_end,        // the decoder takes no more bits
   input  logic         slice_done,
 
   // bit window
@@ -83,7 +85,8 @@ module cabac_aligner
   assign image_index = image_count_q;
   assign image_done = image_done_q;
 
-  assign cut = take && cut_beat && (phase_q != DRAIN);
+  assign cut = take && cut_beat;
+  assign command_end = phase_q == TAIL;
   assign pop = take && (phase_q == DATA) && !cut_beat;
 
   always_ff @(posedge clk) begin
@@ -93,7 +96,7 @@ module cabac_aligner
       image_done_q <= 1'b0;
       command_cut <= 1'b0;
     end else begin
-      command_cut <= cut && !slice_done;
+      command_cut <= cut;
       if (descriptor_take) begin
         image_count_q <= '0;
         image_done_q <= 1'b0;
@@ -117,23 +120,28 @@ module cabac_aligner
             phase_q <= DATA;
           end
         end
+        // A slice can end before its last beat, so the rest of the command is
+        // dropped. The last beat is still awaited because a late bs_last must
+        // turn the slice's END into a length error.
         DATA: begin
           if (take && beat_last) begin
             phase_q <= TAIL;
+          end else if (slice_end) begin
+            phase_q <= DRAIN;
           end
         end
         DRAIN: begin
           if (take && beat_last) begin
+            phase_q <= TAIL;
+          end
+        end
+        TAIL: begin
+          if (slice_done) begin
             phase_q <= IDLE;
           end
         end
         default: ;
       endcase
-
-      // A slice can end before its last beat, so the rest of the command is dropped.
-      if (slice_done && phase_q != IDLE && phase_q != DRAIN) begin
-        phase_q <= (phase_q == TAIL || (take && beat_last)) ? IDLE : DRAIN;
-      end
     end
   end
 

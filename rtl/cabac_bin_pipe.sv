@@ -20,7 +20,9 @@ module cabac_bin_pipe
   output logic [127:0] descriptor,
   output logic         slice_ready,
   output logic         slice_cut,
+  output logic         command_end,
   output logic         data_exhausted,
+  input  logic         slice_end,
   input  logic         slice_done,
 
   // bin requests
@@ -77,6 +79,8 @@ module cabac_bin_pipe
     .image_ready     (image_ready),
     .image_done      (image_done),
     .command_cut     (slice_cut),
+    .command_end     (command_end),
+    .slice_end       (slice_end),
     .slice_done      (slice_done),
     .window_bits     (window_bits),
     .window_avail    (window_avail),

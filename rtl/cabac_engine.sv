@@ -95,7 +95,9 @@ module cabac_engine #(
   logic [127:0] descriptor;
   logic         slice_ready;
   logic         slice_cut;
+  logic         command_end;
   logic         data_exhausted;
+  logic         slice_end;
   logic         slice_done;
   logic         req_valid;
   logic [1:0]   req_kind;
@@ -125,7 +127,9 @@ module cabac_engine #(
     .descriptor      (descriptor),
     .slice_ready     (slice_ready),
     .slice_cut       (slice_cut),
+    .command_end     (command_end),
     .data_exhausted  (data_exhausted),
+    .slice_end       (slice_end),
     .slice_done      (slice_done),
     .req_valid       (req_valid),
     .req_kind        (req_kind),
@@ -198,7 +202,9 @@ module cabac_engine #(
     .descriptor      (descriptor),
     .slice_ready     (slice_ready),
     .slice_cut       (slice_cut),
+    .command_end     (command_end),
     .data_exhausted  (data_exhausted),
+    .slice_end       (slice_end),
     .slice_done      (slice_done),
     .active          (active),
     .end_status      (end_status),

@@ -9,7 +9,9 @@ module cabac_mb_parser #(
   input  logic [127:0] descriptor,
   input  logic         slice_ready,
   input  logic         slice_cut,
+  input  logic         command_end,
   input  logic         data_exhausted,
+  output logic         slice_end,
   output logic         slice_done,
   output logic         active,
   output logic [3:0]   end_status,
@@ -1250,9 +1252,14 @@ module cabac_mb_parser #(
             n = end_mb(n);
           end
 
+          // The END record waits for the command's last beat, because a late
+          // bs_last turns even a slice that decoded into a length error.
           S_END: begin
-            if (rec_room) begin
-              n = record(n, REC_END, 10'd0, {slice_id, 4'd0, cur.status});
+            if (rec_room && command_end) begin
+              if (cut_seen || slice_cut) begin
+                n.status = ERR_LENGTH;
+              end
+              n = record(n, REC_END, 10'd0, {slice_id, 4'd0, n.status});
               n.done_pulse = 1'b1;
               n.step = S_IDLE;
             end
@@ -1319,8 +1326,7 @@ module cabac_mb_parser #(
   logic        idle_req;
   logic        commit_fire;
 
-  assign abort = cur.step != S_IDLE && cur.step != S_END && cur.step != S_INIT
-                 && (cut_seen || (data_exhausted && ((cur.step == S_BIN && req_valid) || cur.step == S_PCM)));
+  assign abort = cur.step != S_IDLE && cur.step != S_END && cur.step != S_INIT && (cut_seen || data_exhausted);
   assign abort_status = cut_seen ? ERR_LENGTH : ERR_DECODE;
   assign commit_fire = cur.commit && nb_commit_ready && !(il_pending && coupled && !ENHANCED);
 
@@ -1534,6 +1540,7 @@ module cabac_mb_parser #(
   assign rec_kind = cur.rec_kind;
   assign rec_index = cur.rec_index;
   assign rec_value = cur.rec_value;
+  assign slice_end = cur.step == S_END;
   assign slice_done = cur.done_pulse;
   assign active = cur.step != S_IDLE;
   assign end_status = cur.status;
