@@ -711,6 +711,12 @@ element completed before it keeps its record:
   one-bin of its Exp-Golomb prefix, else after its sign);
 - end_of_slice_flag 0 on the macroblock that reaches ``mb_count``.
 
+When a bit is needed past the last byte, the element in error is the one
+whose bin or I_PCM sample needs it. A PCM record is sent for each sample pair
+read in full. The nine bits that start the decoding engine are needed before
+the slice's first MB record, and after I_PCM samples they belong to the
+end_of_slice_flag that follows.
+
 ``bs_last`` on the descriptor or an image beat, and a ``bs_last`` later than
 the beat that ``data_bytes`` gives, end the slice with code 5 even if the data
 decoded, and code 5 then replaces a code 6 found earlier in the slice. The

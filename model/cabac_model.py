@@ -385,13 +385,11 @@ class ArithDecoder:
         return 0
 
     def pcm_samples(self, _samples=None):
+        """Reads up to 384 samples, as many as the data hold."""
         self.position = (self.position + 7) & ~7
-        if self.position + 8 * 384 > self.limit:
-            raise DecodeError("slice data exhausted in I_PCM")
         start = self.position >> 3
         samples = self.data[start:start + 384]
-        self.position += 8 * 384
-        self.start()
+        self.position += 8 * len(samples)
         return bytes(samples)
 
 
@@ -491,7 +489,6 @@ class ArithEncoder:
         self.align()
         for byte in samples:
             self.bits += [(byte >> (7 - i)) & 1 for i in range(8)]
-        self.start()
         return bytes(samples)
 
     def rbsp(self):
@@ -959,9 +956,13 @@ class SliceSyntax:
         current.pcm = 1
         current.intra = 1
         current.set_coded_all()
+        # A sample pair read in full keeps its record, and the engine's start after
+        # the samples belongs to end_of_slice_flag.
         mb.pcm = self.coder.pcm_samples(mb.pcm if self.encoding else None)
-        for n in range(192):
+        for n in range(len(mb.pcm) // 2):
             self.emit(REC_PCM, n, mb.pcm[2 * n] | mb.pcm[2 * n + 1] << 8)
+        self.check(len(mb.pcm) == 384, "slice data exhausted in I_PCM")
+        self.coder.start()
         mb.cbp = 0
 
     # inter prediction

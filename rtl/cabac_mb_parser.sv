@@ -1325,6 +1325,8 @@ module cabac_mb_parser #(
   logic        option_req [2];
   logic        idle_req;
   logic        commit_fire;
+  logic        bin_taken;    // cur holds the step of a bin
+  logic        bin_overrun;
 
   assign abort = cur.step != S_IDLE && cur.step != S_END && cur.step != S_INIT && (cut_seen || data_exhausted);
   assign abort_status = cut_seen ? ERR_LENGTH : ERR_DECODE;
@@ -1377,11 +1379,18 @@ module cabac_mb_parser #(
     if (!rst_n) begin
       cur <= '0;
       req_valid <= 1'b0;
+      bin_taken <= 1'b0;
     end else begin
       cur <= chosen;
       req_valid <= (cur.step == S_BIN && bin_valid) ? option_req[bin_value] : idle_req;
+      bin_taken <= cur.step == S_BIN && bin_valid;
     end
   end
+
+  // A bin that reads past the last byte shows as exhaustion only in the next
+  // cycle, when its element may already be complete. That element's record
+  // is dropped, and the abort above ends the slice in the same cycle.
+  assign bin_overrun = bin_taken && data_exhausted;
 
   // START-UP
   always_ff @(posedge clk) begin
@@ -1536,7 +1545,7 @@ module cabac_mb_parser #(
   // OUTPUTS
   assign req_kind = cur.req_kind;
   assign req_addr = cur.req_addr;
-  assign rec_push = cur.rec_push;
+  assign rec_push = cur.rec_push && !bin_overrun;
   assign rec_kind = cur.rec_kind;
   assign rec_index = cur.rec_index;
   assign rec_value = cur.rec_value;
