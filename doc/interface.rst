@@ -716,10 +716,18 @@ The engine stops a slice with code 6 at the first of these points:
 Every element completed before that point keeps its record. A BLOCK record is
 complete once its significance map is decoded, so an error in a coefficient
 level keeps it and the COEFF records before that level.
+When a bit is needed past the last byte, the element in error is the one
+whose bin or I_PCM sample needs it. A PCM record is sent for each sample pair
+read in full. The nine bits that start the decoding engine are needed before
+the slice's first MB record, and after I_PCM samples they belong to the
+end_of_slice_flag that follows.
 
 ``bs_last`` on the descriptor or an image beat, and a ``bs_last`` later than
 the beat that ``data_bytes`` gives, end the slice with code 5 even if the data
-decoded. Bytes within ``data_bytes`` after the slice's end are ignored.
+decoded, and code 5 then replaces a code 6 found earlier in the slice. The
+engine therefore sends the END record only after it has taken the beat that
+``data_bytes`` gives, or an earlier beat with ``bs_last``. Bytes within
+``data_bytes`` after the slice's end are ignored.
 
 A rejected slice command is taken beat by beat through its ``bs_last`` and
 dropped. Errors 1 to 4 are found at the descriptor. For error 5 the engine
@@ -840,7 +848,7 @@ counts as reference index 0.
      - any motion_prediction_flag_l0, any motion_prediction_flag_l1 (0 in
        base records)
    * - 35:23
-     - macroblock address
+     - macroblock address modulo 8192
    * - 63:36
      - zero
 

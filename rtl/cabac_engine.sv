@@ -28,8 +28,8 @@ module cabac_engine #(
   input  logic         il_hold,
   // inter-layer store, enhancement side
   output logic         il_rd_req,
-  output logic [12:0]  il_rd_mb,
-  output logic [12:0]  il_rd_release,
+  output logic [13:0]  il_rd_mb,
+  output logic [13:0]  il_rd_release,
   output logic         il_rd_coupled,
   output logic         il_rd_ratio,
   input  logic         il_rd_valid,
@@ -95,7 +95,9 @@ module cabac_engine #(
   logic [127:0] descriptor;
   logic         slice_ready;
   logic         slice_cut;
+  logic         command_end;
   logic         data_exhausted;
+  logic         slice_end;
   logic         slice_done;
   logic         req_valid;
   logic [1:0]   req_kind;
@@ -125,7 +127,9 @@ module cabac_engine #(
     .descriptor      (descriptor),
     .slice_ready     (slice_ready),
     .slice_cut       (slice_cut),
+    .command_end     (command_end),
     .data_exhausted  (data_exhausted),
+    .slice_end       (slice_end),
     .slice_done      (slice_done),
     .req_valid       (req_valid),
     .req_kind        (req_kind),
@@ -184,8 +188,8 @@ module cabac_engine #(
   logic         il_au_start_int;
   logic [7:0]   il_width_int;
   logic         il_rd_req_int;
-  logic [12:0]  il_rd_mb_int;
-  logic [12:0]  il_rd_release_int;
+  logic [13:0]  il_rd_mb_int;
+  logic [13:0]  il_rd_release_int;
   logic         il_rd_coupled_int;
   logic         il_rd_ratio_int;
 
@@ -198,7 +202,9 @@ module cabac_engine #(
     .descriptor      (descriptor),
     .slice_ready     (slice_ready),
     .slice_cut       (slice_cut),
+    .command_end     (command_end),
     .data_exhausted  (data_exhausted),
+    .slice_end       (slice_end),
     .slice_done      (slice_done),
     .active          (active),
     .end_status      (end_status),

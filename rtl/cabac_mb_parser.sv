@@ -9,7 +9,9 @@ module cabac_mb_parser #(
   input  logic [127:0] descriptor,
   input  logic         slice_ready,
   input  logic         slice_cut,
+  input  logic         command_end,
   input  logic         data_exhausted,
+  output logic         slice_end,
   output logic         slice_done,
   output logic         active,
   output logic [3:0]   end_status,
@@ -66,8 +68,8 @@ module cabac_mb_parser #(
   input  logic         il_hold,
   // inter-layer store, enhancement side
   output logic         il_rd_req,
-  output logic [12:0]  il_rd_mb,
-  output logic [12:0]  il_rd_release,
+  output logic [13:0]  il_rd_mb,
+  output logic [13:0]  il_rd_release,
   output logic         il_rd_coupled,
   output logic         il_rd_ratio,
   input  logic         il_rd_valid,
@@ -151,11 +153,11 @@ module cabac_mb_parser #(
     logic        il_write;
     logic        commit;       // the macroblock record waits for the neighbour store
     logic        mb_begin;
-    logic [12:0] commit_addr;
+    logic [13:0] commit_addr;
     logic [3:0]  status;
     // position
-    logic [12:0] mb_addr;
-    logic [12:0] next_addr;
+    logic [13:0] mb_addr;
+    logic [13:0] next_addr;
     logic [6:0]  col;
     logic [7:0]  row;
     logic [12:0] mbs_left;
@@ -609,7 +611,7 @@ module cabac_mb_parser #(
     state_t n;
     n = record(s, REC_MB, 10'd0, 16'(s.mb_addr));
     n.mb_begin = 1'b1;
-    n.next_addr = s.mb_addr + 13'd1;
+    n.next_addr = s.mb_addr + 14'd1;
     n.last_col = s.col_left == 7'd0;
     n.avail_b_next = s.top_wait <= 8'd1;
     n.skip = 1'b0;
@@ -1047,7 +1049,7 @@ module cabac_mb_parser #(
           S_INIT: begin
             if (div_left == 4'd0 && rec_room) begin
               n.step = S_WAIT;
-              n.mb_addr = first_mb;
+              n.mb_addr = 14'(first_mb);
               n.col = 7'(div_rem);
               n.col_left = 7'(width - 8'd1 - 8'(div_rem));
               n.top_wait = width;
@@ -1250,9 +1252,14 @@ module cabac_mb_parser #(
             n = end_mb(n);
           end
 
+          // The END record waits for the command's last beat, because a late
+          // bs_last turns even a slice that decoded into a length error.
           S_END: begin
-            if (rec_room) begin
-              n = record(n, REC_END, 10'd0, {slice_id, 4'd0, cur.status});
+            if (rec_room && command_end) begin
+              if (cut_seen || slice_cut) begin
+                n.status = ERR_LENGTH;
+              end
+              n = record(n, REC_END, 10'd0, {slice_id, 4'd0, n.status});
               n.done_pulse = 1'b1;
               n.step = S_IDLE;
             end
@@ -1318,9 +1325,10 @@ module cabac_mb_parser #(
   logic        option_req [2];
   logic        idle_req;
   logic        commit_fire;
+  logic        bin_taken;    // cur holds the step of a bin
+  logic        bin_overrun;
 
-  assign abort = cur.step != S_IDLE && cur.step != S_END && cur.step != S_INIT
-                 && (cut_seen || (data_exhausted && ((cur.step == S_BIN && req_valid) || cur.step == S_PCM)));
+  assign abort = cur.step != S_IDLE && cur.step != S_END && cur.step != S_INIT && (cut_seen || data_exhausted);
   assign abort_status = cut_seen ? ERR_LENGTH : ERR_DECODE;
   assign commit_fire = cur.commit && nb_commit_ready && !(il_pending && coupled && !ENHANCED);
 
@@ -1371,11 +1379,18 @@ module cabac_mb_parser #(
     if (!rst_n) begin
       cur <= '0;
       req_valid <= 1'b0;
+      bin_taken <= 1'b0;
     end else begin
       cur <= chosen;
       req_valid <= (cur.step == S_BIN && bin_valid) ? option_req[bin_value] : idle_req;
+      bin_taken <= cur.step == S_BIN && bin_valid;
     end
   end
+
+  // A bin that reads past the last byte shows as exhaustion only in the next
+  // cycle, when its element may already be complete. That element's record
+  // is dropped, and the abort above ends the slice in the same cycle.
+  assign bin_overrun = bin_taken && data_exhausted;
 
   // START-UP
   always_ff @(posedge clk) begin
@@ -1473,7 +1488,7 @@ module cabac_mb_parser #(
     if (!ENHANCED && cur.step == S_IDLE && slice_start) begin
       il_wr_mb <= descriptor[D_FIRST_MB +: 13];
     end else if (!ENHANCED && cur.mb_end) begin
-      il_wr_mb <= cur.commit_addr;
+      il_wr_mb <= cur.commit_addr[12:0];
     end
     if (!ENHANCED && cur.mb_end) begin
       il_wr_data <= '0;
@@ -1489,7 +1504,7 @@ module cabac_mb_parser #(
       il_wr_data[20] <= cur.res_pred;
       il_wr_data[21] <= cur.mp_l0 != 4'd0;
       il_wr_data[22] <= cur.mp_l1 != 4'd0;
-      il_wr_data[35:23] <= cur.commit_addr;
+      il_wr_data[35:23] <= cur.commit_addr[12:0];
     end
   end
 
@@ -1517,8 +1532,8 @@ module cabac_mb_parser #(
       end
       if (ENHANCED && cur.mb_begin) begin
         if (ratio_2to1) begin
-          il_rd_mb <= cur.base_row + 13'(cur.col[6:1]);
-          il_rd_release <= cur.row[0] ? cur.base_row + 13'(cur.col[6:1]) : cur.base_row;
+          il_rd_mb <= 14'(cur.base_row + 13'(cur.col[6:1]));
+          il_rd_release <= 14'(cur.row[0] ? cur.base_row + 13'(cur.col[6:1]) : cur.base_row);
         end else begin
           il_rd_mb <= cur.mb_addr;
           il_rd_release <= cur.mb_addr;
@@ -1530,10 +1545,11 @@ module cabac_mb_parser #(
   // OUTPUTS
   assign req_kind = cur.req_kind;
   assign req_addr = cur.req_addr;
-  assign rec_push = cur.rec_push;
+  assign rec_push = cur.rec_push && !bin_overrun;
   assign rec_kind = cur.rec_kind;
   assign rec_index = cur.rec_index;
   assign rec_value = cur.rec_value;
+  assign slice_end = cur.step == S_END;
   assign slice_done = cur.done_pulse;
   assign active = cur.step != S_IDLE;
   assign end_status = cur.status;
