@@ -51,8 +51,8 @@ module tb_engine;
   logic [7:0]   il_width [COUNT];
   logic         il_hold [COUNT];
   logic         il_rd_req [COUNT];
-  logic [12:0]  il_rd_mb [COUNT];
-  logic [12:0]  il_rd_release [COUNT];
+  logic [13:0]  il_rd_mb [COUNT];
+  logic [13:0]  il_rd_release [COUNT];
   logic         il_rd_coupled [COUNT];
   logic         il_rd_ratio [COUNT];
   logic         il_rd_valid [COUNT];
@@ -308,16 +308,16 @@ module tb_engine;
         il_rd_valid[H] <= 1'b0;
         if (trace && il_rd_req[H] && !served[k]) begin
           $display("IL %0d wants %0d unit %0d written %0d", k, il_rd_mb[H], enh_unit[k] % 4,
-                   written[k][enh_unit[k] % 4][il_rd_mb[H]]);
+                   written[k][enh_unit[k] % 4][il_rd_mb[H][12:0]]);
         end
         if (trace && il_wr_valid[k]) begin
           $display("IL %0d write %0d unit %0d", k, il_wr_mb[k], base_unit[k] % 4);
         end
         if (!il_rd_req[H]) begin
           served[k] <= 1'b0;
-        end else if (!served[k] && il_rd_coupled[H] && written[k][enh_unit[k] % 4][il_rd_mb[H]]) begin
+        end else if (!served[k] && il_rd_coupled[H] && written[k][enh_unit[k] % 4][il_rd_mb[H][12:0]]) begin
           il_rd_valid[H] <= 1'b1;
-          il_rd_data[H] <= store[k][enh_unit[k] % 4][il_rd_mb[H]];
+          il_rd_data[H] <= store[k][enh_unit[k] % 4][il_rd_mb[H][12:0]];
           served[k] <= 1'b1;
         end
       end
