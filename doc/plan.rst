@@ -114,11 +114,8 @@ or block position. The measures are:
 Wait cycles are left out of every measure and counted apart. A cycle is a
 wait when the record buffer has no room, when a bin is requested and not
 decoded because the aligner's bit window lacks the bits it needs, when a
-read of the inter-layer store is outstanding, when the store holds the
-base engine with a macroblock record still to be written, or when the
-parser sends the record of an inferred motion_prediction_flag. Such a flag
-has no bin, and the parser sends one record a cycle, so a macroblock with
-several inferred flags takes a cycle for each of them. A measure is
+read of the inter-layer store is outstanding, or when the store holds the
+base engine with a macroblock record still to be written. A measure is
 dropped when the slice starts or ends, or when I_PCM samples are read
 within it.
 

@@ -73,12 +73,7 @@ module cabac_engine_monitor
   assign wait_output = !rec_room;
   assign wait_input = req_valid && !window_ok;
   assign wait_store = (il_rd_req && !il_rd_valid) || (store_pending_q && il_hold);
-  // An inferred motion_prediction_flag has no bin, and its record takes the record
-  // port for a cycle, as a backed-up output does.
-  logic sending_inferred;
-
-  assign sending_inferred = rec_push && rec_kind == REC_MOTION_PRED && !after_bin_q;
-  assign waiting = wait_output || wait_input || wait_store || sending_inferred;
+  assign waiting = wait_output || wait_input || wait_store;
 
   // MEASURES
   logic        open_q;            // a bin of the slice has been decoded since the last drop
