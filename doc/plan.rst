@@ -119,6 +119,13 @@ base engine with a macroblock record still to be written. A measure is
 dropped when the slice starts or ends, or when I_PCM samples are read
 within it.
 
+Inferred records count in the switch, so they must not each take a parser
+step between two decoded elements. The parser puts all inferred
+motion_prediction_flags of a macroblock into one entry of the record
+buffer, which sends a MOTION_PRED record for each partition in it. An
+inferred base_mode_flag of 1 in an uncoupled slice needs no step of its
+own either, since no base record is read.
+
 The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
 for High Definition H.264/AVC", sections III-C and IV. A table serves
 branches that depend on the element type alone, and an MPS-based two-bit

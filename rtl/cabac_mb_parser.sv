@@ -192,7 +192,6 @@ module cabac_mb_parser #(
     logic [3:0]  mp_l1;
     logic [23:0] passes;       // partitions of each motion pass, pass {kind, list} in bits 4p+3:4p
     logic        motion_first;
-    logic [7:0]  mp_todo;      // inferred motion_prediction_flag records still to send, {list, part}
     logic        il_have;
     // loops
     logic [1:0]  mkind;
@@ -552,6 +551,16 @@ module cabac_mb_parser #(
     leave_motion = n;
   endfunction
 
+  // A base-mode macroblock takes its intra flags from the base record.
+  function automatic state_t base_setup(input state_t s);
+    state_t n;
+    n = s;
+    n.intra = il_coupled && il_rec[9];
+    n.inxn = il_coupled && il_rec[9];
+    n.step = S_AFTER_PRED;
+    base_setup = n;
+  endfunction
+
   // Enter the motion item held in the nxt fields, or leave the motion loops,
   // and look up the item after it.
   function automatic state_t enter_next(input state_t s);
@@ -583,24 +592,16 @@ module cabac_mb_parser #(
     record = n;
   endfunction
 
-  // Record of the first inferred motion_prediction_flag still to send.
+  // Inferred motion_prediction_flags go out as one set record, which the
+  // record buffer sends as one MOTION_PRED record a partition.
   function automatic state_t infer_motion(input state_t s);
-    state_t     n;
-    logic [2:0] item;
+    state_t n;
     n = s;
-    item = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (s.mp_todo[k]) begin
-        item = 3'(k);
-      end
+    if ({s.uses_l1, s.uses_l0} != 8'd0) begin
+      n = record(n, REC_MOTION_SET, {2'd0, s.uses_l1, s.uses_l0}, 16'(default_motion));
     end
-    n = record(n, REC_MOTION_PRED, {7'd0, item}, 16'(default_motion));
-    n.mp_todo = s.mp_todo & (s.mp_todo - 8'd1);
-    if (item[2]) begin
-      n.mp_l1[item[1:0]] = default_motion;
-    end else begin
-      n.mp_l0[item[1:0]] = default_motion;
-    end
+    n.mp_l0 = s.uses_l0 & {4{default_motion}};
+    n.mp_l1 = s.uses_l1 & {4{default_motion}};
     infer_motion = n;
   endfunction
 
@@ -634,7 +635,6 @@ module cabac_mb_parser #(
     n.small_parts = 1'b0;
     n.mp_l0 = 4'd0;
     n.mp_l1 = 4'd0;
-    n.mp_todo = 8'd0;
     n.il_have = 1'b0;
     n.part = 2'd0;
     n.list = 1'b0;
@@ -1078,10 +1078,18 @@ module cabac_mb_parser #(
             if (rec_room) begin
               n = record(n, REC_BASE_MODE, 10'd0, 16'(default_base));
               n.base_mode = default_base;
-              if (default_base) begin
+              if (default_base && il_coupled && !cur.il_have) begin
                 n.step = S_IL_WAIT;
                 n.ret = S_BM_SETUP;
-                n.il_req = il_coupled && !cur.il_have;
+                n.il_req = 1'b1;
+              end else if (default_base) begin
+                // No base record to wait for, so residual_prediction_flag
+                // starts here unless its record must be sent first.
+                n.il_have = 1'b1;
+                n = base_setup(n);
+                if (adaptive_residual && !n.intra) begin
+                  n = start_elem(n, E_RES_PRED);
+                end
               end else begin
                 n = start_elem(n, (slice_type == SLICE_I) ? E_MBT_I : slice_b ? E_MBT_B : E_MBT_P);
               end
@@ -1092,6 +1100,9 @@ module cabac_mb_parser #(
             if (!il_coupled || cur.il_have) begin
               n.step = cur.ret;
               n.il_have = 1'b1;
+              if (cur.ret == S_BM_SETUP) begin
+                n = base_setup(n);
+              end
             end else if (il_rd_valid) begin
               n.step = cur.ret;
               n.il_have = 1'b1;
@@ -1100,9 +1111,7 @@ module cabac_mb_parser #(
           end
 
           S_BM_SETUP: begin
-            n.intra = il_rec[9];
-            n.inxn = il_rec[9];
-            n.step = S_AFTER_PRED;
+            n = base_setup(n);
           end
 
           S_AFTER_PRED: begin
@@ -1191,9 +1200,8 @@ module cabac_mb_parser #(
           // The motion loops are entered in two steps. The first looks up
           // the first item, or the item after a motion_prediction_flag,
           // whose value changes the ref_idx passes. The second enters it.
-          // Inferred motion_prediction_flags are not items of the loops.
-          // Their records are sent one per step from the first step on, so
-          // up to two of them add no step before the first motion bin.
+          // Inferred motion_prediction_flags are not items of the loops, and
+          // the first step sends their records.
           S_MOTION: begin
             if (rec_room || !inferred_motion || !cur.motion_first) begin
               n.passes = motion_passes(cur);
@@ -1201,23 +1209,13 @@ module cabac_mb_parser #(
                                                : item_after(n, cur.mkind, cur.list, cur.part, cur.sub));
               n.step = S_MOTION_ENTER;
               if (inferred_motion && cur.motion_first) begin
-                n.mp_todo = {cur.uses_l1, cur.uses_l0};
-                if (n.mp_todo != 8'd0) begin
-                  n = infer_motion(n);
-                end
+                n = infer_motion(n);
               end
             end
           end
 
           S_MOTION_ENTER: begin
-            if (cur.mp_todo == 8'd0) begin
-              n = enter_next(n);
-            end else if (rec_room) begin
-              n = infer_motion(n);
-              if ((cur.mp_todo & (cur.mp_todo - 8'd1)) == 8'd0) begin
-                n = enter_next(n);
-              end
-            end
+            n = enter_next(n);
           end
 
           S_CBP_DONE: begin

@@ -89,6 +89,9 @@ package cabac_pkg;
   localparam logic [5:0] REC_MOTION_PRED = 6'h12;
   localparam logic [5:0] REC_RESIDUAL_PRED = 6'h13;
   localparam logic [5:0] REC_END = 6'h14;
+  // Internal to an engine: one MOTION_PRED record for each set bit of the index,
+  // lowest first, each carrying the value field.
+  localparam logic [5:0] REC_MOTION_SET = 6'h3F;
 
   // ERROR CODES
   localparam logic [3:0] ERR_NONE = 4'd0;

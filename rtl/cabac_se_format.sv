@@ -25,10 +25,46 @@ module cabac_se_format (
   logic [3:0]  count;
   logic [3:0]  credits;
   logic        pop;
+  logic        pop_entry;
   logic [31:0] head;
 
-  assign head = entries[read_ptr];
+  // INFERRED FLAG SETS
+  // A set entry stays at the head until its last flag is out.
+  logic [7:0] sent_q;
+  logic [7:0] unsent;
+  logic [7:0] lowest;
+  logic       head_set;
+
+  assign head_set = entries[read_ptr][31:26] == REC_MOTION_SET;
+  assign unsent = entries[read_ptr][23:16] & ~sent_q;
+  assign lowest = unsent & (~unsent + 8'd1);
+
+  always_comb begin
+    head = entries[read_ptr];
+    if (head_set) begin
+      head[31:26] = REC_MOTION_PRED;
+      head[25:16] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (lowest[k]) begin
+          head[18:16] = 3'(k);
+        end
+      end
+    end
+  end
+
   assign pop = count != 4'd0 && (credits != 4'd0 || rec_credit);
+  assign pop_entry = pop && (!head_set || unsent == lowest);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= '0;
+    end else if (pop_entry) begin
+      sent_q <= '0;
+    end else if (pop) begin
+      sent_q <= sent_q | lowest;
+    end
+  end
+
   assign room = count <= 4'(DEPTH - 3);
   assign empty = count == 4'd0 && !push;
 
@@ -49,10 +85,10 @@ module cabac_se_format (
       if (push) begin
         write_ptr <= write_ptr + 3'd1;
       end
-      if (pop) begin
+      if (pop_entry) begin
         read_ptr <= read_ptr + 3'd1;
       end
-      count <= count + 4'(push) - 4'(pop);
+      count <= count + 4'(push) - 4'(pop_entry);
       credits <= credits + 4'(rec_credit) - 4'(pop);
     end
   end
