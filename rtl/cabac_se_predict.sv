@@ -6,6 +6,10 @@ module cabac_se_predict (
   input  logic [2:0]  slice_type,
   input  logic        layer_svc,
   input  logic        refs_l0,        // ref_idx_l0 is present
+  input  logic        refs_any,       // ref_idx of either list is present
+  input  logic        adaptive_base,
+  input  logic        default_base,
+  input  logic        adaptive_residual,
   input  logic [24:0] view_current,   // element being decoded and its block
   input  logic        bin_step,
   input  logic        bin_valid,
@@ -71,7 +75,9 @@ module cabac_se_predict (
   logic [14:0] chosen;
   logic [6:0]  skip_word;
   logic [6:0]  mb_type_word;
+  logic [6:0]  layer_word;
   logic [6:0]  first_word;
+  logic        type_later_q;    // a bin of the B mb_type in view was decoded, so it is not direct
 
   // WORDS OF THE SLICE
   always_comb begin
@@ -89,7 +95,17 @@ module cabac_se_predict (
         mb_type_word = 7'd0;
       end
     endcase
-    first_word = (slice_type == SLICE_I) ? (layer_svc ? 7'd52 : 7'd0) : skip_word;
+    // First word of a layer 1 macroblock after mb_skip_flag. An inferred
+    // base_mode_flag of 1 leads to residual_prediction_flag or, when that is
+    // inferred too, to coded_block_pattern.
+    if (adaptive_base || (default_base && adaptive_residual)) begin
+      layer_word = 7'd52;
+    end else if (default_base) begin
+      layer_word = 7'd14;
+    end else begin
+      layer_word = mb_type_word;
+    end
+    first_word = (slice_type == SLICE_I) ? (layer_svc ? layer_word : 7'd0) : skip_word;
   end
 
   function automatic logic [6:0] cbf_word(input logic [2:0] cat);
@@ -161,8 +177,8 @@ module cabac_se_predict (
 
     case (v.elem)
       E_SKIP: begin
-        first = predict_one ? skip_word : (layer_svc ? 7'd52 : mb_type_word);
-        second = predict_one ? (layer_svc ? 7'd52 : mb_type_word) : skip_word;
+        first = predict_one ? skip_word : (layer_svc ? layer_word : mb_type_word);
+        second = predict_one ? (layer_svc ? layer_word : mb_type_word) : skip_word;
       end
       E_BASE_MODE: begin
         first = predict_one ? 7'd14 : mb_type_word;
@@ -177,10 +193,11 @@ module cabac_se_predict (
           first = 7'd13;
           second = 7'd12;
         end else begin
-          // B_Direct_16x16 goes straight to coded_block_pattern when
-          // residual_prediction_flag is inferred.
+          // Only a first bin of 0 makes B_Direct_16x16, which goes straight
+          // to residual_prediction_flag, or to coded_block_pattern when that
+          // flag is inferred.
           first = motion_first;
-          second = (v.elem == E_MBT_B && layer_svc && !v.pos[3]) ? 7'd14 : motion_second;
+          second = (v.elem == E_MBT_B && layer_svc && !type_later_q) ? (v.pos[3] ? 7'd52 : 7'd14) : motion_second;
         end
       end
       E_SUB_P, E_SUB_B: begin
@@ -188,7 +205,7 @@ module cabac_se_predict (
         second = v.pos[0] ? 7'd14 : motion_second;
       end
       E_MOTION_PRED: begin
-        first = refs_l0 ? 7'd10 : 7'd8;
+        first = refs_any ? 7'd10 : 7'd8;
         second = 7'd8;
       end
       E_REF: begin
@@ -285,6 +302,17 @@ module cabac_se_predict (
       end else if (!bin_value && counter[flag_class] != 2'b00) begin
         counter[flag_class] <= counter[flag_class] - 2'd1;
       end
+    end
+  end
+
+  // B TYPE PAST ITS FIRST BIN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      type_later_q <= 1'b0;
+    end else if (elem != E_MBT_B) begin
+      type_later_q <= 1'b0;
+    end else if (bin_step && bin_valid) begin
+      type_later_q <= 1'b1;
     end
   end
 
