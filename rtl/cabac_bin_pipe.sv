@@ -225,6 +225,8 @@ module cabac_bin_pipe
   logic       fetch_need;
   logic       alt_need;
   logic       read_go;
+  logic       alt_read;
+  logic       alt_keep;
   logic [6:0] read_word;
 
   assign demand = req_valid && regular && !req_hit && !(inflight_q && inflight_word_q == req_word);
@@ -232,13 +234,19 @@ module cabac_bin_pipe
   assign alt_need = alt_valid_q && !(|alt_match) && !(inflight_q && inflight_word_q == alt_word_q);
   assign read_go = image_done && (demand || fetch_need || alt_need);
   assign read_word = demand ? req_word : (fetch_need ? fetch_word : alt_word_q);
+  assign alt_read = read_go && read_word == alt_word_q;
+
+  // An unread second hint is kept until a bin is decoded, because the hints
+  // move on to the next element while its request waits (a full record
+  // buffer, for one), and that element may be the one needing the word.
+  assign alt_keep = alt_valid_q && alt_need && !alt_read && !bin_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n || descriptor_take) begin
       alt_valid_q <= 1'b0;
       inflight_q <= 1'b0;
     end else begin
-      if (fetch_alt_valid) begin
+      if (fetch_alt_valid && !alt_keep) begin
         alt_valid_q <= 1'b1;
       end else if (!alt_need || (read_go && !demand && !fetch_need)) begin
         alt_valid_q <= 1'b0;
@@ -248,7 +256,7 @@ module cabac_bin_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_alt_valid) begin
+    if (fetch_alt_valid && !alt_keep) begin
       alt_word_q <= fetch_alt_word;
     end
     inflight_word_q <= read_word;
