@@ -122,9 +122,11 @@ within it.
 Inferred records count in the switch, so they must not each take a parser
 step between two decoded elements. The parser puts all inferred
 motion_prediction_flags of a macroblock into one entry of the record
-buffer, which sends a MOTION_PRED record for each partition in it. An
-inferred base_mode_flag of 1 in an uncoupled slice needs no step of its
-own either, since no base record is read.
+buffer, which sends a MOTION_PRED record for each partition in it. A
+base-mode macroblock takes its intra flags from the base record in the
+step that starts residual_prediction_flag or sends its inferred record,
+and in an uncoupled slice an inferred base_mode_flag of 1 starts
+residual_prediction_flag in the step that sends its record.
 
 The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
 for High Definition H.264/AVC", sections III-C and IV. A table serves

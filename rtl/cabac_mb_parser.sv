@@ -112,7 +112,6 @@ module cabac_mb_parser #(
   localparam logic [4:0] S_CBP_DONE = 5'd7;
   localparam logic [4:0] S_PCM = 5'd10;
   localparam logic [4:0] S_IL_WAIT = 5'd11;
-  localparam logic [4:0] S_BM_SETUP = 5'd12;
   localparam logic [4:0] S_BM_INFER = 5'd13;
   localparam logic [4:0] S_AFTER_PRED = 5'd14;
   localparam logic [4:0] S_END = 5'd15;
@@ -551,16 +550,6 @@ module cabac_mb_parser #(
     leave_motion = n;
   endfunction
 
-  // A base-mode macroblock takes its intra flags from the base record.
-  function automatic state_t base_setup(input state_t s);
-    state_t n;
-    n = s;
-    n.intra = il_coupled && il_rec[9];
-    n.inxn = il_coupled && il_rec[9];
-    n.step = S_AFTER_PRED;
-    base_setup = n;
-  endfunction
-
   // Enter the motion item held in the nxt fields, or leave the motion loops,
   // and look up the item after it.
   function automatic state_t enter_next(input state_t s);
@@ -809,7 +798,7 @@ module cabac_mb_parser #(
               n.base_mode = b;
               if (b) begin
                 n.step = S_IL_WAIT;
-                n.ret = S_BM_SETUP;
+                n.ret = S_AFTER_PRED;
                 n.il_req = il_coupled && !cur.il_have;
               end else begin
                 n = start_elem(n, (slice_type == SLICE_I) ? E_MBT_I : slice_b ? E_MBT_B : E_MBT_P);
@@ -1080,14 +1069,17 @@ module cabac_mb_parser #(
               n.base_mode = default_base;
               if (default_base && il_coupled && !cur.il_have) begin
                 n.step = S_IL_WAIT;
-                n.ret = S_BM_SETUP;
+                n.ret = S_AFTER_PRED;
                 n.il_req = 1'b1;
-              end else if (default_base) begin
-                // No base record to wait for, so residual_prediction_flag
-                // starts here unless its record must be sent first.
+              end else if (ENHANCED && default_base) begin
+                // No base record to wait for, so the macroblock counts as
+                // inter and residual_prediction_flag starts here unless its
+                // record must be sent first.
                 n.il_have = 1'b1;
-                n = base_setup(n);
-                if (adaptive_residual && !n.intra) begin
+                n.intra = 1'b0;
+                n.inxn = 1'b0;
+                n.step = S_AFTER_PRED;
+                if (adaptive_residual) begin
                   n = start_elem(n, E_RES_PRED);
                 end
               end else begin
@@ -1100,9 +1092,6 @@ module cabac_mb_parser #(
             if (!il_coupled || cur.il_have) begin
               n.step = cur.ret;
               n.il_have = 1'b1;
-              if (cur.ret == S_BM_SETUP) begin
-                n = base_setup(n);
-              end
             end else if (il_rd_valid) begin
               n.step = cur.ret;
               n.il_have = 1'b1;
@@ -1110,12 +1099,14 @@ module cabac_mb_parser #(
             end
           end
 
-          S_BM_SETUP: begin
-            n = base_setup(n);
-          end
-
+          // A base-mode macroblock takes its intra flags from the base
+          // record, which is in place by now.
           S_AFTER_PRED: begin
-            if (adaptive_residual && !cur.intra) begin
+            if (cur.base_mode) begin
+              n.intra = il_coupled && il_rec[9];
+              n.inxn = il_coupled && il_rec[9];
+            end
+            if (adaptive_residual && !n.intra) begin
               if (il_coupled && !cur.il_have) begin
                 n.step = S_IL_WAIT;
                 n.ret = S_AFTER_PRED;

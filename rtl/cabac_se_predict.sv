@@ -76,6 +76,7 @@ module cabac_se_predict (
   logic [6:0]  skip_word;
   logic [6:0]  mb_type_word;
   logic [6:0]  layer_word;
+  logic        layer_both;      // the inferred base_mode_flag leads to either word, as the base record says
   logic [6:0]  first_word;
   logic        type_later_q;    // a bin of the B mb_type in view was decoded, so it is not direct
 
@@ -105,6 +106,7 @@ module cabac_se_predict (
     end else begin
       layer_word = mb_type_word;
     end
+    layer_both = layer_svc && !adaptive_base && default_base && adaptive_residual;
     first_word = (slice_type == SLICE_I) ? (layer_svc ? layer_word : 7'd0) : skip_word;
   end
 
@@ -176,9 +178,17 @@ module cabac_se_predict (
     motion_second = (motion_first == 7'd10) ? 7'd8 : 7'd10;
 
     case (v.elem)
+      // The word of mb_skip_flag is resident, since its bin was just
+      // decoded, so both hints can go to the words after a 0 when an intra
+      // base record turns residual_prediction_flag into its default.
       E_SKIP: begin
-        first = predict_one ? skip_word : (layer_svc ? layer_word : mb_type_word);
-        second = predict_one ? (layer_svc ? layer_word : mb_type_word) : skip_word;
+        if (layer_both) begin
+          first = 7'd52;
+          second = 7'd14;
+        end else begin
+          first = predict_one ? skip_word : (layer_svc ? layer_word : mb_type_word);
+          second = predict_one ? (layer_svc ? layer_word : mb_type_word) : skip_word;
+        end
       end
       E_BASE_MODE: begin
         first = predict_one ? 7'd14 : mb_type_word;
@@ -265,7 +275,7 @@ module cabac_se_predict (
       end
       E_EOS: begin
         first = first_word;
-        second = (slice_type == SLICE_I) ? 7'd0 : mb_type_word;
+        second = (slice_type == SLICE_I) ? (layer_both ? 7'd14 : 7'd0) : mb_type_word;
       end
       default: begin
         known = 1'b0;
