@@ -133,10 +133,10 @@ for High Definition H.264/AVC", sections III-C and IV. A table serves
 branches that depend on the element type alone, and an MPS-based two-bit
 predictor serves flag branches. The predictor also reads the context word of
 the branch it did not predict, in the cycle after the predicted one, so a
-mispredicted flag costs one cycle and not two. The word of that second hint
-stays named until it is read or a bin is decoded, because the hints move on
-to the waiting element while a request is held, for example by a full
-record buffer.
+mispredicted flag costs one cycle and not two. An unread word of the second
+hint gives way only to the hints of a cycle that decoded a bin, because the
+hints move on to the waiting element while a request is held, for example
+by a full record buffer.
 
 When a descriptor is accepted, the reservoir is invalidated without
 write-back and the context image load has sole use of the write port. The

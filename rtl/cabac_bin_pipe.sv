@@ -227,6 +227,7 @@ module cabac_bin_pipe
   logic       read_go;
   logic       alt_read;
   logic       alt_keep;
+  logic       bin_go_q;
   logic [6:0] read_word;
 
   assign demand = req_valid && regular && !req_hit && !(inflight_q && inflight_word_q == req_word);
@@ -236,16 +237,19 @@ module cabac_bin_pipe
   assign read_word = demand ? req_word : (fetch_need ? fetch_word : alt_word_q);
   assign alt_read = read_go && read_word == alt_word_q;
 
-  // An unread second hint is kept until a bin is decoded, because the hints
-  // move on to the next element while its request waits (a full record
-  // buffer, for one), and that element may be the one needing the word.
-  assign alt_keep = alt_valid_q && alt_need && !alt_read && !bin_go;
+  // An unread second hint gives way only to the hints of a cycle that
+  // decoded a bin. While a request is held (a full record buffer, for one)
+  // the hints come from the waiting element's successors, and the word
+  // that the waiting element itself may need would be lost.
+  assign alt_keep = alt_valid_q && alt_need && !alt_read && !bin_go_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || descriptor_take) begin
       alt_valid_q <= 1'b0;
       inflight_q <= 1'b0;
+      bin_go_q <= 1'b0;
     end else begin
+      bin_go_q <= bin_go;
       if (fetch_alt_valid && !alt_keep) begin
         alt_valid_q <= 1'b1;
       end else if (!alt_need || (read_go && !demand && !fetch_need)) begin
