@@ -399,7 +399,6 @@ module cabac_engine #(
     .fetch_word     (fetch_word),
     .fetch_alt_word (fetch_alt_word),
     .rec_push       (rec_push),
-    .rec_kind       (rec_kind),
     .rec_room       (rec_room),
     .window_ok      (window_ok),
     .mb_end         (nb_mb_end),

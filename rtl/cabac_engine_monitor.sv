@@ -18,7 +18,6 @@ module cabac_engine_monitor
   input  logic [6:0]  fetch_word,
   input  logic [6:0]  fetch_alt_word,
   input  logic        rec_push,
-  input  logic [5:0]  rec_kind,
   input  logic        rec_room,
   input  logic        window_ok,
   input  logic        mb_end,
