@@ -114,20 +114,29 @@ or block position. The measures are:
 Wait cycles are left out of every measure and counted apart. A cycle is a
 wait when the record buffer has no room, when a bin is requested and not
 decoded because the aligner's bit window lacks the bits it needs, when a
-read of the inter-layer store is outstanding, when the store holds the
-base engine with a macroblock record still to be written, or when the
-parser sends the record of an inferred motion_prediction_flag. Such a flag
-has no bin, and the parser sends one record a cycle, so a macroblock with
-several inferred flags takes a cycle for each of them. A measure is
+read of the inter-layer store is outstanding, or when the store holds the
+base engine with a macroblock record still to be written. A measure is
 dropped when the slice starts or ends, or when I_PCM samples are read
 within it.
+
+Inferred records count in the switch, so they must not each take a parser
+step between two decoded elements. The parser puts all inferred
+motion_prediction_flags of a macroblock into one entry of the record
+buffer, which sends a MOTION_PRED record for each partition in it. A
+base-mode macroblock takes its intra flags from the base record in the
+step that starts residual_prediction_flag or sends its inferred record,
+and in an uncoupled slice an inferred base_mode_flag of 1 starts
+residual_prediction_flag in the step that sends its record.
 
 The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
 for High Definition H.264/AVC", sections III-C and IV. A table serves
 branches that depend on the element type alone, and an MPS-based two-bit
 predictor serves flag branches. The predictor also reads the context word of
 the branch it did not predict, in the cycle after the predicted one, so a
-mispredicted flag costs one cycle and not two.
+mispredicted flag costs one cycle and not two. An unread word of the second
+hint gives way only to the hints of a cycle that decoded a bin, because the
+hints move on to the waiting element while a request is held, for example
+by a full record buffer.
 
 When a descriptor is accepted, the reservoir is invalidated without
 write-back and the context image load has sole use of the write port. The

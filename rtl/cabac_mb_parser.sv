@@ -114,7 +114,6 @@ module cabac_mb_parser #(
   localparam logic [4:0] S_CBP_DONE = 5'd7;
   localparam logic [4:0] S_PCM = 5'd10;
   localparam logic [4:0] S_IL_WAIT = 5'd11;
-  localparam logic [4:0] S_BM_SETUP = 5'd12;
   localparam logic [4:0] S_BM_INFER = 5'd13;
   localparam logic [4:0] S_AFTER_PRED = 5'd14;
   localparam logic [4:0] S_END = 5'd15;
@@ -194,7 +193,6 @@ module cabac_mb_parser #(
     logic [3:0]  mp_l1;
     logic [23:0] passes;       // partitions of each motion pass, pass {kind, list} in bits 4p+3:4p
     logic        motion_first;
-    logic [7:0]  mp_todo;      // inferred motion_prediction_flag records still to send, {list, part}
     logic        il_have;
     // loops
     logic [1:0]  mkind;
@@ -585,24 +583,16 @@ module cabac_mb_parser #(
     record = n;
   endfunction
 
-  // Record of the first inferred motion_prediction_flag still to send.
+  // Inferred motion_prediction_flags go out as one set record, which the
+  // record buffer sends as one MOTION_PRED record a partition.
   function automatic state_t infer_motion(input state_t s);
-    state_t     n;
-    logic [2:0] item;
+    state_t n;
     n = s;
-    item = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (s.mp_todo[k]) begin
-        item = 3'(k);
-      end
+    if ({s.uses_l1, s.uses_l0} != 8'd0) begin
+      n = record(n, REC_MOTION_SET, {2'd0, s.uses_l1, s.uses_l0}, 16'(default_motion));
     end
-    n = record(n, REC_MOTION_PRED, {7'd0, item}, 16'(default_motion));
-    n.mp_todo = s.mp_todo & (s.mp_todo - 8'd1);
-    if (item[2]) begin
-      n.mp_l1[item[1:0]] = default_motion;
-    end else begin
-      n.mp_l0[item[1:0]] = default_motion;
-    end
+    n.mp_l0 = s.uses_l0 & {4{default_motion}};
+    n.mp_l1 = s.uses_l1 & {4{default_motion}};
     infer_motion = n;
   endfunction
 
@@ -636,7 +626,6 @@ module cabac_mb_parser #(
     n.small_parts = 1'b0;
     n.mp_l0 = 4'd0;
     n.mp_l1 = 4'd0;
-    n.mp_todo = 8'd0;
     n.il_have = 1'b0;
     n.part = 2'd0;
     n.list = 1'b0;
@@ -811,7 +800,7 @@ module cabac_mb_parser #(
               n.base_mode = b;
               if (b) begin
                 n.step = S_IL_WAIT;
-                n.ret = S_BM_SETUP;
+                n.ret = S_AFTER_PRED;
                 n.il_req = il_coupled && !cur.il_have;
               end else begin
                 n = start_elem(n, (slice_type == SLICE_I) ? E_MBT_I : slice_b ? E_MBT_B : E_MBT_P);
@@ -1080,10 +1069,21 @@ module cabac_mb_parser #(
             if (rec_room) begin
               n = record(n, REC_BASE_MODE, 10'd0, 16'(default_base));
               n.base_mode = default_base;
-              if (default_base) begin
+              if (default_base && il_coupled && !cur.il_have) begin
                 n.step = S_IL_WAIT;
-                n.ret = S_BM_SETUP;
-                n.il_req = il_coupled && !cur.il_have;
+                n.ret = S_AFTER_PRED;
+                n.il_req = 1'b1;
+              end else if (ENHANCED && default_base) begin
+                // No base record to wait for, so the macroblock counts as
+                // inter and residual_prediction_flag starts here unless its
+                // record must be sent first.
+                n.il_have = 1'b1;
+                n.intra = 1'b0;
+                n.inxn = 1'b0;
+                n.step = S_AFTER_PRED;
+                if (adaptive_residual) begin
+                  n = start_elem(n, E_RES_PRED);
+                end
               end else begin
                 n = start_elem(n, (slice_type == SLICE_I) ? E_MBT_I : slice_b ? E_MBT_B : E_MBT_P);
               end
@@ -1101,14 +1101,14 @@ module cabac_mb_parser #(
             end
           end
 
-          S_BM_SETUP: begin
-            n.intra = il_rec[9];
-            n.inxn = il_rec[9];
-            n.step = S_AFTER_PRED;
-          end
-
+          // A base-mode macroblock takes its intra flags from the base
+          // record, which is in place by now.
           S_AFTER_PRED: begin
-            if (adaptive_residual && !cur.intra) begin
+            if (cur.base_mode) begin
+              n.intra = il_coupled && il_rec[9];
+              n.inxn = il_coupled && il_rec[9];
+            end
+            if (adaptive_residual && !n.intra) begin
               if (il_coupled && !cur.il_have) begin
                 n.step = S_IL_WAIT;
                 n.ret = S_AFTER_PRED;
@@ -1193,9 +1193,8 @@ module cabac_mb_parser #(
           // The motion loops are entered in two steps. The first looks up
           // the first item, or the item after a motion_prediction_flag,
           // whose value changes the ref_idx passes. The second enters it.
-          // Inferred motion_prediction_flags are not items of the loops.
-          // Their records are sent one per step from the first step on, so
-          // up to two of them add no step before the first motion bin.
+          // Inferred motion_prediction_flags are not items of the loops, and
+          // the first step sends their records.
           S_MOTION: begin
             if (rec_room || !inferred_motion || !cur.motion_first) begin
               n.passes = motion_passes(cur);
@@ -1203,23 +1202,13 @@ module cabac_mb_parser #(
                                                : item_after(n, cur.mkind, cur.list, cur.part, cur.sub));
               n.step = S_MOTION_ENTER;
               if (inferred_motion && cur.motion_first) begin
-                n.mp_todo = {cur.uses_l1, cur.uses_l0};
-                if (n.mp_todo != 8'd0) begin
-                  n = infer_motion(n);
-                end
+                n = infer_motion(n);
               end
             end
           end
 
           S_MOTION_ENTER: begin
-            if (cur.mp_todo == 8'd0) begin
-              n = enter_next(n);
-            end else if (rec_room) begin
-              n = infer_motion(n);
-              if ((cur.mp_todo & (cur.mp_todo - 8'd1)) == 8'd0) begin
-                n = enter_next(n);
-              end
-            end
+            n = enter_next(n);
           end
 
           S_CBP_DONE: begin
