@@ -1350,13 +1350,89 @@ def set_large_mvd(seed):
     return cases
 
 
+# Layer 1 macroblocks whose SVC elements, decoded or inferred, stand between two decoded elements.
+SVC_SWITCH = dict(MIXED, skip=0.25, intra=0.06, pcm=0.0, base_mode=0.0, cbp_luma=0.5, cbf=0.5,
+                  coefficients=1.5, qp_change=0.1)
+
+
+class BiPredicted(Content):
+    """B_8x8 macroblocks whose four sub-macroblocks all predict from both lists."""
+
+    def b_sub_type(self):
+        return self.rng.choice((3, 8, 9, 12))
+
+
+def set_svc_switch(seed):
+    """Uncoupled layer 1 slices for each enhancement engine with SVC flags between two decoded elements."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_switch")
+    slice_id = 0xE0
+    refs = dict(num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1)
+    plan = [
+        (SLICE_P, dict(default_base_mode=1, adaptive_residual_prediction=1, **refs), Content, {},
+         "base mode inferred, residual prediction decoded"),
+        (SLICE_P, dict(default_base_mode=1, default_residual_prediction=1, **refs), Content, {},
+         "base mode and residual prediction inferred"),
+        (SLICE_I, dict(default_base_mode=1), Content, {}, "base mode and residual prediction inferred"),
+        (SLICE_P, dict(adaptive_motion_prediction=1, num_ref_idx_l0_minus1=2), Content,
+         dict(motion_pred=0.3, p_types=(0.3, 0.3, 0.3, 0.1)), "motion prediction decoded before ref_idx"),
+        (SLICE_B, dict(adaptive_motion_prediction=1, num_ref_idx_l1_minus1=2), Content,
+         dict(motion_pred=0.3, b_types=(0.1, 0.4, 0.3, 0.2)), "motion prediction decoded, ref_idx in list 1 only"),
+        (SLICE_B, dict(adaptive_residual_prediction=1, **refs), Content, dict(b_types=(0.7, 0.1, 0.1, 0.1)),
+         "B_Direct_16x16, motion prediction inferred, residual prediction decoded"),
+        (SLICE_B, dict(default_motion_prediction=1, default_residual_prediction=1, **refs), BiPredicted,
+         dict(b_types=(0.1, 0.1, 0.1, 0.7)), "B_8x8 bi-predicted, motion prediction inferred"),
+        (SLICE_P, dict(default_motion_prediction=1, **refs), Content, dict(p_types=(0.1, 0.2, 0.2, 0.5)),
+         "P_8x8, motion prediction inferred"),
+    ]
+    for engine in cm.ENHANCEMENT_ENGINES:
+        for slice_type, fields, kind, profile, note in plan:
+            width = rng.choice((5, 12, 120))
+            count = rng.randrange(10, 14)
+            desc = Descriptor(slice_type=slice_type, layer=1, first_mb=width * rng.randrange(0, 3),
+                              mb_count=count, pic_width_mbs=width, slice_qp=rng.randrange(24, 34),
+                              transform_8x8_mode=rng.randrange(2), slice_id=slice_id, **fields)
+            content = kind(rng, dict(SVC_SWITCH, **profile))
+            image = trained_image(rng, B_QP28 if slice_type == SLICE_B else P_QP28, slice_type, layer=1)
+            build_slice(cases, engine, desc, image, content.macroblocks(desc, count), content,
+                        padding_rng=rng, note=note)
+            slice_id += 1
+    return cases
+
+
+# Coded chroma with coded_block_flag at even odds, so that many chroma DC flags are mispredicted
+# while the luma blocks before them fill the record queue.
+SINK_CHROMA = dict(cbp_chroma=(0.1, 0.45, 0.45), cbf=0.5)
+
+
+def set_slow_sink(seed):
+    """I, P and B slices of a 1080p picture on every engine, second-view slices on the enhancement
+    engines, with adapted images."""
+    rng = random.Random(seed)
+    cases = CaseSet("slow_sink")
+    images = {}
+    refs = dict(num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1)
+    plan = [(SLICE_I, 10, dict(INTRA_QP28, **SINK_CHROMA), {}), (SLICE_P, 40, dict(P_QP28, **SINK_CHROMA), refs),
+            (SLICE_B, 50, dict(B_QP28, **SINK_CHROMA), refs)]
+    queues = []
+    for engine in range(cm.ENGINES):
+        order = plan[engine % 3:] + plan[:engine % 3]
+        queues.append(list(realistic_slices(rng, engine, order, 0xE8 + 4 * engine, images)))
+    for step in range(len(plan)):
+        for engine, queue in enumerate(queues):
+            desc, content, image = queue[step]
+            build_slice(cases, engine, desc, image, content.macroblocks(desc, desc.mb_count), content,
+                        padding_rng=rng)
+    return cases
+
+
 # BIN TRACES
 # Only engine 2's slices that decode without error are traced. A coupled
 # slice is traced with the base records of its access unit, and only in the
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd")
+          "large_mvd", "svc_switch")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -1664,6 +1740,8 @@ SETS = {
     "length": set_length,
     "enh_switch": set_enh_switch,
     "large_mvd": set_large_mvd,
+    "svc_switch": set_svc_switch,
+    "slow_sink": set_slow_sink,
 }
 
 

@@ -154,6 +154,7 @@ module cabac_enh_tb;
     int    gap;           // idle cycles after the command
     int    store_gate;    // store events to issue before the command goes out, -1 for none
     bit    suspend;       // coupling is dropped halfway through the slice
+    bit    slow_sink;     // record credits come back four in 30 cycles
     int    phase;
     logic [127:0] descriptor;
   } job_t;
@@ -340,6 +341,7 @@ module cabac_enh_tb;
     job.bin_count = 0;
     job.store_gate = -1;
     job.suspend = 1'b0;
+    job.slow_sink = 1'b0;
     job.phase = phase;
     job.descriptor = desc;
     job.gap = ($urandom_range(0, 3) == 0) ? $urandom_range(20, 200) : $urandom_range(0, 3);
@@ -391,6 +393,15 @@ module cabac_enh_tb;
     end
     if (count == 0) load_fail($sformatf("%s: no command to send", name));
     else $display("set %s: %0d commands", name, count);
+  endtask
+
+  // Slices whose records back up as behind a slow sink, so that the record queue is often full
+  // right after a flag whose next element reads the predictor's second hint.
+  task automatic load_slow_sink();
+    int first;
+    first = jobs.size();
+    load_records("slow_sink", 1'b1, 0);
+    for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
   endtask
 
   // BIN TRACE
@@ -651,11 +662,13 @@ module cabac_enh_tb;
     rec_credit <= '0;
     if (running) begin
       if (rec_valid[lane]) begin
-        automatic longint due = cycle + ((credit_delay_max > 0) ? $urandom_range(0, credit_delay_max) : 0);
+        automatic longint due = cycle + ((credit_delay_max > 0 && !slow_sink_now()) ? $urandom_range(0, credit_delay_max) : 0);
         if (credit_due.size() != 0 && credit_due[$] > due) due = credit_due[$];
         credit_due.push_back(due);
       end
-      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      // A sink that takes one beat of four records in ten cycles from three engines gives each
+      // of them four credits in 30 cycles.
+      if (credit_due.size() != 0 && credit_due[0] <= cycle && !(slow_sink_now() && cycle % 30 >= 4)) begin
         rec_credit[lane] <= 1'b1;
         void'(credit_due.pop_front());
       end
@@ -795,6 +808,10 @@ module cabac_enh_tb;
       end
     end
   end
+
+  function automatic bit slow_sink_now();
+    return ending_job < jobs.size() && jobs[ending_job].slow_sink;
+  endfunction
 
   function automatic logic [127:0] descriptor_of_job(int job);
     return jobs[job].descriptor;
@@ -1146,6 +1163,7 @@ module cabac_enh_tb;
         load_traced("svc_1to1", 0);
         load_traced("svc_2to1", 0);
         load_traced("narrow", 0);
+        load_traced("svc_switch", 0);
       end
       "base_mode": load_traced("enh_switch", 0);
       "motion": load_traced("large_mvd", 0);
@@ -1175,6 +1193,7 @@ module cabac_enh_tb;
         load_records("back_to_back", 1'b1, 0);
         load_records("epb", 1'b1, 0);
         load_records("mvc", 1'b1, 0);
+        load_slow_sink();
         credit_delay_max = 20;
         judge_latency = 1'b0;
         disable_test = 1'b1;

@@ -557,11 +557,17 @@ module iwerne_cabac_tb;
   // SINK AND REFERENCE BUS DRIVE
   int sink_ready_percent;
   int sink_grant;                         // beats taken regardless of sink_ready_percent
+  int sink_spacing;                       // ready only every this many core cycles, or 0
   int ref_mode;                           // 0 hold, 1 random, 2 toggle
   logic [271:0] ref_toggle_mask;
 
   always @(negedge core_clk) begin
-    se_ready = (sink_grant > 0 && se_valid === 1'b1) ? 1'b1 : chance(sink_ready_percent);
+    if (sink_grant > 0 && se_valid === 1'b1)
+      se_ready = 1'b1;
+    else if (sink_spacing > 0)
+      se_ready = core_cycle % sink_spacing == 0;
+    else
+      se_ready = chance(sink_ready_percent);
     case (ref_mode)
       1: begin
         for (int w = 0; w < 8; w++)
@@ -1441,7 +1447,18 @@ module iwerne_cabac_tb;
     source_bogus_percent = 5;
     send_set("skip_run");
     send_set("epb");
+    slow_sink();
     check_error_registers();
+  endtask
+
+  // Base slices with the sink taking one beat in ten cycles, so that an engine's record queue is often
+  // full right after a flag whose next element reads the predictor's second hint.
+  task automatic slow_sink();
+    sink_spacing = 10;
+    source_idle_percent = 0;
+    source_bogus_percent = 0;
+    send_set("slow_sink");
+    sink_spacing = 0;
   endtask
 
   // ERRORS
@@ -1499,6 +1516,7 @@ module iwerne_cabac_tb;
     send_set("svc_order");
     reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, "STATUS every pair resumed at the end of svc_order");
     send_set("mvc");
+    send_set("svc_switch");
 
     // coupled slices on an engine outside the pair that they name
     load_set("svc_1to1");
