@@ -10,6 +10,9 @@ module cabac_enh_tb;
   localparam int SWITCH_LIMIT = 4;
   localparam int MAP_LIMIT = 1;
   localparam int MISS_LIMIT = 1;
+  // Trace code of a switch after inferred motion_prediction_flag records. The parser sends them one
+  // a cycle, and those cycles count in the switch, since they are the engine's own work.
+  localparam logic [3:0] AFTER_INFERRED = 4'd4;
   localparam int KBIN_BUDGET = 1300;    // cycles per 1,000 bins in the sustained phase
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int MAX_MESSAGES = 20;
@@ -750,6 +753,8 @@ module cabac_enh_tb;
   int     dropped = 0;
   int     worst_switch = 0;
   int     worst_map = 0;
+  int     inferred_switches = 0;  // judged switches with inferred motion_prediction_flag records before them
+  int     worst_inferred = 0;
   int     bins_seen = 0;
   int     ending_job = 0;
   longint first_bin_cycle [int];
@@ -782,15 +787,20 @@ module cabac_enh_tb;
         end else begin
           bin = trace[next_bin];
           judge_flag(bin, gap);
-          if (!judge_latency || bin.drop != 0) begin
+          if (!judge_latency || (bin.drop != 0 && bin.drop != AFTER_INFERRED)) begin
             dropped++;
           end else if (bin.measure == 4'd1) begin
             judged_switches++;
             if (gap > worst_switch) worst_switch = gap;
+            if (bin.drop == AFTER_INFERRED) begin
+              inferred_switches++;
+              if (gap > worst_inferred) worst_inferred = gap;
+            end
             if (gap > SWITCH_LIMIT) begin
-              fail($sformatf("switch to %s took %0d cycles, limit %0d (%s, macroblock %0d, bin %0d)",
-                             element_name(bin.element), gap, SWITCH_LIMIT, jobs[bin.job].name, bin.address,
-                             next_bin));
+              fail($sformatf("switch to %s took %0d cycles%s, limit %0d (%s, macroblock %0d, bin %0d)",
+                             element_name(bin.element), gap,
+                             (bin.drop == AFTER_INFERRED) ? " after inferred motion_prediction_flag records" : "",
+                             SWITCH_LIMIT, jobs[bin.job].name, bin.address, next_bin));
             end
           end else if (bin.measure == 4'd3) begin
             judge_store(bin, gap);
@@ -1246,6 +1256,8 @@ module cabac_enh_tb;
     dropped = 0;
     worst_switch = 0;
     worst_map = 0;
+    inferred_switches = 0;
+    worst_inferred = 0;
     bins_seen = 0;
     ending_job = 0;
     first_bin_cycle.delete();
@@ -1358,6 +1370,10 @@ module cabac_enh_tb;
       if (judged_reads == 0) fail("no switch next to a store read judged");
     end
     if (unit_resets != 0) $display("UNIT RESETS %0d before a start without au_start", unit_resets_done);
+    if (inferred_switches != 0) begin
+      $display("INFERRED switches judged %0d after inferred motion_prediction_flag records, worst %0d cycles",
+               inferred_switches, worst_inferred);
+    end
     if (judge_miss) begin
       $display("FLAGS mispredicted %0d, worst cost %0d; predicted %0d, worst cost %0d", judged_misses, worst_miss,
                judged_hits, worst_hit);
