@@ -597,7 +597,7 @@ def realistic_slices(rng, engine, plan, slice_id, images):
 
 def set_workload(seed):
     rng = random.Random(seed)
-    cases = CaseSet("workload")
+    cases = CaseSet("workload", coupling=True)
     images = {}
     refs = dict(num_ref_idx_l0_minus1=3, num_ref_idx_l1_minus1=1)
     plans = [
@@ -606,19 +606,80 @@ def set_workload(seed):
         [(SLICE_B, 60, B_QP28, refs), (SLICE_P, 40, P_QP28, refs), (SLICE_I, 12, INTRA_QP28, {})],
         [(SLICE_I, 12, INTRA_QP28, {}), (SLICE_B, 60, B_QP28, refs), (SLICE_P, 40, P_QP28, refs)],
     ]
+    # The layer 1 share has its own generator, so the other slices stay as they were.
+    svc_rng = random.Random(seed + 1)
+    svc_slices = {engine: svc_workload(cases, svc_rng, cm.pair_of(engine), 0xB0 + 16 * cm.pair_of(engine))
+                  for engine in cm.ENHANCEMENT_ENGINES}
     queues = []
     for engine in range(cm.ENGINES):
         queue = []
         for desc, content, image in realistic_slices(rng, engine, plans[engine], 0x80 + 8 * engine, images):
-            queue.append((engine, desc, content, image))
+            queue.append((engine, desc, content, image, rng))
+        queue += svc_slices.get(engine, [])
         queues.append(queue)
     for step in range(max(len(q) for q in queues)):
         for queue in queues:
             if step < len(queue):
-                engine, desc, content, image = queue[step]
+                engine, desc, content, image, padding_rng = queue[step]
                 mbs = content.macroblocks(desc, desc.mb_count)
-                build_slice(cases, engine, desc, image, mbs, content, padding_rng=rng)
+                build_slice(cases, engine, desc, image, mbs, content, padding_rng=padding_rng)
     return cases
+
+
+# Layer 1 part of the workload. The base layer of a coupled unit is coded coarser than its enhancement
+# layer, as in quality scalability, so the enhancement engine seldom waits for a base record.
+SVC_BASE_I = dict(INTRA_QP28, i16=0.5, cbp_luma=0.3, cbf=0.45, coefficients=1.4, level_one=0.75)
+SVC_BASE_P = dict(P_QP28, skip=0.6, cbp_luma=0.15, cbf=0.4, coefficients=1.2)
+SVC_ENH_I = dict(INTRA_QP28, base_mode=0.35)
+SVC_ENH_P = dict(P_QP28, base_mode=0.35)
+SVC_ENH_B = dict(B_QP28, base_mode=0.35)
+
+
+def svc_workload(cases, rng, pair, slice_id):
+    """A coupled access unit at 1:1 on one pair, written at once, and uncoupled layer 1 slices of its
+    enhancement engine, returned for the engine's queue. Both carry decoded and inferred SVC flags."""
+    base_engine, enhancement_engine = cm.pair_engines(pair)
+    refs = dict(num_ref_idx_l0_minus1=3, num_ref_idx_l1_minus1=1)
+    first = rng.randrange(0, 60) * 120
+    records = {}
+    address = first
+    for number, (slice_type, count, profile) in enumerate([(SLICE_I, 8, SVC_BASE_I), (SLICE_P, 62, SVC_BASE_P)]):
+        desc = Descriptor(slice_type=slice_type, layer=0, first_mb=address, mb_count=count, pic_width_mbs=120,
+                          coupled=1, pair=pair, au_start=int(number == 0), slice_qp=rng.randrange(33, 38),
+                          transform_8x8_mode=1, slice_id=slice_id, **refs)
+        content = Content(rng, profile)
+        image = trained_image(rng, profile, slice_type, macroblocks=120)
+        encoded = build_slice(cases, base_engine, desc, image, content.macroblocks(desc, count), content,
+                              padding_rng=rng, note="coupled base")[0]
+        records.update(encoded.il_records)
+        address += count
+        slice_id += 1
+
+    plan = [(SLICE_I, 8, SVC_ENH_I, ADAPTIVE), (SLICE_P, 30, SVC_ENH_P, ADAPTIVE),
+            (SLICE_B, 32, SVC_ENH_B, DEFAULTS)]
+    address = first
+    for number, (slice_type, count, profile, fields) in enumerate(plan):
+        desc = Descriptor(slice_type=slice_type, layer=1, first_mb=address, mb_count=count, pic_width_mbs=120,
+                          coupled=1, pair=pair, au_start=int(number == 0), slice_qp=rng.randrange(26, 33),
+                          transform_8x8_mode=1, slice_id=slice_id, **refs, **fields)
+        content = Content(rng, profile)
+        image = trained_image(rng, profile, slice_type, layer=1, macroblocks=120)
+        build_slice(cases, enhancement_engine, desc, image, content.macroblocks(desc, count, records), content,
+                    records, padding_rng=rng, note="coupled enhancement")
+        address += count
+        slice_id += 1
+
+    uncoupled = []
+    plan = [(SLICE_I, 8, SVC_ENH_I, ADAPTIVE), (SLICE_P, 30, SVC_ENH_P, DEFAULTS),
+            (SLICE_B, 40, SVC_ENH_B, ADAPTIVE)]
+    for slice_type, count, profile, fields in plan:
+        desc = Descriptor(slice_type=slice_type, layer=1, first_mb=rng.randrange(0, 60) * 120, mb_count=count,
+                          pic_width_mbs=120, slice_qp=rng.randrange(26, 33), transform_8x8_mode=1,
+                          slice_id=slice_id, **refs, **fields)
+        image = trained_image(rng, profile, slice_type, layer=1, macroblocks=120)
+        uncoupled.append((enhancement_engine, desc, Content(rng, profile), image, rng))
+        slice_id += 1
+    return uncoupled
 
 
 def set_peak(seed):
@@ -1682,7 +1743,7 @@ def write_trace(cases, path):
 # each coupled base slice of engine 0 with the records it writes, and each
 # command of engine 2.
 
-STORED = ("svc_1to1", "svc_2to1", "svc_store")
+STORED = ("svc_1to1", "svc_2to1", "svc_store", "workload")
 STORE_WRITE, STORE_START, STORE_COMMAND = 0, 1, 2
 COMMAND_SUSPEND = 1
 

@@ -705,7 +705,7 @@ module cabac_enh_tb;
       il_wr_valid <= '0;
       il_start <= '0;
       if (il_hold[lane]) hold_cycles++;
-      if (toggle_store) begin
+      if (toggle_store && store_issued >= store_events.size()) begin
         // the write port of an uncoupled base engine: data moves, nothing is written
         if (toggle_left > 0) begin
           toggle_left--;
@@ -1209,7 +1209,7 @@ module cabac_enh_tb;
         disable_test = 1'b1;
       end
       "workload": begin
-        load_traced("workload", 0);
+        load_coupled("workload", 0);
         load_traced("peak", 1);
       end
       default: load_fail($sformatf("unknown test %s", test_name));
@@ -1348,7 +1348,7 @@ module cabac_enh_tb;
     forever begin
       @(posedge core_clk);
       if (ending_job >= jobs.size() && next_beat >= beats.size() && !busy[lane]
-          && (toggle_store || store_issued >= store_events.size())) begin
+          && store_issued >= store_events.size()) begin
         break;
       end
       if (cycle - last_move > WATCHDOG_CYCLES) begin

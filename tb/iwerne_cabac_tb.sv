@@ -1340,6 +1340,8 @@ module iwerne_cabac_tb;
 
     // sustained phase
     load_set("workload");
+    if (set_coupling >= 0)
+      reg_write(REG_COUPLING_ENABLE, set_coupling);
     for (int e = 0; e < ENGINES; e++)
       first_beat_cycle[e] = -1;
     stats_on = 1;
