@@ -80,11 +80,12 @@ Case sets
 has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
 and bins. The sets whose bins the partition testbench judges (p_basic,
-b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, large_mvd, workload
-and peak) also have ``SET.bins.hex``, the per-bin trace of engine 2's slices.
-The sets with coupled access units that it sends (svc_1to1, svc_2to1 and
-svc_store) also have ``SET.il.hex``, the store records that base engine 0
-writes, in case file order with engine 2's commands. Both files are
+b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, large_mvd,
+svc_switch, workload and peak) also have ``SET.bins.hex``, the per-bin trace
+of engine 2's slices. The sets with coupled access units that it sends
+(svc_1to1, svc_2to1, svc_store and workload) also have ``SET.il.hex``, the
+store records that base engine 0 writes, in case file order with engine 2's
+commands. Both files are
 described in "Testbench", section Partition testbench. The hex files start
 with a comment line and end with a line whose flag nibble is F.
 
@@ -183,9 +184,10 @@ pair 0 suspended.
    * - workload
      - sustained load with an I, a P and a B slice of a 1080p picture (120
        macroblocks a row) at QP 26 to 32 on each engine, 4,400 to 5,200 bins
-       an engine
-     - 0x0
-     - 14,089
+       an engine; the enhancement engine's share adds layer 1 slices (see
+       below), about 10,800 bins in all
+     - 0x1
+     - 22,370
    * - peak
      - two intra slices at QP 18 to 23 on each engine
      - 0x0
@@ -248,6 +250,24 @@ pair 0 suspended.
        store keeps; read only by the partition testbench
      - 0x0
      - 25,068
+   * - svc_switch
+     - uncoupled layer 1 slices for each enhancement engine in which SVC
+       flags stand between two decoded elements: base_mode_flag inferred as
+       1 before a decoded or inferred residual_prediction_flag (P and I
+       slices), motion_prediction_flag decoded before ref_idx (ref_idx of
+       list 1 only in the B slice), B_Direct_16x16 with motion prediction
+       inferred and residual prediction decoded, and P_8x8 and bi-predicted
+       B_8x8 with motion_prediction_flag inferred as 1 (up to eight records
+       between sub_mb_type and mvd)
+     - 0x0
+     - 9,206
+   * - slow_sink
+     - an I, a P and a B slice of a 1080p picture on every engine at QP 26
+       to 32, with coded chroma in most macroblocks and coded_block_flag at
+       even odds, so that many chroma DC flags are mispredicted; sent
+       behind a slow sink
+     - 0x0
+     - 15,555
    * - enh_abort
      - three slices for engine 2: six I_NxN macroblocks without residual
        (about 28 records in few bytes each), then a P and a B slice; the
@@ -289,7 +309,20 @@ pair 0 suspended.
 The workload images are adapted states, which we get by coding 120
 macroblocks of the same statistics from equiprobable states. The bin mix is
 then close to that of real video (about 10% bypass bins, about half of the
-macroblocks skipped in P slices and 60% in B slices). At the throughput
+macroblocks skipped in P slices and 60% in B slices).
+
+The workload's layer 1 share is generated apart from the other slices, so
+that these are the same as without it. It opens with a coupled access unit
+at 1:1 on each pair: an I slice of 8 and a P slice of 62 base macroblocks,
+coded coarser than the enhancement layer as in quality scalability, so that
+the enhancement engine seldom waits for a base record, and enhancement I, P
+and B slices over the same macroblocks. The enhancement engine also gets
+uncoupled layer 1 I, P and B slices of 8, 30 and 40 macroblocks after its
+second-view slices. The I and P slices of the unit and the uncoupled I and B
+slices decode every SVC flag, the others infer them (base_mode_flag 0,
+motion_prediction_flag 1, residual_prediction_flag 1). The enhancement
+slices use the statistics of the other slices with base_mode_flag 1 in 35%
+of the macroblocks that are not skipped. At the throughput
 budget, the longest engine of any set needs under 19,000 cycles (engine 2 in
 bad_descriptor).
 
@@ -309,7 +342,8 @@ The sets change as follows:
 
 - Sets that spread slices over the engines take engine 3 into the rotation,
   which makes it an MVC second-view engine (layer 2). The workload set
-  gives engine 3 an I, a B and a P slice, 4,453 bins.
+  gives engine 3 an I, a B and a P slice, 4,453 bins, and the layer 1
+  share of pair 1 with base engine 1, 10,854 bins in all.
 - svc_1to1 and svc_2to1 hold the three units of pair 0 and the same units
   on pair 1, whose slices come before the uncoupled ones of engines 1 and
   2. svc_store and svc_order repeat their whole sequence on pair 1, so both
@@ -364,7 +398,8 @@ Limits
   overwritten before its last read changes the decoded records, and the
   self-test checks this. In the unit cut by a suspension every base record
   has both bits clear, so the slice decodes the same from the store and from
-  the zeros that a suspended pair gives. The other SVC sets hold at most 24
-  base macroblocks per access unit, so there the store never fills.
+  the zeros that a suspended pair gives. The other SVC sets hold at most 70
+  base macroblocks per access unit (24 outside the workload), so there the
+  store never fills.
   ``SET.il.hex`` gives the base records without their timing, which the
   partition testbench chooses.

@@ -38,7 +38,8 @@ after a suspension.
 
 ``se_ready`` is random in every cycle, with a probability that each run
 sets (100% in the workload run). A run can also hold the sink and let it take
-a given number of beats. The reference bus input is random in every
+a given number of beats, or let it take a beat only in every tenth core
+cycle. The reference bus input is random in every
 cycle, except in the sustained phase of the workload run, where it holds,
 and in the peak phase, where nearly every bit toggles in every cycle.
 
@@ -104,8 +105,10 @@ Runs
    * - ``+test=workload``
      - Sustained phase with every engine decoding at once and the sink
        always ready, then the peak phase with the reference bus toggling.
-       Prints the three figures below and fails if an engine misses the
-       throughput budget in the sustained phase.
+       The sustained phase opens with a coupled access unit on each pair,
+       so COUPLING_ENABLE is written first. Prints the three figures below
+       and fails if an engine misses the throughput budget in the
+       sustained phase.
      - ``workload``, ``peak``
      - R10, S5
    * - ``+test=basic``
@@ -127,8 +130,11 @@ Runs
        engine 1 (code 4), a coupled enhancement slice with COUPLING_ENABLE
        clear (code 4), the same slice while the pair is suspended (code 4,
        STATUS bit 8), and the whole 1:1 set again to show that a base
-       slice with ``au_start`` ends the suspension.
-     - ``svc_1to1``, ``svc_2to1``, ``svc_store``, ``svc_order``, ``mvc``
+       slice with ``au_start`` ends the suspension. Before that last part,
+       uncoupled layer 1 slices whose SVC flags, decoded or inferred, stand
+       between two decoded elements, for the engine monitors' switch limit.
+     - ``svc_1to1``, ``svc_2to1``, ``svc_store``, ``svc_order``, ``mvc``,
+       ``svc_switch``
      - R3, S2
    * - ``+test=errors``
      - Rejected descriptors (codes 1 to 4), corrupt slice data (code 6) and
@@ -182,8 +188,11 @@ Runs
      - R1
    * - ``+test=slices``
      - Back-to-back slices on one engine with no gap at the source, a long
-       run of skipped macroblocks, and emulation prevention bytes.
-     - ``back_to_back``, ``skip_run``, ``epb``
+       run of skipped macroblocks, and emulation prevention bytes. Last, I,
+       P and B slices on every engine with the sink taking a beat in every
+       tenth cycle, so that the record queues are often full right after a
+       mispredicted flag, for the monitors' misprediction limit.
+     - ``back_to_back``, ``skip_run``, ``epb``, ``slow_sink``
      - R6, R10, S3
    * - ``+test=svc +seed=2``
      - The coupling run with other random back-pressure.
@@ -395,6 +404,29 @@ and the ID read in the first cycle after it was answered ERROR. The bridge now
 holds such a read until its release and serves it, and the resets are part of
 every fabric reset run.
 
+The latency cases and the layer 1 share of the workload fail on the RTL of
+release 1.1. In the simulator of sign-off a monitor's assertion stops the
+run at its first failure, so the counts below come from whole runs:
+
+- ``svc``, both seeds: in ``svc_switch`` the monitors of the enhancement
+  engines fail 28 times at three engines and 63 times at four (seed 1).
+  The switch from mb_skip_flag to residual_prediction_flag with
+  base_mode_flag inferred takes 5 cycles (first message ``engine 2:
+  switch from element 1 ... to 24 ... took 5 cycles, 0 waits left out,
+  the limit is 4``), from mb_skip_flag or end_of_slice_flag to
+  coded_block_pattern with residual_prediction_flag inferred too 7, from
+  motion_prediction_flag to ref_idx of list 1 5, and from the mb_type of
+  B_Direct_16x16 to residual_prediction_flag 5.
+- ``slices``: in ``slow_sink`` a mispredicted chroma DC coded_block_flag
+  costs 2 cycles before its significance map, limit 1, on every engine
+  (``engine 2: mispredicted flag 17 costs 2 cycles before element 18, the
+  limit is 1``), 13 times at three engines and 13 at four.
+- ``workload``: engine 2 takes 1,310 cycles per kbin in the sustained
+  phase, above the budget of 1,300. Its layer 1 slices alone take about
+  1,360. Engines 0 and 1 take 1,259 and 1,236, engine 0 with the coupled
+  base slices. At four engines the figures are 1,247, 1,273, 1,318 and
+  1,286.
+
 The coverage figures of the twelve runs are in the run record "First whole
 sign-off of both levels".
 
@@ -409,17 +441,17 @@ before the short resets were added (10.2 s for all twelve together).
      - seconds
      - printed
    * - ``+test=workload``
-     - pass
+     - fail (see above)
      - 0.25
-     - ``cycles_per_kbin`` 1252, the worst of 1242, 1246 and 1252 for
-       engines 0, 1 and 2 (budget 1300), and a peak window from 8109 to
-       13248 ns
+     - ``cycles_per_kbin`` 1310, the worst of 1259, 1236 and 1310 for
+       engines 0, 1 and 2 (budget 1300), and a peak window from 16871 to
+       21951 ns
    * - ``+test=basic``
      - pass
      - 0.70
      -
    * - ``+test=svc``
-     - pass
+     - fail (see above)
      - 2.49
      -
    * - ``+test=errors``
@@ -449,11 +481,11 @@ before the short resets were added (10.2 s for all twelve together).
      - 0.67
      -
    * - ``+test=slices``
-     - pass
+     - fail (see above)
      - 0.38
      -
    * - ``+test=svc +seed=2``
-     - pass
+     - fail (see above)
      - 2.28
      -
    * - ``+test=reset_fabric +seed=3``
@@ -678,7 +710,7 @@ bench with the partition as ``dut.u_enh``.
 
 At three engines the bench behaves as before. Each of the twelve runs
 printed the same lines as the bench before the change, apart from the
-throughput line (2.15 Gbin/s).
+throughput line.
 
 .. list-table:: Four-engine runs
    :header-rows: 1
@@ -687,11 +719,15 @@ throughput line (2.15 Gbin/s).
      - result
      - printed
    * - ``+test=workload``
-     - pass
-     - ``cycles_per_kbin`` 1250, the worst of 1214, 1222, 1250 and 1216
-       for engines 0 to 3, 2.85 Gbin/s, a peak window from 8445 to
-       13161 ns
-   * - the other eleven
+     - fail
+     - ``cycles_per_kbin`` 1318, the worst of 1247, 1273, 1318 and 1286
+       for engines 0 to 3, 2.70 Gbin/s, a peak window from 17708 to
+       22457 ns
+   * - ``+test=svc``, ``+test=svc +seed=2``, ``+test=slices``
+     - fail
+     - the monitors of engines 2 and 3 in ``svc_switch``, and of every
+       engine in ``slow_sink`` (see Results above)
+   * - the other eight
      - pass
      -
 
@@ -744,8 +780,9 @@ Stimulus
      - high after the reset, low twice for 300 cycles in the ``disable``
        run
    * - ``coupling_enable``
-     - high in the ``coupled`` run, low from halfway through the slice
-       that a suspension cuts until the next coupled slice
+     - high in the ``coupled``, ``store_reset`` and ``workload`` runs, low
+       from halfway through the slice that a suspension cuts until the next
+       coupled slice
    * - ``in_valid``, ``in_data``, ``in_last``, ``in_error``
      - one beat in each cycle in which the bench holds one of the eight
        input credits, with ``in_last`` and ``in_error`` as the dispatcher
@@ -753,15 +790,18 @@ Stimulus
        length names, ``in_error`` on a last beat that came early or late
    * - ``rec_credit``
      - one credit a cycle, in the cycle after the record, or 0 to 20
-       cycles later in the ``disable`` run
+       cycles later in the ``disable`` run, where the ``slow_sink`` slices
+       get at most four credits in every 30 cycles, as an engine does
+       behind a sink that takes a beat in every tenth cycle from three
+       engines
    * - ``il_start``, ``il_au_start``, ``il_width``, ``il_wr_valid``,
        ``il_wr_mb``, ``il_wr_data``
      - the store writes of base engine 0 from ``SET.il.hex``, stopped
        while ``il_hold`` is high, with ``il_au_start`` low on the first
        start after each reset of the ``store_reset`` run; in the
-       ``workload`` run the address and data move every 400 to 700 cycles
-       with ``il_wr_valid`` low, as the port of an uncoupled base engine
-       does
+       ``workload`` run, once the writes of its coupled unit are done, the
+       address and data move every 400 to 700 cycles with ``il_wr_valid``
+       low, as the port of an uncoupled base engine does
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 0
 
@@ -790,15 +830,18 @@ Runs
      - what the run does
      - case sets
    * - ``+test=workload``
-     - engine 2's slices of the workload, then of the peak phase; prints
-       the figures below and fails above the throughput budget
+     - engine 2's slices of the workload, its coupled access unit with the
+       store writes of base engine 0, then of the peak phase; prints the
+       figures below and fails above the throughput budget
      - ``workload``, ``peak``
    * - ``+test=inter``
      - P and B slices of the base layer
      - ``p_basic``, ``b_basic``
    * - ``+test=layer1``
-     - uncoupled layer 1 slices and pictures one to three macroblocks wide
-     - ``svc_1to1``, ``svc_2to1``, ``narrow``
+     - uncoupled layer 1 slices and pictures one to three macroblocks
+       wide, then layer 1 slices whose SVC flags, decoded or inferred,
+       stand between two decoded elements
+     - ``svc_1to1``, ``svc_2to1``, ``narrow``, ``svc_switch``
    * - ``+test=base_mode``
      - base_mode_flag of 1 followed at once by coded_block_pattern
      - ``enh_switch``
@@ -833,8 +876,9 @@ Runs
      - ``p_basic`` (traced), ``i_basic``, ``pcm``
    * - ``+test=disable``, ``+test=disable +seed=2``
      - ``engine_enable`` falls twice while a command is half sent, with
-       record credits 0 to 20 cycles late
-     - ``skip_run``, ``back_to_back``, ``epb``, ``mvc``
+       record credits 0 to 20 cycles late, and the slices of every engine
+       behind a slow sink, for the engine monitor's misprediction limit
+     - ``skip_run``, ``back_to_back``, ``epb``, ``mvc``, ``slow_sink``
 
 The dispatcher answers a rejected descriptor itself, so rejected commands
 are never sent. Bins are judged in the runs with traced sets, which are
@@ -942,8 +986,10 @@ Every pass prints one line with the slices, records, bins, the switches
 and map gaps judged and the worst of them, the measures dropped, resets,
 disables, the cycles in which ``il_hold`` was high, and the cycles of the
 pass. Traced passes add the mispredicted and predicted flags with their
-worst cost, coupled passes the store reads judged, waited and answered
-with zeros, and ``store_reset`` passes the resets before a unit.
+worst cost and, where there are any, the switches after inferred
+motion_prediction_flag records with their worst, coupled passes the store
+reads judged, waited and answered with zeros, and ``store_reset`` passes
+the resets before a unit.
 
 Figures
 ~~~~~~~
@@ -973,8 +1019,12 @@ model decides which measure ends at a bin:
   into an adaptive residual_prediction_flag, takes the macroblock's store
   read.
 - The measure is dropped at the first bin of a slice, at the final
-  end_of_slice_flag, at the first bin after I_PCM samples and after an
-  inferred motion_prediction_flag record.
+  end_of_slice_flag and at the first bin after I_PCM samples.
+- A switch after inferred motion_prediction_flag records is marked. The
+  parser sends those records one a cycle, and the bench counts these
+  cycles in the switch, because they are the engine's own work and not
+  back-pressure. Such switches are judged against the same limit, and
+  their count and worst are printed apart.
 
 A flag line also gives the flag's value and whether the next element reads
 the word that the predictor names second for that value when the other
@@ -1008,8 +1058,8 @@ inferred records is left out.
        3 switch with a store read
    * -
      - 47:44
-     - 0 judged, 1 slice start, 2 slice end, 3 after I_PCM, 4 inferred
-       motion_prediction_flag
+     - 0 judged, 1 slice start, 2 slice end, 3 after I_PCM (1 to 3
+       dropped), 4 after inferred motion_prediction_flag records (judged)
    * -
      - 43:36
      - element, as the record kind it gives (0x18 significant_coeff_flag,
@@ -1057,10 +1107,25 @@ committed ones.
 Results
 ~~~~~~~
 
-Every run passes with a worst switch of 4 cycles, a worst significance map
-gap of 1 and a worst misprediction cost of 1. The seconds are Verilator's
-wall-clock times for the runs alone, far below the 10 s that the design
-file allows for each.
+On the RTL of release 1.1 the runs with layer 1 slices that infer
+motion_prediction_flag, and those with the latency cases, fail. Counted with
+the cycles of the inferred records, the true worst switch is 10 cycles, from
+sub_mb_type to mvd of a bi-predicted B_8x8 macroblock of ``svc_switch`` with
+eight inferred records (``layer1``). It is 8 cycles in ``coupled``, in the
+units of ``svc_1to1`` and ``svc_2to1`` that infer the SVC flags, 7 in
+``workload`` and 5 in ``base_mode``, each time to mvd. The ``layer1`` run
+also fails on every switch of the ``svc_switch`` cases that the top-level
+bench's ``svc`` run fails on (see its Results), and ``workload`` on 1,310
+cycles per 1,000 bins, budget 1,300. The
+``disable`` runs fail on the engine monitor's misprediction limit in
+``slow_sink`` (13 times at three engines, 13 and 12 on lanes 0 and 1 at
+four). The other runs pass with a worst switch of 4 cycles, a worst
+significance map gap of 1 and a worst misprediction cost of 1.
+
+The seconds are Verilator's wall-clock times for the runs alone, far below
+the 10 s that the design file allows for each. There a monitor's assertion
+stops the run, so ``layer1`` and ``disable`` are counted in whole runs of
+the other simulator and have no time.
 
 .. list-table::
    :header-rows: 1
@@ -1073,12 +1138,12 @@ file allows for each.
      - cycles
      - seconds
    * - ``+test=workload``
-     - 8,748
-     - 2,454
-     - 3,191
-     - 73
-     - 10,690
-     - 0.04
+     - 14,996
+     - 4,411
+     - 5,638
+     - 152
+     - 19,180
+     - 0.12
    * - ``+test=inter``
      - 7,092
      - 1,867
@@ -1087,33 +1152,33 @@ file allows for each.
      - 8,637
      - 0.03
    * - ``+test=layer1``
-     - 12,934
-     - 3,687
-     - 3,992
-     - 204
-     - 16,548
-     - 0.13
+     - 22,140
+     - 5,840
+     - 6,645
+     - 333
+     - 28,433
+     -
    * - ``+test=base_mode``
      - 21,141
-     - 5,544
+     - 5,553
      - 8,245
      - 229
      - 25,544
-     - 0.09
+     - 0.14
    * - ``+test=coupled``
      - 49,686
-     - 14,115
+     - 14,142
      - 17,957
      - 445
      - 61,662
-     - 0.34
+     - 0.36
    * - ``+test=coupled +seed=2``
      - 49,686
-     - 14,115
+     - 14,142
      - 17,957
      - 445
      - 62,850
-     - 0.26
+     - 0.32
    * - ``+test=errors``
      - 75,819
      - 0
@@ -1136,22 +1201,22 @@ file allows for each.
      - 56,555
      - 0.18
    * - ``+test=disable``
-     - 46,177
+     - 61,732
      - 0
      - 0
      - 0
-     - 69,407
-     - 0.37
+     - 105,058
+     -
    * - ``+test=disable +seed=2``
-     - 46,177
+     - 61,732
      - 0
      - 0
      - 0
-     - 69,468
-     - 0.21
+     - 105,058
+     -
 
-The workload run gives 1,244 cycles per 1,000 bins and a peak window from
-6,679 to 11,967 ns. In the coupled runs 254 store reads are judged, with a
+The workload run gives 1,310 cycles per 1,000 bins and a peak window from
+16,199 to 21,487 ns. In the coupled runs 254 store reads are judged, with a
 worst of 6 cycles less waits and base writes, 35 of them answered with
 zeros after the suspension. With seed 1 no read waits for its record, with
 seed 2 six do, and ``il_hold`` is high for 20,342 and 20,595 cycles. In the
@@ -1316,6 +1381,10 @@ Limits
 - Only a few reads wait for their record (0 with seed 1, 6 with seed 2).
 - Bins are not judged in the ``errors`` and ``disable`` runs, which have no
   trace, nor in the untraced slices of the ``reset`` run.
+- The record queue's room cannot be seen at the ports, so a stall of the
+  record queue cannot be told from a slow switch. The ``slow_sink`` slices
+  are therefore judged by the engine monitor alone, and with slow credits
+  the trace is not judged.
 - Isolation and scan are left to the top-level bench and the own checks
   ("Checks beside sign-off").
 - A wait for the aligner's bit window cannot be told from a slow switch.
