@@ -10,6 +10,9 @@ module cabac_enh_tb;
   localparam int SWITCH_LIMIT = 4;
   localparam int MAP_LIMIT = 1;
   localparam int MISS_LIMIT = 1;
+  // Trace code of a switch after inferred motion_prediction_flag records. The parser sends them one
+  // a cycle, and those cycles count in the switch, since they are the engine's own work.
+  localparam logic [3:0] AFTER_INFERRED = 4'd4;
   localparam int KBIN_BUDGET = 1300;    // cycles per 1,000 bins in the sustained phase
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int MAX_MESSAGES = 20;
@@ -154,6 +157,7 @@ module cabac_enh_tb;
     int    gap;           // idle cycles after the command
     int    store_gate;    // store events to issue before the command goes out, -1 for none
     bit    suspend;       // coupling is dropped halfway through the slice
+    bit    slow_sink;     // record credits come back four in 30 cycles
     int    phase;
     logic [127:0] descriptor;
   } job_t;
@@ -340,6 +344,7 @@ module cabac_enh_tb;
     job.bin_count = 0;
     job.store_gate = -1;
     job.suspend = 1'b0;
+    job.slow_sink = 1'b0;
     job.phase = phase;
     job.descriptor = desc;
     job.gap = ($urandom_range(0, 3) == 0) ? $urandom_range(20, 200) : $urandom_range(0, 3);
@@ -391,6 +396,15 @@ module cabac_enh_tb;
     end
     if (count == 0) load_fail($sformatf("%s: no command to send", name));
     else $display("set %s: %0d commands", name, count);
+  endtask
+
+  // Slices whose records back up as behind a slow sink, so that the record queue is often full
+  // right after a flag whose next element reads the predictor's second hint.
+  task automatic load_slow_sink();
+    int first;
+    first = jobs.size();
+    load_records("slow_sink", 1'b1, 0);
+    for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
   endtask
 
   // BIN TRACE
@@ -651,11 +665,13 @@ module cabac_enh_tb;
     rec_credit <= '0;
     if (running) begin
       if (rec_valid[lane]) begin
-        automatic longint due = cycle + ((credit_delay_max > 0) ? $urandom_range(0, credit_delay_max) : 0);
+        automatic longint due = cycle + ((credit_delay_max > 0 && !slow_sink_now()) ? $urandom_range(0, credit_delay_max) : 0);
         if (credit_due.size() != 0 && credit_due[$] > due) due = credit_due[$];
         credit_due.push_back(due);
       end
-      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      // A sink that takes one beat of four records in ten cycles from three engines gives each
+      // of them four credits in 30 cycles.
+      if (credit_due.size() != 0 && credit_due[0] <= cycle && !(slow_sink_now() && cycle % 30 >= 4)) begin
         rec_credit[lane] <= 1'b1;
         void'(credit_due.pop_front());
       end
@@ -689,7 +705,7 @@ module cabac_enh_tb;
       il_wr_valid <= '0;
       il_start <= '0;
       if (il_hold[lane]) hold_cycles++;
-      if (toggle_store) begin
+      if (toggle_store && store_issued >= store_events.size()) begin
         // the write port of an uncoupled base engine: data moves, nothing is written
         if (toggle_left > 0) begin
           toggle_left--;
@@ -737,6 +753,8 @@ module cabac_enh_tb;
   int     dropped = 0;
   int     worst_switch = 0;
   int     worst_map = 0;
+  int     inferred_switches = 0;  // judged switches with inferred motion_prediction_flag records before them
+  int     worst_inferred = 0;
   int     bins_seen = 0;
   int     ending_job = 0;
   longint first_bin_cycle [int];
@@ -769,15 +787,20 @@ module cabac_enh_tb;
         end else begin
           bin = trace[next_bin];
           judge_flag(bin, gap);
-          if (!judge_latency || bin.drop != 0) begin
+          if (!judge_latency || (bin.drop != 0 && bin.drop != AFTER_INFERRED)) begin
             dropped++;
           end else if (bin.measure == 4'd1) begin
             judged_switches++;
             if (gap > worst_switch) worst_switch = gap;
+            if (bin.drop == AFTER_INFERRED) begin
+              inferred_switches++;
+              if (gap > worst_inferred) worst_inferred = gap;
+            end
             if (gap > SWITCH_LIMIT) begin
-              fail($sformatf("switch to %s took %0d cycles, limit %0d (%s, macroblock %0d, bin %0d)",
-                             element_name(bin.element), gap, SWITCH_LIMIT, jobs[bin.job].name, bin.address,
-                             next_bin));
+              fail($sformatf("switch to %s took %0d cycles%s, limit %0d (%s, macroblock %0d, bin %0d)",
+                             element_name(bin.element), gap,
+                             (bin.drop == AFTER_INFERRED) ? " after inferred motion_prediction_flag records" : "",
+                             SWITCH_LIMIT, jobs[bin.job].name, bin.address, next_bin));
             end
           end else if (bin.measure == 4'd3) begin
             judge_store(bin, gap);
@@ -795,6 +818,10 @@ module cabac_enh_tb;
       end
     end
   end
+
+  function automatic bit slow_sink_now();
+    return ending_job < jobs.size() && jobs[ending_job].slow_sink;
+  endfunction
 
   function automatic logic [127:0] descriptor_of_job(int job);
     return jobs[job].descriptor;
@@ -1146,6 +1173,7 @@ module cabac_enh_tb;
         load_traced("svc_1to1", 0);
         load_traced("svc_2to1", 0);
         load_traced("narrow", 0);
+        load_traced("svc_switch", 0);
       end
       "base_mode": load_traced("enh_switch", 0);
       "motion": load_traced("large_mvd", 0);
@@ -1178,12 +1206,13 @@ module cabac_enh_tb;
         load_records("back_to_back", 1'b1, 0);
         load_records("epb", 1'b1, 0);
         load_records("mvc", 1'b1, 0);
+        load_slow_sink();
         credit_delay_max = 20;
         judge_latency = 1'b0;
         disable_test = 1'b1;
       end
       "workload": begin
-        load_traced("workload", 0);
+        load_coupled("workload", 0);
         load_traced("peak", 1);
       end
       default: load_fail($sformatf("unknown test %s", test_name));
@@ -1230,6 +1259,8 @@ module cabac_enh_tb;
     dropped = 0;
     worst_switch = 0;
     worst_map = 0;
+    inferred_switches = 0;
+    worst_inferred = 0;
     bins_seen = 0;
     ending_job = 0;
     first_bin_cycle.delete();
@@ -1320,7 +1351,7 @@ module cabac_enh_tb;
     forever begin
       @(posedge core_clk);
       if (ending_job >= jobs.size() && next_beat >= beats.size() && !busy[lane]
-          && (toggle_store || store_issued >= store_events.size())) begin
+          && store_issued >= store_events.size()) begin
         break;
       end
       if (cycle - last_move > WATCHDOG_CYCLES) begin
@@ -1342,6 +1373,10 @@ module cabac_enh_tb;
       if (judged_reads == 0) fail("no switch next to a store read judged");
     end
     if (unit_resets != 0) $display("UNIT RESETS %0d before a start without au_start", unit_resets_done);
+    if (inferred_switches != 0) begin
+      $display("INFERRED switches judged %0d after inferred motion_prediction_flag records, worst %0d cycles",
+               inferred_switches, worst_inferred);
+    end
     if (judge_miss) begin
       $display("FLAGS mispredicted %0d, worst cost %0d; predicted %0d, worst cost %0d", judged_misses, worst_miss,
                judged_hits, worst_hit);
