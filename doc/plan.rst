@@ -136,7 +136,9 @@ the branch it did not predict, in the cycle after the predicted one, so a
 mispredicted flag costs one cycle and not two. An unread word of the second
 hint gives way only to the hints of a cycle that decoded a bin, because the
 hints move on to the waiting element while a request is held, for example
-by a full record buffer.
+by a full record buffer. While no request is shown, such a word is also read
+ahead of a predicted word named in a cycle without a bin, since it may be the
+waiting element's own word.
 
 When a descriptor is accepted, the reservoir is invalidated without
 write-back and the context image load has sole use of the write port. The

@@ -224,7 +224,8 @@ module cabac_bin_pipe
 
   // READ PORT
   // Priority: the word of a stalled request, the predicted word, then the
-  // word of the other branch one cycle later.
+  // word of the other branch one cycle later. The other branch goes ahead
+  // of the predicted word when no request is shown, as below.
   logic       demand;
   logic       fetch_need;
   logic       alt_need;
@@ -232,14 +233,25 @@ module cabac_bin_pipe
   logic       alt_read;
   logic       alt_keep;
   logic       bin_go_q;
+  logic       alt_bin_q;     // the second hint came from a cycle that decoded a bin
+  logic       alt_first;
+  logic       fetch_go;
   logic [6:0] read_word;
 
   assign demand = req_valid && regular && !req_hit && !(inflight_q && inflight_word_q == req_word);
   assign fetch_need = fetch_valid && !(|fetch_match) && !(inflight_q && inflight_word_q == fetch_word);
   assign alt_need = alt_valid_q && !(|alt_match) && !(inflight_q && inflight_word_q == alt_word_q);
   assign read_go = image_done && (demand || fetch_need || alt_need);
-  assign read_word = demand ? req_word : (fetch_need ? fetch_word : alt_word_q);
+  assign read_word = demand ? req_word : (fetch_go ? fetch_word : alt_word_q);
   assign alt_read = read_go && read_word == alt_word_q;
+
+  // A second hint from a cycle that decoded a bin is read before a first
+  // hint from a cycle without one while no request is shown. A full record
+  // buffer holds the request of the element after a mispredicted flag, the
+  // hints already name that element's successors, and the element's own word
+  // is the one that the flag's second hint named.
+  assign alt_first = alt_need && alt_bin_q && !bin_go_q && !req_valid;
+  assign fetch_go = fetch_need && !alt_first;
 
   // An unread second hint gives way only to the hints of a cycle that
   // decoded a bin. While a request is held (a full record buffer, for one)
@@ -256,7 +268,7 @@ module cabac_bin_pipe
       bin_go_q <= bin_go;
       if (fetch_alt_valid && !alt_keep) begin
         alt_valid_q <= 1'b1;
-      end else if (!alt_need || (read_go && !demand && !fetch_need)) begin
+      end else if (!alt_need || (read_go && !demand && !fetch_go)) begin
         alt_valid_q <= 1'b0;
       end
       inflight_q <= read_go;
@@ -266,6 +278,7 @@ module cabac_bin_pipe
   always_ff @(posedge clk) begin
     if (fetch_alt_valid && !alt_keep) begin
       alt_word_q <= fetch_alt_word;
+      alt_bin_q <= bin_go_q;
     end
     inflight_word_q <= read_word;
   end
