@@ -129,14 +129,18 @@ and in an uncoupled slice an inferred base_mode_flag of 1 starts
 residual_prediction_flag in the step that sends its record.
 
 The predictor follows Son and Park, "Prediction-based Real-time CABAC Decoder
-for High Definition H.264/AVC", sections III-C and IV. A table serves
-branches that depend on the element type alone, and an MPS-based two-bit
-predictor serves flag branches. The predictor also reads the context word of
-the branch it did not predict, in the cycle after the predicted one, so a
-mispredicted flag costs one cycle and not two. An unread word of the second
-hint gives way only to the hints of a cycle that decoded a bin, because the
-hints move on to the waiting element while a request is held, for example
-by a full record buffer.
+for High Definition H.264/AVC", sections III-C and IV. A table serves branches
+that depend on the element type alone, and an MPS-based two-bit predictor
+serves flag branches. The predictor also reads the context word of the branch
+it did not predict, in the cycle after the predicted one, so a mispredicted
+flag costs one cycle and not two. A hinted word can be used from the third
+cycle after its element came into view, which is too late for the element
+after a one-bin flag. The last motion item of a macroblock therefore names the
+words of residual_prediction_flag and coded_block_pattern, and the last level
+of a block names those of the next block's coded_block_flag and significance
+map. An unread word of the second hint gives way only to the hints of a cycle
+that decoded a bin, because the hints move on to the waiting element while a
+request is held, for example by a full record buffer.
 
 When a descriptor is accepted, the reservoir is invalidated without
 write-back and the context image load has sole use of the write port. The

@@ -1547,12 +1547,16 @@ module cabac_mb_parser #(
   // predictor gets in that field what selects the next element. Bit 0 marks
   // the last sub_mb_type after three direct ones, bits 1 and 2 an inferred
   // motion_prediction_flag and its default, bit 3 adaptive residual prediction.
+  // Bit 0 of a motion vector difference marks the last motion item, and the
+  // component bit of a level marks the last level of its block.
   // The first residual block is entered only when mb_qp_delta ends, so the
   // view of mb_qp_delta names that block in place of the stale next position.
   function automatic logic [24:0] view(input state_t s);
     logic [5:0] pos;
+    logic       comp;
     logic [5:0] bseq_next;
     pos = s.pos;
+    comp = s.comp;
     bseq_next = s.bseq_next;
     if (s.elem == E_QPD) begin
       bseq_next = first_block(blocks_present(s.cbp, s.t8x8, s.i16));
@@ -1561,7 +1565,13 @@ module cabac_mb_parser #(
       pos = {2'd0, adaptive_residual, default_motion, inferred_motion,
              s.elem == E_SUB_B && s.part == 2'd3 && s.sub_types[11:0] == 12'd0};
     end
-    view = {(s.step == S_BIN) ? s.elem : E_NONE, s.phase, s.cat, pos, s.comp, bseq_next, s.t8x8, s.i16};
+    if (s.elem == E_MVD) begin
+      pos = {5'd0, !s.nxt_valid};
+    end
+    if (s.elem == E_LEVEL) begin
+      comp = s.sigmap == 64'd0;
+    end
+    view = {(s.step == S_BIN) ? s.elem : E_NONE, s.phase, s.cat, pos, comp, bseq_next, s.t8x8, s.i16};
   endfunction
 
   assign pred_view = view(cur);

@@ -222,9 +222,16 @@ module cabac_se_predict (
         first = 7'd8;
         second = 7'd9;
       end
+      // The last motion item names the words of residual_prediction_flag and
+      // coded_block_pattern. A one-bin element is decoded before a word named
+      // in its own view arrives, so its successor is named one element early.
       E_MVD: begin
         first = v.comp ? 7'd8 : 7'd9;
-        second = layer_svc ? 7'd52 : 7'd14;
+        second = (layer_svc && adaptive_residual) ? 7'd52 : 7'd14;
+        if (v.pos[0] && v.comp) begin
+          first = (layer_svc && adaptive_residual) ? 7'd52 : 7'd14;
+          second = (layer_svc && adaptive_residual) ? 7'd14 : 7'd15;
+        end
       end
       E_PREV, E_REM: begin
         first = 7'd12;
@@ -269,9 +276,15 @@ module cabac_se_predict (
         end
         second = (v.cat == 3'd5 && v.elem == E_SIG) ? sig_ahead : level_word(v.cat);
       end
+      // The last level of a block names the next block's flag and
+      // significance words, for the same reason.
       E_LEVEL: begin
         first = level_word(v.cat) + 7'd1;
         second = block_word(v);
+        if (v.comp && v.bseq_next != BSEQ_END) begin
+          first = block_word(v);
+          second = sig_word(block_cat(v.bseq_next, v.t8x8, v.i16));
+        end
       end
       E_EOS: begin
         first = first_word;
