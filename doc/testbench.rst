@@ -507,6 +507,11 @@ run at its first failure, so the counts below come from whole runs:
   base slices. At four engines the figures are 1,247, 1,273, 1,318 and
   1,286.
 
+On the current RTL every run passes at three and four engines, with a worst
+switch of 4 cycles and a worst misprediction cost of 1 in every engine. The
+workload gives 1,219, 1,196 and 1,263 cycles per kbin for engines 0 to 2,
+and 1,211, 1,235, 1,264 and 1,248 at four engines.
+
 The coverage figures of the twelve runs are in the run record "First whole
 sign-off of both levels".
 
@@ -521,11 +526,11 @@ before the short resets were added (10.2 s for all twelve together).
      - seconds
      - printed
    * - ``+test=workload``
-     - fail (see above)
+     - pass
      - 0.25
-     - ``cycles_per_kbin`` 1310, the worst of 1259, 1236 and 1310 for
-       engines 0, 1 and 2 (budget 1300), and a peak window from 16871 to
-       21951 ns
+     - ``cycles_per_kbin`` 1263, the worst of 1219, 1196 and 1263 for
+       engines 0, 1 and 2 (budget 1300), and a peak window from 16295 to
+       21241 ns
    * - ``+test=basic``
      - pass
      - 0.70
@@ -1204,7 +1209,10 @@ cycles per 1,000 bins, budget 1,300. The
 ``disable`` runs fail on the engine monitor's misprediction limit in
 ``slow_sink`` (13 times at three engines, 13 and 12 on lanes 0 and 1 at
 four). The other runs pass with a worst switch of 4 cycles, a worst
-significance map gap of 1 and a worst misprediction cost of 1.
+significance map gap of 1 and a worst misprediction cost of 1. On the
+current RTL every run passes with these worst figures, the switches after
+inferred records included, and the workload gives 1,263 cycles per 1,000
+bins.
 
 The seconds are Verilator's wall-clock times for the runs alone, far below
 the 10 s that the design file allows for each. There a monitor's assertion
@@ -1309,8 +1317,8 @@ on after 8191 in ``high_address``. It passes on the current RTL. These
 sets add about 70,000 cycles to
 the run, and the table above was taken before they were added.
 
-The workload run gives 1,310 cycles per 1,000 bins and a peak window from
-16,199 to 21,487 ns. In the coupled runs 254 store reads are judged, with a
+The workload run gives 1,263 cycles per 1,000 bins and a peak window from
+15,639 to 20,756 ns. In the coupled runs 254 store reads are judged, with a
 worst of 6 cycles less waits and base writes, 35 of them answered with
 zeros after the suspension. With seed 1 no read waits for its record, with
 seed 2 six do, and ``il_hold`` is high for 20,342 and 20,595 cycles. In the
