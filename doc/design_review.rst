@@ -7,7 +7,7 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T11. D1 to D3 are the findings of the four-engine
+follow as T1 to T21. D1 to D3 are the findings of the four-engine
 derivative's plan, and D4 to D6 those of its sign-off, with the core-reset
 fault (T10) shared by both products.
 
@@ -355,6 +355,94 @@ fault (T10) shared by both products.
        byte.
      - re-layout of the four-engine top with 0 router markers (same run
        record)
+   * - T12
+     - A coupled access unit whose enhancement start was rejected during a
+       suspension left the pair's phase at base-started, so the next unit's
+       enhancement start was released at once and decoded with the older
+       unit's store records, or both engines waited for ever.
+     - high
+     - The dispatcher keeps the base phase and, for each pair, whether the
+       open unit's enhancement side has begun and whether a start was
+       refused (7e2fc00). The rules are in the specification's section
+       Inter-layer coupling.
+     - case set ``svc_reopen`` in bench run ``reset_enh``; run record
+       "Faults of the RTL and measures restored"
+   * - T13
+     - The later enhancement slices of an open unit, without ``au_start``,
+       were rejected with code 4 unless the enhancement start had been
+       taken, so the pair was suspended again.
+     - medium
+     - Same fix as T12: such a slice belongs to the open unit and is held
+       until its base engine has started it.
+     - case set ``svc_rejoin`` in bench run ``reset_enh``; same run record
+   * - T14
+     - The parser's macroblock address had 13 bits, so MB records past 8191
+       wrapped to 0.
+     - high
+     - The address and the store's read and release addresses have 14 bits,
+       and the inter-layer record holds the address modulo 8192 (e8e526c).
+     - case set ``high_address`` in bench run ``slices`` and the partition's
+       ``errors`` run; same run record
+   * - T15
+     - A ``bs_last`` after the beat that ``data_bytes`` gives ended the slice
+       with END 0 when the data decoded before it.
+     - medium
+     - The engine sends END only once its command has ended, with code 5
+       where the command was cut (ce70372).
+     - case set ``late_last`` in bench run ``errors`` of both benches; same
+       run record
+   * - T16
+     - The end of the slice data was found one bit read late, so the element
+       whose bit read passed the end was sent before END 6.
+     - medium
+     - The parser drops the record of a step whose bin read past the end and
+       ends the slice in that cycle (74da834).
+     - case set ``cut_data`` in bench run ``errors`` of both benches; same
+       run record
+   * - T17
+     - In a long fabric reset the bridge answered from address phases taken
+       before the reset, so the first access after it got ERROR or an ERROR
+       cycle followed by a wait state.
+     - medium
+     - Only address phases taken in reset count towards an ERROR in a long
+       reset (2791fc8).
+     - ENGINE_ENABLE sweep in both fabric reset runs; same run record
+   * - T18
+     - The engine monitor and the partition bench left the cycles of
+       inferred SVC records out of the switch, which hid switches of 5 to 10
+       cycles on layer 1 slices.
+     - medium
+     - The measures count those cycles (9a14947, f985a60). Inferred
+       motion_prediction_flag records leave the parser as one entry, the
+       predictor names the SVC and ref_idx words, and an inferred base mode
+       starts residual_prediction_flag at once (a686d2b, 8903dd4, 0ed96e5).
+     - case set ``svc_switch`` in bench runs ``svc`` and ``layer1``; same
+       run record
+   * - T19
+     - A mispredicted flag cost 2 cycles when the record buffer stalled
+       while its second hint was pending.
+     - medium
+     - The bin pipe keeps an unread second hint and reads it ahead of a hint
+       named without a bin (e1bb132, 4356449, 057a9b5).
+     - case set ``slow_sink`` in bench runs ``slices`` and ``disable``;
+       same run record
+   * - T20
+     - The workload gave the enhancement engines no SVC layer 1 slice. With
+       them, engine 2 took 1,310 cycles per 1,000 bins, over the budget of
+       1,300.
+     - medium
+     - The workload carries coupled and uncoupled layer 1 slices (0e44ee3).
+       The view of mb_qp_delta names the first residual block, and the
+       predictor names the words after one-bin elements one element early
+       (f72ede8, d23ece1).
+     - bench run ``workload`` of both benches and both products; same run
+       record
+   * - T21
+     - The top's floorplan check existed but no target ran it.
+     - low
+     - ``make checks`` runs the floorplan check of both levels, each first
+       on its bad cases (1255712).
+     - ``make checks`` of both products; same run record
 
 Handshakes through resets and isolation
 ---------------------------------------
