@@ -1958,7 +1958,7 @@ FLAG_ELEMENTS = (cm.REC_SKIP, cm.REC_BLOCK, cm.REC_BASE_MODE)
 
 
 def second_hint(desc, element, value):
-    mb_type_word = 5 if desc.slice_type == SLICE_B else 2
+    mb_type_word = {SLICE_P: 2, SLICE_B: 5}.get(desc.slice_type, 0)
     if element == cm.REC_SKIP:
         return None if value else (52 if desc.layer == 1 else mb_type_word)
     if element == cm.REC_BASE_MODE:

@@ -889,11 +889,14 @@ module cabac_enh_tb;
 
   // MISPREDICTED FLAGS
   // The bench keeps the predictor's two-bit counters from the flag values of
-  // the trace. A flag whose value differs from the counter's prediction, and
-  // whose next element reads the second hint, is judged at the next bin. Its
-  // element came into view one cycle after the bin before it, so with p the
-  // gap before the flag the predicted word is usable max(1, 4 - p) cycles
-  // after the flag, and the second hint one cycle later.
+  // the trace. A flag whose next element reads the word of one of its hints
+  // is judged at the next bin, and counted as mispredicted when its value
+  // differs from the counter's prediction. Its element came into view one
+  // cycle after the bin before it, so with p the gap before the flag the
+  // predicted word is usable max(1, 4 - p) cycles after the flag, and the
+  // second hint one cycle later. Predicted flags are held to the same limit,
+  // because the predictor's counters can differ from the bench's, and the
+  // word then came from the second hint after all.
   logic [1:0] counter [3];
   bit         judge_miss = 1'b0;
   bit         miss_open = 1'b0;
@@ -918,16 +921,19 @@ module cabac_enh_tb;
       miss_open = 1'b0;
       if (bin.drop != 0) begin
         // inferred records or the slice end come between, as for the switch
-      end else if (miss_predicted) begin
-        judged_hits++;
-        if (excess > worst_hit) worst_hit = excess;
       end else begin
-        judged_misses++;
-        if (excess > worst_miss) worst_miss = excess;
+        if (miss_predicted) begin
+          judged_hits++;
+          if (excess > worst_hit) worst_hit = excess;
+        end else begin
+          judged_misses++;
+          if (excess > worst_miss) worst_miss = excess;
+        end
         if (excess > MISS_LIMIT) begin
-          fail($sformatf("mispredicted %s costs %0d cycles to %s after a gap of %0d, limit %0d (%s, macroblock %0d, bin %0d)",
-                         element_name(miss_flag.element), excess, element_name(bin.element), miss_before, MISS_LIMIT,
-                         jobs[bin.job].name, bin.address, next_bin));
+          fail($sformatf("%s %s costs %0d cycles to %s after a gap of %0d, limit %0d (%s, macroblock %0d, bin %0d)",
+                         miss_predicted ? "predicted" : "mispredicted", element_name(miss_flag.element), excess,
+                         element_name(bin.element), miss_before, MISS_LIMIT, jobs[bin.job].name, bin.address,
+                         next_bin));
         end
       end
     end
