@@ -1698,6 +1698,66 @@ def set_large_mvd(seed):
     return cases
 
 
+SUB_L0 = (1, 4, 5, 10)     # B sub-macroblock types that predict from list 0 alone
+SUB_L1 = (2, 6, 7, 11)
+
+
+class MixedLists(Content):
+    """B_8x8 macroblocks whose first sub-macroblocks are direct and whose others take any list, or
+    one list throughout, so that the motion loops of either list can start at any partition."""
+
+    def __init__(self, rng, profile):
+        super().__init__(rng, profile)
+        self.part = 0
+        self.first_coded = 0
+        self.single_list = None
+
+    def b_sub_type(self):
+        part = self.part
+        self.part = (self.part + 1) % 4
+        if part == 0:
+            self.first_coded = self.rng.randrange(4)
+            self.single_list = self.rng.choice((None, SUB_L0, SUB_L1))
+        if part < self.first_coded:
+            return 0
+        if self.single_list:
+            return self.rng.choice(self.single_list)
+        return self.rng.randrange(1, 13)
+
+
+MOTION_MIX = dict(MIXED, skip=0.05, intra=0.05, pcm=0.0, p_types=(0.2, 0.2, 0.2, 0.4),
+                  b_types=(0.05, 0.1, 0.15, 0.7), sub_small=0.5, refs_zero=0.5, motion_pred=0.5,
+                  cbp_luma=0.2, cbp_chroma=(0.7, 0.2, 0.1), cbf=0.5, coefficients=1.0, qp_change=0.05)
+
+
+def set_motion_mix(seed):
+    """P and B slices for engine 2 with partitions of mixed lists and reference counts, in both layers."""
+    rng = random.Random(seed)
+    cases = CaseSet("motion_mix")
+    slice_id = 0x78
+    plan = [(SLICE_B, 0, 0, 0), (SLICE_B, 0, 1, 0), (SLICE_B, 1, 0, 0), (SLICE_B, 2, 2, 0), (SLICE_B, 0, 0, 0),
+            (SLICE_B, 0, 0, 1), (SLICE_B, 1, 1, 1), (SLICE_B, 0, 2, 1), (SLICE_B, 0, 0, 1), (SLICE_P, 1, 0, 1),
+            (SLICE_P, 0, 0, 1), (SLICE_B, 0, 0, 0)]
+    for number, (slice_type, refs_l0, refs_l1, layer) in enumerate(plan):
+        width = rng.choice((3, 5, 11))
+        count = rng.randrange(20, 28)
+        fields = dict(first_mb=width * rng.randrange(0, 2), mb_count=count, pic_width_mbs=width,
+                      slice_qp=rng.randrange(24, 34), transform_8x8_mode=number % 2,
+                      num_ref_idx_l0_minus1=refs_l0, num_ref_idx_l1_minus1=refs_l1,
+                      direct_8x8_inference=(number // 2) % 2)
+        if layer:
+            desc = Descriptor(slice_type=slice_type, layer=1, slice_id=slice_id, adaptive_motion_prediction=1,
+                              **fields)
+        else:
+            desc = base_descriptor(cm.ENHANCEMENT_ENGINE, slice_type, slice_id, **fields)
+        content = MixedLists(rng, MOTION_MIX)
+        image = random_image(rng)
+        note = f"references {refs_l0 + 1} and {refs_l1 + 1}" + (", uncoupled layer 1" if layer else "")
+        build_slice(cases, cm.ENHANCEMENT_ENGINE, desc, image, content.macroblocks(desc, count), content,
+                    padding_rng=rng, note=note)
+        slice_id += 1
+    return cases
+
 # Layer 1 macroblocks whose SVC elements, decoded or inferred, stand between two decoded elements.
 SVC_SWITCH = dict(MIXED, skip=0.25, intra=0.06, pcm=0.0, base_mode=0.0, cbp_luma=0.5, cbf=0.5,
                   coefficients=1.5, qp_change=0.1)
@@ -1780,7 +1840,7 @@ def set_slow_sink(seed):
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd", "svc_switch")
+          "large_mvd", "motion_mix", "svc_switch")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -2093,6 +2153,7 @@ SETS = {
     "cut_data": set_cut_data,
     "enh_switch": set_enh_switch,
     "large_mvd": set_large_mvd,
+    "motion_mix": set_motion_mix,
     "svc_switch": set_svc_switch,
     "slow_sink": set_slow_sink,
 }

@@ -1174,6 +1174,7 @@ module cabac_enh_tb;
       "inter": begin
         load_traced("p_basic", 0);
         load_traced("b_basic", 0);
+        load_traced("motion_mix", 0);
       end
       "layer1": begin
         load_traced("svc_1to1", 0);
