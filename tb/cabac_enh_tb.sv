@@ -1142,6 +1142,8 @@ module cabac_enh_tb;
       if (list[i] == "+") tests.push_back("");
       else tests[$] = {tests[$], string'(list[i])};
     end
+    // A reset run also resets the idle partition before each access unit.
+    foreach (tests[t]) if (tests[t] == "reset") tests.insert(t + 1, "store_reset");
     run_passes(tests);
     $finish;
   end
