@@ -87,7 +87,7 @@ has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
 and bins. The sets whose bins the partition testbench judges (p_basic,
 b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, large_mvd,
-svc_switch, workload and peak) also have ``SET.bins.hex``, the per-bin trace
+motion_mix, svc_switch, workload and peak) also have ``SET.bins.hex``, the per-bin trace
 of engine 2's slices. The sets with coupled access units that it sends
 (svc_1to1, svc_2to1, svc_store and workload) also have ``SET.il.hex``, the
 store records that base engine 0 writes, in case file order with engine 2's
@@ -281,6 +281,16 @@ pair 0 suspended.
        store keeps; read only by the partition testbench
      - 0x0
      - 25,068
+   * - motion_mix
+     - twelve P and B slices for engine 2 on pictures three to eleven
+       macroblocks wide, six of them uncoupled layer 1 with
+       motion_prediction_flag decoded, with one to three references per
+       list and mostly B_8x8 macroblocks whose first sub-macroblocks are
+       direct and whose others use list 0, list 1 or both, so that the
+       motion loops start and continue at every partition of either list;
+       read only by the partition testbench
+     - 0x0
+     - 32,642
    * - svc_switch
      - uncoupled layer 1 slices for each enhancement engine in which SVC
        flags stand between two decoded elements: base_mode_flag inferred as

@@ -920,8 +920,10 @@ Runs
        figures below and fails above the throughput budget
      - ``workload``, ``peak``
    * - ``+test=inter``
-     - P and B slices of the base layer
-     - ``p_basic``, ``b_basic``
+     - P and B slices of the base layer, then P and B slices of both layers
+       whose B_8x8 macroblocks start with direct sub-macroblocks and use
+       either list or both in the others, with one to three references
+     - ``p_basic``, ``b_basic``, ``motion_mix``
    * - ``+test=layer1``
      - uncoupled layer 1 slices and pictures one to three macroblocks
        wide, then layer 1 slices whose SVC flags, decoded or inferred,
@@ -961,8 +963,8 @@ Runs
    * - ``+test=reset``, ``+test=reset +seed=2``
      - four resets of 1 to 12 cycles, each 30 to 600 cycles after an END
        record. The slice in decoding and every command behind it are sent
-       again.
-     - ``p_basic`` (traced), ``i_basic``, ``pcm``
+       again. Then a pass of ``store_reset``.
+     - ``p_basic`` (traced), ``i_basic``, ``pcm``, then ``svc_store``
    * - ``+test=disable``, ``+test=disable +seed=2``
      - ``engine_enable`` falls twice while a command is half sent, with
        record credits 0 to 20 cycles late, and the slices of every engine
@@ -989,12 +991,12 @@ its ``rec_valid``, ``rec_last``, ``bin_pulse``, ``busy``, ``in_credit`` and
 ``il_hold`` must stay 0 throughout the pass. A lane that the build lacks
 fails the run at loading.
 
-At three engines there is one lane, so every run is a single pass and
-prints what it printed before. The four-engine design file runs every
-test on both lanes, adds ``motion`` to the ``inter`` run, and has
-``+test=store_reset+errors +seed=2`` as its twelfth run, so that its own
-bench takes the motion, error, drain and emulation prevention cases to
-engine 3 as well. The ``workload`` run prints its figures from lane 0 and
+At three engines there is one lane, so every run is a single pass, except
+the reset runs, which end with a pass of ``store_reset``. The four-engine
+design file runs every test on both lanes, adds ``motion`` to the
+``inter`` run, and has ``+test=store_reset+errors +seed=2`` as its twelfth
+run, so that its own bench takes the motion, error, drain and emulation
+prevention cases to engine 3 as well. The ``workload`` run prints its figures from lane 0 and
 a ``LANE 1`` line with the same measures for lane 1, and both lanes must
 meet the throughput budget. The ``motion`` run of both lanes also stands
 in ``signoff/cabac_enh_x4.toml`` as a second extra bench. The three-engine
@@ -1027,8 +1029,9 @@ Checks
   bin of the next, where the trace judges the measure.
 - Significance map: at most 1 cycle between two significant or last flags
   of one block.
-- Misprediction: a mispredicted flag costs at most 1 cycle before its
-  next element (see below).
+- Flags: a skip, coded block or base mode flag whose next element reads
+  the word of one of its hints costs at most 1 cycle before that element
+  (see below).
 - Store reads: no bin uses a base record that the bench has not written,
   and the switch next to a store read is judged apart (see below).
 - Busy: no bin while ``busy`` is low, and ``busy`` low within 16 cycles of
@@ -1049,18 +1052,21 @@ Checks
   unit reset left out, 20,000 cycles without a beat, record or bin, or
   5 ms of simulated time fail the run.
 
-A mispredicted flag is judged from the flag values in the trace. The bench
-keeps one two-bit counter for each of mb_skip_flag, coded_block_flag and
-base_mode_flag, at 01 after a reset and counting each flag value up or
-down, as the predictor does. A flag whose value differs from its counter's
-upper bit, and whose next element reads the word of the second hint, is
-mispredicted. The flag came into view one cycle after the bin before it, so
+A flag is judged when the trace says that its next element reads the word
+that the predictor names second for the flag's value when the other value
+is predicted. The flag came into view one cycle after the bin before it, so
 with p cycles before the flag, the third cycle after it came into view is
 max(1, 4 - p) cycles after the flag. The cycles to the next bin beyond that
-are the cost, which must be at most 1. Predicted flags are measured the
-same way and only printed. Flags are judged only in runs whose slices are
-all traced, since the counters also count the flags of untraced slices,
-so not in the ``reset`` runs.
+are the cost, which must be at most 1. The bench keeps one two-bit counter
+for each of mb_skip_flag, coded_block_flag and base_mode_flag, at 01 after
+a reset and counting each flag value up or down, and counts a flag whose
+value differs from its counter's upper bit as mispredicted and the others
+as predicted. Both are held to the limit, because the predictor's counters
+can differ from the bench's (in the coupled I slices of the workload they
+do), and the word then came from the second hint after all. A predicted
+flag whose word came from the first hint costs 0. Flags are judged only in
+passes whose slices are all traced, since the counters also count the
+flags of untraced slices, so not in the ``reset`` passes.
 
 A store read is judged at the first bin that needs the base record: after
 base_mode_flag of 1, or at an adaptive residual_prediction_flag. No such bin
@@ -1237,12 +1243,12 @@ the other simulator and have no time.
      - 19,180
      - 0.12
    * - ``+test=inter``
-     - 7,092
-     - 1,867
-     - 1,673
-     - 72
-     - 8,637
-     - 0.03
+     - 39,734
+     - 9,297
+     - 4,560
+     - 395
+     - 46,594
+     - 0.45
    * - ``+test=layer1``
      - 22,140
      - 5,840
@@ -1279,19 +1285,19 @@ the other simulator and have no time.
      - 99,881
      - 0.30
    * - ``+test=reset``
-     - 35,946
-     - 1,114
-     - 1,015
-     - 0
-     - 56,420
-     - 0.19
+     - 62,213
+     - 9,359
+     - 10,904
+     - 227
+     - 86,135
+     - 0.42
    * - ``+test=reset +seed=2``
-     - 36,281
-     - 1,114
-     - 1,015
-     - 0
-     - 56,555
-     - 0.18
+     - 62,555
+     - 9,359
+     - 10,904
+     - 227
+     - 86,242
+     - 0.35
    * - ``+test=disable``
      - 61,732
      - 0
@@ -1306,6 +1312,9 @@ the other simulator and have no time.
      - 0
      - 105,058
      -
+
+The ``inter`` row includes ``motion_mix``, and the reset rows add the
+``store_reset`` pass to the reset pass, whose flags are not judged.
 
 On the RTL of release 1.1 the ``errors`` run fails with both engine counts,
 because engine 2 (and engine 3 on lane 1) sends END 0 for the late slices
@@ -1325,15 +1334,42 @@ seed 2 six do, and ``il_hold`` is high for 20,342 and 20,595 cycles. In the
 reset runs the bins include the slices decoded again.
 
 With this bench alone, the mutant check of ``cabac_enh`` catches 26 of the
-30 mutants of its draw (one more is proved equivalent) and all 20 of the
-control draw (one equivalent), against 24 of 30 by the top-level bench. It
-catches every mutant that the top-level bench catches, and 11 and 18 as
-well. Of the survivors, 17 and 22 change no output, and 23 shows only after
-a base slice start without ``il_au_start`` as the first start after a
-reset, with coupling on, which the top never sends ("Mutant check: proofs
-for the survivors", sections Partition 23 and Survivor 2 and partition
-26). Survivor 26 remains undecided. Coverage by this bench alone is 97.6%
-of lines and 97.3% of branches.
+30 mutants of its draw (two more are proved equivalent) and all 20 of the
+control draw (one equivalent). The check runs the RTL as synthesis reads
+it, where the engine monitors print and assert nothing, so only the
+bench's own checks count there. The workload run catches 11, a wrong skip
+word for B slices in the predictor, and 20, bit 5 of the waiting second
+hint's word inverted in every cycle it waits, each as a predicted flag
+that costs 2 cycles. The ``store_reset`` pass of ``reset +seed=2`` catches
+24, the reset value 0x200 of ``row_start``. Four mutants survive, and we
+found no legal input that shows any of them:
+
+- 17 drops ``cur.step == S_BIN`` from the parser's choice of path. A bin
+  needs ``req_valid``, which is 1 only in ``S_BIN``, so ``bin_valid`` never
+  comes outside that step, as the activation form of the proof shows
+  ("Mutant check: proofs for the survivors", section Results, partition
+  17).
+- 22 leaves one partition out of one of the parser's motion-item lookups
+  in path 0. We built the mutation for each of the five lookups and 24
+  partitions. The ``inter`` run with ``motion_mix`` catches every one whose
+  partition can follow the item that the lookup starts from. The other 37
+  leave out a partition that lies at or before that item, or sit in the
+  lookup that ``S_MOTION_ENTER`` makes behind a motion_prediction_flag,
+  whose result the ``S_MOTION`` step after the flag replaces.
+- 23 inverts ``!t8x8`` in the residual blocks of path 1, the state after a
+  bin of 1. Path 1 counts the blocks only when mb_qp_delta ends, and that
+  element always ends on a bin of 0.
+- 28 loads the neighbour store's column from the parser's column in every
+  cycle. The parser moves to the next column at end_of_slice_flag, so the
+  two differ only if a macroblock's commit waits past that flag. A commit
+  waits while the record before it is still being written, and in every
+  run each such wait ended in the cycle of end_of_slice_flag. A longer
+  wait needs a skipped macroblock right after a macroblock with motion
+  whose read-ahead slot two columns on was not yet read, and the shortest
+  macroblock with motion leaves the port free for that read. This was read
+  from the RTL and not proved.
+
+Coverage by this bench alone is 97.7% of lines and 97.4% of branches.
 
 At four engines, with both lanes in every run, the design file's bench
 alone catches 27 of the 30 mutants of the ``cabac_enh_x4`` draw (one more
@@ -1349,8 +1385,7 @@ which is survivor 23 of the three-engine draw. Survivors 17 and 25 are the
 three-engine survivors 17 and 22 in engine 2, proved to change no output,
 and survivors 3 and 97 in engine 3 change no output of the parser (run
 record "Four-engine derivative: first synthesis, layout and sign-off",
-section Sign-off). The three-engine runs are unchanged, so ``store_reset``
-does not count there.
+section Sign-off).
 
 On the routed netlist of release 1.0, the gate-level check passes every run
 on the synthesised and the final netlist, from three random starts and from
@@ -1416,9 +1451,18 @@ and ``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``).
      - END 5000de05, expected 5000de00
    * - reset value 0x200 of the store controller's ``row_start``
        (``mutant_enh23.sed``, on ``rtl/cabac_il_ctrl.sv``)
-     - ``store_reset`` (``coupled`` passes)
+     - ``store_reset``, ``reset`` (``coupled`` passes)
      - record mismatch in the 2:1 unit that fills the store (engine 2
        command 3 of ``svc_store``, record 232)
+   * - bit 5 of the waiting second hint's word inverted in every cycle it
+       waits (``cabac_bin_pipe.sv``)
+     - ``workload``
+     - predicted base_mode_flag costs 2 cycles to mb_type after a gap of
+       3, limit 1 (engine 2 command 0 of ``workload``, macroblock 4925)
+   * - the parser's lookup of a macroblock's first motion item leaves out
+       mvd of list 1, partition 1 (``cabac_mb_parser.sv``, path 0)
+     - ``inter``
+     - record mismatch in ``motion_mix`` (engine 2 command 0, record 464)
    * - ``busy`` held once it rises (``cabac_enh.sv``)
      - ``inter``, ``disable``
      - busy high 17 cycles after the last END with no command sent
@@ -1463,10 +1507,10 @@ and ``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``).
 Limits
 ~~~~~~
 
-- The misprediction measure uses the predictor's counter rule, which the
-  plan ("Iwerne-CABAC plan", section Bin pipeline) gives only as an
-  MPS-based two-bit predictor. A flag that the predictor calls otherwise
-  than the bench is judged against the wrong start, or not at all.
+- The flag measure uses the predictor's counter rule, which the plan
+  ("Iwerne-CABAC plan", section Bin pipeline) gives only as an MPS-based
+  two-bit predictor, only to sort the flags it prints. A flag whose next
+  element reads neither hint's word is not judged.
 - The cost is counted from the third cycle after the flag came into view,
   so a mispredicted flag after a short gap may take up to the switch limit.
   A second-hint bit set on coded_block_flag of 0, whose next element reads
