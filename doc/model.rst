@@ -153,6 +153,13 @@ unit's later enhancement slices, without ``au_start``, follow its base
 slices. Pictures are two to nine base macroblocks wide and one or two rows
 high, at 1:1 and 2:1.
 
+The svc_late set is sent in rounds after an enhancement reset too, but no
+enhancement slice of a round is rejected. Each round holds the base slices
+of units A and B, as in svc_reopen, then the enhancement slices of A
+(with ``au_start`` on the first) and one enhancement slice of B. The
+generator checks that A's enhancement slices decode otherwise with B's
+records and B's with A's.
+
 The bad_descriptor set must start with no coupled access unit open (after a
 core reset, for example). Its first coupled enhancement slice has no
 ``au_start`` and is expected to be rejected for that reason. The set leaves
@@ -261,6 +268,12 @@ pair 0 suspended.
        and two later enhancement slices without ``au_start``
      - 0x1
      - 4,681
+   * - svc_late
+     - two rounds on pair 0 (1:1 four wide and two rows, 2:1 three wide
+       and one row), each the base slices of units A and B, then two
+       enhancement slices of A and one of B
+     - 0x1
+     - 7,668
    * - narrow
      - I, P and B slices on pictures one, two and three macroblocks wide on
        every engine, and an uncoupled layer 1 slice two macroblocks wide
@@ -400,9 +413,9 @@ The sets change as follows:
 - svc_1to1 and svc_2to1 hold the three units of pair 0 and the same units
   on pair 1, whose slices come before the uncoupled ones of engines 1 and
   2. svc_store and svc_order repeat their whole sequence on pair 1, so both
-  pairs fill their stores and both are left suspended. svc_reopen and
-  svc_rejoin run as many rounds on pair 1 as on pair 0, with other picture
-  sizes.
+  pairs fill their stores and both are left suspended. svc_reopen,
+  svc_rejoin and svc_late run as many rounds on pair 1 as on pair 0, with
+  other picture sizes.
 - In bad_descriptor, engine 1 refuses a coupled slice only when it names
   pair 0, engine 3 gets its own field, layer and coupling errors (naming
   pair 0), and both enhancement engines suspend their pairs at the end.

@@ -179,9 +179,10 @@ Runs
        second open after three image beats), a reset of one core cycle
        while engine 2 holds four commands (see below), and one in a
        coupled access unit. Last, resets of four cycles before access units
-       whose enhancement start is rejected (see below).
+       whose enhancement start is rejected, and resets of four cycles
+       before access units whose enhancement start comes late (see below).
      - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``,
-       ``svc_rejoin``, ``svc_reopen``
+       ``svc_rejoin``, ``svc_reopen``, ``svc_late``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -371,6 +372,14 @@ Enhancement reset and power:
   ``au_start`` has been taken (``svc_reopen``). These slices must decode
   with the base records of their own unit, and STATUS must show no pair
   suspended after each round.
+- The rounds of ``svc_late`` also follow a reset of four core cycles, but
+  no enhancement slice is refused. Every pair gets the base slices of
+  units A and B and the enhancement slices of both at once. The first
+  enhancement descriptor is offered only once unit B's base descriptor
+  with ``au_start`` has been taken, so it comes while that slice is held.
+  It must still start unit A, and every enhancement slice must decode with
+  the base records of its own unit (unit A's records are mostly skipped
+  macroblocks, unit B's mostly intra).
 - In the reset of one core cycle (``enh_abort_four``) the sink is held, so
   the first slice (17 or 18 records) fills the packer and leaves its END
   in the engine, two slices of one skipped macroblock decode behind it, and

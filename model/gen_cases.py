@@ -1072,6 +1072,39 @@ def set_svc_rejoin(seed):
     return cases
 
 
+# ACCESS UNITS AFTER A SUSPENSION WITHOUT A REJECTED START
+# Each round is sent after an enhancement reset that suspends the pair, with no enhancement slice
+# offered until unit B's base slice is held. Unit A's enhancement start then comes after that base
+# slice and must still start unit A.
+
+LATE_ROUNDS = (    # (ratio, base width, base rows) of each round, one row of rounds per pair
+    ((0, 4, 2), (1, 3, 1)),
+    ((1, 2, 2), (0, 6, 1)),
+)
+
+
+def set_svc_late(seed):
+    """Units A and B opened by their base slices after a suspension, then the enhancement slices of both."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_late", coupling=True)
+    slice_id = 0xD0
+    for pair in range(cm.PAIRS):
+        for ratio, width, rows in LATE_ROUNDS[pair]:
+            enhancement_total = width * rows * (4 if ratio else 1)
+            unit_a = picture_base(cases, rng, pair, ratio, width, rows, slice_id, "unit A base, quiet", QUIET_P,
+                                  (SLICE_P,))
+            unit_b = picture_base(cases, rng, pair, ratio, width, rows, slice_id + 2, "unit B base, intra",
+                                  dict(MIXED, skip=0.0, intra=0.7, pcm=0.0))
+            picture_enhancement(cases, rng, pair, ratio, width, spans(enhancement_total, 2), 1, unit_a,
+                                slice_id + 4, "unit A enhancement", other=unit_b)
+            picture_enhancement(cases, rng, pair, ratio, width, [(0, enhancement_total)], 1, unit_b,
+                                slice_id + 6, "unit B enhancement", other=unit_a)
+            slice_id += 7
+    cases.notes.append("Each round starts with an enhancement reset. The enhancement slices of unit A "
+                       "decode otherwise with unit B's records, and those of unit B with unit A's.")
+    return cases
+
+
 def set_narrow(seed):
     """Pictures one, two and three macroblocks wide on every engine."""
     rng = random.Random(seed)
@@ -2081,6 +2114,7 @@ SETS = {
     "svc_order": set_svc_order,
     "svc_reopen": set_svc_reopen,
     "svc_rejoin": set_svc_rejoin,
+    "svc_late": set_svc_late,
     "narrow": set_narrow,
     "enh_abort": set_enh_abort,
     "enh_abort_four": set_enh_abort_four,

@@ -2621,6 +2621,9 @@ module iwerne_cabac_tb;
     // access units opened after their enhancement start was rejected
     reopened_units("svc_rejoin", 1);
     reopened_units("svc_reopen", 2);
+
+    // access units opened by their base slices alone after the suspension
+    late_units("svc_late");
     reg_write(REG_COUPLING_ENABLE, 32'h0);
     check_error_registers();
   endtask
@@ -2696,6 +2699,55 @@ module iwerne_cabac_tb;
         queue_commands(enh, starts[k][r] + 1, stop);
       end
       wait_done($sformatf("%s round %0d, rest of the round", name, r));
+      reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
+    end
+  endtask
+
+  // ACCESS UNITS AFTER A SUSPENSION WITHOUT A REJECTED START
+  // Each round of svc_late follows an enhancement reset of three cycles and holds units A and B, each
+  // with a base slice with au_start and an enhancement start. Everything is queued at once, and the
+  // source offers no enhancement descriptor before unit B's base descriptor has been taken.
+  task automatic late_units(string name);
+    int base_starts [QUEUE_SLOTS][$];
+    int enh_starts [QUEUE_SLOTS][$];
+    int rounds;
+    int enh;
+    int stop;
+
+    load_set(name);
+    rounds = -1;
+    for (int k = 0; k < PAIRS; k++) begin
+      enh = ENH_ENGINE + k;
+      for (int c = 0; c < set_command_start[k].size(); c++)
+        if (command_descriptor(k, c)[104])
+          base_starts[k].push_back(c);
+      for (int c = 0; c < set_command_start[enh].size(); c++)
+        if (command_descriptor(enh, c)[104])
+          enh_starts[k].push_back(c);
+      if (base_starts[k].size() == 0 || base_starts[k].size() % 2 != 0 || base_starts[k][0] != 0
+          || enh_starts[k].size() != base_starts[k].size() || enh_starts[k][0] != 0
+          || (rounds >= 0 && rounds != base_starts[k].size() / 2)) begin
+        fail($sformatf("%s: pair %0d has %0d base and %0d enhancement starts, not rounds of two units", name, k,
+                       base_starts[k].size(), enh_starts[k].size()));
+        end_run();
+      end
+      rounds = base_starts[k].size() / 2;
+    end
+
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    for (int r = 0; r < rounds; r++) begin
+      $display("%s round %0d", name, r);
+      enh_reset_assert();
+      core_cycles(3);
+      enh_reset_release();
+      for (int k = 0; k < PAIRS; k++) begin
+        enh = ENH_ENGINE + k;
+        stop = 2 * r + 2 < base_starts[k].size() ? base_starts[k][2 * r + 2] : set_command_start[k].size();
+        queue_commands(k, base_starts[k][2 * r], stop);
+        stop = 2 * r + 2 < enh_starts[k].size() ? enh_starts[k][2 * r + 2] : set_command_start[enh].size();
+        queue_commands(enh, enh_starts[k][2 * r], stop);
+      end
+      wait_done($sformatf("%s round %0d", name, r));
       reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
     end
   endtask
