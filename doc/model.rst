@@ -324,6 +324,11 @@ pair 0 suspended.
        macroblocks; the bench cuts the first four with a reset of one cycle
      - 0x0
      - 1,490
+   * - enh_kept
+     - four slices of one skipped macroblock for engine 2, then a B slice
+       of eight macroblocks
+     - 0x0
+     - 1,279
    * - busy_tail
      - on every engine a P slice of 17 or 18 records and a P slice of one
        skipped macroblock, for the STATUS busy check while the sink holds
@@ -419,8 +424,8 @@ The sets change as follows:
 - In bad_descriptor, engine 1 refuses a coupled slice only when it names
   pair 0, engine 3 gets its own field, layer and coupling errors (naming
   pair 0), and both enhancement engines suspend their pairs at the end.
-- enh_abort and enh_abort_four hold their slices for engines 2 and 3, and
-  corrupt plants range errors on engine 3 as well.
+- enh_abort, enh_abort_four and enh_kept hold their slices for engines 2
+  and 3, and corrupt plants range errors on engine 3 as well.
 
 A rejected coupled enhancement slice suspends the pair of its engine,
 whichever pair its descriptor names, as the dispatcher does.

@@ -177,12 +177,13 @@ Runs
        after it, one while engine 2 holds two commands (the first decoding
        with its records backed up because the sink takes nothing, the
        second open after three image beats), a reset of one core cycle
-       while engine 2 holds four commands (see below), and one in a
-       coupled access unit. Last, resets of four cycles before access units
+       while engine 2 holds four commands (see below), one while the
+       packer holds four finished slices of engine 2 (see below), and one
+       in a coupled access unit. Last, resets of four cycles before access units
        whose enhancement start is rejected, and resets of four cycles
        before access units whose enhancement start comes late (see below).
-     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``,
-       ``svc_rejoin``, ``svc_reopen``, ``svc_late``
+     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``enh_kept``,
+       ``svc_1to1``, ``svc_rejoin``, ``svc_reopen``, ``svc_late``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -387,6 +388,13 @@ Enhancement reset and power:
   queues four commands, and none has its END in the packer's buffer. The
   run checks that engine 2 holds four slices before the reset, and each
   must come back complete or cut, the open one cut with code 7.
+- In the reset with records kept (``enh_kept``) the sink is held while
+  engine 2 takes four slices of one skipped macroblock, and the reset
+  comes 200 cycles after their last beat, when the packer holds all their
+  records. The next slice is offered right after the reset and the sink
+  stays held for 400 more cycles. Engine 2 must not take it before the
+  records from before the reset have gone out, or the packer overflows
+  and the run stops making progress.
 - During isolation no record of engine 2 may appear, and STATUS bit 10 is
   set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
   set again.

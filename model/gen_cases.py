@@ -1207,6 +1207,23 @@ def set_enh_abort_four(seed):
     return cases
 
 
+def set_enh_kept(seed):
+    """Each enhancement engine: four slices of a skipped macroblock, then an ordinary slice."""
+    rng = random.Random(seed)
+    cases = CaseSet("enh_kept")
+    slice_id = 0x88
+    for engine in cm.ENHANCEMENT_ENGINES:
+        for number in range(4):
+            skipped_slice(cases, rng, engine, slice_id + number, "finished before the reset")
+        desc = base_descriptor(engine, SLICE_B, slice_id + 4, first_mb=0, mb_count=8, pic_width_mbs=8,
+                               transform_8x8_mode=1, num_ref_idx_l0_minus1=1)
+        content = Content(rng, MIXED)
+        build_slice(cases, engine, desc, random_image(rng), content.macroblocks(desc, 8), content,
+                    padding_rng=rng, note="after the reset")
+        slice_id += 5
+    return cases
+
+
 def small_good_slice(cases, rng, engine, slice_id, note="recovery", **fields):
     slice_type = (SLICE_I, SLICE_P, SLICE_B)[slice_id % 3]
     settings = dict(first_mb=rng.randrange(0, 30), mb_count=5, pic_width_mbs=12, transform_8x8_mode=1,
@@ -2118,6 +2135,7 @@ SETS = {
     "narrow": set_narrow,
     "enh_abort": set_enh_abort,
     "enh_abort_four": set_enh_abort_four,
+    "enh_kept": set_enh_kept,
     "busy_tail": set_busy_tail,
     "bad_descriptor": set_bad_descriptor,
     "corrupt": set_corrupt,

@@ -2524,6 +2524,38 @@ module iwerne_cabac_tb;
     source_one_command[engine] = 1;
   endtask
 
+  // A reset while the packer holds every record of four finished slices of one skipped macroblock,
+  // END included, because the sink takes nothing. Those slices come back complete. The slice offered
+  // right after the reset must decode although the sink stays held for a while, which it can only if
+  // the engine waits until the records from before the reset have gone out.
+  task automatic enh_reset_records_kept();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      enh_reset_kept_on(e);
+  endtask
+
+  task automatic enh_reset_kept_on(int engine);
+    load_set("enh_kept");
+    if (set_command_start[engine].size() != 5) begin
+      fail($sformatf("enh_kept needs five commands on engine %0d", engine));
+      end_run();
+    end
+    source_one_command[engine] = 0;
+    sink_ready_percent = 0;
+    for (int c = 0; c < 4; c++)
+      queue_slice(engine, c, engine);
+    while (source_queue[engine].size() != 0)
+      @(negedge core_clk);
+    core_cycles(200);
+    enh_reset_assert();
+    core_cycles(3);
+    enh_reset_release();
+    queue_slice(engine, 4, engine);
+    core_cycles(400);
+    sink_ready_percent = 80;
+    wait_done("enh_kept after a reset with the records of four slices kept");
+    source_one_command[engine] = 1;
+  endtask
+
   // hold every enhancement engine about half way through its head command
   task automatic hold_enhancement_engines();
     for (int e = ENH_ENGINE; e < ENGINES; e++)
@@ -2584,6 +2616,7 @@ module iwerne_cabac_tb;
     check_error_registers();
     enh_reset_two_commands();
     enh_reset_four_commands();
+    enh_reset_records_kept();
 
     // coupled access units cut by the reset
     load_set("svc_1to1");
