@@ -177,9 +177,10 @@ Runs
        after it, one while engine 2 holds two commands (the first decoding
        with its records backed up because the sink takes nothing, the
        second open after three image beats), a reset of one core cycle
-       while engine 2 holds four commands (see below), one while the
-       packer holds four finished slices of engine 2 (see below), and one
-       in a coupled access unit. Last, resets of four cycles before access units
+       while engine 2 holds four commands (see below), the same four
+       commands without a reset, one while the packer holds four
+       finished slices of engine 2 (see below), and one in a coupled
+       access unit. Last, resets of four cycles before access units
        whose enhancement start is rejected, and resets of four cycles
        before access units whose enhancement start comes late (see below).
      - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``enh_kept``,
@@ -388,6 +389,12 @@ Enhancement reset and power:
   queues four commands, and none has its END in the packer's buffer. The
   run checks that engine 2 holds four slices before the reset, and each
   must come back complete or cut, the open one cut with code 7.
+- The four commands of ``enh_abort_four`` are sent once more without a
+  reset (the fourth is the slice after the reset). Slices of one skipped
+  macroblock go first until the first of the four lands in the third slot
+  of the packer's command queue, counted from the descriptors engine 2 has
+  taken since the core reset. The sink is held until 300 cycles after the
+  fourth descriptor, and all four slices must come back complete.
 - In the reset with records kept (``enh_kept``) the sink is held while
   engine 2 takes four slices of one skipped macroblock, and the reset
   comes 200 cycles after their last beat, when the packer holds all their

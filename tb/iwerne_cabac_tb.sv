@@ -2524,6 +2524,42 @@ module iwerne_cabac_tb;
     source_one_command[engine] = 1;
   endtask
 
+  // Four commands queued in the packer for one enhancement engine with the sink held and no reset:
+  // the first slice fills the packer and leaves its END in the engine, two slices of one skipped
+  // macroblock and an ordinary slice wait behind it. The packer's command queue has four slots, and
+  // the engine first gets slices of one skipped macroblock until the first of the four lands in the
+  // third slot. All four must come back complete.
+  task automatic enh_four_queued();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      enh_four_queued_on(e);
+  endtask
+
+  task automatic enh_four_queued_on(int engine);
+    int taken;
+    load_set("enh_abort_four");
+    if (set_command_start[engine].size() != 5) begin
+      fail($sformatf("enh_abort_four needs five commands on engine %0d", engine));
+      end_run();
+    end
+    while (descriptors_moved[engine] % 4 != 2) begin
+      queue_slice(engine, 1, engine);
+      wait_done("a slice of one skipped macroblock before the four queued commands");
+    end
+    source_one_command[engine] = 0;
+    sink_ready_percent = 0;
+    taken = descriptors_moved[engine];
+    queue_slice(engine, 0, engine);
+    queue_slice(engine, 1, engine);
+    queue_slice(engine, 2, engine);
+    queue_slice(engine, 4, engine);
+    while (descriptors_moved[engine] != taken + 4)
+      @(negedge core_clk);
+    core_cycles(300);
+    sink_ready_percent = 80;
+    wait_done("enh_abort_four with four commands queued and no reset");
+    source_one_command[engine] = 1;
+  endtask
+
   // A reset while the packer holds every record of four finished slices of one skipped macroblock,
   // END included, because the sink takes nothing. Those slices come back complete. The slice offered
   // right after the reset must decode although the sink stays held for a while, which it can only if
@@ -2616,6 +2652,7 @@ module iwerne_cabac_tb;
     check_error_registers();
     enh_reset_two_commands();
     enh_reset_four_commands();
+    enh_four_queued();
     enh_reset_records_kept();
 
     // coupled access units cut by the reset
