@@ -177,11 +177,14 @@ Runs
        after it, one while engine 2 holds two commands (the first decoding
        with its records backed up because the sink takes nothing, the
        second open after three image beats), a reset of one core cycle
-       while engine 2 holds four commands (see below), and one in a
-       coupled access unit. Last, resets of four cycles before access units
-       whose enhancement start is rejected (see below).
-     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``svc_1to1``,
-       ``svc_rejoin``, ``svc_reopen``
+       while engine 2 holds four commands (see below), the same four
+       commands without a reset, one while the packer holds four
+       finished slices of engine 2 (see below), and one in a coupled
+       access unit. Last, resets of four cycles before access units
+       whose enhancement start is rejected, and resets of four cycles
+       before access units whose enhancement start comes late (see below).
+     - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``enh_kept``,
+       ``svc_1to1``, ``svc_rejoin``, ``svc_reopen``, ``svc_late``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -371,6 +374,14 @@ Enhancement reset and power:
   ``au_start`` has been taken (``svc_reopen``). These slices must decode
   with the base records of their own unit, and STATUS must show no pair
   suspended after each round.
+- The rounds of ``svc_late`` also follow a reset of four core cycles, but
+  no enhancement slice is refused. Every pair gets the base slices of
+  units A and B and the enhancement slices of both at once. The first
+  enhancement descriptor is offered only once unit B's base descriptor
+  with ``au_start`` has been taken, so it comes while that slice is held.
+  It must still start unit A, and every enhancement slice must decode with
+  the base records of its own unit (unit A's records are mostly skipped
+  macroblocks, unit B's mostly intra).
 - In the reset of one core cycle (``enh_abort_four``) the sink is held, so
   the first slice (17 or 18 records) fills the packer and leaves its END
   in the engine, two slices of one skipped macroblock decode behind it, and
@@ -378,6 +389,19 @@ Enhancement reset and power:
   queues four commands, and none has its END in the packer's buffer. The
   run checks that engine 2 holds four slices before the reset, and each
   must come back complete or cut, the open one cut with code 7.
+- The four commands of ``enh_abort_four`` are sent once more without a
+  reset (the fourth is the slice after the reset). Slices of one skipped
+  macroblock go first until the first of the four lands in the third slot
+  of the packer's command queue, counted from the descriptors engine 2 has
+  taken since the core reset. The sink is held until 300 cycles after the
+  fourth descriptor, and all four slices must come back complete.
+- In the reset with records kept (``enh_kept``) the sink is held while
+  engine 2 takes four slices of one skipped macroblock, and the reset
+  comes 200 cycles after their last beat, when the packer holds all their
+  records. The next slice is offered right after the reset and the sink
+  stays held for 400 more cycles. Engine 2 must not take it before the
+  records from before the reset have gone out, or the packer overflows
+  and the run stops making progress.
 - During isolation no record of engine 2 may appear, and STATUS bit 10 is
   set. After power-up ``bs_ready[2]`` stays low until ENGINE_ENABLE bit 2 is
   set again.

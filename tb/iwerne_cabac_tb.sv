@@ -2524,6 +2524,74 @@ module iwerne_cabac_tb;
     source_one_command[engine] = 1;
   endtask
 
+  // Four commands queued in the packer for one enhancement engine with the sink held and no reset:
+  // the first slice fills the packer and leaves its END in the engine, two slices of one skipped
+  // macroblock and an ordinary slice wait behind it. The packer's command queue has four slots, and
+  // the engine first gets slices of one skipped macroblock until the first of the four lands in the
+  // third slot. All four must come back complete.
+  task automatic enh_four_queued();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      enh_four_queued_on(e);
+  endtask
+
+  task automatic enh_four_queued_on(int engine);
+    int taken;
+    load_set("enh_abort_four");
+    if (set_command_start[engine].size() != 5) begin
+      fail($sformatf("enh_abort_four needs five commands on engine %0d", engine));
+      end_run();
+    end
+    while (descriptors_moved[engine] % 4 != 2) begin
+      queue_slice(engine, 1, engine);
+      wait_done("a slice of one skipped macroblock before the four queued commands");
+    end
+    source_one_command[engine] = 0;
+    sink_ready_percent = 0;
+    taken = descriptors_moved[engine];
+    queue_slice(engine, 0, engine);
+    queue_slice(engine, 1, engine);
+    queue_slice(engine, 2, engine);
+    queue_slice(engine, 4, engine);
+    while (descriptors_moved[engine] != taken + 4)
+      @(negedge core_clk);
+    core_cycles(300);
+    sink_ready_percent = 80;
+    wait_done("enh_abort_four with four commands queued and no reset");
+    source_one_command[engine] = 1;
+  endtask
+
+  // A reset while the packer holds every record of four finished slices of one skipped macroblock,
+  // END included, because the sink takes nothing. Those slices come back complete. The slice offered
+  // right after the reset must decode although the sink stays held for a while, which it can only if
+  // the engine waits until the records from before the reset have gone out.
+  task automatic enh_reset_records_kept();
+    for (int e = ENH_ENGINE; e < ENGINES; e++)
+      enh_reset_kept_on(e);
+  endtask
+
+  task automatic enh_reset_kept_on(int engine);
+    load_set("enh_kept");
+    if (set_command_start[engine].size() != 5) begin
+      fail($sformatf("enh_kept needs five commands on engine %0d", engine));
+      end_run();
+    end
+    source_one_command[engine] = 0;
+    sink_ready_percent = 0;
+    for (int c = 0; c < 4; c++)
+      queue_slice(engine, c, engine);
+    while (source_queue[engine].size() != 0)
+      @(negedge core_clk);
+    core_cycles(200);
+    enh_reset_assert();
+    core_cycles(3);
+    enh_reset_release();
+    queue_slice(engine, 4, engine);
+    core_cycles(400);
+    sink_ready_percent = 80;
+    wait_done("enh_kept after a reset with the records of four slices kept");
+    source_one_command[engine] = 1;
+  endtask
+
   // hold every enhancement engine about half way through its head command
   task automatic hold_enhancement_engines();
     for (int e = ENH_ENGINE; e < ENGINES; e++)
@@ -2584,6 +2652,8 @@ module iwerne_cabac_tb;
     check_error_registers();
     enh_reset_two_commands();
     enh_reset_four_commands();
+    enh_four_queued();
+    enh_reset_records_kept();
 
     // coupled access units cut by the reset
     load_set("svc_1to1");
@@ -2621,6 +2691,9 @@ module iwerne_cabac_tb;
     // access units opened after their enhancement start was rejected
     reopened_units("svc_rejoin", 1);
     reopened_units("svc_reopen", 2);
+
+    // access units opened by their base slices alone after the suspension
+    late_units("svc_late");
     reg_write(REG_COUPLING_ENABLE, 32'h0);
     check_error_registers();
   endtask
@@ -2696,6 +2769,55 @@ module iwerne_cabac_tb;
         queue_commands(enh, starts[k][r] + 1, stop);
       end
       wait_done($sformatf("%s round %0d, rest of the round", name, r));
+      reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
+    end
+  endtask
+
+  // ACCESS UNITS AFTER A SUSPENSION WITHOUT A REJECTED START
+  // Each round of svc_late follows an enhancement reset of three cycles and holds units A and B, each
+  // with a base slice with au_start and an enhancement start. Everything is queued at once, and the
+  // source offers no enhancement descriptor before unit B's base descriptor has been taken.
+  task automatic late_units(string name);
+    int base_starts [QUEUE_SLOTS][$];
+    int enh_starts [QUEUE_SLOTS][$];
+    int rounds;
+    int enh;
+    int stop;
+
+    load_set(name);
+    rounds = -1;
+    for (int k = 0; k < PAIRS; k++) begin
+      enh = ENH_ENGINE + k;
+      for (int c = 0; c < set_command_start[k].size(); c++)
+        if (command_descriptor(k, c)[104])
+          base_starts[k].push_back(c);
+      for (int c = 0; c < set_command_start[enh].size(); c++)
+        if (command_descriptor(enh, c)[104])
+          enh_starts[k].push_back(c);
+      if (base_starts[k].size() == 0 || base_starts[k].size() % 2 != 0 || base_starts[k][0] != 0
+          || enh_starts[k].size() != base_starts[k].size() || enh_starts[k][0] != 0
+          || (rounds >= 0 && rounds != base_starts[k].size() / 2)) begin
+        fail($sformatf("%s: pair %0d has %0d base and %0d enhancement starts, not rounds of two units", name, k,
+                       base_starts[k].size(), enh_starts[k].size()));
+        end_run();
+      end
+      rounds = base_starts[k].size() / 2;
+    end
+
+    reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
+    for (int r = 0; r < rounds; r++) begin
+      $display("%s round %0d", name, r);
+      enh_reset_assert();
+      core_cycles(3);
+      enh_reset_release();
+      for (int k = 0; k < PAIRS; k++) begin
+        enh = ENH_ENGINE + k;
+        stop = 2 * r + 2 < base_starts[k].size() ? base_starts[k][2 * r + 2] : set_command_start[k].size();
+        queue_commands(k, base_starts[k][2 * r], stop);
+        stop = 2 * r + 2 < enh_starts[k].size() ? enh_starts[k][2 * r + 2] : set_command_start[enh].size();
+        queue_commands(enh, enh_starts[k][2 * r], stop);
+      end
+      wait_done($sformatf("%s round %0d", name, r));
       reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
     end
   endtask
