@@ -1,20 +1,20 @@
 name,figure,value
-cabac_enh,bench_cycles_per_kbin,1244
-cabac_enh,bench_peak_end_ns,11967
-cabac_enh,bench_peak_start_ns,6679
+cabac_enh,bench_cycles_per_kbin,1263
+cabac_enh,bench_peak_end_ns,20756
+cabac_enh,bench_peak_start_ns,15639
 cabac_enh,bench_se_switch_cycles_max,4
-cabac_enh,cell_area_um2,3490.38
+cabac_enh,cell_area_um2,3485.61
 cabac_enh,core_area_um2,9833.22
 cabac_enh,die_area_um2,10387.5
 cabac_enh,excepted_endpoints,0
 cabac_enh,exceptions,4
-cabac_enh,hold_slack_ns,0.009682
+cabac_enh,hold_slack_ns,0.007729
 cabac_enh,period_ns,1.122
-cabac_enh,power_mw,22.144
-cabac_enh,setup_slack_ns,0.042691
-cabac_enh,synth_cells,21320
-cabac_enh,timed_endpoints,15940
-cabac_enh,wire_length_um,180501
+cabac_enh,power_mw,22.1981
+cabac_enh,setup_slack_ns,0.048651
+cabac_enh,synth_cells,21084
+cabac_enh,timed_endpoints,15976
+cabac_enh,wire_length_um,180671
 cabac_enh_x4,bench_cycles_per_kbin,1244
 cabac_enh_x4,bench_peak_end_ns,11967
 cabac_enh_x4,bench_peak_start_ns,6679
@@ -31,23 +31,23 @@ cabac_enh_x4,setup_slack_ns,0.030487
 cabac_enh_x4,synth_cells,40289
 cabac_enh_x4,timed_endpoints,31358
 cabac_enh_x4,wire_length_um,306924
-iwerne_cabac,bench_cycles_per_kbin,1242
-iwerne_cabac,bench_peak_end_ns,13130
-iwerne_cabac,bench_peak_start_ns,8033
+iwerne_cabac,bench_cycles_per_kbin,1263
+iwerne_cabac,bench_peak_end_ns,21241
+iwerne_cabac,bench_peak_start_ns,16295
 iwerne_cabac,bench_se_switch_cycles_max,4
-iwerne_cabac,cell_area_um2,7454.56
+iwerne_cabac,cell_area_um2,7487.14
 iwerne_cabac,core_area_um2,16936.1
 iwerne_cabac,die_area_um2,29040.6
 iwerne_cabac,excepted_endpoints,1996
 iwerne_cabac,exceptions,27
-iwerne_cabac,hold_slack_ns,0.006522
+iwerne_cabac,hold_slack_ns,0.005357
 iwerne_cabac,max_delays_ns,13.622
 iwerne_cabac,period_ns,1.122
-iwerne_cabac,power_mw,61.1157
-iwerne_cabac,setup_slack_ns,0.033459
-iwerne_cabac,synth_cells,39981
-iwerne_cabac,timed_endpoints,59342
-iwerne_cabac,wire_length_um,359423
+iwerne_cabac,power_mw,38.6998
+iwerne_cabac,setup_slack_ns,0.028945
+iwerne_cabac,synth_cells,40485
+iwerne_cabac,timed_endpoints,59394
+iwerne_cabac,wire_length_um,358052
 iwerne_cabac_x4,bench_cycles_per_kbin,1250
 iwerne_cabac_x4,bench_peak_end_ns,13161
 iwerne_cabac_x4,bench_peak_start_ns,8445
