@@ -226,3 +226,39 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 40,187.6 die
+   * - 16 faults and measures
+     - ``cabac_enh``
+     - ``--only`` sign-off; release run stopped, started again
+     - +48.7
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 10,387 die
+   * - 16 faults and measures
+     - ``iwerne_cabac``
+     - sign-off, FAIL (levels) and OPEN (mutants)
+     - +28.9
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 29,041 die
+   * - 16 faults and measures
+     - ``cabac_enh_x4``
+     - ``--only`` sign-off
+     - +29.6
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 19,749 die
+   * - 16 faults and measures
+     - ``iwerne_cabac_x4``
+     - ``--only`` sign-off
+     - +30.2
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 40,188 die
