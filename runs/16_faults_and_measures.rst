@@ -232,7 +232,22 @@ With the figures of ``runs/signoff.csv`` renewed by an ``--only`` run with
 ``--record`` (bench, size, power, slack, routing, placement and the
 timing checks), since a release run compares with the record and may not
 write it, the partition's release run was started again into
-``build/signoff``, after the top's whole run had ended.
+``build/signoff``, after the top's whole run had ended, at e134f13 with the
+record of 86de11b. It passed, in 37 minutes::
+
+   PASS  bench        14 of 14 items passed, 210 s
+   PASS  gatesim      22 of 22 items passed, 254 s
+   PASS  power        3 of 3 items passed, 261 s
+   PASS  ir           2 of 2 items passed, 300 s
+   PASS  mutants      2 of 2 items passed, 338 s
+   PASS  rtl          7 of 7 items passed, 2199 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cabac_enh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +48.7 ps and hold +7.7 ps, 22.20 mW, 21,084 cells after
+synthesis, static drop 0.30% on VDD and 0.33% on VSS. In the rtl check 12
+of 11,440 compare points rest on random cycles.
+
 
 Sign-off ``--only`` runs of the partition at a5924ab (coverage, slack,
 power, IR, size): setup +48.7 ps, hold +7.7 ps, 22.20 mW, static drop

@@ -228,7 +228,7 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 40,187.6 die
    * - 16 faults and measures
      - ``cabac_enh``
-     - ``--only`` sign-off; release run stopped, started again
+     - release sign-off, PASS
      - +48.7
      - 0
      - +7.7
