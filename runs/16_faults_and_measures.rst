@@ -248,6 +248,13 @@ Setup is +48.7 ps and hold +7.7 ps, 22.20 mW, 21,084 cells after
 synthesis, static drop 0.30% on VDD and 0.33% on VSS. In the rtl check 12
 of 11,440 compare points rest on random cycles.
 
+The top's ``--only levels,power,ir --record`` then ran on the same
+layouts: levels passed on the partition's PASS, and power and IR passed
+with the partition counted at the 22.2 mW of its run, 60.90 mW in all and
+a static drop of 1.27% on VDD, 0.21% on VDD_ENH and 1.14% on VSS. So every
+check of the top has passed on run 16's layouts but the mutant check,
+which is open.
+
 
 Sign-off ``--only`` runs of the partition at a5924ab (coverage, slack,
 power, IR, size): setup +48.7 ps, hold +7.7 ps, 22.20 mW, static drop

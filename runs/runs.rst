@@ -237,7 +237,7 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 10,387 die
    * - 16 faults and measures
      - ``iwerne_cabac``
-     - sign-off, FAIL (levels) and OPEN (mutants)
+     - sign-off, FAIL (levels, then passed ``--only``), OPEN (mutants)
      - +28.9
      - 0
      - +5.4

@@ -43,7 +43,7 @@ iwerne_cabac,exceptions,27
 iwerne_cabac,hold_slack_ns,0.005357
 iwerne_cabac,max_delays_ns,13.622
 iwerne_cabac,period_ns,1.122
-iwerne_cabac,power_mw,38.6998
+iwerne_cabac,power_mw,60.8979
 iwerne_cabac,setup_slack_ns,0.028945
 iwerne_cabac,synth_cells,40485
 iwerne_cabac,timed_endpoints,59394
