@@ -22,7 +22,15 @@ stage_figures groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+# Cells that a level frees for hold repair alone (HOLD_CELLS) are barred again after it, so
+# that no other repair picks them.
+if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(HOLD_CELLS) ne ""} {
+    set_dont_use $::env(HOLD_CELLS)
+}
 
 # PORT BUFFERS
 # Setup repair may remove the buffer behind an input, which leaves the port on logic with no

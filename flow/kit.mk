@@ -31,6 +31,9 @@ MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_*L
 
+# Delay cells, barred by the *xp* pattern above, that a level may free for hold repair alone.
+HOLD_CELLS ?=
+
 # CLOCK TREE CELLS
 # LVT buffers keep the insertion delay down.
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L

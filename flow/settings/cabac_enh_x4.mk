@@ -29,6 +29,10 @@ PLACE_DENSITY := 0.60
 # Margins in ps, kept at every repair from the tree on, as at three engines.
 SETUP_MARGIN := 0
 HOLD_MARGIN := 10
+# Hold repair may use the delay cells. The fixes of run 16 put the cells and memories of both
+# levels at 53.62% of the frozen core, over the 53% of the specification; delay cells give
+# hold repair more delay for each um2 than the buffers.
+HOLD_CELLS := HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
 # Detailed routing starts only from a global route within these slacks.
 ROUTE_SETUP_FLOOR := -25
 ROUTE_HOLD_FLOOR := -5
