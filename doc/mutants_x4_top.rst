@@ -73,6 +73,21 @@ The same run after the proof of 28 was added, with the bench unchanged
 list gives 28 without a source line, because Yosys made that inversion
 from the flag store and it is not written in the RTL.
 
+Draw of run 16
+--------------
+
+The fixes of run 16 (the faults of the RTL) move the draw by one place
+from 16 on. ``signoff run signoff/iwerne_cabac_x4.toml --only mutants``
+at a5924ab (``build/so_mut_top4``, 1219 s) caught 21 of 30 over all
+modules and 18 of 20 in control logic. Its survivors over all modules are
+0, 1, 2, 7, 8, 17, 20, 24 and 28, with 15 proved equivalent by the check.
+Each is the same change as the survivor of the same number in the table
+below, but 17, which is the table's 16 (bit 38 of the record data clamp,
+enable stuck at 1). In control logic 90 (``!bin_go_q`` inverted in
+``alt_keep`` of engine 3's bin pipeline) and 105 (``read_col == col_b``
+stuck at 0 in ``want_b`` of engine 2's neighbour unit) survive; neither
+was read further, since that draw passes its bar.
+
 Survivors
 ---------
 
