@@ -374,6 +374,15 @@ adds about 1,100 buffers in the partition and 2,800 at the top, over the
 tree and global route stages. These repairs keep the logic as synthesized
 too (``-skip_pin_swap``).
 
+Hold repair may take cells that are barred otherwise: a level names them in
+``HOLD_CELLS``, and they are barred again once hold is repaired. The
+four-engine levels free the delay cells HB1xp67 and HB2xp67, which give
+more delay for each um2 than the buffers. Their hold cells then took
+136 um2 in the partition and 167 um2 at the top, against 215 and 248
+um2 of buffers, which brought the cells and memories of both levels from
+53.62% to 53.37% of the frozen core (run 17). The three-engine levels free
+none, and their layouts are the same as before, DEF for DEF.
+
 Routing
 -------
 
