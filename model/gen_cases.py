@@ -1890,7 +1890,7 @@ def set_slow_sink(seed):
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd", "motion_mix", "svc_switch")
+          "large_mvd", "motion_mix", "svc_switch", "slow_sink")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
