@@ -10,6 +10,7 @@ module cabac_enh_tb;
   localparam int SWITCH_LIMIT = 4;
   localparam int MAP_LIMIT = 1;
   localparam int MISS_LIMIT = 1;
+  localparam int RELEASE_LATENCY = 4;   // cycles from the record that ends a stall to the held element's bin
   // Trace code of a switch after inferred motion_prediction_flag records. The parser sends them one
   // a cycle, and those cycles count in the switch, since they are the engine's own work.
   localparam logic [3:0] AFTER_INFERRED = 4'd4;
@@ -407,6 +408,14 @@ module cabac_enh_tb;
     for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
   endtask
 
+  // Traced slices of engine 2 behind the same slow sink.
+  task automatic load_sink_traced(string name);
+    int first;
+    first = jobs.size();
+    load_traced(name, 0);
+    for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
+  endtask
+
   // BIN TRACE
   // The set's trace is read into a table of slices by command number, and a
   // job takes its slice's bins when it is added.
@@ -599,6 +608,7 @@ module cabac_enh_tb;
   int credit_delay_max = 0;     // record credits come back 0 to this many cycles late
   int reset_count = 0;          // resets in mid-slice
   bit disable_test = 1'b0;
+  bit judge_flags = 1'b0;       // judge flags without the switch and map measures
   int lane = 0;                 // enhancement lane that is driven and judged
 
   // CYCLE COUNT
@@ -659,11 +669,21 @@ module cabac_enh_tb;
 
   // RECORD CREDITS
   // Each record's credit goes back after a random delay, at most one a cycle.
+  // While the bench holds every credit the engine cannot send, and the first
+  // record after that marks the cycle in which a full record queue gets room.
   longint credit_due [$];
+  bit     starved = 1'b0;
+  longint release_cycle = -1;
 
   always @(posedge core_clk) begin
     rec_credit <= '0;
-    if (running) begin
+    if (!running) begin
+      starved = 1'b0;
+    end else begin
+      if (rec_valid[lane] && starved) begin
+        release_cycle = cycle;
+        starved = 1'b0;
+      end
       if (rec_valid[lane]) begin
         automatic longint due = cycle + ((credit_delay_max > 0 && !slow_sink_now()) ? $urandom_range(0, credit_delay_max) : 0);
         if (credit_due.size() != 0 && credit_due[$] > due) due = credit_due[$];
@@ -675,6 +695,7 @@ module cabac_enh_tb;
         rec_credit[lane] <= 1'b1;
         void'(credit_due.pop_front());
       end
+      if (credit_due.size() >= REC_CREDITS) starved = 1'b1;
     end
   end
 
@@ -896,12 +917,16 @@ module cabac_enh_tb;
   // predicted word is usable max(1, 4 - p) cycles after the flag, and the
   // second hint one cycle later. Predicted flags are held to the same limit,
   // because the predictor's counters can differ from the bench's, and the
-  // word then came from the second hint after all.
+  // word then came from the second hint after all. When a full record queue
+  // holds the next element, both words are due by the time the queue gets
+  // room, so the cost may also be counted from RELEASE_LATENCY cycles after
+  // the release.
   logic [1:0] counter [3];
   bit         judge_miss = 1'b0;
   bit         miss_open = 1'b0;
   bit         miss_predicted = 1'b0;
   int         miss_before = 0;
+  longint     miss_cycle = 0;
   bin_t       miss_flag;
   int         judged_misses = 0;
   int         judged_hits = 0;
@@ -918,6 +943,8 @@ module cabac_enh_tb;
     if (miss_open) begin
       automatic int predicted_gap = (miss_before >= 3) ? 1 : 4 - miss_before;
       automatic int excess = gap - predicted_gap;
+      automatic bit held = release_cycle > miss_cycle && int'(cycle - release_cycle) - RELEASE_LATENCY < excess;
+      if (held) excess = int'(cycle - release_cycle) - RELEASE_LATENCY;
       miss_open = 1'b0;
       if (bin.drop != 0) begin
         // inferred records or the slice end come between, as for the switch
@@ -930,10 +957,11 @@ module cabac_enh_tb;
           if (excess > worst_miss) worst_miss = excess;
         end
         if (excess > MISS_LIMIT) begin
-          fail($sformatf("%s %s costs %0d cycles to %s after a gap of %0d, limit %0d (%s, macroblock %0d, bin %0d)",
+          fail($sformatf("%s %s costs %0d cycles to %s %s, limit %0d (%s, macroblock %0d, bin %0d)",
                          miss_predicted ? "predicted" : "mispredicted", element_name(miss_flag.element), excess,
-                         element_name(bin.element), miss_before, MISS_LIMIT, jobs[bin.job].name, bin.address,
-                         next_bin));
+                         element_name(bin.element),
+                         held ? "after the record queue got room" : $sformatf("after a gap of %0d", miss_before),
+                         MISS_LIMIT, jobs[bin.job].name, bin.address, next_bin));
         end
       end
     end
@@ -947,6 +975,7 @@ module cabac_enh_tb;
       miss_open = 1'b1;
       miss_predicted = counter[flag_class][1] == bin.value;
       miss_before = gap;
+      miss_cycle = cycle;
       miss_flag = bin;
     end
     if (bin.value && counter[flag_class] != 2'b11) counter[flag_class] = counter[flag_class] + 2'd1;
@@ -1142,8 +1171,12 @@ module cabac_enh_tb;
       if (list[i] == "+") tests.push_back("");
       else tests[$] = {tests[$], string'(list[i])};
     end
-    // A reset run also resets the idle partition before each access unit.
-    foreach (tests[t]) if (tests[t] == "reset") tests.insert(t + 1, "store_reset");
+    // A reset run also resets the idle partition before each access unit, and
+    // a disable run also judges the flags of traced slices behind the slow sink.
+    foreach (tests[t]) begin
+      if (tests[t] == "reset") tests.insert(t + 1, "store_reset");
+      if (tests[t] == "disable") tests.insert(t + 1, "slow_sink");
+    end
     run_passes(tests);
     $finish;
   end
@@ -1224,6 +1257,12 @@ module cabac_enh_tb;
         load_coupled("workload", 0);
         load_traced("peak", 1);
       end
+      "slow_sink": begin
+        load_sink_traced("narrow");
+        load_sink_traced("slow_sink");
+        judge_latency = 1'b0;
+        judge_flags = 1'b1;
+      end
       default: load_fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (store_events[i]) if (store_events[i].reset_first) unit_resets++;
@@ -1241,6 +1280,7 @@ module cabac_enh_tb;
     credit_delay_max = 0;
     reset_count = 0;
     disable_test = 1'b0;
+    judge_flags = 1'b0;
     unit_resets = 0;
 
     last_move = cycle;
@@ -1249,6 +1289,7 @@ module cabac_enh_tb;
     sending_job = 0;
     store_issued = 0;
     credit_due.delete();
+    release_cycle = -1;
     written_at.delete();
     write_cycles.delete();
     store_pause = 0;
@@ -1304,7 +1345,7 @@ module cabac_enh_tb;
     coupling_enable <= '0;
     credits = ENH_IN_DEPTH;
     reset_counters();
-    judge_miss = judge_latency;
+    judge_miss = judge_latency || judge_flags;
     foreach (jobs[i]) if (jobs[i].bin_first < 0) judge_miss = 1'b0;
     repeat (10 + $urandom_range(0, 5)) @(posedge core_clk);
     rst_n <= 1'b1;
