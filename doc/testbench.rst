@@ -902,7 +902,8 @@ Stimulus
        cycles later in the ``disable`` run, where the ``slow_sink`` slices
        get at most four credits in every 30 cycles, as an engine does
        behind a sink that takes a beat in every tenth cycle from three
-       engines
+       engines. Every slice of the ``slow_sink`` pass gets its credits in
+       the same way.
    * - ``il_start``, ``il_au_start``, ``il_width``, ``il_wr_valid``,
        ``il_wr_mb``, ``il_wr_data``
      - the store writes of base engine 0 from ``SET.il.hex``, stopped
@@ -992,13 +993,22 @@ Runs
    * - ``+test=disable``, ``+test=disable +seed=2``
      - ``engine_enable`` falls twice while a command is half sent, with
        record credits 0 to 20 cycles late, and the slices of every engine
-       behind a slow sink, for the engine monitor's misprediction limit
-     - ``skip_run``, ``back_to_back``, ``epb``, ``mvc``, ``slow_sink``
+       behind a slow sink, for the engine monitor's misprediction limit.
+       Then a pass of ``slow_sink``.
+     - ``skip_run``, ``back_to_back``, ``epb``, ``mvc``, ``slow_sink``,
+       then ``narrow`` and ``slow_sink`` (traced)
+   * - ``+test=slow_sink``
+     - engine 2's traced slices behind the slow sink, so that the record
+       queue is full after many flags. Only the flags are judged (see
+       below).
+     - ``narrow``, ``slow_sink``
 
 The dispatcher answers a rejected descriptor itself, so rejected commands
 are never sent. Bins are judged in the runs with traced sets, which are
-all but ``errors`` and ``disable``, and in ``reset`` only in the traced
-``p_basic`` slices.
+all but ``errors`` and the ``disable`` pass, and in ``reset`` only in the traced
+``p_basic`` slices. The ``slow_sink`` pass judges the bins and the flags,
+but not the switches and significance map gaps, because a stall of the
+record queue cannot be told from a slow switch.
 
 The per-lane ports have one lane for each enhancement engine. Lane 0 is
 engine 2, and lane 1 is engine 3 of the four-engine build. A run takes its
@@ -1016,7 +1026,8 @@ its ``rec_valid``, ``rec_last``, ``bin_pulse``, ``busy``, ``in_credit`` and
 fails the run at loading.
 
 At three engines there is one lane, so every run is a single pass, except
-the reset runs, which end with a pass of ``store_reset``. The four-engine
+the reset runs, which end with a pass of ``store_reset``, and the disable
+runs, which end with a pass of ``slow_sink``. The four-engine
 design file runs every test on both lanes, adds ``motion`` to the
 ``inter`` run, and has ``+test=store_reset+errors +seed=2`` as its twelfth
 run, so that its own bench takes the motion, error, drain and emulation
@@ -1091,6 +1102,15 @@ do), and the word then came from the second hint after all. A predicted
 flag whose word came from the first hint costs 0. Flags are judged only in
 passes whose slices are all traced, since the counters also count the
 flags of untraced slices, so not in the ``reset`` passes.
+
+Behind the slow sink the record queue fills, and the parser then holds the
+element after a flag until the queue has room. While the bench holds all
+eight of the lane's record credits the engine sends nothing, so the first
+record after such a cycle is the one that gives a full queue room again.
+Both hinted words are read during the stall, and the held element's first
+bin comes 4 cycles after that record. When such a record comes between a
+flag and the next bin, the cost is also counted from 4 cycles after the
+record, and the smaller count is held to the limit.
 
 A store read is judged at the first bin that needs the base record: after
 base_mode_flag of 1, or at an adaptive residual_prediction_flag. No such bin
@@ -1411,6 +1431,22 @@ and survivors 3 and 97 in engine 3 change no output of the parser (run
 record "Four-engine derivative: first synthesis, layout and sign-off",
 section Sign-off).
 
+In the release draw of ``cabac_enh_x4`` that followed, survivor 19 left
+an unread second hint free to be replaced by the next hint in a cycle
+without a bin (``alt_keep`` in engine 3). The slow_sink slices then showed
+no change, because their flags follow no wait for a word, and the
+misprediction limit was judged by the engine monitor alone, which the
+mutant check does not run. The ``slow_sink`` pass now catches it on lane
+1 in both ``disable`` runs: with the layer 1 slices of ``narrow`` behind
+the slow sink, mb_type after base_mode_flag is held by a full record
+queue, its word is lost and then read on demand, and the flag costs 2
+cycles. The design file's bench alone then catches 26 of the 30 mutants
+(two proved equivalent, one set aside) and 18 of the 20 in control logic.
+Survivors 3 and 17 change no output, and 24 and 27 are not yet answered.
+The ``slow_sink`` pass adds 13,160 bins and 28,890 cycles on each lane,
+with 284 mispredicted flags judged (worst cost 1) and 327 predicted (worst
+cost 0), and each ``disable`` run takes about 1.5 s in the simulator.
+
 On the routed netlist of release 1.0, the gate-level check passes every run
 on the synthesised and the final netlist, from three random starts and from
 all ones. The partition's power, taken in the peak window of the
@@ -1487,6 +1523,12 @@ and ``tests/cases/mutant_enh18.sed`` (on ``rtl/cabac_mb_parser.sv``).
        mvd of list 1, partition 1 (``cabac_mb_parser.sv``, path 0)
      - ``inter``
      - record mismatch in ``motion_mix`` (engine 2 command 0, record 464)
+   * - an unread second hint replaced by the next hint in a cycle without
+       a bin (``alt_keep`` held low, ``cabac_bin_pipe.sv``)
+     - ``disable`` (the ``slow_sink`` pass, on both lanes)
+     - predicted base_mode_flag costs 2 cycles to mb_type after the record
+       queue got room, limit 1 (``narrow`` engine 2 command 5, macroblock
+       5, bin 7058)
    * - ``busy`` held once it rises (``cabac_enh.sv``)
      - ``inter``, ``disable``
      - busy high 17 cycles after the last END with no command sent
@@ -1552,9 +1594,12 @@ Limits
 - Bins are not judged in the ``errors`` and ``disable`` runs, which have no
   trace, nor in the untraced slices of the ``reset`` run.
 - The record queue's room cannot be seen at the ports, so a stall of the
-  record queue cannot be told from a slow switch. The ``slow_sink`` slices
-  are therefore judged by the engine monitor alone, and with slow credits
-  the trace is not judged.
+  record queue cannot be told from a slow switch, and behind the slow sink
+  only the bins and flags are judged. Only the end of a stall can be seen.
+  A record after held credits that comes early in a gap without a stall
+  can hide a few cycles of that flag's cost.
+- The untraced ``slow_sink`` slices of engines 0 and 1 in the ``disable``
+  pass are judged by the engine monitor alone.
 - Isolation and scan are left to the top-level bench and the own checks
   ("Checks beside sign-off").
 - A wait for the aligner's bit window cannot be told from a slow switch.
