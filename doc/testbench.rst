@@ -1433,10 +1433,10 @@ section Sign-off).
 
 In the release draw of ``cabac_enh_x4`` that followed, survivor 19 left
 an unread second hint free to be replaced by the next hint in a cycle
-without a bin (``alt_keep`` in engine 3). The slow_sink slices then showed
-no change, because their flags follow no wait for a word, and the
-misprediction limit was judged by the engine monitor alone, which the
-mutant check does not run. The ``slow_sink`` pass now catches it on lane
+without a bin (``alt_keep`` in engine 3). No bin of the slow_sink slices
+moved with it on either lane, and the misprediction limit behind the slow
+sink was judged by the engine monitor alone, which the mutant check does
+not run. The ``slow_sink`` pass now catches it on lane
 1 in both ``disable`` runs: with the layer 1 slices of ``narrow`` behind
 the slow sink, mb_type after base_mode_flag is held by a full record
 queue, its word is lost and then read on demand, and the flag costs 2
