@@ -1263,6 +1263,12 @@ module cabac_enh_tb;
         judge_latency = 1'b0;
         judge_flags = 1'b1;
       end
+      // A listed miss: it fails on the current RTL, so the design files do not run it.
+      "slow_switch": begin
+        load_sink_traced("enh_switch");
+        judge_latency = 1'b0;
+        judge_flags = 1'b1;
+      end
       default: load_fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (store_events[i]) if (store_events[i].reset_first) unit_resets++;
