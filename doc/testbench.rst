@@ -1002,6 +1002,11 @@ Runs
        queue is full after many flags. Only the flags are judged (see
        below).
      - ``narrow``, ``slow_sink``
+   * - ``+test=slow_switch``
+     - engine 2's traced base_mode_flag slices behind the slow sink, with
+       the flags judged as in ``slow_sink``. It fails on the current RTL
+       and is in neither design file (see Listed miss below).
+     - ``enh_switch``
 
 The dispatcher answers a rejected descriptor itself, so rejected commands
 are never sent. Bins are judged in the runs with traced sets, which are
@@ -1260,9 +1265,9 @@ cycles per 1,000 bins, budget 1,300. The
 ``slow_sink`` (13 times at three engines, 13 and 12 on lanes 0 and 1 at
 four). The other runs pass with a worst switch of 4 cycles, a worst
 significance map gap of 1 and a worst misprediction cost of 1. On the
-current RTL every run passes with these worst figures, the switches after
-inferred records included, and the workload gives 1,263 cycles per 1,000
-bins.
+current RTL every run of the design files passes with these worst figures,
+the switches after inferred records included, and the workload gives 1,263
+cycles per 1,000 bins.
 
 The seconds are Verilator's wall-clock times for the runs alone, far below
 the 10 s that the design file allows for each. There a monitor's assertion
@@ -1451,6 +1456,109 @@ On the routed netlist of release 1.0, the gate-level check passes every run
 on the synthesised and the final netlist, from three random starts and from
 all ones. The partition's power, taken in the peak window of the
 ``workload`` run, is 22.15 mW, as with the top-level bench.
+
+Listed miss
+~~~~~~~~~~~
+
+The ``slow_switch`` run (``+test=slow_switch``) sends the traced slices of
+``enh_switch`` behind the slow sink and judges their flags by the rule of
+the ``slow_sink`` pass, including the count from the record that ends a
+full record queue's stall. It fails on the current RTL at three and at four
+engines, on both lanes, so it is kept out of the runs of both design files
+as a listed miss. Each lane fails five times, always on a predicted
+mb_skip_flag of 0 before base_mode_flag, and the run closes with ``BENCH
+FAIL 5 failures`` at three engines and ``BENCH FAIL 10 failures`` at four.
+The first message is the same on every lane::
+
+  BENCH FAIL predicted mb_skip_flag costs 2 cycles to base_mode_flag after a gap of 5, limit 1 (enh_switch engine 2 command 0, macroblock 29, bin 1302)
+
+The pass judges 229 mispredicted flags with a worst cost of 1 and 802
+predicted flags with a worst cost of 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - macroblock
+     - bin
+     - gap before the flag
+     - cycles without record queue room before the flag
+   * - 0
+     - 29
+     - 1302
+     - 5
+     - 4
+   * - 0
+     - 38
+     - 2346
+     - 9
+     - 8
+   * - 4
+     - 20
+     - 16815
+     - 5
+     - 4
+   * - 4
+     - 27
+     - 17511
+     - 19
+     - 18
+   * - 5
+     - 85
+     - 19669
+     - 18
+     - 17
+
+We logged engine 2 in every cycle of lane 0 at three engines with a copy of
+the bench that is not committed. The log holds the parser's view, the record
+queue's count and room, the hints, the read port, the reservoir's entries
+and the monitor's measure. The five failures follow the same course:
+
+- The record queue loses room in the cycle of the end_of_slice_flag bin
+  that ends the macroblock before. The parser then shows no element until
+  the queue has room again, so the gap before the flag is the stall and one
+  cycle more.
+- During the stall the hints name the words of mb_skip_flag and mb_type,
+  as after any end_of_slice_flag, and both words are read.
+- mb_skip_flag comes into view in the cycle in which the queue has room
+  again and is decoded in that cycle from its resident word. Only this view
+  makes the predictor name the base_mode_flag word (52).
+- base_mode_flag comes into view one cycle later and its word is read on
+  demand. Its bin is decoded in the third cycle after mb_skip_flag came
+  into view, 3 cycles after the flag's bin.
+
+The cost of 2 cycles is therefore an artefact of the bench's rule and not a
+late word. The bench dates a flag's view from one cycle after the bin before
+it, but here the stall lies between that bin and the flag, and it holds the
+flag itself rather than the element after it. The record that ends the
+stall reaches the bench 3 cycles before the flag's pulse, while the rule for
+a stall only counts a record that comes between the flag and the next bin.
+Counted from the cycle in which the flag came into view, as the plan counts
+it ("Iwerne-CABAC plan", section Bin pipeline), the cost is 0. No word was
+evicted from the reservoir over the stall, because the base_mode_flag word
+had not been named before the flag came into view.
+
+The engine monitor was run on the same slices, with assertions on in the
+simulator. It counts the five flags as predicted flags of cost 0, because a
+flag's age reaches 3 cycles only in the cycle of base_mode_flag's bin, and
+it leaves the stall out as wait cycles. No assertion fails at either engine
+count. Its last summary for engine 2 is::
+
+  MONITOR engine 2: 13804 switches, worst 4, significance map worst 1, 1245 flags judged, misprediction worst 1, prediction worst 0, 9802 wait cycles left out
+
+Engine 3 on lane 1 prints the same figures with 9,799 wait cycles left out.
+On these slices the plan's measures hold, with a worst switch of 4 cycles
+and a worst misprediction cost of 1.
+
+The following was not analysed:
+
+- Lane 1 was not logged. Only its messages and the monitor's figures were
+  compared with lane 0.
+- The flags that pass were not compared with the monitor one by one.
+- No rule that also dates a flag's view from a record in the gap before it
+  was written or run, so whether such a rule would hide a real cost
+  elsewhere is not known.
+- Only seed 1 was run.
 
 Faults
 ~~~~~~
