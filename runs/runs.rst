@@ -262,3 +262,48 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 40,188 die
+   * - 17 four-engine signoff
+     - ``cabac_enh_x4``
+     - detailed route
+     - +24.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 19,748.6 die
+   * - 17 four-engine signoff
+     - ``iwerne_cabac_x4``
+     - detailed route
+     - +18.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 40,187.6 die
+   * - 17 four-engine signoff
+     - ``iwerne_cabac``
+     - whole sign-off, OPEN (mutants)
+     - +28.9
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 29,041 die
+   * - 17 four-engine signoff
+     - ``cabac_enh_x4``
+     - release sign-off, FAIL (mutants, 25 of 30)
+     - +35.1
+     - 0
+     - +2.7
+     - 
+     - 0
+     - 19,748.6 die
+   * - 17 four-engine signoff
+     - ``iwerne_cabac_x4``
+     - whole sign-off, unfinished (rtl running; mutants OPEN)
+     - pass
+     - 0
+     - pass
+     - 
+     - 0
+     - 40,187.6 die
