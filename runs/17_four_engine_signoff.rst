@@ -167,11 +167,21 @@ The mutant check caught 21 of 30 and 18 of 20 in control logic. Its
 survivors are 0, 1, 2, 7, 8, 17, 20 and 24, and the check's own proof
 decided 28 this time, which the pending row still counts as a survivor
 proved by ``make mutant-proofs``. The static drop of the top is 0.88% on
-VDD and 0.49% on VDD_ENH (the run's IR logs). Its rtl check was still
-running at 11:40, so the run had not ended when this record was written,
-and its levels, goals and record checks and its figures line are not
-known. ``runs/signoff.csv`` therefore still holds the top's rows of run
-14.
+VDD and 0.49% on VDD_ENH (the run's IR logs). The run ended after the
+first version of this record was written::
+
+   PASS  rtl          7 of 7 items passed, 11860 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cabac_enh: build/signoff/cabac_enh_x4/report.json says FAIL
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL iwerne_cabac_x4 (not signed off): 27 passed; failed: levels; open: mutants
+
+Setup is +29.5 ps and hold +9.4 ps on the top's own paths, 83.22 mW with
+the partition, 44,832 cells after synthesis, and the die meets its goal.
+In the rtl check 194 of 31,941 compare points rest on random cycles. The
+check of levels failed only on the partition's failed release run. The
+figures that ``--record`` wrote into ``runs/signoff.csv`` were not
+committed, so the file still holds the top's rows of run 14.
 
 ``make checks PRODUCT=_x4``, run beside the rtl check on the same
 layouts, passed, flat timing among them (6 runs, 0 failures).
@@ -179,8 +189,8 @@ layouts, passed, flat timing among them (6 runs, 0 failures).
 Not run
 -------
 
-- The partition's release run with the bench of 7a0c662, the end of the
-  top's whole run, ``make ir-maps PRODUCT=_x4`` and ``make handoff
+- The partition's release run with the bench of 7a0c662, a top's run
+  after it, ``make ir-maps PRODUCT=_x4`` and ``make handoff
   PRODUCT=_x4`` on these layouts. The four-engine IR maps and
   ``doc/handoff_x4.sha256`` are still those of run 14.
 - No ECO or metal change was made in runs 16 and 17, so no such script

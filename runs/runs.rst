@@ -300,10 +300,10 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 19,748.6 die
    * - 17 four-engine signoff
      - ``iwerne_cabac_x4``
-     - whole sign-off, unfinished (rtl running; mutants OPEN)
-     - pass
+     - whole sign-off, FAIL (levels), OPEN (mutants)
+     - +29.5
      - 0
-     - pass
+     - +9.4
      - 
      - 0
      - 40,187.6 die
