@@ -766,8 +766,9 @@ base slice is held until the enhancement engine has retired every earlier
 command, or holds only the first slice of the new access unit, because the
 slice it was decoding would otherwise read the new access unit's store. A
 coupled enhancement slice with ``au_start`` that is taken while such a base
-slice is held is not rejected: it is held too and belongs to the new access
-unit. A core reset clears the suspension.
+slice is held is not rejected, unless an enhancement start was refused during
+the suspension (below): it is held too and belongs to the new access unit. A
+core reset clears the suspension.
 
 An access unit of pair k opens when a coupled base slice with ``au_start``
 is taken while coupling is in use, and stays open until the next such
@@ -792,15 +793,26 @@ of an access unit in step:
   and the source must keep offering beats to both engines. An access unit
   without enhancement slices is sent uncoupled.
 - Any rejected coupled enhancement descriptor suspends the pair, whatever
-  its code.
+  its code, except in an access unit that is decoded without coupling
+  (below).
 
 A coupled enhancement slice with ``au_start`` that is rejected with code 4
-while the pair is suspended and its COUPLING_ENABLE bit is set counts as the
-enhancement start of the access unit that ends the suspension, whose
-enhancement side has then begun. A later coupled enhancement slice with
-``au_start`` takes its place if it is taken before the coupled base slice
-with ``au_start`` of the next access unit, and starts the next access unit
-otherwise.
+while the pair is suspended and its COUPLING_ENABLE bit is set is the
+enhancement start of the access unit that ends the suspension. That access
+unit is decoded without coupling, because its base engine would otherwise
+wait for enhancement macroblocks that never come, and its enhancement layer
+is not decoded:
+
+- Its base slices are decoded uncoupled, and it opens no coupled access
+  unit. The next coupled base slice with ``au_start`` opens one, and is not
+  held.
+- Its coupled enhancement slices without ``au_start`` are rejected with
+  code 4 and leave the pair as it is.
+- A coupled enhancement slice with ``au_start`` that is taken after its
+  first base slice has left the dispatcher starts the next access unit, and
+  is held until the base engine has started that unit. The dispatcher cannot
+  tell such a slice from a second copy of the refused start, so the source
+  must not send the refused start again.
 
 The SVC elements of a layer 1 macroblock come in this order: all
 motion_prediction_flag_l0, then all motion_prediction_flag_l1, after the
