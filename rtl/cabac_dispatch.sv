@@ -61,10 +61,12 @@ module cabac_dispatch
 
   // Base side of a pair's open access unit. In AU_OPEN a coupled base slice
   // with au_start has been forwarded but its engine has not started it.
+  // AU_LOST is a unit decoded uncoupled because its enhancement start was refused.
   typedef enum logic [1:0] {
     AU_NONE,
     AU_OPEN,
-    AU_STARTED
+    AU_STARTED,
+    AU_LOST
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -140,12 +142,12 @@ module cabac_dispatch
 
   // events from the engines to their pairs
   logic [ENGINES-1:0]        ev_base_begin; // coupled base slice opens an access unit
-  logic [ENGINES-1:0]        ev_uncouple;   // coupled base slice forwarded uncoupled
+  logic [ENGINES-1:0]        ev_uncouple;   // coupled base slice forwarded uncoupled closes the unit
+  logic [ENGINES-1:0]        ev_base_lost;  // coupled base slice opens a unit after a refused start
   logic [ENGINES-1:0]        ev_enh_begin;  // coupled enhancement slice with au_start forwarded
   logic [ENGINES-1:0]        ev_enh_join;   // coupled enhancement slice without au_start forwarded
   logic [ENGINES-1:0]        ev_suspend;    // coupled enhancement slice rejected
   logic [ENGINES-1:0]        ev_start_lost; // enhancement start rejected because the pair is suspended
-  logic [ENGINES-1:0]        ev_start_kept; // enhancement start taken for the open or the held access unit
   logic [ENGINES-1:0]        release_now;   // a held descriptor leaves stage 1 this cycle
   logic [PAIRS-1:0]          enh_done;
   logic [PAIRS-1:0]          enh_idle;
@@ -269,12 +271,14 @@ module cabac_dispatch
     end
 
     action_t  action;
+    logic     lost_begin;
     logic [3:0] reject_code;
     logic     releasing;
     logic     north_blocked;
 
     always_comb begin
       action = ACT_FORWARD;
+      lost_begin = 1'b0;
       reject_code = field_code;
       if (field_code != ERR_NONE) begin
         action = ACT_REJECT;
@@ -289,26 +293,28 @@ module cabac_dispatch
             // A slice that ends a suspension waits until the enhancement engine has retired the
             // slice it was decoding, which would otherwise read the new access unit's store.
             if (pair_phase == AU_OPEN
-                || (pair_phase == AU_STARTED && ((!pair_begun && !pair_lost) || !pair_done))
+                || (pair_phase == AU_STARTED && (!pair_begun || !pair_done))
                 || (pair_suspended && !pair_idle && !pair_done)) begin
               action = ACT_HOLD;
+            end else if (pair_suspended && pair_lost) begin
+              action = ACT_UNCOUPLE;
+              lost_begin = 1'b1;
             end
-          end else if (pair_phase == AU_NONE) begin
+          end else if (pair_phase == AU_NONE || pair_phase == AU_LOST) begin
             action = ACT_UNCOUPLE;
           end
         end else begin
           reject_code = ERR_COUPLING;
           // A held base slice with au_start ends the suspension once it leaves, so the first
-          // enhancement slice of its access unit waits for it.
-          if (!pair_enabled || (pair_suspended && !(au_start && pair_base_held))) begin
+          // enhancement slice of its access unit waits for it, unless that unit's start was
+          // already refused.
+          if (!pair_enabled || (pair_suspended && !(au_start && pair_base_held && !pair_lost))) begin
             action = ACT_REJECT;
           end else if (au_start) begin
-            // Once the open unit's start was refused during the suspension that the unit ended, a
-            // start that comes while the next unit's base slice waits belongs to that next unit.
-            if (pair_phase != AU_STARTED || pair_begun || (pair_lost && pair_base_held)) begin
+            if (pair_phase != AU_STARTED || pair_begun) begin
               action = ACT_HOLD;
             end
-          end else if (pair_phase == AU_NONE) begin
+          end else if (pair_phase == AU_NONE || pair_phase == AU_LOST) begin
             action = ACT_REJECT;
           end else if (pair_phase == AU_OPEN) begin
             // the store reads as zeros until the base engine has started the unit
@@ -343,14 +349,15 @@ module cabac_dispatch
     assign rejecting = (s0_eval || s1_eval) && action == ACT_REJECT;
 
     assign ev_base_begin[e] = !ENH && forwarding && coupled && action == ACT_FORWARD && au_start;
-    assign ev_uncouple[e] = !ENH && forwarding && coupled && action == ACT_UNCOUPLE;
+    assign ev_uncouple[e] = !ENH && forwarding && coupled && action == ACT_UNCOUPLE && !lost_begin
+                            && (au_start || pair_phase != AU_LOST);
+    assign ev_base_lost[e] = !ENH && forwarding && coupled && lost_begin;
     assign ev_enh_begin[e] = ENH && forwarding && coupled && au_start;
     assign ev_enh_join[e] = ENH && forwarding && coupled && !au_start;
-    assign ev_suspend[e] = ENH && rejecting && coupled;
+    // a unit decoded uncoupled refuses its own enhancement slices without a suspension
+    assign ev_suspend[e] = ENH && rejecting && coupled && (au_start || pair_phase != AU_LOST);
     assign ev_start_lost[e] = ev_suspend[e] && au_start && field_code == ERR_NONE && !down
                               && pair_enabled && pair_suspended;
-    assign ev_start_kept[e] = ENH && s0_eval && action != ACT_REJECT && coupled && au_start
-                              && (!pair_base_held || pair_suspended);
 
     // BEAT HANDLING
     logic beat_forward;
@@ -601,7 +608,7 @@ module cabac_dispatch
         // enhancement slice can wait for its base slice from the start
         if (enh_stop || ev_suspend[ENH_E]) begin
           suspended[k] <= 1'b1;
-        end else if (ev_base_begin[BASE_E]) begin
+        end else if (ev_base_begin[BASE_E] || ev_base_lost[BASE_E]) begin
           suspended[k] <= 1'b0;
         end
 
@@ -613,6 +620,8 @@ module cabac_dispatch
         end else if (ev_base_begin[BASE_E]) begin
           phase[k] <= AU_OPEN;
           enh_begun[k] <= 1'b0;
+        end else if (ev_base_lost[BASE_E]) begin
+          phase[k] <= AU_LOST;
         end else begin
           if (base_au_begin[k] && phase[k] == AU_OPEN) begin
             phase[k] <= AU_STARTED;
@@ -622,18 +631,18 @@ module cabac_dispatch
           end
         end
 
-        // A refused start stays with the access unit that ends the suspension
-        if (enh_stop || (ev_suspend[ENH_E] && !suspended[k]) || ev_start_kept[ENH_E]) begin
+        // A refused start is kept only while suspended, for the access unit that ends the suspension
+        if (enh_stop || ev_base_lost[BASE_E]) begin
           start_lost[k] <= 1'b0;
         end else if (ev_start_lost[ENH_E]) begin
           start_lost[k] <= 1'b1;
-        end else if (ev_base_begin[BASE_E] && !suspended[k]) begin
-          start_lost[k] <= 1'b0;
         end
 
         coupling_on[k] <= phase[k] == AU_STARTED && !suspended[k];
       end
     end
+
+    assert property (@(posedge clk) disable iff (!checking) !start_lost[k] || suspended[k]);
   end
 
 endmodule
