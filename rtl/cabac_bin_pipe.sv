@@ -29,6 +29,7 @@ module cabac_bin_pipe
   input  logic         req_valid,
   input  logic [1:0]   req_kind,
   input  logic [9:0]   req_addr,
+  input  logic         req_pending,      // req_addr holds a request, shown or held for record room
   output logic         bin_valid,
   output logic         bin_value,
   output logic         window_ok,        // the bit window holds the request's bits
@@ -175,6 +176,7 @@ module cabac_bin_pipe
   logic [WORDS-1:0] fetch_match;
   logic [WORDS-1:0] alt_match;
   logic             req_hit;
+  logic             req_kept;
   logic [6:0]       model;
 
   assign req_word = req_addr[9:3];
@@ -191,6 +193,12 @@ module cabac_bin_pipe
   end
 
   assign req_hit = |req_match;
+
+  // A request that the parser holds while the record buffer is full counts
+  // as shown for the read port and the victim choice. Otherwise the fills of
+  // its successors' hints can evict its word over the stall, and the word is
+  // read again once room returns.
+  assign req_kept = req_valid || req_pending;
 
   // BIN LOOP
   logic       regular;
@@ -238,7 +246,7 @@ module cabac_bin_pipe
   logic       fetch_go;
   logic [6:0] read_word;
 
-  assign demand = req_valid && regular && !req_hit && !(inflight_q && inflight_word_q == req_word);
+  assign demand = req_kept && regular && !req_hit && !(inflight_q && inflight_word_q == req_word);
   assign fetch_need = fetch_valid && !(|fetch_match) && !(inflight_q && inflight_word_q == fetch_word);
   assign alt_need = alt_valid_q && !(|alt_match) && !(inflight_q && inflight_word_q == alt_word_q);
   assign read_go = image_done && (demand || fetch_need || alt_need);
@@ -317,7 +325,7 @@ module cabac_bin_pipe
   end
 
   always_comb begin
-    candidate = ~((req_match & {WORDS{req_valid}}) | (fetch_match & {WORDS{fetch_valid}})
+    candidate = ~((req_match & {WORDS{req_kept}}) | (fetch_match & {WORDS{fetch_valid}})
                   | (alt_match & {WORDS{alt_valid_q}}));
     free = candidate & ~entry_valid_q;
     for (int i = 0; i < WORDS; i++) begin

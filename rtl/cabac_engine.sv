@@ -102,6 +102,7 @@ module cabac_engine #(
   logic         req_valid;
   logic [1:0]   req_kind;
   logic [9:0]   req_addr;
+  logic         req_pending;
   logic         bin_valid;
   logic         bin_value;
   logic         window_ok;
@@ -134,6 +135,7 @@ module cabac_engine #(
     .req_valid       (req_valid),
     .req_kind        (req_kind),
     .req_addr        (req_addr),
+    .req_pending     (req_pending),
     .bin_valid       (bin_valid),
     .bin_value       (bin_value),
     .window_ok       (window_ok),
@@ -211,6 +213,7 @@ module cabac_engine #(
     .req_valid       (req_valid),
     .req_kind        (req_kind),
     .req_addr        (req_addr),
+    .req_pending     (req_pending),
     .bin_valid       (bin_valid),
     .bin_value       (bin_value),
     .pcm_req         (pcm_req),

@@ -19,6 +19,7 @@ module cabac_mb_parser #(
   output logic         req_valid,
   output logic [1:0]   req_kind,
   output logic [9:0]   req_addr,
+  output logic         req_pending,      // req_addr holds a request, shown or held for record room
   input  logic         bin_valid,
   input  logic         bin_value,
   // I_PCM samples
@@ -1534,6 +1535,7 @@ module cabac_mb_parser #(
   // OUTPUTS
   assign req_kind = cur.req_kind;
   assign req_addr = cur.req_addr;
+  assign req_pending = cur.step == S_BIN && cur.req;
   assign rec_push = cur.rec_push && !bin_overrun;
   assign rec_kind = cur.rec_kind;
   assign rec_index = cur.rec_index;
