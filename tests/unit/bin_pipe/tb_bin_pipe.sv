@@ -82,6 +82,7 @@ module tb_bin_pipe;
     .data_exhausted  (data_exhausted),
     .slice_done      (slice_done),
     .req_valid       (req_valid),
+    .req_pending     (req_valid),
     .req_kind        (req_kind),
     .req_addr        (req_addr),
     .bin_valid       (bin_valid),
