@@ -1282,7 +1282,10 @@ module cabac_mb_parser #(
       .avail_b        (flow[g].avail_b),
       .cur_intra      (flow[g].intra),
       .prev_qpd_nz    (flow[g].prev_qpd_nz),
-      .base_residual  (il_rec[18]),
+      // An uncoupled slice takes the base record as zeros here, because il_rec is cleared only at
+      // the end of a macroblock's first cycle, in which S_BM_INFER can already start
+      // residual_prediction_flag.
+      .base_residual  (il_coupled && il_rec[18]),
       .left_flags     (left_view),
       .top_flags      (top_view),
       .left_mvd       (left_mvd),
