@@ -1186,8 +1186,14 @@ module cabac_mb_parser #(
                   n.small_parts = 1'b1;
                 end
               end
-              n.motion_first = 1'b1;
-              n.step = S_MOTION;
+              // The motion loops are left at once after four B_Direct_8x8, which have no
+              // motion item, to keep the switch to the next element within its limit.
+              if (slice_b && cur.sub_types == 16'd0) begin
+                n = leave_motion(n);
+              end else begin
+                n.motion_first = 1'b1;
+                n.step = S_MOTION;
+              end
             end
           end
 

@@ -212,7 +212,7 @@ module cabac_se_predict (
       end
       E_SUB_P, E_SUB_B: begin
         first = motion_first;
-        second = v.pos[0] ? 7'd14 : motion_second;
+        second = v.pos[0] ? ((layer_svc && v.pos[3]) ? 7'd52 : 7'd14) : motion_second;
       end
       E_MOTION_PRED: begin
         first = refs_any ? 7'd10 : 7'd8;
