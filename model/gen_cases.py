@@ -1884,13 +1884,68 @@ def set_slow_sink(seed):
     return cases
 
 
+# Uncoupled layer 1 slices that infer base_mode_flag as 1 and decode residual_prediction_flag, each
+# after a coupled slice of its engine whose last macroblock read a base record with residual.
+INFERRED_BASE = dict(adaptive_base_mode=0, default_base_mode=1, adaptive_residual_prediction=1,
+                     num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1)
+RESIDUAL_BASE = dict(MIXED, skip=0.0, intra=0.0, pcm=0.0, cbp_luma=1.0, cbf=0.3, coefficients=1.0,
+                     qp_change=0.0)
+READING_ENH = dict(MIXED, skip=0.0, intra=0.0, pcm=0.0, base_mode=0.5, cbp_luma=0.4, cbf=0.5)
+INFERRED_FIRST = dict(MIXED, skip=0.0, intra=0.0, pcm=0.0, cbp_luma=0.5)
+INFERRED_REST = dict(MIXED, skip=0.3, intra=0.1, pcm=0.0, cbp_luma=0.5)
+
+
+def inferred_base_slice(cases, rng, engine, slice_type, slice_id, note):
+    """The first macroblock is coded, and contexts 421 and 422 have opposite valMPS at the highest
+    state, so its residual_prediction_flag decoded with the other context takes the other value."""
+    width = rng.choice((4, 9, 30))
+    count = rng.randrange(6, 10)
+    desc = Descriptor(slice_type=slice_type, layer=1, first_mb=width * rng.randrange(0, 3), mb_count=count,
+                      pic_width_mbs=width, slice_qp=rng.randrange(24, 34), transform_8x8_mode=1,
+                      slice_id=slice_id & 0xFF, **INFERRED_BASE)
+    image = bytearray(random_image(rng))
+    mps = rng.randrange(2)
+    image[cm.ADDR_RESIDUAL_PRED] = 62 | mps << 6
+    image[cm.ADDR_RESIDUAL_PRED + 1] = 62 | (1 - mps) << 6
+    first = Content(rng, INFERRED_FIRST)
+    mbs = macroblock_runs(desc, [(1, first), (count - 1, Content(rng, INFERRED_REST))])
+    mbs[0].residual_pred = 1 - mps
+    build_slice(cases, engine, desc, bytes(image), mbs, first, padding_rng=rng, note=note)
+
+
+def set_inferred_base(seed):
+    """Uncoupled layer 1 I, P and B slices with base_mode_flag inferred as 1 on each enhancement engine,
+    the first after the reset and the others right after a coupled slice whose base records all show
+    residual."""
+    rng = random.Random(seed)
+    cases = CaseSet("inferred_base", coupling=True)
+    images = (random_image(rng), random_image(rng))
+    slice_id = 0x90
+    for pair in range(cm.PAIRS):
+        enhancement_engine = cm.pair_engines(pair)[1]
+        inferred_base_slice(cases, rng, enhancement_engine, SLICE_I, slice_id, "base mode inferred, first slice")
+        slice_id += 1
+        for slice_type in (SLICE_I, SLICE_P, SLICE_B, SLICE_I, SLICE_P, SLICE_B):
+            records = {}
+            width = rng.choice((6, 8))
+            coupled_base(cases, rng, SLICE_P, 0, [(2 * width, Content(rng, RESIDUAL_BASE))], width, 0, 1, slice_id,
+                         images[0], records, pair)
+            count = rng.randrange(width, 2 * width + 1)
+            coupled_enhancement(cases, rng, SLICE_P, 0, [(count, Content(rng, READING_ENH))], width, 0, 1,
+                                slice_id + 1, images[1], records, pair=pair)
+            inferred_base_slice(cases, rng, enhancement_engine, slice_type, slice_id + 2,
+                                "base mode inferred, after a coupled slice")
+            slice_id += 3
+    return cases
+
+
 # BIN TRACES
 # Only engine 2's slices that decode without error are traced. A coupled
 # slice is traced with the base records of its access unit, and only in the
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd", "motion_mix", "svc_switch", "slow_sink")
+          "large_mvd", "motion_mix", "svc_switch", "slow_sink", "inferred_base")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -2140,7 +2195,7 @@ def write_trace(cases, path):
 # each coupled base slice of engine 0 with the records it writes, and each
 # command of engine 2.
 
-STORED = ("svc_1to1", "svc_2to1", "svc_store", "workload")
+STORED = ("svc_1to1", "svc_2to1", "svc_store", "workload", "inferred_base")
 STORE_WRITE, STORE_START, STORE_COMMAND = 0, 1, 2
 COMMAND_SUSPEND = 1
 
@@ -2208,6 +2263,7 @@ SETS = {
     "motion_mix": set_motion_mix,
     "svc_switch": set_svc_switch,
     "slow_sink": set_slow_sink,
+    "inferred_base": set_inferred_base,
 }
 
 
