@@ -1939,13 +1939,78 @@ def set_inferred_base(seed):
     return cases
 
 
+# Macroblocks without a motion item, so that the parser goes from sub_mb_type or mb_type to the next
+# element without an mvd or ref_idx between.
+NO_MOTION_B = dict(MIXED, skip=0.1, intra=0.05, pcm=0.0, b_types=(0.3, 0.0, 0.0, 0.7), base_mode=0.15,
+                   cbp_luma=0.5, cbf=0.5, coefficients=1.2, qp_change=0.1)
+NO_MOTION_P = dict(MIXED, skip=0.1, intra=0.5, pcm=0.0, base_mode=0.4, cbp_luma=0.5, cbf=0.5,
+                   coefficients=1.2, qp_change=0.1)
+
+
+class AllDirect(Content):
+    """B_8x8 macroblocks whose four sub-macroblocks are all B_Direct_8x8."""
+
+    def b_sub_type(self):
+        return 0
+
+
+def set_no_motion(seed):
+    """B_8x8 macroblocks with four B_Direct_8x8, B_Direct_16x16, intra and base-mode macroblocks on
+    engine 2, in uncoupled and coupled layer 1 slices and in second-view slices."""
+    rng = random.Random(seed)
+    cases = CaseSet("no_motion", coupling=True)
+    slice_id = 0xA0
+    refs = dict(num_ref_idx_l0_minus1=1, num_ref_idx_l1_minus1=1)
+    plan = [
+        (SLICE_B, 1, dict(adaptive_base_mode=1, adaptive_residual_prediction=1, **refs), NO_MOTION_B,
+         "base mode and residual prediction decoded"),
+        (SLICE_B, 1, dict(ADAPTIVE, **refs), NO_MOTION_B, "every SVC flag decoded"),
+        (SLICE_B, 1, dict(adaptive_base_mode=1, default_residual_prediction=1, **refs), NO_MOTION_B,
+         "residual prediction inferred"),
+        (SLICE_B, 1, dict(DEFAULTS, adaptive_residual_prediction=1, **refs), NO_MOTION_B,
+         "base mode inferred as 0, residual prediction decoded"),
+        (SLICE_P, 1, dict(adaptive_base_mode=1, adaptive_residual_prediction=1, **refs), NO_MOTION_P,
+         "intra and base-mode macroblocks"),
+        (SLICE_B, 2, refs, NO_MOTION_B, "second view"),
+        (SLICE_P, 2, refs, NO_MOTION_P, "second view, intra macroblocks"),
+    ]
+    for slice_type, layer, fields, profile, note in plan:
+        width = rng.choice((5, 12, 40))
+        count = rng.randrange(16, 24)
+        desc = Descriptor(slice_type=slice_type, layer=layer, first_mb=width * rng.randrange(0, 3), mb_count=count,
+                          pic_width_mbs=width, slice_qp=rng.randrange(24, 34), transform_8x8_mode=rng.randrange(2),
+                          direct_8x8_inference=rng.randrange(2), slice_id=slice_id, **fields)
+        content = AllDirect(rng, profile)
+        image = trained_image(rng, B_QP28 if slice_type == SLICE_B else P_QP28, slice_type, layer=layer)
+        build_slice(cases, cm.ENHANCEMENT_ENGINE, desc, image, content.macroblocks(desc, count), content,
+                    padding_rng=rng, note=note)
+        slice_id += 1
+
+    # the same B macroblocks in coupled units, whose base records the store gives
+    for base_type in (SLICE_P, SLICE_I):
+        records = {}
+        width = 8
+        coupled_base(cases, rng, base_type, 0, [(3 * width, Content(rng, dict(MIXED, pcm=0.0)))], width, 0, 1,
+                     slice_id, random_image(rng), records)
+        count = 3 * width
+        desc = Descriptor(slice_type=SLICE_B, layer=1, first_mb=0, mb_count=count, pic_width_mbs=width, coupled=1,
+                          au_start=1, transform_8x8_mode=1, slice_id=slice_id + 1, adaptive_base_mode=1,
+                          adaptive_residual_prediction=1, **refs)
+        content = AllDirect(rng, NO_MOTION_B)
+        build_slice(cases, cm.ENHANCEMENT_ENGINE, desc, random_image(rng),
+                    content.macroblocks(desc, count, records), content, records, padding_rng=rng,
+                    note="coupled enhancement")
+        slice_id += 2
+    return cases
+
+
 # BIN TRACES
 # Only engine 2's slices that decode without error are traced. A coupled
 # slice is traced with the base records of its access unit, and only in the
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd", "motion_mix", "svc_switch", "slow_sink", "inferred_base")
+          "large_mvd", "motion_mix", "svc_switch", "slow_sink", "inferred_base", "no_motion")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -2195,7 +2260,7 @@ def write_trace(cases, path):
 # each coupled base slice of engine 0 with the records it writes, and each
 # command of engine 2.
 
-STORED = ("svc_1to1", "svc_2to1", "svc_store", "workload", "inferred_base")
+STORED = ("svc_1to1", "svc_2to1", "svc_store", "workload", "inferred_base", "no_motion")
 STORE_WRITE, STORE_START, STORE_COMMAND = 0, 1, 2
 COMMAND_SUSPEND = 1
 
@@ -2264,6 +2329,7 @@ SETS = {
     "svc_switch": set_svc_switch,
     "slow_sink": set_slow_sink,
     "inferred_base": set_inferred_base,
+    "no_motion": set_no_motion,
 }
 
 
