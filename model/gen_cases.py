@@ -2004,13 +2004,41 @@ def set_no_motion(seed):
     return cases
 
 
+# Base-mode macroblocks that decode residual_prediction_flag next, sent behind a sink of any speed.
+SINK_BASE_MODE = dict(MIXED, skip=0.1, intra=0.05, pcm=0.0, base_mode=0.8, cbp_luma=0.6, cbf=0.6,
+                      coefficients=2.0, qp_change=0.1)
+
+
+def set_sink_base_mode(seed):
+    """Uncoupled layer 1 P and B slices for each enhancement engine with base_mode_flag and
+    residual_prediction_flag decoded, most macroblocks in base mode."""
+    rng = random.Random(seed)
+    cases = CaseSet("sink_base_mode")
+    slice_id = 0xD0
+    fields = dict(adaptive_base_mode=1, adaptive_residual_prediction=1, num_ref_idx_l0_minus1=1,
+                  num_ref_idx_l1_minus1=1)
+    for engine in cm.ENHANCEMENT_ENGINES:
+        for number, slice_type in enumerate((SLICE_P, SLICE_B, SLICE_P, SLICE_B, SLICE_P, SLICE_B)):
+            width = rng.choice((6, 11, 40))
+            count = rng.randrange(30, 40)
+            desc = Descriptor(slice_type=slice_type, layer=1, first_mb=width * rng.randrange(0, 3), mb_count=count,
+                              pic_width_mbs=width, slice_qp=rng.randrange(22, 34), transform_8x8_mode=number % 2,
+                              slice_id=slice_id, **fields)
+            content = Content(rng, SINK_BASE_MODE)
+            image = random_image(rng) if number < 2 else trained_image(rng, SINK_BASE_MODE, slice_type, layer=1)
+            build_slice(cases, engine, desc, image, content.macroblocks(desc, count), content, padding_rng=rng,
+                        note="uncoupled layer 1, base mode mostly 1")
+            slice_id += 1
+    return cases
+
+
 # BIN TRACES
 # Only engine 2's slices that decode without error are traced. A coupled
 # slice is traced with the base records of its access unit, and only in the
 # sets whose store writes the partition bench plays.
 
 TRACED = ("p_basic", "b_basic", "svc_1to1", "svc_2to1", "svc_store", "narrow", "enh_switch", "workload", "peak",
-          "large_mvd", "motion_mix", "svc_switch", "slow_sink", "inferred_base", "no_motion")
+          "large_mvd", "motion_mix", "svc_switch", "slow_sink", "inferred_base", "no_motion", "sink_base_mode")
 
 MEASURE_NONE, MEASURE_SWITCH, MEASURE_MAP, MEASURE_STORE = 0, 1, 2, 3
 DROP_NONE, DROP_SLICE_START, DROP_SLICE_END, DROP_PCM, DROP_MOTION_PRED = range(5)
@@ -2330,6 +2358,7 @@ SETS = {
     "slow_sink": set_slow_sink,
     "inferred_base": set_inferred_base,
     "no_motion": set_no_motion,
+    "sink_base_mode": set_sink_base_mode,
 }
 
 
