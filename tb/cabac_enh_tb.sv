@@ -15,6 +15,11 @@ module cabac_enh_tb;
   // a cycle, and those cycles count in the switch, since they are the engine's own work.
   localparam logic [3:0] AFTER_INFERRED = 4'd4;
   localparam int KBIN_BUDGET = 1300;    // cycles per 1,000 bins in the sustained phase
+  // A sink that takes a beat of four records in a share f of the cycles, from three engines, gives
+  // each engine four credits in 3/f cycles: 30 at one beat in ten, 9 to 60 at 35% to 5%.
+  localparam int SINK_WINDOW = 30;
+  localparam int SINK_WINDOW_FAST = 9;
+  localparam int SINK_WINDOW_SLOW = 60;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int MAX_MESSAGES = 20;
   localparam int BUSY_SETTLE = 16;      // cycles from the last END record to busy low
@@ -158,7 +163,8 @@ module cabac_enh_tb;
     int    gap;           // idle cycles after the command
     int    store_gate;    // store events to issue before the command goes out, -1 for none
     bit    suspend;       // coupling is dropped halfway through the slice
-    bit    slow_sink;     // record credits come back four in 30 cycles
+    bit    slow_sink;     // record credits come back four in sink_window cycles
+    int    sink_window;
     int    phase;
     logic [127:0] descriptor;
   } job_t;
@@ -346,6 +352,7 @@ module cabac_enh_tb;
     job.store_gate = -1;
     job.suspend = 1'b0;
     job.slow_sink = 1'b0;
+    job.sink_window = SINK_WINDOW;
     job.phase = phase;
     job.descriptor = desc;
     job.gap = ($urandom_range(0, 3) == 0) ? $urandom_range(20, 200) : $urandom_range(0, 3);
@@ -408,12 +415,16 @@ module cabac_enh_tb;
     for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
   endtask
 
-  // Traced slices of engine 2 behind the same slow sink.
-  task automatic load_sink_traced(string name);
+  // Traced slices of engine 2 behind the same slow sink, or behind a sink whose speed each slice
+  // draws anew.
+  task automatic load_sink_traced(string name, bit any_speed = 1'b0);
     int first;
     first = jobs.size();
     load_traced(name, 0);
-    for (int i = first; i < jobs.size(); i++) jobs[i].slow_sink = 1'b1;
+    for (int i = first; i < jobs.size(); i++) begin
+      jobs[i].slow_sink = 1'b1;
+      if (any_speed) jobs[i].sink_window = $urandom_range(SINK_WINDOW_FAST, SINK_WINDOW_SLOW);
+    end
   endtask
 
   // BIN TRACE
@@ -689,9 +700,7 @@ module cabac_enh_tb;
         if (credit_due.size() != 0 && credit_due[$] > due) due = credit_due[$];
         credit_due.push_back(due);
       end
-      // A sink that takes one beat of four records in ten cycles from three engines gives each
-      // of them four credits in 30 cycles.
-      if (credit_due.size() != 0 && credit_due[0] <= cycle && !(slow_sink_now() && cycle % 30 >= 4)) begin
+      if (credit_due.size() != 0 && credit_due[0] <= cycle && !sink_closed()) begin
         rec_credit[lane] <= 1'b1;
         void'(credit_due.pop_front());
       end
@@ -842,6 +851,11 @@ module cabac_enh_tb;
 
   function automatic bit slow_sink_now();
     return ending_job < jobs.size() && jobs[ending_job].slow_sink;
+  endfunction
+
+  // A slow sink gives its four credits in the first cycles of each window.
+  function automatic bit sink_closed();
+    return slow_sink_now() && cycle % jobs[ending_job].sink_window >= 4;
   endfunction
 
   function automatic logic [127:0] descriptor_of_job(int job);
@@ -1262,6 +1276,14 @@ module cabac_enh_tb;
         load_sink_traced("slow_sink");
         judge_latency = 1'b0;
         judge_flags = 1'b1;
+      end
+      "inferred_base": load_coupled("inferred_base", 0);
+      "no_motion": load_coupled("no_motion", 0);
+      // Records and bins only: the engine monitor judges the switches, since a stall of the record
+      // queue cannot be seen here, and the flags are left to slow_sink and slow_switch.
+      "sink_base_mode": begin
+        load_sink_traced("sink_base_mode", 1'b1);
+        judge_latency = 1'b0;
       end
       // A listed miss: it fails on the current RTL, so the design files do not run it.
       "slow_switch": begin
