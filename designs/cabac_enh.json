@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=inter",
-      "+test=layer1",
+      "+test=inferred_base+layer1+no_motion+sink_base_mode",
       "+test=base_mode",
       "+test=coupled",
       "+test=coupled +seed=2",

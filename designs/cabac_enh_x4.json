@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=inter+motion",
-      "+test=layer1",
+      "+test=inferred_base+layer1+no_motion+sink_base_mode",
       "+test=base_mode",
       "+test=coupled",
       "+test=coupled +seed=2",
