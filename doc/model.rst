@@ -87,9 +87,11 @@ has three files. ``SET.in.hex`` holds the beats, ``SET.out.hex`` the expected
 records and ``SET.txt`` a summary of the slices with engine, macroblock count
 and bins. The sets whose bins the partition testbench judges (p_basic,
 b_basic, svc_1to1, svc_2to1, svc_store, narrow, enh_switch, large_mvd,
-motion_mix, svc_switch, workload and peak) also have ``SET.bins.hex``, the per-bin trace
+motion_mix, svc_switch, slow_sink, inferred_base, no_motion, sink_base_mode,
+workload and peak) also have ``SET.bins.hex``, the per-bin trace
 of engine 2's slices. The sets with coupled access units that it sends
-(svc_1to1, svc_2to1, svc_store and workload) also have ``SET.il.hex``, the
+(svc_1to1, svc_2to1, svc_store, inferred_base, no_motion and workload) also
+have ``SET.il.hex``, the
 store records that base engine 0 writes, in case file order with engine 2's
 commands. Both files are
 described in "Testbench", section Partition testbench. The hex files start
@@ -322,6 +324,31 @@ pair 0 suspended.
        behind a slow sink
      - 0x0
      - 15,555
+   * - inferred_base
+     - uncoupled layer 1 I, P and B slices for each enhancement engine with
+       base_mode_flag inferred as 1 and residual_prediction_flag decoded,
+       the first before any coupled slice and each of the others right
+       after a coupled slice of the same engine whose base records all show
+       residual; the first macroblock of each is coded, and contexts 421
+       and 422 stand at state 62 with opposite valMPS, so that the flag
+       decoded with the other context takes the other value
+     - 0x1
+     - 29,278
+   * - no_motion
+     - macroblocks without a motion item for engine 2: B_8x8 with four
+       B_Direct_8x8 and B_Direct_16x16 in layer 1 B slices with the SVC
+       flags decoded or inferred, intra and base-mode macroblocks in a
+       layer 1 P slice, the same shapes in second-view slices, and two
+       coupled access units whose enhancement B slices decode
+       base_mode_flag and residual_prediction_flag
+     - 0x1
+     - 21,621
+   * - sink_base_mode
+     - uncoupled layer 1 P and B slices for each enhancement engine with
+       base_mode_flag and residual_prediction_flag decoded and 80% of the
+       coded macroblocks in base mode; sent behind a sink of any speed
+     - 0x0
+     - 25,777
    * - enh_abort
      - three slices for engine 2: six I_NxN macroblocks without residual
        (about 28 records in few bytes each), then a P and a B slice; the

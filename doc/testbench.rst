@@ -903,7 +903,9 @@ Stimulus
        get at most four credits in every 30 cycles, as an engine does
        behind a sink that takes a beat in every tenth cycle from three
        engines. Every slice of the ``slow_sink`` pass gets its credits in
-       the same way.
+       the same way. In the ``sink_base_mode`` pass each slice draws a
+       window of 9 to 60 cycles for its four credits, as behind a sink
+       that takes a beat in 35% to 5% of the cycles
    * - ``il_start``, ``il_au_start``, ``il_width``, ``il_wr_valid``,
        ``il_wr_mb``, ``il_wr_data``
      - the store writes of base engine 0 from ``SET.il.hex``, stopped
@@ -1007,6 +1009,27 @@ Runs
        the flags judged as in ``slow_sink``. It fails on the current RTL
        and is in neither design file (see Listed miss below).
      - ``enh_switch``
+   * - ``+test=inferred_base``
+     - engine 2's uncoupled layer 1 slices with base_mode_flag inferred as
+       1 and residual_prediction_flag decoded, the first right after the
+       reset and the others each right after a coupled slice whose base
+       records show residual, with the store writes of base engine 0. A
+       flag decoded with a stale base record takes the other value.
+     - ``inferred_base``
+   * - ``+test=no_motion``
+     - macroblocks without a motion item (B_8x8 with four B_Direct_8x8,
+       B_Direct_16x16, intra and base mode) in uncoupled and coupled layer 1
+       slices and in second-view slices, with the store writes of base
+       engine 0, for the switch from sub_mb_type or mb_type to the next
+       element
+     - ``no_motion``
+   * - ``+test=sink_base_mode``
+     - engine 2's layer 1 P and B slices with base_mode_flag of 1 in most
+       macroblocks and residual_prediction_flag decoded, behind a sink of
+       a speed drawn for each slice. Only records and bins are judged, and
+       the switches are left to the engine monitor, because a stall of the
+       record queue cannot be seen at the ports.
+     - ``sink_base_mode``
 
 The dispatcher answers a rejected descriptor itself, so rejected commands
 are never sent. Bins are judged in the runs with traced sets, which are
@@ -1032,8 +1055,11 @@ fails the run at loading.
 
 At three engines there is one lane, so every run is a single pass, except
 the reset runs, which end with a pass of ``store_reset``, and the disable
-runs, which end with a pass of ``slow_sink``. The four-engine
-design file runs every test on both lanes, adds ``motion`` to the
+runs, which end with a pass of ``slow_sink``. In both design files the
+``layer1`` run is ``+test=inferred_base+layer1+no_motion+sink_base_mode``,
+so that inferred_base is the first pass after power-up and the design files
+keep their eleven and twelve runs, the most that sign-off takes. The
+four-engine design file runs every test on both lanes, adds ``motion`` to the
 ``inter`` run, and has ``+test=store_reset+errors +seed=2`` as its twelfth
 run, so that its own bench takes the motion, error, drain and emulation
 prevention cases to engine 3 as well. The ``workload`` run prints its figures from lane 0 and
@@ -1457,6 +1483,38 @@ on the synthesised and the final netlist, from three random starts and from
 all ones. The partition's power, taken in the peak window of the
 ``workload`` run, is 22.15 mW, as with the top-level bench.
 
+The ``inferred_base``, ``no_motion`` and ``sink_base_mode`` passes of the
+``layer1`` run fail on the RTL of 410ad16 at both engine counts:
+
+- ``inferred_base`` stops on the watchdog after the first bin of its first
+  slice, because the context of residual_prediction_flag is taken from a
+  base record that no read has written since power-up. Run behind the
+  ``layer1`` pass (``+test=layer1+inferred_base``), where that record is
+  known, the two I slices that follow a coupled slice decode the flag with
+  the other value on each lane. The P and B slices pass there, since
+  mb_skip_flag comes before the inferred base_mode_flag::
+
+    BENCH FAIL inferred_base engine 2 command 2: record 3 is 4c000001 (kind 0x13), expected 4c000000 (kind 0x13)
+
+- ``no_motion`` fails 66 checks on every lane. The engine monitor fails 57
+  switches from sub_mb_type to residual_prediction_flag of 5 to 8 cycles
+  (8 with 2 waits in the coupled slices) and 9 switches from sub_mb_type
+  to coded_block_pattern of 5 cycles, all in B_8x8 macroblocks with four
+  B_Direct_8x8::
+
+    BENCH FAIL switch to residual_prediction_flag took 7 cycles, limit 4 (no_motion engine 2 command 0, macroblock 24, bin 12)
+    engine 2: switch from element 7 (block 0, position 11) to 24 (block 0, position 0) took 7 cycles, 0 waits left out, the limit is 4
+
+- ``sink_base_mode`` passes the bench's checks, while the engine monitor
+  fails 10 switches from base_mode_flag to residual_prediction_flag on
+  lane 0 and 5 on lane 1, each of 5 cycles with 6 to 35 waits left out::
+
+    engine 2: switch from element 22 (block 3, position 2) to 24 (block 3, position 2) took 5 cycles, 33 waits left out, the limit is 4
+
+The mutant check runs without the monitors, so there only the first two
+passes count. With the three faults mended, the ``layer1`` run takes about
+2 s in the simulator at three engines and 3 s at four.
+
 Listed miss
 ~~~~~~~~~~~
 
@@ -1708,6 +1766,12 @@ Limits
   can hide a few cycles of that flag's cost.
 - The untraced ``slow_sink`` slices of engines 0 and 1 in the ``disable``
   pass are judged by the engine monitor alone.
+- The switches of the ``sink_base_mode`` pass are judged by the engine
+  monitor alone, so a word lost over a record queue stall shows neither in
+  the bench's messages nor in the mutant check.
+- The first slice of ``inferred_base`` meets a stale base record only in
+  the four-state simulation after power-up, where it is unknown. A stale
+  record left by a slice before a reset of the partition is not tried.
 - Isolation and scan are left to the top-level bench and the own checks
   ("Checks beside sign-off").
 - A wait for the aligner's bit window cannot be told from a slow switch.
