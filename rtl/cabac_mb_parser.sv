@@ -1378,10 +1378,12 @@ module cabac_mb_parser #(
     if (!rst_n) begin
       cur <= '0;
       req_valid <= 1'b0;
+      req_pending <= 1'b0;
       bin_taken <= 1'b0;
     end else begin
       cur <= chosen;
       req_valid <= (cur.step == S_BIN && bin_valid) ? option_req[bin_value] : idle_req;
+      req_pending <= chosen.step == S_BIN && chosen.req;
       bin_taken <= cur.step == S_BIN && bin_valid;
     end
   end
@@ -1544,7 +1546,6 @@ module cabac_mb_parser #(
   // OUTPUTS
   assign req_kind = cur.req_kind;
   assign req_addr = cur.req_addr;
-  assign req_pending = cur.step == S_BIN && cur.req;
   assign rec_push = cur.rec_push && !bin_overrun;
   assign rec_kind = cur.rec_kind;
   assign rec_index = cur.rec_index;
