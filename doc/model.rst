@@ -152,8 +152,9 @@ slices. A's base records read as zeros to the enhancement layer and B's
 mostly as intra with residual, so each enhancement slice of B decodes
 otherwise with A's records, which the generator checks. In svc_rejoin the
 unit's later enhancement slices, without ``au_start``, follow its base
-slices. Pictures are two to nine base macroblocks wide and one or two rows
-high, at 1:1 and 2:1.
+slices. The unit is decoded without coupling, so these slices are written as
+coded slices but expected as a lone END record with code 4. Pictures are
+two to nine base macroblocks wide and one or two rows high, at 1:1 and 2:1.
 
 The svc_late set is sent in rounds after an enhancement reset too, but no
 enhancement slice of a round is rejected. Each round holds the base slices
@@ -267,9 +268,10 @@ pair 0 suspended.
    * - svc_rejoin
      - two rounds on pair 0 (1:1 six wide and two rows, 2:1 four wide and
        one row), each a rejected enhancement start, the unit's base slices
-       and two later enhancement slices without ``au_start``
+       and two later enhancement slices without ``au_start``, which are
+       refused (code 4)
      - 0x1
-     - 4,681
+     - 1,920
    * - svc_late
      - two rounds on pair 0 (1:1 four wide and two rows, 2:1 three wide
        and one row), each the base slices of units A and B, then two

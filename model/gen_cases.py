@@ -1008,9 +1008,10 @@ def picture_base(cases, rng, pair, ratio, width, rows, slice_id, note, profile=N
     return records
 
 
-def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records, slice_id, note, other=None):
+def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records, slice_id, note, other=None,
+                        refused=False):
     """Coupled enhancement slices over the given runs; with other, each must decode otherwise with those
-    base records."""
+    base records. Refused slices are encoded all the same and expected as END with code 4."""
     for number, (first, count) in enumerate(runs):
         for _ in range(50):
             trial = CaseSet(cases.name)
@@ -1028,6 +1029,9 @@ def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records,
                 break
         else:
             raise AssertionError(f"{cases.name}: no enhancement slice that tells the two units apart")
+        if refused:
+            reject(cases, rng, cm.pair_engines(pair)[1], desc, cm.ERR_COUPLING, beats, note, unit_open=False)
+            continue
         cases.beats += trial.beats
         cases.records += trial.records
         cases.rows += trial.rows
@@ -1066,9 +1070,11 @@ def set_svc_rejoin(seed):
             rejected_start(cases, rng, pair, ratio, width, *runs[0], slice_id)
             records = picture_base(cases, rng, pair, ratio, width, rows, slice_id + 1, "unit base")
             picture_enhancement(cases, rng, pair, ratio, width, runs[1:], 0, records, slice_id + 3,
-                                "later enhancement slice")
+                                "later enhancement slice, unit decoded without coupling", refused=True)
             slice_id += 5
-    cases.notes.append("Each round starts with an enhancement reset.")
+    cases.notes.append("Each round starts with an enhancement reset. The unit's base slices are decoded "
+                       "without coupling, so its later enhancement slices are refused with code 4 and the "
+                       "pair stays out of suspension.")
     return cases
 
 

@@ -2699,12 +2699,13 @@ module iwerne_cabac_tb;
   endtask
 
   // ACCESS UNITS AFTER A REJECTED ENHANCEMENT START
-  // A round of svc_reopen or svc_rejoin begins on each enhancement engine with a command whose records
-  // are a lone END with code 4.
+  // A round of svc_reopen or svc_rejoin begins on each enhancement engine with a command with au_start
+  // whose records are a lone END with code 4.
   function automatic bit rejected_start(int engine, int index);
     logic [39:0] line;
     line = out_lines[set_out_engine[engine][set_slice_start[engine][index]]];
-    return set_slice_records[engine][index] == 1 && line[31:26] == KIND_END && line[3:0] == 4'd4;
+    return command_descriptor(engine, index)[104] && set_slice_records[engine][index] == 1
+           && line[31:26] == KIND_END && line[3:0] == 4'd4;
   endfunction
 
   task automatic queue_commands(int engine, int first, int stop);
