@@ -259,12 +259,12 @@ pair 0 suspended.
      - 0x1
      - 42,440
    * - svc_reopen
-     - three rounds on pair 0 (1:1 five wide and two rows, 2:1 three wide
-       and one row, 2:1 two wide and two rows), each a rejected
-       enhancement start, the base slices of unit A and then unit B with
-       two enhancement slices
+     - four rounds on pair 0 (1:1 five wide and two rows, 2:1 three wide
+       and one row, 2:1 two wide and two rows, 2:1 six wide and one row),
+       each a rejected enhancement start, the base slices of unit A and
+       then unit B with two enhancement slices
      - 0x1
-     - 10,521
+     - 15,213
    * - svc_rejoin
      - two rounds on pair 0 (1:1 six wide and two rows, 2:1 four wide and
        one row), each a rejected enhancement start, the unit's base slices

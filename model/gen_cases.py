@@ -968,8 +968,8 @@ def set_svc_order(seed):
 # au_start and is rejected with code 4, then the base slices of unit A open the unit.
 
 REOPEN_ROUNDS = (    # (ratio, base width, base rows) of each round, one row of rounds per pair
-    ((0, 5, 2), (1, 3, 1), (1, 2, 2)),
-    ((0, 7, 1), (1, 4, 2), (0, 2, 2)),
+    ((0, 5, 2), (1, 3, 1), (1, 2, 2), (1, 6, 1)),
+    ((0, 7, 1), (1, 4, 2), (0, 2, 2), (1, 3, 2)),
 )
 REJOIN_ROUNDS = (
     ((0, 6, 2), (1, 4, 1)),

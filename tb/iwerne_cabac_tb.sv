@@ -429,6 +429,7 @@ module iwerne_cabac_tb;
 
   beat_t source_queue [QUEUE_SLOTS][$];
   int    au_start_order [QUEUE_SLOTS][$];   // coupled base descriptors with au_start of each pair not yet taken
+  bit    source_unordered [QUEUE_SLOTS];    // enhancement descriptors of the pair not held behind them
   bit    source_insist [ENGINES];         // offer the head beat even while not ready
   bit    source_one_command [ENGINES];    // next descriptor only after the last END came back
   int    source_stop_left [ENGINES];      // hold the command with this many beats unsent
@@ -456,8 +457,8 @@ module iwerne_cabac_tb;
       if (source_one_command[engine] && descriptors_moved[engine] != ends_received[engine])
         return 0;
       // after a suspension only a base slice with au_start lets the enhancement slices in
-      if (engine >= ENH_ENGINE && au_start_order[engine - ENH_ENGINE].size() > 0 &&
-          int'(head.order) > au_start_order[engine - ENH_ENGINE][0])
+      if (engine >= ENH_ENGINE && !source_unordered[engine - ENH_ENGINE] &&
+          au_start_order[engine - ENH_ENGINE].size() > 0 && int'(head.order) > au_start_order[engine - ENH_ENGINE][0])
         return 0;
     end
     return 1;
@@ -2701,6 +2702,10 @@ module iwerne_cabac_tb;
   // ACCESS UNITS AFTER A REJECTED ENHANCEMENT START
   // A round of svc_reopen or svc_rejoin begins on each enhancement engine with a command with au_start
   // whose records are a lone END with code 4.
+  int round_starts [QUEUE_SLOTS][$];   // enhancement command that opens each round
+  int round_units [QUEUE_SLOTS][$];    // base commands with au_start
+  int rounds;
+
   function automatic bit rejected_start(int engine, int index);
     logic [39:0] line;
     line = out_lines[set_out_engine[engine][set_slice_start[engine][index]]];
@@ -2713,63 +2718,115 @@ module iwerne_cabac_tb;
       queue_slice(engine, c, engine);
   endtask
 
-  // Each round follows an enhancement reset of four cycles: the rejected start while the pairs are
-  // suspended, then the first base unit alone, and last the round's other base units with its
-  // remaining enhancement slices.
-  task automatic reopened_units(string name, int units_per_round);
-    int starts [QUEUE_SLOTS][$];   // enhancement command that opens each round
-    int units [QUEUE_SLOTS][$];    // base commands with au_start
-    int rounds;
+  task automatic find_rounds(string name, int units_per_round);
     int enh;
-    int unit;
-    int stop;
-
     load_set(name);
     rounds = -1;
     for (int k = 0; k < PAIRS; k++) begin
       enh = ENH_ENGINE + k;
+      round_starts[k].delete();
+      round_units[k].delete();
       for (int c = 0; c < set_command_start[enh].size(); c++)
         if (rejected_start(enh, c))
-          starts[k].push_back(c);
+          round_starts[k].push_back(c);
       for (int c = 0; c < set_command_start[k].size(); c++)
         if (command_descriptor(k, c)[104])
-          units[k].push_back(c);
-      if (starts[k].size() == 0 || starts[k][0] != 0 || units[k].size() != units_per_round * starts[k].size()
-          || (rounds >= 0 && rounds != starts[k].size())) begin
+          round_units[k].push_back(c);
+      if (round_starts[k].size() == 0 || round_starts[k][0] != 0
+          || round_units[k].size() != units_per_round * round_starts[k].size()
+          || (rounds >= 0 && rounds != round_starts[k].size())) begin
         fail($sformatf("%s: pair %0d has %0d rejected starts and %0d base units, not rounds of %0d", name, k,
-                       starts[k].size(), units[k].size(), units_per_round));
+                       round_starts[k].size(), round_units[k].size(), units_per_round));
         end_run();
       end
-      rounds = starts[k].size();
+      rounds = round_starts[k].size();
     end
-
     reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
-    for (int r = 0; r < rounds; r++) begin
-      $display("%s round %0d", name, r);
-      enh_reset_assert();
-      core_cycles(3);
-      enh_reset_release();
-      for (int k = 0; k < PAIRS; k++)
-        queue_slice(ENH_ENGINE + k, starts[k][r], ENH_ENGINE + k);
-      wait_done($sformatf("%s round %0d, enhancement start while suspended", name, r));
+  endtask
 
-      for (int k = 0; k < PAIRS; k++) begin
-        unit = r * units_per_round;
-        stop = unit + 1 < units[k].size() ? units[k][unit + 1] : set_command_start[k].size();
-        queue_commands(k, units[k][unit], stop);
+  task automatic refuse_starts(string name, int round);
+    $display("%s round %0d", name, round);
+    enh_reset_assert();
+    core_cycles(3);
+    enh_reset_release();
+    for (int k = 0; k < PAIRS; k++)
+      queue_slice(ENH_ENGINE + k, round_starts[k][round], ENH_ENGINE + k);
+    wait_done($sformatf("%s round %0d, enhancement start while suspended", name, round));
+  endtask
+
+  task automatic queue_unit(int k, int unit);
+    queue_commands(k, round_units[k][unit],
+                   unit + 1 < round_units[k].size() ? round_units[k][unit + 1] : set_command_start[k].size());
+  endtask
+
+  task automatic queue_round_enhancement(int k, int round);
+    queue_commands(ENH_ENGINE + k, round_starts[k][round] + 1,
+                   round + 1 < rounds ? round_starts[k][round + 1] : set_command_start[ENH_ENGINE + k].size());
+  endtask
+
+  task automatic mark_engines(ref int marks [ENGINES], input bit ends);
+    for (int e = 0; e < ENGINES; e++)
+      marks[e] = ends ? ends_received[e] : descriptors_moved[e];
+  endtask
+
+  // Waits until every pair's engine from first_engine on has taken another descriptor, or sent another
+  // END record, since mark_engines.
+  task automatic wait_engines_moved(string what, int first_engine, ref int marks [ENGINES], input bit ends);
+    int cycles;
+    int e;
+    cycles = 0;
+    for (int k = 0; k < PAIRS; k++) begin
+      e = first_engine + k;
+      while ((ends ? ends_received[e] : descriptors_moved[e]) == marks[e]) begin
+        @(negedge core_clk);
+        cycles++;
+        if (cycles > 400000) begin
+          show_state();
+          fail($sformatf("%s did not come in 400000 cycles", what));
+          end_run();
+        end
       end
+    end
+  endtask
+
+  // Each round follows an enhancement reset of four cycles: the rejected start while the pairs are
+  // suspended, then unit A's base slices alone, and last the rest of the round. In svc_rejoin that is
+  // unit A's later enhancement slices. In svc_reopen it is unit B, whose enhancement start goes first
+  // in rounds 0 and 3, together with its base slices in round 1, and behind its base au_start in
+  // round 2.
+  task automatic reopened_units(string name, int units_per_round);
+    int marks [ENGINES];
+    int unit;
+    int order;
+
+    find_rounds(name, units_per_round);
+    for (int r = 0; r < rounds; r++) begin
+      refuse_starts(name, r);
+      unit = r * units_per_round;
+      for (int k = 0; k < PAIRS; k++)
+        queue_unit(k, unit);
       wait_done($sformatf("%s round %0d, first base unit", name, r));
 
+      order = units_per_round > 1 ? r % 3 : 2;
+      if (order == 0)
+        $display("%s round %0d: unit B's enhancement start before its base slices", name, r);
+      else if (order == 1)
+        $display("%s round %0d: unit B's base and enhancement slices together", name, r);
+      mark_engines(marks, 0);
       for (int k = 0; k < PAIRS; k++) begin
-        enh = ENH_ENGINE + k;
-        unit = (r + 1) * units_per_round;
-        stop = unit < units[k].size() ? units[k][unit] : set_command_start[k].size();
-        if (units_per_round > 1)
-          queue_commands(k, units[k][r * units_per_round + 1], stop);
-        stop = r + 1 < rounds ? starts[k][r + 1] : set_command_start[enh].size();
-        queue_commands(enh, starts[k][r] + 1, stop);
+        source_unordered[k] = order != 2;
+        queue_round_enhancement(k, r);
+        if (units_per_round > 1 && order != 0)
+          queue_unit(k, unit + 1);
+      end
+      if (order == 0) begin
+        wait_engines_moved($sformatf("%s round %0d, unit B's enhancement start", name, r), ENH_ENGINE, marks, 0);
+        for (int k = 0; k < PAIRS; k++)
+          queue_unit(k, unit + 1);
       end
       wait_done($sformatf("%s round %0d, rest of the round", name, r));
+      for (int k = 0; k < PAIRS; k++)
+        source_unordered[k] = 0;
       reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
     end
   endtask
