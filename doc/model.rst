@@ -156,6 +156,14 @@ slices. The unit is decoded without coupling, so these slices are written as
 coded slices but expected as a lone END record with code 4. Pictures are
 two to nine base macroblocks wide and one or two rows high, at 1:1 and 2:1.
 
+The svc_refused set is sent in the same rounds, each a rejected enhancement
+start, the base slices of unit A and then unit B with base and enhancement
+slices. Its pictures are 20 to 40 base macroblocks wide with 320 to 384
+macroblocks, at 1:1, so unit A holds more base macroblocks than the
+inter-layer store. Unit A is mostly skipped P macroblocks and unit B has
+intra macroblocks, so B's enhancement slices decode otherwise with A's
+records, which the generator checks.
+
 The svc_late set is sent in rounds after an enhancement reset too, but no
 enhancement slice of a round is rejected. Each round holds the base slices
 of units A and B, as in svc_reopen, then the enhancement slices of A
@@ -272,6 +280,12 @@ pair 0 suspended.
        refused (code 4)
      - 0x1
      - 1,920
+   * - svc_refused
+     - two rounds on pair 0 at 1:1 (24 wide and 14 rows, 40 wide and 8
+       rows), each a rejected enhancement start, the two base slices of
+       unit A and then unit B with two base and two enhancement slices
+     - 0x1
+     - 28,155
    * - svc_late
      - two rounds on pair 0 (1:1 four wide and two rows, 2:1 three wide
        and one row), each the base slices of units A and B, then two
@@ -458,8 +472,8 @@ The sets change as follows:
   on pair 1, whose slices come before the uncoupled ones of engines 1 and
   2. svc_store and svc_order repeat their whole sequence on pair 1, so both
   pairs fill their stores and both are left suspended. svc_reopen,
-  svc_rejoin and svc_late run as many rounds on pair 1 as on pair 0, with
-  other picture sizes.
+  svc_rejoin, svc_refused and svc_late run as many rounds on pair 1 as on
+  pair 0, with other picture sizes.
 - In bad_descriptor, engine 1 refuses a coupled slice only when it names
   pair 0, engine 3 gets its own field, layer and coupling errors (naming
   pair 0), and both enhancement engines suspend their pairs at the end.
@@ -510,8 +524,10 @@ Limits
   overwritten before its last read changes the decoded records, and the
   self-test checks this. In the unit cut by a suspension every base record
   has both bits clear, so the slice decodes the same from the store and from
-  the zeros that a suspended pair gives. The other SVC sets hold at most 70
-  base macroblocks per access unit (24 outside the workload), so there the
-  store never fills.
+  the zeros that a suspended pair gives. Unit B of svc_refused can fill the
+  store too, but its records carry no such difference, so there an early
+  overwrite need not change the decoded records. The other SVC sets hold at
+  most 70 base macroblocks per access unit (24 outside the workload), so
+  there the store never fills.
   ``SET.il.hex`` gives the base records without their timing, which the
   partition testbench chooses.

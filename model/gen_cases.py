@@ -1009,7 +1009,7 @@ def picture_base(cases, rng, pair, ratio, width, rows, slice_id, note, profile=N
 
 
 def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records, slice_id, note, other=None,
-                        refused=False):
+                        refused=False, profile=None):
     """Coupled enhancement slices over the given runs; with other, each must decode otherwise with those
     base records. Refused slices are encoded all the same and expected as END with code 4."""
     for number, (first, count) in enumerate(runs):
@@ -1020,7 +1020,7 @@ def picture_enhancement(cases, rng, pair, ratio, width, runs, au_start, records,
                               au_start=int(au_start and number == 0), transform_8x8_mode=1,
                               num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1, slice_id=(slice_id + number) & 0xFF,
                               **ADAPTIVE)
-            content = Content(rng, dict(MIXED, skip=0.1, intra=0.1, pcm=0.0))
+            content = Content(rng, profile or dict(MIXED, skip=0.1, intra=0.1, pcm=0.0))
             beats = build_slice(trial, cm.pair_engines(pair)[1], desc, random_image(rng),
                                 content.macroblocks(desc, count, records), content, records, padding_rng=rng,
                                 note=note)[2]
@@ -1075,6 +1075,37 @@ def set_svc_rejoin(seed):
     cases.notes.append("Each round starts with an enhancement reset. The unit's base slices are decoded "
                        "without coupling, so its later enhancement slices are refused with code 4 and the "
                        "pair stays out of suspension.")
+    return cases
+
+
+# UNITS THAT FILL THE STORE AFTER A REJECTED ENHANCEMENT START
+# Unit A has more base macroblocks than the store holds and no enhancement slice but the rejected start.
+
+REFUSED_ROUNDS = (    # (base width, base rows) of each round at 1:1, one row of rounds per pair
+    ((24, 14), (40, 8)),
+    ((32, 12), (20, 16)),
+)
+
+
+def set_svc_refused(seed):
+    """After a rejected enhancement start, a unit A larger than the store, then unit B with both layers."""
+    rng = random.Random(seed)
+    cases = CaseSet("svc_refused", coupling=True)
+    slice_id = 0x70
+    for pair in range(cm.PAIRS):
+        for width, rows in REFUSED_ROUNDS[pair]:
+            total = width * rows
+            rejected_start(cases, rng, pair, 0, width, 0, total, slice_id)
+            unit_a = picture_base(cases, rng, pair, 0, width, rows, slice_id + 1, "unit A base, quiet", QUIET_P,
+                                  (SLICE_P,))
+            unit_b = picture_base(cases, rng, pair, 0, width, rows, slice_id + 3, "unit B base, some intra",
+                                  dict(SVC_BASE_P, intra=0.25, pcm=0.0), (SLICE_P,))
+            picture_enhancement(cases, rng, pair, 0, width, spans(total, 2), 1, unit_b, slice_id + 5,
+                                "unit B enhancement", other=unit_a, profile=dict(LIGHT_ENH, skip=0.3))
+            slice_id += 7
+    cases.notes.append("Each round starts with an enhancement reset. Unit A has 300 to 400 base macroblocks "
+                       "and is decoded without coupling, so its base engine never waits on the store. The "
+                       "enhancement slices of unit B decode otherwise with unit A's records.")
     return cases
 
 
@@ -2345,6 +2376,7 @@ SETS = {
     "svc_order": set_svc_order,
     "svc_reopen": set_svc_reopen,
     "svc_rejoin": set_svc_rejoin,
+    "svc_refused": set_svc_refused,
     "svc_late": set_svc_late,
     "narrow": set_narrow,
     "enh_abort": set_enh_abort,

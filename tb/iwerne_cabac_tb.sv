@@ -842,6 +842,7 @@ module iwerne_cabac_tb;
   bit      core_reset_window;        // beats in flight are lost
   bit      progress;
   int      idle_cycles;
+  string   waiting_for;              // traffic that wait_done waits for, named by the watchdog
   bit      core_rst_n_sampled;
   bit      enh_rst_n_sampled;
   bit      enh_iso_en_sampled;
@@ -948,7 +949,8 @@ module iwerne_cabac_tb;
     progress = 0;
     if (checks_on && idle_cycles > WATCHDOG_CYCLES) begin
       show_state();
-      fail($sformatf("no progress for %0d core cycles", WATCHDOG_CYCLES));
+      fail($sformatf("no progress for %0d core cycles%s", WATCHDOG_CYCLES,
+                     choose(waiting_for == "", "", {" in ", waiting_for})));
       end_run();
     end
     if ($realtime > RUN_LIMIT_NS) begin
@@ -1226,6 +1228,7 @@ module iwerne_cabac_tb;
   task automatic wait_done(string what, int limit = 400000);
     int cycles;
     cycles = 0;
+    waiting_for = what;
     while (!traffic_done()) begin
       @(negedge core_clk);
       cycles++;
@@ -1235,6 +1238,7 @@ module iwerne_cabac_tb;
         end_run();
       end
     end
+    waiting_for = "";
     // any stray record after this fails in the scoreboard
     core_cycles(64);
   endtask
@@ -2692,6 +2696,7 @@ module iwerne_cabac_tb;
     // access units opened after their enhancement start was rejected
     reopened_units("svc_rejoin", 1);
     reopened_units("svc_reopen", 2);
+    refused_units("svc_refused");
 
     // access units opened by their base slices alone after the suspension
     late_units("svc_late");
@@ -2700,8 +2705,8 @@ module iwerne_cabac_tb;
   endtask
 
   // ACCESS UNITS AFTER A REJECTED ENHANCEMENT START
-  // A round of svc_reopen or svc_rejoin begins on each enhancement engine with a command with au_start
-  // whose records are a lone END with code 4.
+  // A round of svc_reopen, svc_rejoin or svc_refused begins on each enhancement engine with a command
+  // with au_start whose records are a lone END with code 4.
   int round_starts [QUEUE_SLOTS][$];   // enhancement command that opens each round
   int round_units [QUEUE_SLOTS][$];    // base commands with au_start
   int rounds;
@@ -2825,6 +2830,45 @@ module iwerne_cabac_tb;
           queue_unit(k, unit + 1);
       end
       wait_done($sformatf("%s round %0d, rest of the round", name, r));
+      for (int k = 0; k < PAIRS; k++)
+        source_unordered[k] = 0;
+      reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
+    end
+  endtask
+
+  // Each round of svc_refused follows an enhancement reset of four cycles: the rejected start, then
+  // unit A's base slices, which outnumber the store's records. In even rounds unit B is queued behind
+  // them, its enhancement slices waiting for its base au_start. In odd rounds unit B's enhancement
+  // start is offered once unit A's first base slice has ended, and its base slices once that start has
+  // been taken, so that the start is taken while unit A decodes.
+  task automatic refused_units(string name);
+    int marks [ENGINES];
+
+    find_rounds(name, 2);
+    for (int r = 0; r < rounds; r++) begin
+      refuse_starts(name, r);
+      mark_engines(marks, 1);
+      for (int k = 0; k < PAIRS; k++) begin
+        queue_unit(k, 2 * r);
+        if (r % 2 == 0) begin
+          queue_round_enhancement(k, r);
+          queue_unit(k, 2 * r + 1);
+        end
+      end
+
+      if (r % 2 == 1) begin
+        $display("%s round %0d: unit B's enhancement start while unit A decodes", name, r);
+        wait_engines_moved($sformatf("%s round %0d, END of unit A's first base slice", name, r), 0, marks, 1);
+        mark_engines(marks, 0);
+        for (int k = 0; k < PAIRS; k++) begin
+          source_unordered[k] = 1;
+          queue_round_enhancement(k, r);
+        end
+        wait_engines_moved($sformatf("%s round %0d, unit B's enhancement start", name, r), ENH_ENGINE, marks, 0);
+        for (int k = 0; k < PAIRS; k++)
+          queue_unit(k, 2 * r + 1);
+      end
+      wait_done($sformatf("%s round %0d, units A and B", name, r));
       for (int k = 0; k < PAIRS; k++)
         source_unordered[k] = 0;
       reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
