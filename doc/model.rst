@@ -249,8 +249,9 @@ pair 0 suspended.
        must wait on the store; each follows an uncoupled layer 1 slice at the
        top of the picture. Then a coupled enhancement slice that is still
        decoding when the next enhancement descriptor is rejected (code 2)
-       and the pair is suspended, and a coupled enhancement slice rejected
-       while suspended (code 4). The set leaves pair 0 suspended.
+       and the pair is suspended, and a coupled enhancement slice without
+       ``au_start`` rejected while suspended (code 4). The set leaves pair 0
+       suspended.
      - 0x1
      - 40,631
    * - svc_order
@@ -260,10 +261,10 @@ pair 0 suspended.
        the enhancement engine's last slice ended at base macroblock 47),
        the 2:1 unit right after it (its enhancement slice ended at base
        macroblock 159), and the suspension in mid-slice followed at once by
-       a coupled access unit. The slice rejected with code 4 after the
-       suspension has no ``au_start``, because one with ``au_start`` that is
-       taken while the base slice ending the suspension is held joins the
-       new access unit.
+       a coupled access unit. As in svc_store, the slice rejected with code
+       4 after the suspension has no ``au_start``, because a start refused
+       while the pair is suspended belongs to the unit that ends the
+       suspension, which is then decoded without coupling.
      - 0x1
      - 42,440
    * - svc_reopen

@@ -896,14 +896,14 @@ def fill_unit(cases, rng, ratio, base_width, slice_id, images, pair=0):
     return slice_id + 3
 
 
-def cut_unit(cases, rng, slice_id, images, late_au_start=1, pair=0):
+def cut_unit(cases, rng, slice_id, images, pair=0):
     """A coupled enhancement slice that is still decoding when the pair is suspended.
 
     The next enhancement descriptor is rejected (code 2) while the slice before it still has its last
     beats to decode, and one after it is rejected with code 4. The base records read as zeros, so the
     slice decodes the same whether its later reads find the store or the zeros of a suspended pair.
-    Where a base slice with au_start follows, the slice rejected with code 4 has no au_start, since
-    one with au_start would join that base slice's access unit if the base slice were already waiting.
+    The slice rejected with code 4 has no au_start, since a start refused while the pair is suspended
+    belongs to the access unit that ends the suspension, which is then decoded without coupling.
     """
     image_p, _, image_enh = images
     records = {}
@@ -916,7 +916,7 @@ def cut_unit(cases, rng, slice_id, images, late_au_start=1, pair=0):
                       data_bytes=40, scan_idx_end=14, slice_id=slice_id + 2, **ADAPTIVE)
     reject(cases, rng, enhancement_engine, desc, cm.ERR_FIELD, note="coupled enhancement rejected, pair suspended")
     desc = Descriptor(slice_type=SLICE_P, layer=1, first_mb=0, mb_count=8, pic_width_mbs=8, coupled=1, pair=pair,
-                      au_start=late_au_start, data_bytes=40, slice_id=slice_id + 3, **ADAPTIVE)
+                      data_bytes=40, slice_id=slice_id + 3, **ADAPTIVE)
     reject(cases, rng, enhancement_engine, desc, cm.ERR_COUPLING, note="coupled enhancement while suspended",
            suspended=True)
     return slice_id + 4
@@ -957,7 +957,7 @@ def set_svc_order(seed):
         slice_id = fill_unit(cases, rng, 1, 8, slice_id, images, pair)
         # A suspension in mid-slice followed at once by a base slice with au_start: it must wait until the
         # enhancement engine has finished the slice of the unit before.
-        slice_id = cut_unit(cases, rng, slice_id, images, late_au_start=0, pair=pair)
+        slice_id = cut_unit(cases, rng, slice_id, images, pair=pair)
         slice_id = svc_access_unit(cases, rng, 0, 8, [(SLICE_P, 0, 8)], [(SLICE_B, 0, 8)], slice_id, ADAPTIVE,
                                    pair)
     return cases

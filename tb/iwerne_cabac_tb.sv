@@ -1513,6 +1513,19 @@ module iwerne_cabac_tb;
     return -1;
   endfunction
 
+  // A start refused while the pair is suspended belongs to the access unit that ends the suspension,
+  // which is then decoded without coupling. Refusals that come before a whole set use a coupled
+  // enhancement slice without au_start, so that the set's first unit stays coupled.
+  function automatic int find_continuation(int engine);
+    logic [127:0] descriptor;
+    for (int c = 0; c < set_command_start[engine].size(); c++) begin
+      descriptor = command_descriptor(engine, c);
+      if (descriptor[65] && descriptor[10:9] == 2'd1 && !descriptor[104] && descriptor[127:120] == 8'hC5)
+        return c;
+    end
+    return -1;
+  endfunction
+
   // commands of the first coupled access unit of the loaded set on a base engine
   function automatic void first_access_unit(int engine, output int first, output int last);
     logic [127:0] descriptor;
@@ -1533,6 +1546,7 @@ module iwerne_cabac_tb;
   task automatic run_svc();
     int base_command [PAIRS];
     int enh_command [PAIRS];
+    int continuation [PAIRS];
 
     sink_ready_percent = 70;
     source_idle_percent = 10;
@@ -1552,8 +1566,10 @@ module iwerne_cabac_tb;
     for (int k = 0; k < PAIRS; k++) begin
       base_command[k] = find_command(k, 1, 2'd0);
       enh_command[k] = find_command(ENH_ENGINE + k, 1, 2'd1);
-      if (base_command[k] < 0 || enh_command[k] < 0 || !command_descriptor(ENH_ENGINE + k, enh_command[k])[104]) begin
-        fail($sformatf("svc_1to1 has no coupled base slice and coupled enhancement slice with au_start on pair %0d",
+      continuation[k] = find_continuation(ENH_ENGINE + k);
+      if (base_command[k] < 0 || enh_command[k] < 0 || !command_descriptor(ENH_ENGINE + k, enh_command[k])[104]
+          || continuation[k] < 0) begin
+        fail($sformatf("svc_1to1 lacks a coupled base slice or enhancement slices with and without au_start on pair %0d",
                        k));
         end_run();
       end
@@ -1574,7 +1590,7 @@ module iwerne_cabac_tb;
     reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED,
                "STATUS pairs suspended after a refused enhancement slice");
     for (int k = 0; k < PAIRS; k++)
-      queue_reject(ENH_ENGINE + k, enh_command[k], ENH_ENGINE + k, 4'd4);
+      queue_reject(ENH_ENGINE + k, continuation[k], ENH_ENGINE + k, 4'd4);
     wait_done("coupled enhancement slice while its pair is suspended");
     reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED, "STATUS pairs still suspended");
     queue_set(ALL_ENGINES);
@@ -2612,6 +2628,7 @@ module iwerne_cabac_tb;
 
   task automatic run_reset_enh();
     int command [PAIRS];
+    int continuation [PAIRS];
     int base_first;
     int base_last;
 
@@ -2665,8 +2682,9 @@ module iwerne_cabac_tb;
     reg_write(REG_COUPLING_ENABLE, PAIR_BITS);
     for (int k = 0; k < PAIRS; k++) begin
       command[k] = find_command(ENH_ENGINE + k, 1, 2'd1);
+      continuation[k] = find_continuation(ENH_ENGINE + k);
       first_access_unit(k, base_first, base_last);
-      if (command[k] < 0 || base_first < 0) begin
+      if (command[k] < 0 || continuation[k] < 0 || base_first < 0) begin
         fail($sformatf("svc_1to1 has no coupled access unit on pair %0d", k));
         end_run();
       end
@@ -2685,7 +2703,7 @@ module iwerne_cabac_tb;
     wait_done("base slices of the pairs after the enhancement reset");
     reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_SUSPENDED, "STATUS pairs suspended after the reset");
     for (int k = 0; k < PAIRS; k++)
-      queue_slice(ENH_ENGINE + k, command[k], ENH_ENGINE + k);
+      queue_slice(ENH_ENGINE + k, continuation[k], ENH_ENGINE + k);
     wait_done("coupled enhancement slice while suspended");
 
     // a base slice with au_start ends the suspension
