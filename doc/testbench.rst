@@ -34,7 +34,8 @@ sent again later, which breaks the slice, so the scoreboard catches it.
 Payload is random while ``bs_valid`` is low. An enhancement descriptor is
 held back until the coupled base descriptor with ``au_start`` that precedes
 it in the case file has been taken, which is the order the host must keep
-after a suspension.
+after a suspension. Some rounds of ``svc_reopen`` and ``svc_refused`` lift
+this hold for their pair (see Run-specific rules).
 
 ``se_ready`` is random in every cycle, with a probability that each run
 sets (100% in the workload run). A run can also hold the sink and let it take
@@ -75,7 +76,8 @@ Checks in every run
   so that they cover the answer to an access in the first cycle after it,
   and the other AHB rules from the fourth.
 - A watchdog ends the run when no beat, record beat or AHB access has moved
-  for 20,000 core cycles, and a run stops at 5 ms of simulated time.
+  for 20,000 core cycles, and names the traffic that the run was waiting
+  for. A run stops at 5 ms of simulated time.
 - At the end of most runs ERROR_CODE and STATUS are compared with the first
   nonzero END status of each engine since the last clear, ERROR_CLEAR is
   written, and the registers are read again. The busy and command-held bits
@@ -131,9 +133,10 @@ Runs
        depends on the store's state at the start of a unit (``svc_order``,
        see Results); the MVC second view; then a coupled base slice on
        engine 1 (code 4), a coupled enhancement slice with COUPLING_ENABLE
-       clear (code 4), the same slice while the pair is suspended (code 4,
-       STATUS bit 8), and the whole 1:1 set again to show that a base
-       slice with ``au_start`` ends the suspension. Before that last part,
+       clear (code 4), a later enhancement slice of the set, without
+       ``au_start``, while the pair is suspended (code 4, STATUS bit 8),
+       and the whole 1:1 set again to show that a base slice with
+       ``au_start`` ends the suspension. Before that last part,
        uncoupled layer 1 slices whose SVC flags, decoded or inferred, stand
        between two decoded elements, for the engine monitors' switch limit.
      - ``svc_1to1``, ``svc_2to1``, ``svc_store``, ``svc_order``, ``mvc``,
@@ -181,10 +184,12 @@ Runs
        commands without a reset, one while the packer holds four
        finished slices of engine 2 (see below), and one in a coupled
        access unit. Last, resets of four cycles before access units
-       whose enhancement start is rejected, and resets of four cycles
-       before access units whose enhancement start comes late (see below).
+       whose enhancement start is rejected, small ones and ones larger
+       than the inter-layer store, and resets of four cycles before access
+       units whose enhancement start comes late (see below).
      - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``enh_kept``,
-       ``svc_1to1``, ``svc_rejoin``, ``svc_reopen``, ``svc_late``
+       ``svc_1to1``, ``svc_rejoin``, ``svc_reopen``, ``svc_refused``,
+       ``svc_late``
      - R4, S2, S4
    * - ``+test=power``
      - Enhancement power-down and power-up in the specified order while the
@@ -365,15 +370,31 @@ Enhancement reset and power:
   end with code 7.
 - While the pair is suspended, a coupled enhancement slice that is taken
   must come back as a single END record with code 4.
-- The rounds of ``svc_rejoin`` and ``svc_reopen`` each follow a reset of
-  four core cycles. Every pair first gets the round's enhancement slice
-  with ``au_start`` (code 4), then the base slices of the unit that it
-  belonged to. Last come the unit's later enhancement slices
-  (``svc_rejoin``), or a second unit's base and enhancement slices, whose
-  first enhancement descriptor is offered once the base descriptor with
-  ``au_start`` has been taken (``svc_reopen``). These slices must decode
-  with the base records of their own unit, and STATUS must show no pair
-  suspended after each round.
+- The rounds of ``svc_rejoin``, ``svc_reopen`` and ``svc_refused`` each
+  follow a reset of four core cycles. Every pair first gets the round's
+  enhancement slice with ``au_start`` (code 4), then the base slices of
+  the unit that it belonged to (unit A), which is decoded without
+  coupling. STATUS must show no pair suspended after each round.
+- In ``svc_rejoin`` unit A's later enhancement slices, without
+  ``au_start``, follow its base slices. Each must come back as a lone END
+  record with code 4.
+- In ``svc_reopen`` unit B follows once unit A has decoded, with its base
+  and enhancement slices. In rounds 0 and 3 its enhancement start is
+  offered first and its base slices only once that start has been taken.
+  In round 1 both are offered together without the hold, so either may be
+  taken first. In round 2 the enhancement start waits for B's base
+  descriptor with ``au_start``. B's enhancement slices must decode with
+  B's base records, and each of them would decode otherwise with A's.
+- In ``svc_refused`` unit A has 320 to 384 base macroblocks at 1:1, more
+  than the inter-layer store holds, and unit B is as large. In round 0
+  unit B is queued behind unit A, with its enhancement slices held until
+  B's base descriptor with ``au_start`` has been taken. In round 1 B's
+  enhancement start is offered without the hold once A's first base slice
+  has ended, and B's base slices once that start has been taken, so the
+  start is taken while A decodes. Unit A must decode in full and B's
+  enhancement slices with B's base records. A base engine that waits on
+  the store for unit A stops all traffic, and the watchdog then fails the
+  run.
 - The rounds of ``svc_late`` also follow a reset of four core cycles, but
   no enhancement slice is refused. Every pair gets the base slices of
   units A and B and the enhancement slices of both at once. The first
@@ -507,6 +528,35 @@ The new case sets and the ENGINE_ENABLE sweep fail on the RTL of release
   bit read but I_PCM (``engine 0 slice 57 record 9: seen PREV_INTRA_FLAG
   index 2 value 0x0001 (0x1c020001), expected END index 0 value 0xe006
   (0x5000e006)``).
+
+The interface specification changed its rules for an access unit whose
+enhancement start was refused (section Inter-layer coupling), and the
+enhancement reset run now follows them. On the RTL of 410ad16,
+which keeps the older rules, that run fails at three and four engines,
+and each of the three sets fails on its own when the sets before it are
+left out:
+
+- ``svc_rejoin``: the later enhancement slices decode with unit A's
+  records instead of ending with code 4 (``engine 2 slice 33 record 1:
+  seen SLICE index 9 value 0x1cb3 (0x04091cb3), expected END index 0
+  value 0xb304 (0x5000b304)``).
+- ``svc_reopen``: in round 0, where B's enhancement start is taken first,
+  B's enhancement slices decode with unit A's records (``engine 2 slice
+  33 record 35: seen RESIDUAL_PRED index 0 value 0x0000 (0x4c000000),
+  expected RESIDUAL_PRED index 0 value 0x0001 (0x4c000001)``). With
+  every round held back as before, the set passes there.
+- ``svc_refused``: engine 0 stops inside unit A, and the run ends with
+  ``no progress for 20000 core cycles in svc_refused round 0, units A and
+  B``. At four engines engine 1 stops too.
+
+With a refused start, the svc run and the enhancement reset run used to
+send the first unit's own enhancement start again, which the
+specification now forbids, so their slice refused while the pair is
+suspended has no ``au_start`` any more, as in ``svc_order``, and so has
+the one at the end of ``svc_store``. With a dispatcher that follows the
+new rules (62ad2b9) every run of both design files passes, and the
+enhancement reset run passes with seeds 1 to 5 at three and four engines,
+in about 4 and 7 s of wall-clock time.
 
 The latency cases and the layer 1 share of the workload fail on the RTL of
 release 1.1. In the simulator of sign-off a monitor's assertion stops the
