@@ -28,6 +28,9 @@ PLACE_DENSITY := 0.60
 # Margins in ps, kept at every repair from the tree on.
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
+# Hold repair may use the delay cells, which give more hold delay for each um2 than the
+# buffers. Without them the mended RTL put both levels at 53.76% of the frozen core.
+HOLD_CELLS := HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
 # Detailed routing starts only from a global route within these slacks.
 ROUTE_SETUP_FLOOR := -25
 ROUTE_HOLD_FLOOR := -5

@@ -2,9 +2,10 @@
 DESIGN_NAME := iwerne_cabac
 RTL_DEFINES := CABAC_ENGINES=4
 SYNTH_BLACKBOXES := cabac_enh
-# High effort, as at three engines, where the parser's next-state path missed the core
-# clock at the default.
-SYNTH_EFFORT := high
+# Maximum effort, which also builds at high and medium effort and keeps the best. At high
+# effort the high build of the mended parser lost to the medium one, 4.2% short of the core
+# clock and 3,200 cells larger than the RTL before.
+SYNTH_EFFORT := max
 SDC_FILE := constraints/iwerne_cabac_x4_func.sdc
 SCAN_SDC_FILE := constraints/iwerne_cabac_x4_scan_shift.sdc
 
