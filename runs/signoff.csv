@@ -3,18 +3,18 @@ cabac_enh,bench_cycles_per_kbin,1263
 cabac_enh,bench_peak_end_ns,20756
 cabac_enh,bench_peak_start_ns,15639
 cabac_enh,bench_se_switch_cycles_max,4
-cabac_enh,cell_area_um2,3485.61
+cabac_enh,cell_area_um2,3498.68
 cabac_enh,core_area_um2,9833.22
 cabac_enh,die_area_um2,10387.5
 cabac_enh,excepted_endpoints,0
 cabac_enh,exceptions,4
-cabac_enh,hold_slack_ns,0.007729
+cabac_enh,hold_slack_ns,0.009707
 cabac_enh,period_ns,1.122
-cabac_enh,power_mw,22.1981
-cabac_enh,setup_slack_ns,0.048651
-cabac_enh,synth_cells,21084
-cabac_enh,timed_endpoints,15976
-cabac_enh,wire_length_um,180671
+cabac_enh,power_mw,22.1919
+cabac_enh,setup_slack_ns,0.044056
+cabac_enh,synth_cells,21274
+cabac_enh,timed_endpoints,15980
+cabac_enh,wire_length_um,178521
 cabac_enh_x4,bench_cycles_per_kbin,1263
 cabac_enh_x4,bench_peak_end_ns,20756
 cabac_enh_x4,bench_peak_start_ns,15639
