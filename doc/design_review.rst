@@ -7,7 +7,7 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T21. D1 to D3 are the findings of the four-engine
+follow as T1 to T25. D1 to D3 are the findings of the four-engine
 derivative's plan, and D4 to D6 those of its sign-off, with the core-reset
 fault (T10) shared by both products.
 
@@ -363,8 +363,8 @@ fault (T10) shared by both products.
      - high
      - The dispatcher keeps the base phase and, for each pair, whether the
        open unit's enhancement side has begun and whether a start was
-       refused (7e2fc00). The rules are in the specification's section
-       Inter-layer coupling.
+       refused. The rules are in the specification's section Inter-layer
+       coupling, as T22 left them.
      - case set ``svc_reopen`` in bench run ``reset_enh``; run record
        "Faults of the RTL and measures restored"
    * - T13
@@ -372,8 +372,9 @@ fault (T10) shared by both products.
        were rejected with code 4 unless the enhancement start had been
        taken, so the pair was suspended again.
      - medium
-     - Same fix as T12: such a slice belongs to the open unit and is held
-       until its base engine has started it.
+     - Such a slice belongs to the open unit and is held until its base
+       engine has started it. In a unit whose enhancement start was refused
+       it is rejected without a suspension (T22).
      - case set ``svc_rejoin`` in bench run ``reset_enh``; same run record
    * - T14
      - The parser's macroblock address had 13 bits, so MB records past 8191
@@ -443,6 +444,49 @@ fault (T10) shared by both products.
      - ``make checks`` runs the floorplan check of both levels, each first
        on its bad cases (1255712).
      - ``make checks`` of both products; same run record
+   * - T22
+     - After a unit whose enhancement start was refused, a start offered
+       before the next unit's base start was taken as the refused unit's
+       own and decoded with its records, and a refused unit of more than
+       about 248 base macroblocks kept coupling in use, so its base engine
+       filled the store and waited for ever.
+     - high
+     - Such a unit is decoded without coupling (phase AU_LOST): its base
+       slices go uncoupled, its enhancement slices without ``au_start`` are
+       rejected with code 4 without a suspension, and the next start waits
+       for the next unit (55ebf5a, specification 410ad16).
+     - case sets ``svc_reopen``, ``svc_rejoin`` and ``svc_refused`` in
+       bench run ``reset_enh``; run record "Faults left by the repairs"
+   * - T23
+     - In an uncoupled layer 1 I slice with base_mode_flag inferred 1,
+       residual_prediction_flag took its context from the last store
+       record read, or from an unknown value after power-up.
+     - high
+     - The context reads the base record's residual bit only in coupled
+       slices (60735ec).
+     - case set ``inferred_base`` in the partition's run ``layer1``; same
+       run record
+   * - T24
+     - From the last sub_mb_type of a B_8x8 with four B_Direct_8x8 to
+       residual_prediction_flag took 5 cycles (7 with the store read),
+       over the limit of 4.
+     - medium
+     - The parser leaves the motion loops from the step after the last
+       sub_mb_type, and the predictor names the flag's word as the second
+       hint (cb9c036).
+     - case set ``no_motion`` in the partition's run ``layer1``; same run
+       record
+   * - T25
+     - Behind a slow sink, a request held back by a full record buffer did
+       not protect its context word, which a hint's fill evicted, so the
+       switch from base_mode_flag to residual_prediction_flag took 5 cycles
+       besides the waits.
+     - medium
+     - The parser shows the held request to the bin pipe (req_pending,
+       from a register), which keeps and reads its word over the stall
+       (668d6b4, b1cab10).
+     - case set ``sink_base_mode`` in the partition's run ``layer1``; same
+       run record
 
 Handshakes through resets and isolation
 ---------------------------------------

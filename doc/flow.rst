@@ -86,6 +86,12 @@ the height (``FENCE_SHARE``), so that the partition keeps its outline and
 its layout bit for bit. The die stays within the die-area goal of
 29,502 um2.
 
+The four-engine top synthesizes at maximum effort, which also builds at
+high and medium effort and keeps the best by the estimate. With the mended
+RTL of run 18 the high build lost to the medium one, which missed the core
+clock by 4.2% with 48,024 cells; at maximum effort the top met it with
+44,021 cells, fewer than the 44,837 of run 17.
+
 Floorplan
 ---------
 
@@ -375,13 +381,14 @@ tree and global route stages. These repairs keep the logic as synthesized
 too (``-skip_pin_swap``).
 
 Hold repair may take cells that are barred otherwise: a level names them in
-``HOLD_CELLS``, and they are barred again once hold is repaired. The
-four-engine levels free the delay cells HB1xp67 and HB2xp67, which give
-more delay for each um2 than the buffers. Their hold cells then took
-136 um2 in the partition and 167 um2 at the top, against 215 and 248
-um2 of buffers, which brought the cells and memories of both levels from
-53.62% to 53.37% of the frozen core (run 17). The three-engine levels free
-none, and their layouts are the same as before, DEF for DEF.
+``HOLD_CELLS``, and they are barred again once hold is repaired. Every
+level frees the delay cells HB1xp67 and HB2xp67, which give more delay for
+each um2 than the buffers. At four engines their hold cells took 136 um2
+in the partition and 167 um2 at the top, against 215 and 248 um2 of
+buffers, which brought the cells and memories of both levels from 53.62%
+to 53.37% of the frozen core (run 17). At three engines the mended RTL of
+run 18 routed at 53.76% with buffers alone, and at 53.34% with the delay
+cells.
 
 Routing
 -------

@@ -1658,6 +1658,14 @@ Engine 3 on lane 1 prints the same figures with 9,799 wait cycles left out.
 On these slices the plan's measures hold, with a worst switch of 4 cycles
 and a worst misprediction cost of 1.
 
+The mend of a request held back by a full record queue (review table, T25)
+leaves this run as it was, with the same five failures on each lane and
+the same monitor figures at three and four engines. Here the stall comes
+before mb_skip_flag is in view, so no request is held while the queue has
+no room and no word is kept or lost. The run therefore stays out of the
+design files, and the monitor's count above is the reason that its rule,
+not the engine, is wrong.
+
 The following was not analysed:
 
 - Lane 1 was not logged. Only its messages and the monitor's figures were
