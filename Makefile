@@ -21,6 +21,8 @@ include flow/kit.mk
 include tools/tools.mk
 include flow/settings/outline$(PRODUCT).mk
 include flow/settings/$(LEVEL).mk
+# A level that sets ECO_STAGE mends the routed layout in a stage of its own.
+ECO_STAGE ?=
 
 B := build/$(LEVEL)
 RTL_FILES ?= rtl/cabac_pkg.sv $(filter-out rtl/cabac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -37,10 +39,10 @@ export LEVEL DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_
 export SDC_FILE SCAN_SDC_FILE UPF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export MACRO_ROWS_HALO PDN_TCL SCAN_CHAINS SCAN_PLAN PLACE_DENSITY DONT_USE REPAIR_DESIGN_ARGS PLACE_REPORTS_TCL CORE_UTILIZATION CORE_ASPECT CORE_SIZE FENCE_SHARE
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN ROUTE_SETTINGS_TCL
-export HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
+export ECO_STAGE HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
 export PARTITION TOP PARTITION_MODULE TOP_MODULE
 
-.PHONY: synth floorplan power_grid scan place cts groute route gds abstract handoff signoff ci-flow run versions clean ir-maps FORCE
+.PHONY: synth floorplan power_grid scan place cts groute route eco gds abstract handoff signoff ci-flow run versions clean ir-maps FORCE
 FORCE:
 
 # SYNTHESIS
@@ -153,19 +155,42 @@ $(B)/groute.odb: $(B)/stamps/groute
 
 # DETAILED ROUTE
 # Fillers, detailed routing, checks, the final database and netlist, extraction and the picture.
-route: $(B)/final.def
+# With an ECO stage the route's outputs are named route.*, and the picture waits for the ECO.
+ROUTE_OUTPUT := $(if $(ECO_STAGE),route,final)
+FINAL_IMAGE = IMAGE_STAGE=final $(IMAGE_RUN) flow/image.tcl > $(B)/logs/final_image.log 2>&1 \
+  || { tail -30 $(B)/logs/final_image.log; exit 1; }
+route: $(B)/$(ROUTE_OUTPUT).def
 
 $(B)/stamps/route: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $(B)/groute.odb $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl flow/detail_route.tcl \
 	  flow/image.tcl $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
-	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS DETAILED_ROUTE_ARGS)
+	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS DETAILED_ROUTE_ARGS) \
+	  $(if $(ECO_STAGE),$(call values,ECO_STAGE))
 
-$(B)/final.def: private THREADS = $(ROUTE_THREADS)
-$(B)/final.def: $(B)/stamps/route
+$(B)/$(ROUTE_OUTPUT).def: private THREADS = $(ROUTE_THREADS)
+$(B)/$(ROUTE_OUTPUT).def: $(B)/stamps/route
 	$(LAYOUT_RUN) flow/detail_route.tcl > $(B)/logs/route.log 2>&1 || { tail -30 $(B)/logs/route.log; exit 1; }
 	@$(CONSTRAINTS_MATCH) $(B)/logs/route.log
-	IMAGE_STAGE=final $(IMAGE_RUN) flow/image.tcl > $(B)/logs/final_image.log 2>&1 \
-	  || { tail -30 $(B)/logs/final_image.log; exit 1; }
+	$(if $(ECO_STAGE),,$(FINAL_IMAGE))
+
+# ECO
+# Hold repair on the routed level. Only the new and resized cells are legalized, and only
+# their nets are routed again.
+ifneq ($(ECO_STAGE),)
+eco: $(B)/final.def
+
+$(B)/stamps/eco: $(B)/route.def FORCE
+	@$(STAMP) $@ $(B)/route.odb $(B)/route.spef $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl \
+	  flow/eco.tcl flow/image.tcl $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
+	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN DONT_USE HOLD_CELLS \
+	  FILL_CELLS DETAILED_ROUTE_ARGS)
+
+$(B)/final.def: private THREADS = $(ROUTE_THREADS)
+$(B)/final.def: $(B)/stamps/eco
+	$(LAYOUT_RUN) flow/eco.tcl > $(B)/logs/eco.log 2>&1 || { tail -30 $(B)/logs/eco.log; exit 1; }
+	@$(CONSTRAINTS_MATCH) $(B)/logs/eco.log
+	$(FINAL_IMAGE)
+endif
 
 # GDS
 # KLayout streams the routed DEF with the cells' own layouts, and the partition's GDS at the top.

@@ -40,9 +40,11 @@ if {$markers > 0 || $antennas > 0} {
 }
 
 # The router's patches are dropped by extraction, so the database is written first. The
-# netlist leaves out fillers and taps, which hold no logic.
-write_db $build/final.odb
-write_def $build/final.def
+# netlist leaves out fillers and taps, which hold no logic. A level with an ECO stage keeps
+# these outputs as route.*, and the ECO writes final.* from them.
+set output [expr {$::env(ECO_STAGE) ne "" ? "route" : "final"}]
+write_db $build/$output.odb
+write_def $build/$output.def
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -50,15 +52,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set physical [$master getName] 1
     }
 }
-write_verilog -remove_cells [dict keys $physical] $build/final.v
-write_sdc $build/final.sdc
+write_verilog -remove_cells [dict keys $physical] $build/$output.v
+write_sdc $build/$output.sdc
 
 # EXTRACTION
 # The kit has one set of rules, which both corners read.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/$output.spef
 foreach each $corners {
-    read_spef -corner $each $build/final.spef
+    read_spef -corner $each $build/$output.spef
 }
 
 # REPORTS
