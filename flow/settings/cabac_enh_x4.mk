@@ -36,3 +36,6 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp6
 # Detailed routing starts only from a global route within these slacks.
 ROUTE_SETUP_FLOOR := -25
 ROUTE_HOLD_FLOOR := -5
+# Detailed routing left hold at FF 2.4 ps over by the flow's count, short of the margin,
+# and 4.2 ps under at sign-off from scan_in[10], so hold is mended in an ECO stage.
+ECO_STAGE := 1
