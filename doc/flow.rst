@@ -399,7 +399,7 @@ each layer's capacity off for the detailed router. It stops on overflow,
 and repair then runs on the global routes. Detailed routing starts only if
 setup at SS is no worse than -25 ps and hold at FF no worse than -5 ps.
 Setup has come out 7 to 23 ps better after detailed routing than at global
-route, and nothing is repaired after it.
+route, and nothing is repaired after it but in a level with an ECO stage.
 
 Repairs never buffer against crosstalk, which no limit of ours asks for.
 Fillers of both flavours go in ahead of the detailed router, so that its
@@ -416,6 +416,68 @@ router could not land a via there without meeting the memory's supply bars
 24 nm behind the pins (362 markers on M4 and V5). The east memories are
 therefore moved a few nanometres west, so that the nearest track passes
 4 nm outside their pins, as it does for the mirrored west ones.
+
+ECO
+---
+
+A level that sets ``ECO_STAGE`` in its settings mends hold on the routed
+layout in a stage of its own, and only ``cabac_enh_x4`` does. Its detailed
+route ended 2.4 ps over hold at FF by the flow's count, short of its 10 ps
+margin, while sign-off found the path from ``scan_in[10]`` through its port
+buffer to the first flop of the chain 4.2 ps under at FF and about 2 ps
+under at SS and TT.
+
+With the stage, the route writes ``route.odb``, ``route.def``, ``route.v``,
+``route.sdc`` and ``route.spef`` and draws no picture. The ECO stage then:
+
+- reads the routed database and the route's extraction for each corner;
+- takes the fillers out and repairs hold at SS and FF to the level's margin,
+  with the delay cells of ``HOLD_CELLS`` freed as in the earlier repairs;
+- legalizes the new and resized cells while every other cell is locked;
+- removes the wires of every net on a changed cell, and routes those nets
+  globally and then in detail;
+- puts the fillers back and connects the supplies.
+
+It writes the ``final`` files and the picture as the route does, with its
+reports under ``reports/eco_*`` and its figures before and after the repair
+in ``figures_eco_first.txt`` and ``figures_eco.txt``. It fails on any router
+marker left. On the layout of e0253ee it took 16 s on 3 threads:
+
+.. list-table:: ``cabac_enh_x4`` before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - detailed route
+     - ECO
+   * - setup WNS at SS, flow (ps)
+     - 2.9
+     - 2.8
+   * - hold WNS at FF, flow (ps)
+     - 2.4
+     - 14.6
+   * - sign-off setup at SS, func (ps)
+     - 11.4
+     - 11.3
+   * - sign-off hold at SS, TT and FF (ps)
+     - -2.1, -2.3, -4.2
+     - 40.6, 24.6, 13.0
+   * - hold cells
+     - 2,378
+     - 3,430
+   * - cell area (um2)
+     - 6,772
+     - 6,834
+   * - utilization of the partition's core
+     - 53.6%
+     - 53.9%
+   * - router markers
+     - 0
+     - 0
+
+The repair sized 8 cells and added 1,052 HB1xp67 cells, since every
+endpoint under the 10 ps margin was mended, not only the three that missed
+at sign-off. Sign-off's scan shift mode gives the same hold figures as its
+functional mode.
 
 GDS and views
 -------------
@@ -525,7 +587,10 @@ tree on writes its figures to ``reports/figures_STAGE.txt``.
      - global route and repair
    * - ``make LEVEL=cabac_enh route``
      - fillers, detailed route, ``final.odb``, ``final.def``, ``final.v``,
-       ``final.sdc``, ``final.spef`` and ``final.png``
+       ``final.sdc``, ``final.spef`` and ``final.png``, or the same files
+       as ``route.*`` without the picture in a level with an ECO stage
+   * - ``make LEVEL=cabac_enh_x4 eco``
+     - hold repair on the routed level, and its ``final`` files and picture
    * - ``make LEVEL=cabac_enh gds``
      - ``final.gds``
    * - ``make LEVEL=cabac_enh abstract``
