@@ -17,12 +17,16 @@ THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 
+# A level that sets ECO_STAGE mends the routed layout in a stage of its own. Both are set
+# here, ahead of the level's settings, so that a top's values never reach its partition's
+# make through the environment.
+ECO_STAGE :=
+ECO_HELD_PARTITION_PINS :=
+
 include flow/kit.mk
 include tools/tools.mk
 include flow/settings/outline$(PRODUCT).mk
 include flow/settings/$(LEVEL).mk
-# A level that sets ECO_STAGE mends the routed layout in a stage of its own.
-ECO_STAGE ?=
 
 B := build/$(LEVEL)
 RTL_FILES ?= rtl/cabac_pkg.sv $(filter-out rtl/cabac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -39,7 +43,7 @@ export LEVEL DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_
 export SDC_FILE SCAN_SDC_FILE UPF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export MACRO_ROWS_HALO PDN_TCL SCAN_CHAINS SCAN_PLAN PLACE_DENSITY DONT_USE REPAIR_DESIGN_ARGS PLACE_REPORTS_TCL CORE_UTILIZATION CORE_ASPECT CORE_SIZE FENCE_SHARE
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS SETUP_MARGIN HOLD_MARGIN ROUTE_SETTINGS_TCL
-export ECO_STAGE HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
+export ECO_STAGE ECO_HELD_PARTITION_PINS HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS DETAILED_ROUTE_ARGS
 export PARTITION TOP PARTITION_MODULE TOP_MODULE
 
 .PHONY: synth floorplan power_grid scan place cts groute route eco gds abstract handoff signoff ci-flow run versions clean ir-maps FORCE
@@ -174,7 +178,7 @@ $(B)/$(ROUTE_OUTPUT).def: $(B)/stamps/route
 	$(if $(ECO_STAGE),,$(FINAL_IMAGE))
 
 # ECO
-# Hold repair on the routed level. Only the new and resized cells are legalized, and only
+# Hold repair on the routed level, and at the top the drivers of held partition inputs. Only the new and resized cells are legalized, and only
 # their nets are routed again.
 ifneq ($(ECO_STAGE),)
 eco: $(B)/final.def
@@ -183,7 +187,7 @@ $(B)/stamps/eco: $(B)/route.def FORCE
 	@$(STAMP) $@ $(B)/route.odb $(B)/route.spef $(SDC_FILE) constraints/margins.sdc flow/load.tcl flow/figures.tcl \
 	  flow/eco.tcl flow/image.tcl $(ROUTE_SETTINGS_TCL) $(LEVEL_SETTINGS) $(PARTITION_VIEWS) \
 	  $(call values,ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN DONT_USE HOLD_CELLS \
-	  FILL_CELLS DETAILED_ROUTE_ARGS)
+	  FILL_CELLS DETAILED_ROUTE_ARGS) $(if $(ECO_HELD_PARTITION_PINS),$(call values,ECO_HELD_PARTITION_PINS))
 
 $(B)/final.def: private THREADS = $(ROUTE_THREADS)
 $(B)/final.def: $(B)/stamps/eco

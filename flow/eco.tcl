@@ -36,6 +36,23 @@ if {$::env(HOLD_CELLS) ne ""} {
     set_dont_use $::env(HOLD_CELLS)
 }
 
+# DRIVERS OF HELD PARTITION INPUTS
+# The partition's inputs under case analysis have no port buffer, so the top's driver also
+# drives the partition's own wires, which sign-off reads flat. Each such driver gets at least
+# the drive that the partition's constraints assume.
+foreach pin_name $::env(ECO_HELD_PARTITION_PINS) {
+    set net [[[$block findInst u_enh] findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set name [[$driver getMaster] getName]
+        if {[regexp {^BUFx[23]_ASAP7_75t_(.)$} $name -> flavor]} {
+            $driver swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavor]
+            puts "eco: [$driver getName] on $pin_name from $name to BUFx4_ASAP7_75t_$flavor"
+        }
+    }
+}
+
 # NEW AND RESIZED CELLS
 set changed {}
 set added 0

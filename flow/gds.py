@@ -52,7 +52,11 @@ def main():
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout, such as {' '.join(missing[:5])}")
 
-    layout.write(args.out)
+    # No dates in the headers, so that the same DEF always streams the same GDS, which a
+    # partition's sign-off result is tied to.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.top} with {len(used)} cells written to {args.out}"
           + (f", empty by design: {' '.join(allowed)}" if allowed else ""))
 
