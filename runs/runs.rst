@@ -307,3 +307,48 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 40,187.6 die
+   * - 18 faults left by the repairs
+     - ``cabac_enh``
+     - detailed route
+     - +34.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,499 of cells
+   * - 18 faults left by the repairs
+     - ``cabac_enh``
+     - release sign-off, PASS
+     - +44.1
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die
+   * - 18 faults left by the repairs
+     - ``iwerne_cabac``
+     - ECO after detailed route
+     - +20.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 7,484 of cells
+   * - 18 faults left by the repairs
+     - ``cabac_enh_x4``
+     - ECO after detailed route
+     - +2.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 6,834 of cells
+   * - 18 faults left by the repairs
+     - ``iwerne_cabac_x4``
+     - detailed route
+     - +8.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,231 of cells
