@@ -421,7 +421,7 @@ ECO
 ---
 
 A level that sets ``ECO_STAGE`` in its settings mends hold on the routed
-layout in a stage of its own, and ``cabac_enh_x4`` and ``iwerne_cabac`` do.
+layout in a stage of its own, and every level but ``cabac_enh`` does.
 The partition's detailed
 route ended 2.4 ps over hold at FF by the flow's count, short of its 10 ps
 margin, while sign-off found the path from ``scan_in[10]`` through its port
@@ -446,10 +446,10 @@ buffer, so the top's driver also drives the partition's own wires, which
 sign-off reads flat and the router does not. At the three-engine top of
 run 18 a BUFx2 there gave 273.5 ps of slew at the partition's scan_en pin
 against its limit of 271.9 ps, where the router read 23.6 ps, and the
-BUFx4 cleared it. The four-engine top has no ECO stage yet: sign-off reads
-16 pins of its scan enable net over their limit, up to 330 ps at the
-partition's scan_en and 333 ps at clock gates of the packer, and why the
-router reads the top's own pins lower has not been analysed.
+BUFx4 cleared it. At the four-engine top sign-off read 16 pins of that net
+over their limit, up to 330 ps at the partition's scan_en and 333 ps at
+the packer's clock gates on the same net, where the router read 39 and 51
+ps, and the BUFx4 cleared them too.
 
 It writes the ``final`` files and the picture as the route does, with its
 reports under ``reports/eco_*`` and its figures before and after the repair

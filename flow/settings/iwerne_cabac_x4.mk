@@ -39,3 +39,8 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp6
 # Detailed routing starts only from a global route within these slacks.
 ROUTE_SETUP_FLOOR := -25
 ROUTE_HOLD_FLOOR := -5
+# Sign-off read 330 ps of slew on the scan enable net at the partition's scan_en and at the
+# packer's clock gates, from a BUFx2 that also drives the partition's unbuffered scan_en
+# wires, so the routed top gives the drivers of the held partition inputs a BUFx4.
+ECO_STAGE := 1
+ECO_HELD_PARTITION_PINS := scan_en test_mode
