@@ -173,13 +173,16 @@ database from the route's extraction at both corners, legalizes only the
 new and resized cells and routes only their nets again. It added 1,052
 delay cells (6,772 to 6,834 um2), and ``--only
 electrical,slack,routing,placement`` then passed (setup +11.3 ps, hold
-+13.0 ps). Both four-engine levels route at 53.39% of the frozen core.
++13.0 ps).
 
 At the four-engine top the same ``--only`` run failed electrical on 16
 pins of the scan enable net (up to 330 ps at the partition's scan_en
-against 290 ps, and 333 ps at the packer's clock gates against 320 ps),
-with setup +14.7 ps and hold +8.8 ps. The top has no ECO stage yet, and
-neither four-engine level had a whole run on these layouts.
+against 290 ps, and 333 ps at the packer's clock gates on the same net
+against 320 ps), with setup +14.7 ps and hold +8.8 ps. With the top's ECO
+stage (BUFx4 on the net, 454 hold cells added, 8,257 um2 of cells) it
+passed, with setup +13.2 ps and hold +11.5 ps, and both four-engine levels
+route at 53.45% of the frozen core. Neither four-engine level had a whole
+run on these layouts.
 
 Not run
 -------

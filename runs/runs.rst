@@ -345,10 +345,10 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 6,834 of cells
    * - 18 faults left by the repairs
      - ``iwerne_cabac_x4``
-     - detailed route
+     - ECO after detailed route
      - +8.4
      - 0
-     - +8.8
+     - +11.7
      - 0
      - 0
-     - 8,231 of cells
+     - 8,257 of cells
