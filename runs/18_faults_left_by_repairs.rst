@@ -156,11 +156,29 @@ synthesis. The own bench caught 26 of 30 mutants and 20 of 20 in control
 logic; the survivors are 17, 22, 23 and 28. In the rtl check 11 of 11,443
 compare points rest on random cycles.
 
-The top's whole run (``signoff run --record``) on these layouts started
-after the partition's pass and had not ended when this record was
-written. ``make checks`` passed on the three-engine layouts, with flat
-timing +20.3 ps setup at SS and +10.0 ps hold at FF, utilization 53.41%,
-and ``make mutant-proofs`` passed its 12 proofs.
+The top's whole run (``signoff run --record``) on these layouts, after the
+partition's pass, ended SIGNOFF OPEN in 106 minutes::
+
+   OPEN  mutants      1 of 2 items passed, 2534 s
+   PASS  rtl          7 of 7 items passed, 6362 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN iwerne_cabac (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +33.2 ps and hold +11.2 ps on the top's own paths, 60.85 mW with
+the partition, static drop 1.27% on VDD, 0.21% on VDD_ENH and 1.13% on
+VSS, coverage 98.85% of lines and 98.22% of branches, 40,802 cells after
+synthesis. The mutant check caught 21 of 30 with the nine survivors of the
+pending row, and 18 of 20 in control logic, whose survivors are 98 (the
+dispatcher's join event of engine 2 held at 0, which no bench run reaches
+with a unit whose enhancement side begins without ``au_start``) and 99.
+``--record`` renewed the top's figures in ``runs/signoff.csv``. ``make
+ir-maps`` drew ``doc/ir/`` from both runs (1.58%, 0.62% and 1.82% at 1.25
+times the workload's power), and ``make handoff HANDOFF_RUN="run 18"``
+wrote ``doc/handoff.sha256``.
+
+``make checks`` passed on the three-engine layouts, with flat timing +20.3
+ps setup at SS and +10.0 ps hold at FF and utilization 53.41%, and ``make
+mutant-proofs`` passed its 12 proofs.
 
 Four-engine levels
 ------------------

@@ -352,3 +352,12 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 0
      - 0
      - 8,257 of cells
+   * - 18 faults left by the repairs
+     - ``iwerne_cabac``
+     - whole sign-off, OPEN (mutants)
+     - +33.2
+     - 0
+     - +11.2
+     - 
+     - 0
+     - 29,041 die
