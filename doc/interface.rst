@@ -798,10 +798,15 @@ of an access unit in step:
 
 A coupled enhancement slice with ``au_start`` that is rejected with code 4
 while the pair is suspended and its COUPLING_ENABLE bit is set is the
-enhancement start of the access unit that ends the suspension. That access
-unit is decoded without coupling, because its base engine would otherwise
-wait for enhancement macroblocks that never come, and its enhancement layer
-is not decoded:
+enhancement start of the next access unit of pair k: the one whose coupled
+base slice with ``au_start`` the dispatcher takes next, however many times
+the enhancement domain is reset or isolated before it. If that base slice is
+taken while the enhancement domain is still in reset or isolated, it is
+decoded uncoupled, as every base slice then is, and the pair stays suspended
+until the next one. If it ends the suspension, that access unit is decoded
+without coupling, because its base engine would otherwise wait for
+enhancement macroblocks that never come, and its enhancement layer is not
+decoded:
 
 - Its base slices are decoded uncoupled, and it opens no coupled access
   unit. The next coupled base slice with ``au_start`` opens one, and is not

@@ -144,6 +144,7 @@ module cabac_dispatch
   logic [ENGINES-1:0]        ev_base_begin; // coupled base slice opens an access unit
   logic [ENGINES-1:0]        ev_uncouple;   // coupled base slice forwarded uncoupled closes the unit
   logic [ENGINES-1:0]        ev_base_lost;  // coupled base slice opens a unit after a refused start
+  logic [ENGINES-1:0]        ev_base_start; // coupled base slice with au_start forwarded, coupled or not
   logic [ENGINES-1:0]        ev_enh_begin;  // coupled enhancement slice with au_start forwarded
   logic [ENGINES-1:0]        ev_enh_join;   // coupled enhancement slice without au_start forwarded
   logic [ENGINES-1:0]        ev_suspend;    // coupled enhancement slice rejected
@@ -352,6 +353,7 @@ module cabac_dispatch
     assign ev_uncouple[e] = !ENH && forwarding && coupled && action == ACT_UNCOUPLE && !lost_begin
                             && (au_start || pair_phase != AU_LOST);
     assign ev_base_lost[e] = !ENH && forwarding && coupled && lost_begin;
+    assign ev_base_start[e] = !ENH && forwarding && coupled && au_start;
     assign ev_enh_begin[e] = ENH && forwarding && coupled && au_start;
     assign ev_enh_join[e] = ENH && forwarding && coupled && !au_start;
     // a unit decoded uncoupled refuses its own enhancement slices without a suspension
@@ -631,8 +633,9 @@ module cabac_dispatch
           end
         end
 
-        // A refused start is kept only while suspended, for the access unit that ends the suspension
-        if (enh_stop || ev_base_lost[BASE_E]) begin
+        // A refused start belongs to the next coupled base slice with au_start, which ends the
+        // suspension or, taken while the enhancement domain is still reset or isolated, leaves it.
+        if (ev_base_start[BASE_E]) begin
           start_lost[k] <= 1'b0;
         end else if (ev_start_lost[ENH_E]) begin
           start_lost[k] <= 1'b1;
