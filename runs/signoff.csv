@@ -19,18 +19,18 @@ cabac_enh_x4,bench_cycles_per_kbin,1263
 cabac_enh_x4,bench_peak_end_ns,20756
 cabac_enh_x4,bench_peak_start_ns,15639
 cabac_enh_x4,bench_se_switch_cycles_max,4
-cabac_enh_x4,cell_area_um2,6802.5
+cabac_enh_x4,cell_area_um2,6833.62
 cabac_enh_x4,core_area_um2,19046.8
 cabac_enh_x4,die_area_um2,19748.6
 cabac_enh_x4,excepted_endpoints,0
 cabac_enh_x4,exceptions,4
-cabac_enh_x4,hold_slack_ns,0.002671
+cabac_enh_x4,hold_slack_ns,0.013047
 cabac_enh_x4,period_ns,1.122
-cabac_enh_x4,power_mw,43.1676
-cabac_enh_x4,setup_slack_ns,0.035118
-cabac_enh_x4,synth_cells,40421
-cabac_enh_x4,timed_endpoints,31430
-cabac_enh_x4,wire_length_um,307476
+cabac_enh_x4,power_mw,43.0952
+cabac_enh_x4,setup_slack_ns,0.011348
+cabac_enh_x4,synth_cells,40732
+cabac_enh_x4,timed_endpoints,31438
+cabac_enh_x4,wire_length_um,309345
 iwerne_cabac,bench_cycles_per_kbin,1263
 iwerne_cabac,bench_peak_end_ns,21241
 iwerne_cabac,bench_peak_start_ns,16295
