@@ -828,8 +828,9 @@ module iwerne_cabac_tb;
     coupled = descriptor[65];
     if (!model_suspension)
       return;
+    // a base start taken while the enhancement domain is down is decoded uncoupled and ends nothing
     if (engine < PAIRS && coupled && descriptor[10:9] == 2'd0 && descriptor[104] && descriptor[66] == engine[0] &&
-        coupling_register[engine])
+        coupling_register[engine] && enh_rst_n === 1'b1 && enh_iso_en === 1'b0)
       pair_suspended[engine] = 0;
     if (engine >= ENH_ENGINE && coupled && descriptor[10:9] == 2'd1 && pair_suspended[engine - ENH_ENGINE]) begin
       // the whole slice becomes one END record with code 4
@@ -2718,6 +2719,11 @@ module iwerne_cabac_tb;
 
     // access units opened by their base slices alone after the suspension
     late_units("svc_late");
+
+    // the refused start kept through a second enhancement reset
+    reopened_units("svc_reopen", 2, 1);
+    refused_units("svc_refused", 1);
+    base_start_in_reset("svc_reopen", 0);
     reg_write(REG_COUPLING_ENABLE, 32'h0);
     check_error_registers();
   endtask
@@ -2777,6 +2783,45 @@ module iwerne_cabac_tb;
     wait_done($sformatf("%s round %0d, enhancement start while suspended", name, round));
   endtask
 
+  // the rejected start after a reset of four cycles, up to its END record
+  task automatic refuse_starts_ended(string name, int round);
+    int marks [ENGINES];
+    $display("%s round %0d with a second enhancement reset", name, round);
+    enh_reset_assert();
+    core_cycles(3);
+    enh_reset_release();
+    mark_engines(marks, 1);
+    for (int k = 0; k < PAIRS; k++)
+      queue_slice(ENH_ENGINE + k, round_starts[k][round], ENH_ENGINE + k);
+    wait_engines_moved($sformatf("%s round %0d, END of the enhancement start", name, round), ENH_ENGINE, marks, 1);
+  endtask
+
+  function automatic int spread(int low, int high, int step, int steps);
+    return steps > 1 ? low + (high - low) * (step % steps) / (steps - 1) : low;
+  endfunction
+
+  // A second reset between the rejected start and unit A's base slices, which must not lose the start.
+  // Its delay after the END, its length and the gap before unit A are spread over 20 to 120, 4 to 24
+  // and 10 to 110 core cycles by round and seed.
+  task automatic refuse_starts_twice(string name, int round);
+    int step;
+    int delay;
+    int length;
+    int gap;
+    step = round + seed;
+    delay = spread(20, 120, step, rounds);
+    length = spread(4, 24, rounds - 1 - step % rounds, rounds);
+    gap = spread(10, 110, step + rounds / 2, rounds);
+    refuse_starts_ended(name, round);
+    $display("%s round %0d: second reset %0d cycles after the END, %0d cycles long, unit A %0d cycles later", name,
+             round, delay, length, gap);
+    core_cycles(delay);
+    enh_reset_assert();
+    core_cycles(length - 1);
+    enh_reset_release();
+    core_cycles(gap);
+  endtask
+
   task automatic queue_unit(int k, int unit);
     queue_commands(k, round_units[k][unit],
                    unit + 1 < round_units[k].size() ? round_units[k][unit + 1] : set_command_start[k].size());
@@ -2816,15 +2861,18 @@ module iwerne_cabac_tb;
   // suspended, then unit A's base slices alone, and last the rest of the round. In svc_rejoin that is
   // unit A's later enhancement slices. In svc_reopen it is unit B, whose enhancement start goes first
   // in rounds 0 and 3, together with its base slices in round 1, and behind its base au_start in
-  // round 2.
-  task automatic reopened_units(string name, int units_per_round);
+  // round 2. With second_reset the domain is reset once more before unit A.
+  task automatic reopened_units(string name, int units_per_round, bit second_reset = 0);
     int marks [ENGINES];
     int unit;
     int order;
 
     find_rounds(name, units_per_round);
     for (int r = 0; r < rounds; r++) begin
-      refuse_starts(name, r);
+      if (second_reset)
+        refuse_starts_twice(name, r);
+      else
+        refuse_starts(name, r);
       unit = r * units_per_round;
       for (int k = 0; k < PAIRS; k++)
         queue_unit(k, unit);
@@ -2858,13 +2906,17 @@ module iwerne_cabac_tb;
   // unit A's base slices, which outnumber the store's records. In even rounds unit B is queued behind
   // them, its enhancement slices waiting for its base au_start. In odd rounds unit B's enhancement
   // start is offered once unit A's first base slice has ended, and its base slices once that start has
-  // been taken, so that the start is taken while unit A decodes.
-  task automatic refused_units(string name);
+  // been taken, so that the start is taken while unit A decodes. With second_reset the domain is
+  // reset once more before unit A.
+  task automatic refused_units(string name, bit second_reset = 0);
     int marks [ENGINES];
 
     find_rounds(name, 2);
     for (int r = 0; r < rounds; r++) begin
-      refuse_starts(name, r);
+      if (second_reset)
+        refuse_starts_twice(name, r);
+      else
+        refuse_starts(name, r);
       mark_engines(marks, 1);
       for (int k = 0; k < PAIRS; k++) begin
         queue_unit(k, 2 * r);
@@ -2891,6 +2943,39 @@ module iwerne_cabac_tb;
         source_unordered[k] = 0;
       reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, r));
     end
+  endtask
+
+  // One round whose second reset still holds the enhancement domain when every pair's base engine
+  // takes unit A's first descriptor. That slice takes the refused start with it but leaves the pair
+  // suspended, so unit B's base start must end the suspension and open a coupled unit as after any
+  // reset. Unit B's enhancement start waits for that base start.
+  task automatic base_start_in_reset(string name, int round);
+    int marks [ENGINES];
+
+    find_rounds(name, 2);
+    refuse_starts_ended(name, round);
+    $display("%s round %0d: unit A's base start taken in the second reset", name, round);
+    core_cycles(40);
+    enh_reset_assert();
+    core_cycles(10);
+    mark_engines(marks, 0);
+    for (int k = 0; k < PAIRS; k++)
+      queue_unit(k, 2 * round);
+    wait_engines_moved($sformatf("%s round %0d, unit A's base start", name, round), 0, marks, 0);
+    core_cycles(20);
+    reg_expect(REG_STATUS, STATUS_ENH_DOWN | STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED,
+               $sformatf("STATUS with unit A's base start taken in the reset, %s round %0d", name, round));
+    enh_reset_release();
+    wait_done($sformatf("%s round %0d, unit A after its base start in the reset", name, round));
+    reg_expect(REG_STATUS, STATUS_SUSPENDED, STATUS_ENH_DOWN | STATUS_SUSPENDED,
+               $sformatf("STATUS pairs still suspended after unit A of %s round %0d", name, round));
+
+    for (int k = 0; k < PAIRS; k++) begin
+      queue_unit(k, 2 * round + 1);
+      queue_round_enhancement(k, round);
+    end
+    wait_done($sformatf("%s round %0d, unit B after the suspension", name, round));
+    reg_expect(REG_STATUS, 32'h000, STATUS_SUSPENDED, $sformatf("STATUS pairs resumed after %s round %0d", name, round));
   endtask
 
   // ACCESS UNITS AFTER A SUSPENSION WITHOUT A REJECTED START
