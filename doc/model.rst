@@ -164,6 +164,11 @@ inter-layer store. Unit A is mostly skipped P macroblocks and unit B has
 intra macroblocks, so B's enhancement slices decode otherwise with A's
 records, which the generator checks.
 
+The enhancement reset run sends svc_reopen and svc_refused a second time
+with another enhancement reset between the rejected start and unit A's
+base slices. The expected records stay valid, because the refused start
+still belongs to unit A, which is decoded without coupling.
+
 The svc_late set is sent in rounds after an enhancement reset too, but no
 enhancement slice of a round is rejected. Each round holds the base slices
 of units A and B, as in svc_reopen, then the enhancement slices of A

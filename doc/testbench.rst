@@ -186,7 +186,10 @@ Runs
        access unit. Last, resets of four cycles before access units
        whose enhancement start is rejected, small ones and ones larger
        than the inter-layer store, and resets of four cycles before access
-       units whose enhancement start comes late (see below).
+       units whose enhancement start comes late. The rejected starts of
+       ``svc_reopen`` and ``svc_refused`` are then sent again with a
+       second reset before unit A, and in one more round unit A's base
+       start is taken during that reset (see below).
      - ``p_basic``, ``enh_abort``, ``enh_abort_four``, ``enh_kept``,
        ``svc_1to1``, ``svc_rejoin``, ``svc_reopen``, ``svc_refused``,
        ``svc_late``
@@ -369,7 +372,9 @@ Enhancement reset and power:
   or a prefix and code 7), and the one whose command is still open must
   end with code 7.
 - While the pair is suspended, a coupled enhancement slice that is taken
-  must come back as a single END record with code 4.
+  must come back as a single END record with code 4. A coupled base slice
+  with ``au_start`` ends the suspension in the bench's model only if it is
+  taken while ``enh_rst_n`` is high and ``enh_iso_en`` low.
 - The rounds of ``svc_rejoin``, ``svc_reopen`` and ``svc_refused`` each
   follow a reset of four core cycles. Every pair first gets the round's
   enhancement slice with ``au_start`` (code 4), then the base slices of
@@ -395,6 +400,26 @@ Enhancement reset and power:
   enhancement slices with B's base records. A base engine that waits on
   the store for unit A stops all traffic, and the watchdog then fails the
   run.
+- After ``svc_late``, every round of ``svc_reopen`` and ``svc_refused`` is
+  sent again with a second enhancement reset between the rejected start
+  and unit A's base slices. The second reset falls 20 to 120 core cycles
+  after the END of the rejected start, lasts 4 to 24 cycles, and unit A's
+  base slices are queued 10 to 110 cycles after it. The three values are
+  spread evenly over their ranges by the round number plus ``+seed``, so
+  each round of a run gets a different point and every end of each range
+  is used. Unit B is offered as in the first pass. The refused start must
+  still belong to unit A, so A is decoded without coupling, B's
+  enhancement slices decode with B's base records, and STATUS shows no
+  pair suspended after each round.
+- In the last round (``svc_reopen`` round 0) the second reset comes 40
+  cycles after the END of the rejected start and is held until every base
+  engine has taken unit A's first descriptor and 20 cycles more. STATUS
+  must then show the domain down and every pair suspended. That base slice
+  takes the refused start with it but is decoded uncoupled and leaves the
+  pair suspended, so after unit A STATUS must still show every pair
+  suspended. Unit B's enhancement slices wait for B's base descriptor
+  with ``au_start``, which ends the suspension, and they must decode with
+  B's base records.
 - The rounds of ``svc_late`` also follow a reset of four core cycles, but
   no enhancement slice is refused. Every pair gets the base slices of
   units A and B and the enhancement slices of both at once. The first
@@ -548,6 +573,42 @@ left out:
 - ``svc_refused``: engine 0 stops inside unit A, and the run ends with
   ``no progress for 20000 core cycles in svc_refused round 0, units A and
   B``. At four engines engine 1 stops too.
+
+The specification's rule for a refused start changed again (section
+Inter-layer coupling). The start now stays with the next coupled base
+slice with ``au_start`` however often the enhancement domain is reset
+before it, where the RTL of 90e4333 dropped it at the next reset. On that
+RTL the enhancement reset run fails at three and four engines in the
+first round with a second reset, and each of those rounds fails on its
+own when the rounds before it are left out:
+
+- ``svc_reopen`` with a second reset: unit A is decoded as a coupled unit
+  and B's enhancement slices decode with A's records, at three engines
+  ``engine 2 slice 63 record 35: seen RESIDUAL_PRED index 0 value 0x0000
+  (0x4c000000), expected RESIDUAL_PRED index 0 value 0x0001
+  (0x4c000001)`` and at four engines the same miss on engine 3
+  (``engine 3 slice 61 record 6``). Rounds 1 to 3, each run alone, also
+  fail on B's enhancement records. With the error limit lifted, engine 0
+  then stops in round 0 (engines 0 and 1 at four) and the watchdog ends
+  the run.
+- ``svc_refused`` with a second reset: engine 0 stops inside unit A with
+  the store full, and the run ends with ``no progress for 20000 core
+  cycles in svc_refused round 0, units A and B``. At four engines engine 1
+  stops too. Round 1 alone fails on B's enhancement records instead,
+  because there B's enhancement start is taken while A decodes.
+
+The round with unit A's base start taken during the second reset passes
+on the RTL of 90e4333, which drops the refused start at that reset. It
+fails on a dispatcher that keeps the start until a base slice ends the
+suspension (``start_lost`` cleared by ``ev_base_lost`` alone): unit B is
+then decoded without coupling, its enhancement start waits for a unit
+that never opens, and the watchdog ends the run in ``svc_reopen round 0,
+unit B after the suspension``, at three and four engines. On the current
+RTL the enhancement reset run passes with seeds 1 to 5 at both engine
+counts. It now runs 161 us of simulated time at three engines and 191 us
+at four, against 111 us and 132 us before, and takes about 6 s and 9 s of
+wall-clock time. In the simulator of sign-off it takes 1.2 s and 2.9 s,
+and the twelve runs of each design file 9.3 s and 16.9 s together.
 
 With a refused start, the svc run and the enhancement reset run used to
 send the first unit's own enhancement start again, which the
