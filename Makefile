@@ -14,6 +14,7 @@ ifeq ($(filter $(LEVEL),$(PARTITION) $(TOP)),)
 $(error LEVEL $(LEVEL) is neither $(PARTITION) nor $(TOP) of PRODUCT '$(PRODUCT)')
 endif
 THREADS ?= 4
+SYNTH_GOAL ?= balanced
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 
@@ -54,14 +55,14 @@ synth: $(B)/synth.v
 
 $(B)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) constraints/margins.sdc tools/synth.tcl $(LEVEL_SETTINGS) \
-	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES SYNTH_EFFORT) \
+	  $(call values,VTS DONT_USE SYNTH_CLOCK_GATE SYNTH_CLOCK_GATE_BITS SYNTH_BLACKBOXES SYNTH_EFFORT SYNTH_GOAL) \
 	  $(if $(RTL_DEFINES),$(call values,RTL_DEFINES))
 
 $(B)/synth.v: $(B)/stamps/synth
 	@mkdir -p $(B)/logs
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(B) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(SDC_FILE) \
-	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) > $(B)/logs/synth.log 2>&1 \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) $(SYNTH_RUN) > $(B)/logs/synth.log 2>&1 \
 	  || { tail -20 $(B)/logs/synth.log; exit 1; }
 	@grep -h "cells\|area" $(B)/synth_area.json
 

@@ -6,6 +6,10 @@ SYNTH_BLACKBOXES := cabac_enh
 # effort the high build of the mended parser lost to the medium one, 4.2% short of the core
 # clock and 3,200 cells larger than the RTL before.
 SYNTH_EFFORT := max
+# The area goal. With the refused-start mend the balanced build routed the levels' cells and
+# memories at 53.61% of the frozen core, over the band round the specification's 53%; the
+# area build, though larger by its estimate, routed at 53.47% with setup +20 ps.
+SYNTH_GOAL := area
 SDC_FILE := constraints/iwerne_cabac_x4_func.sdc
 SCAN_SDC_FILE := constraints/iwerne_cabac_x4_scan_shift.sdc
 
