@@ -7,7 +7,7 @@ failing case and the plan was fixed. A second set of cases (S1 to S6) was
 raised later against the plan and is handled the same way. The last column
 names the test or run that covers the finding. Faults found later in
 verification and sign-off, which changed the specification or the RTL,
-follow as T1 to T25. D1 to D3 are the findings of the four-engine
+follow as T1 to T26. D1 to D3 are the findings of the four-engine
 derivative's plan, and D4 to D6 those of its sign-off, with the core-reset
 fault (T10) shared by both products.
 
@@ -487,6 +487,22 @@ fault (T10) shared by both products.
        (668d6b4, b1cab10).
      - case set ``sink_base_mode`` in the partition's run ``layer1``; same
        run record
+   * - T26
+     - A refused enhancement start was dropped when the enhancement domain
+       was reset or isolated again during the suspension, so the unit that
+       ended it was decoded as a coupled unit whose enhancement side never
+       began: the next unit's enhancement slices decoded with its records,
+       or its base engine filled the store and waited for ever.
+     - high
+     - The refused start stays with the next coupled base slice with
+       ``au_start``, however often the domain is reset before it. Taken
+       while the domain is still down, that slice is decoded uncoupled and
+       the pair stays suspended (4c7c309, specification section
+       Inter-layer coupling).
+     - second pass of ``svc_reopen`` and ``svc_refused`` with a second
+       enhancement reset, and the round with unit A's base start inside
+       that reset, in bench run ``reset_enh``; run record "Refused start
+       through a second reset"
 
 Handshakes through resets and isolation
 ---------------------------------------
@@ -597,6 +613,12 @@ and ``enh_iso_en``.
      - Levels. The suspension follows ``enh_stop`` at the ports, and the
        partition input flops reset to 0.
      - holds
+   * - ``start_lost``
+     - dispatcher, at the next coupled base slice with ``au_start``
+     - Set by an enhancement start refused during the suspension and kept
+       through further resets or isolation of the domain, so the refused
+       start belongs to the next base start whenever it comes.
+     - could change, fixed (T26)
    * - ``busy`` of engine 2 and ``bin_pulse``
      - STATUS, BUSY_COUNT, BIN_COUNT
      - Busy falls one edge after the END record and on the same two flops,
@@ -625,7 +647,9 @@ and ``enh_iso_en``.
        handshake, reset by ``core_rst_n`` alone.
      - holds
 
-The one crossing that could change was the idle condition of the power
+Two values could change. The refused start of T26 was cleared by a
+second enhancement reset during the suspension, and is now kept until the
+next coupled base start. The other is the idle condition of the power
 sequence. The dispatcher stops taking descriptors for engine 2 once
 ENGINE_ENABLE bit 2 is clear. The engine itself will not start a descriptor
 from its input buffer while its enable is low, even one the port took
