@@ -92,6 +92,13 @@ RTL of run 18 the high build lost to the medium one, which missed the core
 clock by 4.2% with 48,024 cells; at maximum effort the top met it with
 44,021 cells, fewer than the 44,837 of run 17.
 
+Its goal is area, and the other levels keep the balanced goal. With the
+dispatcher mend of run 19 the balanced build routed at 53.61%, over the
+band round 53%. The area build rates larger by the estimate (8,459.5
+against 8,410.1 um2, 44,826 cells) but routed with 55 um2 fewer cells, at
+53.47%, and setup +20.1 ps by the router. The estimate does not rank two
+builds this close, so the goal was judged at the routed layout.
+
 Floorplan
 ---------
 
