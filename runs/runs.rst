@@ -361,3 +361,39 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 29,041 die
+   * - 19 refused start through a second reset
+     - ``iwerne_cabac``
+     - ECO after detailed route
+     - +15.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 7,435 of cells
+   * - 19 refused start through a second reset
+     - ``iwerne_cabac_x4``
+     - ECO after detailed route, balanced synthesis
+     - +21.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 8,317 of cells
+   * - 19 refused start through a second reset
+     - ``iwerne_cabac_x4``
+     - ECO after detailed route, area synthesis
+     - +20.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,262 of cells
+   * - 19 refused start through a second reset
+     - ``cabac_enh``
+     - release sign-off, PASS
+     - +44.1
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 10,387 die

@@ -35,19 +35,19 @@ iwerne_cabac,bench_cycles_per_kbin,1263
 iwerne_cabac,bench_peak_end_ns,21241
 iwerne_cabac,bench_peak_start_ns,16295
 iwerne_cabac,bench_se_switch_cycles_max,4
-iwerne_cabac,cell_area_um2,7483.74
+iwerne_cabac,cell_area_um2,7435.36
 iwerne_cabac,core_area_um2,16936.1
 iwerne_cabac,die_area_um2,29040.6
 iwerne_cabac,excepted_endpoints,1996
 iwerne_cabac,exceptions,27
-iwerne_cabac,hold_slack_ns,0.011209
+iwerne_cabac,hold_slack_ns,0.011075
 iwerne_cabac,max_delays_ns,13.622
 iwerne_cabac,period_ns,1.122
-iwerne_cabac,power_mw,60.8475
-iwerne_cabac,setup_slack_ns,0.033224
-iwerne_cabac,synth_cells,40802
-iwerne_cabac,timed_endpoints,59382
-iwerne_cabac,wire_length_um,357592
+iwerne_cabac,power_mw,60.9718
+iwerne_cabac,setup_slack_ns,0.024572
+iwerne_cabac,synth_cells,40742
+iwerne_cabac,timed_endpoints,59383
+iwerne_cabac,wire_length_um,362490
 iwerne_cabac_x4,bench_cycles_per_kbin,1250
 iwerne_cabac_x4,bench_peak_end_ns,13161
 iwerne_cabac_x4,bench_peak_start_ns,8445
