@@ -108,7 +108,7 @@ The levels check compares every input of a partition's run, the benches
 and the whole RTL among them, so both partitions' release runs had to be
 made again after the mend and the new test.
 
-The three-engine partition's release run passed at 0808e76 in 44
+The three-engine partition's release run passed at 20912f0 in 44
 minutes, on the GDS of 8dfa9b6::
 
    PASS  mutants      2 of 2 items passed, 672 s

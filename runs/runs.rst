@@ -397,3 +397,12 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 10,387 die
+   * - 19 refused start through a second reset
+     - ``iwerne_cabac``
+     - whole sign-off, OPEN (mutants)
+     - +24.6
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 29,041 die
