@@ -1589,6 +1589,36 @@ The ``slow_sink`` pass adds 13,160 bins and 28,890 cycles on each lane,
 with 284 mispredicted flags judged (worst cost 1) and 327 predicted (worst
 cost 0), and each ``disable`` run takes about 1.5 s in the simulator.
 
+Since the parser shows the bin pipe a request that a full record queue
+holds (run record "Faults left by the repairs", T25), the held element's
+own word is read on demand over the stall, and the ``slow_sink`` pass no
+longer catches survivor 19. The mutant still moves bins. ``alt_keep`` now
+only keeps a word that was named one element early while the element in
+between waits, such as the mb_type word that end_of_slice_flag names as its
+second hint while mb_skip_flag waits for its own word or for record room.
+Without it the word is lost, and mb_type after a base_mode_flag of 0 comes
+2 or 3 cycles after the flag in place of 1. The element in between names
+the lost word again in its own view, as first or second hint, and the
+limits of the plan ("Iwerne-CABAC plan", section Bin pipeline) are set
+against that view, so these bins stay within them.
+
+We built the mutation in both lanes and ran every run of the four-engine
+design file with its own seeds and with seeds 3 and 4, the ``slow_switch``
+run, and the slices of ``sink_base_mode`` and of ``narrow`` with
+``svc_switch`` behind sinks of drawn speed with the flags judged as in
+``slow_sink``, under seeds 1 to 6. Bins moved in every run but ``errors``,
+and records too except in the ``disable`` and ``slow_switch`` runs, whose
+sink paces them. The ``workload`` run rose from 1,263 to 1,264 cycles per
+1,000 bins on both lanes. The flag-judged slices fail on the RTL as well
+(``sink_base_mode`` under every seed, ``narrow`` under seed 2), always on
+the bench's dating of mb_skip_flag before base_mode_flag (see Listed miss
+below), and the mutant added no failure of another kind. No other check failed and no monitor asserted. The monitors'
+worst misprediction cost rose from 0 to 1 in four slice summaries.
+Survivor 19 therefore changes the timing at the ports without passing a
+stated limit. A pass could catch it only by holding the engine to its
+present cycle counts, and since outputs change it cannot be proved
+equivalent either, so it stays a survivor.
+
 On the routed netlist of release 1.0, the gate-level check passes every run
 on the synthesised and the final netlist, from three random starts and from
 all ones. The partition's power, taken in the peak window of the
