@@ -142,6 +142,30 @@ SS and +10.0 ps hold at FF, utilization 53.23%), and ``make checks
 PRODUCT=_x4`` on the four-engine ones (flat +2.9 ps setup inside the
 partition and +10.8 ps hold, utilization 53.47%).
 
+The four-engine partition's release run on run 18's layout, after the
+``--only ... --record`` run of 7019385 that renewed its figures, failed
+its mutant check::
+
+   FAIL  mutants      1 of 2 items passed, 1718 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The survivors are 3, 17, 19, 24 and 27, and the control draw caught 20
+of 20. Survivor 19 holds ``alt_keep`` of engine 3's bin pipeline at 0.
+The slow-sink pass of run 17 caught it, but since T25 the held element's
+own word is read on demand over a stall, and ``alt_keep`` only keeps a
+word named one element early. With the mutation built by hand in both
+lanes, every run of the four-engine design file still passed, the record
+content stayed the same, the workload rose from 1,263 to 1,264 cycles per
+1,000 bins, and the engine monitors' worst misprediction cost rose from 0
+to 1. The mutant changes cycle counts only, within every stated latency,
+so no test against the specification catches it ("Testbench", section
+Partition testbench). ``--only bench,coverage,mutants`` on the same bench
+gave the same draw. The check is now a row of ``signoff/pending``. Every
+other check of the run passed, as far as it had run: lock, size,
+structure, design, crossings, placement, grid, equiv, lvs, macros,
+parasitics, electrical, slack, corners, routing, coverage, bench,
+exceptions, constrained, clocks, sdc, power, ir, drc and gatesim.
+
 Not done in this run: the four-engine top's whole run, its IR maps and the
-four-engine hand-off manifest, which need the four-engine partition's
-release run first.
+four-engine hand-off manifest, which wait for a partition run that its
+levels check accepts.
