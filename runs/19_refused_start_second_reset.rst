@@ -161,10 +161,17 @@ to 1. The mutant changes cycle counts only, within every stated latency,
 so no test against the specification catches it ("Testbench", section
 Partition testbench). ``--only bench,coverage,mutants`` on the same bench
 gave the same draw. The check is now a row of ``signoff/pending``. Every
-other check of the run passed, as far as it had run: lock, size,
-structure, design, crossings, placement, grid, equiv, lvs, macros,
-parasitics, electrical, slack, corners, routing, coverage, bench,
-exceptions, constrained, clocks, sdc, power, ir, drc and gatesim.
+other check passed, and the run ended in 96 minutes::
+
+   PASS  rtl          7 of 7 items passed, 5737 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL cabac_enh_x4 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +11.3 ps and hold +13.0 ps, 43.10 mW, static drop 0.33%,
+coverage 98.74% of lines and 98.58% of branches, 40,732 cells after
+synthesis. In the rtl check 26 of 22,496 compare points rest on random
+cycles.
 
 Not done in this run: the four-engine top's whole run, its IR maps and the
 four-engine hand-off manifest, which wait for a partition run that its

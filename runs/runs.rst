@@ -406,3 +406,12 @@ timing covers them: +19.6 ps setup and +5.6 ps hold in run 12).
      - 
      - 0
      - 29,041 die
+   * - 19 refused start through a second reset
+     - ``cabac_enh_x4``
+     - release sign-off, FAIL (mutants)
+     - +11.3
+     - 0
+     - +13.0
+     - 
+     - 0
+     - 19,749 die
